@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through the
+plan later. Each row gives the failing case, its severity, the fix now in the
+plan or the reason for none, and the testbench run or flow run that covers
+it. Testbench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Neuron 127's column walk queues patches for row bank 3, input 127's
+       row walk then writes back the patched word, and the older queued
+       patch overwrites the write-back, so the views disagree for good.
+     - serious
+     - A write-back retires every queued patch to its word and returns the
+       credits.
+     - ``hazards`` (dump of both views against the model), pipeline model
+   * - Neuron 3's column walk is followed by input 125's row walk, whose
+       first read merges before the patch for ``W[125][3]`` is queued.
+     - serious
+     - No read issues while a patch to its word is anywhere in I1 to I6.
+     - ``hazards``, pipeline model
+   * - The tail of a learning input walk decides its firings at cycle 36, so
+       pending spikes first would cost 36 cycles a walk (3.26 M/s).
+     - serious
+     - The next input walk issues speculatively and is squashed when the
+       tail fires; every irreversible effect comes at or after its first
+       word's I6.
+     - ``hazards`` (neurons 120 to 127 fire on the last word), ``workload``
+       throughput figure
+   * - Eight-entry patch queues are shorter than the 9 to 10 cycle credit
+       loop, giving 2.9 to 3.3 M/s.
+     - serious
+     - 12 entries, with the credit loop's latency stated in the plan.
+     - ``workload`` throughput figure with mixed walks
+   * - Reads at ``2k`` and write-backs at ``2k + 6`` collide on one port for
+       13 of 16 words.
+     - serious
+     - Write-back at I7, so word ``k`` takes the port at ``2k + 1`` and
+       ``2k + 8``.
+     - RTL assertion (no read and write in one cycle), ``workload``
+   * - The register and BIST clock gates sat below the walk root gate, so an
+       SPI write or a BIST run in idle was lost.
+     - serious
+     - Their gates hang from the ungated trunk; BIST active joins the bank and
+       root enables.
+     - ``spi`` and ``bist`` from idle, on the RTL and the netlists
+   * - The request toggle sat in the ``spi_cs_n`` reset, so every frame end
+       made a second request.
+     - serious
+     - Toggle and held fields reset only by ``rst_core_n``; the edge detector
+       is armed after its synchronizer settles.
+     - ``spi`` (back-to-back frames, cut frame, core reset after an odd
+       number of frames)
+   * - Rotated macros need wrong-way Metal2 to their pins and Metal5 parallel
+       to their supply pins.
+     - serious
+     - All macros upright (N or FS) in four rows split by a spine, with two
+       logic channels.
+     - floorplan check in CI, first global route
+   * - Die and core sizes did not close (8,800 flops alone are 0.56 mm2).
+     - serious
+     - Sizes derived again; the outline is set at RTL freeze from the placed
+       design.
+     - utilization figure of the placed design in CI
+   * - A fall of ``rst_io_n`` clears the core side of the input FIFO inside a
+       core cycle, and the running scheduler takes a half-changed word.
+     - moderate
+     - Reset copies assert and release synchronously in the other domain.
+     - ``reset_core``, ``reset_io``
+   * - Load mode entered with spike words still queued writes them as
+       weights; a BIST start meets a draining patch.
+     - moderate
+     - Mode change and BIST start wait for the port to close and everything
+       to drain; the bank wrapper guards ``A_BIST_EN`` changes.
+     - ``modes``, ``bist``, RTL assertion on the macro rule
+   * - ``LEARN_EN`` rising in mid inference walk makes write-backs collide
+       with reads.
+     - moderate
+     - Parameters latched at walk start; the learning flag travels with each
+       word.
+     - ``modes`` (register writes at every phase of a walk)
+   * - BIST read data timed from ``A_BIST_CLK``, which has no output arc.
+     - moderate
+     - ``A_CLK`` and ``A_BIST_CLK`` are one net; BIST compares from the
+       capture register.
+     - ``bist`` mode timing, BIST netlist simulation
+   * - SRAM input hold of up to 1.38 ns at the slow corner on 2,240 inputs.
+     - moderate
+     - Bank input registers on the falling edge.
+     - hold in every mode at both corners, scan shift through the chain heads
+   * - An 8-bit leak count wraps after 256 idle ticks.
+     - moderate
+     - 12-bit saturating count and saturated product.
+     - ``hazards`` (long idle gap)
+   * - Naive bank pairing at 16 lanes sends a walk's patches to two banks.
+     - moderate
+     - Byte half skewed by partner index at 16 lanes. The claim that 4 lanes
+       double the learning walk does not hold.
+     - ``workload`` at the built ``LANES``
+   * - 10 pF board load exceeds the output pad's Liberty limit.
+     - moderate
+     - 16 mA pads, listed as macro pins with their reason.
+     - electrical check, output timing at both corners
+   * - With MISO launched one bit ahead, the first data bit leaves on the
+       edge that samples the last address bit.
+     - moderate
+     - Turnaround bit between address and data.
+     - ``spi`` reads at 10 MHz
+   * - Stamps reset to ``now`` look fresh, so the first 128 ticks learn at
+       full strength.
+     - minor
+     - Stamps reset to ``now - 128``.
+     - ``hazards`` (learning right after reset)
+   * - A 350 um spare grid is within 250 um only in a straight line.
+     - minor
+     - Pitch of at most 250 um, measured as Manhattan distance.
+     - spare-cell script
+   * - Utilization taken before scan insertion understates the placed design
+       by 3 or 4 points.
+     - minor
+     - Outline derived from the placed design with scan flops.
+     - utilization figure in CI
+   * - The read path into a scan capture flop has about 0.95 ns of slack, not
+       1.2.
+     - minor
+     - Recorded in the budgets; the capture flop stands at the macro pins.
+     - setup at the slow corner
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A patch is written at the edge after a read of the same word was
+       sampled; it leaves the queue, and the merge at I2 runs on data read
+       before it, so a depression is lost in both views.
+     - serious
+     - The last written patch stays visible to the merge for the cycle that
+       begins with the write edge.
+     - ``review`` case (a), pipeline model
+   * - A one-cycle stall makes a read and a write-back meet on one port
+       cycle.
+     - serious
+     - Write-backs have priority; a read issues only when no write-back is
+       due in its port cycle.
+     - ``review`` case (b), RTL assertion, pipeline model
+   * - A reset of one domain alone clears a FIFO pointer that reaches the
+       other side before the reset copy, so an old word appears.
+     - serious
+     - Pointer synchronizers longer than the reset copies.
+     - ``review`` case (c), ``reset_core``, ``reset_io``
+   * - A core reset during learning leaves the views apart, and a user may go
+       on with the damaged weights.
+     - moderate
+     - A core reset clears ``WEIGHTS_VALID``, and run mode is refused until a
+       complete load.
+     - ``review`` case (d)
+   * - A mode change does not separate old port traffic from new, and
+       arriving events can hold off a load forever.
+     - moderate
+     - A mode request closes the input port, confirmed from ``clk_io``, and
+       drains both FIFOs and all walks before switching.
+     - ``review`` case (e), ``modes``

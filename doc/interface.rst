@@ -1,0 +1,445 @@
+Emerald-STDP interface
+======================
+
+Emerald-STDP takes input spikes on a 16-bit event port, walks the weight
+memory with spike-timing-dependent plasticity (STDP), and sends neuron spikes
+out on a second event port. A host sets it up and reads its status over SPI.
+This page gives what is seen at the pins and in the registers. It is written
+to be verified from: every rule that the testbench checks is stated here once.
+
+Pins
+----
+
+All signal pins are pads of the chip top ``emerald_chip``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 117.5 MHz
+   * - ``clk_io``
+     - in
+     -
+     - event port clock, 50 MHz, system-synchronous with the host
+   * - ``spi_sclk``
+     - in
+     -
+     - SPI clock, up to 10 MHz, mode 0
+   * - ``rst_core_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``rst_io_n``
+     - in
+     - async
+     - event port reset, active low
+   * - ``in_data[15:0]``, ``in_valid``
+     - in
+     - ``clk_io``
+     - input event word and its valid
+   * - ``in_ready``
+     - out
+     - ``clk_io``
+     - the chip takes the word at this edge
+   * - ``out_data[15:0]``, ``out_valid``
+     - out
+     - ``clk_io``
+     - output event word and its valid
+   * - ``out_ready``
+     - in
+     - ``clk_io``
+     - the host takes the word at this edge
+   * - ``spi_cs_n``, ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI select and data in
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI data out, low outside a read's data bits
+   * - ``irq``
+     - out
+     - async
+     - interrupt, active high level
+   * - ``test_clk``
+     - in
+     -
+     - scan and test clock, 20 MHz
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects ``test_clk`` for every domain and bypasses the reset
+       synchronizers; 0 in functional use
+   * - ``scan_en``
+     - in
+     - ``test_clk``
+     - 1 shifts the scan chains
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - ``test_clk``
+     - four scan chains; ``scan_out`` is low outside scan
+
+Event ports
+-----------
+
+Both ports use a valid/ready handshake on the rising edge of ``clk_io``. A
+word moves at an edge where valid and ready are both high. ``out_data`` and
+``out_valid`` hold while ``out_valid`` is high and ``out_ready`` is low. The
+host may hold ``in_valid`` high for any time; the chip may keep ``in_ready``
+low for any time. The input FIFO and the output FIFO hold 16 words each.
+
+``in_ready`` is low while either reset is asserted, while the chip is not
+taking words in its mode, and from a mode request until the new mode is
+active (see Modes). ``out_valid`` is low while either reset is asserted.
+
+Input words in run mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:14
+     - type: 00 input spike, 01 neuron spike (teacher), 10 and 11 reserved
+   * - 13:7
+     - ignored
+   * - 6:0
+     - input index ``i`` (type 00) or neuron index ``j`` (type 01)
+
+A reserved word is taken from the FIFO and dropped, with no other effect.
+
+Output words in run mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15
+     - 0
+   * - 14:7
+     - tick count ``now`` when the neuron spike was taken
+   * - 6:0
+     - neuron index ``j``
+
+Load words: word ``n`` of a load (``n`` counted from 0 at each entry into load
+mode) carries ``W[i][2k]`` in bits 7:0 and ``W[i][2k+1]`` in bits 15:8, with
+``i = n div 64`` and ``k = n mod 64``. Word 8191 completes the load. Further
+words start again at ``n = 0``.
+
+Dump words: on entry into dump mode the chip sends 8192 words and then
+nothing more. With ``DUMP_VIEW = 0`` (row view) word ``n`` carries
+``W[i][2k]`` and ``W[i][2k+1]`` as a load word does. With ``DUMP_VIEW = 1``
+(column view) word ``n`` carries ``W[2k][j]`` in bits 7:0 and ``W[2k+1][j]``
+in bits 15:8, with ``j = n div 64`` and ``k = n mod 64``. In dump mode
+``in_ready`` is low.
+
+Network function
+----------------
+
+The state is a weight matrix ``W[i][j]`` of 128 x 128 unsigned bytes, a
+12-bit membrane ``V[j]`` for each neuron, an 8-bit stamp ``pre[i]`` of each
+input's last spike and ``post[j]`` of each neuron's last spike, a 128-bit
+pending set of neuron spikes, and the tick count ``now`` (8 bits, wrapping).
+Each walk takes ``now`` once, when it starts. The walk parameters
+(``THRESHOLD``, ``LEAK``, amplitudes, time constants, ``LEARN_EN``) are taken
+when a walk starts, so a register write changes only walks that start after
+the write has been applied.
+
+Decay. For an age ``a`` (8 bits, ``now - stamp`` modulo 256) and a time
+constant register ``s`` (0 to 7, tau = 2^s ticks), the decay ``D`` (9 bits,
+256 is 1.0) is
+
+- ``D = 0`` when ``a >= 128``;
+- otherwise ``n = a >> s``, ``f = (a mod 2^s) << (8 - s)``,
+  ``b = 256 >> n`` (0 for ``n >= 9``), and ``D = b - ((b * f) >> 9)``.
+
+This is 2^-(a/tau), with linear interpolation between powers of two. The
+weight step for an amplitude ``A`` (8 bits) is ``dw = (A * D) >> 8``.
+
+Input walk for input ``i``:
+
+1. ``g`` is the number of ticks since the previous input walk started (or
+   since reset), saturating at 4095. ``L = min(4095, LEAK * g)``.
+2. For each neuron ``j`` with ``w = W[i][j]``: ``v = min(4095, max(0, V[j] -
+   L) + w)``. If ``v >= THRESHOLD``, then ``V[j] = 0`` and ``j`` joins the
+   pending set. Otherwise ``V[j] = v``.
+3. With ``LEARN_EN``, ``W[i][j] = max(0, w - dw(A_MINUS, TAU_MINUS, now -
+   post[j]))``, with ``post[j]`` as it was when the walk started.
+4. ``pre[i] = now``.
+
+Neuron walk for neuron ``j``:
+
+1. An output word ``{0, now, j}`` is queued.
+2. With ``LEARN_EN``, for each input ``i``: ``W[i][j] = min(255, W[i][j] +
+   dw(A_PLUS, TAU_PLUS, now - pre[i]))``.
+3. ``post[j] = now``. ``V[j]`` is not changed.
+
+Order. While the pending set is not empty, its lowest neuron is walked next
+and leaves the set. Only with the set empty is the next input word taken. A
+teacher word (type 01) for ``j`` is walked as a neuron walk when it is taken.
+No neuron walk is taken while the output FIFO is full, so no output word is
+ever lost. A walk sees every effect of every walk taken before it.
+
+Time. ``now`` counts ticks. A tick comes every ``(TICK_DIV + 1) * 64`` core
+cycles in every mode. After a core reset ``now = 0``, every stamp is 128
+(that is, ``now - 128``), every membrane is 0 and ``g`` is 0. Every 64 ticks
+the chip rewrites each stamp that is 128 or more ticks old to ``now - 128``.
+This keeps every age below 256 and changes no decay, since every age of 128
+or more already decays to 0.
+
+Throughput. At 117.5 MHz with eight lanes a learning walk takes 32 core
+cycles and an inference walk (``LEARN_EN = 0``) 16, back to back. A neuron
+walk with ``LEARN_EN = 0`` takes no memory cycles.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MODE``
+     - name
+     - input port
+     - output port
+   * - 0
+     - stop
+     - closed
+     - idle
+   * - 1
+     - run
+     - event words
+     - spike words
+   * - 2
+     - load
+     - load words
+     - idle
+   * - 3
+     - dump
+     - closed
+     - dump words
+
+After a core reset the mode is stop and ``WEIGHTS_VALID`` is 0, because a
+reset can fall in the middle of a learning walk or of an SRAM write and leave
+the two views apart. A load that reaches word 8191 sets ``WEIGHTS_VALID``
+once both views hold every word. A BIST run clears it.
+
+A write of ``CONTROL.MODE`` with a new value is a mode request.
+``STATUS.MODE_BUSY`` is 1 from the request until it is carried out. The chip
+first closes the input port (``in_ready`` low, confirmed from the ``clk_io``
+side), then walks every word that was taken before the port closed, and waits
+until the pending set, the walk pipeline, every patch queue and the output
+FIFO are empty. Only then does ``STATUS.MODE`` change and the port reopen in
+the new mode. Words of the old mode are therefore never read as words of the
+new mode. Waiting for the output FIFO needs ``out_ready``. A request for run
+mode while ``WEIGHTS_VALID`` is 0 is refused: the mode does not change and
+``STATUS.RUN_REFUSED`` is set until the next mode request. A request made
+while another is busy replaces it. ``IRQ_STATUS.MODE_DONE`` is set when a mode
+change completes, when a load completes and when a dump has sent its last
+word.
+
+Memory BIST
+-----------
+
+A write of 1 to ``COMMAND.BIST_START`` is carried out like a mode request: the
+port closes and the chip drains. A March C- test then runs on all eight SRAMs
+at once at the core clock. ``STATUS.BIST_BUSY`` is 1 from the request until
+the end. At the end ``BIST_RESULT`` holds one fail bit per macro,
+``STATUS.BIST_DONE`` is 1, ``STATUS.BIST_FAIL`` is the OR of the fail bits,
+``IRQ_STATUS.BIST_DONE`` is set, ``WEIGHTS_VALID`` is 0 and the mode is stop.
+A BIST start while BIST is busy is ignored. The run takes about 5,200 core
+cycles (10 passes over 512 words).
+
+SPI
+---
+
+SPI mode 0: ``spi_sclk`` idles low, the chip samples ``spi_mosi`` on the
+rising edge and the host changes it on the falling edge. A frame starts when
+``spi_cs_n`` falls and ends when it rises. Bits go most significant first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - write frame
+     - read frame
+   * - 0
+     - 1
+     - 0
+   * - 1 to 7
+     - address A6 to A0
+     - address A6 to A0
+   * - 8
+     - D15
+     - turnaround, ``spi_mosi`` ignored
+   * - 9 to 23 (write), 9 to 24 (read)
+     - D14 to D0
+     - ``spi_miso`` carries D15 to D0
+
+The chip drives each read data bit on ``spi_miso`` from the rising edge before
+the bit, so the host samples D15 at the rising edge of bit 9 and D0 at that of
+bit 24. The write is applied when bit 23 has been sampled. A frame that ends
+before bit 23 writes nothing, and one that goes on past its last bit has no
+further effect. ``spi_cs_n`` stays high for at least one ``spi_sclk`` period
+between frames. A read returns the register as it stands about 60 ns after
+the address is complete. Reads have no side effects.
+
+Registers
+---------
+
+Sixteen-bit registers, reset by ``rst_core_n``. Unlisted addresses read 0 and
+ignore writes. Unlisted bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0xE511
+     -
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - 1:0 ``MODE`` request, 2 ``LEARN_EN``, 3 ``DUMP_VIEW``
+   * - 0x02
+     - ``COMMAND``
+     - W
+     -
+     - 0 ``BIST_START`` (write 1)
+   * - 0x03
+     - ``STATUS``
+     - R
+     - 0
+     - 1:0 ``MODE`` active, 2 ``MODE_BUSY``, 3 ``WEIGHTS_VALID``,
+       4 ``RUN_REFUSED``, 5 ``BIST_BUSY``, 6 ``BIST_DONE``, 7 ``BIST_FAIL``
+   * - 0x04
+     - ``IRQ_STATUS``
+     - R, write 1 to clear
+     - 0
+     - 0 ``SPIKE``, 1 ``BIST_DONE``, 2 ``MODE_DONE``
+   * - 0x05
+     - ``IRQ_MASK``
+     - RW
+     - 0
+     - as ``IRQ_STATUS``
+   * - 0x06
+     - ``THRESHOLD``
+     - RW
+     - 0x800
+     - 11:0
+   * - 0x07
+     - ``LEAK``
+     - RW
+     - 0
+     - 7:0, membrane units per tick
+   * - 0x08
+     - ``AMPLITUDE``
+     - RW
+     - 0x1010
+     - 7:0 ``A_PLUS``, 15:8 ``A_MINUS``
+   * - 0x09
+     - ``TAU``
+     - RW
+     - 0x0044
+     - 2:0 ``TAU_PLUS``, 6:4 ``TAU_MINUS``
+   * - 0x0A
+     - ``TICK_DIV``
+     - RW
+     - 0x00FF
+     - 15:0
+   * - 0x0B
+     - ``NOW``
+     - R
+     - 0
+     - 7:0 tick count
+   * - 0x0C
+     - ``BIST_RESULT``
+     - R
+     - 0
+     - 7:0 fail bit per macro: row banks 0 to 3, then column banks 0 to 3
+
+``IRQ_STATUS.SPIKE`` is set whenever a neuron spike is taken. ``irq`` is high
+while ``IRQ_STATUS & IRQ_MASK`` is not zero. A write to ``IRQ_STATUS`` and a
+new event in the same cycle leave the bit set. A write of ``CONTROL`` that
+keeps ``MODE`` changes only ``LEARN_EN`` and ``DUMP_VIEW``.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_io_n`` assert asynchronously and release through a
+synchronizer in their own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low time
+   * - ``rst_core_n``
+     - the core (registers, scheduler, lanes, neuron state, patch queues,
+       BIST), both FIFOs on both sides, and the SPI request held for the core
+     - 16 ``clk_io`` cycles and 16 ``clk_core`` cycles (320 ns)
+   * - ``rst_io_n``
+     - the ``clk_io`` logic and both FIFOs on both sides
+     - 16 ``clk_io`` cycles and 16 ``clk_core`` cycles (320 ns)
+
+The SRAMs keep their contents through a reset. A FIFO is held in reset on
+both sides while either reset is asserted. The copy of a reset that reaches
+the other clock asserts and releases in that clock, and a FIFO side leaves
+reset only after the other side has seen the reset, so neither side ever sees
+a cleared pointer of the other before its own reset. Words in a FIFO at a
+reset are lost.
+
+``rst_io_n`` alone: the FIFOs empty, the core finishes every walk it has
+taken and waits for the output FIFO before taking a neuron spike, registers
+and weights keep their values. ``rst_core_n`` alone: the core and the FIFOs
+reset, ``now`` restarts at 0, and the ``clk_io`` side shows ``in_ready`` and
+``out_valid`` low until the core is out of reset. ``rst_core_n`` is released
+only while ``spi_cs_n`` is high. The SPI frame shifter is held in reset while
+``spi_cs_n`` is high, but the request that it hands to the core is cleared
+only by ``rst_core_n``, so the end of a frame never makes a second request.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - register write during a walk
+     - the walk in progress keeps the values it took at its start
+   * - ``LEARN_EN`` change during a walk
+     - as above; the next walk uses the new value
+   * - mode request with words queued
+     - every word taken in the old mode is handled in the old mode first
+   * - BIST start with traffic queued
+     - as a mode request; the walks and patches finish first
+   * - SPI frame cut short
+     - no write; a read returns bits until the frame ends
+   * - output FIFO full
+     - no neuron spike is taken; input walks already taken finish
+   * - input FIFO full
+     - ``in_ready`` low
+   * - several neurons fire in one walk
+     - walked from the lowest index up, each once
+   * - a neuron fires again before its walk
+     - it stays in the pending set once; one walk and one output word
+   * - reset during a transfer between clocks
+     - the word is lost or delivered whole; no word appears that the host
+       did not send or the core did not queue
+   * - IRQ clear and a new event in one cycle
+     - the bit stays set

@@ -1,0 +1,431 @@
+Emerald-STDP implementation plan
+================================
+
+Emerald-STDP is an on-line learning spiking neural chip with 128 inputs and
+128 neurons in IHP SG13G2. It sits beside an event-based vibration or
+acoustic front end, learns spike-timing patterns with STDP, and raises an
+interrupt when trained neurons fire. It idles most of the time, so clock
+gating is part of the design from the start. The pins, registers and network
+function are specified in ``interface.rst``. This document is the rest of the
+specification: the units, the walk pipeline and its ordering rules, the
+memory mapping, clocks and resets, test modes, the floorplan and the derived
+sizes.
+
+We build one flat level, the whole chip with its pad ring. The sign-off level
+is ``emerald``, the chip top ``emerald_chip`` and the core below the pads
+``emerald_core``. No partition is hardened, so flat timing across the whole
+chip is the sign-off's own timing and no timing budget is split between
+levels. The whole IR-drop limit belongs to this level.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - content
+   * - ``event_in``
+     - io to core
+     - input capture, 16-entry asynchronous FIFO with Gray pointers, port
+       close handshake
+   * - ``event_out``
+     - core to io
+     - 16-entry asynchronous FIFO, output handshake
+   * - ``spi_slave``
+     - sclk
+     - frame shifter, request toggle with held address and data
+   * - ``reg_file``
+     - core
+     - registers, request synchronizer and edge detector, interrupt
+   * - ``scheduler``
+     - core
+     - event decode, walk order, read issue, patch credits, in-flight check,
+       speculative issue and squash, tick, stamp clamp, load, dump, mode
+       changes
+   * - ``weight_bank`` x 8
+     - core
+     - SRAM wrapper, falling-edge input registers, capture register, patch
+       queue, merge
+   * - ``lane`` x ``LANES``
+     - core
+     - age, decay, weight update, membrane accumulate
+   * - ``neuron_state``
+     - core
+     - 128 membranes of 12 bits, 128 pre and 128 post stamps of 8 bits
+   * - ``mbist``
+     - core
+     - March C- on all eight macros through their BIST ports
+   * - ``clock_reset``
+     - all
+     - test clock muxes, reset synchronizers and copies
+
+SRAMs, clock gates, clock muxes and synchronizers stand behind the wrappers
+``sram_512x64``, ``clock_gate``, ``clock_mux`` and ``sync_cell``.
+
+Lanes
+-----
+
+``LANES`` is a parameter of ``emerald_core``, 8 as built. It sets the
+inference walk (32 cycles at 4 lanes, 16 at 8, 8 at 16) and the area. A
+learning walk takes 32 cycles at every value, since the walked bank's port
+alternates reads and write-backs and every bank of the other view takes one
+patch a cycle. The first synthesis at 8 lanes sets the value (see
+``runs/``).
+
+Weight memory
+-------------
+
+Each view holds all 16,384 weights in four macros of 512 words of 64 bits.
+
+At 4 and 8 lanes, row bank ``r`` holds the rows of inputs with ``i mod 4 =
+r``. Row ``i`` sits at word address ``(i div 4) * 16 + w``, and byte ``b`` of
+word ``w`` is ``W[i][8w + b]``. Column bank ``c`` holds neurons with ``j mod 4
+= c``. Column ``j`` sits at ``(j div 4) * 16 + w``, and byte ``b`` of word
+``w`` is ``W[8w + b][j]``. The interleave spreads the eight patches of one
+walk word over the four banks of the other view, two a bank. At 4 lanes a
+word is processed in two halves on two cycles.
+
+At 16 lanes a walk word is 16 weights in a pair of banks at one address.
+Row ``i`` uses banks ``2 (i mod 2)`` and ``2 (i mod 2) + 1`` at address
+``(i div 2) * 8 + w``. The half that holds ``W[i][j]`` is ``((j div 8) + (i
+div 2)) mod 2``, so the patches of one column word spread over all four row
+banks. The column view is the same with ``i`` and ``j`` exchanged. Without
+that skew a walk's patches would reach only two banks and a learning walk
+would take 64 cycles.
+
+Walk pipeline
+-------------
+
+A walk word passes these stages, one core cycle each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - I0
+     - scheduler issues the word into the bank's input register, which is
+       clocked on the falling edge half a cycle later
+   * - I1
+     - the macro samples at the start of I1 (6.48 ns clock to output at the
+       slow corner); the data is captured at the macro pins at the end of I1
+   * - I2
+     - merge of the captured word with the bank's queued patches and the last
+       written patch
+   * - I3
+     - transport to the lanes with the partner stamps and membranes
+   * - I4, I5
+     - lane arithmetic: age and decay, then weight step, saturation and
+       membrane accumulate
+   * - I6
+     - patch enqueue, membrane and stamp writes, firing into the pending set
+   * - I7
+     - write-back issue
+   * - I8
+     - write-back at the macro
+
+The read of word ``k`` takes the walked bank's port at cycle ``2k + 1`` and
+its write-back at ``2k + 8``. The offset is odd, so reads and write-backs
+alternate on the port, and the last write-backs of one walk interleave with
+the first reads of the next.
+
+Ordering rules
+--------------
+
+- Pending neuron spikes are walked, lowest index first, before the next input
+  word is taken. An output word is queued when a neuron spike is taken, and
+  no neuron spike is taken while the output FIFO is full.
+- Walks run back to back. The tail of an input walk decides its last firings
+  at cycle 36, after the next walk has issued, so the next input walk is
+  issued speculatively and squashed when that tail sets a pending bit. Every
+  irreversible effect of a walk (FIFO pop, stamp write, leak count, membrane
+  write, patch, write-back) comes at or after its first word's I6, which is
+  after the decision.
+- A read is not issued while a patch to its bank word is anywhere in I1 to
+  I6, so the merge at I2 sees every patch made before it.
+- A queued patch stays visible to the merge until it is written. A patch
+  written at the edge where a read of the same word is sampled is held in a
+  register that the merge also checks for the whole cycle that begins with
+  that edge, because the read data predates the write.
+- When a walk writes back a word, every queued patch to that word is retired
+  with it, because the merge already folded it in. Without this an older
+  patch would overwrite the write-back and the views would disagree for good.
+- Write-backs have priority on the port. A read is issued only when no
+  write-back is due on its bank in the read's port cycle, so a stall can
+  never make the two meet.
+- Patch queues are 12 deep. The scheduler issues a read only when the target
+  queues have credits for the patches that it will make, and a written or
+  retired patch returns its credit.
+- Walk parameters are latched at walk start, and the learning flag travels
+  with each word, so a register write never changes a walk in progress.
+- A mode change or a BIST start closes the input port and takes effect only
+  when the port has closed, the input FIFO, the pending set, the pipeline and
+  every patch queue are empty and the output FIFO has delivered every word.
+- Leak is lazy. Every input walk visits all 128 neurons, so the leak since
+  the last input walk is applied in the same pass, with no extra cycles and
+  no activity in idle. The tick gap is 12 bits, saturating, and so is the
+  product.
+- Stamps are 8-bit tick counts. A clamp sweep every 64 ticks rewrites each
+  stamp 128 or more ticks old to ``now - 128``, using idle cycles first.
+
+The two views are kept coherent by these rules. Their protocol was
+model-checked before the scheduler was written; the models, their sizes and
+what they found are described in ``protocol_models.rst``.
+
+Memory BIST
+-----------
+
+``mbist`` runs a March C- at 117.5 MHz on all eight macros in parallel
+through their BIST ports, with one fail bit per macro. The functional path is
+quiet during BIST. The macro allows no access in the cycle before or after
+``A_BIST_EN`` changes, so the bank wrapper holds ``A_MEN`` and ``A_BIST_MEN``
+low from one cycle before to one cycle after, and ``mbist`` leaves two idle
+cycles on each side. ``A_CLK`` and ``A_BIST_CLK`` are one net at each macro,
+because ``A_DOUT`` is timed only from ``A_CLK``. BIST compares from the
+bank's capture register one cycle after the read. ``A_BIST_BM`` and
+``A_DLY`` are tied high.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk_core``
+     - 8.51 ns
+     - pad
+     - scheduler, banks, lanes, state, registers, BIST
+   * - ``clk_io``
+     - 20 ns
+     - pad
+     - event port sides of both FIFOs
+   * - ``spi_sclk``
+     - 100 ns
+     - pad
+     - SPI frame logic
+   * - ``test_clk``
+     - 50 ns
+     - pad
+     - every register in scan shift and capture
+
+The four clocks are mutually asynchronous. Every crossing is a synchronizer,
+a Gray-coded FIFO pointer or held data qualified by a synchronized toggle,
+and is bounded to 8 ns. Uncertainty is 3% of each period for setup and 50 ps
+for hold.
+
+The bank input registers are clocked on the falling edge of ``clk_core``.
+The SRAM inputs need up to 1.38 ns of hold at the slow corner (0.64 ns at the
+fast one) on about 280 pins a macro. A register that changes half a period
+after the macro's edge meets that hold without delay cells, and the macro's
+setup of at most 0.97 ns fits in the other half. The transport into these
+registers is therefore a half-cycle path, registered at both ends.
+
+Clock gating
+------------
+
+The core tree has a root gate for the walk datapath (lanes, merge, state
+write), enabled from a flop while the scheduler is busy or BIST runs. Below
+it are gates per membrane group of ``LANES`` neurons, per stamp group of 8
+entries, and per bank (input and capture registers, queue), whose enables
+include BIST active. The ``reg_file`` and ``mbist`` gates hang from the
+ungated trunk, enabled by the synchronized SPI request and by BIST active,
+so a register write or a BIST run in idle is clocked. Only the scheduler's
+idle logic, FIFO pointers, tick counter and synchronizers run ungated, which
+puts at least 90% of flops behind gates. Root-level gate enables come
+straight from flops, because the gate is clocked up to a tree depth earlier
+than the flops that launch its enable. Every gate is ``sg13g2_slgcp_1`` with
+its test enable on ``scan_en``.
+
+Resets
+------
+
+Each domain has a reset synchronizer: asynchronous assertion, release after
+two flops in its own clock. Each domain's reset also has a copy in the other
+FIFO domain that asserts and releases synchronously in that domain, so a
+running domain never sees its FIFO side change within a clock cycle. A FIFO
+side is reset while its own reset or the copy of the other is asserted. The
+pointer synchronizers are longer than the reset copies, so a cleared pointer
+never reaches the other side before the reset copy does, even with one cycle
+of synchronizer uncertainty.
+
+The SPI frame shifter is reset while ``spi_cs_n`` is high. The request toggle
+and its held address and data are reset only by ``rst_core_n``, so the end of
+a frame never looks like a second request, and the core's edge detector is
+armed only after its synchronizer has settled.
+
+The minimum reset length of 16 cycles of both ``clk_core`` and ``clk_io``
+(320 ns) covers the reset synchronizer, the copy into the other domain, the
+pointer synchronizers and the FIFO handshake, with margin for the slowest
+clock.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - settings
+   * - ``func``
+     - ``clk_core``, ``clk_io``, ``spi_sclk``
+     - ``test_mode = 0``, ``scan_en = 0``
+   * - ``bist``
+     - as ``func``
+     - BIST running at the core clock
+   * - ``shift``
+     - ``test_clk`` on every root, 20 MHz
+     - ``test_mode = 1``, ``scan_en = 1``
+   * - ``capture``
+     - ``test_clk`` on every root
+     - ``test_mode = 1``, ``scan_en = 0``
+
+In ``test_mode`` the three domain roots select ``test_clk`` through
+``clock_mux``, and the reset synchronizers are bypassed to their pads. Scan
+flops are swapped in after the floorplan and stitched by location after
+global placement into four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``,
+balanced to within one flop. The falling-edge bank registers stand at the
+head of each chain, so a chain passes only from falling to rising edge.
+Lockup latches stand where a chain crosses from one domain's tree to
+another's.
+
+Floorplan
+---------
+
+The eight macros are strips of 784.48 x 191.34 um with their signal pins on
+Metal2 along one long edge, under a Metal3 obstruction that covers the whole
+macro. Metal2 runs vertically, so the pins are reached only from straight
+below or above and every macro stays upright (N or FS). They stand in four
+rows of two, each row split by a central spine, with every pin edge facing
+one of two horizontal logic channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - west macro
+     - east macro
+     - orientation
+     - pins face
+   * - A, at the north core edge
+     - ``row0``
+     - ``row1``
+     - N
+     - channel N
+   * - B
+     - ``col0``
+     - ``col1``
+     - FS
+     - channel N
+   * - C, back to back with B
+     - ``col2``
+     - ``col3``
+     - N
+     - channel S
+   * - D, at the south core edge
+     - ``row2``
+     - ``row3``
+     - FS
+     - channel S
+
+Each channel meets two row banks and two column banks, so both carry the same
+traffic. The spine runs the full core height between the west and east
+macros and holds the scheduler, the lanes and the neuron state at mid height,
+about equally far from every bank. Each bank's input and capture registers,
+patch queue and merge sit in the channel in front of its own pins. The input
+FIFO sits at the west end of the channels, near the event input pads, and the
+output FIFO at the east end. Clock, reset, SPI and interrupt pins enter at
+the top of the spine and the test pins at its bottom.
+
+Pads by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - signal pads
+     - supply pads
+     - total
+   * - west
+     - ``in_data[15:0]``, ``in_valid``, ``in_ready``
+     - VDD, VSS, IOVDD, IOVSS
+     - 22
+   * - east
+     - ``out_data[15:0]``, ``out_valid``, ``out_ready``
+     - VDD, VSS, IOVDD, IOVSS
+     - 22
+   * - north
+     - ``clk_core``, ``clk_io``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+       ``rst_core_n``, ``rst_io_n``, ``spi_miso``, ``irq``
+     - 2 VDD, 2 VSS, IOVDD, IOVSS
+     - 15
+   * - south
+     - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``
+     - 2 VDD, 2 VSS
+     - 15
+
+Every output pad is ``sg13g2_IOPadOut16mA``. It reaches about 8.3 ns clock to
+output into 10 pF, under the 12 ns budget, where a 4 mA pad would take 8.6 ns
+in the pad alone. The board load is above the pad's own Liberty limit (2.1 pF
+at the slow corner) but inside its tables.
+
+Sizes
+-----
+
+The core is square, with an area of (cell area + macro area) / 0.52, the cell
+area taken on the placed design with scan flops. The macros are 8 x 0.150 =
+1.20 mm2. About 8,800 flops at 63.5 um2 with scan make 0.56 mm2, and the
+cells come to about 0.85 mm2, so the core is about 3.9 mm2, near 2.0 mm a
+side. Two macros and the spine make 2 x 784.5 + 400 = 1,969 um across, and
+four macro rows and two channels make 4 x 191.3 + 2 x 600 = 1,965 um
+down, which agrees.
+
+The pad ring stands 140 um inside the die edge (bond pad and seal ring) and
+is 180 um deep, so the die is the core plus 2 x (320 um + core ring), near
+2.7 mm. That leaves about 2,040 um of pad row a side, room for 22 pads of
+80 um with I/O fillers between supply pads.
+
+Spare-cell groups stand in the channels and the spine on a pitch of at most
+250 um, so every flop lies within 250 um of one, measured as Manhattan
+distance.
+
+Power grid
+----------
+
+A TopMetal1 and TopMetal2 core ring is fed from the 12 core supply pads.
+TopMetal1 and TopMetal2 stripes run over the channels and the spine, with
+Metal1 rails in the rows. Over the macros only Metal5 and TopMetal1 are used:
+Metal5 stripes cross the macros' upright Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``, including the short ``VDD!`` pins beside the pin
+edge), and TopMetal1 joins them to the ring. Signals route on Metal1 to
+Metal5. Decap cells fill all free row space before detailed routing, and
+plain fill takes the rest.
+
+The IR-drop limit is 2% of each rail at 1.25 times the power of the sustained
+learning workload, with all macros active. Drop is linear in current, so the
+limit at the workload's own power is 1.6%.
+
+Timing budgets
+--------------
+
+- Setup: the SRAM read (6.48 ns, 6.80 ns with the 5% derate) into a scan
+  capture flop at the macro pins (setup about 0.5 ns) leaves about 0.95 ns of
+  the 8.51 ns period after 0.255 ns of uncertainty. Every other path has a
+  full cycle with at most one 64-bit mux or one 12-bit add chain a stage.
+- Hold: the falling-edge bank input registers give every functional and BIST
+  input half a period, so no delay cells are planned there.
+- Event ports: 10 ns max and 2 ns min input delay to ``clk_io``, and 8 ns
+  output delay, which leaves 12 ns clock to output into 10 pF.
+- SPI: MOSI is launched by the host on the falling edge with 40 ns input
+  delay and sampled on the rising edge. MISO is launched on the rising edge
+  one bit ahead, because a falling-edge launch would leave 5 ns for a 45 ns
+  output delay.
+- Throughput: 117.5 MHz / 32 = 3.67 M learning walks a second, against a
+  required 3.65.
