@@ -1,0 +1,429 @@
+// Emerald-STDP core below the pads: ports, walk engine, weight memory and test.
+module emerald_core #(
+  parameter int LANES = 8
+) (
+  input  logic        clk_core_pad,
+  input  logic        clk_io_pad,
+  input  logic        spi_sclk_pad,
+  input  logic        test_clk,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [3:0]  scan_in,
+  input  logic        rst_core_pad_n,
+  input  logic        rst_io_pad_n,
+
+  input  logic [15:0] in_data,
+  input  logic        in_valid,
+  output logic        in_ready,
+  output logic [15:0] out_data,
+  output logic        out_valid,
+  input  logic        out_ready,
+
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        irq,
+  output logic [3:0]  scan_out
+);
+
+  localparam int STEPS = 128 / LANES;
+  localparam int STEP_BITS = $clog2(STEPS);
+
+  // CLOCKS AND RESETS
+  logic clk_core;
+  logic clk_io;
+  logic spi_sclk;
+  logic rst_core_n;
+  logic rst_io_n;
+  logic rst_io_core_n;
+  logic rst_core_io_n;
+  logic rst_spi_n;
+  logic walk_clk;
+  logic walk_clock_enable;
+
+  clock_reset u_clock_reset (
+    .clk_core_pad   (clk_core_pad),
+    .clk_io_pad     (clk_io_pad),
+    .spi_sclk_pad   (spi_sclk_pad),
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .rst_core_pad_n (rst_core_pad_n),
+    .rst_io_pad_n   (rst_io_pad_n),
+    .clk_core       (clk_core),
+    .clk_io         (clk_io),
+    .spi_sclk       (spi_sclk),
+    .rst_core_n     (rst_core_n),
+    .rst_io_n       (rst_io_n),
+    .rst_io_core_n  (rst_io_core_n),
+    .rst_core_io_n  (rst_core_io_n),
+    .rst_spi_n      (rst_spi_n)
+  );
+
+  // Walk datapath root gate, enabled from a flop in the scheduler.
+  clock_gate u_walk_gate (
+    .clk         (clk_core),
+    .enable      (walk_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  assign scan_out = '0;
+
+  // EVENT PORTS
+  logic        port_open;
+  logic        port_closed;
+  logic        pop;
+  logic [15:0] in_word;
+  logic        in_not_empty;
+  logic        push;
+  logic [15:0] out_word;
+  logic        out_full;
+  logic        out_empty;
+
+  event_in u_event_in (
+    .clk_io        (clk_io),
+    .clk_core      (clk_core),
+    .rst_io_n      (rst_io_n),
+    .rst_core_n    (rst_core_n),
+    .rst_io_core_n (rst_io_core_n),
+    .rst_core_io_n (rst_core_io_n),
+    .scan_en       (scan_en),
+    .in_data       (in_data),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .port_open     (port_open),
+    .port_closed   (port_closed),
+    .pop           (pop),
+    .data          (in_word),
+    .not_empty     (in_not_empty)
+  );
+
+  event_out u_event_out (
+    .clk_io        (clk_io),
+    .clk_core      (clk_core),
+    .rst_io_n      (rst_io_n),
+    .rst_core_n    (rst_core_n),
+    .rst_io_core_n (rst_io_core_n),
+    .rst_core_io_n (rst_core_io_n),
+    .scan_en       (scan_en),
+    .push          (push),
+    .data          (out_word),
+    .full          (out_full),
+    .empty         (out_empty),
+    .out_data      (out_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready)
+  );
+
+  // SPI AND REGISTERS
+  logic        request_toggle;
+  logic        request_write;
+  logic [6:0]  request_address;
+  logic [15:0] request_data;
+  logic [15:0] read_data;
+
+  logic        learn_enable;
+  logic        dump_view;
+  logic [11:0] threshold;
+  logic [7:0]  leak;
+  logic [7:0]  amplitude_plus;
+  logic [7:0]  amplitude_minus;
+  logic [2:0]  tau_plus;
+  logic [2:0]  tau_minus;
+  logic [15:0] tick_divider;
+  logic        mode_request;
+  logic [1:0]  mode_requested;
+  logic        bist_request;
+  logic [1:0]  mode;
+  logic        mode_busy;
+  logic        weights_valid;
+  logic        run_refused;
+  logic        bist_busy;
+  logic        bist_done;
+  logic [7:0]  now;
+  logic        spike_event;
+  logic        mode_done_event;
+  logic        bist_done_event;
+
+  spi_slave u_spi_slave (
+    .spi_sclk        (spi_sclk),
+    .spi_cs_n        (spi_cs_n),
+    .spi_mosi        (spi_mosi),
+    .spi_miso        (spi_miso),
+    .rst_spi_n       (rst_spi_n),
+    .test_mode       (test_mode),
+    .request_toggle  (request_toggle),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .read_data       (read_data)
+  );
+
+  logic [7:0]  bist_fail;
+
+  reg_file u_reg_file (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
+    .request_toggle  (request_toggle),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .read_data       (read_data),
+    .learn_enable    (learn_enable),
+    .dump_view       (dump_view),
+    .threshold       (threshold),
+    .leak            (leak),
+    .amplitude_plus  (amplitude_plus),
+    .amplitude_minus (amplitude_minus),
+    .tau_plus        (tau_plus),
+    .tau_minus       (tau_minus),
+    .tick_divider    (tick_divider),
+    .mode_request    (mode_request),
+    .mode_requested  (mode_requested),
+    .bist_request    (bist_request),
+    .mode            (mode),
+    .mode_busy       (mode_busy),
+    .weights_valid   (weights_valid),
+    .run_refused     (run_refused),
+    .bist_busy       (bist_busy),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail),
+    .now             (now),
+    .spike_event     (spike_event),
+    .mode_done_event (mode_done_event),
+    .bist_done_event (bist_done_event),
+    .irq             (irq)
+  );
+
+  // MEMORY BIST
+  logic             bist_start;
+  logic             bist_running;
+  logic             bist_finished;
+  logic             bist_enable;
+  logic             bist_memory_enable;
+  logic             bist_write;
+  logic             bist_read;
+  logic [8:0]       bist_address;
+  logic [63:0]      bist_data;
+  logic [7:0][63:0] bist_read_data;
+
+  mbist u_mbist (
+    .clk                (clk_core),
+    .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
+    .start              (bist_start),
+    .busy               (bist_running),
+    .done               (bist_finished),
+    .fail               (bist_fail),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_address       (bist_address),
+    .bist_data          (bist_data),
+    .bist_read_data     (bist_read_data)
+  );
+
+  // SCHEDULER
+  logic [7:0]               bank_access_next;
+  logic [7:0]               read_valid;
+  logic [8:0]               read_address;
+  logic [7:0]               write_valid;
+  logic [8:0]               write_address;
+  logic [63:0]              write_data;
+  logic [7:0][1:0]          patch_valid;
+  logic [7:0][1:0][8:0]     patch_address;
+  logic [7:0][1:0][2:0]     patch_lane;
+  logic [7:0][1:0][7:0]     patch_data;
+  logic [7:0][3:0]          queue_count;
+  logic [7:0][63:0]         merged_data;
+  logic [63:0]              transport_word;
+
+  logic [7:0]               lane_now;
+  logic [2:0]               lane_tau;
+  logic [11:0]              lane_leak_units;
+  logic [7:0]               lane_amplitude;
+  logic                     lane_learn;
+  logic                     lane_potentiate;
+  logic [11:0]              lane_threshold;
+  logic [LANES*8-1:0]       lane_new_weight;
+  logic [LANES-1:0]         lane_weight_changed;
+  logic [LANES-1:0]         lane_fire;
+  logic [LANES*12-1:0]      lane_new_membrane;
+
+  logic                     stamp_read_post;
+  logic [STEP_BITS-1:0]     stamp_read_step;
+  logic [LANES*8-1:0]       stamp_read_data;
+  logic                     stamp_write;
+  logic                     stamp_write_post;
+  logic [6:0]               stamp_write_index;
+  logic [7:0]               stamp_write_value;
+  logic                     sweep_check;
+  logic                     sweep_write;
+  logic                     sweep_post;
+  logic [3:0]               sweep_group;
+  logic [STEP_BITS-1:0]     membrane_read_step;
+  logic [LANES*12-1:0]      membrane_read_data;
+  logic                     membrane_write;
+  logic [STEP_BITS-1:0]     membrane_write_step;
+
+  scheduler #(.LANES(LANES)) u_scheduler (
+    .clk                 (clk_core),
+    .walk_clk            (walk_clk),
+    .rst_n               (rst_core_n),
+    .walk_clock_enable   (walk_clock_enable),
+    .learn_enable        (learn_enable),
+    .dump_view           (dump_view),
+    .threshold           (threshold),
+    .leak                (leak),
+    .amplitude_plus      (amplitude_plus),
+    .amplitude_minus     (amplitude_minus),
+    .tau_plus            (tau_plus),
+    .tau_minus           (tau_minus),
+    .tick_divider        (tick_divider),
+    .mode_request        (mode_request),
+    .mode_requested      (mode_requested),
+    .bist_request        (bist_request),
+    .mode                (mode),
+    .mode_busy           (mode_busy),
+    .weights_valid       (weights_valid),
+    .run_refused         (run_refused),
+    .bist_busy           (bist_busy),
+    .bist_done           (bist_done),
+    .now                 (now),
+    .spike_event         (spike_event),
+    .mode_done_event     (mode_done_event),
+    .bist_done_event     (bist_done_event),
+    .port_open           (port_open),
+    .port_closed         (port_closed),
+    .pop                 (pop),
+    .in_word             (in_word),
+    .in_not_empty        (in_not_empty),
+    .push                (push),
+    .out_word            (out_word),
+    .out_full            (out_full),
+    .out_empty           (out_empty),
+    .bist_start          (bist_start),
+    .bist_running        (bist_running),
+    .bist_finished       (bist_finished),
+    .bank_access_next    (bank_access_next),
+    .read_valid          (read_valid),
+    .read_address        (read_address),
+    .write_valid         (write_valid),
+    .write_address       (write_address),
+    .write_data          (write_data),
+    .patch_valid         (patch_valid),
+    .patch_address       (patch_address),
+    .patch_lane          (patch_lane),
+    .patch_data          (patch_data),
+    .queue_count         (queue_count),
+    .transport_word      (transport_word),
+    .lane_now            (lane_now),
+    .lane_tau            (lane_tau),
+    .lane_leak_units     (lane_leak_units),
+    .lane_amplitude      (lane_amplitude),
+    .lane_learn          (lane_learn),
+    .lane_potentiate     (lane_potentiate),
+    .lane_threshold      (lane_threshold),
+    .lane_new_weight     (lane_new_weight),
+    .lane_weight_changed (lane_weight_changed),
+    .lane_fire           (lane_fire),
+    .stamp_read_post     (stamp_read_post),
+    .stamp_read_step     (stamp_read_step),
+    .stamp_write         (stamp_write),
+    .stamp_write_post    (stamp_write_post),
+    .stamp_write_index   (stamp_write_index),
+    .stamp_write_value   (stamp_write_value),
+    .sweep_check         (sweep_check),
+    .sweep_write         (sweep_write),
+    .sweep_post          (sweep_post),
+    .sweep_group         (sweep_group),
+    .membrane_read_step  (membrane_read_step),
+    .membrane_write      (membrane_write),
+    .membrane_write_step (membrane_write_step)
+  );
+
+  // WEIGHT BANKS
+  // Banks 0 to 3 hold the row view, 4 to 7 the column view.
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    weight_bank u_bank (
+      .clk                (walk_clk),
+      .rst_n              (rst_core_n),
+      .scan_en            (scan_en),
+      .access_next        (bank_access_next[b]),
+      .read_valid         (read_valid[b]),
+      .read_address       (read_address),
+      .write_valid        (write_valid[b]),
+      .write_address      (write_address),
+      .write_data         (write_data),
+      .patch_valid        (patch_valid[b]),
+      .patch_address      (patch_address[b]),
+      .patch_lane         (patch_lane[b]),
+      .patch_data         (patch_data[b]),
+      .queue_count        (queue_count[b]),
+      .merged_data        (merged_data[b]),
+      .bist_enable        (bist_enable),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write         (bist_write),
+      .bist_read          (bist_read),
+      .bist_address       (bist_address),
+      .bist_data          (bist_data),
+      .bist_read_data     (bist_read_data[b])
+    );
+  end
+
+  // TRANSPORT (I3)
+  // Only the bank that was read holds a nonzero merged word.
+  always_comb begin
+    transport_word = '0;
+    for (int b = 0; b < 8; b++)
+      transport_word = transport_word | merged_data[b];
+  end
+
+  // LANES
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    lane u_lane (
+      .clk            (walk_clk),
+      .stamp          (stamp_read_data[8*l +: 8]),
+      .now            (lane_now),
+      .membrane       (membrane_read_data[12*l +: 12]),
+      .tau            (lane_tau),
+      .leak_units     (lane_leak_units),
+      .weight         (transport_word[8*(l % 8) +: 8]),
+      .amplitude      (lane_amplitude),
+      .learn          (lane_learn),
+      .potentiate     (lane_potentiate),
+      .threshold      (lane_threshold),
+      .new_weight     (lane_new_weight[8*l +: 8]),
+      .weight_changed (lane_weight_changed[l]),
+      .new_membrane   (lane_new_membrane[12*l +: 12]),
+      .fire           (lane_fire[l])
+    );
+  end
+
+  // NEURON STATE
+  neuron_state #(.LANES(LANES)) u_neuron_state (
+    .clk                 (walk_clk),
+    .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
+    .stamp_read_post     (stamp_read_post),
+    .stamp_read_step     (stamp_read_step),
+    .stamp_read_data     (stamp_read_data),
+    .stamp_write         (stamp_write),
+    .stamp_write_post    (stamp_write_post),
+    .stamp_write_index   (stamp_write_index),
+    .stamp_write_value   (stamp_write_value),
+    .sweep_check         (sweep_check),
+    .sweep_write         (sweep_write),
+    .sweep_post          (sweep_post),
+    .sweep_group         (sweep_group),
+    .now                 (now),
+    .membrane_read_step  (membrane_read_step),
+    .membrane_read_data  (membrane_read_data),
+    .membrane_write      (membrane_write),
+    .membrane_write_step (membrane_write_step),
+    .membrane_write_data (lane_new_membrane)
+  );
+
+endmodule

@@ -1,0 +1,226 @@
+// SPI-visible registers, interrupt status and the request handshake from the SPI clock.
+module reg_file (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        request_toggle,
+  input  logic        request_write,
+  input  logic [6:0]  request_address,
+  input  logic [15:0] request_data,
+  output logic [15:0] read_data,
+
+  output logic        learn_enable,
+  output logic        dump_view,
+  output logic [11:0] threshold,
+  output logic [7:0]  leak,
+  output logic [7:0]  amplitude_plus,
+  output logic [7:0]  amplitude_minus,
+  output logic [2:0]  tau_plus,
+  output logic [2:0]  tau_minus,
+  output logic [15:0] tick_divider,
+  output logic        mode_request,
+  output logic [1:0]  mode_requested,
+  output logic        bist_request,
+
+  input  logic [1:0]  mode,
+  input  logic        mode_busy,
+  input  logic        weights_valid,
+  input  logic        run_refused,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic [7:0]  bist_fail,
+  input  logic [7:0]  now,
+
+  input  logic        spike_event,
+  input  logic        mode_done_event,
+  input  logic        bist_done_event,
+  output logic        irq
+);
+
+  localparam logic [6:0] ADDRESS_ID = 7'h00;
+  localparam logic [6:0] ADDRESS_CONTROL = 7'h01;
+  localparam logic [6:0] ADDRESS_COMMAND = 7'h02;
+  localparam logic [6:0] ADDRESS_STATUS = 7'h03;
+  localparam logic [6:0] ADDRESS_IRQ_STATUS = 7'h04;
+  localparam logic [6:0] ADDRESS_IRQ_MASK = 7'h05;
+  localparam logic [6:0] ADDRESS_THRESHOLD = 7'h06;
+  localparam logic [6:0] ADDRESS_LEAK = 7'h07;
+  localparam logic [6:0] ADDRESS_AMPLITUDE = 7'h08;
+  localparam logic [6:0] ADDRESS_TAU = 7'h09;
+  localparam logic [6:0] ADDRESS_TICK_DIV = 7'h0A;
+  localparam logic [6:0] ADDRESS_NOW = 7'h0B;
+  localparam logic [6:0] ADDRESS_BIST_RESULT = 7'h0C;
+
+  logic        toggle_sync;
+  logic        write_sync;
+  logic [6:0]  address_sync;
+  logic [15:0] data_sync;
+
+  logic        toggle_seen;
+  logic [1:0]  arm_count;
+  logic        request_edge;
+  logic        request;
+  logic [2:0]  event_bits;
+  logic        clock_enable;
+  logic        register_clk;
+
+  logic [1:0]  control_mode;
+  logic [2:0]  irq_status;
+  logic [2:0]  irq_mask;
+  logic [2:0]  irq_status_next;
+  logic [2:0]  irq_mask_next;
+  logic        write_request;
+  logic [15:0] register_value;
+
+  // REQUEST SYNCHRONIZERS
+  sync_cell #(.STAGES(2)) u_sync_toggle (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request_toggle),
+    .q     (toggle_sync)
+  );
+
+  sync_cell #(.STAGES(2)) u_sync_write (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request_write),
+    .q     (write_sync)
+  );
+
+  for (genvar b = 0; b < 7; b++) begin : g_sync_address
+    sync_cell #(.STAGES(2)) u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (request_address[b]),
+      .q     (address_sync[b])
+    );
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_sync_data
+    sync_cell #(.STAGES(2)) u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (request_data[b]),
+      .q     (data_sync[b])
+    );
+  end
+
+  // REQUEST EDGE
+  // The held fields change on the same SPI edge as the toggle, so they are
+  // used one core cycle after the toggle edge is seen. The detector is armed
+  // only once the synchronizer has settled after reset.
+  assign request_edge = (arm_count == 2'd3) && (toggle_sync != toggle_seen);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_seen <= 1'b0;
+      arm_count <= '0;
+      request <= 1'b0;
+      event_bits <= '0;
+      clock_enable <= 1'b0;
+    end else begin
+      toggle_seen <= toggle_sync;
+      if (arm_count != 2'd3)
+        arm_count <= arm_count + 2'd1;
+      request <= request_edge;
+      event_bits <= {mode_done_event, bist_done_event, spike_event};
+      clock_enable <= request_edge | spike_event | mode_done_event | bist_done_event;
+    end
+  end
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  // REQUESTS TO THE SCHEDULER
+  assign write_request = request & write_sync;
+  assign mode_request = write_request && address_sync == ADDRESS_CONTROL && data_sync[1:0] != control_mode;
+  assign mode_requested = data_sync[1:0];
+  assign bist_request = write_request && address_sync == ADDRESS_COMMAND && data_sync[0];
+
+  // READ VALUE
+  always_comb begin
+    register_value = '0;
+    case (address_sync)
+      ADDRESS_ID:          register_value = 16'hE511;
+      ADDRESS_CONTROL:     register_value = {12'd0, dump_view, learn_enable, control_mode};
+      ADDRESS_STATUS:      register_value = {8'd0, |bist_fail, bist_done, bist_busy, run_refused, weights_valid, mode_busy, mode};
+      ADDRESS_IRQ_STATUS:  register_value = {13'd0, irq_status};
+      ADDRESS_IRQ_MASK:    register_value = {13'd0, irq_mask};
+      ADDRESS_THRESHOLD:   register_value = {4'd0, threshold};
+      ADDRESS_LEAK:        register_value = {8'd0, leak};
+      ADDRESS_AMPLITUDE:   register_value = {amplitude_minus, amplitude_plus};
+      ADDRESS_TAU:         register_value = {9'd0, tau_minus, 1'b0, tau_plus};
+      ADDRESS_TICK_DIV:    register_value = tick_divider;
+      ADDRESS_NOW:         register_value = {8'd0, now};
+      ADDRESS_BIST_RESULT: register_value = {8'd0, bist_fail};
+      default:             register_value = '0;
+    endcase
+  end
+
+  // INTERRUPTS
+  // An event in the cycle of a clearing write leaves its bit set.
+  always_comb begin
+    irq_status_next = irq_status;
+    irq_mask_next = irq_mask;
+    if (write_request && address_sync == ADDRESS_IRQ_STATUS)
+      irq_status_next = irq_status & ~data_sync[2:0];
+    if (write_request && address_sync == ADDRESS_IRQ_MASK)
+      irq_mask_next = data_sync[2:0];
+    irq_status_next = irq_status_next | event_bits;
+  end
+
+  // REGISTERS
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+      control_mode <= '0;
+      learn_enable <= 1'b0;
+      dump_view <= 1'b0;
+      irq_status <= '0;
+      irq_mask <= '0;
+      irq <= 1'b0;
+      threshold <= 12'h800;
+      leak <= '0;
+      amplitude_plus <= 8'h10;
+      amplitude_minus <= 8'h10;
+      tau_plus <= 3'd4;
+      tau_minus <= 3'd4;
+      tick_divider <= 16'h00FF;
+    end else begin
+      irq_status <= irq_status_next;
+      irq_mask <= irq_mask_next;
+      irq <= |(irq_status_next & irq_mask_next);
+
+      if (request && !write_sync)
+        read_data <= register_value;
+
+      if (write_request) begin
+        case (address_sync)
+          ADDRESS_CONTROL: begin
+            control_mode <= data_sync[1:0];
+            learn_enable <= data_sync[2];
+            dump_view <= data_sync[3];
+          end
+          ADDRESS_THRESHOLD: threshold <= data_sync[11:0];
+          ADDRESS_LEAK:      leak <= data_sync[7:0];
+          ADDRESS_AMPLITUDE: begin
+            amplitude_plus <= data_sync[7:0];
+            amplitude_minus <= data_sync[15:8];
+          end
+          ADDRESS_TAU: begin
+            tau_plus <= data_sync[2:0];
+            tau_minus <= data_sync[6:4];
+          end
+          ADDRESS_TICK_DIV:  tick_divider <= data_sync[15:0];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,352 @@
+// One weight macro with its input registers, read capture, patch queue and merge.
+module weight_bank (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic            access_next,          // read or write-back issued here next cycle
+
+  input  logic            read_valid,           // I0
+  input  logic [8:0]      read_address,
+  input  logic            write_valid,          // I7
+  input  logic [8:0]      write_address,
+  input  logic [63:0]     write_data,
+
+  input  logic [1:0]      patch_valid,          // I6
+  input  logic [1:0][8:0] patch_address,
+  input  logic [1:0][2:0] patch_lane,
+  input  logic [1:0][7:0] patch_data,
+  output logic [3:0]      queue_count,
+
+  output logic [63:0]     merged_data,          // I2 result, zero unless a read
+
+  input  logic            bist_enable,
+  input  logic            bist_memory_enable,
+  input  logic            bist_write,
+  input  logic            bist_read,
+  input  logic [8:0]      bist_address,
+  input  logic [63:0]     bist_data,
+  output logic [63:0]     bist_read_data
+);
+
+  localparam int SLOTS = 12;
+
+  logic                  bank_clk;
+  logic                  clock_enable;
+
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0][8:0] slot_address;
+  logic [SLOTS-1:0][2:0] slot_lane;
+  logic [SLOTS-1:0][7:0] slot_data;
+
+  logic                  last_valid;
+  logic [8:0]            last_address;
+  logic [2:0]            last_lane;
+  logic [7:0]            last_data;
+
+  logic                  macro_memory_enable;
+  logic                  macro_write_enable;
+  logic                  macro_read_enable;
+  logic [8:0]            macro_address;
+  logic [63:0]           macro_write_data;
+  logic [7:0]            macro_byte_mask;
+  logic                  macro_bist_enable;
+  logic                  macro_bist_memory_enable;
+  logic                  macro_bist_write;
+  logic                  macro_bist_read;
+  logic [63:0]           macro_read_data;
+  logic [63:0]           macro_bit_mask;
+
+  logic                  bist_enable_stage;
+  logic                  bist_guard;
+  logic                  functional_quiet;
+
+  logic                  queue_nonempty;
+  logic [SLOTS-1:0]      head;
+  logic [8:0]            head_address;
+  logic [2:0]            head_lane;
+  logic [7:0]            head_data;
+
+  logic                  use_write;
+  logic                  use_read;
+  logic                  use_patch;
+
+  logic                  read_i1;
+  logic                  read_i2;
+  logic [8:0]            read_address_i1;
+  logic [8:0]            read_address_i2;
+  logic [63:0]           capture;
+  logic                  merged_valid;
+  logic [63:0]           merged_next;
+
+  logic [SLOTS-1:0]      match0;
+  logic [SLOTS-1:0]      match1;
+  logic [SLOTS-1:0]      allocate0;
+  logic [SLOTS-1:0]      allocate1;
+  logic [SLOTS-1:0]      retire;
+  logic [SLOTS-1:0]      slot_valid_next;
+  logic                  need0;
+  logic                  need1;
+
+  // BANK CLOCK
+  assign queue_nonempty = |slot_valid;
+
+  assign clock_enable = access_next | read_valid | write_valid | (|patch_valid) | queue_nonempty
+                      | macro_memory_enable | macro_bist_memory_enable | read_i1 | read_i2
+                      | merged_valid | last_valid | bist_enable | bist_enable_stage | macro_bist_enable;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  // QUEUE HEAD
+  always_comb begin
+    head = '0;
+    head_address = '0;
+    head_lane = '0;
+    head_data = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_valid[s]) begin
+        head = '0;
+        head[s] = 1'b1;
+        head_address = slot_address[s];
+        head_lane = slot_lane[s];
+        head_data = slot_data[s];
+      end
+    end
+  end
+
+  // PORT CHOICE
+  // No access on the macro edges on either side of an A_BIST_EN change.
+  assign bist_guard = (bist_enable != bist_enable_stage) | (bist_enable_stage != macro_bist_enable);
+  assign functional_quiet = bist_guard | bist_enable | bist_enable_stage;
+
+  assign use_write = write_valid & ~functional_quiet;
+  assign use_read = read_valid & ~write_valid & ~functional_quiet;
+  assign use_patch = queue_nonempty & ~write_valid & ~read_valid & ~functional_quiet;
+
+  // INPUT REGISTERS
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_enable_stage <= 1'b0;
+    else
+      bist_enable_stage <= bist_enable;
+  end
+
+  always_ff @(negedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_memory_enable <= 1'b0;
+      macro_write_enable <= 1'b0;
+      macro_read_enable <= 1'b0;
+      macro_bist_enable <= 1'b0;
+      macro_bist_memory_enable <= 1'b0;
+      macro_bist_write <= 1'b0;
+      macro_bist_read <= 1'b0;
+    end else begin
+      macro_memory_enable <= use_write | use_read | use_patch;
+      macro_write_enable <= use_write | use_patch;
+      macro_read_enable <= use_read;
+      macro_bist_enable <= bist_enable_stage;
+      macro_bist_memory_enable <= bist_memory_enable & ~bist_guard;
+      macro_bist_write <= bist_write;
+      macro_bist_read <= bist_read;
+    end
+  end
+
+  always_ff @(negedge bank_clk) begin
+    if (bist_memory_enable)
+      macro_address <= bist_address;
+    else if (write_valid)
+      macro_address <= write_address;
+    else if (read_valid)
+      macro_address <= read_address;
+    else
+      macro_address <= head_address;
+
+    if (bist_memory_enable)
+      macro_write_data <= bist_data;
+    else if (write_valid)
+      macro_write_data <= write_data;
+    else
+      macro_write_data <= {8{head_data}};
+
+    if (write_valid)
+      macro_byte_mask <= 8'hFF;
+    else
+      macro_byte_mask <= 8'(1) << head_lane;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_mask
+    assign macro_bit_mask[8*b +: 8] = {8{macro_byte_mask[b]}};
+  end
+
+  // MACRO
+  // The shared address and data registers feed both ports; A_BIST_EN picks.
+  sram_512x64 u_sram (
+    .clk                (bank_clk),
+    .memory_enable      (macro_memory_enable),
+    .write_enable       (macro_write_enable),
+    .read_enable        (macro_read_enable),
+    .address            (macro_address),
+    .write_data         (macro_write_data),
+    .bit_mask           (macro_bit_mask),
+    .read_data          (macro_read_data),
+    .bist_enable        (macro_bist_enable),
+    .bist_memory_enable (macro_bist_memory_enable),
+    .bist_write_enable  (macro_bist_write),
+    .bist_read_enable   (macro_bist_read),
+    .bist_address       (macro_address),
+    .bist_write_data    (macro_write_data)
+  );
+
+  // READ CAPTURE
+  always_ff @(posedge bank_clk)
+    capture <= macro_read_data;
+
+  assign bist_read_data = capture;
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_i1 <= 1'b0;
+      read_i2 <= 1'b0;
+    end else begin
+      read_i1 <= use_read;
+      read_i2 <= read_i1;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    read_address_i1 <= read_address;
+    read_address_i2 <= read_address_i1;
+  end
+
+  // MERGE
+  // The patch written last is still merged for one cycle, because a read
+  // sampled on the edge before that write returns the old byte.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      merged_next[8*b +: 8] = capture[8*b +: 8];
+      if (last_valid && last_address == read_address_i2 && last_lane == 3'(b))
+        merged_next[8*b +: 8] = last_data;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_valid[s] && slot_address[s] == read_address_i2 && slot_lane[s] == 3'(b))
+          merged_next[8*b +: 8] = slot_data[s];
+      end
+    end
+  end
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merged_valid <= 1'b0;
+      merged_data <= '0;
+    end else begin
+      merged_valid <= read_i2;
+      merged_data <= read_i2 ? merged_next : '0;
+    end
+  end
+
+  // LAST WRITTEN PATCH
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n)
+      last_valid <= 1'b0;
+    else
+      last_valid <= use_patch;
+  end
+
+  always_ff @(posedge bank_clk) begin
+    if (use_patch) begin
+      last_address <= head_address;
+      last_lane <= head_lane;
+      last_data <= head_data;
+    end
+  end
+
+  // PATCH QUEUE
+  // A patch to a byte already queued replaces it in place, so a slot holds
+  // the newest value of its byte and the order of slots does not matter.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      match0[s] = slot_valid[s] & patch_valid[0] & (slot_address[s] == patch_address[0]) & (slot_lane[s] == patch_lane[0]);
+      match1[s] = slot_valid[s] & patch_valid[1] & (slot_address[s] == patch_address[1]) & (slot_lane[s] == patch_lane[1]);
+      retire[s] = slot_valid[s] & use_write & (slot_address[s] == write_address);
+    end
+  end
+
+  assign need0 = patch_valid[0] & ~(|match0);
+  assign need1 = patch_valid[1] & ~(|match1);
+
+  always_comb begin
+    logic found0;
+    logic found1;
+    found0 = 1'b0;
+    found1 = 1'b0;
+    allocate0 = '0;
+    allocate1 = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!slot_valid[s]) begin
+        if (need0 && !found0) begin
+          allocate0[s] = 1'b1;
+          found0 = 1'b1;
+        end else if (need1 && !found1) begin
+          allocate1[s] = 1'b1;
+          found1 = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (match0[s] | allocate0[s] | match1[s] | allocate1[s])
+        slot_valid_next[s] = 1'b1;
+      else if (retire[s] | (use_patch & head[s]))
+        slot_valid_next[s] = 1'b0;
+      else
+        slot_valid_next[s] = slot_valid[s];
+    end
+  end
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      queue_count <= '0;
+    end else begin
+      slot_valid <= slot_valid_next;
+      queue_count <= 4'($countones(slot_valid_next));
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (allocate0[s]) begin
+        slot_address[s] <= patch_address[0];
+        slot_lane[s] <= patch_lane[0];
+      end else if (allocate1[s]) begin
+        slot_address[s] <= patch_address[1];
+        slot_lane[s] <= patch_lane[1];
+      end
+
+      if (match0[s] | allocate0[s])
+        slot_data[s] <= patch_data[0];
+      else if (match1[s] | allocate1[s])
+        slot_data[s] <= patch_data[1];
+    end
+  end
+
+  // CHECKS
+  no_read_with_write : assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_valid && write_valid));
+
+  no_access_after_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
+    (macro_memory_enable || macro_bist_memory_enable) |-> $stable(macro_bist_enable));
+
+  no_access_before_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
+    (macro_memory_enable || macro_bist_memory_enable) |=> $stable(macro_bist_enable));
+
+  no_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !(need0 && $countones(allocate0) == 0) && !(need1 && $countones(allocate1) == 0));
+
+endmodule
