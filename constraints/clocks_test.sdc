@@ -1,0 +1,4 @@
+# TEST CLOCK
+create_clock -name test_clk -period 50.0 [get_ports test_clk]
+set_clock_uncertainty -setup 1.5 [get_clocks test_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks test_clk]

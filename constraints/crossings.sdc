@@ -1,0 +1,25 @@
+# CLOCK CROSSINGS
+# Every crossing between the pad clocks is a synchronizer, a Gray-coded FIFO
+# pointer, or held data qualified by a synchronized toggle. Each is bounded
+# to less than the core period so that no bit of a pointer or held word
+# settles a whole capture cycle after another, and none has a hold check.
+
+# Input FIFO words and write pointer, output FIFO read pointer, reset copy
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_io] -to [get_clocks clk_core]
+# Asynchronous capture, no hold relation
+set_false_path -hold -from [get_clocks clk_io] -to [get_clocks clk_core]
+
+# Output FIFO words and write pointer, input FIFO read pointer, reset copy
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_io]
+# Asynchronous capture, no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_io]
+
+# SPI request toggle with its held address and data
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk_core]
+# Asynchronous capture, no hold relation
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
+
+# Held read word and request reset into the SPI frame logic
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sclk]
+# Asynchronous capture, no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]

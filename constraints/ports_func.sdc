@@ -1,0 +1,31 @@
+source /opt/signoff/sdc.tcl
+
+# EVENT PORTS
+set event_clock [at_mean_arrival clk_io]
+set_input_delay {*}$event_clock -max 10.0 [get_ports {in_data* in_valid out_ready}]
+set_input_delay {*}$event_clock -min 2.0 [get_ports {in_data* in_valid out_ready}]
+set_output_delay {*}$event_clock -max 8.0 [get_ports {out_data* out_valid in_ready}]
+set_output_delay {*}$event_clock -min 0.0 [get_ports {out_data* out_valid in_ready}]
+
+# SPI
+# The host changes MOSI on the falling edge and we sample it on the rising
+# edge. MISO is launched on the rising edge, one bit ahead of its sample.
+set spi_clock [at_mean_arrival spi_sclk]
+set_input_delay {*}$spi_clock -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay {*}$spi_clock -max 45.0 [get_ports spi_miso]
+set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+
+# INTERRUPT
+# irq is a level that the host samples at any time, so it has no board clock.
+# Its delay from the status register is bounded instead.
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
+# A level output has no hold requirement at the board.
+set_false_path -hold -to [get_ports irq]
+
+# RESETS
+# Both resets are asynchronous to every clock and enter through reset
+# synchronizers, so only their delay to the synchronizers is bounded.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_io_n}]
+# Reset release is resolved by the synchronizer, not by removal timing.
+set_false_path -hold -from [get_ports {rst_core_n rst_io_n}]
