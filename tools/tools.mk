@@ -1,0 +1,68 @@
+# TOOLS
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+TOOL_THREADS ?= 4
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+            $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+BUILD_DIR ?= build
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+
+.PHONY: synth equiv equiv-placed FORCE
+FORCE:
+
+# SYNTHESIS
+# The netlist follows the content of its inputs, not their dates, so a fresh
+# checkout or a rewritten but unchanged file does not start a new run.
+SYNTH_DIR = $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/emerald_chip.v
+SYNTH_CLOCK_GATING ?= 0
+SYNTH_INPUTS = $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl
+
+synth: $(SYNTH_DIR)/READY
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	mkdir -p $(@D)
+	{ sha256sum $(SYNTH_INPUTS); echo "clock_gating $(SYNTH_CLOCK_GATING)"; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/READY
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) $(SYNTH_CLOCK_GATING) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+$(SYNTH_DIR)/READY: $(SYNTH_NETLIST)
+	echo $(abspath $(SYNTH_NETLIST)) > $@
+
+# EQUIVALENCE
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so each job runs in the resolved build folder with its inputs in in/.
+EQUIV_REF_FLAGS = --top emerald_chip $(addprefix --lib ,$(SLOW_LIBS))
+
+define equiv_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(GATESYN) ref $(EQUIV_REF_FLAGS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES)
+	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	sed -e 's|@KIT@|$(KIT_REF)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' $(3) > $(1)/job.yaml
+endef
+
+equiv: $(SYNTH_DIR)/READY
+	$(call equiv_job,$(BUILD_DIR)/equiv/synth,,tools/eqcheck/synth.yaml)
+	cp $(SYNTH_NETLIST) $(BUILD_DIR)/equiv/synth/in/net.v
+	cd $$(cd $(BUILD_DIR)/equiv/synth && pwd -P) && $(EQCHECK) --config job.yaml
+
+# The placed netlist carries the scan chains, so scan_en is held at 0 and the
+# scan outputs are taken off both sides.
+PLACED_NETLIST ?= $(BUILD_DIR)/flow/emerald_chip_placed.v
+
+equiv-placed: $(SYNTH_DIR)/READY
+	$(call equiv_job,$(BUILD_DIR)/equiv/placed,--remove-port scan_out,tools/eqcheck/placed.yaml)
+	tclsh tools/eqcheck/drop_ports.tcl scan_out < $(PLACED_NETLIST) > $(BUILD_DIR)/equiv/placed/in/net.v
+	cd $$(cd $(BUILD_DIR)/equiv/placed && pwd -P) && $(EQCHECK) --config job.yaml
