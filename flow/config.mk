@@ -1,0 +1,87 @@
+# DESIGN
+export DESIGN_NAME     = emerald_chip
+export DESIGN_NICKNAME = emerald
+export PLATFORM        = ihp-sg13g2
+
+FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# LIBRARIES
+# Slow and fast views of the cells, pads and bank macros, so that the
+# resizer sees setup and hold at their own corners.
+export BANK_MACRO      = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                         $(PLATFORM_DIR)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                         $(PLATFORM_DIR)/lib/$(BANK_MACRO)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                         $(PLATFORM_DIR)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib
+
+# Pads are instantiated in the netlist and never used as buffers. The
+# platform adds its own list to this one.
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# FLOORPLAN
+# The outline follows from the cell area with scan flops and the macro area
+# at 52% utilization. PLACED_CELL_AREA is the cell area of the last placed
+# design (um2, scan, repair and spare cells included), and is fixed at RTL
+# freeze. With 0 the netlist's area with scan flops stands in.
+export CORE_UTIL_TARGET    = 0.52
+export CORE_UTIL_TOLERANCE = 1.0
+export PLACED_CELL_AREA   ?= 1172872
+export SPINE_MIN_WIDTH    = 300
+export CHANNEL_MIN_HEIGHT = 450
+export CORE_TO_PAD_GAP    = 40
+export MACRO_KEEPOUT      = 10
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
+export MAKE_TRACKS        = $(FLOW_SCRIPTS)tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_SCRIPTS)routing_layers.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export REMOVE_ABC_BUFFERS = 1
+
+# POWER GRID
+export PDN_TCL                = $(FLOW_SCRIPTS)pdn.tcl
+export PDN_RING_WIDTH         = 10.0
+export PDN_STRIPE_WIDTH       = 4.0
+export PDN_STRIPE_PITCH       = 75.6
+export PDN_MACRO_STRIPE_WIDTH = 2.0
+export PDN_MACRO_STRIPE_PITCH = 30.0
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.55
+export DONT_BUFFER_PORTS             = 1
+export GPL_TIMING_DRIVEN             = 0
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)pin_registers.tcl
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)spares.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)place_repair.tcl
+export SCAN_CHAINS                   = 4
+export SCAN_CLOCK                    = test_clk
+export SPARE_PITCH                   = 240
+export SPARE_REACH                   = 240
+export TNS_END_PERCENT               = 100
+
+# CLOCK TREE
+# The cells' fanout limit of 8 binds the tree as well. Timing is repaired
+# after the tree in POST_CTS_TCL, once the port budgets follow it.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)clock_roots.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE       = 8
+
+# REPAIR
+# The SRAM inputs need extra hold margin at the slow corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING AND FILL
+# Decap goes in before detailed routing, so the filler list holds fill only.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)decap.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,254 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+
+# FIRST PLACEMENT
+# Every chip port sits on a pad, so the flow skips its placement without
+# I/Os. The chains are stitched by location, so the cells are placed once here.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && ![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  global_placement -skip_io -density [place_density_with_lb_addon]
+}
+
+# PAD NETS
+# Core side of the scan_en, scan_in and scan_out pads, found from the chip ports.
+proc pad_core_iterm {port pin} {
+  set block [ord::get_db_block]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set core_side [[$iterm getInst] findITerm $pin]
+    if {$core_side ne "NULL"} {
+      return $core_side
+    }
+  }
+  utl::error FLW 920 "No $pin pin on the pad of $port."
+}
+set scan_en_net [[pad_core_iterm scan_en p2c] getNet]
+
+# DOMAINS
+# A flop belongs to the functional clock that reaches it. The test clock
+# reaches every flop through the root muxes and is left out. Domains are
+# ranked by size, so the chains run through the largest first.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_sdfrbpq?_[12]$} [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set domain [dict create]
+set falling [dict create]
+set domain_size [dict create]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  if {$clock_name eq $::env(SCAN_CLOCK)} {
+    continue
+  }
+  foreach edge {rise fall} {
+    foreach cell [all_registers -${edge}_clock $clock -cells -edge_triggered] {
+      set inst [sta::sta_to_db_inst $cell]
+      dict set domain $inst $clock_name
+      dict incr domain_size $clock_name
+      if {$edge eq "fall"} {
+        dict set falling $inst 1
+      }
+    }
+  }
+}
+set domain_rank [lmap {name size} [lsort -stride 2 -index 1 -integer -decreasing $domain_size] {set name}]
+lappend domain_rank none
+foreach inst $flops {
+  if {![dict exists $domain $inst]} {
+    dict set domain $inst none
+  }
+}
+puts "Scan domains: [lmap name $domain_rank {list $name [llength [lsearch -all [dict values $domain] $name]]}]"
+
+# SPATIAL ORDER
+# Cells are ordered in bands 60 um tall, west to east and back, so that
+# neighbours in a chain are neighbours on the die. lsort is stable, so the
+# sort by band keeps the order along each band.
+proc snake_order {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {$y / 60000}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
+}
+
+set head_flops {}
+set body_flops {}
+foreach inst $flops {
+  if {[dict exists $falling $inst]} {
+    lappend head_flops $inst
+  }
+}
+foreach name $domain_rank {
+  set members {}
+  foreach inst $flops {
+    if {![dict exists $falling $inst] && [dict get $domain $inst] eq $name} {
+      lappend members $inst
+    }
+  }
+  lappend body_flops {*}[snake_order $members]
+}
+set head_flops [snake_order $head_flops]
+
+# CHAINS
+# Every chain gets an equal share of the falling-edge flops at its head and
+# is filled up from the rising-edge list, so the lengths differ by one flop
+# at most.
+set total [llength $flops]
+set chains {}
+set head_start 0
+set body_start 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set length [expr {($total * ($k + 1)) / $chain_count - ($total * $k) / $chain_count}]
+  set head_end [expr {([llength $head_flops] * ($k + 1)) / $chain_count}]
+  set heads [lrange $head_flops $head_start [expr {$head_end - 1}]]
+  set body_end [expr {$body_start + $length - [llength $heads]}]
+  set chain [concat $heads [lrange $body_flops $body_start [expr {$body_end - 1}]]]
+  set head_start $head_end
+  set body_start $body_end
+
+  # A chain must not end on a synchronizer's first stage, whose input comes
+  # from another domain: such a flop is moved back from the tail.
+  for {set tail [expr {[llength $chain] - 1}]} {$tail > 0} {incr tail -1} {
+    set inst [lindex $chain $tail]
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $domain [$driver getInst]] ||
+        [dict get $domain [$driver getInst]] eq [dict get $domain $inst]} {
+      break
+    }
+  }
+  set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+  lappend chains $chain
+}
+
+# STITCH
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_[string tolower $pin]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set lockups 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set chain [lindex $chains $k]
+  set previous [pad_core_iterm "scan_in\[$k\]" p2c]
+  set previous_net [$previous getNet]
+  if {$previous_net eq "NULL"} {
+    set previous_net [odb::dbNet_create $block "scan_in_$k\_core"]
+    $previous connect $previous_net
+  }
+  set previous_domain ""
+  set previous_inst ""
+  foreach inst $chain {
+    set this_domain [dict get $domain $inst]
+
+    # A lockup latch, open while the launching clock is low, holds the bit
+    # for half a cycle where the chain passes into another domain's tree.
+    if {$previous_domain ne "" && $this_domain ne $previous_domain} {
+      set name "scan_lockup_${k}_$lockups"
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+      set tie_net [odb::dbNet_create $block "${name}_reset_b"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      set previous_net [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm Q] connect $previous_net
+      lassign [$previous_inst getLocation] x y
+      foreach cell [list $latch $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      incr lockups
+    }
+
+    [$inst findITerm SCD] connect $previous_net
+    set previous_net [output_net $inst Q]
+    set previous_domain $this_domain
+    set previous_inst $inst
+  }
+
+  # The scan_out pad leaves its tie cell for the chain's last flop.
+  set scan_out [pad_core_iterm "scan_out\[$k\]" c2p]
+  set tied_net [$scan_out getNet]
+  $scan_out disconnect
+  if {$tied_net ne "NULL" && [llength [$tied_net getITerms]] == 1} {
+    set tie [[lindex [$tied_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tied_net
+  }
+  $scan_out connect $previous_net
+  puts "Scan chain $k: [llength $chain] flops, head [[lindex $chain 0] getName], tail [[lindex $chain end] getName]"
+}
+puts "Scan stitch: $total flops in $chain_count chains, [llength $head_flops] falling-edge heads, $lockups lockup latches"
+
+# SCAN ENABLE TREE
+# Clusters of at most eight neighbouring loads, level by level, until the pad
+# drives eight or fewer.
+set loads {}
+foreach iterm [$scan_en_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set buffer_count 0
+set level 0
+while {[llength $loads] > 8} {
+  set buffer_master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+  set order [snake_order [lmap iterm $loads {$iterm getInst}]]
+  set by_inst [dict create]
+  foreach iterm $loads {
+    dict lappend by_inst [$iterm getInst] $iterm
+  }
+  set ordered_loads {}
+  set seen [dict create]
+  foreach inst $order {
+    if {![dict exists $seen $inst]} {
+      dict set seen $inst 1
+      lappend ordered_loads {*}[dict get $by_inst $inst]
+    }
+  }
+
+  set next_loads {}
+  for {set i 0} {$i < [llength $ordered_loads]} {incr i 8} {
+    set group [lrange $ordered_loads $i [expr {$i + 7}]]
+    set name "scan_en_buffer_${level}_[expr {$i / 8}]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_x"]
+    [$buffer findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $scan_en_net
+    lappend next_loads [$buffer findITerm A]
+    incr buffer_count
+  }
+  set loads $next_loads
+  incr level
+}
+puts "Scan enable tree: $buffer_count buffers in $level levels"

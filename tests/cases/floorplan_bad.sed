@@ -1,0 +1,5 @@
+# First bank of orientation N turned to S, its pins away from its channel
+0,/RM_IHPSG13_1P_512x64_c2_bm_bist + [A-Z]* ( [0-9]* [0-9]* ) N ;/ s/\(RM_IHPSG13_1P_512x64_c2_bm_bist + [A-Z]* ( [0-9]* [0-9]* )\) N ;/\1 S ;/
+
+# First scan link cut
+0,/ SCD )/ s/ ( [^()]* SCD )//
