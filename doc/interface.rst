@@ -94,9 +94,13 @@ word moves at an edge where valid and ready are both high. ``out_data`` and
 host may hold ``in_valid`` high for any time; the chip may keep ``in_ready``
 low for any time. The input FIFO and the output FIFO hold 16 words each.
 
-``in_ready`` is low while either reset is asserted, while the chip is not
+``in_ready`` and ``out_valid`` fall as ``rst_io_n`` falls, and within three
+``clk_io`` edges of a fall of ``rst_core_n``, whose copy reaches the
+``clk_io`` side through a synchronizer. They stay low until both sides of the
+FIFO are out of reset. A word that moves in that window of three edges is
+lost with the rest of the FIFO. ``in_ready`` is also low while the chip is not
 taking words in its mode, and from a mode request until the new mode is
-active (see Modes). ``out_valid`` is low while either reset is asserted.
+active (see Modes).
 
 Input words in run mode:
 
@@ -397,7 +401,8 @@ synchronizer in their own clock.
      - 16 ``clk_io`` cycles and 16 ``clk_core`` cycles (320 ns)
 
 The SRAMs keep their contents through a reset. A FIFO is held in reset on
-both sides while either reset is asserted. The copy of a reset that reaches
+both sides while either reset is asserted, and each side leaves reset two
+cycles of its own clock after the later of the two resets is released. The copy of a reset that reaches
 the other clock asserts and releases in that clock, and a FIFO side leaves
 reset only after the other side has seen the reset, so neither side ever sees
 a cleared pointer of the other before its own reset. Words in a FIFO at a

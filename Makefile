@@ -1,0 +1,39 @@
+# Emerald-STDP block build: synthesis, layout, checks and hand-off views.
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+include model/protocol/model.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_CFG  := signoff/emerald.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT  := build/signoff
+
+.PHONY: all ci test bench function early signoff signoff-slack
+
+all: gds
+
+# FUNCTION
+# The bench, lock and design checks need only the sources.
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed design, in every mode and corner.
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# LANDING CHECKS
+ci test: function place equiv-placed early check-floorplan check-floorplan-bad
+
+# SIGN-OFF
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/emerald
+
+signoff-slack:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/slack

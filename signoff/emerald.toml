@@ -1,0 +1,58 @@
+include = "signoff/emerald.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/emerald_chip.v"
+def = "build/flow/final/emerald_chip.def"
+gds = "build/flow/final/emerald_chip.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# CORNERS
+# The pad cells' timing views, beside the kit's cells and macros
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# BOARD LOAD
+[[timing.macro_pin]]
+name = ["u_pad_e_out_data_*/pad", "u_pad_e_out_valid/pad", "u_pad_w_in_ready/pad", "u_pad_n_spi_miso/pad", "u_pad_n_irq/pad", "u_pad_s_scan_out_*/pad"]
+reason = "the 10 pF board load is above the 16 mA output pad's own capacitance limit but inside its timing tables"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/emerald_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/emerald_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emerald_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/emerald_capture.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
