@@ -448,3 +448,7 @@ Where requests meet
        did not send or the core did not queue
    * - IRQ clear and a new event in one cycle
      - the bit stays set
+   * - ``LEARN_EN`` change between two walks on one bank
+     - as the walks taken in order; both views equal once drained
+   * - teacher word right behind an input spike
+     - as the walks taken in order; both views equal once drained

@@ -146,9 +146,19 @@ Ordering rules
 - A read is not issued while a patch to its bank word is anywhere in I1 to
   I6, so the merge at I2 sees every patch made before it.
 - A queued patch stays visible to the merge until it is written. A patch
-  written at the edge where a read of the same word is sampled is held in a
-  register that the merge also checks for the whole cycle that begins with
-  that edge, because the read data predates the write.
+  written at the edge that starts a read's I2, one cycle after the read of
+  the same word was sampled, is held in a register that the merge also
+  checks for the whole cycle that begins with that edge, because the read
+  data predates the write.
+- A patch leaves its queue when it is loaded into the bank's input
+  register, and its credit returns then. A retired patch returns its credit
+  at I7, and a squashed word returns its credits at the squash. A returned
+  credit can be used from the next cycle.
+- A patch made at I6 never goes into the input register in the same cycle.
+  Patches enter each bank's queue in issue order, and the in-flight check
+  compares whole words.
+- No stage after I0 stalls, because retiring every queued patch at a
+  write-back depends on that timing.
 - When a walk writes back a word, every queued patch to that word is retired
   with it, because the merge already folded it in. Without this an older
   patch would overwrite the write-back and the views would disagree for good.
@@ -171,8 +181,8 @@ Ordering rules
   stamp 128 or more ticks old to ``now - 128``, using idle cycles first.
 
 The two views are kept coherent by these rules. Their protocol was
-model-checked before the scheduler was written; the models, their sizes and
-what they found are described in ``protocol_models.rst``.
+model-checked before the scheduler was written. The models, their sizes and
+what they found are described in "Weight view protocol models".
 
 Memory BIST
 -----------
