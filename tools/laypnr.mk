@@ -3,5 +3,22 @@
 # flow runs on it unchanged. Its databases are its own: layouts leave it as DEF.
 PNR_EXE ?= /usr/local/bin/laypnr
 
-# Handed to the flow's Makefile as its OpenROAD binary
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
+# REPAIR
+# laypnr's repairs also buffer nets against crosstalk, which no limit of the
+# sign-off asks for. The floorplan hook runs this setting, and the database
+# keeps it for every later step.
+PNR_SETTINGS = set_signoff_parts -noise_cures 0
+
+# CLOCK TREE
+# The tree builder spends skew on data paths unless -max_skew bounds it.
+PNR_CTS_ARGS = -max_skew 0.2
+
+# EXTRACTION
+# laypnr's extractor takes a pad and its bond pad, whose pins only abut, for
+# an open net and then keeps no parasitics at all. These are the pads' own
+# nets, with no routed wire, so their faults are let through.
+PNR_EXTRACT_ARGS = -allow_connection_faults
+
+# Handed to the flow's Makefile, beside its OpenROAD binary
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) TOOL_SETTINGS="$(PNR_SETTINGS)" TOOL_CTS_ARGS="$(PNR_CTS_ARGS)" \
+  TOOL_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)"

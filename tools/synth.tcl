@@ -1,4 +1,4 @@
-lassign $argv out_dir threads clock_gating
+lassign $argv out_dir threads
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set_thread_count $threads
@@ -28,11 +28,11 @@ read_rtl -top emerald_chip [lsort [glob rtl/*.sv]]
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-if {$clock_gating} {
-  set_clock_gating -cells sg13g2_slgcp_1
-}
 
 read_sdc -read_dir /opt/signoff constraints/emerald_func.sdc
+
+# Pads stay although the scan inputs are unread until scan is stitched.
+set_dont_touch [get_cells u_pad_*]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
@@ -45,6 +45,34 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_check_types > $out_dir/checks.txt
+
+# TIMING BY CLOCK
+# Ideal clocks and estimated wires at the slow corner, so the figures guide
+# the RTL and do not stand in for timing after layout.
+set summary [open $out_dir/TIMING.txt w]
+puts $summary "clock     worst_ns  failing_endpoints"
+set worst_ends {}
 foreach clock {clk_core clk_io spi_sclk} {
-  report_checks -path_count 5 -to [get_clocks $clock] >> $out_dir/paths.txt
+  report_checks -to [get_clocks $clock] -format end -path_count 100000 > $out_dir/endpoints_$clock.txt
+  report_checks -to [get_clocks $clock] -path_count 10 > $out_dir/paths_$clock.txt
+  set worst none
+  set failing 0
+  set report [open $out_dir/endpoints_$clock.txt]
+  foreach line [split [read $report] \n] {
+    if {![regexp {^Endpoint \S+, slack (-?[0-9.]+)} $line -> slack]} continue
+    if {$worst eq "none"} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      incr failing
+      if {$failing <= 10} {
+        lappend worst_ends $line
+      }
+    }
+  }
+  close $report
+  puts $summary [format "%-9s %8s  %d" $clock $worst $failing]
 }
+puts $summary "\nWorst failing endpoints (full paths in paths_CLOCK.txt):"
+puts $summary [join $worst_ends \n]
+close $summary

@@ -22,19 +22,18 @@ FORCE:
 # checkout or a rewritten but unchanged file does not start a new run.
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/emerald_chip.v
-SYNTH_CLOCK_GATING ?= 0
 SYNTH_INPUTS = $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl
 
 synth: $(SYNTH_DIR)/READY
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	mkdir -p $(@D)
-	{ sha256sum $(SYNTH_INPUTS); echo "clock_gating $(SYNTH_CLOCK_GATING)"; } > $@.new
+	sha256sum $(SYNTH_INPUTS) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/READY
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) $(SYNTH_CLOCK_GATING) > $(SYNTH_DIR)/synth.log 2>&1 \
+	find $(SYNTH_DIR) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
@@ -44,7 +43,7 @@ $(SYNTH_DIR)/READY: $(SYNTH_NETLIST)
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so each job runs in the resolved build folder with its inputs in in/.
-EQUIV_REF_FLAGS = --top emerald_chip $(addprefix --lib ,$(SLOW_LIBS))
+EQUIV_REF_FLAGS = --top emerald_chip --all-boxes $(addprefix --lib ,$(SLOW_LIBS))
 
 define equiv_job
 	rm -rf $(1) && mkdir -p $(1)/in
@@ -58,11 +57,14 @@ equiv: $(SYNTH_DIR)/READY
 	cp $(SYNTH_NETLIST) $(BUILD_DIR)/equiv/synth/in/net.v
 	cd $$(cd $(BUILD_DIR)/equiv/synth && pwd -P) && $(EQCHECK) --config job.yaml
 
-# The placed netlist carries the scan chains, so scan_en is held at 0 and the
-# scan outputs are taken off both sides.
+# The placed netlist carries the scan chains. scan_en is held at 0 behind its
+# pad on both sides, and the scan outputs are taken off.
 PLACED_NETLIST ?= $(BUILD_DIR)/flow/emerald_chip_placed.v
+SCAN_HOLD = u_pad_s_scan_en/p2c=0
 
 equiv-placed: $(SYNTH_DIR)/READY
 	$(call equiv_job,$(BUILD_DIR)/equiv/placed,--remove-port scan_out,tools/eqcheck/placed.yaml)
-	tclsh tools/eqcheck/drop_ports.tcl scan_out < $(PLACED_NETLIST) > $(BUILD_DIR)/equiv/placed/in/net.v
+	tclsh tools/eqcheck/scan_off.tcl $(SCAN_HOLD) < $(BUILD_DIR)/equiv/placed/in/ref.v > $(BUILD_DIR)/equiv/placed/in/ref_held.v
+	mv $(BUILD_DIR)/equiv/placed/in/ref_held.v $(BUILD_DIR)/equiv/placed/in/ref.v
+	tclsh tools/eqcheck/scan_off.tcl scan_out $(SCAN_HOLD) < $(PLACED_NETLIST) > $(BUILD_DIR)/equiv/placed/in/net.v
 	cd $$(cd $(BUILD_DIR)/equiv/placed && pwd -P) && $(EQCHECK) --config job.yaml
