@@ -1,8 +1,9 @@
 # CLOCK CROSSINGS
 # Every crossing between the pad clocks is a synchronizer, a Gray-coded FIFO
 # pointer, or held data qualified by a synchronized toggle. Each is bounded
-# to less than the core period so that no bit of a pointer or held word
-# settles a whole capture cycle after another, and none has a hold check.
+# below the core period, so that the bits of a pointer or held word reach
+# their capture registers within one cycle of each other. None has a hold
+# check.
 
 # Input FIFO words and write pointer, output FIFO read pointer, reset copy
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_io] -to [get_clocks clk_core]
@@ -19,7 +20,7 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clo
 # Asynchronous capture, no hold relation
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 
-# Held read word and request reset into the SPI frame logic
+# Held read word into the SPI send shifter
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 # Asynchronous capture, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]

@@ -24,8 +24,10 @@ set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 
 # RESETS
-# Both resets are asynchronous to every clock and enter through reset
-# synchronizers, so only their delay to the synchronizers is bounded.
+# Both resets are asynchronous to every clock. They are released through the
+# reset synchronizers, or at the SPI request registers while spi_sclk is
+# stopped, so only their delay is bounded.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_io_n}]
-# Reset release is resolved by the synchronizer, not by removal timing.
+# Release is resolved by the synchronizers or comes with spi_sclk stopped,
+# so removal is not timed.
 set_false_path -hold -from [get_ports {rst_core_n rst_io_n}]
