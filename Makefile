@@ -3,7 +3,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+
+# The flow takes the netlist that synthesis writes, so a fresh checkout
+# synthesizes first.
+FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
 include flow/flow.mk
+flow-inputs: $(SYNTH_DIR)/READY
 include model/protocol/model.mk
 
 SIGNOFF      ?= signoff

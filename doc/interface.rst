@@ -83,7 +83,8 @@ All signal pins are pads of the chip top ``emerald_chip``.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - ``test_clk``
-     - four scan chains; ``scan_out`` is low outside scan
+     - four scan chains; ``scan_out`` carries the last flop of each chain
+       and has no meaning outside scan
 
 Event ports
 -----------
@@ -244,9 +245,12 @@ the new mode. Words of the old mode are therefore never read as words of the
 new mode. Waiting for the output FIFO needs ``out_ready``. A request for run
 mode while ``WEIGHTS_VALID`` is 0 is refused: the mode does not change and
 ``STATUS.RUN_REFUSED`` is set until the next mode request. A request made
-while another is busy replaces it. ``IRQ_STATUS.MODE_DONE`` is set when a mode
-change completes, when a load completes and when a dump has sent its last
-word.
+while another is busy replaces it. A write of ``CONTROL.MODE`` is a request
+when it differs from the field as last written. A request during a dump ends
+the dump, after the words already queued have been delivered.
+``IRQ_STATUS.MODE_DONE`` is set when a mode change completes, when a load
+completes and when the last dump word has been taken at the pins, and not
+for a refused request.
 
 Memory BIST
 -----------
@@ -257,6 +261,7 @@ at once at the core clock. ``STATUS.BIST_BUSY`` is 1 from the request until
 the end. At the end ``BIST_RESULT`` holds one fail bit per macro,
 ``STATUS.BIST_DONE`` is 1, ``STATUS.BIST_FAIL`` is the OR of the fail bits,
 ``IRQ_STATUS.BIST_DONE`` is set, ``WEIGHTS_VALID`` is 0 and the mode is stop.
+``STATUS.BIST_DONE`` and the fail bits stay until the next BIST start.
 A BIST start while BIST is busy is ignored. The run takes about 5,200 core
 cycles (10 passes over 512 words).
 

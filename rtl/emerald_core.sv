@@ -232,6 +232,7 @@ module emerald_core #(
   logic [7:0]               write_valid;
   logic [8:0]               write_address;
   logic [63:0]              write_data;
+  logic [7:0]               write_mask;
   logic [7:0][1:0]          patch_valid;
   logic [7:0][1:0][8:0]     patch_address;
   logic [7:0][1:0][2:0]     patch_lane;
@@ -240,6 +241,7 @@ module emerald_core #(
   logic [7:0][63:0]         merged_data;
   logic [63:0]              transport_word;
 
+  logic                     lane_part;
   logic [7:0]               lane_now;
   logic [2:0]               lane_tau;
   logic [11:0]              lane_leak_units;
@@ -313,12 +315,14 @@ module emerald_core #(
     .write_valid         (write_valid),
     .write_address       (write_address),
     .write_data          (write_data),
+    .write_mask          (write_mask),
     .patch_valid         (patch_valid),
     .patch_address       (patch_address),
     .patch_lane          (patch_lane),
     .patch_data          (patch_data),
     .queue_count         (queue_count),
     .transport_word      (transport_word),
+    .lane_part           (lane_part),
     .lane_now            (lane_now),
     .lane_tau            (lane_tau),
     .lane_leak_units     (lane_leak_units),
@@ -357,6 +361,7 @@ module emerald_core #(
       .write_valid        (write_valid[b]),
       .write_address      (write_address),
       .write_data         (write_data),
+      .write_mask         (write_mask),
       .patch_valid        (patch_valid[b]),
       .patch_address      (patch_address[b]),
       .patch_lane         (patch_lane[b]),
@@ -390,7 +395,7 @@ module emerald_core #(
       .membrane       (membrane_read_data[12*l +: 12]),
       .tau            (lane_tau),
       .leak_units     (lane_leak_units),
-      .weight         (transport_word[8*(l % 8) +: 8]),
+      .weight         (lane_part ? transport_word[8*((l + 4) % 8) +: 8] : transport_word[8*(l % 8) +: 8]),
       .amplitude      (lane_amplitude),
       .learn          (lane_learn),
       .potentiate     (lane_potentiate),

@@ -2,13 +2,13 @@
 module lane (
   input  logic        clk,
 
-  input  logic [7:0]  stamp,          // I1
-  input  logic [7:0]  now,            // I2
+  input  logic [7:0]  stamp,          // I0
+  input  logic [7:0]  now,            // I1
+  input  logic [2:0]  tau,            // I1
   input  logic [11:0] membrane,       // I2
-  input  logic [2:0]  tau,            // I3
   input  logic [11:0] leak_units,     // I3
   input  logic [7:0]  weight,         // I3
-  input  logic [7:0]  amplitude,      // I4
+  input  logic [7:0]  amplitude,      // I3
   input  logic        learn,          // I5
   input  logic        potentiate,     // I5
   input  logic [11:0] threshold,      // I5
@@ -19,68 +19,75 @@ module lane (
   output logic        fire
 );
 
-  logic [7:0]  stamp_i2;
-  logic [7:0]  age_i3;
-  logic [11:0] membrane_i3;
-
+  logic [7:0]  stamp_i1;
+  logic [7:0]  age;
   logic [6:0]  power;
-  logic [7:0]  fraction;
+  logic        expired_i2;
+  logic [3:0]  power_i2;
+  logic [7:0]  fraction_i2;
+  logic [11:0] membrane_i3;
   logic [8:0]  base;
   logic [7:0]  slope;
-  logic [8:0]  decay;
-  logic [8:0]  decay_i4;
+  logic [8:0]  decay_i3;
+  logic [11:0] high_part_i4;
+  logic [11:0] low_part_i4;
   logic [11:0] leaked_i4;
   logic [7:0]  weight_i4;
 
-  logic [15:0] product;
   logic [7:0]  step_i5;
   logic [12:0] sum_i5;
   logic [7:0]  weight_i5;
 
-  logic [7:0]  step;
   logic [8:0]  raised;
   logic [8:0]  lowered;
   logic [7:0]  updated;
   logic [11:0] potential;
 
-  // I2 AGE
+  // I1 AGE
   always_ff @(posedge clk)
-    stamp_i2 <= stamp;
+    stamp_i1 <= stamp;
+
+  assign age = now - stamp_i1;
+  assign power = age[6:0] >> tau;
 
   always_ff @(posedge clk) begin
-    age_i3 <= now - stamp_i2;
-    membrane_i3 <= membrane;
+    expired_i2 <= age[7] || power > 7'd8;
+    power_i2 <= power[3:0];
+    fraction_i2 <= {1'b0, age[6:0]} << (4'd8 - {1'b0, tau});
   end
 
-  // I3 DECAY AND LEAK
+  // I2 DECAY
   // 2^-(age/tau) with linear steps between powers of two: the power of two
   // is 256 >> (age >> tau) and the slope within it drops half of that
   // across the fraction, so no multiply is needed here.
-  assign power = age_i3[6:0] >> tau;
-  assign fraction = {1'b0, age_i3[6:0]} << (4'd8 - {1'b0, tau});
-  assign base = (power > 7'd8) ? 9'd0 : (9'd256 >> power);
-  assign slope = (power > 7'd7) ? 8'd0 : (fraction >> (power + 7'd1));
-  assign decay = age_i3[7] ? 9'd0 : base - {1'b0, slope};
+  assign base = expired_i2 ? 9'd0 : (9'd256 >> power_i2);
+  assign slope = (expired_i2 || power_i2 == 4'd8) ? 8'd0 : (fraction_i2 >> (power_i2 + 4'd1));
 
   always_ff @(posedge clk) begin
-    decay_i4 <= decay;
+    decay_i3 <= base - {1'b0, slope};
+    membrane_i3 <= membrane;
+  end
+
+  // I3 STEP PRODUCTS AND LEAK
+  // The amplitude times decay is split in two partial products here and
+  // summed in I4. The decay is at most 256, so the high part fits 12 bits.
+  always_ff @(posedge clk) begin
+    high_part_i4 <= 12'(amplitude * decay_i3[8:4]);
+    low_part_i4 <= amplitude * decay_i3[3:0];
     leaked_i4 <= (membrane_i3 > leak_units) ? membrane_i3 - leak_units : 12'd0;
     weight_i4 <= weight;
   end
 
   // I4 STEP AND SUM
-  assign product = amplitude * decay_i4;
-
   always_ff @(posedge clk) begin
-    step_i5 <= product[15:8];
+    step_i5 <= 8'(({high_part_i4, 4'd0} + {4'd0, low_part_i4}) >> 8);
     sum_i5 <= {1'b0, leaked_i4} + {5'd0, weight_i4};
     weight_i5 <= weight_i4;
   end
 
   // I5 UPDATE AND FIRE
-  assign step = step_i5;
-  assign raised = {1'b0, weight_i5} + {1'b0, step};
-  assign lowered = {1'b0, weight_i5} - {1'b0, step};
+  assign raised = {1'b0, weight_i5} + {1'b0, step_i5};
+  assign lowered = {1'b0, weight_i5} - {1'b0, step_i5};
 
   always_comb begin
     if (!learn)

@@ -56,11 +56,8 @@ module neuron_state #(
   // A sweep checks a group in one cycle and rewrites it in the next, so the
   // age compare stays out of the write path.
   always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      logic [7:0] age;
-      age = now - group_old[8*e +: 8];
-      expired_check[e] = age[7];
-    end
+    for (int e = 0; e < 8; e++)
+      expired_check[e] = 8'(now - group_old[8*e +: 8]) > 8'd127;
   end
 
   always_ff @(posedge clk) begin

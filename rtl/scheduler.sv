@@ -54,6 +54,7 @@ module scheduler #(
   output logic [7:0]                write_valid,
   output logic [8:0]                write_address,
   output logic [63:0]               write_data,
+  output logic [7:0]                write_mask,
   output logic [7:0][1:0]           patch_valid,
   output logic [7:0][1:0][8:0]      patch_address,
   output logic [7:0][1:0][2:0]      patch_lane,
@@ -61,13 +62,14 @@ module scheduler #(
   input  logic [7:0][3:0]           queue_count,
   input  logic [63:0]               transport_word,
 
-  output logic [7:0]                lane_now,
-  output logic [2:0]                lane_tau,
-  output logic [11:0]               lane_leak_units,
-  output logic [7:0]                lane_amplitude,
-  output logic                      lane_learn,
-  output logic                      lane_potentiate,
-  output logic [11:0]               lane_threshold,
+  output logic [7:0]                lane_now,          // I1
+  output logic [2:0]                lane_tau,          // I1
+  output logic [11:0]               lane_leak_units,   // I3
+  output logic [7:0]                lane_amplitude,    // I3
+  output logic                      lane_part,         // I3, word half at 4 lanes
+  output logic                      lane_learn,        // I5
+  output logic                      lane_potentiate,   // I5
+  output logic [11:0]               lane_threshold,    // I5
   input  logic [LANES*8-1:0]        lane_new_weight,
   input  logic [LANES-1:0]          lane_weight_changed,
   input  logic [LANES-1:0]          lane_fire,
@@ -93,8 +95,15 @@ module scheduler #(
   localparam logic [1:0] MODE_DUMP = 2'd3;
 
   localparam int QUEUE_DEPTH = 12;
+  localparam int PATCHES = LANES / 4;  // per bank of the other view and step
   localparam int CLOSE_WAIT = 32;     // core cycles for a port_open change to reach clk_io and return
   localparam int SWEEP_URGENT = 8;    // ticks before the stamp sweep holds back new walks
+
+  // A step covers LANES partners. Its memory word holds 8 of them, so at 4
+  // lanes two steps share a word and each writes back its own half.
+  function automatic logic [3:0] word_of(input logic [STEP_BITS-1:0] step);
+    return 4'((32'(step) * LANES) / 8);
+  endfunction
 
   typedef struct packed {
     logic                 valid;
@@ -107,7 +116,6 @@ module scheduler #(
     logic [STEP_BITS-1:0] step;
   } stage_t;
 
-  // ----------------------------------------------------------------------
   // TICK AND TIME (ungated)
 
   logic [5:0]  prescale;
@@ -143,7 +151,6 @@ module scheduler #(
       ticks_since_walk <= ticks_since_walk + 12'd1;
   end
 
-  // ----------------------------------------------------------------------
   // STAMP SWEEP CONTROL (ungated)
 
   logic                 sweep_active;
@@ -153,7 +160,6 @@ module scheduler #(
   logic                 sweep_urgent;
   logic                 sweep_go;
 
-  assign sweep_urgent = sweep_active && sweep_age >= 4'(SWEEP_URGENT);
   assign sweep_post = sweep_position[4];
   assign sweep_group = sweep_position[3:0];
 
@@ -163,6 +169,7 @@ module scheduler #(
       sweep_checked <= 1'b0;
       sweep_position <= '0;
       sweep_age <= '0;
+      sweep_urgent <= 1'b0;
     end else begin
       sweep_checked <= sweep_check;
       if (tick && now[5:0] == 6'd63) begin
@@ -176,10 +183,10 @@ module scheduler #(
       end
       if (sweep_active && tick && sweep_age != 4'hF)
         sweep_age <= sweep_age + 4'd1;
+      sweep_urgent <= sweep_active && sweep_age >= 4'(SWEEP_URGENT);
     end
   end
 
-  // ----------------------------------------------------------------------
   // MODES AND REQUESTS (ungated)
 
   logic       request_pending;
@@ -301,12 +308,11 @@ module scheduler #(
     end
   end
 
-  // ----------------------------------------------------------------------
   // WALK PIPELINE STATE (walk clock)
 
-  stage_t [6:0]         stage;
+  stage_t [7:0]         stage;
   stage_t               stage_next0;
-  logic [6:0]           stage_kill;
+  logic [7:0]           stage_kill;
 
   logic                 walk_active;
   logic                 walk_neuron;
@@ -327,6 +333,8 @@ module scheduler #(
   logic [19:0]          leak_product;
   logic                 leak_slot;
   logic [1:0]           leak_ready;
+  logic [13:0]          leak_low;
+  logic [13:0]          leak_high;
   logic [11:0]          slot_leak_units [2];
   logic                 slot_tick_seen [2];
   logic                 slot_from_port [2];
@@ -335,35 +343,48 @@ module scheduler #(
   logic [127:0]         pending_next;
   logic [6:0]           pending_lowest;
   logic                 pending_any;
+  logic [15:0]          pending_groups;
+  logic [3:0]           lowest_group;
+  logic [7:0]           lowest_members;
+  logic [2:0]           lowest_member;
+  logic                 pending_clear;
+  logic                 pending_cleared;
 
   logic                 write_learn;
 
-  // ----------------------------------------------------------------------
   // SPECULATION
 
   logic                 undecided;
   logic                 tail_fires;
+  logic                 tail_fired;
   logic                 squash;
   logic                 resolved;
 
   always_comb begin
     undecided = 1'b0;
-    for (int s = 0; s <= 6; s++) begin
+    for (int s = 0; s <= 7; s++) begin
       if (stage[s].valid && !stage[s].dump && !stage[s].neuron && !(walk_speculative && stage[s].slot == walk_slot))
         undecided = 1'b1;
     end
   end
 
   assign tail_fires = stage[6].valid && !stage[6].dump && !stage[6].neuron && (|lane_fire);
-  assign squash = walk_speculative && tail_fires && stage[6].slot != walk_slot;
+  assign squash = walk_speculative && ((tail_fires && stage[6].slot != walk_slot)
+                                    || (tail_fired && stage[7].slot != walk_slot));
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n)
+      tail_fired <= 1'b0;
+    else
+      tail_fired <= tail_fires;
+  end
   assign resolved = walk_speculative && !undecided;
 
   always_comb begin
-    for (int s = 0; s <= 6; s++)
+    for (int s = 0; s <= 7; s++)
       stage_kill[s] = squash && stage[s].valid && stage[s].slot == walk_slot;
   end
 
-  // ----------------------------------------------------------------------
   // TAKE A WALK
 
   logic                 take;
@@ -383,7 +404,7 @@ module scheduler #(
   // The FIFO head is taken from a register, a cycle after any pop, to keep
   // the FIFO read out of the issue path.
   logic        head_valid;
-  logic [15:0] head_word;
+  logic [8:0]  head_word;         // type and index
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -391,15 +412,37 @@ module scheduler #(
       head_word <= '0;
     end else begin
       head_valid <= in_not_empty && !pop;
-      head_word <= in_word;
+      head_word <= {in_word[15:14], in_word[6:0]};
     end
   end
 
-  assign word_input = head_word[15:14] == 2'b00;
-  assign word_teacher = head_word[15:14] == 2'b01;
+  assign word_input = head_word[8:7] == 2'b00;
+  assign word_teacher = head_word[8:7] == 2'b01;
 
   // Every decision waits for the walk clock, or its own flops would miss it.
-  assign can_take = walk_clock_enable && !walk_active && !squash && mode == MODE_RUN && !sweep_urgent && !bist_active;
+  // A firing in I7 is not yet in the pending set, so nothing is taken until
+  // it is. A walk taken beside a firing in I6 is speculative and is
+  // squashed in the next cycle.
+  assign can_take = walk_clock_enable && !walk_active && !tail_fired && !pending_cleared && mode == MODE_RUN
+                 && !sweep_urgent && !bist_active;
+
+  // The output FIFO state is registered. A push in the last cycle may have
+  // filled it, so it blocks one more take.
+  logic out_full_seen;
+  logic pushed;
+  logic out_blocked;
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_full_seen <= 1'b1;
+      pushed <= 1'b0;
+    end else begin
+      out_full_seen <= out_full;
+      pushed <= push;
+    end
+  end
+
+  assign out_blocked = out_full_seen || pushed;
 
   // A neuron walk without learning uses no memory, so it completes when taken.
   always_comb begin
@@ -415,7 +458,7 @@ module scheduler #(
     drop_word = 1'b0;
     if (can_take) begin
       if (pending_any) begin
-        if (!out_full) begin
+        if (!out_blocked) begin
           take_neuron = 1'b1;
           take_from_pending = 1'b1;
           if (learn_enable)
@@ -431,11 +474,11 @@ module scheduler #(
           take_speculative = undecided;
         end else if (word_teacher) begin
           take_neuron = 1'b1;
-          if (!out_full && learn_enable) begin
+          if (!out_blocked && learn_enable) begin
             take = 1'b1;
             take_from_port = 1'b1;
             take_speculative = undecided;
-          end else if (!out_full && !undecided) begin
+          end else if (!out_blocked && !undecided) begin
             instant = 1'b1;
             instant_from_port = 1'b1;
           end
@@ -446,7 +489,6 @@ module scheduler #(
     end
   end
 
-  // ----------------------------------------------------------------------
   // ISSUE CHECKS
 
   logic                 candidate;
@@ -455,11 +497,6 @@ module scheduler #(
   logic [6:0]           candidate_index;
   logic [STEP_BITS-1:0] candidate_step;
   logic [2:0]           candidate_bank;
-  logic [8:0]           candidate_address;
-  logic                 inflight_conflict;
-  logic [3:0]           inflight_words;
-  logic                 credits_ok;
-  logic                 write_back_conflict;
   logic                 issue_walk;
   logic                 last_step;
   logic [2:0]           stage6_bank;
@@ -467,46 +504,98 @@ module scheduler #(
   logic [2:0]           dump_bank;
   logic [8:0]           dump_address;
 
-  assign candidate = take || (walk_clock_enable && walk_active && !walk_gap && !squash);
+  assign candidate = take || (walk_clock_enable && walk_active && !walk_gap);
   assign candidate_neuron = take ? take_neuron : walk_neuron;
   assign candidate_learn = take ? take_learn : walk_learn;
   assign candidate_index = take ? take_index : walk_index;
   assign candidate_step = take ? '0 : walk_step;
   assign candidate_bank = {candidate_neuron, candidate_index[1:0]};
-  assign candidate_address = {candidate_index[6:2], 4'(candidate_step)};
 
-  // A patch still on its way to a queue would miss this read's merge.
-  always_comb begin
-    inflight_conflict = 1'b0;
-    for (int s = 0; s <= 5; s++) begin
-      if (stage[s].valid && !stage[s].dump && stage[s].learn && stage[s].neuron != candidate_neuron
-          && candidate_address[8:5] == 4'(stage[s].step) && candidate_address[3:0] == stage[s].index[6:3])
-        inflight_conflict = 1'b1;
-    end
-  end
+  // The checks run in parallel for the three places a word can come from:
+  // the walk in progress, the lowest pending neuron and the FIFO head. The
+  // take then picks one result.
+  localparam int FROM_WALK = 0;
+  localparam int FROM_PENDING = 1;
+  localparam int FROM_HEAD = 2;
 
-  // Credits: two patches per bank of the other view for each word in flight.
-  always_comb begin
-    inflight_words = '0;
-    for (int s = 0; s <= 6; s++) begin
-      if (stage[s].valid && !stage[s].dump && stage[s].learn && stage[s].neuron == candidate_neuron)
-        inflight_words = inflight_words + 4'd1;
-    end
-    credits_ok = 1'b1;
-    for (int c = 0; c < 4; c++) begin
-      if (5'(queue_count[{~candidate_neuron, 2'(c)}]) + 5'({inflight_words, 1'b0}) + 5'd2 > 5'(QUEUE_DEPTH))
-        credits_ok = 1'b0;
-    end
-    if (!candidate_learn)
-      credits_ok = 1'b1;
-  end
+  logic [2:0]                source_neuron;
+  logic [2:0]                source_learn;
+  logic [2:0][6:0]           source_index;
+  logic [2:0][STEP_BITS-1:0] source_step;
+  logic [2:0]                source_clear;
+  logic [1:0][3:0]           inflight_words;
+
+  assign source_neuron = {word_teacher, 1'b1, walk_neuron};
+  assign source_learn = {learn_enable, learn_enable, walk_learn};
+  assign source_index = {head_word[6:0], pending_lowest, walk_index};
+  assign source_step = {{STEP_BITS{1'b0}}, {STEP_BITS{1'b0}}, walk_step};
 
   // Write-backs own the port: a word entering I7 blocks a read of its bank.
   assign stage6_bank = {stage[6].neuron, stage[6].index[1:0]};
   assign write_learn = stage[6].valid && !stage[6].dump && stage[6].learn;
-  assign write_back_conflict = write_learn && stage6_bank == candidate_bank;
 
-  assign issue_walk = candidate && !inflight_conflict && credits_ok && !write_back_conflict;
+  // Credits: PATCHES per bank of the other view for each step whose patches
+  // are not yet queued, which is up to the end of I7. The steps in I1 to I7
+  // are counted a cycle ahead, a squashed one for a cycle too long.
+  logic [1:0][3:0] inflight_later;
+  logic [1:0][3:0] inflight_later_next;
+
+  always_comb begin
+    inflight_later_next = '0;
+    for (int s = 0; s <= 6; s++) begin
+      if (stage[s].valid && !stage[s].dump && stage[s].learn)
+        inflight_later_next[stage[s].neuron] = inflight_later_next[stage[s].neuron] + 4'd1;
+    end
+  end
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n)
+      inflight_later <= '0;
+    else
+      inflight_later <= inflight_later_next;
+  end
+
+  always_comb begin
+    inflight_words = inflight_later;
+    if (stage[0].valid && !stage[0].dump && stage[0].learn)
+      inflight_words[stage[0].neuron] = inflight_later[stage[0].neuron] + 4'd1;
+  end
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      logic [8:0] address;
+      logic       conflict;
+      logic       credits;
+      address = {source_index[x][6:2], word_of(source_step[x])};
+
+      // A patch still on its way to a queue would miss this read's merge.
+      conflict = 1'b0;
+      for (int s = 0; s <= 5; s++) begin
+        if (stage[s].valid && !stage[s].dump && stage[s].learn && stage[s].neuron != source_neuron[x]
+            && address[8:9-STEP_BITS] == stage[s].step && address[3:0] == stage[s].index[6:3])
+          conflict = 1'b1;
+      end
+      if (write_learn && stage6_bank == {source_neuron[x], source_index[x][1:0]})
+        conflict = 1'b1;
+
+      credits = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        if (6'(queue_count[{~source_neuron[x], 2'(c)}]) + 6'(inflight_words[source_neuron[x]]) * 6'(PATCHES)
+            + 6'(PATCHES) > 6'(QUEUE_DEPTH))
+          credits = 1'b0;
+      end
+
+      source_clear[x] = !conflict && (credits || !source_learn[x]);
+    end
+  end
+
+  always_comb begin
+    if (take)
+      issue_walk = take_from_pending ? source_clear[FROM_PENDING] : source_clear[FROM_HEAD];
+    else
+      issue_walk = candidate && source_clear[FROM_WALK];
+  end
+
   assign last_step = candidate_step == STEP_BITS'(STEPS - 1);
 
   always_comb begin
@@ -524,11 +613,9 @@ module scheduler #(
       stage_next0.dump = 1'b1;
       stage_next0.neuron = dump_bank[2];
       stage_next0.index = {dump_address[8:4], dump_bank[1:0]};
-      stage_next0.step = STEP_BITS'(dump_address[3:0]);
     end
   end
 
-  // ----------------------------------------------------------------------
   // WALK SEQUENCER
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
@@ -584,19 +671,20 @@ module scheduler #(
       slot_amplitude[~walk_slot] <= take_neuron ? amplitude_plus : amplitude_minus;
       slot_threshold[~walk_slot] <= threshold;
       slot_from_port[~walk_slot] <= take_from_port;
-    end
-    if (take) begin
       leak_taken <= leak;
       ticks_taken <= ticks_since_walk;
       leak_slot <= ~walk_slot;
     end
-    leak_product <= leak_taken * ticks_taken;
+    leak_low <= leak_taken * ticks_taken[5:0];
+    leak_high <= leak_taken * ticks_taken[11:6];
     if (leak_ready[1])
       slot_leak_units[leak_slot] <= (leak_product > 20'd4095) ? 12'hFFF : leak_product[11:0];
   end
 
-  // The leak product takes two cycles after the take, before the first
-  // word reaches I3.
+  // The leak product is formed in the two cycles after the take, before
+  // the first word reaches I3.
+  assign leak_product = {6'd0, leak_high} * 20'd64 + {6'd0, leak_low};
+
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n)
       leak_ready <= '0;
@@ -616,7 +704,6 @@ module scheduler #(
     end
   end
 
-  // ----------------------------------------------------------------------
   // PIPELINE TAGS
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
@@ -624,7 +711,9 @@ module scheduler #(
       stage <= '0;
     end else begin
       stage[0] <= stage_next0;
-      for (int s = 1; s <= 6; s++) begin
+      if (squash)
+        stage[0].valid <= 1'b0;
+      for (int s = 1; s <= 7; s++) begin
         stage[s] <= stage[s-1];
         if (stage_kill[s-1])
           stage[s].valid <= 1'b0;
@@ -632,7 +721,6 @@ module scheduler #(
     end
   end
 
-  // ----------------------------------------------------------------------
   // READ ISSUE (I0)
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
@@ -641,31 +729,30 @@ module scheduler #(
       read_address <= '0;
     end else begin
       read_valid <= '0;
-      if (stage_next0.valid)
+      if (stage_next0.valid && !squash)
         read_valid[{stage_next0.neuron, stage_next0.index[1:0]}] <= 1'b1;
-      read_address <= {stage_next0.index[6:2], 4'(stage_next0.step)};
+      read_address <= stage_next0.dump ? dump_address : {stage_next0.index[6:2], word_of(stage_next0.step)};
     end
   end
 
-  // ----------------------------------------------------------------------
   // LANE PARAMETERS BY STAGE
 
-  assign stamp_read_post = ~stage[1].neuron;
-  assign stamp_read_step = stage[1].step;
+  assign stamp_read_post = ~stage[0].neuron;
+  assign stamp_read_step = stage[0].step;
   assign membrane_read_step = stage[2].step;
 
   // Each parameter is picked from its slot one stage ahead of its use.
   always_ff @(posedge walk_clk) begin
-    lane_now <= slot_now[stage[1].slot];
-    lane_tau <= slot_tau[stage[2].slot];
+    lane_part <= (LANES < 8) ? stage[2].step[0] : 1'b0;
+    lane_now <= slot_now[stage[0].slot];
+    lane_tau <= slot_tau[stage[0].slot];
     lane_leak_units <= slot_leak_units[stage[2].slot];
-    lane_amplitude <= slot_amplitude[stage[3].slot];
+    lane_amplitude <= slot_amplitude[stage[2].slot];
     lane_learn <= stage[4].learn;
     lane_potentiate <= stage[4].neuron;
     lane_threshold <= slot_threshold[stage[4].slot];
   end
 
-  // ----------------------------------------------------------------------
   // COMMIT AND STATE WRITES (I6)
 
   logic        commit;
@@ -703,10 +790,20 @@ module scheduler #(
     end
   end
 
-  assign stamp_write = commit_input || commit_neuron || instant_done;
-  assign stamp_write_post = !commit_input;
-  assign stamp_write_index = instant_done ? instant_index : stage[6].index;
-  assign stamp_write_value = instant_done ? instant_now : slot_now[stage[6].slot];
+  // Stamp writes are registered once more, a cycle after the commit, so the
+  // group write in the neuron state starts from flops.
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n)
+      stamp_write <= 1'b0;
+    else
+      stamp_write <= commit_input || commit_neuron || instant_done;
+  end
+
+  always_ff @(posedge walk_clk) begin
+    stamp_write_post <= !commit_input;
+    stamp_write_index <= instant_done ? instant_index : stage[6].index;
+    stamp_write_value <= instant_done ? instant_now : slot_now[stage[6].slot];
+  end
 
   assign spike_event = commit_neuron || instant_done;
 
@@ -714,45 +811,68 @@ module scheduler #(
   // now can still read stamps, because an age of 128 or more must stay so.
   assign sweep_check = sweep_active && !sweep_checked && walk_clock_enable && !stamp_write;
   assign sweep_go = sweep_active && sweep_checked && walk_clock_enable && !stamp_write
-                 && !(stage[0].valid && slot_now[stage[0].slot] != now)
-                 && !(stage[1].valid && slot_now[stage[1].slot] != now)
                  && !(walk_active && slot_now[walk_slot] != now);
   assign sweep_write = sweep_go;
 
   // PENDING SET
+  // Firings join the set at the end of I6. The lowest member is found from
+  // the set register, by group of 8 and then within the group, so it shows
+  // a take or a firing one cycle late. The take waits that cycle out.
   always_comb begin
     pending_next = pending;
     if (membrane_stage)
       for (int e = 0; e < LANES; e++)
         if (lane_fire[e])
           pending_next[int'(stage[6].step) * LANES + e] = 1'b1;
-    if (take_from_pending && (take || instant))
-      pending_next[take_index] = 1'b0;
+    if (pending_clear)
+      pending_next[pending_lowest] = 1'b0;
   end
+
+  always_comb begin
+    for (int g = 0; g < 16; g++)
+      pending_groups[g] = |pending[8*g +: 8];
+    lowest_group = '0;
+    for (int g = 15; g >= 0; g--)
+      if (pending_groups[g])
+        lowest_group = 4'(g);
+    lowest_members = pending[8*lowest_group +: 8];
+    lowest_member = '0;
+    for (int e = 7; e >= 0; e--)
+      if (lowest_members[e])
+        lowest_member = 3'(e);
+  end
+
+  assign pending_clear = take_from_pending && (take || instant);
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
       pending_lowest <= '0;
       pending_any <= 1'b0;
+      pending_cleared <= 1'b0;
     end else begin
       pending <= pending_next;
-      pending_any <= |pending_next;
-      pending_lowest <= '0;
-      for (int e = 127; e >= 0; e--)
-        if (pending_next[e])
-          pending_lowest <= 7'(e);
+      pending_any <= |pending_groups;
+      pending_lowest <= {lowest_group, lowest_member};
+      pending_cleared <= pending_clear;
     end
   end
 
-  // ----------------------------------------------------------------------
   // PATCHES TO THE OTHER VIEW (I6)
 
   logic        load_stage;
+  logic        load_arriving;
   logic [15:0] load_word;
   logic [12:0] load_number;
   logic [12:0] load_count;
   logic        load_take;
+
+  logic [LANES-1:0][6:0] partner;
+
+  always_comb begin
+    for (int b = 0; b < LANES; b++)
+      partner[b] = 7'(LANES * int'(stage[6].step) + b);
+  end
 
   always_comb begin
     patch_valid = '0;
@@ -760,11 +880,13 @@ module scheduler #(
     patch_lane = '0;
     patch_data = '0;
     if (write_learn) begin
-      for (int b = 0; b < 8; b++) begin
-        patch_valid[{~stage[6].neuron, 2'(b)}][b / 4] = lane_weight_changed[b];
-        patch_address[{~stage[6].neuron, 2'(b)}][b / 4] = {4'(stage[6].step), 1'(b / 4), stage[6].index[6:3]};
-        patch_lane[{~stage[6].neuron, 2'(b)}][b / 4] = stage[6].index[2:0];
-        patch_data[{~stage[6].neuron, 2'(b)}][b / 4] = lane_new_weight[8*b +: 8];
+      // Partner p lands in bank p mod 4 of the other view, in the word of
+      // partners p div 4 and the byte of this walk's index.
+      for (int b = 0; b < LANES; b++) begin
+        patch_valid[{~stage[6].neuron, partner[b][1:0]}][(b / 4) % 2] = lane_weight_changed[b];
+        patch_address[{~stage[6].neuron, partner[b][1:0]}][(b / 4) % 2] = {partner[b][6:2], stage[6].index[6:3]};
+        patch_lane[{~stage[6].neuron, partner[b][1:0]}][(b / 4) % 2] = stage[6].index[2:0];
+        patch_data[{~stage[6].neuron, partner[b][1:0]}][(b / 4) % 2] = lane_new_weight[8*b +: 8];
       end
     end else if (load_stage) begin
       // Row word: two bytes of one row. Column words: one byte in each of two banks.
@@ -786,7 +908,6 @@ module scheduler #(
     end
   end
 
-  // ----------------------------------------------------------------------
   // WRITE-BACK ISSUE (I7)
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
@@ -800,8 +921,9 @@ module scheduler #(
   end
 
   always_ff @(posedge walk_clk) begin
-    write_address <= {stage[6].index[6:2], 4'(stage[6].step)};
-    write_data <= lane_new_weight;
+    write_address <= {stage[6].index[6:2], word_of(stage[6].step)};
+    write_data <= 64'({(LANES < 8 ? 8 / LANES : 1){lane_new_weight}});
+    write_mask <= (LANES < 8) ? 8'(((1 << LANES) - 1) << (LANES * int'(stage[6].step) % 8)) : 8'hFF;
   end
 
   // The bank gates open for any candidate, before the issue checks settle.
@@ -815,7 +937,6 @@ module scheduler #(
       bank_access_next[stage6_bank] = 1'b1;
   end
 
-  // ----------------------------------------------------------------------
   // LOAD
 
   logic [2:0] load_row_bank;
@@ -824,20 +945,23 @@ module scheduler #(
 
   assign load_row_bank = {1'b0, load_count[7:6]};
   assign load_column_bank = {1'b1, load_count[0], 1'b0};
-  assign load_credits = queue_count[load_row_bank] <= 4'(QUEUE_DEPTH - 2)
-                     && queue_count[load_column_bank] <= 4'(QUEUE_DEPTH - 2)
-                     && queue_count[load_column_bank | 3'd1] <= 4'(QUEUE_DEPTH - 2);
+  // Up to two words of patches are on their way into a queue, two per bank each.
+  assign load_credits = queue_count[load_row_bank] <= 4'(QUEUE_DEPTH - 4)
+                     && queue_count[load_column_bank] <= 4'(QUEUE_DEPTH - 4)
+                     && queue_count[load_column_bank | 3'd1] <= 4'(QUEUE_DEPTH - 4);
   assign load_take = walk_clock_enable && mode == MODE_LOAD && in_not_empty && !load_stage && load_credits;
   assign load_wrapped = load_take && load_count == 13'h1FFF;
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_stage <= 1'b0;
+      load_arriving <= 1'b0;
       load_count <= '0;
       load_number <= '0;
       load_word <= '0;
     end else begin
       load_stage <= load_take;
+      load_arriving <= load_stage;
       if (load_take) begin
         load_word <= in_word;
         load_number <= load_count;
@@ -848,7 +972,6 @@ module scheduler #(
     end
   end
 
-  // ----------------------------------------------------------------------
   // DUMP
 
   logic        dump_active;
@@ -906,7 +1029,6 @@ module scheduler #(
       dump_word <= transport_word;
   end
 
-  // ----------------------------------------------------------------------
   // PORTS
 
   assign pop = (commit && commit_from_port) || instant_from_port || drop_word || load_take;
@@ -926,7 +1048,6 @@ module scheduler #(
     end
   end
 
-  // ----------------------------------------------------------------------
   // ROOT CLOCK ENABLE (ungated)
 
   logic       queues_empty;
@@ -940,12 +1061,12 @@ module scheduler #(
       if (queue_count[b] != 4'd0)
         queues_empty = 1'b0;
     any_stage = 1'b0;
-    for (int s = 0; s <= 6; s++)
+    for (int s = 0; s <= 7; s++)
       if (stage[s].valid)
         any_stage = 1'b1;
   end
 
-  assign walk_quiet = !walk_active && !any_stage && !instant_done && !(|write_valid) && !load_stage && queues_empty
+  assign walk_quiet = !walk_active && !any_stage && !instant_done && !(|write_valid) && !load_stage && !load_arriving && queues_empty
                    && !pending_any && !dump_reading && !dump_holding;
 
   assign activity = !walk_quiet || dump_active || dump_complete || sweep_active || mode_request || request_pending

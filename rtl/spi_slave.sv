@@ -29,7 +29,8 @@ module spi_slave (
   logic [15:0] send_shift;
 
   // FRAME RESET
-  // Outside test_mode the frame logic is held in reset while spi_cs_n is high.
+  // In test_mode the frame logic takes the pad reset instead of spi_cs_n, so
+  // scan capture does not depend on the select pin.
   assign frame_rst_n = test_mode ? rst_spi_n : ~spi_cs_n;
 
   // BIT COUNTER AND SHIFTER

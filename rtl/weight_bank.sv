@@ -11,8 +11,9 @@ module weight_bank (
   input  logic            write_valid,          // I7
   input  logic [8:0]      write_address,
   input  logic [63:0]     write_data,
+  input  logic [7:0]      write_mask,
 
-  input  logic [1:0]      patch_valid,          // I6
+  input  logic [1:0]      patch_valid,          // I6, queued at the end of I7
   input  logic [1:0][8:0] patch_address,
   input  logic [1:0][2:0] patch_lane,
   input  logic [1:0][7:0] patch_data,
@@ -39,6 +40,11 @@ module weight_bank (
   logic [SLOTS-1:0][2:0] slot_lane;
   logic [SLOTS-1:0][7:0] slot_data;
 
+  logic [1:0]            incoming_valid;
+  logic [1:0][8:0]       incoming_address;
+  logic [1:0][2:0]       incoming_lane;
+  logic [1:0][7:0]       incoming_data;
+
   logic                  last_valid;
   logic [8:0]            last_address;
   logic [2:0]            last_lane;
@@ -58,11 +64,13 @@ module weight_bank (
   logic [63:0]           macro_bit_mask;
 
   logic                  bist_enable_stage;
+  logic                  bist_enable_late;
   logic                  bist_guard;
   logic                  functional_quiet;
 
   logic                  queue_nonempty;
   logic [SLOTS-1:0]      head;
+  logic [SLOTS-1:0]      head_next;
   logic [8:0]            head_address;
   logic [2:0]            head_lane;
   logic [7:0]            head_data;
@@ -85,15 +93,16 @@ module weight_bank (
   logic [SLOTS-1:0]      allocate1;
   logic [SLOTS-1:0]      retire;
   logic [SLOTS-1:0]      slot_valid_next;
+  logic [SLOTS-1:0]      slot_kept;
   logic                  need0;
   logic                  need1;
 
   // BANK CLOCK
   assign queue_nonempty = |slot_valid;
 
-  assign clock_enable = access_next | read_valid | write_valid | (|patch_valid) | queue_nonempty
+  assign clock_enable = access_next | read_valid | write_valid | (|patch_valid) | (|incoming_valid) | queue_nonempty
                       | macro_memory_enable | macro_bist_memory_enable | read_i1 | read_i2
-                      | merged_valid | last_valid | bist_enable | bist_enable_stage | macro_bist_enable;
+                      | merged_valid | last_valid | bist_enable | bist_enable_stage | bist_enable_late | macro_bist_enable;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -103,37 +112,56 @@ module weight_bank (
   );
 
   // QUEUE HEAD
+  // The lowest occupied slot is chosen a cycle ahead, from the next queue
+  // state, to keep the priority search out of the half-cycle input path.
   always_comb begin
-    head = '0;
+    head_next = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_valid_next[s]) begin
+        head_next = '0;
+        head_next[s] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n)
+      head <= '0;
+    else
+      head <= head_next;
+  end
+
+  always_comb begin
     head_address = '0;
     head_lane = '0;
     head_data = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid[s]) begin
-        head = '0;
-        head[s] = 1'b1;
-        head_address = slot_address[s];
-        head_lane = slot_lane[s];
-        head_data = slot_data[s];
-      end
+    for (int s = 0; s < SLOTS; s++) begin
+      head_address = head_address | ({9{head[s]}} & slot_address[s]);
+      head_lane = head_lane | ({3{head[s]}} & slot_lane[s]);
+      head_data = head_data | ({8{head[s]}} & slot_data[s]);
     end
   end
 
   // PORT CHOICE
   // No access on the macro edges on either side of an A_BIST_EN change.
   assign bist_guard = (bist_enable != bist_enable_stage) | (bist_enable_stage != macro_bist_enable);
-  assign functional_quiet = bist_guard | bist_enable | bist_enable_stage;
+  assign functional_quiet = bist_enable | bist_enable_stage | bist_enable_late;
 
   assign use_write = write_valid & ~functional_quiet;
   assign use_read = read_valid & ~write_valid & ~functional_quiet;
   assign use_patch = queue_nonempty & ~write_valid & ~read_valid & ~functional_quiet;
 
   // INPUT REGISTERS
+  // The functional port stays quiet while any BIST enable is high, and a
+  // cycle longer for the macro's own copy, which changes on the falling edge.
   always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       bist_enable_stage <= 1'b0;
-    else
+      bist_enable_late <= 1'b0;
+    end else begin
       bist_enable_stage <= bist_enable;
+      bist_enable_late <= bist_enable_stage;
+    end
   end
 
   always_ff @(negedge bank_clk or negedge rst_n) begin
@@ -174,7 +202,7 @@ module weight_bank (
       macro_write_data <= {8{head_data}};
 
     if (write_valid)
-      macro_byte_mask <= 8'hFF;
+      macro_byte_mask <= write_mask;
     else
       macro_byte_mask <= 8'(1) << head_lane;
   end
@@ -265,41 +293,56 @@ module weight_bank (
   end
 
   // PATCH QUEUE
+  // Patches arrive from the lanes over the channel and are registered here
+  // before the queue.
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n)
+      incoming_valid <= '0;
+    else
+      incoming_valid <= patch_valid;
+  end
+
+  always_ff @(posedge bank_clk) begin
+    incoming_address <= patch_address;
+    incoming_lane <= patch_lane;
+    incoming_data <= patch_data;
+  end
+
   // A patch to a byte already queued replaces it in place, so a slot holds
   // the newest value of its byte and the order of slots does not matter.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      match0[s] = slot_valid[s] & patch_valid[0] & (slot_address[s] == patch_address[0]) & (slot_lane[s] == patch_lane[0]);
-      match1[s] = slot_valid[s] & patch_valid[1] & (slot_address[s] == patch_address[1]) & (slot_lane[s] == patch_lane[1]);
-      retire[s] = slot_valid[s] & use_write & (slot_address[s] == write_address);
+      match0[s] = slot_valid[s] & incoming_valid[0] & (slot_address[s] == incoming_address[0]) & (slot_lane[s] == incoming_lane[0]);
+      match1[s] = slot_valid[s] & incoming_valid[1] & (slot_address[s] == incoming_address[1]) & (slot_lane[s] == incoming_lane[1]);
+      retire[s] = slot_valid[s] & use_write & (slot_address[s] == write_address) & write_mask[slot_lane[s]];
     end
   end
 
-  assign need0 = patch_valid[0] & ~(|match0);
-  assign need1 = patch_valid[1] & ~(|match1);
+  assign need0 = incoming_valid[0] & ~(|match0);
+  assign need1 = incoming_valid[1] & ~(|match1);
 
+  // Port 0 takes the lowest free slot and port 1 the highest, so neither
+  // search waits for the other. Credits leave two free slots for them.
   always_comb begin
-    logic found0;
-    logic found1;
-    found0 = 1'b0;
-    found1 = 1'b0;
     allocate0 = '0;
     allocate1 = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!slot_valid[s]) begin
+        allocate0 = '0;
+        allocate0[s] = need0;
+      end
+    end
     for (int s = 0; s < SLOTS; s++) begin
       if (!slot_valid[s]) begin
-        if (need0 && !found0) begin
-          allocate0[s] = 1'b1;
-          found0 = 1'b1;
-        end else if (need1 && !found1) begin
-          allocate1[s] = 1'b1;
-          found1 = 1'b1;
-        end
+        allocate1 = '0;
+        allocate1[s] = need1;
       end
     end
   end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
+      slot_kept[s] = slot_valid[s] & (match0[s] | match1[s] | ~(retire[s] | (use_patch & head[s])));
       if (match0[s] | allocate0[s] | match1[s] | allocate1[s])
         slot_valid_next[s] = 1'b1;
       else if (retire[s] | (use_patch & head[s]))
@@ -315,24 +358,24 @@ module weight_bank (
       queue_count <= '0;
     end else begin
       slot_valid <= slot_valid_next;
-      queue_count <= 4'($countones(slot_valid_next));
+      queue_count <= 4'($countones(slot_kept)) + 4'(need0) + 4'(need1);
     end
   end
 
   always_ff @(posedge bank_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (allocate0[s]) begin
-        slot_address[s] <= patch_address[0];
-        slot_lane[s] <= patch_lane[0];
+        slot_address[s] <= incoming_address[0];
+        slot_lane[s] <= incoming_lane[0];
       end else if (allocate1[s]) begin
-        slot_address[s] <= patch_address[1];
-        slot_lane[s] <= patch_lane[1];
+        slot_address[s] <= incoming_address[1];
+        slot_lane[s] <= incoming_lane[1];
       end
 
       if (match0[s] | allocate0[s])
-        slot_data[s] <= patch_data[0];
+        slot_data[s] <= incoming_data[0];
       else if (match1[s] | allocate1[s])
-        slot_data[s] <= patch_data[1];
+        slot_data[s] <= incoming_data[1];
     end
   end
 
@@ -341,10 +384,10 @@ module weight_bank (
     !(read_valid && write_valid));
 
   no_access_after_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
-    (macro_memory_enable || macro_bist_memory_enable) |-> $stable(macro_bist_enable));
+    !((macro_memory_enable || macro_bist_memory_enable) && macro_bist_enable != $past(macro_bist_enable)));
 
   no_access_before_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
-    (macro_memory_enable || macro_bist_memory_enable) |=> $stable(macro_bist_enable));
+    !($past(macro_memory_enable || macro_bist_memory_enable) && macro_bist_enable != $past(macro_bist_enable)));
 
   no_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     !(need0 && $countones(allocate0) == 0) && !(need1 && $countones(allocate1) == 0));

@@ -34,12 +34,22 @@ script, changing only the ``LANES`` default of ``emerald_core``:
      - -2.20
 
 The slacks are the synthesis tool's estimates with ideal clocks, before any
-repair. Four lanes come nearest the planned 32,000 instances, so ``LANES``
-is set to 4. A learning walk still takes 32 cycles, since the walked bank's
-port alternates reads and write-backs at every lane count. An inference
-walk takes 32 cycles instead of 16. Every count stays under the limit of
-1.5 times the specification's ceiling of 64,000 cells.
+repair. Four lanes come nearest the planned 32,000 instances, but the RTL
+at four lanes processes a walk word in two half-word steps with masked
+write-backs, so a learning walk takes 63 cycles there (1.86 M learning walks
+a second), against the specification's 3.65 M. Sixteen lanes elaborate but
+lack the paired-bank mapping. ``LANES`` therefore stays at 8, the value
+nearest 32,000 instances that meets the locked throughput goal. Every count
+stays under the limit of 1.5 times the specification's ceiling of 64,000
+cells.
 
-The worst paths at synthesis run from the scheduler's walk slot register
+The count is far above the planned 32,000 at every lane count because the
+eight bank wrappers hold 60% of the cells (about 4,300 each: the 12-slot
+patch queue with its merge and retirement compares, and the falling-edge
+input registers of both macro ports). Later revisions of the RTL gave 57,274
+cells at 8 lanes (10,939 registers, 96.7% of them behind clock gates).
+
+The worst paths at synthesis ran from the scheduler's walk slot register
 through the stamp write decode of ``neuron_state`` (9.8 ns against 8.0 ns
-required). They are long paths in the RTL and are fixed there.
+required). The RTL was changed to write a whole stamp group from a shared
+bus, and the synthesis estimate then met 8.51 ns with 0.13 ns to spare.
