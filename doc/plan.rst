@@ -120,9 +120,10 @@ A walk word passes these stages, one core cycle each:
      - lane arithmetic: age and decay, then weight step, saturation and
        membrane accumulate
    * - I6
-     - patch enqueue, membrane and stamp writes, firing into the pending set
+     - membrane writes, firing into the pending set, patches registered at
+       the bank
    * - I7
-     - write-back issue
+     - write-back issue, patch enqueue, stamp writes
    * - I8
      - write-back at the macro
 
@@ -167,7 +168,11 @@ Ordering rules
   never make the two meet.
 - Patch queues are 12 deep. The scheduler issues a read only when the target
   queues have credits for the patches that it will make, and a written or
-  retired patch returns its credit.
+  retired patch returns its credit. A credit is taken at I0 and the patch is
+  queued at the end of I7, so the credit loop is at least 9 cycles (the
+  patch is loaded into the input register at the earliest one cycle after it
+  is queued) plus the patch's wait in the queue. At one patch a cycle and
+  bank this keeps 9 to 10 credits in flight, inside the 12.
 - Walk parameters are latched at walk start, and the learning flag travels
   with each word, so a register write never changes a walk in progress.
 - A mode change or a BIST start closes the input port and takes effect only
