@@ -20,26 +20,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "clk_io", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0},
-    {"port": "test_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "clk_io",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_io_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_io_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "emerald_tb",
-    "files": ["model/emerald_model.sv", "tb/emerald_tb.sv"],
+    "files": [
+      "model/emerald_model.sv",
+      "tb/emerald_tb_pkg.sv",
+      "tb/emerald_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=load_dump",
+      "+test=spi"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/emerald_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/emerald_func.sdc"]},
-  "goal": {"figure": "bench_learning_mspikes_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/emerald_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_learning_mspikes_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
