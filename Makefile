@@ -9,6 +9,7 @@ include tools/tools.mk
 FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
 include flow/flow.mk
 flow-inputs: $(SYNTH_DIR)/READY
+include scripts/checks.mk
 include model/protocol/model.mk
 
 SIGNOFF      ?= signoff

@@ -1,0 +1,203 @@
+# PROJECT CHECKS
+# Each check writes its report to build/checks/NAME and fails on a miss, on a
+# missing input and on a run that does not finish. Each -bad target gives the
+# same check a broken copy of its input from tests/cases and fails unless the
+# check catches it.
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(CHECKS_ROOT)/tools/netlist_sim.mk
+
+CHECKS_DIR  = build/checks
+export PYTHONDONTWRITEBYTECODE = 1
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+SIM_TIMEOUT = 3600
+
+# INPUTS
+# The final layout once it exists, and the placed one until then.
+FINAL_NETLIST    = build/flow/final/emerald_chip.v
+FINAL_DEF        = build/flow/final/emerald_chip.def
+FINAL_SPEF       = $(or $(wildcard build/flow/final/emerald_chip.spef),$(or $(FLOW_RESULTS),build/flow/main/results/ihp-sg13g2/emerald/base)/6_final.spef)
+PLACED_NETLIST_V = build/flow/emerald_chip_placed.v
+CHECK_NETLIST    = $(or $(wildcard $(FINAL_NETLIST)),$(PLACED_NETLIST_V))
+CHECK_PLACED_DEF = build/flow/placed/emerald_chip.def
+CHECK_ROUTED_DEF = $(FINAL_DEF)
+CHECK_ROUTED_SPEF = $(wildcard $(FINAL_SPEF))
+CHECK_LAYOUT_DEF = $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
+
+# The netlist that is simulated for power must be the one of the layout
+# whose parasitics are read.
+POWER_NETLIST = $(if $(wildcard $(FINAL_DEF)),$(FINAL_NETLIST),$(PLACED_NETLIST_V))
+POWER_DEF     = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_PLACED_DEF))
+POWER_SPEF    = $(if $(wildcard $(FINAL_DEF)),$(FINAL_SPEF))
+
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+GATE_SHARE_OUT     = $(CHECKS_DIR)/gate_share
+SPARE_DISTANCE_OUT = $(CHECKS_DIR)/spare_distance
+DECAP_UTIL_OUT     = $(CHECKS_DIR)/decap_util
+CLOCK_SLEW_OUT     = $(CHECKS_DIR)/clock_slew
+SCAN_SHIFT_OUT     = $(CHECKS_DIR)/scan_shift
+X_AFTER_RESET_OUT  = $(CHECKS_DIR)/x_after_reset
+BIST_NETLIST_OUT   = $(CHECKS_DIR)/bist_netlist
+IDLE_POWER_OUT     = $(CHECKS_DIR)/idle_power
+IDLE_POWER_MECHANICS_OUT = $(CHECKS_DIR)/idle_power_mechanics
+
+PROJECT_CHECKS = check-gate-share check-spare-distance check-decap-util check-clock-slew \
+  check-scan-shift check-x-after-reset check-bist-netlist check-idle-power
+
+.PHONY: checks checks-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS)) check-idle-power-mechanics
+
+# Every check runs, and the target fails if any of them failed.
+checks:
+	@failed=""; for check in $(PROJECT_CHECKS); do \
+	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Checks failed:$$failed"; exit 1; fi
+
+checks-bad: $(addsuffix -bad,$(PROJECT_CHECKS))
+
+# $(call caught,NAME,FINDING,REPORT) follows a run that must fail
+define caught
+	@grep -q -- '$(2)' $(3) || { echo "$(1): the check failed without finding '$(2)' in $(3)"; exit 1; }
+	@echo "$(1): the bad input was caught"
+endef
+
+# CLOCK GATES
+check-gate-share:
+	python3 scripts/gate_share.py --netlist $(CHECK_NETLIST) --report $(GATE_SHARE_OUT)/gate_share.rpt
+
+check-gate-share-bad:
+	! $(CHECKS_MAKE) check-gate-share CHECK_NETLIST=tests/cases/gate_share_bad.v \
+	  GATE_SHARE_OUT=$(CHECKS_DIR)/gate_share_bad || { echo "gate_share: the check passed a bad input"; exit 1; }
+	$(call caught,gate_share,below 90%,$(CHECKS_DIR)/gate_share_bad/gate_share.rpt)
+
+# SPARE CELLS
+check-spare-distance:
+	python3 scripts/spare_distance.py --def $(CHECK_LAYOUT_DEF) --spares flow/spares.tcl --out $(SPARE_DISTANCE_OUT)
+
+check-spare-distance-bad:
+	mkdir -p $(CHECKS_DIR)/spare_distance_bad
+	sed -f tests/cases/spare_distance_bad.sed $(CHECK_LAYOUT_DEF) > $(CHECKS_DIR)/spare_distance_bad/layout.def
+	! $(CHECKS_MAKE) check-spare-distance CHECK_LAYOUT_DEF=$(CHECKS_DIR)/spare_distance_bad/layout.def \
+	  SPARE_DISTANCE_OUT=$(CHECKS_DIR)/spare_distance_bad || { echo "spare_distance: the check passed a bad input"; exit 1; }
+	$(call caught,spare_distance,farther than 250 um,$(CHECKS_DIR)/spare_distance_bad/spares.rpt)
+
+# DECAP AND UTILIZATION
+check-decap-util:
+	python3 scripts/decap_util.py --routed $(CHECK_ROUTED_DEF) --placed $(CHECK_PLACED_DEF) --out $(DECAP_UTIL_OUT)
+
+check-decap-util-bad:
+	mkdir -p $(CHECKS_DIR)/decap_util_bad
+	sed -f tests/cases/decap_util_bad.sed $(CHECK_ROUTED_DEF) > $(CHECKS_DIR)/decap_util_bad/routed.def
+	sed -f tests/cases/decap_util_bad.sed $(CHECK_PLACED_DEF) > $(CHECKS_DIR)/decap_util_bad/placed.def
+	! $(CHECKS_MAKE) check-decap-util DECAP_UTIL_OUT=$(CHECKS_DIR)/decap_util_bad \
+	  CHECK_ROUTED_DEF=$(CHECKS_DIR)/decap_util_bad/routed.def CHECK_PLACED_DEF=$(CHECKS_DIR)/decap_util_bad/placed.def \
+	  || { echo "decap_util: the check passed a bad input"; exit 1; }
+	$(call caught,decap_util,hold neither decap nor fill,$(CHECKS_DIR)/decap_util_bad/decap_util.rpt)
+	$(call caught,decap_util,is off 52%,$(CHECKS_DIR)/decap_util_bad/decap_util.rpt)
+
+# CLOCK SLEW
+CLOCK_SLEW_EXTRA =
+
+check-clock-slew:
+	python3 scripts/clock_slew.py --constraints constraints --def $(CHECK_ROUTED_DEF) --spef "$(CHECK_ROUTED_SPEF)" \
+	  $(if $(CLOCK_SLEW_EXTRA),--extra-sdc $(CLOCK_SLEW_EXTRA)) --threads $(TOOL_THREADS) --out $(CLOCK_SLEW_OUT)
+
+# The added SDC limits every clock path to 0.05 ns, which no tree meets.
+check-clock-slew-bad:
+	! $(CHECKS_MAKE) check-clock-slew CLOCK_SLEW_EXTRA=tests/cases/clock_slew_limit.sdc \
+	  CLOCK_SLEW_OUT=$(CHECKS_DIR)/clock_slew_bad || { echo "clock_slew: the check passed a bad input"; exit 1; }
+	$(call caught,clock_slew,clock pins over the limit,$(CHECKS_DIR)/clock_slew_bad/clock_slew.rpt)
+
+# SCAN SHIFT
+check-scan-shift:
+	mkdir -p $(SCAN_SHIFT_OUT)
+	status=0; \
+	python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --report $(SCAN_SHIFT_OUT)/scan_shift.rpt \
+	  --args $(SCAN_SHIFT_OUT)/chains.args || status=1; \
+	timeout $(SIM_TIMEOUT) $(call gate_sim,scan_shift_tb,tests/netlist_cells.v $(CHECK_NETLIST) tests/scan_shift_tb.sv) \
+	  $$(cat $(SCAN_SHIFT_OUT)/chains.args) > $(SCAN_SHIFT_OUT)/sim.log 2>&1; \
+	python3 scripts/sim_verdict.py --status $$? --log $(SCAN_SHIFT_OUT)/sim.log --pass-line "SCAN PASS" \
+	  --keep '^(scan shift|chain|SCAN)' --report $(SCAN_SHIFT_OUT)/scan_shift.rpt --title "Shift simulation" || status=1; \
+	exit $$status
+
+check-scan-shift-bad:
+	mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	sed -f tests/cases/scan_shift_bad.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/scan_shift_bad/netlist.v
+	! $(CHECKS_MAKE) check-scan-shift CHECK_NETLIST=$(CHECKS_DIR)/scan_shift_bad/netlist.v \
+	  SCAN_SHIFT_OUT=$(CHECKS_DIR)/scan_shift_bad || { echo "scan_shift: the check passed a bad input"; exit 1; }
+	$(call caught,scan_shift,SCAN FAIL,$(CHECKS_DIR)/scan_shift_bad/scan_shift.rpt)
+
+# UNKNOWN OUTPUTS AFTER RESET
+X_AFTER_RESET_RTL = 1
+
+check-x-after-reset:
+	mkdir -p $(X_AFTER_RESET_OUT)
+	echo "Control outputs after both resets at 320 ns" > $(X_AFTER_RESET_OUT)/x_after_reset.rpt
+	status=0; \
+	if [ "$(X_AFTER_RESET_RTL)" = 1 ]; then \
+	  timeout $(SIM_TIMEOUT) $(call gate_sim,reset_x_tb,$(CHECK_RTL) tests/reset_x_tb.sv) > $(X_AFTER_RESET_OUT)/rtl.log 2>&1; \
+	  python3 scripts/sim_verdict.py --status $$? --log $(X_AFTER_RESET_OUT)/rtl.log --pass-line "RESET X PASS" \
+	    --keep 'first known|samples|after reset|RESET' --report $(X_AFTER_RESET_OUT)/x_after_reset.rpt --title "RTL" || status=1; \
+	fi; \
+	timeout $(SIM_TIMEOUT) $(call gate_sim,reset_x_tb,tests/netlist_cells.v $(CHECK_NETLIST) tests/reset_x_tb.sv) \
+	  > $(X_AFTER_RESET_OUT)/netlist.log 2>&1; \
+	python3 scripts/sim_verdict.py --status $$? --log $(X_AFTER_RESET_OUT)/netlist.log --pass-line "RESET X PASS" \
+	  --keep 'first known|samples|after reset|RESET' --report $(X_AFTER_RESET_OUT)/x_after_reset.rpt \
+	  --title "Netlist $(CHECK_NETLIST)" || status=1; \
+	exit $$status
+
+check-x-after-reset-bad:
+	mkdir -p $(CHECKS_DIR)/x_after_reset_bad
+	sed -f tests/cases/reset_x_bad.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/x_after_reset_bad/netlist.v
+	! $(CHECKS_MAKE) check-x-after-reset X_AFTER_RESET_RTL=0 CHECK_NETLIST=$(CHECKS_DIR)/x_after_reset_bad/netlist.v \
+	  X_AFTER_RESET_OUT=$(CHECKS_DIR)/x_after_reset_bad || { echo "x_after_reset: the check passed a bad input"; exit 1; }
+	$(call caught,x_after_reset,out_valid is x after reset,$(CHECKS_DIR)/x_after_reset_bad/x_after_reset.rpt)
+
+# MEMORY BIST
+check-bist-netlist:
+	mkdir -p $(BIST_NETLIST_OUT)
+	echo "Memory BIST over SPI on $(CHECK_NETLIST)" > $(BIST_NETLIST_OUT)/bist_netlist.rpt
+	timeout $(SIM_TIMEOUT) $(call gate_sim,bist_netlist_tb,tests/netlist_cells.v $(CHECK_NETLIST) tests/bist_netlist_tb.sv) \
+	  > $(BIST_NETLIST_OUT)/sim.log 2>&1; \
+	python3 scripts/sim_verdict.py --status $$? --log $(BIST_NETLIST_OUT)/sim.log --pass-line "BIST NETLIST PASS" \
+	  --keep 'bank|BIST|expected|unknown' --report $(BIST_NETLIST_OUT)/bist_netlist.rpt --title "Netlist simulation"
+
+check-bist-netlist-bad:
+	mkdir -p $(CHECKS_DIR)/bist_netlist_bad
+	sed -f tests/cases/bist_netlist_bad.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/bist_netlist_bad/netlist.v
+	! $(CHECKS_MAKE) check-bist-netlist CHECK_NETLIST=$(CHECKS_DIR)/bist_netlist_bad/netlist.v \
+	  BIST_NETLIST_OUT=$(CHECKS_DIR)/bist_netlist_bad || { echo "bist_netlist: the check passed a bad input"; exit 1; }
+	$(call caught,bist_netlist,row bank 2: FAIL,$(CHECKS_DIR)/bist_netlist_bad/bist_netlist.rpt)
+
+# IDLE POWER
+# The workload run of the testbench gives both windows. Its sustained part
+# is the full load and its closing idle stretch the idle state.
+check-idle-power:
+	@test -f build/tb/READY || { mkdir -p $(IDLE_POWER_OUT); \
+	  echo "FAIL: the testbench is not ready (no build/tb/READY)" > $(IDLE_POWER_OUT)/idle_power.rpt; \
+	  echo "idle_power: FAIL the testbench is not ready (no build/tb/READY)"; exit 1; }
+	python3 scripts/idle_power.py --out $(IDLE_POWER_OUT) --label "testbench workload run" \
+	  --simulate "$(call gate_sim,emerald_tb power_dump,tests/netlist_cells.v $(POWER_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
+	  --plusargs "+test=workload +period_ns=8.51" --pass-line "BENCH PASS" --scope emerald_tb/dut \
+	  --busy workload_start_ns workload_end_ns --idle idle_start_ns idle_end_ns \
+	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
+
+# The BIST run and the idle stretch after it stand in for the workload, to
+# try the power measurement without the testbench.
+check-idle-power-mechanics:
+	python3 scripts/idle_power.py --out $(IDLE_POWER_MECHANICS_OUT) --label "BIST run in place of the workload" \
+	  --simulate "$(call gate_sim,bist_netlist_tb power_dump,tests/netlist_cells.v $(POWER_NETLIST) tests/bist_netlist_tb.sv tests/power_dump.sv,DUMP_SCOPE=bist_netlist_tb.dut)" \
+	  --pass-line "BIST NETLIST PASS" --scope bist_netlist_tb/dut \
+	  --busy bist_start_ns bist_end_ns --idle idle_start_ns idle_end_ns \
+	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
+
+# Every clock gate held open: the idle state burns nearly the clock power of
+# full load.
+check-idle-power-bad:
+	mkdir -p $(CHECKS_DIR)/idle_power_bad
+	sed -f tests/cases/idle_power_bad.sed $(POWER_NETLIST) > $(CHECKS_DIR)/idle_power_bad/netlist.v
+	! $(CHECKS_MAKE) check-idle-power-mechanics IDLE_POWER_MECHANICS_OUT=$(CHECKS_DIR)/idle_power_bad \
+	  POWER_NETLIST=$(CHECKS_DIR)/idle_power_bad/netlist.v POWER_DEF=$(POWER_DEF) POWER_SPEF="$(POWER_SPEF)" \
+	  || { echo "idle_power: the check passed a bad input"; exit 1; }
+	$(call caught,idle_power,above 15%,$(CHECKS_DIR)/idle_power_bad/idle_power.rpt)

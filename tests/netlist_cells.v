@@ -1,0 +1,4 @@
+// Bond pad of the pad ring, which has no function of its own.
+module bondpad_70x70 (pad);
+  input pad;
+endmodule
