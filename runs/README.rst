@@ -27,3 +27,23 @@ and fast corners in ``func`` unless a record says otherwise.
      -
      - 64,980 cells
      - ``001_first_synthesis.rst``
+   * - placement runs 1 to 4
+     - 1e2c6c2
+     - placement
+     - -0.139
+     - -0.35
+     - 0.099
+     - 0.099 (placement)
+     -
+     - 52.1%, 1.175 mm2 cells
+     - ``002_first_placement.rst``
+   * - run 4 continued
+     - 1e2c6c2
+     - global route
+     - -0.728
+     - -12.8
+     - 0.100
+     - 496 tracks
+     -
+     - 53.2%
+     - ``002_first_placement.rst``
