@@ -151,10 +151,13 @@ Ordering rules
   the same word was sampled, is held in a register that the merge also
   checks for the whole cycle that begins with that edge, because the read
   data predates the write.
-- A patch leaves its queue when it is loaded into the bank's input
-  register, and its credit returns then. A retired patch returns its credit
-  at I7, and a squashed word returns its credits at the squash. A returned
-  credit can be used from the next cycle.
+- The patch queue is a ring of 12 positions, written and read in arrival
+  order. A patch leaves its queue when it is loaded into the bank's input
+  register, and its credit returns then. A patch that a later patch to the
+  same byte replaces, or that a write-back retires, leaves an empty position
+  that is skipped when it reaches the head, and its credit returns then. A
+  squashed word returns its credits at the squash. A returned credit can be
+  used from the next cycle.
 - A patch made at I6 never goes into the input register in the same cycle.
   Patches enter each bank's queue in issue order, and the in-flight check
   compares whole words.

@@ -423,8 +423,19 @@ module scheduler #(
   // A firing in I7 is not yet in the pending set, so nothing is taken until
   // it is. A walk taken beside a firing in I6 is speculative and is
   // squashed in the next cycle.
-  assign can_take = walk_clock_enable && !walk_active && !tail_fired && !pending_cleared && mode == MODE_RUN
-                 && !sweep_urgent && !bist_active;
+  // The mode, sweep and BIST conditions are registered a cycle early to keep
+  // them off the issue path. Each of them changes only while nothing waits
+  // to be taken, or holds back walks only as a matter of priority.
+  logic take_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      take_allowed <= 1'b0;
+    else
+      take_allowed <= mode == MODE_RUN && !sweep_urgent && !bist_active;
+  end
+
+  assign can_take = walk_clock_enable && take_allowed && !walk_active && !tail_fired && !pending_cleared;
 
   // The output FIFO state is registered. A push in the last cycle may have
   // filled it, so it blocks one more take.

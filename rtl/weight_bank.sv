@@ -68,13 +68,28 @@ module weight_bank (
   logic                  bist_guard;
   logic                  functional_quiet;
 
+  logic [SLOTS-1:0]      read_slot;             // one-hot, oldest position
+  logic [SLOTS-1:0]      read_slot_after;
+  logic [SLOTS-1:0]      write_slot;            // one-hot, next free position
+  logic [SLOTS-1:0]      write_slot_after;
+  logic [3:0]            positions;             // queued patches and empty positions
   logic                  queue_nonempty;
-  logic [SLOTS-1:0]      head;
-  logic [SLOTS-1:0]      head_next;
+  logic                  head_present;          // a patch, not a hole, at the read position
+  logic                  head_present_next;
+  logic                  advance;
+  logic [SLOTS-1:0]      head_slot_next;
+  logic                  head_from_incoming;
+  logic                  head_match0;
+  logic                  head_match1;
   logic [8:0]            head_address;
   logic [2:0]            head_lane;
   logic [7:0]            head_data;
+  logic [20:0]           slot_at_read;
+  logic [20:0]           slot_after_read;
+  logic [20:0]           head_next;
 
+  logic                  port_free;
+  logic                  port_open_for_patch;
   logic                  use_write;
   logic                  use_read;
   logic                  use_patch;
@@ -92,17 +107,15 @@ module weight_bank (
   logic [SLOTS-1:0]      allocate0;
   logic [SLOTS-1:0]      allocate1;
   logic [SLOTS-1:0]      retire;
-  logic [SLOTS-1:0]      slot_valid_next;
-  logic [SLOTS-1:0]      slot_kept;
   logic                  need0;
   logic                  need1;
 
   // BANK CLOCK
-  assign queue_nonempty = |slot_valid;
+  assign queue_nonempty = positions != 4'd0;
 
   assign clock_enable = access_next | read_valid | write_valid | (|patch_valid) | (|incoming_valid) | queue_nonempty
                       | macro_memory_enable | macro_bist_memory_enable | read_i1 | read_i2
-                      | merged_valid | last_valid | bist_enable | bist_enable_stage | bist_enable_late | macro_bist_enable;
+                      | merged_valid | last_valid | bist_enable | bist_enable_stage | bist_enable_late;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -111,45 +124,18 @@ module weight_bank (
     .gated_clk   (bank_clk)
   );
 
-  // QUEUE HEAD
-  // The lowest occupied slot is chosen a cycle ahead, from the next queue
-  // state, to keep the priority search out of the half-cycle input path.
-  always_comb begin
-    head_next = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid_next[s]) begin
-        head_next = '0;
-        head_next[s] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n)
-      head <= '0;
-    else
-      head <= head_next;
-  end
-
-  always_comb begin
-    head_address = '0;
-    head_lane = '0;
-    head_data = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      head_address = head_address | ({9{head[s]}} & slot_address[s]);
-      head_lane = head_lane | ({3{head[s]}} & slot_lane[s]);
-      head_data = head_data | ({8{head[s]}} & slot_data[s]);
-    end
-  end
-
   // PORT CHOICE
-  // No access on the macro edges on either side of an A_BIST_EN change.
-  assign bist_guard = (bist_enable != bist_enable_stage) | (bist_enable_stage != macro_bist_enable);
+  // No access on the macro edges on either side of an A_BIST_EN change. At
+  // the falling edge the macro's own copy still equals bist_enable_late, so
+  // the guard is taken from the rising-edge stages alone.
+  assign bist_guard = (bist_enable != bist_enable_stage) | (bist_enable_stage != bist_enable_late);
   assign functional_quiet = bist_enable | bist_enable_stage | bist_enable_late;
 
+  assign port_free = ~write_valid & ~read_valid & ~functional_quiet;
+  assign port_open_for_patch = ~write_valid & ~read_valid;
   assign use_write = write_valid & ~functional_quiet;
   assign use_read = read_valid & ~write_valid & ~functional_quiet;
-  assign use_patch = queue_nonempty & ~write_valid & ~read_valid & ~functional_quiet;
+  assign use_patch = head_present & port_free;
 
   // INPUT REGISTERS
   // The functional port stays quiet while any BIST enable is high, and a
@@ -308,57 +294,59 @@ module weight_bank (
     incoming_data <= patch_data;
   end
 
-  // A patch to a byte already queued replaces it in place, so a slot holds
-  // the newest value of its byte and the order of slots does not matter.
+  // The queue is a ring written in arrival order and read from its oldest
+  // position. A patch to a byte already queued replaces it in place, unless
+  // that slot is being written to the macro in this cycle. The BIST enables
+  // are left out of that test to shorten the path, which is safe because no
+  // patch arrives while BIST holds the port.
+  // Port 1 writes behind port 0 whenever port 0 has a patch, so the write
+  // position does not wait for the matches. A port 0 patch that replaces one
+  // in place leaves its position empty, and so does a retired patch. Empty
+  // positions are skipped when they reach the read position.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      match0[s] = slot_valid[s] & incoming_valid[0] & (slot_address[s] == incoming_address[0]) & (slot_lane[s] == incoming_lane[0]);
-      match1[s] = slot_valid[s] & incoming_valid[1] & (slot_address[s] == incoming_address[1]) & (slot_lane[s] == incoming_lane[1]);
+      match0[s] = slot_valid[s] & ~(port_open_for_patch & read_slot[s]) & incoming_valid[0]
+                & (slot_address[s] == incoming_address[0]) & (slot_lane[s] == incoming_lane[0]);
+      match1[s] = slot_valid[s] & ~(port_open_for_patch & read_slot[s]) & incoming_valid[1]
+                & (slot_address[s] == incoming_address[1]) & (slot_lane[s] == incoming_lane[1]);
       retire[s] = slot_valid[s] & use_write & (slot_address[s] == write_address) & write_mask[slot_lane[s]];
     end
   end
 
+  // Credits count positions, so an empty one returns its credit only when
+  // it is skipped.
+  assign queue_count = positions;
+
   assign need0 = incoming_valid[0] & ~(|match0);
   assign need1 = incoming_valid[1] & ~(|match1);
 
-  // Port 0 takes the lowest free slot and port 1 the highest, so neither
-  // search waits for the other. Credits leave two free slots for them.
-  always_comb begin
-    allocate0 = '0;
-    allocate1 = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_valid[s]) begin
-        allocate0 = '0;
-        allocate0[s] = need0;
-      end
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      if (!slot_valid[s]) begin
-        allocate1 = '0;
-        allocate1[s] = need1;
-      end
-    end
-  end
+  assign write_slot_after = {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+  assign allocate0 = write_slot & {SLOTS{need0}};
+  assign allocate1 = (incoming_valid[0] ? write_slot_after : write_slot) & {SLOTS{need1}};
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_kept[s] = slot_valid[s] & (match0[s] | match1[s] | ~(retire[s] | (use_patch & head[s])));
-      if (match0[s] | allocate0[s] | match1[s] | allocate1[s])
-        slot_valid_next[s] = 1'b1;
-      else if (retire[s] | (use_patch & head[s]))
-        slot_valid_next[s] = 1'b0;
-      else
-        slot_valid_next[s] = slot_valid[s];
-    end
-  end
+  assign read_slot_after = {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+  assign advance = use_patch | (queue_nonempty & ~head_present);
 
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      queue_count <= '0;
+      read_slot <= SLOTS'(1);
+      write_slot <= SLOTS'(1);
+      positions <= '0;
     end else begin
-      slot_valid <= slot_valid_next;
-      queue_count <= 4'($countones(slot_kept)) + 4'(need0) + 4'(need1);
+      for (int s = 0; s < SLOTS; s++) begin
+        if (allocate0[s] | allocate1[s])
+          slot_valid[s] <= 1'b1;
+        else if (retire[s] | (advance & read_slot[s]))
+          slot_valid[s] <= 1'b0;
+      end
+      if (advance)
+        read_slot <= read_slot_after;
+      if (incoming_valid[0] ^ need1)
+        write_slot <= write_slot_after;
+      else if (incoming_valid[0] & need1)
+        write_slot <= {write_slot_after[SLOTS-2:0], write_slot_after[SLOTS-1]};
+      positions <= positions - 4'(advance) + 4'(incoming_valid[0]) + 4'(need1);
     end
   end
 
@@ -379,17 +367,86 @@ module weight_bank (
     end
   end
 
+  // QUEUE HEAD
+  // The patch at the next read position is registered a cycle ahead, so the
+  // half-cycle path into the input registers starts from flops. Both
+  // candidate slots are selected from flops while the advance settles, and a
+  // patch that replaces the head in place replaces the registered copy too.
+  always_comb begin
+    slot_at_read = '0;
+    slot_after_read = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_at_read = slot_at_read | ({21{read_slot[s]}} & {slot_address[s], slot_lane[s], slot_data[s]});
+      slot_after_read = slot_after_read | ({21{read_slot_after[s]}} & {slot_address[s], slot_lane[s], slot_data[s]});
+    end
+  end
+
+  assign head_slot_next = advance ? read_slot_after : read_slot;
+  assign head_from_incoming = advance ? positions == 4'd1 : positions == 4'd0;
+  assign head_match0 = |(head_slot_next & match0);
+  assign head_match1 = |(head_slot_next & match1);
+
+  always_comb begin
+    if (head_from_incoming)
+      head_next = incoming_valid[0] ? {incoming_address[0], incoming_lane[0], incoming_data[0]}
+                                    : {incoming_address[1], incoming_lane[1], incoming_data[1]};
+    else if (advance)
+      head_next = slot_after_read;
+    else
+      head_next = slot_at_read;
+    if (head_match0)
+      head_next[7:0] = incoming_data[0];
+    else if (head_match1)
+      head_next[7:0] = incoming_data[1];
+  end
+
+  // Whether the next read position holds a patch is also known a cycle
+  // ahead, which keeps the slot search out of the half-cycle port choice.
+  assign head_present_next = head_from_incoming ? |incoming_valid : |(head_slot_next & slot_valid & ~retire);
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n)
+      head_present <= 1'b0;
+    else
+      head_present <= head_present_next;
+  end
+
+  always_ff @(posedge bank_clk) begin
+    {head_address, head_lane, head_data} <= head_next;
+  end
+
   // CHECKS
   no_read_with_write : assert property (@(posedge clk) disable iff (!rst_n)
     !(read_valid && write_valid));
 
+  // The gated walk clock can first tick long after reset, when $past still
+  // holds x, so a change is only counted between two known values.
   no_access_after_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
-    !((macro_memory_enable || macro_bist_memory_enable) && macro_bist_enable != $past(macro_bist_enable)));
+    !((macro_memory_enable || macro_bist_memory_enable) && $past(macro_bist_enable) === ~macro_bist_enable));
 
   no_access_before_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
-    !($past(macro_memory_enable || macro_bist_memory_enable) && macro_bist_enable != $past(macro_bist_enable)));
+    !($past(macro_memory_enable || macro_bist_memory_enable) === 1'b1 && $past(macro_bist_enable) === ~macro_bist_enable));
+
+  no_patch_during_bist : assert property (@(posedge clk) disable iff (!rst_n)
+    !(|incoming_valid && functional_quiet));
 
   no_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(need0 && $countones(allocate0) == 0) && !(need1 && $countones(allocate1) == 0));
+    5'(positions) - 5'(advance) + 5'(incoming_valid[0]) + 5'(need1) <= 5'(SLOTS));
+
+  // The head carries the contents of its slot.
+  logic head_consistent;
+
+  always_comb begin
+    head_consistent = 1'b1;
+    for (int s = 0; s < SLOTS; s++)
+      if (head_present && read_slot[s] && {slot_address[s], slot_lane[s], slot_data[s]} != {head_address, head_lane, head_data})
+        head_consistent = 1'b0;
+  end
+
+  head_matches_slot : assert property (@(posedge clk) disable iff (!rst_n)
+    head_consistent);
+
+  head_present_matches_slot : assert property (@(posedge clk) disable iff (!rst_n)
+    head_present == |(read_slot & slot_valid));
 
 endmodule
