@@ -115,7 +115,7 @@ check-scan-shift:
 	status=0; \
 	python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --report $(SCAN_SHIFT_OUT)/scan_shift.rpt \
 	  --args $(SCAN_SHIFT_OUT)/chains.args || status=1; \
-	timeout $(SIM_TIMEOUT) $(call gate_sim,scan_shift_tb,tests/netlist_cells.v $(CHECK_NETLIST) tests/scan_shift_tb.sv) \
+	timeout $(SIM_TIMEOUT) $(call gate_sim,scan_shift_tb,views/bondpad_70x70.v $(CHECK_NETLIST) tests/scan_shift_tb.sv) \
 	  $$(cat $(SCAN_SHIFT_OUT)/chains.args) > $(SCAN_SHIFT_OUT)/sim.log 2>&1; \
 	python3 scripts/sim_verdict.py --status $$? --log $(SCAN_SHIFT_OUT)/sim.log --pass-line "SCAN PASS" \
 	  --keep '^(scan shift|chain|SCAN)' --report $(SCAN_SHIFT_OUT)/scan_shift.rpt --title "Shift simulation" || status=1; \
@@ -140,7 +140,7 @@ check-x-after-reset:
 	  python3 scripts/sim_verdict.py --status $$? --log $(X_AFTER_RESET_OUT)/rtl.log --pass-line "RESET X PASS" \
 	    --keep 'first known|samples|after reset|RESET' --report $(X_AFTER_RESET_OUT)/x_after_reset.rpt --title "RTL" || status=1; \
 	fi; \
-	timeout $(SIM_TIMEOUT) $(call gate_sim,reset_x_tb,tests/netlist_cells.v $(CHECK_NETLIST) tests/reset_x_tb.sv) \
+	timeout $(SIM_TIMEOUT) $(call gate_sim,reset_x_tb,views/bondpad_70x70.v $(CHECK_NETLIST) tests/reset_x_tb.sv) \
 	  > $(X_AFTER_RESET_OUT)/netlist.log 2>&1; \
 	python3 scripts/sim_verdict.py --status $$? --log $(X_AFTER_RESET_OUT)/netlist.log --pass-line "RESET X PASS" \
 	  --keep 'first known|samples|after reset|RESET' --report $(X_AFTER_RESET_OUT)/x_after_reset.rpt \
@@ -158,7 +158,7 @@ check-x-after-reset-bad:
 check-bist-netlist:
 	mkdir -p $(BIST_NETLIST_OUT)
 	echo "Memory BIST over SPI on $(CHECK_NETLIST)" > $(BIST_NETLIST_OUT)/bist_netlist.rpt
-	timeout $(SIM_TIMEOUT) $(call gate_sim,bist_netlist_tb,tests/netlist_cells.v $(CHECK_NETLIST) tests/bist_netlist_tb.sv) \
+	timeout $(SIM_TIMEOUT) $(call gate_sim,bist_netlist_tb,views/bondpad_70x70.v $(CHECK_NETLIST) tests/bist_netlist_tb.sv) \
 	  > $(BIST_NETLIST_OUT)/sim.log 2>&1; \
 	python3 scripts/sim_verdict.py --status $$? --log $(BIST_NETLIST_OUT)/sim.log --pass-line "BIST NETLIST PASS" \
 	  --keep 'bank|BIST|expected|unknown' --report $(BIST_NETLIST_OUT)/bist_netlist.rpt --title "Netlist simulation"
@@ -178,7 +178,7 @@ check-idle-power:
 	  echo "FAIL: the testbench is not ready (no build/tb/READY)" > $(IDLE_POWER_OUT)/idle_power.rpt; \
 	  echo "idle_power: FAIL the testbench is not ready (no build/tb/READY)"; exit 1; }
 	python3 scripts/idle_power.py --out $(IDLE_POWER_OUT) --label "testbench workload run" \
-	  --simulate "$(call gate_sim,emerald_tb power_dump,tests/netlist_cells.v $(POWER_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
+	  --simulate "$(call gate_sim,emerald_tb power_dump,views/bondpad_70x70.v $(POWER_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
 	  --plusargs "+test=workload +period_ns=8.51" --pass-line "BENCH PASS" --scope emerald_tb/dut \
 	  --busy workload_start_ns workload_end_ns --idle idle_start_ns idle_end_ns \
 	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
@@ -187,7 +187,7 @@ check-idle-power:
 # try the power measurement without the testbench.
 check-idle-power-mechanics:
 	python3 scripts/idle_power.py --out $(IDLE_POWER_MECHANICS_OUT) --label "BIST run in place of the workload" \
-	  --simulate "$(call gate_sim,bist_netlist_tb power_dump,tests/netlist_cells.v $(POWER_NETLIST) tests/bist_netlist_tb.sv tests/power_dump.sv,DUMP_SCOPE=bist_netlist_tb.dut)" \
+	  --simulate "$(call gate_sim,bist_netlist_tb power_dump,views/bondpad_70x70.v $(POWER_NETLIST) tests/bist_netlist_tb.sv tests/power_dump.sv,DUMP_SCOPE=bist_netlist_tb.dut)" \
 	  --pass-line "BIST NETLIST PASS" --scope bist_netlist_tb/dut \
 	  --busy bist_start_ns bist_end_ns --idle idle_start_ns idle_end_ns \
 	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)

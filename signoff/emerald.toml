@@ -9,6 +9,15 @@ gds = "build/flow/final/emerald_chip.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The flow's bond pads are metal only. Their timing view and model hold the
+# one pin and nothing else.
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
+
 # CORNERS
 # The pad cells' timing views, beside the kit's cells and macros
 [[corner]]
