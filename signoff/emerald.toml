@@ -9,6 +9,12 @@ gds = "build/flow/final/emerald_chip.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's pad library, for the pads' LEF and GDS; its timing views stand
+# under the corners below.
+[[macro]]
+name = "sg13g2_io"
+lib = {}
+
 # The flow's bond pads are metal only. Their timing view and model hold the
 # one pin and nothing else.
 [[macro]]
