@@ -58,6 +58,7 @@
     "files": [
       "model/emerald_model.sv",
       "tb/emerald_tb_pkg.sv",
+      "tb/emerald_pins.sv",
       "tb/emerald_tb.sv"
     ],
     "inc": [],
@@ -68,7 +69,16 @@
     "plusargs": [
       "+test=workload",
       "+test=load_dump",
-      "+test=spi"
+      "+test=spi",
+      "+test=inference",
+      "+test=bist",
+      "+test=resets_alone",
+      "+test=resets_both",
+      "+test=modes",
+      "+test=hazards",
+      "+test=review_a",
+      "+test=review_b",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
