@@ -7,19 +7,23 @@ FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 
 # LIBRARIES
 # Slow and fast views of the cells, pads and bank macros, so that the
-# resizer sees setup and hold at their own corners.
+# resizer sees setup and hold at their own corners. The platform's copies of
+# the bank views give the read data's capacitance limit in farads (6.4e-14)
+# on a pF scale, so the kit's own views, the same but for 0.064 pF there, are
+# read instead.
 export BANK_MACRO      = RM_IHPSG13_1P_512x64_c2_bm_bist
+export BANK_LIB_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                         $(PLATFORM_DIR)/lib/$(BANK_MACRO)_slow_1p08V_125C.lib
+                         $(BANK_LIB_DIR)/$(BANK_MACRO)_slow_1p08V_125C.lib
 export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                          $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-                         $(PLATFORM_DIR)/lib/$(BANK_MACRO)_fast_1p32V_m55C.lib
+                         $(BANK_LIB_DIR)/$(BANK_MACRO)_fast_1p32V_m55C.lib
 export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                          $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-                         $(PLATFORM_DIR)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib
+                         $(BANK_LIB_DIR)/$(BANK_MACRO)_typ_1p20V_25C.lib
 
 # Pads are instantiated in the netlist and never used as buffers. The
 # platform adds its own list to this one.
@@ -32,16 +36,16 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 # freeze. With 0 the netlist's area with scan flops stands in.
 export CORE_UTIL_TARGET    = 0.52
 export CORE_UTIL_TOLERANCE = 1.0
-export PLACED_CELL_AREA   ?= 1172872
+export PLACED_CELL_AREA   ?= 1284849
 export SPINE_MIN_WIDTH    = 300
 export CHANNEL_MIN_HEIGHT = 450
 export CORE_TO_PAD_GAP    = 40
 export MACRO_KEEPOUT      = 10
+export NECK_MOUTH_DEPTH   = 75
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)outline.tcl
 export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 export MAKE_TRACKS        = $(FLOW_SCRIPTS)tracks.tcl
-export FASTROUTE_TCL      = $(FLOW_SCRIPTS)routing_layers.tcl
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 export REMOVE_ABC_BUFFERS = 1
@@ -70,18 +74,38 @@ export SPARE_REACH                   = 240
 export TNS_END_PERCENT               = 100
 
 # CLOCK TREE
-# The cells' fanout limit of 8 binds the tree as well. Timing is repaired
-# after the tree in POST_CTS_TCL, once the port budgets follow it.
+# The cells' fanout limit of 8 binds the tree as well. CTS_ARGS replaces the
+# flow's own options, so the cluster size is given there again, with the
+# tool's own skew bound. Timing is repaired after the tree in POST_CTS_TCL,
+# once the port budgets follow it.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)clock_roots.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TOOL_CTS_ARGS)
 
 # REPAIR
 # The SRAM inputs need extra hold margin at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
 
-# ROUTING AND FILL
+# GLOBAL ROUTE
+# The capacity kept back for the detailed router is set in the global route
+# hook alone, so that the placer does not swell cells for it. Antennas are
+# repaired there too, with margin, in place of the flow's own pass.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)routing_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)antennas.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# DETAILED ROUTE AND FILL
 # Decap goes in before detailed routing, so the filler list holds fill only.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)decap.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINAL TIMING
+# The kit's reference extraction rules are nominal. Its maximum and minimum
+# RC lie about 12% either side, so each corner scales the capacitance.
+export EXTRACTION_RULES  = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export EXTRACTION_SPREAD = slow 1.12 fast 0.88
+
+# GDS
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK_MACRO).gds

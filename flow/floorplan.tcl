@@ -1,6 +1,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# TOOL SETTINGS
+# Settings that only the place-and-route tool knows come from its make
+# include, and the database keeps them for the later steps.
+if {[env_var_exists_and_non_empty TOOL_SETTINGS]} {
+  eval $::env(TOOL_SETTINGS)
+}
+
 # PAD SUPPLIES
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
 add_global_connection -net VSS -pin_pattern {^vss$} -ground
@@ -14,9 +21,22 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
   -offset [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE)}]
 
 # PADS BY SIDE
-# The side is the letter after u_pad_. Signal pads keep their names' order,
-# and the supply pads are spread evenly between them, so that no supply pad
-# abuts another pad and each gap takes an I/O filler.
+# The side is the letter after u_pad_. Clock pads go to the middle of their
+# side, at the end of the spine, and the other signal pads keep their names'
+# order around them. The supply pads are spread evenly between them, so that
+# no supply pad abuts another pad and each gap takes an I/O filler.
+set clock_pads {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach iterm [[[$block findBTerm [get_name $source]] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "pad"} {
+        lappend clock_pads [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+puts "Clock pads: [lsort $clock_pads]"
+
 set pad_rows {n IO_NORTH e IO_EAST s IO_SOUTH w IO_WEST}
 foreach {side row} $pad_rows {
   set signal_pads {}
@@ -32,7 +52,10 @@ foreach {side row} $pad_rows {
       lappend signal_pads $name
     }
   }
-  set signal_pads [lsort -dictionary $signal_pads]
+  set side_clocks [lsort -dictionary [lmap name $signal_pads {expr {$name in $clock_pads ? $name : [continue]}}]]
+  set others [lsort -dictionary [lmap name $signal_pads {expr {$name in $clock_pads ? [continue] : $name}}]]
+  set half [expr {[llength $others] / 2}]
+  set signal_pads [concat [lrange $others 0 [expr {$half - 1}]] $side_clocks [lrange $others $half end]]
   set supply_pads [lsort -dictionary $supply_pads]
 
   set order {}
@@ -62,8 +85,31 @@ connect_by_abutment
 
 # BOND PADS
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
-place_io_terminals u_pad_*/pad
 remove_io_rows
+
+# PORT PINS
+# Each port gets one pin, on its bond pad where the bond wire lands, and on
+# the top signal layer: the router's checker takes one pin a port, and no
+# signal lies above that layer.
+set pin_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach bterm [$block getBTerms] {
+  set bond ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(IO_BONDPAD_NAME)} {
+      set bond $iterm
+    }
+  }
+  if {$bond eq ""} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [$bond getBBox]
+  odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+}
 
 # MACROS
 # Four rows of two strips, all upright. Row A and row D stand at the core's
@@ -139,3 +185,24 @@ dict for {bank inst} $macros {
     [expr {max($core_lx, [$box xMin] - $keepout)}] [expr {max($core_ly, [$box yMin] - $keepout)}] \
     [expr {min($core_ux, [$box xMax] + $keepout)}] [expr {min($core_uy, [$box yMax] + $keepout)}]]
 }
+
+# SPINE NECK
+# Rows B and C stand back to back, so every wire between the two channels
+# passes through the spine between them. The neck is kept free of logic, and
+# so are its two mouths, where those wires turn into the channels. Soft
+# blockages still take the repair buffers.
+set mouth [expr {round($::env(NECK_MOUTH_DEPTH) * $dbu)}]
+set neck_lx [expr {[[[dict get $macros col2] getBBox] xMax] + $keepout}]
+set neck_ux [expr {[[[dict get $macros col3] getBBox] xMin] - $keepout}]
+set neck_ly [[[dict get $macros col2] getBBox] yMin]
+set neck_uy [[[dict get $macros col0] getBBox] yMax]
+set neck_areas [list \
+  [list $neck_lx $neck_ly $neck_ux $neck_uy] \
+  [list [expr {$neck_lx - $mouth}] [expr {$neck_uy + $keepout}] [expr {$neck_ux + $mouth}] [expr {$neck_uy + $keepout + $mouth}]] \
+  [list [expr {$neck_lx - $mouth}] [expr {$neck_ly - $keepout - $mouth}] [expr {$neck_ux + $mouth}] [expr {$neck_ly - $keepout}]]]
+foreach area $neck_areas {
+  create_blockage -region [lmap value $area {expr {$value / double($dbu)}}] -soft
+}
+puts [format "Spine neck %.1f to %.1f um across, %.1f to %.1f um up, mouths %.1f um deep" \
+  [expr {$neck_lx / double($dbu)}] [expr {$neck_ux / double($dbu)}] \
+  [expr {$neck_ly / double($dbu)}] [expr {$neck_uy / double($dbu)}] $::env(NECK_MOUTH_DEPTH)]

@@ -11,6 +11,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/emerald/base
 FLOW_NETLIST ?= $(firstword $(file < $(FLOW_ROOT)/build/synth/READY))
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/emerald_flow.sdc
 FLOW_CORES   ?= 8
+PDK_ROOT     ?= /opt/pdk
 PLACED_DIR   := $(FLOW_ROOT)/build/flow/placed
 PLACED_DEF   := $(PLACED_DIR)/emerald_chip.def
 
@@ -20,7 +21,7 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   TREE_SDC=$(FLOW_SDC) $(PNR_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place cts route gds placed-def placed-image check-floorplan check-floorplan-bad
+.PHONY: flow-inputs floorplan place cts grt route gds final clock-reports placed-def placed-image routed-image check-floorplan check-floorplan-bad
 
 flow-inputs:
 	@test -n "$(FLOW_NETLIST)" && test -f "$(FLOW_NETLIST)" || { echo "No synthesized netlist: $(FLOW_NETLIST)"; exit 1; }
@@ -34,6 +35,8 @@ flow-inputs:
 	fi
 
 # STAGES
+# Each stage saves its database in the run's results, and make starts again
+# from the first stage whose inputs changed.
 floorplan: flow-inputs
 	$(ORFS) floorplan
 
@@ -43,12 +46,59 @@ place: floorplan
 
 cts: place
 	$(ORFS) cts
+	$(call clock_reports,4_cts.odb,cts,)
+
+grt: cts
+	$(ORFS) grt
 
 route: cts
 	$(ORFS) route
 
 gds: route
-	$(ORFS) finish
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/final.tcl RUN_LOG_NAME_STEM=6_final \
+	  FUNC_SDC=$(FLOW_ROOT)/constraints/emerald_func.sdc
+	$(call clock_reports,6_final.odb,final,$(FLOW_RESULTS)/6_final_$$corner.spef)
+	$(ORFS) do-gds
+	$(gds_merge)
+
+final: gds
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/emerald_chip.def
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/emerald_chip.v
+	cp $(FLOW_RESULTS)/6_filled.gds $(FINAL_DIR)/emerald_chip.gds
+
+# CLOCK REPORTS
+# Latency and skew by clock and by the gate that clocks each register, for
+# each corner on its own, in the functional mode and in scan shift. The tree
+# is judged on placement estimates, the final layout on extracted wires.
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/emerald/base
+
+define clock_reports
+	for mode in func shift; do for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(2)_$${mode}_$$corner \
+	    CORNERS=$$corner CLOCK_DB=$(FLOW_RESULTS)/$(1) CLOCK_SDC=$(FLOW_ROOT)/constraints/emerald_$$mode.sdc \
+	    CLOCK_SPEF=$(3) CLOCK_REPORT=$(FLOW_REPORTS)/clock_$(2)_$${mode}_$$corner.txt || exit 1; \
+	done; done
+endef
+
+clock-reports:
+	$(call clock_reports,4_cts.odb,cts,)
+
+# GDS
+# The flow's GDS of the routed design gets the kit's seal ring at the die
+# edge and then metal, Activ and poly fill up to the deck's densities.
+FINAL_DIR   := $(FLOW_ROOT)/build/flow/final
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_KIT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
+define gds_merge
+	die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1 \2/p' $(FLOW_RESULTS)/6_final.def); \
+	set -- $$die; \
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(FLOW_RESULTS)/6_final.gds \
+	  -rd output=$(FLOW_RESULTS)/6_sealed.gds -rd width=$$(($$1 / 1000)) -rd height=$$(($$2 / 1000))
+	$(KLAYOUT_KIT) -r $(FLOW_ROOT)/scripts/gds_fill.py -rd input=$(FLOW_RESULTS)/6_sealed.gds \
+	  -rd def=$(FLOW_RESULTS)/6_final.def -rd output=$(FLOW_RESULTS)/6_filled.gds
+endef
 
 # PLACED DESIGN
 # The sign-off's early check and the floorplan check read the placed design
@@ -71,10 +121,17 @@ placed-def:
 
 placed-image:
 	mkdir -p $(FLOW_ROOT)/doc/images
-	cd $(PLACED_DIR) && QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) \
+	cd $(PLACED_DIR) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) \
 	  IMAGE=$(PLACED_DIR)/emerald_placed_full.png FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -threads 4 -exit $(FLOW_DIR)/image.tcl
 	convert $(PLACED_DIR)/emerald_placed_full.png -resize 600x600 -colors 32 PNG8:$(FLOW_ROOT)/doc/images/emerald_placed.png
+
+routed-image:
+	mkdir -p $(FLOW_ROOT)/doc/images
+	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DIR)/emerald_chip.def \
+	  IMAGE=$(FINAL_DIR)/emerald_routed_full.png FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -threads 4 -exit $(FLOW_DIR)/image.tcl
+	convert $(FINAL_DIR)/emerald_routed_full.png -resize 600x600 -colors 32 PNG8:$(FLOW_ROOT)/doc/images/emerald_routed.png
 
 # FLOORPLAN CHECK
 check-floorplan:

@@ -70,52 +70,63 @@ puts "Scan domains: [lmap name $domain_rank {list $name [llength [lsearch -all [
 # SPATIAL ORDER
 # Cells are ordered in bands 60 um tall, west to east and back, so that
 # neighbours in a chain are neighbours on the die. lsort is stable, so the
-# sort by band keeps the order along each band.
-proc snake_order {insts} {
+# sort by band keeps the order along each band. The bands run south to north,
+# or north to south when asked.
+proc snake_order {insts {from_north 0}} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set band [expr {$y / 60000}]
+    set band [expr {$from_north ? -($y / 60000) : $y / 60000}]
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
 }
 
+# CHAIN CONTENT
+# Every chain gets an equal share of the falling-edge flops at its head. The
+# smaller domains follow in the first chain, and each chain ends with the
+# rising-edge flops of the largest domain in its own strip of the die, west
+# to east as the scan_out pads stand, snaking north to south so that the
+# chain ends near its pad on the south side. Lengths differ by one flop at
+# most.
+set largest [lindex $domain_rank 0]
 set head_flops {}
-set body_flops {}
+set main_flops {}
+set minor_flops {}
 foreach inst $flops {
   if {[dict exists $falling $inst]} {
     lappend head_flops $inst
+  } elseif {[dict get $domain $inst] eq $largest} {
+    lappend main_flops $inst
   }
 }
-foreach name $domain_rank {
+foreach name [lrange $domain_rank 1 end] {
   set members {}
   foreach inst $flops {
     if {![dict exists $falling $inst] && [dict get $domain $inst] eq $name} {
       lappend members $inst
     }
   }
-  lappend body_flops {*}[snake_order $members]
+  lappend minor_flops {*}[snake_order $members]
 }
 set head_flops [snake_order $head_flops]
+set main_flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $main_flops]
 
-# CHAINS
-# Every chain gets an equal share of the falling-edge flops at its head and
-# is filled up from the rising-edge list, so the lengths differ by one flop
-# at most.
 set total [llength $flops]
 set chains {}
 set head_start 0
-set body_start 0
+set main_start 0
 for {set k 0} {$k < $chain_count} {incr k} {
   set length [expr {($total * ($k + 1)) / $chain_count - ($total * $k) / $chain_count}]
   set head_end [expr {([llength $head_flops] * ($k + 1)) / $chain_count}]
   set heads [lrange $head_flops $head_start [expr {$head_end - 1}]]
-  set body_end [expr {$body_start + $length - [llength $heads]}]
-  set chain [concat $heads [lrange $body_flops $body_start [expr {$body_end - 1}]]]
+  set minors [expr {$k == 0 ? $minor_flops : {}}]
+  set main_end [expr {$main_start + $length - [llength $heads] - [llength $minors]}]
+  set strip [snake_order [lrange $main_flops $main_start [expr {$main_end - 1}]] 1]
+  set chain [concat $heads $minors $strip]
   set head_start $head_end
-  set body_start $body_end
+  set main_start $main_end
 
   # A chain must not end on a synchronizer's first stage, whose input comes
   # from another domain: such a flop is moved back from the tail.

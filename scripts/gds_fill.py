@@ -4,19 +4,21 @@ import pya
 # Layer, its drawing and fill datatypes, fill box width and height, gap
 # between boxes, clearance to the layer's own shapes (um), and what else keeps
 # the fill out. Activ and GatPoly fill are device layers and stay clear of
-# every cell. Only Metal5 and TopMetal1 lie over the macros. The signal
-# layers get small boxes, because routed wires leave few large holes in the
-# channels; on a pitch of size plus gap they cover about half of the free
-# area, which lifts every layer over the deck's minimum densities without
-# reaching its maximum.
+# every cell. Only Metal5 and TopMetal1 lie over the macros. On the signal
+# layers the routed wires leave long narrow gaps between them, so the fill
+# there is thin strips along each layer's direction (horizontal on Metal1,
+# Metal3 and Metal5), narrowest on Metal2 to Metal4, which the channels'
+# wiring crowds most. On a pitch of size plus gap the boxes cover about half
+# of the free area, which lifts every layer over the deck's minimum densities
+# in each window without reaching its maximum.
 PATTERNS = [
     ("Activ", 1, 0, 22, 3.4, 3.4, 1.6, 1.2, "cells"),
     ("GatPoly", 5, 0, 22, 5.0, 1.4, 3.6, 1.2, "cells"),
-    ("Metal1", 8, 0, 22, 2.0, 2.0, 0.8, 0.5, ""),
-    ("Metal2", 10, 0, 22, 2.0, 2.0, 0.8, 0.5, ""),
-    ("Metal3", 30, 0, 22, 2.0, 2.0, 0.8, 0.5, ""),
-    ("Metal4", 50, 0, 22, 2.0, 2.0, 0.8, 0.5, ""),
-    ("Metal5", 67, 0, 22, 2.0, 2.0, 0.8, 0.5, ""),
+    ("Metal1", 8, 0, 22, 5.0, 1.0, 0.6, 0.5, "macros"),
+    ("Metal2", 10, 0, 22, 0.6, 5.0, 0.5, 0.45, "macros"),
+    ("Metal3", 30, 0, 22, 5.0, 0.6, 0.5, 0.45, "macros"),
+    ("Metal4", 50, 0, 22, 0.6, 5.0, 0.5, 0.45, "macros"),
+    ("Metal5", 67, 0, 22, 5.0, 1.0, 0.6, 0.5, ""),
     ("TopMetal1", 126, 0, 22, 5.0, 10.0, 3.0, 3.0, ""),
     ("TopMetal2", 134, 0, 22, 5.0, 10.0, 3.0, 3.0, "macros"),
 ]
@@ -73,6 +75,9 @@ inside_seal = die.enlarged(-um(SEAL_OFFSET), -um(SEAL_OFFSET))
 margin = um(10.0 + PAD_CLEARANCE)
 die_area = die.width() * die.height()
 
+# The fill is inserted only when every layer is done: an insert into the
+# top cell makes the next query of its shapes take the whole cell anew.
+fills = {}
 for name, layer, datatype, fill_datatype, width, height, gap, clearance, keepout in PATTERNS:
     pitch_x = um(width + gap)
     pitch_y = um(height + gap)
@@ -84,8 +89,8 @@ for name, layer, datatype, fill_datatype, width, height, gap, clearance, keepout
             x = column * pitch_x
             y = row * pitch_y
             pattern.insert(pya.Box(x, y, x + um(width), y + um(height)))
-    target = top.shapes(layout.layer(layer, fill_datatype))
-    filled = 0
+    device_fill = sum((region for other, region in fills.items() if other in ("Activ", "GatPoly")), pya.Region())
+    fill = pya.Region()
 
     for tile_y in range(0, die.top, rows * pitch_y):
         for tile_x in range(0, die.right, columns * pitch_x):
@@ -97,14 +102,14 @@ for name, layer, datatype, fill_datatype, width, height, gap, clearance, keepout
             free = window - pads - shapes_in(layer, datatype, around).sized(um(clearance))
             if keepout == "cells":
                 free -= (cells & window).sized(um(DEVICE_CLEARANCE))
-                for device_layer in (1, 5):
-                    free -= shapes_in(device_layer, 22, around).sized(um(DEVICE_CLEARANCE))
+                free -= (device_fill & window).sized(um(DEVICE_CLEARANCE))
             elif keepout == "macros":
                 free -= macros
-            fill = pattern.moved(tile_x, tile_y).inside(free)
-            target.insert(fill)
-            filled += fill.area()
+            fill += pattern.moved(tile_x, tile_y).inside(free)
 
-    print("%-10s fill %5.2f %% of the die" % (name, 100.0 * filled / die_area))
+    fills[name] = fill
+    print("%-10s fill %5.2f %% of the die" % (name, 100.0 * fill.area() / die_area), flush=True)
 
+for name, layer, datatype, fill_datatype, *_ in PATTERNS:
+    top.shapes(layout.layer(layer, fill_datatype)).insert(fills[name])
 layout.write(output)
