@@ -77,7 +77,7 @@ First review
        core cycle, and the running scheduler takes a half-changed word.
      - moderate
      - Reset copies assert and release synchronously in the other domain.
-     - ``reset_core``, ``reset_io``
+     - ``resets_alone``
    * - Load mode entered with spike words still queued writes them as
        weights; a BIST start meets a draining patch.
      - moderate
@@ -154,27 +154,27 @@ Second set of cases
      - serious
      - The last written patch stays visible to the merge for the cycle that
        begins with the write edge.
-     - ``review`` case (a), pipeline model
+     - ``review_a`` (case a), pipeline model
    * - A one-cycle stall makes a read and a write-back meet on one port
        cycle.
      - serious
      - Write-backs have priority; a read issues only when no write-back is
        due in its port cycle.
-     - ``review`` case (b), RTL assertion, pipeline model
+     - ``review_a`` (case b), RTL assertion, pipeline model
    * - A reset of one domain alone clears a FIFO pointer that reaches the
        other side before the reset copy, so an old word appears.
      - serious
      - Pointer synchronizers longer than the reset copies.
-     - ``review`` case (c), ``reset_core``, ``reset_io``
+     - ``review_a`` (case c), ``resets_alone``
    * - A core reset during learning leaves the views apart, and a user may go
        on with the damaged weights.
      - moderate
      - A core reset clears ``WEIGHTS_VALID``, and run mode is refused until a
        complete load.
-     - ``review`` case (d)
+     - ``review_b`` (case d)
    * - A mode change does not separate old port traffic from new, and
        arriving events can hold off a load forever.
      - moderate
      - A mode request closes the input port, confirmed from ``clk_io``, and
        drains both FIFOs and all walks before switching.
-     - ``review`` case (e), ``modes``
+     - ``review_b`` (case e), ``modes``
