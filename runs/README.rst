@@ -47,3 +47,23 @@ and fast corners in ``func`` unless a record says otherwise.
      -
      - 53.2%
      - ``002_first_placement.rst``
+   * - run 11 (routed)
+     - 1e2c6c2
+     - GDS
+     - +0.403 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 1
+     - 0 (router)
+     - 52.0%
+     - ``003_clock_tree_and_routing.rst``
+   * - run 13 (routed)
+     - 0581268
+     - GDS
+     - +0.293 (extracted)
+     - 0
+     - +0.068
+     - 94
+     - 0 (router)
+     - 52.0%, 1.281 mm2 cells
+     - ``003_clock_tree_and_routing.rst``
