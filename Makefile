@@ -19,7 +19,7 @@ SIGNOFF_OUT  := build/signoff
 
 .PHONY: all ci test bench function early signoff signoff-slack
 
-all: gds
+all: final
 
 # FUNCTION
 # The bench, lock and design checks need only the sources.
@@ -38,8 +38,9 @@ early: place
 ci test: function place equiv-placed early check-floorplan check-floorplan-bad
 
 # SIGN-OFF
-signoff: gds
+signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/emerald
+	$(MAKE) --no-print-directory checks
 
 signoff-slack:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/slack
