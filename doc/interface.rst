@@ -141,7 +141,8 @@ words start again at ``n = 0``.
 Dump words: on entry into dump mode the chip sends 8192 words and then
 nothing more. With ``DUMP_VIEW = 0`` (row view) word ``n`` carries
 ``W[i][2k]`` and ``W[i][2k+1]`` as a load word does. With ``DUMP_VIEW = 1``
-(column view) word ``n`` carries ``W[2k][j]`` in bits 7:0 and ``W[2k+1][j]``
+(column view, as ``DUMP_VIEW`` stands when dump mode becomes active) word
+``n`` carries ``W[2k][j]`` in bits 7:0 and ``W[2k+1][j]``
 in bits 15:8, with ``j = n div 64`` and ``k = n mod 64``. In dump mode
 ``in_ready`` is low.
 
@@ -233,7 +234,8 @@ Modes
 After a core reset the mode is stop and ``WEIGHTS_VALID`` is 0, because a
 reset can fall in the middle of a learning walk or of an SRAM write and leave
 the two views apart. A load that reaches word 8191 sets ``WEIGHTS_VALID``
-once both views hold every word. A BIST run clears it.
+once both views hold every word. A BIST run clears it. A load cut short by
+a mode request leaves it as it was.
 
 A write of ``CONTROL.MODE`` with a new value is a mode request.
 ``STATUS.MODE_BUSY`` is 1 from the request until it is carried out. The chip
@@ -297,7 +299,8 @@ bit 24. The write is applied when bit 23 has been sampled. A frame that ends
 before bit 23 writes nothing, and one that goes on past its last bit has no
 further effect. ``spi_cs_n`` stays high for at least one ``spi_sclk`` period
 between frames. A read returns the register as it stands about 60 ns after
-the address is complete. Reads have no side effects.
+the address is complete. Reads have no side effects, and ``COMMAND``
+reads 0. ``spi_miso`` is low again from the rising edge of bit 24.
 
 Registers
 ---------
