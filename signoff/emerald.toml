@@ -68,6 +68,16 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # POWER
+# Each SRAM is counted as written on every clk_core cycle (80.0 pJ an access
+# in the typical view, 9.4 mW at 117.5 MHz) on top of its simulated activity,
+# so that the drop holds with all eight macros active.
 [power]
 mode = "func"
 workload = "test=workload"
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 9.4
+
+# DECKS
+# The extra rules run on one core for over an hour on this die, and a
+# release of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
