@@ -1,7 +1,5 @@
-source /opt/signoff/sdc.tcl
-
 # EVENT PORTS
-set event_clock [at_mean_arrival clk_io]
+set event_clock {-clock clk_io}
 set_input_delay {*}$event_clock -max 10.0 [get_ports {in_data* in_valid out_ready}]
 set_input_delay {*}$event_clock -min 2.0 [get_ports {in_data* in_valid out_ready}]
 set_output_delay {*}$event_clock -max 8.0 [get_ports {out_data* out_valid in_ready}]
@@ -10,7 +8,7 @@ set_output_delay {*}$event_clock -min 0.0 [get_ports {out_data* out_valid in_rea
 # SPI
 # The host changes MOSI on the falling edge and we sample it on the rising
 # edge. MISO is launched on the rising edge, one bit ahead of its sample.
-set spi_clock [at_mean_arrival spi_sclk]
+set spi_clock {-clock spi_sclk}
 set_input_delay {*}$spi_clock -max 40.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_clock -max 45.0 [get_ports spi_miso]
