@@ -43,6 +43,58 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = ["u_pad_e_out_data_*/pad", "u_pad_e_out_valid/pad", "u_pad_w_in_ready/pad", "u_pad_n_spi_miso/pad", "u_pad_n_irq/pad", "u_pad_s_scan_out_*/pad"]
 reason = "the 10 pF board load is above the 16 mA output pad's own capacitance limit but inside its timing tables"
 
+# CROSSINGS
+# In scan capture test_mode bypasses the reset synchronizers, and the tester
+# holds both resets steady while test_clk runs.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_io_n"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes a reset only with test_clk stopped"
+
+# The SPI slave takes rst_core_n straight from its pad, because spi_sclk runs
+# only during a frame. The interface releases rst_core_n only while spi_cs_n
+# is high, so the release never meets an spi_sclk edge.
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["rst_core_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "rst_core_n is released only while spi_cs_n is high, when spi_sclk does not toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_io_n"]
+to = ["u_core.u_clock_reset.u_sync_rst_core.stage", "u_core.u_clock_reset.u_sync_rst_io.stage"]
+reason = "each pad reset is released through a two-flop synchronizer in its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.u_sync_rst_core.stage[1]", "u_core.u_clock_reset.u_sync_rst_io.stage[1]", "u_core.u_event_out.io_running"]
+reason = "a reset copy that enters the other clock reaches only that clock's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_event_in.write_gray", "u_core.u_event_in.read_gray", "u_core.u_event_out.write_gray", "u_core.u_event_out.read_gray"]
+stages = 4
+reason = "Gray-coded FIFO pointers, four flops so that they arrive after the reset copies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_event_in.accepting_io", "u_core.u_event_in.open_core", "u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
+reason = "port open and running flags, and the SPI request, whose fields are held from one toggle to the next and read two core cycles after the toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_event_in.g_entry[*].word", "u_core.u_event_out.g_entry[*].word"]
+reason = "FIFO words, read only at an entry that the synchronized write pointer shows as full"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reg_file.read_data"]
+to = ["u_core.u_spi_slave.send_shift"]
+reason = "read data settles about 60 ns after the last address bit and is loaded at the turnaround bit, one spi_sclk period (100 ns at least) later; the spi run reads every register"
+
 # MODES
 [[mode]]
 name = "func"
@@ -61,6 +113,11 @@ name = "capture"
 sdc = ["constraints/emerald_capture.sdc"]
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
