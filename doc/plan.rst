@@ -260,6 +260,12 @@ straight from flops, because the gate is clocked up to a tree depth earlier
 than the flops that launch its enable. Every gate is ``sg13g2_slgcp_1`` with
 its test enable on ``scan_en``.
 
+Each gate is also held open while its domain is in reset, which clocks the
+flops behind it during reset. A simulation that starts with a reset already
+low sees no falling edge of it, and a flop behind a closed gate would
+otherwise keep its start value. The gates close again when the reset is
+released, and idle power does not change.
+
 Resets
 ------
 

@@ -62,6 +62,7 @@ module emerald_core #(
   // Walk datapath root gate, enabled from a flop in the scheduler.
   clock_gate u_walk_gate (
     .clk         (clk_core),
+    .rst_n       (rst_core_n),
     .enable      (walk_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (walk_clk)

@@ -110,6 +110,7 @@ module event_in (
 
     clock_gate u_gate (
       .clk         (clk_io),
+      .rst_n       (io_rst_n),
       .enable      (entry_write[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry])

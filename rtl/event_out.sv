@@ -76,6 +76,7 @@ module event_out (
 
     clock_gate u_gate (
       .clk         (clk_core),
+      .rst_n       (core_rst_n),
       .enable      (entry_write[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry])

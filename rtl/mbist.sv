@@ -57,6 +57,7 @@ module mbist (
 
   clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)

@@ -92,6 +92,7 @@ module neuron_state #(
 
     clock_gate u_pre_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (pre_enable[g]),
       .test_enable (scan_en),
       .gated_clk   (pre_clk)
@@ -99,6 +100,7 @@ module neuron_state #(
 
     clock_gate u_post_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (post_enable[g]),
       .test_enable (scan_en),
       .gated_clk   (post_clk)
@@ -133,6 +135,7 @@ module neuron_state #(
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (membrane_write && membrane_write_step == STEP_BITS'(g)),
       .test_enable (scan_en),
       .gated_clk   (group_clk)

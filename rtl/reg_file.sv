@@ -131,6 +131,7 @@ module reg_file (
 
   clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (register_clk)

@@ -119,6 +119,7 @@ module weight_bank (
 
   clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
