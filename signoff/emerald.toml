@@ -43,6 +43,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = ["u_pad_e_out_data_*/pad", "u_pad_e_out_valid/pad", "u_pad_w_in_ready/pad", "u_pad_n_spi_miso/pad", "u_pad_n_irq/pad", "u_pad_s_scan_out_*/pad"]
 reason = "the 10 pF board load is above the 16 mA output pad's own capacitance limit but inside its timing tables"
 
+# TEST MODE BENCH
+# Scan capture clocking: test_clk on every root, resets from the pads
+[[extra_bench]]
+top = "emerald_capture_tb"
+files = ["tests/emerald_capture_tb.sv"]
+plusargs = ["+test=capture"]
+
 # CROSSINGS
 # In scan capture test_mode bypasses the reset synchronizers, and the tester
 # holds both resets steady while test_clk runs.
