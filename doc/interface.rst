@@ -83,8 +83,19 @@ All signal pins are pads of the chip top ``emerald_chip``.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - ``test_clk``
-     - four scan chains; ``scan_out`` carries the last flop of each chain
-       and has no meaning outside scan
+     - four scan chains; ``scan_out`` carries the last flop of each chain,
+       so it toggles in functional use and has no meaning outside scan
+
+Test mode
+---------
+
+With ``test_mode`` at 1, ``test_clk`` clocks every domain, the SPI slave
+included, and both resets act straight from their pads. The tester changes a
+reset only while ``test_clk`` is stopped. The SPI frame logic is then reset by
+``rst_core_n`` and not by ``spi_cs_n``, so one frame can be made after each
+reset, starting at the first ``test_clk`` edge. A register read in test mode
+returns the value from before the frame, because the core and the SPI slave
+share the clock. Functional use needs ``test_mode`` and ``scan_en`` at 0.
 
 Event ports
 -----------
