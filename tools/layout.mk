@@ -19,6 +19,12 @@ PNR_CTS_ARGS = -max_skew 0.2
 # nets, with no routed wire, so their faults are let through.
 PNR_EXTRACT_ARGS = -allow_connection_faults
 
+# ECO
+# laypnr's timing repair also moves cells along late paths and off crowded
+# rows. On a routed database that would send their wires back to the router,
+# so the ECO's repair keeps every cell that it does not change in place.
+PNR_ECO_REPAIR_ARGS = -skip_cell_moves
+
 # Handed to the flow's Makefile, beside its OpenROAD binary
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) TOOL_SETTINGS="$(PNR_SETTINGS)" TOOL_CTS_ARGS="$(PNR_CTS_ARGS)" \
-  TOOL_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)"
+  TOOL_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" TOOL_ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)"
