@@ -30,13 +30,15 @@ export TYP_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # FLOORPLAN
-# The outline follows from the cell area with scan flops and the macro area
-# at 52% utilization. PLACED_CELL_AREA is the cell area of the last placed
-# design (um2, scan, repair and spare cells included), and is fixed at RTL
-# freeze. With 0 the netlist's area with scan flops stands in.
+# The outline follows from the cell area and the macro area at 52%
+# utilization, counted on the routed design as the sign-off counts it: every
+# cell with a signal pin (scan, tree, repair, spare, tie and antenna cells)
+# and the macros, without decap and fill, over the rows' area.
+# ROUTED_CELL_AREA is that cell area in um2 and is fixed at RTL freeze. With
+# 0 the netlist's area with scan flops stands in.
 export CORE_UTIL_TARGET    = 0.52
-export CORE_UTIL_TOLERANCE = 1.0
-export PLACED_CELL_AREA   ?= 1284849
+export CORE_UTIL_TOLERANCE = 0.5
+export ROUTED_CELL_AREA   ?= 1353508
 export SPINE_MIN_WIDTH    = 300
 export CHANNEL_MIN_HEIGHT = 450
 export CORE_TO_PAD_GAP    = 40
@@ -87,6 +89,12 @@ export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TOOL
 # REPAIR
 # The SRAM inputs need extra hold margin at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
+
+# ECO
+# The routed design is repaired only where it misses on extracted wires. Its
+# hold margin is what the flow's extraction read over the sign-off's, with
+# some to spare.
+export ECO_HOLD_MARGIN = 0.03
 
 # GLOBAL ROUTE
 # The capacity kept back for the detailed router is set in the global route

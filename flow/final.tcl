@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # FINAL DATABASE
 # The database, DEF and netlist are written ahead of extraction, which drops
@@ -23,33 +23,7 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) {*}[env_var_or_empty TOOL_EXTRACT_ARGS]
 write_spef $::env(RESULTS_DIR)/6_final.spef
 
-# The rules are nominal, so each corner scales the capacitance by its own
-# spread. The pads' own nets are left out: they have no routed wire, and the
-# extractor charges each with the whole metal stack of its bond pad.
-proc corner_spef {source target scale} {
-  set in [open $source]
-  set out [open $target w]
-  set net {}
-  while {[gets $in line] >= 0} {
-    if {[string match {[*]D_NET *} $line]} {
-      set net [list $line]
-    } elseif {[llength $net] > 0} {
-      lappend net $line
-      if {$line eq "*END"} {
-        if {![string match "*bondpad*" $net]} {
-          puts $out [join $net \n]
-        }
-        set net {}
-      }
-    } elseif {[string match {[*]C_UNIT *} $line]} {
-      puts $out "*C_UNIT $scale PF"
-    } else {
-      puts $out $line
-    }
-  }
-  close $in
-  close $out
-}
+source [file join [file dirname [info script]] spef_corners.tcl]
 foreach {corner scale} $::env(EXTRACTION_SPREAD) {
   corner_spef $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/6_final_$corner.spef $scale
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef

@@ -1,6 +1,6 @@
 FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
-include $(FLOW_ROOT)/tools/laypnr.mk
+include $(FLOW_ROOT)/tools/layout.mk
 
 # INPUTS
 # The netlist is the one that build/synth/READY names. Each run works in a
@@ -21,7 +21,8 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   TREE_SDC=$(FLOW_SDC) $(PNR_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place cts grt route gds final clock-reports placed-def placed-image routed-image check-floorplan check-floorplan-bad
+.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports placed-def placed-image routed-image \
+  check-floorplan check-floorplan-routed check-floorplan-bad
 
 flow-inputs:
 	@test -n "$(FLOW_NETLIST)" && test -f "$(FLOW_NETLIST)" || { echo "No synthesized netlist: $(FLOW_NETLIST)"; exit 1; }
@@ -54,7 +55,40 @@ grt: cts
 route: cts
 	$(ORFS) route
 
-gds: route
+# ECO
+# Setup, hold, slew and load misses left on the routed design in any of the
+# four modes are repaired on its database, against the flow's own extraction
+# or, given ECO_PARASITICS, a sign-off run's parasitics folder. With no miss
+# the routed database passes unchanged. The result replaces the last one
+# only when its content differs, so that the GDS is not made again for
+# nothing.
+ECO_PARASITICS ?=
+ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
+ifeq ($(ECO_PARASITICS),)
+ECO_SPEF = slow $(FLOW_RESULTS)/5_4_eco_slow.spef fast $(FLOW_RESULTS)/5_4_eco_fast.spef
+else
+ECO_SPEF = slow $(abspath $(ECO_PARASITICS))/slow_1p08V_125C.spef fast $(abspath $(ECO_PARASITICS))/fast_1p32V_m40C.spef
+endif
+
+ECO_SDC = $(foreach mode,func bist shift capture,$(mode) $(FLOW_ROOT)/constraints/emerald_$(mode).sdc)
+
+eco: route
+	$(if $(ECO_PARASITICS),,$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract)
+	rm -f $(ECO_ODB).new
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SDC="$(ECO_SDC)" ECO_SPEF="$(ECO_SPEF)" ECO_OUTPUT=$(ECO_ODB).new
+	cmp -s $(ECO_ODB).new $(ECO_ODB) && rm $(ECO_ODB).new || mv $(ECO_ODB).new $(ECO_ODB)
+
+# GDS
+# The final database, DEF, netlist and extracted timing, then the flow's GDS
+# with the kit's seal ring at the die edge and metal, Activ and poly fill up
+# to the deck's densities.
+FILLED_GDS := $(FLOW_RESULTS)/6_filled.gds
+
+gds: eco
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk FLOW_RUN=$(FLOW_RUN) $(FILLED_GDS)
+
+$(FILLED_GDS): $(ECO_ODB) $(FLOW_DIR)/final.tcl $(FLOW_ROOT)/scripts/gds_fill.py
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/final.tcl RUN_LOG_NAME_STEM=6_final \
 	  FUNC_SDC=$(FLOW_ROOT)/constraints/emerald_func.sdc
 	$(call clock_reports,6_final.odb,final,$(FLOW_RESULTS)/6_final_$$corner.spef)
@@ -66,6 +100,7 @@ final: gds
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/emerald_chip.def
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/emerald_chip.v
 	cp $(FLOW_RESULTS)/6_filled.gds $(FINAL_DIR)/emerald_chip.gds
+	echo $(FLOW_RUN) > $(FINAL_DIR)/RUN
 
 # CLOCK REPORTS
 # Latency and skew by clock and by the gate that clocks each register, for
@@ -84,9 +119,7 @@ endef
 clock-reports:
 	$(call clock_reports,4_cts.odb,cts,)
 
-# GDS
-# The flow's GDS of the routed design gets the kit's seal ring at the die
-# edge and then metal, Activ and poly fill up to the deck's densities.
+# SEAL RING AND FILL
 FINAL_DIR   := $(FLOW_ROOT)/build/flow/final
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
@@ -137,6 +170,10 @@ routed-image:
 check-floorplan:
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_DIR)/config.mk
 
+# The routed design is held to the utilization of the specification.
+check-floorplan-routed:
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FINAL_DIR)/emerald_chip.def --config $(FLOW_DIR)/config.mk
+
 # A copy of the placed design with the edits in tests/cases must fail the check.
 check-floorplan-bad:
 	sed -f $(FLOW_ROOT)/tests/cases/floorplan_bad.sed $(PLACED_DEF) > $(PLACED_DIR)/emerald_chip_bad.def
@@ -145,3 +182,5 @@ check-floorplan-bad:
 	else \
 	  echo "The floorplan check caught the bad floorplan"; \
 	fi
+
+include $(FLOW_DIR)/views.mk

@@ -26,10 +26,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# The netlist's own figure stands in until a placed design gives the real one.
-if {[info exists ::env(PLACED_CELL_AREA)] && $::env(PLACED_CELL_AREA) > 0} {
-  puts "Outline from the placed cell area $::env(PLACED_CELL_AREA) um2 (netlist with scan [format %.0f $cell_area] um2)"
-  set cell_area $::env(PLACED_CELL_AREA)
+# The routed design's own figure stands in once a run has reached routing,
+# because the tree, the post-tree repair and the antenna diodes add some 6%
+# to the placed cells. Before that the netlist's figure is the best guess.
+if {[info exists ::env(ROUTED_CELL_AREA)] && $::env(ROUTED_CELL_AREA) > 0} {
+  puts "Outline from the routed cell area $::env(ROUTED_CELL_AREA) um2 (netlist with scan [format %.0f $cell_area] um2)"
+  set cell_area $::env(ROUTED_CELL_AREA)
 } else {
   puts "Outline from the netlist cell area with scan flops, [format %.0f $cell_area] um2"
 }

@@ -1,0 +1,41 @@
+# HAND-OFF VIEWS
+# The final layout as chip integration takes it: GDS, netlist, an abstract,
+# timing models and parasitics at each corner, and the constraints of each
+# mode. Each timing model is written in a session that holds its own corner
+# alone, from the functional constraints without the board's driving cells,
+# so that no other corner and no input driver leaks into its arcs.
+VIEWS_DIR    := $(FLOW_ROOT)/build/views
+VIEW_CORNERS := slow typ fast
+MODES        := func bist shift capture
+
+.PHONY: views check-views
+
+views: final
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/constraints
+	cp $(FINAL_DIR)/emerald_chip.gds $(FINAL_DIR)/emerald_chip.v $(VIEWS_DIR)/
+	cp $(FLOW_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/emerald_chip_slow.spef
+	cp $(FLOW_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/emerald_chip_fast.spef
+	cp $(FLOW_ROOT)/constraints/*.sdc $(VIEWS_DIR)/constraints/
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    CORNERS=$$corner VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEW_SDC=$(FLOW_ROOT)/constraints/emerald_func.sdc || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk check-views
+
+# Every view is read back: the abstract's pins against the chip's ports and
+# pads, each model in the timing tool, and each SPEF against the netlist.
+check-views:
+	python3 $(FLOW_DIR)/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/emerald_chip.def \
+	  --corners "$(VIEW_CORNERS)" --modes "$(MODES)"
+	for corner in $(VIEW_CORNERS); do \
+	  echo "read_liberty $(VIEWS_DIR)/emerald_chip_$$corner.lib; \
+	    if {[llength [get_lib_cells -quiet emerald_chip_$$corner/emerald_chip]] != 1} { exit 1 }; \
+	    puts \"$$corner model: [llength [get_lib_pins emerald_chip_$$corner/emerald_chip/*]] pins\"" \
+	    > $(FLOW_REPORTS)/views_$$corner.tcl; \
+	  sta -no_splash -exit $(FLOW_REPORTS)/views_$$corner.tcl > $(FLOW_REPORTS)/views_$$corner.log 2>&1 \
+	    && ! grep -q "^Error" $(FLOW_REPORTS)/views_$$corner.log \
+	    || { cat $(FLOW_REPORTS)/views_$$corner.log; echo "The $$corner model does not load"; exit 1; }; \
+	  tail -n 1 $(FLOW_REPORTS)/views_$$corner.log; \
+	done
