@@ -176,9 +176,12 @@ def main():
     check(abs((die[2] - die[0]) - (die[3] - die[1])) < 0.01, "die is square")
 
     # UTILIZATION
+    # Cells with a signal pin and the macros, over the rows' area, as the
+    # sign-off counts it. Decap and fill are the kit's only cells without one.
     cell_area = 0.0
     macro_area = 0.0
     unplaced = 0
+    routed = False
     for name, (master, location) in components.items():
         if master not in sizes:
             continue
@@ -188,15 +191,28 @@ def main():
         width, height = sizes[master]
         if master == macro_master:
             macro_area += width * height
-        elif classes.get(master) == "CORE" and not NOT_COUNTED.match(master):
+        elif NOT_COUNTED.match(master):
+            routed = True
+        elif classes.get(master) == "CORE":
             cell_area += width * height
     target = float(settings["CORE_UTIL_TARGET"]) * 100
     tolerance = float(settings["CORE_UTIL_TOLERANCE"])
     utilization = 100 * (cell_area + macro_area) / core_area
-    print("cells %.0f um2, macros %.0f um2, core %.0f um2" % (cell_area, macro_area, core_area))
+    print("%s design: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.2f%%"
+          % ("routed" if routed else "placed", cell_area, macro_area, core_area, utilization))
     check(unplaced == 0, "every component is placed (%d unplaced)" % unplaced)
-    check(abs(utilization - target) <= tolerance,
-          "utilization %.2f%% within %.1f points of %.0f%%" % (utilization, tolerance, target))
+    if routed:
+        check(abs(utilization - target) <= tolerance,
+              "utilization %.2f%% within %.1f points of %.0f%%" % (utilization, tolerance, target))
+    else:
+        # The placed design still lacks the tree, the repair after it and the
+        # antenna diodes, so the outline is held to the routed cell area of
+        # the settings instead.
+        routed_area = float(settings.get("ROUTED_CELL_AREA", "0"))
+        planned = 100 * (routed_area + macro_area) / core_area
+        check(routed_area > 0 and abs(planned - target) <= 0.1,
+              "outline at %.2f%% with the routed cell area of %.0f um2" % (planned, routed_area))
+        check(cell_area <= routed_area, "placed cells %.0f um2 within the routed cell area" % cell_area)
 
     # MACROS
     # Banks are named u_bank_row0 to u_bank_col3, or g_bank[0] to g_bank[7]
