@@ -6,19 +6,60 @@ testbench. A few targets of the specification are outside what it measures,
 so we cover them with short scripts of our own in ``scripts/``. Each check has
 a make target in ``scripts/checks.mk``, writes its report to
 ``build/checks/NAME/`` and exits non-zero on a miss. A check that cannot run
-(a missing layout, netlist or testbench, a crash, a time-out, a report line
-that cannot be read) fails as well.
+(a missing layout, netlist, parasitics file or testbench, a crash, a
+time-out, a report line that cannot be read) fails as well.
 
 ``make checks`` runs all eight and fails if any of them failed, and ``make
 checks-bad`` shows that each one catches a broken copy of its input.
 
+Inputs
+------
+
+Every check reads the final layout, which ``make final`` copies into
+``build/flow/final`` together with a file ``RUN`` that names the flow run it
+came from. The parasitics stay in that run's results. The make variable
+``FINAL_DIR`` names the folder, and the checks read these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - read by
+   * - ``emerald_chip.v``
+     - gate share, scan shift, reset, BIST and idle power
+   * - ``emerald_chip.def``
+     - spare distance, decap and utilization, clock slew and idle power
+   * - ``6_final.spef`` of the run (typical, nominal extraction)
+     - idle power, and clock slew at the typical corner
+   * - ``6_final_slow.spef`` and ``6_final_fast.spef`` of the run
+     - clock slew at the slow and fast corners
+
+Each input can also be named on its own (``FINAL_NETLIST``, ``FINAL_DEF``,
+``FINAL_RUN``, ``FINAL_SPEF``, ``FINAL_SPEF_SLOW``, ``FINAL_SPEF_FAST``).
+Without a ``RUN`` file or ``FINAL_RUN`` the parasitics are missing, and the
+checks that need them fail. The netlist, DEF and parasitics must come from
+one layout. The power check fails when the parasitics hold a net or pin that
+the layout lacks, which is what a file of another layout gives. The ``-bad``
+targets swap in their broken copy through ``CHECK_NETLIST`` or
+``CHECK_DEF``.
+
+A later step of the same flow run (an ECO, say) rewrites its results in
+place. Until ``make final`` copies the layout again, the parasitics then
+belong to another layout than ``build/flow/final``, and the power and slew
+checks fail on them. We therefore run the checks on a copy of the five files
+taken when the run is finished.
+
+The simulator command lines are in ``tools/netlist_sim.mk``. Netlists run
+from an unknown state with the kit's cell models, the specify blocks off and
+the SRAM model in its functional form. ``views/bondpad_70x70.v`` holds an
+empty model of the bond pad, which has no function.
+
 Results
 -------
 
-The figures come from run9, whose placed views and final layout
-(``6_final.def``, ``6_final.v`` and ``6_final.spef``) were written by the
-flow, with the checks pointed at them by ``FINAL_DEF``, ``FINAL_NETLIST`` and
-``FINAL_SPEF``.
+The latest figures come from run14 (RTL ba49b46) after its hold ECO in all
+four modes, the layout that ``build/flow/final`` holds. ``make checks``
+passed on it, with every check judged.
 
 .. list-table::
    :header-rows: 1
@@ -28,25 +69,26 @@ flow, with the checks pointed at them by ``FINAL_DEF``, ``FINAL_NETLIST`` and
      - what it measures
      - limit
      - make target
-     - latest figure (run9)
+     - run14
    * - gate share
      - share of flip-flops whose clock pin traces back through buffers and
        inverters to a ``sg13g2_slgcp_1`` output
      - at least 90%
      - ``check-gate-share``
-     - 96.67% (10,611 of 10,976 flops behind 91 gates), final netlist
+     - 96.74% (10,875 of 11,241 flops behind 91 gates)
    * - spare distance
      - Manhattan distance from every flop to the nearest spare-cell group
      - 250 um
      - ``check-spare-distance``
-     - 237.7 um worst, 75 complete groups, final layout
+     - 240.9 um worst, 77 complete groups
    * - decap and utilization
      - free row sites holding decap or fill, and cell plus macro area over
-       the core of the placed design
+       the core
      - every free site filled, decap wherever one fits, 52% within 0.5
        points
      - ``check-decap-util``
-     - 96.08% of 1,146,945 free sites hold decap, none empty, 52.06%
+     - 96.32% of 1,244,554 free sites hold decap, none empty; utilization
+       52.14%
    * - clock slew
      - slew at every clock-tree pin, at each corner and mode, where the SDC
        limits clock paths
@@ -57,46 +99,62 @@ flow, with the checks pointed at them by ``FINAL_DEF``, ``FINAL_NETLIST`` and
      - chains traced in the netlist, and a shift simulation through all four
      - balanced within one flop, no mismatch
      - ``check-scan-shift``
-     - 4 x 2,744 flops, no mismatch, final netlist
+     - 2,810, 2,810, 2,810 and 2,811 flops, no mismatch
    * - unknown after reset
      - control outputs in a four-state simulation after both resets at
        their minimum length
      - no unknown value
      - ``check-x-after-reset``
-     - none unknown in 14,255 samples over 5,000 core cycles, RTL and final
+     - none unknown in 14,255 samples over 5,000 core cycles, RTL and
        netlist
    * - BIST on the netlist
      - a BIST run started over SPI, with ``BIST_RESULT`` read back
      - every macro passes
      - ``check-bist-netlist``
-     - all eight pass, ``BIST_RESULT`` = 0x0000, final netlist
+     - all eight pass, ``BIST_RESULT`` = 0x0000
    * - idle power
      - standard-cell power of the testbench's idle window against its
-       sustained workload, typical corner
+       workload window, typical corner
      - at most 15%
      - ``check-idle-power``
-     - not measured yet, as the testbench is not ready (see below)
+     - 6.04% (2.850 of 47.205 mW)
 
-Inputs
-------
+Run13 (RTL 0581268) was the final layout before it, and two checks failed
+there. The figures that differ:
 
-The checks read the final layout (``build/flow/final/emerald_chip.def``,
-``.v`` and the extracted SPEF) once it exists, and the placed design
-(``build/flow/placed/emerald_chip.def`` and
-``build/flow/emerald_chip_placed.v``) until then. Utilization is always taken
-on the placed design, and decap coverage and clock slew always need the final
-layout. Every input can be set on the make command line:
+.. list-table::
+   :header-rows: 1
 
-- ``CHECK_NETLIST`` for the gate share, scan shift, reset and BIST checks;
-- ``CHECK_PLACED_DEF``, ``CHECK_ROUTED_DEF`` and ``CHECK_LAYOUT_DEF`` for the
-  layout checks;
-- ``POWER_NETLIST``, ``POWER_DEF`` and ``POWER_SPEF`` for idle power, which
-  must name one layout and its own netlist.
+   * - figure
+     - run13
+     - run14
+   * - utilization
+     - 53.47%, fail
+     - 52.14%
+   * - core (um)
+     - 2,186.40 x 2,184.84
+     - 2,216.16 x 2,215.08
+   * - cells (um2)
+     - 1,353,508
+     - 1,358,855
+   * - free sites holding decap
+     - 96.00% of 1,174,729
+     - 96.32% of 1,244,554
+   * - spare distance, worst
+     - 239.9 um
+     - 240.9 um
+   * - idle power
+     - fail on the testbench; 5.63% with ``scan_out`` held at 0
+     - 6.04%
 
-The simulator command lines are in ``tools/netlist_sim.mk``. Netlists run
-from an unknown state with the kit's cell models, the specify blocks off and
-the SRAM model in its functional form. ``tests/netlist_cells.v`` holds an
-empty model of the bond pad, which has no function.
+Gate share, the scan chains, the reset run and BIST gave the same figures
+on both. On run13 the workload run stopped on the netlist at the
+testbench's former ``scan_out`` check, which expected the pins at 0 outside
+scan. The specification gives them no meaning there, and in the stitched
+netlist they carry the last flop of each chain, such as a lane pipeline flop
+without reset. The testbench no longer judges them outside scan. The run13
+power figure comes from the same check with the testbench's ``scan_out``
+net forced to 0 from a separate module, so that the run went on.
 
 Notes on each check
 -------------------
@@ -108,8 +166,8 @@ Cell roles come from the typical Liberty files (flip-flop, latch, clock gate,
 buffer, inverter). The trace from a clock pin stops at the first clock gate,
 at a port or at any other cell, which counts as a root. Spare flops
 (``spare_*``) are left out, because their clock is tied. Lockup latches are
-not flip-flops and are not counted. Today the ungated flops sit below the
-three clock muxes: 209 on ``clk_core``, 87 on ``clk_io`` and 69 on
+not flip-flops and are not counted. In run14 the ungated flops sit below the
+three clock muxes: 210 on ``clk_core``, 87 on ``clk_io`` and 69 on
 ``spi_sclk``.
 
 Spare distance
@@ -118,8 +176,8 @@ Spare distance
 Groups are found by the names that ``flow/spares.tcl`` gives them
 (``spare_G_N_cell`` and ``spare_G_tieN``), and each group must hold every
 cell of that script's ``spare_cells`` list. A group stands at the mean of its
-cell centres, and the report gives its spread as well (at most 24.5 um in
-run9). Distances run from flop centre to group centre. The spare-cell report
+cell centres, and the report gives its spread as well (at most 23.5 um in
+run14). Distances run from flop centre to group centre. The spare-cell report
 is ``build/checks/spare_distance/spares.rpt``.
 
 Decap and utilization
@@ -133,9 +191,23 @@ be as wide as the smallest decap cell (``sg13g2_decap_4``, 4 sites). The
 check therefore accepts the filler's packing, which leaves up to three sites
 of plain fill at the end of a gap.
 
-The core for utilization is the bounding box of the rows. Cells include scan,
-spare, tie and repair cells and exclude decap and fill. The kit needs no tap
-cells.
+Utilization is counted on the final layout the same way as the sign-off's
+``utilisation_pct``:
+
+- cells are the instances of every LEF class ``CORE`` except ``CORE SPACER``
+  (decap and fill) and ``CORE WELLTAP``, so scan, spare, tie, tree, repair
+  and antenna cells are in;
+- the eight macros are added;
+- the core is the bounding box of the placement rows, which is the core area
+  of the layout database, from (362.88, 362.88) to (2,579.04, 2,577.96) um in
+  run14, or 2,216.16 x 2,215.08 um.
+
+Run14 has 80,245 cells of 1,358,855 um2 and 1,200,819 um2 of macros in
+4,908,972 um2 of core, so 52.14%, with the same core and cell area as the
+sign-off's placement survey of run14. On run13 this count gave 53.47%, the
+sign-off's ``utilisation_pct`` to the last digit, where our earlier count
+had taken the placed design, before the tree and repair buffers, and read
+52.0% on the same outline.
 
 Clock slew
 ~~~~~~~~~~
@@ -143,17 +215,22 @@ Clock slew
 The script follows every ``source`` from the four mode files
 (``constraints/emerald_MODE.sdc``) and looks for ``set_max_transition
 -clock_path``. With no such limit it writes that it has nothing to judge and
-exits 0. With one, it reads the final layout in OpenROAD once for each mode
-and corner (slow, typical, fast), with the extracted SPEF, and compares the
-slowest edge at every pin of every clock net (pad outputs, buffers, gates,
-muxes and register clock pins) with the limit of the clocks that reach the
-pin. The nets of the chip's clock ports are left out, as they carry the
-board's edge into the pad (3.9 ns at the slow corner with the 10 pF load) and
-belong to no tree.
+exits 0, which is the N/A above. With one, it reads the final layout in
+OpenROAD once for each mode and corner (slow, typical, fast), each corner
+with its own extracted parasitics, and compares the slowest edge at every pin
+of every clock net (pad outputs, buffers, gates, muxes and register clock
+pins) with the limit of the clocks that reach the pin. It fails if a pin is
+over, if a mode and corner finds no pin under the limit, and if any of the
+three parasitics files is missing. The nets of the chip's clock ports are
+left out, as they carry the board's edge into the pad (3.9 ns at the slow
+corner with the 10 pF load) and belong to no tree.
 
-With the bad input on run9's final layout, the slowest tree pin read
-0.192 ns in ``func`` and 0.205 ns in ``shift`` at the slow corner, both at a
-clock pad's output.
+With the bad input on run14, about 17,600 pins were read in each run, and
+the slowest read 0.214 ns at the slow corner in every mode, at the input of
+a leaf buffer of the tree (0.140 ns typical, 0.093 ns fast). On run13 it was
+0.243 ns, at the output of the ``clk_io`` pad. The twelve runs take 8
+minutes. The check also fails when the parasitics of a corner do not match
+the layout, as a run with run13's parasitics on the run14 layout showed.
 
 Scan shift
 ~~~~~~~~~~
@@ -178,9 +255,9 @@ chain and is not always the flop count:
 - a lockup latch that opens on the edge that clocks the next flop holds the
   bit for one more cycle.
 
-In run9, chain 0 has a lockup latch (``scan_lockup_0_0``) between the last
-falling-edge bank register and the first rising-edge flop, so its latency is
-2,744 cycles, against 2,743 for the other three chains.
+In run14 every chain has 176 falling-edge flops at its head, and chain 0 has
+three lockup latches, so the latencies are 2,810, 2,809, 2,809 and 2,810
+cycles.
 
 Unknown outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,7 +268,8 @@ phases, ``spi_cs_n`` is high and every other input is idle. From the release
 on, ``in_ready``, ``out_valid``, ``spi_miso`` and ``irq`` are sampled at every
 edge of ``clk_core`` and ``clk_io`` for 5,000 core cycles, and ``out_data`` is
 sampled as well whenever ``out_valid`` is high. The RTL run uses the kit's
-models of the pad, gate and mux cells that the RTL instantiates.
+models of the pad, gate and mux cells that the RTL instantiates. It reads
+the RTL of the checkout, which can be newer than the layout's.
 
 BIST on the netlist
 ~~~~~~~~~~~~~~~~~~~
@@ -200,7 +278,7 @@ The testbench reads ``ID``, writes ``COMMAND.BIST_START`` over SPI at 10 MHz,
 polls ``STATUS`` every 5 us until ``BIST_DONE``, and expects ``BIST_BUSY`` and
 ``BIST_FAIL`` low, ``BIST_RESULT`` = 0 and ``IRQ_STATUS.BIST_DONE`` set. It
 fails if ``spi_miso`` is unknown in any read. The run ended 46.5 us after the
-start on the final netlist.
+start on the run14 netlist.
 
 Idle power
 ~~~~~~~~~~
@@ -209,47 +287,66 @@ The check runs the testbench's ``+test=workload`` on the netlist three times:
 once whole, for its verdict and its ``FIGURE`` lines, and once for each
 window with the netlist's nets dumped. The full-load window runs from
 ``workload_start_ns`` to ``workload_end_ns``, and the idle window from
-``idle_start_ns`` to ``idle_end_ns``. A window longer than 20 us is cut to
-the 20 us around its middle, to keep the dump small. The power analysis reads
-activity by pin, so each dump is rewritten with every pin of a net listed
-under its instance and sharing the net's code. OpenROAD then reports power at
-the typical corner with the extracted SPEF, or with placement estimates
-before routing, which the report marks. Standard-cell power is the sum of the
-sequential, combinational and clock groups, without macros and pads.
+``idle_start_ns`` to ``idle_end_ns``. Both are dumped whole. The power
+analysis reads activity by pin, so each dump is rewritten with every pin of a
+net listed under its instance and sharing the net's code. OpenROAD then
+reports power at the typical corner (1.20 V, 25 C) with the typical
+parasitics. Standard-cell power is the sum of the sequential, combinational
+and clock groups, without macros and pads. The check takes about 9
+minutes, and the dump of the workload window is 2.0 GB.
 
-The testbench has not written ``build/tb/READY`` yet, so ``check-idle-power``
-fails for now. To try the measurement we ran ``check-idle-power-mechanics``,
-which uses the BIST run in place of the workload and the 20 us of idle after
-it. This is not the figure that the target asks for, because BIST keeps every
-bank busy and the datapath lanes quiet:
+The figures are estimates. They rest on the typical Liberty files and the
+nominal extraction, and the activity comes from a simulation without delays,
+which has no glitches.
 
 .. list-table::
    :header-rows: 1
 
-   * - run9, BIST in place of the workload
+   * - typical corner
+     - window (us)
      - sequential (mW)
      - combinational (mW)
      - clock (mW)
      - standard cells (mW)
-   * - BIST, 17.1 to 37.1 us
-     - 37.650
-     - 3.099
-     - 17.622
-     - 58.371
-   * - idle, 61.7 to 81.7 us
-     - 1.252
-     - 0.012
-     - 1.062
-     - 2.326
+   * - run14, workload
+     - 374.97 to 906.87
+     - 27.093
+     - 9.267
+     - 10.846
+     - 47.205
+   * - run14, idle
+     - 1,269.85 to 1,294.85
+     - 1.523
+     - 0.115
+     - 1.212
+     - 2.850
+   * - run13, workload
+     - 374.97 to 906.87
+     - 27.210
+     - 9.409
+     - 10.458
+     - 47.077
+   * - run13, idle
+     - 1,269.85 to 1,294.85
+     - 1.521
+     - 0.073
+     - 1.054
+     - 2.648
 
-Idle is 3.98% of the BIST window here. On the placed design, with ideal
-clocks and no tree, the same run gave 4.06%.
+Idle is 6.04% of full load on run14 and was 5.63% on run13, under the 15%
+limit on both. The workload run passes on the netlist at 3.737 M learning
+spikes/s. Its window holds four bursts of steady walks (449.6 us together)
+and the pauses between them. On run13 a 20 us stretch from the middle of a
+burst gave 54.413 mW, or 4.87%. Of the 299,070 pins of run14, 893 have no
+activity in the dumps. The macros drew 5.973 mW in the workload window.
 
 Bad inputs
 ----------
 
 Each ``-bad`` target applies one file of ``tests/cases`` and passes only if
-the check fails with the expected finding.
+the check fails with the expected finding. A target also fails when its
+edits change nothing, which happens once the layout's names change. The
+findings below are from run14.
 
 .. list-table::
    :header-rows: 1
@@ -265,44 +362,47 @@ the check fails with the expected finding.
    * - ``check-spare-distance-bad``
      - ``spare_distance_bad.sed``
      - every spare group but the first renamed away
-     - 10,998 flops farther than 250 um
+     - 11,264 flops farther than 250 um
    * - ``check-decap-util-bad``
      - ``decap_util_bad.sed``
-     - decap and fill taken out of rows 10 to 19, 512 scan flops taken out
-       of the placed design
-     - empty sites, utilization 51.36%
+     - decap and fill taken out of rows 10 to 19, the 3,592 scan flops of
+       the neuron state taken out of the layout
+     - 131,476 empty sites, utilization 47.50%
    * - ``check-clock-slew-bad``
      - ``clock_slew_limit.sdc``
      - a clock-path limit of 0.05 ns added to every mode
-     - clock pins over the limit at every corner
+     - pins over the limit in every mode and corner, slowest 0.214 ns at
+       the slow corner
    * - ``check-scan-shift-bad``
      - ``scan_shift_bad.sed``
      - scan enable of one capture flop tied off
-     - chain 0 mismatches, ``SCAN FAIL``
+     - 128 mismatches on chain 0, ``SCAN FAIL``
    * - ``check-x-after-reset-bad``
      - ``reset_x_bad.sed``
      - output FIFO read pointer without reset
-     - ``out_valid`` unknown after reset
+     - ``out_valid`` unknown in 14,225 samples after reset
    * - ``check-bist-netlist-bad``
      - ``bist_netlist_bad.sed``
      - one BIST data bit of row bank 2 stuck at 0
-     - row bank 2 fails
+     - row bank 2 fails, ``BIST_RESULT`` = 0x0004
    * - ``check-idle-power-bad``
      - ``idle_power_bad.sed``
      - every clock gate held open
-     - idle at 91.86% of full load
+     - idle at 89.79% of full load
+
+The idle power bad input runs through ``check-idle-power-mechanics``, which
+takes the BIST run and the 20 us of idle after it in place of the workload.
+It has the same steps as the real check and does not depend on the workload
+run passing.
 
 Open points
 -----------
 
-- Idle power has not been measured on the workload. The mechanics run shows
-  the measurement working, with 0.3% of pins left without activity (mostly
-  the pad ring).
 - Clock slew has measured nothing against a real limit, since the
-  constraints set none. Its measuring form ran on run9's final layout with
-  the bad input only (5 minutes for the twelve mode and corner runs).
+  constraints set none. Its measuring form ran on run13 and run14 with the
+  bad input only.
+- Idle power is a typical-corner estimate without glitch power. The
+  sign-off's own power figure on the netlist has not been compared with it.
 - The shift simulation has no timing. It shows the chains' order and
-  connections, not hold margins, which the sign-off's timing in the ``shift``
-  mode covers.
-- Decap coverage and clock slew need the final layout, so they fail before
-  ``make final`` has run.
+  connections, not hold margins, which the sign-off's timing in the
+  ``shift`` mode covers.

@@ -12,22 +12,22 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIM_TIMEOUT = 3600
 
 # INPUTS
-# The final layout once it exists, and the placed one until then.
-FINAL_NETLIST    = build/flow/final/emerald_chip.v
-FINAL_DEF        = build/flow/final/emerald_chip.def
-FINAL_SPEF       = $(or $(wildcard build/flow/final/emerald_chip.spef),$(or $(FLOW_RESULTS),build/flow/main/results/ihp-sg13g2/emerald/base)/6_final.spef)
-PLACED_NETLIST_V = build/flow/emerald_chip_placed.v
-CHECK_NETLIST    = $(or $(wildcard $(FINAL_NETLIST)),$(PLACED_NETLIST_V))
-CHECK_PLACED_DEF = build/flow/placed/emerald_chip.def
-CHECK_ROUTED_DEF = $(FINAL_DEF)
-CHECK_ROUTED_SPEF = $(wildcard $(FINAL_SPEF))
-CHECK_LAYOUT_DEF = $(or $(wildcard $(FINAL_DEF)),$(CHECK_PLACED_DEF))
-
-# The netlist that is simulated for power must be the one of the layout
-# whose parasitics are read.
-POWER_NETLIST = $(if $(wildcard $(FINAL_DEF)),$(FINAL_NETLIST),$(PLACED_NETLIST_V))
-POWER_DEF     = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_PLACED_DEF))
-POWER_SPEF    = $(if $(wildcard $(FINAL_DEF)),$(FINAL_SPEF))
+# Every check reads the final layout that the flow copies into FINAL_DIR.
+# The parasitics stay in the results of the flow run that FINAL_DIR/RUN
+# names. The netlist, DEF and parasitics must all come from one layout. The
+# typical parasitics go with idle power, and each corner's own with clock
+# slew.
+FINAL_DIR        ?= build/flow/final
+FINAL_NETLIST     = $(FINAL_DIR)/emerald_chip.v
+FINAL_DEF         = $(FINAL_DIR)/emerald_chip.def
+FINAL_RUN         = $(strip $(file < $(FINAL_DIR)/RUN))
+FINAL_RESULTS     = build/flow/$(or $(FINAL_RUN),NO_RUN_FILE)/results/ihp-sg13g2/emerald/base
+FINAL_SPEF        = $(FINAL_RESULTS)/6_final.spef
+FINAL_SPEF_SLOW   = $(FINAL_RESULTS)/6_final_slow.spef
+FINAL_SPEF_FAST   = $(FINAL_RESULTS)/6_final_fast.spef
+CHECK_NETLIST     = $(FINAL_NETLIST)
+CHECK_DEF         = $(FINAL_DEF)
+CHECK_SPEF        = $(FINAL_SPEF)
 
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 CHECK_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -56,6 +56,14 @@ checks:
 
 checks-bad: $(addsuffix -bad,$(PROJECT_CHECKS))
 
+# $(call broken_copy,EDITS,INPUT,COPY) fails where the edits match nothing,
+# as they do once the names in the layout change
+define broken_copy
+	mkdir -p $(dir $(3))
+	sed -f $(1) $(2) > $(3)
+	@! cmp -s $(2) $(3) || { echo "$(1) changed nothing in $(2)"; exit 1; }
+endef
+
 # $(call caught,NAME,FINDING,REPORT) follows a run that must fail
 define caught
 	@grep -q -- '$(2)' $(3) || { echo "$(1): the check failed without finding '$(2)' in $(3)"; exit 1; }
@@ -73,26 +81,22 @@ check-gate-share-bad:
 
 # SPARE CELLS
 check-spare-distance:
-	python3 scripts/spare_distance.py --def $(CHECK_LAYOUT_DEF) --spares flow/spares.tcl --out $(SPARE_DISTANCE_OUT)
+	python3 scripts/spare_distance.py --def $(CHECK_DEF) --spares flow/spares.tcl --out $(SPARE_DISTANCE_OUT)
 
 check-spare-distance-bad:
-	mkdir -p $(CHECKS_DIR)/spare_distance_bad
-	sed -f tests/cases/spare_distance_bad.sed $(CHECK_LAYOUT_DEF) > $(CHECKS_DIR)/spare_distance_bad/layout.def
-	! $(CHECKS_MAKE) check-spare-distance CHECK_LAYOUT_DEF=$(CHECKS_DIR)/spare_distance_bad/layout.def \
+	$(call broken_copy,tests/cases/spare_distance_bad.sed,$(CHECK_DEF),$(CHECKS_DIR)/spare_distance_bad/layout.def)
+	! $(CHECKS_MAKE) check-spare-distance CHECK_DEF=$(CHECKS_DIR)/spare_distance_bad/layout.def \
 	  SPARE_DISTANCE_OUT=$(CHECKS_DIR)/spare_distance_bad || { echo "spare_distance: the check passed a bad input"; exit 1; }
 	$(call caught,spare_distance,farther than 250 um,$(CHECKS_DIR)/spare_distance_bad/spares.rpt)
 
 # DECAP AND UTILIZATION
 check-decap-util:
-	python3 scripts/decap_util.py --routed $(CHECK_ROUTED_DEF) --placed $(CHECK_PLACED_DEF) --out $(DECAP_UTIL_OUT)
+	python3 scripts/decap_util.py --def $(CHECK_DEF) --out $(DECAP_UTIL_OUT)
 
 check-decap-util-bad:
-	mkdir -p $(CHECKS_DIR)/decap_util_bad
-	sed -f tests/cases/decap_util_bad.sed $(CHECK_ROUTED_DEF) > $(CHECKS_DIR)/decap_util_bad/routed.def
-	sed -f tests/cases/decap_util_bad.sed $(CHECK_PLACED_DEF) > $(CHECKS_DIR)/decap_util_bad/placed.def
+	$(call broken_copy,tests/cases/decap_util_bad.sed,$(CHECK_DEF),$(CHECKS_DIR)/decap_util_bad/layout.def)
 	! $(CHECKS_MAKE) check-decap-util DECAP_UTIL_OUT=$(CHECKS_DIR)/decap_util_bad \
-	  CHECK_ROUTED_DEF=$(CHECKS_DIR)/decap_util_bad/routed.def CHECK_PLACED_DEF=$(CHECKS_DIR)/decap_util_bad/placed.def \
-	  || { echo "decap_util: the check passed a bad input"; exit 1; }
+	  CHECK_DEF=$(CHECKS_DIR)/decap_util_bad/layout.def || { echo "decap_util: the check passed a bad input"; exit 1; }
 	$(call caught,decap_util,hold neither decap nor fill,$(CHECKS_DIR)/decap_util_bad/decap_util.rpt)
 	$(call caught,decap_util,is off 52%,$(CHECKS_DIR)/decap_util_bad/decap_util.rpt)
 
@@ -100,7 +104,8 @@ check-decap-util-bad:
 CLOCK_SLEW_EXTRA =
 
 check-clock-slew:
-	python3 scripts/clock_slew.py --constraints constraints --def $(CHECK_ROUTED_DEF) --spef "$(CHECK_ROUTED_SPEF)" \
+	python3 scripts/clock_slew.py --constraints constraints --def $(CHECK_DEF) \
+	  --spef slow=$(FINAL_SPEF_SLOW) --spef typ=$(FINAL_SPEF) --spef fast=$(FINAL_SPEF_FAST) \
 	  $(if $(CLOCK_SLEW_EXTRA),--extra-sdc $(CLOCK_SLEW_EXTRA)) --threads $(TOOL_THREADS) --out $(CLOCK_SLEW_OUT)
 
 # The added SDC limits every clock path to 0.05 ns, which no tree meets.
@@ -122,8 +127,7 @@ check-scan-shift:
 	exit $$status
 
 check-scan-shift-bad:
-	mkdir -p $(CHECKS_DIR)/scan_shift_bad
-	sed -f tests/cases/scan_shift_bad.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/scan_shift_bad/netlist.v
+	$(call broken_copy,tests/cases/scan_shift_bad.sed,$(CHECK_NETLIST),$(CHECKS_DIR)/scan_shift_bad/netlist.v)
 	! $(CHECKS_MAKE) check-scan-shift CHECK_NETLIST=$(CHECKS_DIR)/scan_shift_bad/netlist.v \
 	  SCAN_SHIFT_OUT=$(CHECKS_DIR)/scan_shift_bad || { echo "scan_shift: the check passed a bad input"; exit 1; }
 	$(call caught,scan_shift,SCAN FAIL,$(CHECKS_DIR)/scan_shift_bad/scan_shift.rpt)
@@ -148,8 +152,7 @@ check-x-after-reset:
 	exit $$status
 
 check-x-after-reset-bad:
-	mkdir -p $(CHECKS_DIR)/x_after_reset_bad
-	sed -f tests/cases/reset_x_bad.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/x_after_reset_bad/netlist.v
+	$(call broken_copy,tests/cases/reset_x_bad.sed,$(CHECK_NETLIST),$(CHECKS_DIR)/x_after_reset_bad/netlist.v)
 	! $(CHECKS_MAKE) check-x-after-reset X_AFTER_RESET_RTL=0 CHECK_NETLIST=$(CHECKS_DIR)/x_after_reset_bad/netlist.v \
 	  X_AFTER_RESET_OUT=$(CHECKS_DIR)/x_after_reset_bad || { echo "x_after_reset: the check passed a bad input"; exit 1; }
 	$(call caught,x_after_reset,out_valid is x after reset,$(CHECKS_DIR)/x_after_reset_bad/x_after_reset.rpt)
@@ -164,8 +167,7 @@ check-bist-netlist:
 	  --keep 'bank|BIST|expected|unknown' --report $(BIST_NETLIST_OUT)/bist_netlist.rpt --title "Netlist simulation"
 
 check-bist-netlist-bad:
-	mkdir -p $(CHECKS_DIR)/bist_netlist_bad
-	sed -f tests/cases/bist_netlist_bad.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/bist_netlist_bad/netlist.v
+	$(call broken_copy,tests/cases/bist_netlist_bad.sed,$(CHECK_NETLIST),$(CHECKS_DIR)/bist_netlist_bad/netlist.v)
 	! $(CHECKS_MAKE) check-bist-netlist CHECK_NETLIST=$(CHECKS_DIR)/bist_netlist_bad/netlist.v \
 	  BIST_NETLIST_OUT=$(CHECKS_DIR)/bist_netlist_bad || { echo "bist_netlist: the check passed a bad input"; exit 1; }
 	$(call caught,bist_netlist,row bank 2: FAIL,$(CHECKS_DIR)/bist_netlist_bad/bist_netlist.rpt)
@@ -174,30 +176,25 @@ check-bist-netlist-bad:
 # The workload run of the testbench gives both windows. Its sustained part
 # is the full load and its closing idle stretch the idle state.
 check-idle-power:
-	@test -f build/tb/READY || { mkdir -p $(IDLE_POWER_OUT); \
-	  echo "FAIL: the testbench is not ready (no build/tb/READY)" > $(IDLE_POWER_OUT)/idle_power.rpt; \
-	  echo "idle_power: FAIL the testbench is not ready (no build/tb/READY)"; exit 1; }
 	python3 scripts/idle_power.py --out $(IDLE_POWER_OUT) --label "testbench workload run" \
-	  --simulate "$(call gate_sim,emerald_tb power_dump,views/bondpad_70x70.v $(POWER_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
+	  --simulate "$(call gate_sim,emerald_tb power_dump,views/bondpad_70x70.v $(CHECK_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
 	  --plusargs "+test=workload +period_ns=8.51" --pass-line "BENCH PASS" --scope emerald_tb/dut \
 	  --busy workload_start_ns workload_end_ns --idle idle_start_ns idle_end_ns \
-	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
+	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
 
-# The BIST run and the idle stretch after it stand in for the workload, to
-# try the power measurement without the testbench.
+# The BIST run and the idle stretch after it give a shorter run with the same
+# steps, which the bad input uses.
 check-idle-power-mechanics:
 	python3 scripts/idle_power.py --out $(IDLE_POWER_MECHANICS_OUT) --label "BIST run in place of the workload" \
-	  --simulate "$(call gate_sim,bist_netlist_tb power_dump,views/bondpad_70x70.v $(POWER_NETLIST) tests/bist_netlist_tb.sv tests/power_dump.sv,DUMP_SCOPE=bist_netlist_tb.dut)" \
+	  --simulate "$(call gate_sim,bist_netlist_tb power_dump,views/bondpad_70x70.v $(CHECK_NETLIST) tests/bist_netlist_tb.sv tests/power_dump.sv,DUMP_SCOPE=bist_netlist_tb.dut)" \
 	  --pass-line "BIST NETLIST PASS" --scope bist_netlist_tb/dut \
 	  --busy bist_start_ns bist_end_ns --idle idle_start_ns idle_end_ns \
-	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --spef "$(POWER_SPEF)" --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
+	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
 
 # Every clock gate held open: the idle state burns nearly the clock power of
 # full load.
 check-idle-power-bad:
-	mkdir -p $(CHECKS_DIR)/idle_power_bad
-	sed -f tests/cases/idle_power_bad.sed $(POWER_NETLIST) > $(CHECKS_DIR)/idle_power_bad/netlist.v
+	$(call broken_copy,tests/cases/idle_power_bad.sed,$(CHECK_NETLIST),$(CHECKS_DIR)/idle_power_bad/netlist.v)
 	! $(CHECKS_MAKE) check-idle-power-mechanics IDLE_POWER_MECHANICS_OUT=$(CHECKS_DIR)/idle_power_bad \
-	  POWER_NETLIST=$(CHECKS_DIR)/idle_power_bad/netlist.v POWER_DEF=$(POWER_DEF) POWER_SPEF="$(POWER_SPEF)" \
-	  || { echo "idle_power: the check passed a bad input"; exit 1; }
+	  CHECK_NETLIST=$(CHECKS_DIR)/idle_power_bad/netlist.v || { echo "idle_power: the check passed a bad input"; exit 1; }
 	$(call caught,idle_power,above 15%,$(CHECKS_DIR)/idle_power_bad/idle_power.rpt)

@@ -52,7 +52,8 @@ def main():
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--extra-sdc", default="", help="read after each mode's constraints")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--spef", default="")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="extracted parasitics of one corner (slow, typ or fast)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", default="4")
@@ -92,8 +93,12 @@ def main():
     failures = []
     if not os.path.exists(args.def_path):
         failures.append("no layout at %s" % args.def_path)
-    if args.spef and not os.path.exists(args.spef):
-        failures.append("no parasitics at %s" % args.spef)
+    spef = dict(entry.split("=", 1) for entry in args.spef if "=" in entry)
+    for corner in CORNERS:
+        if corner not in spef:
+            failures.append("no parasitics named for the %s corner" % corner)
+        elif not os.path.exists(spef[corner]):
+            failures.append("no %s parasitics at %s" % (corner, spef[corner]))
     rows = []
     if not failures:
         for mode in MODES:
@@ -103,7 +108,8 @@ def main():
             for corner in CORNERS:
                 pins_file = os.path.join(args.out, "pins_%s_%s.txt" % (mode, corner))
                 environment = dict(os.environ, CHECK_CORNER=corner, CHECK_DEF=os.path.abspath(args.def_path),
-                                   CHECK_SDC=" ".join(mode_sdc[mode]), CHECK_SPEF=args.spef, CHECK_OUT=pins_file)
+                                   CHECK_SDC=" ".join(mode_sdc[mode]), CHECK_SPEF=os.path.abspath(spef[corner]),
+                                   CHECK_OUT=pins_file)
                 log_path = os.path.join(args.out, "slew_%s_%s.log" % (mode, corner))
                 with open(log_path, "w") as log:
                     result = subprocess.run([args.openroad, "-no_splash", "-threads", args.threads, "-exit",
@@ -112,6 +118,10 @@ def main():
                 if result.returncode != 0 or not os.path.exists(pins_file):
                     failures.append("slew run %s %s failed (%s)" % (mode, corner, log_path))
                     continue
+                strangers = [line for line in open(log_path, errors="replace") if "WARNING" in line and ".spef line" in line]
+                if strangers:
+                    failures.append("%s %s: the parasitics do not match the layout, %d warnings (%s)" % (
+                        mode, corner, len(strangers), log_path))
                 parasitics = "?"
                 checked = over = 0
                 worst = (0.0, "", 0.0)
@@ -144,6 +154,9 @@ def main():
     for mode in MODES:
         for value, patterns, where in mode_limits[mode]:
             report.write("  %-8s %.3f ns on %s  (%s)\n" % (mode, value, " ".join(patterns), where))
+    for corner in CORNERS:
+        if corner in spef:
+            report.write("  %-8s parasitics %s\n" % (corner, os.path.abspath(spef[corner])))
     report.write("\n%-8s %-5s %-10s %7s %5s %9s %9s  %s\n" % ("mode", "corner", "parasitics", "pins", "over", "worst_ns", "limit_ns", "pin"))
     for mode, corner, parasitics, checked, over, worst in rows:
         report.write("%-8s %-5s %-10s %7d %5d %9.3f %9.3f  %s\n" % (mode, corner, parasitics, checked, over, worst[0], worst[2], worst[1]))

@@ -60,9 +60,7 @@ def row_sites(design, sizes, classes):
     return rows
 
 
-def decap_coverage(path, report):
-    design = def_file.read(path)
-    sizes, classes = def_file.read_lef_macros()
+def decap_coverage(design, sizes, classes, path, report):
     failures = []
     step = design.rows[0][6] if design.rows else 1
     widths = [round(size[0] * design.units) // step for master, size in sizes.items() if DECAP.match(master)]
@@ -125,9 +123,10 @@ def decap_coverage(path, report):
     return failures, share
 
 
-def utilization(path, report, target, tolerance):
-    design = def_file.read(path)
-    sizes, classes = def_file.read_lef_macros()
+def utilization(design, sizes, classes, path, report, target, tolerance):
+    # The sign-off's count: every CORE cell but spacers (decap and fill) and
+    # well taps, plus the blocks, over the core, which is the bounding box of
+    # the placement rows.
     failures = []
     units = design.units
     if not design.rows:
@@ -137,13 +136,13 @@ def utilization(path, report, target, tolerance):
             max(r[2] + r[5] * r[6] for r in design.rows), max(r[3] for r in design.rows) + round(height * units))
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
     cell_area = macro_area = 0.0
-    unplaced = 0
+    cell_count = unplaced = 0
     for name, component in design.components.items():
         master = component[0]
         kind = classes.get(master, "")
         if kind != "BLOCK" and not kind.startswith("CORE"):
             continue
-        if DECAP.match(master) or FILL.match(master):
+        if kind in ("CORE SPACER", "CORE WELLTAP"):
             continue
         if component[1] is None:
             unplaced += 1
@@ -152,6 +151,7 @@ def utilization(path, report, target, tolerance):
             macro_area += width * height_um
         else:
             cell_area += width * height_um
+            cell_count += 1
     if unplaced:
         failures.append("%d cells are not placed" % unplaced)
     percent = 100.0 * (cell_area + macro_area) / core_area
@@ -160,8 +160,9 @@ def utilization(path, report, target, tolerance):
 
     report.write("\nCore utilization\n")
     report.write("  layout        %s\n" % os.path.abspath(path))
-    report.write("  core          %.2f x %.2f um, %.0f um2\n" % ((core[2] - core[0]) / units, (core[3] - core[1]) / units, core_area))
-    report.write("  cells         %.0f um2 (scan, spare and tie cells, no decap or fill)\n" % cell_area)
+    report.write("  core          (%.2f, %.2f) to (%.2f, %.2f) um, the rows' bounding box\n" % tuple(v / units for v in core))
+    report.write("  core area     %.2f x %.2f um, %.0f um2\n" % ((core[2] - core[0]) / units, (core[3] - core[1]) / units, core_area))
+    report.write("  cells         %d, %.0f um2 (every CORE class but spacers and well taps)\n" % (cell_count, cell_area))
     report.write("  macros        %.0f um2\n" % macro_area)
     report.write("  utilization   %.2f%% (target %.0f%% within %.1f points)\n" % (percent, target, tolerance))
     print("decap_util: utilization %.2f%% (target %.0f%% within %.1f points)" % (percent, target, tolerance))
@@ -169,9 +170,8 @@ def utilization(path, report, target, tolerance):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Decap in free row space of the routed design, and core utilization of the placed one.")
-    parser.add_argument("--routed", required=True, help="routed DEF with decap and fill")
-    parser.add_argument("--placed", required=True, help="placed DEF")
+    parser = argparse.ArgumentParser(description="Decap in free row space and core utilization of the final layout.")
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF with decap and fill")
     parser.add_argument("--out", required=True)
     parser.add_argument("--target", type=float, default=TARGET_PERCENT)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_POINTS)
@@ -180,13 +180,13 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failures = []
     with open(os.path.join(args.out, "decap_util.rpt"), "w") as report:
-        for path, name in ((args.routed, "routed"), (args.placed, "placed")):
-            if not os.path.exists(path):
-                failures.append("no %s layout at %s" % (name, path))
-        if os.path.exists(args.routed):
-            failures += decap_coverage(args.routed, report)[0]
-        if os.path.exists(args.placed):
-            failures += utilization(args.placed, report, args.target, args.tolerance)[0]
+        if os.path.exists(args.def_path):
+            design = def_file.read(args.def_path)
+            sizes, classes = def_file.read_lef_macros()
+            failures += decap_coverage(design, sizes, classes, args.def_path, report)[0]
+            failures += utilization(design, sizes, classes, args.def_path, report, args.target, args.tolerance)[0]
+        else:
+            failures.append("no layout at %s" % args.def_path)
         report.write("\n%s\n" % ("FAIL: " + "; ".join(failures) if failures else "PASS"))
     for failure in failures:
         print("decap_util: FAIL %s" % failure)

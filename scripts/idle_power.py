@@ -116,7 +116,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--spef", default="")
     parser.add_argument("--sdc", default="constraints/emerald_func.sdc")
-    parser.add_argument("--window-ns", type=float, default=20000.0, help="longest stretch of a window that is dumped")
+    parser.add_argument("--window-ns", type=float, default=0.0, help="longest stretch of a window that is dumped, 0 for all")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", default="4")
@@ -151,6 +151,9 @@ def main():
     status, log = simulate(args.simulate, plusargs, os.path.join(args.out, "run.log"), args.timeout)
     if status is None or status != 0 or args.pass_line not in log:
         failures.append("the run did not pass (%s)" % (log if status is None else "exit %s, see run.log" % status))
+        if status is not None:
+            found = [line for line in log.splitlines() if re.search(r"\bERROR\b|^SUMMARY", line)]
+            lines += ["", "first findings of the run:"] + ["  " + line for line in found[:8]]
         return finish(lines)
     figures = {}
     for line in log.splitlines():
@@ -163,7 +166,7 @@ def main():
             failures.append("the run printed no FIGURE %s and %s" % (start, end))
             continue
         low, high = float(figures[start]), float(figures[end])
-        if high - low > args.window_ns:
+        if args.window_ns > 0 and high - low > args.window_ns:
             middle = (low + high) / 2
             low, high = middle - args.window_ns / 2, middle + args.window_ns / 2
         windows[name] = (low, high)
@@ -195,12 +198,21 @@ def main():
         if result.returncode != 0 or not all(g in groups for g in CELL_GROUPS):
             failures.append("%s window: no power report (power_%s.log)" % (name, name))
             continue
+
+        # A net or pin of the parasitics that the layout lacks means that
+        # they come from another layout.
+        strangers = [line for line in open(os.path.join(args.out, "power_%s.log" % name), errors="replace")
+                     if "WARNING" in line and ".spef line" in line]
+        if strangers:
+            failures.append("%s window: the parasitics do not match the layout, %d warnings, first: %s" % (
+                name, len(strangers), strangers[0].strip()))
         parasitics = open(power_report).readline().split()[-1]
         power[name] = (groups, parasitics, nets, pins)
         os.remove(pin_dump)
 
     # VERDICT
-    lines.append("corner      typical (1.20 V, 25 C)")
+    lines.append("corner      typical (1.20 V, 25 C), an estimate from typical Liberty and zero-delay activity")
+    lines.append("parasitics  %s" % (os.path.abspath(args.spef) if args.spef else "estimated from placement"))
     lines.append("")
     lines.append("%-6s %9s %9s %9s %9s %9s %9s %9s %9s %7s  %s" % ("window", "from_ns", "to_ns", "seq_mW", "comb_mW", "clock_mW",
                                                                  "cells_mW", "macro_mW", "pins", "no_act", "parasitics"))
