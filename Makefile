@@ -19,15 +19,16 @@ SIGNOFF_OUT  := build/signoff
 
 .PHONY: all ci test bench function early signoff signoff-slack
 
-all: final
+all: views
 
 # FUNCTION
 # The bench, lock and design checks need only the sources.
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# Coverage joined at RTL freeze.
 function:
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed design, in every mode and corner.
@@ -38,9 +39,13 @@ early: place
 ci test: function place equiv-placed early check-floorplan check-floorplan-bad
 
 # SIGN-OFF
-signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/emerald
-	$(MAKE) --no-print-directory checks
+# The project's own checks run even when the sign-off fails, and the target
+# fails if either did.
+signoff: views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/emerald || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan-routed || status=1; \
+	exit $$status
 
 signoff-slack:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/slack
