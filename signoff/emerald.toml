@@ -132,12 +132,16 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # POWER
-# Each SRAM is counted as written on every clk_core cycle (80.0 pJ an access
-# in the typical view, 9.4 mW at 117.5 MHz) on top of its simulated activity,
-# so that the drop holds with all eight macros active.
+# Power is taken over the sustained learning window of the workload run, not
+# its load and idle stretches. Each SRAM is counted as written on every
+# clk_core cycle (80.0 pJ an access in the typical view, 9.4 mW at 117.5 MHz)
+# on top of its simulated activity, so that the drop holds with all eight
+# macros active.
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 9.4
 
 # DECKS
