@@ -17,6 +17,19 @@ is ``emerald``, the chip top ``emerald_chip`` and the core below the pads
 chip is the sign-off's own timing and no timing budget is split between
 levels. The whole IR-drop limit belongs to this level.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ba49b46, in which every clock gate is held open
+while its domain is in reset. At that commit the testbench passes on the RTL
+and, in the sign-off's gate-level runs, on the synthesized and the routed
+netlist from three random starts and from all ones. Coverage is 99.2% of
+lines and 99.1% of branches with the capture-mode bench (99.2% and 98.0%
+with the main testbench alone), and the mutants reach 27 of 30 and 14 of 20.
+The outline was fixed at the same point by the rule under Sizes. A later RTL
+change needs a reason from a report, a review or a failing test, and
+coverage runs in the landing checks from the freeze on.
+
 Units
 -----
 
@@ -403,8 +416,13 @@ at the slow corner) but inside its tables.
 Sizes
 -----
 
-The core is square, with an area of (cell area + macro area) / 0.52, the cell
-area taken on the placed design with scan flops. The macros are 8 x 0.150 =
+The core is square, with an area of (cell area + macro area) / 0.52. The
+cell area is that of the routed design, as the sign-off counts it (every
+cell but decap, fill and taps, so with the scan flops, the clock tree, the
+repair buffers and the antenna diodes), because those add about 6% to the
+placed area. The flow takes it as ``ROUTED_CELL_AREA`` from the last routed
+run (1,353,508 um2), and the routed design is held to 52% within half a
+point. The macros are 8 x 0.150 =
 1.20 mm2. About 8,800 flops at 63.5 um2 with scan make 0.56 mm2, and the
 cells come to about 0.85 mm2, so the core is about 3.9 mm2, near 2.0 mm a
 side. Two macros and the spine make 2 x 784.5 + 400 = 1,969 um across, and

@@ -67,3 +67,23 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0 (router)
      - 52.0%, 1.281 mm2 cells
      - ``003_clock_tree_and_routing.rst``
+   * - run 13, whole sign-off
+     - 0581268
+     - sign-off
+     - +0.358 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     -
+     - M2Fil.h in 6 windows; LVS clean
+     - 53.5%
+     - ``004_whole_signoff.rst``
+   * - run 14, whole sign-off
+     - ba49b46
+     - sign-off
+     - +0.436 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 1
+     - 0; LVS clean; IR drop 2.10%
+     - 52.1%, 1.359 mm2 cells
+     - ``004_whole_signoff.rst``
