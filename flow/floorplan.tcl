@@ -88,28 +88,38 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.
 remove_io_rows
 
 # PORT PINS
-# Each port gets one pin, on its bond pad where the bond wire lands, and on
-# the top signal layer: the router's checker takes one pin a port, and no
-# signal lies above that layer.
+# Pins lie on the bond pads, where the bond wires land, and on the top signal
+# layer, since no signal lies above it. A signal port has one bond pad and
+# one pin, as the router's checker wants. A supply port gets a pin on every
+# bond pad of its net, because each core supply pad is a feed point of the
+# grid. With one pin the whole core current would enter at one pad and run
+# along the pad ring.
 set pin_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
 foreach bterm [$block getBTerms] {
-  set bond ""
+  set bonds {}
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq $::env(IO_BONDPAD_NAME)} {
-      set bond $iterm
+      lappend bonds $iterm
     }
   }
-  if {$bond eq ""} {
+  if {$bonds eq ""} {
     continue
+  }
+  if {[llength $bonds] > 1 && [$bterm getSigType] ni {POWER GROUND}} {
+    utl::error FLW 903 "Signal port [$bterm getName] has [llength $bonds] bond pads."
   }
   foreach bpin [$bterm getBPins] {
     odb::dbBPin_destroy $bpin
   }
-  set bpin [odb::dbBPin_create $bterm]
-  set box [$bond getBBox]
-  odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  $bpin setPlacementStatus FIRM
+  foreach bond $bonds {
+    set bpin [odb::dbBPin_create $bterm]
+    set box [$bond getBBox]
+    odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+  }
 }
+set supply_pins [lmap name {VDD VSS} {expr {[llength [[$block findBTerm $name] getBPins]]}}]
+puts "Supply pins: VDD [lindex $supply_pins 0], VSS [lindex $supply_pins 1]"
 
 # MACROS
 # Four rows of two strips, all upright. Row A and row D stand at the core's

@@ -138,7 +138,24 @@ def read_def(path):
 
     blockages = re.findall(r"-\s+PLACEMENT\s+RECT\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", section("BLOCKAGES"))
     blockages = [tuple(int(v) / units for v in box) for box in blockages]
-    return die, rows, components, nets, special, blockages
+
+    # Supply ports with the rectangles of each of their pins, in place.
+    supply_pins = {}
+    for statement in section("PINS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", statement, re.S)
+        if not match or not re.search(r"\+\s+USE\s+(POWER|GROUND)", match.group(3)):
+            continue
+        ports = []
+        for port in re.split(r"\+\s+PORT", match.group(3))[1:] or [match.group(3)]:
+            origin = re.search(r"\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+N\b", port)
+            if not origin:
+                continue
+            x, y = (int(v) for v in origin.groups())
+            ports.append([(layer, (x + int(a)) / units, (y + int(b)) / units, (x + int(c)) / units, (y + int(d)) / units)
+                          for layer, a, b, c, d in re.findall(
+                              r"\+\s+LAYER\s+(\S+)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", port)])
+        supply_pins[unescape(match.group(2))] = ports
+    return die, rows, components, nets, special, blockages, supply_pins
 
 
 def bbox(location, size):
@@ -167,7 +184,7 @@ def main():
     sizes, classes = read_lef_sizes([os.path.join(lef_dir, name) for name in
                                      ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef",
                                       macro_master + ".lef")])
-    die, rows, components, nets, special, blockages = read_def(args.def_file)
+    die, rows, components, nets, special, blockages, supply_pins = read_def(args.def_file)
 
     # CORE
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 3.78)
@@ -303,6 +320,22 @@ def main():
         check(found == wanted, "%s supply pads %s" % (side, " ".join("%s=%d" % (m[12:], n) for m, n in found.items())))
         total = sum(per_side[side].values())
         check(total <= MAX_PADS_PER_SIDE, "%s side holds %d pads" % (side, total))
+
+    # SUPPLY PINS
+    # Each supply port has a pin on every bond pad of its net, so that the
+    # grid is fed at every supply pad.
+    for net_name in ("VDD", "VSS"):
+        bonds = [i for i, p in nets.get(net_name, ([], set()))[0]
+                 if p == "pad" and components.get(i, ("", None))[0] == "bondpad_70x70"]
+        boxes_on_pads = 0
+        for bond in bonds:
+            master, location = components[bond]
+            box = bbox(location, sizes[master])
+            if any(all(abs(a - b) < 0.01 for a, b in zip(rect[1:], box)) and rect[0] == settings["MAX_ROUTING_LAYER"]
+                   for port in supply_pins.get(net_name, []) for rect in port):
+                boxes_on_pads += 1
+        check(bonds and boxes_on_pads == len(bonds), "%s has a pin on each of its bond pads (%d of %d)"
+              % (net_name, boxes_on_pads, len(bonds)))
 
     # Supply pads never abut another pad or a corner.
     ring = [(name, master, bbox(location, sizes[master])) for name, (master, location) in components.items()
