@@ -57,9 +57,11 @@ empty model of the bond pad, which has no function.
 Results
 -------
 
-The latest figures come from run14 (RTL ba49b46) after its hold ECO in all
-four modes, the layout that ``build/flow/final`` holds. ``make checks``
-passed on it, with every check judged.
+The figures come from run14 (RTL ba49b46) after its hold ECO in all four
+modes. ``make checks`` passed on it, with every check judged. Run15, the
+layout that ``build/flow/final`` now holds, differs from run14 only in the
+supply pins on the bond pads (its netlist is the same file, byte for byte),
+and ``make checks`` on run15 passed with the same eight figures.
 
 .. list-table::
    :header-rows: 1
