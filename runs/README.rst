@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row a run that decided something. Slacks are setup and hold at the slow
+One row a run that decided something. ``signoff.csv`` holds the figures
+that the sign-off's ``--record`` wrote for the last whole run, which later
+runs are compared with. Slacks are setup and hold at the slow
 and fast corners in ``func`` unless a record says otherwise.
 
 .. list-table::
@@ -87,3 +89,13 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 2.10%
      - 52.1%, 1.359 mm2 cells
      - ``004_whole_signoff.rst``
+   * - run 15, whole sign-off
+     - ba49b46
+     - sign-off, PASS
+     - +0.436 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 1
+     - 0; LVS clean; IR drop 0.88%
+     - 52.1%, 1.359 mm2 cells
+     - ``005_supply_pins.rst``
