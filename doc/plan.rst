@@ -421,18 +421,26 @@ cell area is that of the routed design, as the sign-off counts it (every
 cell but decap, fill and taps, so with the scan flops, the clock tree, the
 repair buffers and the antenna diodes), because those add about 6% to the
 placed area. The flow takes it as ``ROUTED_CELL_AREA`` from the last routed
-run (1,353,508 um2), and the routed design is held to 52% within half a
-point. The macros are 8 x 0.150 =
-1.20 mm2. About 8,800 flops at 63.5 um2 with scan make 0.56 mm2, and the
-cells come to about 0.85 mm2, so the core is about 3.9 mm2, near 2.0 mm a
-side. Two macros and the spine make 2 x 784.5 + 400 = 1,969 um across, and
-four macro rows and two channels make 4 x 191.3 + 2 x 600 = 1,965 um
-down, which agrees.
+run before RTL freeze (1,353,508 um2, or 1.36 mm2), and the routed design is
+held to 52% within half a point. The macros are 8 x 0.150 = 1.20 mm2, so the
+core is 4.91 mm2, or 2,216 um a side on the site and row grid.
 
-The pad ring stands 140 um inside the die edge (bond pad and seal ring) and
-is 180 um deep, so the die is the core plus 2 x (320 um + core ring), near
-2.7 mm. That leaves about 2,040 um of pad row a side, room for 22 pads of
-80 um with I/O fillers between supply pads.
+The frozen RTL at ``LANES = 8`` synthesizes to 64,445 cells (as the sign-off
+counts them) with 11,241
+flops. That is about twice the 32,000 instances first planned, because the
+eight bank wrappers hold 60% of the cells in their 12-slot patch queues,
+with the merge and retirement compares, and in the falling-edge input
+registers of both macro ports (``runs/001_first_synthesis.rst``). The flops
+alone, at 63.5 um2 with scan, take 0.71 mm2 of the routed cell area. Two
+macros and the spine make 2 x 784.5 + 647 = 2,216 um across, and four macro
+rows and two channels make 4 x 191.3 + 2 x 725 = 2,215 um down.
+
+The pad ring stands behind the seal ring and the bond pads, and the core
+ring sits in a 40 um gap between the pads and the core. The core's corner
+lies 362.9 um inside the die edge (twelve steps of 30.24 um, a common
+multiple of the site width and the row height), so the die is 2,942 um a
+side (8.66 mm2). The locked limits hold that outline as a goal. Each side
+leaves room for 22 pads of 80 um with I/O fillers between supply pads.
 
 Spare-cell groups stand in the channels and the spine on a pitch of at most
 250 um, so every flop lies within 250 um of one, measured as Manhattan
