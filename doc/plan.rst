@@ -426,14 +426,14 @@ held to 52% within half a point. The macros are 8 x 0.150 = 1.20 mm2, so the
 core is 4.91 mm2, or 2,216 um a side on the site and row grid.
 
 The frozen RTL at ``LANES = 8`` synthesizes to 64,445 cells (as the sign-off
-counts them) with 11,241
-flops. That is about twice the 32,000 instances first planned, because the
-eight bank wrappers hold 60% of the cells in their 12-slot patch queues,
-with the merge and retirement compares, and in the falling-edge input
-registers of both macro ports (``runs/001_first_synthesis.rst``). The flops
-alone, at 63.5 um2 with scan, take 0.71 mm2 of the routed cell area. Two
-macros and the spine make 2 x 784.5 + 647 = 2,216 um across, and four macro
-rows and two channels make 4 x 191.3 + 2 x 725 = 2,215 um down.
+counts them) with 11,241 flops. That is about twice the 32,000 instances
+first planned, because the eight bank wrappers hold 60% of the cells in
+their 12-slot patch queues, with the merge and retirement compares, and in
+the falling-edge input registers of both macro ports
+(``runs/001_first_synthesis.rst``). The flops alone, at 63.5 um2 with scan,
+take 0.71 mm2 of the routed cell area. Two macros and the spine make 2 x
+784.5 + 647 = 2,216 um across, and four macro rows and two channels make 4 x
+191.3 + 2 x 725 = 2,215 um down.
 
 The pad ring stands behind the seal ring and the bond pads, and the core
 ring sits in a 40 um gap between the pads and the core. The core's corner
