@@ -215,6 +215,149 @@ Throughput. At 117.5 MHz with eight lanes a learning walk takes 32 core
 cycles and an inference walk (``LEARN_EN = 0``) 16, back to back. A neuron
 walk with ``LEARN_EN = 0`` takes no memory cycles.
 
+Tick counter
+------------
+
+The tick counter is a prescaler of 64 core cycles and a 16-bit divide count.
+The core leaves reset at the second rising edge of ``clk_core`` after
+``rst_core_n`` rises (the third when the rise falls within about 1 ns of an
+edge), and a lap of the prescaler ends at every 64th edge after that one. At
+each lap end the divide count is compared with ``TICK_DIV`` as it stood in the
+last cycle of the lap:
+
+- if the count is equal to ``TICK_DIV`` or greater, ``now`` steps at that edge
+  and the count restarts at 0;
+- otherwise the count steps by one.
+
+Ticks therefore come every ``(TICK_DIV + 1) * 64`` core cycles. A write of
+``TICK_DIV`` changes neither the prescaler nor the count. The first lap end
+that compares the new value is the first one after the edge at which the
+write is applied (see SPI), so a write applied at a lap end is too late for
+that lap end. The tick in progress ends as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write applied
+     - tick in progress ends
+   * - with the count below the new value, in any cycle of a lap up to its
+       last one
+     - at the lap end at which the count reaches the new value, so
+       ``(new + 1) * 64`` cycles after the tick before
+   * - with the count at or above the new value (a shorter divide)
+     - at the end of the lap in progress, within 64 cycles
+   * - at the edge that ends a lap
+     - at that edge if the old value makes a tick there, otherwise as above
+       from the next lap on
+
+Every later tick follows the one before it by ``(TICK_DIV + 1) * 64`` cycles.
+
+Latency
+-------
+
+The walk schedule fixes the latency of every word. The figures hold in run
+mode while the host keeps ``out_ready`` high, and are given in core cycles
+(8.51 ns) for eight lanes. A walk is taken in one cycle, which also gives it
+its ``now``, and each figure counts to the edge that ends the cycle named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+     - derivation
+   * - ``clk_io`` edge that takes a word, chip idle
+     - end of the take
+     - 8
+     - 4 pointer synchronizer flops, the head register, the wake-up of the
+       walk clock and the take, with one more for a late synchronizer
+   * - take of a learning walk
+     - next take
+     - 37
+     - 16 reads 2 cycles apart (31), held at most 6 cycles at the start
+   * - take of an inference input walk
+     - next take
+     - 22
+     - 16 reads 1 cycle apart (16), held at most 6 cycles at the start
+   * - take of a neuron walk without learning
+     - next take
+     - 3
+     - take, output word and the refresh of the pending set or FIFO head
+   * - take of an input walk
+     - take of a walk that waits for its last word
+     - 45, 30 without learning
+     - last read (36 or 21), 7 cycles to I6 and 2 to the next take
+   * - take of an input walk
+     - end of the walk
+     - 45, 28 without learning
+     - last write-back (I8), or last membrane write (I6)
+   * - take of a neuron walk
+     - output word in the output FIFO
+     - 13, 1 without learning
+     - I6 of its first read (7, held at most 6), or the cycle after the take
+   * - output word in the output FIFO
+     - taken by the host
+     - 7 ``clk_io`` cycles (140 ns)
+     - 4 pointer synchronizer flops, the output register, the host's edge,
+       and one more for a late synchronizer
+
+Each walk is taken at the latest at the later of two times: its word's
+arrival (first row) and the take of the walk before it plus that walk's row.
+A neuron walk, a teacher word without learning and a reserved word wait for
+the last word of an input walk before them. Any other walk is taken right
+after the last read of an input walk, and squashed if that walk then fires.
+
+A walk is held at its start while a patch of the walk before it is still in
+I1 to I6 (at most 6 cycles, since that walk read its last word before the
+take), while the write-backs of the walk before hold the same bank (at most 4
+cycles), or while patch credits are short. The bound of 6 on the credits is
+measured and not derived: the most seen was 6, over every testbench run and
+a sequence that alternates row and column walks with every weight changing.
+The stamp sweep never holds a walk. It finishes about 100 cycles after its
+tick and would hold walks only 8 ticks later (512 cycles at ``TICK_DIV = 0``).
+
+Worst cases with learning at 117.5 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycles
+     - ns
+   * - input word to the end of its walk, chip idle
+     - 8 + 45 = 53
+     - 451
+   * - input word to the host taking the output word of a neuron that fires
+       in its last read, chip idle
+     - 53 + 13, then 140 ns
+     - 702
+   * - each further neuron that it fires
+     - 37
+     - 315
+   * - teacher word to the host taking its output word, chip idle
+     - 8 + 13, then 140 ns
+     - 319
+   * - take of a word accepted behind a full input FIFO (15 words queued and
+       one walk in progress), with no neuron fired by the words ahead
+     - 16 x 37 = 592
+     - 5,038
+   * - the same word to the end of its walk
+     - 592 + 45 = 637
+     - 5,421
+   * - the same word, a teacher word, to the host taking its output word
+     - 592 + 13, then 140 ns
+     - 5,289
+   * - each neuron walk caused by a word ahead
+     - 37, plus 8 for the input walk that fired it
+     - 383
+
+Without learning the idle figures are 36 cycles (306 ns) to the end of an
+input walk, 472 ns to the first output word that it causes (3 cycles more for
+each further one) and 217 ns for a teacher word. The end of a walk is not seen
+at the pins. The testbench checks it through the output words of the neurons
+that fire in the last read of a walk.
+
 Modes
 -----
 
@@ -306,12 +449,22 @@ rising edge and the host changes it on the falling edge. A frame starts when
 
 The chip drives each read data bit on ``spi_miso`` from the rising edge before
 the bit, so the host samples D15 at the rising edge of bit 9 and D0 at that of
-bit 24. The write is applied when bit 23 has been sampled. A frame that ends
-before bit 23 writes nothing, and one that goes on past its last bit has no
-further effect. ``spi_cs_n`` stays high for at least one ``spi_sclk`` period
-between frames. A read returns the register as it stands about 60 ns after
-the address is complete. Reads have no side effects, and ``COMMAND``
-reads 0. ``spi_miso`` is low again from the rising edge of bit 24.
+bit 24. A frame that ends before bit 23 writes nothing, and one that goes on
+past its last bit has no further effect. ``spi_cs_n`` stays high for at least
+one ``spi_sclk`` period between frames. Reads have no side effects, and
+``COMMAND`` reads 0. ``spi_miso`` is low again from the rising edge of bit 24.
+
+A request reaches the core through a two-flop synchronizer, so its timing is
+counted in rising edges of ``clk_core`` after the ``spi_sclk`` edge that
+completes it:
+
+- a write is applied at the fourth edge after the edge that samples bit 23,
+  and the new value holds from the cycle that this edge starts;
+- a read returns the register as it stands in the cycle before the fourth
+  edge after the edge that samples bit 7, that is, after the third edge.
+
+When the ``spi_sclk`` edge falls within about 1 ns of a ``clk_core`` edge,
+either can come one edge later.
 
 Registers
 ---------
@@ -467,6 +620,9 @@ Where requests meet
        did not send or the core did not queue
    * - IRQ clear and a new event in one cycle
      - the bit stays set
+   * - ``TICK_DIV`` write during a tick interval
+     - the tick in progress ends at the new count, or at the end of the lap
+       in progress when the count has passed it (see Tick counter)
    * - ``LEARN_EN`` change between two walks on one bank
      - as the walks taken in order; both views equal once drained
    * - teacher word right behind an input spike
