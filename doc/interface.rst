@@ -314,8 +314,12 @@ take), while the write-backs of the walk before hold the same bank (at most 4
 cycles), or while patch credits are short. The bound of 6 on the credits is
 measured and not derived: the most seen was 6, over every testbench run and
 a sequence that alternates row and column walks with every weight changing.
-The stamp sweep never holds a walk. It finishes about 100 cycles after its
-tick and would hold walks only 8 ticks later (512 cycles at ``TICK_DIV = 0``).
+The stamp sweep never holds a walk. It needs two free cycles of the stamp
+port for each of its 32 groups, 64 cycles in all when idle. Under traffic it
+waits up to 37 cycles for a walk that took the old ``now`` and finds at least
+one free pair in every three cycles, so it ends within about 140 cycles. It
+would hold walks only 8 ticks after it starts (512 cycles at ``TICK_DIV =
+0``).
 
 Worst cases with learning at 117.5 MHz:
 
