@@ -69,4 +69,10 @@ foreach bterm [$block getBTerms] {
   }
   puts "[$bterm getName]: [llength [$bterm getBPins]] pins"
 }
+
+# The seal ring is added to the GDS after this database, on every metal at
+# the die edge. The lower layers are obstructed to the edge already, and this
+# obstruction takes the pin layer there too.
+set die [$block getDieArea]
+odb::dbObstruction_create $block $pin_layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 write_abstract_lef -bloat_occupied_layers $views/emerald_chip.lef
