@@ -10,6 +10,7 @@ FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
 include flow/flow.mk
 flow-inputs: $(SYNTH_DIR)/READY
 include scripts/checks.mk
+include scripts/handoff.mk
 include model/protocol/model.mk
 
 SIGNOFF      ?= signoff
