@@ -122,7 +122,7 @@ handoff-bad:
 	$(call broken_copy,tests/cases/abstract_gds_bad.sed,$(HANDOFF_VIEWS)/emerald_chip.lef,$(HANDOFF_BAD)/emerald_chip.lef)
 	! python3 scripts/abstract_gds.py --lef $(HANDOFF_BAD)/emerald_chip.lef --gds $(HANDOFF_VIEWS)/emerald_chip.gds \
 	  --map $(LAYER_MAP) --report $(HANDOFF_BAD)/abstract_gds.rpt || { echo "abstract_gds: the check passed a bad input"; exit 1; }
-	$(call caught,abstract_gds,each a GDS pin shape (not: spi_miso,$(HANDOFF_BAD)/abstract_gds.rpt)
+	$(call caught,abstract_gds,each a GDS pin shape .not: spi_miso,$(HANDOFF_BAD)/abstract_gds.rpt)
 	cp $(HANDOFF_VIEWS)/emerald_chip_typ.lib $(HANDOFF_VIEWS)/emerald_chip_fast.lib $(HANDOFF_BAD)/views/
 	cp $(HANDOFF_VIEWS)/constraints/*.sdc $(HANDOFF_BAD)/views/constraints/
 	$(call broken_copy,tests/cases/model_ports_bad.sed,$(HANDOFF_VIEWS)/emerald_chip_slow.lib,$(HANDOFF_BAD)/views/emerald_chip_slow.lib)
