@@ -1,0 +1,863 @@
+Emerald-STDP integration notes
+==============================
+
+Emerald-STDP is delivered as one pad-limited die, ``emerald_chip``, in IHP
+SG13G2: a square of 2,942 um with 74 pads, a core supply of 1.2 V and an I/O
+supply of 3.3 V. These notes are written for the team that puts the die
+into a package and onto a board.
+
+Every figure comes from run 16 unless it names another run. Run 16 is the
+clean rebuild of commit e05d5af (RTL ba49b46) from an empty build folder,
+whose whole sign-off ended in SIGNOFF PASS with 30 checks passed and whose
+project checks (``make checks``) all passed. The abstract LEF of the hand-off
+was written again from the same database after commit 1055e82, which
+obstructs the seal ring on Metal5 (see Hand-off views).
+
+Die
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die, including the seal ring
+     - 2,942 x 2,942 um (8.655 mm2), origin at the south-west corner
+   * - seal ring
+     - the kit's seal ring along the die edge, its metal ring from 32.2 to
+       36.4 um inside the edge on Metal1 to TopMetal2
+   * - bond pads
+     - 70 x 70 um, Metal2 to TopMetal2, passivation opening 65.7 x 65.7 um,
+       outer edge 70 um inside the die edge (centres 105 um inside)
+   * - pad cells
+     - from 140 to 320 um inside the die edge, corner cells at each corner
+   * - pad pitch
+     - 103 um on the west and east sides (22 pads), 148 um on the north and
+       south sides (15 pads)
+   * - core (placement rows)
+     - (362.88, 362.88) to (2,579.04, 2,577.96) um, 2,216.16 x 2,215.08 um
+   * - core utilization
+     - 52.14% (``make check-decap-util``)
+
+The coordinates below are in um from the die's south-west corner, as in the
+GDS and the abstract.
+
+Pads
+----
+
+Event input pads are on the west side and event output pads on the east.
+Clocks, resets, SPI and the interrupt are on the north side, with the two
+clock pads at its centre, and the test pins on the south side. Every input
+pad is ``sg13g2_IOPadIn`` and every output pad ``sg13g2_IOPadOut16mA``.
+There are no bidirectional pins.
+
+The supplies have these pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pads
+     - cell
+     - sides
+   * - VDD (core, 1.2 V)
+     - 6
+     - ``sg13g2_IOPadVdd``
+     - west 1, east 1, north 2, south 2
+   * - VSS (core ground)
+     - 6
+     - ``sg13g2_IOPadVss``
+     - west 1, east 1, north 2, south 2
+   * - IOVDD (pad ring, 3.3 V)
+     - 3
+     - ``sg13g2_IOPadIOVdd``
+     - west, east, north
+   * - IOVSS (pad ring ground)
+     - 3
+     - ``sg13g2_IOPadIOVss``
+     - west, east, north
+
+The I/O supply rails run round the ring through the corner and filler cells,
+so the south pads are fed from the other three sides. Every VDD and VSS pad
+feeds the core ring, and all six of each net must be bonded, because the
+drop figures below assume every one of them as a feed point.
+
+The pads are numbered along each side: south to north on the west and east
+sides, west to east on the north and south sides. Each position is the
+centre of the bond pad.
+
+West side, south to north
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - pin
+     - kind
+     - bond pad centre (um)
+   * - 1
+     - ``in_data[0]``
+     - input
+     - 105, 383
+   * - 2
+     - ``in_data[1]``
+     - input
+     - 105, 486
+   * - 3
+     - ``in_data[2]``
+     - input
+     - 105, 589
+   * - 4
+     - IOVDD
+     - I/O supply
+     - 105, 692
+   * - 5
+     - ``in_data[3]``
+     - input
+     - 105, 795
+   * - 6
+     - ``in_data[4]``
+     - input
+     - 105, 898
+   * - 7
+     - ``in_data[5]``
+     - input
+     - 105, 1001
+   * - 8
+     - ``in_data[6]``
+     - input
+     - 105, 1104
+   * - 9
+     - IOVSS
+     - I/O ground
+     - 105, 1207
+   * - 10
+     - ``in_data[7]``
+     - input
+     - 105, 1310
+   * - 11
+     - ``in_data[8]``
+     - input
+     - 105, 1413
+   * - 12
+     - ``in_data[9]``
+     - input
+     - 105, 1516
+   * - 13
+     - VDD
+     - core supply
+     - 105, 1619
+   * - 14
+     - ``in_data[10]``
+     - input
+     - 105, 1722
+   * - 15
+     - ``in_data[11]``
+     - input
+     - 105, 1825
+   * - 16
+     - ``in_data[12]``
+     - input
+     - 105, 1928
+   * - 17
+     - ``in_data[13]``
+     - input
+     - 105, 2031
+   * - 18
+     - VSS
+     - core ground
+     - 105, 2134
+   * - 19
+     - ``in_data[14]``
+     - input
+     - 105, 2237
+   * - 20
+     - ``in_data[15]``
+     - input
+     - 105, 2340
+   * - 21
+     - ``in_ready``
+     - output, 16 mA
+     - 105, 2443
+   * - 22
+     - ``in_valid``
+     - input
+     - 105, 2546
+
+East side, south to north
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - pin
+     - kind
+     - bond pad centre (um)
+   * - 1
+     - ``out_data[0]``
+     - output, 16 mA
+     - 2837, 383
+   * - 2
+     - ``out_data[1]``
+     - output, 16 mA
+     - 2837, 486
+   * - 3
+     - ``out_data[2]``
+     - output, 16 mA
+     - 2837, 589
+   * - 4
+     - IOVDD
+     - I/O supply
+     - 2837, 692
+   * - 5
+     - ``out_data[3]``
+     - output, 16 mA
+     - 2837, 795
+   * - 6
+     - ``out_data[4]``
+     - output, 16 mA
+     - 2837, 898
+   * - 7
+     - ``out_data[5]``
+     - output, 16 mA
+     - 2837, 1001
+   * - 8
+     - ``out_data[6]``
+     - output, 16 mA
+     - 2837, 1104
+   * - 9
+     - IOVSS
+     - I/O ground
+     - 2837, 1207
+   * - 10
+     - ``out_data[7]``
+     - output, 16 mA
+     - 2837, 1310
+   * - 11
+     - ``out_data[8]``
+     - output, 16 mA
+     - 2837, 1413
+   * - 12
+     - ``out_data[9]``
+     - output, 16 mA
+     - 2837, 1516
+   * - 13
+     - VDD
+     - core supply
+     - 2837, 1619
+   * - 14
+     - ``out_data[10]``
+     - output, 16 mA
+     - 2837, 1722
+   * - 15
+     - ``out_data[11]``
+     - output, 16 mA
+     - 2837, 1825
+   * - 16
+     - ``out_data[12]``
+     - output, 16 mA
+     - 2837, 1928
+   * - 17
+     - ``out_data[13]``
+     - output, 16 mA
+     - 2837, 2031
+   * - 18
+     - VSS
+     - core ground
+     - 2837, 2134
+   * - 19
+     - ``out_data[14]``
+     - output, 16 mA
+     - 2837, 2237
+   * - 20
+     - ``out_data[15]``
+     - output, 16 mA
+     - 2837, 2340
+   * - 21
+     - ``out_ready``
+     - input
+     - 2837, 2443
+   * - 22
+     - ``out_valid``
+     - output, 16 mA
+     - 2837, 2546
+
+North side, west to east
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - pin
+     - kind
+     - bond pad centre (um)
+   * - 1
+     - ``irq``
+     - output, 16 mA
+     - 428, 2837
+   * - 2
+     - IOVDD
+     - I/O supply
+     - 576, 2837
+   * - 3
+     - ``rst_core_n``
+     - input
+     - 724, 2837
+   * - 4
+     - IOVSS
+     - I/O ground
+     - 872, 2837
+   * - 5
+     - ``rst_io_n``
+     - input
+     - 1020, 2837
+   * - 6
+     - VDD
+     - core supply
+     - 1168, 2837
+   * - 7
+     - ``clk_core``
+     - input
+     - 1316, 2837
+   * - 8
+     - ``clk_io``
+     - input
+     - 1464, 2837
+   * - 9
+     - VDD
+     - core supply
+     - 1612, 2837
+   * - 10
+     - ``spi_sclk``
+     - input
+     - 1760, 2837
+   * - 11
+     - VSS
+     - core ground
+     - 1908, 2837
+   * - 12
+     - ``spi_cs_n``
+     - input
+     - 2056, 2837
+   * - 13
+     - VSS
+     - core ground
+     - 2204, 2837
+   * - 14
+     - ``spi_miso``
+     - output, 16 mA
+     - 2352, 2837
+   * - 15
+     - ``spi_mosi``
+     - input
+     - 2500, 2837
+
+South side, west to east
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - pin
+     - kind
+     - bond pad centre (um)
+   * - 1
+     - ``scan_en``
+     - input
+     - 428, 105
+   * - 2
+     - ``scan_in[0]``
+     - input
+     - 576, 105
+   * - 3
+     - VDD
+     - core supply
+     - 724, 105
+   * - 4
+     - ``scan_in[1]``
+     - input
+     - 872, 105
+   * - 5
+     - ``scan_in[2]``
+     - input
+     - 1020, 105
+   * - 6
+     - VDD
+     - core supply
+     - 1168, 105
+   * - 7
+     - ``scan_in[3]``
+     - input
+     - 1316, 105
+   * - 8
+     - ``test_clk``
+     - input
+     - 1464, 105
+   * - 9
+     - VSS
+     - core ground
+     - 1612, 105
+   * - 10
+     - ``scan_out[0]``
+     - output, 16 mA
+     - 1760, 105
+   * - 11
+     - ``scan_out[1]``
+     - output, 16 mA
+     - 1908, 105
+   * - 12
+     - VSS
+     - core ground
+     - 2056, 105
+   * - 13
+     - ``scan_out[2]``
+     - output, 16 mA
+     - 2204, 105
+   * - 14
+     - ``scan_out[3]``
+     - output, 16 mA
+     - 2352, 105
+   * - 15
+     - ``test_mode``
+     - input
+     - 2500, 105
+
+Clocks
+------
+
+The four clocks are mutually asynchronous and each enters on its own input
+pad. The sign-off times them with ideal 50% waveforms at the pins, driven by
+a board edge equal to an ``sg13g2_buf_4`` output (0.40 ns rising and 0.26 ns
+falling at the ``clk_core`` pin at the slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pad
+     - frequency
+     - edges used
+   * - ``clk_core``
+     - north 7
+     - 117.5 MHz (8.51 ns)
+     - rising, and falling at the bank input registers
+   * - ``clk_io``
+     - north 8
+     - 50 MHz (20 ns), system-synchronous with the host
+     - rising
+   * - ``spi_sclk``
+     - north 10
+     - up to 10 MHz, SPI mode 0, runs only inside a frame
+     - rising (MOSI sampled and MISO launched)
+   * - ``test_clk``
+     - south 8
+     - 20 MHz (50 ns) in scan shift and capture
+     - rising, and falling at the bank input registers
+
+The input pad passes a falling edge much more slowly than a rising one. At
+the slow corner ``u_pad_n_clk_core`` adds about 0.7 ns to a falling edge and
+0.12 ns to a rising edge (0.29 and 0.05 ns at the fast corner), and its
+Liberty tables add about another 0.5 ns to the falling edge for each
+nanosecond of input transition, while the rising edge hardly moves. Inside
+the chip the high phase of ``clk_core`` is therefore longer than at the pin.
+
+This matters only at the 704 falling-edge bank input registers, whose
+half-cycle paths carry the SRAM inputs. The worst setup path of the whole
+chip is one of them, from a falling-edge register to a bank clock gate, at
++0.436 ns. The worst path into a falling-edge register has +0.593 ns. The
+high time of ``clk_core`` at the pad may therefore be at most 0.43 ns longer
+and 0.59 ns shorter than the 4.255 ns of a 50% duty cycle, that is 43% to
+55%, including what a falling edge slower than the sign-off's adds in the
+pad. The other clocks use one edge in functional mode, and in scan the
+50 ns ``test_clk`` leaves +10.9 ns.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through
+a two-flop synchronizer in their own clock. Both clocks must run while a
+reset is low, because the length below is counted in their cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pad
+     - clears
+     - minimum low time
+   * - ``rst_core_n``
+     - north 3
+     - the core, both event FIFOs and the SPI request
+     - 16 cycles of ``clk_core`` and 16 of ``clk_io`` (320 ns)
+   * - ``rst_io_n``
+     - north 5
+     - the ``clk_io`` logic and both event FIFOs
+     - 16 cycles of ``clk_core`` and 16 of ``clk_io`` (320 ns)
+
+The two resets can be released in either order. Each side of an event FIFO
+leaves reset two cycles of its own clock after the later release, and
+``in_ready`` and ``out_valid`` stay low until both sides have left it, so the
+first word moves a few ``clk_io`` cycles after the later release. The SRAM
+contents survive a reset, but ``WEIGHTS_VALID`` is 0 afterwards and the host
+must load the weights before run mode.
+
+``rst_core_n`` must be released only while ``spi_cs_n`` is high. The SPI
+request registers take ``rst_core_n`` from its pad without a synchronizer,
+because ``spi_sclk`` stops outside a frame, and a release during a frame
+could meet an ``spi_sclk`` edge. In test mode both resets act straight from
+their pads, and the tester changes them only while ``test_clk`` is stopped.
+
+Port timing at the pads
+-----------------------
+
+The sign-off puts a 10 pF load on every output pin and drives every input
+pin from an ``sg13g2_buf_4``. The output pads are the 16 mA cells, whose own
+Liberty load limit (2.1 pF at the slow corner) is below the board load, so
+the sign-off holds them to the range of their timing tables instead. The
+event ports count from the ``clk_io`` pin and the SPI ports from the
+``spi_sclk`` pin, with the uncertainty of the specification (3% of the period
+for setup, 50 ps for hold) taken off the slack.
+
+The table gives the sign-off's worst slack of each group in ``func`` (setup
+at the slow corner, hold at the fast corner) and what follows at the pad.
+A setup or hold time is what the board must give at the pin. A negative hold
+time means that the input may change before the clock edge.
+
+.. list-table:: Port timing, run 16, sign-off ``slack``
+   :header-rows: 1
+
+   * - pins
+     - board budget
+     - setup slack
+     - hold slack
+     - at the pad
+   * - ``in_data[15:0]``, ``in_valid``
+     - valid 2 to 10 ns after ``clk_io``
+     - +5.504 ns
+     - +2.034 ns
+     - setup 4.50 ns, hold -0.03 ns
+   * - ``out_ready``
+     - valid 2 to 10 ns after ``clk_io``
+     - +4.082 ns
+     - not the worst start of any hold path
+     - setup 5.92 ns
+   * - ``out_data[15:0]``, ``out_valid``
+     - 8 ns setup at the host, 0 ns hold
+     - +4.019 ns
+     - +2.294 ns
+     - clock to output 2.34 to 7.38 ns
+   * - ``in_ready``
+     - 8 ns setup at the host, 0 ns hold
+     - +4.264 ns
+     - +2.346 ns
+     - clock to output 2.40 to 7.14 ns
+   * - ``spi_mosi``
+     - valid 0 to 40 ns after the rising edge
+     - +52.619 ns
+     - +0.948 ns
+     - setup 7.38 ns, hold -0.95 ns
+   * - ``spi_cs_n``
+     - valid 0 to 40 ns after the rising edge
+     - +52.990 ns (recovery)
+     - +0.317 ns (removal)
+     - setup 7.01 ns, hold -0.32 ns
+   * - ``spi_miso``
+     - 45 ns setup at the host, 0 ns hold
+     - +44.751 ns
+     - +2.231 ns
+     - clock to output 2.28 to 7.25 ns
+
+``irq``, the resets and, in functional mode, the scan pins have no board
+clock. Their delay through the pad is bounded to 8 ns instead: ``irq`` has
++2.446 ns from its register, and the resets reach their first flops with
++1.479 ns (``rst_core_n``) and +5.223 ns (``rst_io_n``) of recovery slack.
+``scan_out`` follows the last flop of each chain and toggles in functional
+use, so the board must ignore it there. ``test_mode`` and ``scan_en`` must be
+held at 0 in functional use.
+
+Test access
+-----------
+
+``test_mode`` at 1 selects ``test_clk`` for every clock domain and takes
+both resets straight from their pads. ``scan_en`` at 1 shifts the four
+chains, which run from ``scan_in[k]`` to ``scan_out[k]``. Each chain starts
+with 176 falling-edge bank registers, so a chain passes from falling to
+rising edge only. Three lockup latches (``sg13g2_dllrq_1``) stand in chain 0,
+where it passes from the bank registers to the ``clk_io`` tree, from there to
+the ``spi_sclk`` tree and from there to the ``clk_core`` tree.
+
+.. list-table:: Scan chains, run 16, ``make check-scan-shift``
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lockup latches
+     - shift latency (cycles)
+     - shift simulation
+   * - 0
+     - 2,810
+     - 3
+     - 2,810
+     - no mismatch
+   * - 1
+     - 2,810
+     - 0
+     - 2,809
+     - no mismatch
+   * - 2
+     - 2,810
+     - 0
+     - 2,809
+     - no mismatch
+   * - 3
+     - 2,811
+     - 0
+     - 2,810
+     - no mismatch
+
+The latency is one cycle short of the length where the chain starts on a
+falling-edge flop, and a lockup latch adds one cycle. At 20 MHz a full load
+takes 2,811 cycles, or 140.6 us. The tester drives the scan and functional
+inputs 2 to 10 ns after each rising edge of ``test_clk`` and reads the
+outputs at least 10 ns before the next one. The sign-off closes scan shift
+with +10.91 ns of setup slack at the slow corner and +0.081 ns of hold slack
+at the fast corner, and scan capture with the same figures.
+
+Memory BIST runs over SPI in functional mode at the core clock:
+
+1. Write 1 to ``COMMAND.BIST_START`` (address 0x02, bit 0). The chip closes
+   the input port and drains like a mode request.
+2. A March C- runs on all eight SRAMs at once, 10 passes over 512 words, in
+   about 5,200 core cycles (44 us at 117.5 MHz).
+3. Poll ``STATUS`` (0x03) until ``BIST_DONE`` (bit 6) is 1. ``BIST_FAIL``
+   (bit 7) is the OR of the fail bits, and ``BIST_RESULT`` (0x0C) holds one
+   fail bit per macro, row banks 0 to 3 in bits 0 to 3 and column banks 0 to 3
+   in bits 4 to 7. ``IRQ_STATUS.BIST_DONE`` is set as well.
+
+The netlist simulation of run 16 (``make check-bist-netlist``) saw
+``BIST_DONE`` at the poll 46.5 us after the start frame, with polls every
+5 us, all eight macros passing and ``BIST_RESULT`` at 0. A BIST run clears
+``WEIGHTS_VALID`` and leaves the mode at stop.
+
+Power
+-----
+
+Power is analysed at the typical corner (1.20 V, 25 C) only, so every figure
+here is an estimate. The full-load figure is the sign-off's, over the
+sustained learning window of the testbench's workload run (548.4 us at
+3.735 M learning spikes/s), with every SRAM counted as written on every core
+cycle (9.4 mW each) so that all eight are active. The idle figure is that of
+``make check-idle-power``, from a 25 us stretch after the workload with the
+clocks running and no events. Both rest on simulated activity without
+glitches.
+
+.. list-table:: Core supply power, run 16, typical corner (estimates)
+   :header-rows: 1
+
+   * - part
+     - full load
+     - idle
+   * - standard cells (sequential, combinational, clock)
+     - 48.0 mW (27.6, 9.7, 10.7)
+     - 2.850 mW, 6.04% of the same cells' 47.205 mW in the check's own
+       workload window
+   * - SRAMs
+     - 82.0 mW (all eight active)
+     - 0.003 mW
+   * - core side of the pads
+     - 0.65 mW
+     - not analysed
+   * - total
+     - 130.7 mW, of which 0.15 mW leakage
+     -
+
+The I/O supply is not analysed. With the 16 mA output pads driving 10 pF at
+3.3 V, an output that toggles every ``clk_io`` cycle takes about 2.7 mW from
+IOVDD (C V^2 f at 25 MHz), which the board supply must add for each active
+output.
+
+IR drop
+-------
+
+The sign-off solves the static drop of each core rail at the full-load power
+above, with every SRAM active, fed at its six bond pads on Metal5 from ideal
+supplies. The limit is 2% of each rail at 1.25 times the workload's power,
+which is 1.6% at the workload's own power, because the drop is linear in
+current. The pads' own current is left out, so the solver's total is
+130.0 mW. IOVDD and IOVSS feed no logic and are not analysed.
+
+.. list-table:: Static IR drop, run 16, sign-off ``ir``
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - average drop
+     - worst point
+   * - VDD
+     - 0.88%, 10.6 mV
+     - 8.97 mV
+     - standard cell ``_079537_`` at (1,589.3, 1,855.6), in the spine
+   * - VSS
+     - 0.76%, 9.1 mV
+     - 7.27 mV
+     - ``VSS!`` pin of the row bank 2 SRAM at (755.1, 458.6), in the
+       southern macro row
+
+.. image:: images/emerald_ir_drop.png
+   :width: 500
+
+The map shows the worst pin drop in each 12.3 um bin over the die, VDD on the
+left and VSS on the right, on one scale from 3.7 mV (the first percentile)
+to 10.6 mV. Grey areas hold no supply pin: the SRAMs, their keep-outs and
+the space outside the pad ring. It was drawn by ``make handoff`` from the
+sign-off's voltage files of run 16. Every pin in the core sees at least
+4.9 mV on VDD and 2.5 mV on VSS, so about half of the VDD drop lies between
+the bond pads and the core. The core grid adds the rest, most where the
+spine meets the north channel on VDD and along the south channel on VSS. The hand-off report ``ir/ir.rpt`` lists ten worst points a rail; its
+first lines are:
+
+.. code-block:: text
+
+   power over the workload window 130.7 mW (sign-off power_mw), limit 1.60% of each rail
+   VDD: worst 10.59 mV (0.88% of 1.20 V), average 8.97 mV, solver power 130.0 mW, 288661 pins
+        10.59  Metal1      1589.26   1855.56  _079537_/VDD
+        10.45  Metal1      1606.60   1749.69  load_slew14240/VDD
+   VSS: worst 9.12 mV (0.76% of 1.20 V), average 7.27 mV, solver power 130.0 mW, 288653 pins
+         9.12  Metal1       755.12    458.55  u_core.u_bank_row2.u_sram.u_macro/VSS!
+         9.07  Metal1      1036.78    574.85  clkbuf_leaf_89__000842_/VSS
+
+Spare cells
+-----------
+
+Spare-cell groups are placed before timing repair on a 240 um grid over the
+free core area, and one more group is placed beside any flop that the grid
+leaves farther than 240 um away. Each group holds the same ten cells:
+
+- two ``sg13g2_inv_2``, two ``sg13g2_nand2_1`` and two ``sg13g2_nor2_1``;
+- one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_buf_4``;
+- one ``sg13g2_dfrbpq_1`` flop with reset.
+
+Every input of a group, the flop's clock and reset included, is tied to an
+``sg13g2_tielo`` of the same group, at most eight inputs to a tie cell (three
+tie cells a group). The gates and tie cells are ``dont_touch``. A cell is
+named ``spare_G_N_CELL`` and a tie cell ``spare_G_tieN``, with ``G`` the
+group. ``make check-spare-distance`` on run 16 found 77 complete groups and
+the farthest of the 11,241 flops 240.9 um (Manhattan) from the centre of its
+nearest group, against the 250 um of the specification. The cells of a
+group lie within 23.5 um of its centre. The report ``spares/spares.rpt``
+gives every group with its position, cells and farthest flop:
+
+.. code-block:: text
+
+   groups   77
+   flops    11241
+   worst    240.9 um (Manhattan) from u_core.u_bank_row2.slot_data[72]$_DFFE_PP_ to group 12, limit 250 um
+
+   group       x_um      y_um  spread  ties   flops  worst_um  cells
+   2          484.0    1203.1    16.4     3      42     177.6  a21oi_1:1 buf_4:1 dfrbpq_1:1 inv_2:2 mux2_1:1 nand2_1:2 nor2_1:2
+
+A metal-only fix works on the final database. The inputs that the fix needs
+are taken off their tie net and joined to the nets of the fix, and only the
+touched nets are routed again, on Metal1 to Metal5 and their vias. No cell
+moves, so the layers below Metal1 stay as they are, and the GDS step draws
+the metal fill again around the new wires. A fix
+that uses the spare flop must also join its clock to a nearby leaf of the
+tree, and that branch then needs its own timing. No metal-only fix has been
+made on this layout yet.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database, and ``make
+handoff`` collects them with the reports into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - built by
+     - checked by
+   * - GDS, ``emerald_chip.gds``
+     - the router's GDS, then the kit's seal ring and our own fill
+       (``make final``)
+     - sign-off ``drc`` (main deck and density windows, no marker) and
+       ``lvs`` (24 of 24), and the abstract check below
+   * - netlist, ``emerald_chip.v``
+     - the routed database after the ECO stage (``make final``)
+     - sign-off ``gatesim``, ``equiv`` and ``rtl``, and the BIST, scan
+       shift and reset simulations of ``make checks``
+   * - abstract, ``emerald_chip.lef``
+     - the layout tool's abstract writer, one pin on each bond pad, every
+       metal obstructed to the die edge (``make views``)
+     - ``check-views`` (one pin for each port and supply bond pad) and the
+       abstract check of ``make handoff``
+   * - timing models, ``emerald_chip_{slow,typ,fast}.lib``
+     - the layout tool's model writer, one session a corner, from the
+       ``func`` constraints without the board drivers (``make views``)
+     - ``check-views`` (each loads in OpenSTA) and the model check of
+       ``make handoff``
+   * - parasitics, ``emerald_chip_{slow,typ,fast}.spef``
+     - the flow's extraction, scaled by 1.12 and 0.88 for the slow and fast
+       corners (``make views``)
+     - ``check-views`` (every net of the netlist but the pads' own)
+   * - constraints, ``constraints/emerald_{func,bist,shift,capture}.sdc``
+     - copies of the project's mode files with the files they source
+     - ``check-views`` (unchanged), and the sign-off's ``sdc``,
+       ``exceptions`` and ``constrained`` checks
+
+``make handoff`` builds nothing. It runs after ``make signoff``, stops on any
+missing input, and checks that the views are the final layout's, that every
+report is newer than that layout and that the GDS is the one whose digest
+the sign-off recorded. Its own checks are these:
+
+- The abstract against the GDS: the outline equals the GDS top cell, every
+  pin rectangle is a pin shape of the GDS on the same layer with the pin's
+  label inside it, every GDS label names a pin, and every GDS shape on a
+  layer of the abstract lies under that layer's obstruction or pins. On
+  run 16 as built the last item failed on Metal5, where the abstract left a
+  70 um frame open over the seal ring, and commit 1055e82 closed it.
+- Each timing model is timed at the board, with the sign-off's drivers,
+  loads and ``func`` constraints, and its worst setup and hold slack at every
+  board-timed pin must lie within 0.15 ns of the sign-off's. The models keep
+  one arc an edge for each pin and no reconvergence credit, which put them
+  up to 0.093 ns from the sign-off on run 16 (0.071 ns typical, 0.067 ns
+  fast). Pins bounded only by a maximum delay (resets, ``irq``, scan pins)
+  are listed and not compared, since the model does not carry those
+  exceptions, and their slacks there differ by up to 2.8 ns.
+- The IR report reads both rails, and fails if the sign-off's ``ir`` check
+  did not pass, if a rail's worst pin differs from the solver's summary by
+  more than 0.1 mV, or if a rail is over the limit.
+- The BIST and scan-shift reports must hold a pass and no failure.
+
+``make handoff-bad`` gives each of these one broken input from
+``tests/cases`` (a pin on the wrong layer, 10 ns more on ``out_valid`` in
+the slow model, one pin of the voltage file 200 mV low) and an empty
+sign-off folder, and passes only when each is caught, as all four were on
+run 16. ``MANIFEST.tsv`` names every file of the folder with its size,
+SHA-256, run and commit and the step that made it. The layout, sign-off and
+checks take ``LAYOUT_COMMIT`` and the views ``VIEWS_COMMIT``, both the
+checkout's own commit unless given, and run 16 was collected with
+``HANDOFF_RUN="run 16" LAYOUT_COMMIT=e05d5af VIEWS_COMMIT=1055e82``.
+
+Not checked
+-----------
+
+- Power and IR drop rest on the typical corner and zero-delay activity, and
+  the drop is static with ideal supplies at the bond pads. Bond wires,
+  package and board resistance, dynamic drop and electromigration were not
+  judged.
+- The I/O supplies, the pads' own current and ESD were not analysed.
+- The timing models cover ``func`` only. ``bist`` uses the same
+  constraints, and scan shift and capture are timed flat by the sign-off but
+  have no model.
+- The hand-off parasitics are the flow's own extraction, not the sign-off's,
+  and were not compared with it.
+- The clock duty-cycle and edge-rate margins above are read from the
+  sign-off's slacks and the pad's tables, and were not timed with another
+  waveform.
+- The kit's extra DRC rules and its stricter antenna deck were not run.
+- No metal-only fix has been tried on the spare cells.
