@@ -471,8 +471,8 @@ chip is one of them, from a falling-edge register to a bank clock gate, at
 +0.436 ns. The worst path into a falling-edge register has +0.593 ns. The
 high time of ``clk_core`` at the pad may therefore be at most 0.43 ns longer
 and 0.59 ns shorter than the 4.255 ns of a 50% duty cycle, that is 43% to
-55%, including what a falling edge slower than the sign-off's adds in the
-pad. The other clocks use one edge in functional mode, and in scan the
+55%. A board edge slower than the sign-off's takes from the first of these
+margins through the pad's added fall delay. The other clocks use one edge in functional mode, and in scan the
 50 ns ``test_clk`` leaves +10.9 ns.
 
 Resets
