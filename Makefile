@@ -18,7 +18,7 @@ SIGNOFF_CFG  := signoff/emerald.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: all ci test bench function early signoff signoff-slack
+.PHONY: all ci test bench function early signoff signoff-slack release
 
 all: views
 
@@ -46,6 +46,16 @@ signoff: views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/emerald || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan-routed || status=1; \
+	exit $$status
+
+# RELEASE
+# The release bars on the built layout, with the figures recorded, then the
+# project's checks and the hand-off folder. Run it after make signoff.
+release: views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --release --record --out $(SIGNOFF_OUT)/emerald || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan-routed || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-slack:
