@@ -198,3 +198,24 @@ check-idle-power-bad:
 	! $(CHECKS_MAKE) check-idle-power-mechanics IDLE_POWER_MECHANICS_OUT=$(CHECKS_DIR)/idle_power_bad \
 	  CHECK_NETLIST=$(CHECKS_DIR)/idle_power_bad/netlist.v || { echo "idle_power: the check passed a bad input"; exit 1; }
 	$(call caught,idle_power,above 15%,$(CHECKS_DIR)/idle_power_bad/idle_power.rpt)
+
+# STRICT ANTENNA READING
+# The kit's antenna deck, made stricter at run time, on the final GDS. It is
+# slow (over half an hour), so it stays out of the landing checks and out of
+# the list above. A ratio may stand up to 1.1 times its rule's limit.
+ANTENNA_STRICT_OUT = $(CHECKS_DIR)/antenna_strict
+ANTENNA_THREADS   ?= 2
+ANTENNA_TIMEOUT   ?= 7200
+
+.PHONY: antenna-strict antenna-strict-bad
+
+antenna-strict:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) ANTENNA_TIMEOUT=$(ANTENNA_TIMEOUT) \
+	  scripts/antenna_strict.sh $(FINAL_DIR)/emerald_chip.gds emerald_chip $(FINAL_DEF) $(ANTENNA_STRICT_OUT)
+
+# The summary reads a copy of the last report with one marker added.
+antenna-strict-bad:
+	$(call broken_copy,tests/cases/antenna_strict_bad.sed,$(ANTENNA_STRICT_OUT)/antenna_strict.lyrdb,$(CHECKS_DIR)/antenna_strict_bad/antenna_strict.lyrdb)
+	! python3 scripts/antenna_summary.py $(CHECKS_DIR)/antenna_strict_bad/antenna_strict.lyrdb \
+	  --report $(CHECKS_DIR)/antenna_strict_bad/antenna_strict.txt || { echo "antenna_strict: the summary passed a bad report"; exit 1; }
+	$(call caught,antenna_strict,worst 9999.0 on Ant.b_Metal3,$(CHECKS_DIR)/antenna_strict_bad/antenna_strict.txt)
