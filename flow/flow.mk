@@ -21,7 +21,7 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   TREE_SDC=$(FLOW_SDC) $(PNR_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports placed-def placed-image routed-image \
+.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports placed-def placed-image routed-image \
   check-floorplan check-floorplan-routed check-floorplan-bad
 
 flow-inputs:
@@ -118,6 +118,22 @@ endef
 
 clock-reports:
 	$(call clock_reports,4_cts.odb,cts,)
+
+# PATH REPORTS
+# The worst setup and hold paths and the depth of each clock tree on the
+# final layout and its own extracted parasitics, in a session for each mode
+# and corner. The report is written only when the session ends.
+PATH_MODES ?= func bist
+
+path-reports:
+	for mode in $(PATH_MODES); do for corner in slow fast; do \
+	  report=$(FLOW_REPORTS)/paths_$${mode}_$$corner.txt; \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/path_report.tcl RUN_LOG_NAME_STEM=paths_$${mode}_$$corner \
+	    CORNERS=$$corner PATH_MODE=$$mode PATH_DB=$(FLOW_RESULTS)/6_final.odb \
+	    PATH_SDC=$(FLOW_ROOT)/constraints/emerald_$$mode.sdc PATH_SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
+	    PATH_REPORT=$$report; \
+	  test -s $$report || { echo "No path report for $$mode at $$corner"; exit 1; }; \
+	done; done
 
 # SEAL RING AND FILL
 FINAL_DIR   := $(FLOW_ROOT)/build/flow/final
