@@ -15,6 +15,9 @@ test -f "$gds" || { echo "antenna_strict: no GDS at $gds"; exit 1; }
 test -f "$def" || { echo "antenna_strict: no DEF at $def"; exit 1; }
 test -f "$decks/antenna.drc" || { echo "antenna_strict: no antenna deck in $decks"; exit 1; }
 mkdir -p "$out"
+# The deck takes a relative report path from the GDS's folder.
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 rm -f "$out/antenna_strict.lyrdb" "$out/antenna_strict.txt"
 
 # STRICT DECK
