@@ -25,10 +25,15 @@ rm -f "$out/antenna_strict.lyrdb" "$out/antenna_strict.txt"
 # one that only a higher metal reaches. This copy counts each layer's metal
 # until a diode joins the net at that layer or below, and never applies the
 # limits for protected nets.
+#
+# Ratios are reported from a quarter of each limit up, so that a clean layout
+# still shows its worst nets. The summary judges them against the limit.
+floor=${ANTENNA_REPORT_FLOOR:-0.25}
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+    -e "s/>= #{ant_\([bd]\)_ratio})/>= #{ant_\1_ratio * $floor})/" \
     -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$out/antenna_strict.drc"
-if [ "$(diff "$decks/antenna.drc" "$out/antenna_strict.drc" | grep -c '^>' || true)" -ne 4 ]; then
-  echo "antenna_strict: the kit's deck no longer takes the four edits"
+if [ "$(diff "$decks/antenna.drc" "$out/antenna_strict.drc" | grep -c '^>' || true)" -ne 6 ]; then
+  echo "antenna_strict: the kit's deck no longer takes the six edits"
   exit 1
 fi
 
@@ -38,4 +43,4 @@ timeout "$limit_seconds" klayout -b -r "$out/antenna_strict.drc" -rd input="$gds
   || { echo "antenna_strict: the deck failed or ran over $limit_seconds s (see $out/antenna_strict.log)"; exit 1; }
 
 # SUMMARY
-python3 "$here/antenna_summary.py" "$out/antenna_strict.lyrdb" --def "$def" --report "$out/antenna_strict.txt"
+python3 "$here/antenna_summary.py" "$out/antenna_strict.lyrdb" --def "$def" --floor "$floor" --report "$out/antenna_strict.txt"

@@ -127,6 +127,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--listed", type=int, default=20)
+    parser.add_argument("--floor", type=float, default=1.0)
     arguments = parser.parse_args()
 
     try:
@@ -150,7 +151,8 @@ def main():
         if marker.ratio is None or limit is None or marker.ratio > ALLOWANCE * limit:
             failing.append(marker)
 
-    lines = ["Strict antenna reading, top cell %s, %s" % (top, arguments.lyrdb), ""]
+    lines = ["Strict antenna reading, top cell %s, %s" % (top, arguments.lyrdb),
+             "Markers from %.2f of each rule's limit up, judged against %.1f times the limit" % (arguments.floor, ALLOWANCE), ""]
     lines.append("%-18s %8s %10s %10s" % ("rule", "markers", "limit", "worst"))
     for rule in limits:
         found = [marker for marker in markers if marker.rule == rule]
