@@ -149,3 +149,46 @@ macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 9.4
 # release of over 10,000 cells leaves them out.
 [decks]
 extra_rules = false
+
+# FAULTS
+# Each patch puts back one hazard of the plan as first written, before the
+# review's fix, and the run named must catch it.
+[[fault]]
+patch = "tests/faults/merge_without_last_patch.patch"
+fails = "bench:run/test=review_a"
+
+[[fault]]
+patch = "tests/faults/read_beside_write_back.patch"
+fails = "bench:run/test=review_a"
+
+[[fault]]
+patch = "tests/faults/write_back_keeps_patches.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/read_past_inflight_patch.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/faults/run_without_weights.patch"
+fails = "bench:run/test=review_b"
+
+[[fault]]
+patch = "tests/faults/no_speculative_walk.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/eight_entry_queues.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/write_back_at_i6.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/register_gate_under_walk_gate.patch"
+fails = "bench:run/test=spi"
+
+[[fault]]
+patch = "tests/faults/bist_gate_under_walk_gate.patch"
+fails = "bench:run/test=bist"
