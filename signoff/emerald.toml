@@ -192,3 +192,11 @@ fails = "bench:run/test=spi"
 [[fault]]
 patch = "tests/faults/bist_gate_under_walk_gate.patch"
 fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/request_toggle_in_frame_reset.patch"
+fails = "bench:run/test=spi"
+
+[[fault]]
+patch = "tests/faults/switch_before_output_drains.patch"
+fails = "bench:run/test=modes"
