@@ -49,11 +49,11 @@ signoff: views
 	exit $$status
 
 # RELEASE
-# The release bars on the built layout, with the figures recorded, then the
+# The release bars on the built layout, against the recorded figures, then the
 # project's checks and the hand-off folder. Run it after make signoff.
 release: views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --release --record --out $(SIGNOFF_OUT)/emerald || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/emerald || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan-routed || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
