@@ -99,3 +99,13 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.88%
      - 52.1%, 1.359 mm2 cells
      - ``005_supply_pins.rst``
+   * - mutants and coverage on the RTL
+     - b5555ed
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``006_mutants.rst``
