@@ -213,7 +213,9 @@ Results
 The mutants after the change are from ``signoff run signoff/emerald.toml -j
 3 --only coverage,mutants`` on commit b5555ed, and the release figures from
 the copy without the extra bench. The draw did not move, because the RTL is
-unchanged.
+unchanged. The same check on the branch merged with the specification tests
+(e88ea45) gave the same figures and the same survivors, 27 of 30 and 15 of 20
+by the main testbench alone.
 
 .. list-table::
    :header-rows: 1
