@@ -108,4 +108,14 @@ and fast corners in ``func`` unless a record says otherwise.
      -
      -
      -
-     - ``006_mutants.rst``
+     - ``008_mutants.rst``
+   * - run 16, clean rebuild and whole sign-off
+     - e05d5af
+     - sign-off, PASS
+     - +0.436 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 1
+     - 0; LVS clean; IR drop 0.88%
+     - 52.1%, 1.359 mm2 cells
+     - ``006_clean_rebuild.rst``
