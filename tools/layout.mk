@@ -28,3 +28,16 @@ PNR_ECO_REPAIR_ARGS = -skip_cell_moves
 # Handed to the flow's Makefile, beside its OpenROAD binary
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) TOOL_SETTINGS="$(PNR_SETTINGS)" TOOL_CTS_ARGS="$(PNR_CTS_ARGS)" \
   TOOL_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" TOOL_ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)"
+
+# NETLIST AS DEF
+# The synthesized netlist, linked and written unplaced, for checks that need
+# only its structure. Paths stay relative, so that a copy of the project
+# writes into its own build folder.
+NETLIST_DEF ?= build/netlist/emerald_chip.def
+
+.PHONY: netlist-def
+netlist-def: $(SYNTH_DIR)/READY
+	mkdir -p $(dir $(NETLIST_DEF))
+	SYNTH_NETLIST=$(SYNTH_NETLIST) NETLIST_DEF=$(NETLIST_DEF) $(PNR_EXE) -exit flow/netlist_def.tcl \
+	  > $(dir $(NETLIST_DEF))netlist_def.log 2>&1 || { tail -n 20 $(dir $(NETLIST_DEF))netlist_def.log; exit 1; }
+	test -s $(NETLIST_DEF)
