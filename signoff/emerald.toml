@@ -200,3 +200,12 @@ fails = "bench:run/test=spi"
 [[fault]]
 patch = "tests/faults/switch_before_output_drains.patch"
 fails = "bench:run/test=modes"
+
+# The pointer hazard needs a cycle of synchronizer uncertainty, which a
+# zero-delay simulation does not have, so two-flop pointers pass the bench
+# exactly as four-flop ones do. The crossings check on the synthesized
+# netlist catches them by their stage count.
+[[fault]]
+patch = "tests/faults/two_flop_pointers.patch"
+build = "make netlist-def TOOL_THREADS=2 NETLIST_DEF=build/flow/final/emerald_chip.def"
+fails = "crossings:synchroniser/u_core.u_event_in.write_gray"
