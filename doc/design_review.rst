@@ -24,12 +24,13 @@ First review
      - serious
      - A write-back retires every queued patch to its word and returns the
        credits.
-     - ``hazards`` (dump of both views against the model), pipeline model
+     - ``hazards`` (dump of both views against the model), pipeline model,
+       fault ``write_back_keeps_patches``
    * - Neuron 3's column walk is followed by input 125's row walk, whose
        first read merges before the patch for ``W[125][3]`` is queued.
      - serious
      - No read issues while a patch to its word is anywhere in I1 to I6.
-     - ``hazards``, pipeline model
+     - ``hazards``, pipeline model, fault ``read_past_inflight_patch``
    * - The tail of a learning input walk decides its firings at cycle 36, so
        pending spikes first would cost 36 cycles a walk (3.26 M/s).
      - serious
@@ -37,31 +38,35 @@ First review
        tail fires; every irreversible effect comes at or after its first
        word's I6.
      - ``hazards`` (neurons 120 to 127 fire on the last word), ``workload``
-       throughput figure
+       throughput figure (fault ``no_speculative_walk``)
    * - Eight-entry patch queues are shorter than the 9 to 10 cycle credit
        loop, giving 2.9 to 3.3 M/s.
      - serious
      - 12 entries, with the credit loop's latency stated in the plan.
-     - ``workload`` throughput figure with mixed walks
+     - ``workload`` throughput figure with mixed walks (fault
+       ``eight_entry_queues``)
    * - Reads at ``2k`` and write-backs at ``2k + 6`` collide on one port for
        13 of 16 words.
      - serious
      - Write-back at I7, so word ``k`` takes the port at ``2k + 1`` and
        ``2k + 8``.
-     - RTL assertion (no read and write in one cycle), ``workload``
+     - RTL assertion (no read and write in one cycle), ``workload`` (fault
+       ``write_back_at_i6``)
    * - The register and BIST clock gates sat below the walk root gate, so an
        SPI write or a BIST run in idle was lost.
      - serious
      - Their gates hang from the ungated trunk; BIST active joins the bank and
        root enables.
-     - ``spi`` and ``bist`` from idle, on the RTL and the netlists
+     - ``spi`` and ``bist`` from idle, on the RTL and the netlists (faults
+       ``register_gate_under_walk_gate`` and ``bist_gate_under_walk_gate``)
    * - The request toggle sat in the ``spi_cs_n`` reset, so every frame end
        made a second request.
      - serious
      - Toggle and held fields reset only by ``rst_core_n``; the edge detector
        is armed after its synchronizer settles.
      - ``spi`` (back-to-back frames, cut frame, core reset after an odd
-       number of frames)
+       number of frames, a spike before the end of a long clearing frame),
+       fault ``request_toggle_in_frame_reset``
    * - Rotated macros need wrong-way Metal2 to their pins and Metal5 parallel
        to their supply pins.
      - serious
@@ -154,27 +159,32 @@ Second set of cases
      - serious
      - The last written patch stays visible to the merge for the cycle that
        begins with the write edge.
-     - ``review_a`` (case a), pipeline model
+     - ``review_a`` (case a), pipeline model, fault
+       ``merge_without_last_patch``
    * - A one-cycle stall makes a read and a write-back meet on one port
        cycle.
      - serious
      - Write-backs have priority; a read issues only when no write-back is
        due in its port cycle.
-     - ``review_a`` (case b), RTL assertion, pipeline model
+     - ``review_a`` (case b), RTL assertion, pipeline model, fault
+       ``read_beside_write_back``
    * - A reset of one domain alone clears a FIFO pointer that reaches the
        other side before the reset copy, so an old word appears.
      - serious
      - Pointer synchronizers longer than the reset copies.
-     - ``review_a`` (case c), ``resets_alone``
+     - ``review_a`` (case c), ``resets_alone``, crossings check (pointer
+       stages), fault ``two_flop_pointers`` (caught by the crossings check
+       only, since a zero-delay simulation has no synchronizer uncertainty)
    * - A core reset during learning leaves the views apart, and a user may go
        on with the damaged weights.
      - moderate
      - A core reset clears ``WEIGHTS_VALID``, and run mode is refused until a
        complete load.
-     - ``review_b`` (case d)
+     - ``review_b`` (case d), fault ``run_without_weights``
    * - A mode change does not separate old port traffic from new, and
        arriving events can hold off a load forever.
      - moderate
      - A mode request closes the input port, confirmed from ``clk_io``, and
        drains both FIFOs and all walks before switching.
-     - ``review_b`` (case e), ``modes``
+     - ``review_b`` (case e), ``modes`` (stop request behind held output
+       words), fault ``switch_before_output_drains``
