@@ -92,13 +92,16 @@ def read_report(path):
             continue
         x = sum(p[0] for p in shape) / len(shape)
         y = sum(p[1] for p in shape) / len(shape)
+        # A marker inside a cell that is placed more than once (an SRAM
+        # macro) keeps the cell's own coordinates and is judged all the same.
+        marker = Marker(rule, cell, x, y, values.get(key), layer)
         if cell != top:
-            if cell not in offsets:
-                unparsed.append((rule, cell, "marker in cell %s, which is not placed once" % cell))
-                continue
-            x += offsets[cell][0]
-            y += offsets[cell][1]
-        markers.append(Marker(rule, cell, x, y, values.get(key), layer))
+            if cell in offsets:
+                marker.x += offsets[cell][0]
+                marker.y += offsets[cell][1]
+            else:
+                marker.instance = "inside %s, at its own coordinates" % cell
+        markers.append(marker)
     return top, limits, markers, unparsed
 
 
@@ -115,6 +118,8 @@ def place_markers(markers, def_path):
     for marker in markers:
         x = round(marker.x * units)
         y = round(marker.y * units)
+        if marker.instance:
+            continue
         for (x1, y1, x2, y2), name, master in boxes:
             if x1 <= x <= x2 and y1 <= y <= y2:
                 marker.instance = "%s (%s)" % (name, master)
