@@ -342,6 +342,29 @@ and the pauses between them. On run13 a 20 us stretch from the middle of a
 burst gave 54.413 mW, or 4.87%. Of the 299,070 pins of run14, 893 have no
 activity in the dumps. The macros drew 5.973 mW in the workload window.
 
+Strict antenna reading
+----------------------
+
+``make antenna-strict`` runs a stricter copy of the kit's antenna deck on the
+final GDS. The copy is written at run time from the kit's own deck, and
+counts a layer's metal until a diode joins the net at that layer or below,
+so a driver that only a higher metal reaches protects nothing. A ratio may
+stand up to 1.1 times its rule's limit (220 for the metal rules). The check
+fails above that, on a missing report and on a marker it cannot read. It
+takes about an hour and a half on two threads, so it stays out of ``make
+checks`` and the landing checks. ``make antenna-strict-bad`` adds a marker of
+ratio 9999 to a copy of the last report. On run 16 the worst ratio was 199.7
+(``runs/009_antenna_strict.rst``).
+
+Hand-off checks
+---------------
+
+``make handoff`` checks the abstract LEF against the GDS (outline, pin
+shapes, labels and layers) and times each Liberty model at the board against
+the sign-off's port slacks, within the margin given in
+``doc/integration.rst``. It also checks that the GDS is the one the sign-off
+read. ``make handoff-bad`` breaks each of its inputs once.
+
 Bad inputs
 ----------
 
