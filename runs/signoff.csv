@@ -1,6 +1,8 @@
 name,figure,value
-emerald,bench_idle_end_ns,1.31363e+06
-emerald,bench_idle_start_ns,1.28863e+06
+emerald,bench_idle_end_ns,1.32049e+06
+emerald,bench_idle_start_ns,1.29549e+06
+emerald,bench_latency_full_fifo_ns,4360
+emerald,bench_latency_workload_ns,8400
 emerald,bench_learning_mspikes_per_s,3.735
 emerald,bench_workload_end_ns,923326
 emerald,bench_workload_start_ns,374926
