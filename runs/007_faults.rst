@@ -10,9 +10,8 @@ patches change the RTL of the copy only.
 Each patch was first run through all twelve bench runs of a Verilator build
 made with the sign-off's own command line, then through
 ``signoff run signoff/emerald.toml -j 2 --only faults`` with one fault at a
-time (``merge_without_last_patch`` and ``two_flop_pointers``). The full
-faults run over all thirteen entries was started and stopped unfinished, so
-the sign-off has not yet confirmed the other eleven.
+time (``merge_without_last_patch`` and ``two_flop_pointers``). The faults
+check of the first release run then caught all thirteen.
 
 Catches
 -------
@@ -121,9 +120,10 @@ a time), against 23.2 s one after another before the change. The new steps
 add about 0.2 s to ``modes`` and ``spi``. Before the change the same command
 reported 40.1 s under a load of 11.
 
+The faults check of the first release run (``010_release.rst``) caught all
+thirteen, each with the run or item listed above (13 of 13 items, 198 s).
+
 Open
 ----
 
-- The full faults run was not completed, so eleven of the thirteen entries
-  rest on the direct bench runs above.
 - No fault covers the moderate rows with RTL fixes other than cases d and e.
