@@ -72,5 +72,18 @@ cycles rather than a proof, as in every earlier run.
 Second release run
 ------------------
 
-The second release run, at commit faa51d4 with the recorded figures, was
-started on the same layout. Its verdict is not part of this record.
+The second release run, at commit faa51d4 with the recorded figures, on the
+same layout, passed:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 211 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS emerald: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal those of the first release run in the table above, and
+the twelve testbench runs took 27.7 s together. The sign-off took 53
+minutes, with routing and LVS, mutants, DRC and gatesim the longest checks.
+``make release`` then ran the project's own checks, the routed floorplan
+check and ``make handoff`` on the same layout.

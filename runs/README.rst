@@ -129,3 +129,13 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.88%
      - 52.1%, 1.359 mm2 cells
      - ``010_release.rst``
+   * - release run on run 16
+     - faa51d4
+     - sign-off at the release bars, PASS
+     - +0.436 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 1
+     - 0; LVS clean; IR drop 0.88%
+     - 52.1%, 1.359 mm2 cells
+     - ``010_release.rst``
