@@ -86,4 +86,6 @@ Its figures equal those of the first release run in the table above, and
 the twelve testbench runs took 27.7 s together. The sign-off took 53
 minutes, with routing and LVS, mutants, DRC and gatesim the longest checks.
 ``make release`` then ran the project's own checks, the routed floorplan
-check and ``make handoff`` on the same layout.
+check and ``make handoff`` on the same layout, and ended with status 0: every
+own check passed, and the hand-off folder holds 32 files with the GDS that
+the sign-off judged.
