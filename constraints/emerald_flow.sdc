@@ -11,4 +11,5 @@ source constraints/boundary.sdc
 source constraints/derate.sdc
 source constraints/ports_func.sdc
 source constraints/ports_scan.sdc
+source constraints/ports_test.sdc
 source constraints/crossings.sdc

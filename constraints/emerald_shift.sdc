@@ -9,3 +9,4 @@ source constraints/boundary.sdc
 source constraints/derate.sdc
 source constraints/ports_scan.sdc
 source constraints/ports_test.sdc
+source constraints/ports_test_control.sdc

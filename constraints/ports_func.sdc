@@ -27,5 +27,6 @@ set_false_path -hold -to [get_ports irq]
 # stopped, so only their delay is bounded.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_io_n}]
 # Release is resolved by the synchronizers or comes with spi_sclk stopped,
-# so removal is not timed.
-set_false_path -hold -from [get_ports {rst_core_n rst_io_n}]
+# so removal is not timed against the pad clocks. Removal against test_clk
+# stays timed where the tester's delays are read beside these.
+set_false_path -hold -from [get_ports {rst_core_n rst_io_n}] -to [get_clocks {clk_core clk_io spi_sclk}]
