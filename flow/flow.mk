@@ -184,16 +184,16 @@ routed-image:
 
 # FLOORPLAN CHECK
 check-floorplan:
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_DIR)/config.mk
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_DIR)/config.mk --spares $(FLOW_DIR)/spares.tcl
 
 # The routed design is held to the utilization of the specification.
 check-floorplan-routed:
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FINAL_DIR)/emerald_chip.def --config $(FLOW_DIR)/config.mk
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FINAL_DIR)/emerald_chip.def --config $(FLOW_DIR)/config.mk --spares $(FLOW_DIR)/spares.tcl
 
 # A copy of the placed design with the edits in tests/cases must fail the check.
 check-floorplan-bad:
 	sed -f $(FLOW_ROOT)/tests/cases/floorplan_bad.sed $(PLACED_DEF) > $(PLACED_DIR)/emerald_chip_bad.def
-	@if python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DIR)/emerald_chip_bad.def --config $(FLOW_DIR)/config.mk; then \
+	@if python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DIR)/emerald_chip_bad.def --config $(FLOW_DIR)/config.mk --spares $(FLOW_DIR)/spares.tcl; then \
 	  echo "The floorplan check passed a bad floorplan"; exit 1; \
 	else \
 	  echo "The floorplan check caught the bad floorplan"; \

@@ -5,6 +5,10 @@ import re
 import sys
 from collections import defaultdict
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_groups  # noqa: E402
+
 # PAD TABLE
 # Signal ports by side, and core and I/O supply pads by side.
 PORT_SIDES = {
@@ -174,6 +178,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed emerald_chip DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--spares", required=True, help="the flow script that inserts the spare groups")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "ihp-sg13g2"))
     args = parser.parse_args()
@@ -408,15 +413,14 @@ def main():
     check(max(lengths) - min(lengths) <= 1, "chains balanced within one flop (%s)" % lengths)
 
     # SPARE CELLS
-    reach = 250.0
-    spares = []
-    for name, (master, location) in components.items():
-        if name.startswith("spare_") and location:
-            spares.append(location[:2])
-    flops = [location for name, (master, location) in components.items()
-             if SCAN_FLOP.match(master) and location]
-    worst = max(min(abs(f[0] - s[0]) + abs(f[1] - s[1]) for s in spares) for f in flops) if spares and flops else float("inf")
-    check(worst <= reach, "every flop within %.0f um of a spare group (farthest %.1f um)" % (reach, worst))
+    spares = spare_groups.measure(components, sizes, spare_groups.listed_cells(args.spares), spare_groups.flop_masters())
+    widest = spares.widest()
+    check(not spares.failures, "every flop within %.0f um of a complete spare group, %d groups, %s%s" % (
+        spare_groups.REACH_UM, len(spares.counted()), spares.summary(),
+        (" (%s)" % "; ".join(spares.failures[:4])) if spares.failures else ""))
+    if widest:
+        print("spare groups spread %.1f um at most (group %d), limit %.0f um"
+              % (widest.spread, widest.number, spare_groups.SPREAD_LIMIT_UM))
 
     # ROUTING LAYERS
     check(settings.get("MIN_ROUTING_LAYER") in SIGNAL_LAYERS and settings.get("MAX_ROUTING_LAYER") == "Metal5",
