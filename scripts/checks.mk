@@ -88,6 +88,11 @@ check-spare-distance-bad:
 	! $(CHECKS_MAKE) check-spare-distance CHECK_DEF=$(CHECKS_DIR)/spare_distance_bad/layout.def \
 	  SPARE_DISTANCE_OUT=$(CHECKS_DIR)/spare_distance_bad || { echo "spare_distance: the check passed a bad input"; exit 1; }
 	$(call caught,spare_distance,farther than 250 um,$(CHECKS_DIR)/spare_distance_bad/spares.rpt)
+	$(call broken_copy,tests/cases/spare_distance_incomplete.sed,$(CHECK_DEF),$(CHECKS_DIR)/spare_distance_incomplete/layout.def)
+	! $(CHECKS_MAKE) check-spare-distance CHECK_DEF=$(CHECKS_DIR)/spare_distance_incomplete/layout.def \
+	  SPARE_DISTANCE_OUT=$(CHECKS_DIR)/spare_distance_incomplete || { echo "spare_distance: the check passed an incomplete group"; exit 1; }
+	$(call caught,spare_distance,group 35 lacks sg13g2_mux2_1,$(CHECKS_DIR)/spare_distance_incomplete/spares.rpt)
+	$(call caught,spare_distance,^groups   76$$,$(CHECKS_DIR)/spare_distance_incomplete/spares.rpt)
 
 # DECAP AND UTILIZATION
 check-decap-util:

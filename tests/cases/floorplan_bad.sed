@@ -3,3 +3,6 @@
 
 # First scan link cut
 0,/ SCD )/ s/ ( [^()]* SCD )//
+
+# Mux of spare group 35 renamed away, so the group is incomplete
+s/^\(    - \)spare_35_8_mux2_1 /\1unused_35_8_mux2_1 /
