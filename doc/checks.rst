@@ -79,7 +79,8 @@ and ``make checks`` on run15 passed with the same eight figures.
      - ``check-gate-share``
      - 96.74% (10,875 of 11,241 flops behind 91 gates)
    * - spare distance
-     - Manhattan distance from every flop to the nearest spare-cell group
+     - Manhattan distance from every flop to the nearest complete spare-cell
+       group
      - 250 um
      - ``check-spare-distance``
      - 240.9 um worst, 77 complete groups
@@ -175,12 +176,41 @@ three clock muxes: 210 on ``clk_core``, 87 on ``clk_io`` and 69 on
 Spare distance
 ~~~~~~~~~~~~~~
 
-Groups are found by the names that ``flow/spares.tcl`` gives them
-(``spare_G_N_cell`` and ``spare_G_tieN``), and each group must hold every
-cell of that script's ``spare_cells`` list. A group stands at the mean of its
-cell centres, and the report gives its spread as well (at most 23.5 um in
-run14). Distances run from flop centre to group centre. The spare-cell report
-is ``build/checks/spare_distance/spares.rpt``.
+The spare-distance check and the spare part of the floorplan check (``make
+check-floorplan`` and ``make check-floorplan-routed``) take one definition
+from ``scripts/spare_groups.py``, so both give the same farthest flop and
+distance on one layout. The measure is the Manhattan distance from every flop
+to the nearest complete group, against the specification's 250 um:
+
+- a flop is any instance whose cell is a flip-flop in the typical Liberty
+  files, scan or not, except the spare flops, and it stands at the centre of
+  its placed outline;
+- a group is every instance that ``flow/spares.tcl`` names ``spare_G_N_cell``
+  or ``spare_G_tieN``, with ``G`` the group, and it stands at the centre of
+  the bounding box of its cells' outlines, tie cells included;
+- a group is complete when it holds at least the kinds and counts of cells
+  in that script's ``spare_cells`` list (ten cells), and the tie cells are
+  reported but not required;
+- the spread of a group is half the perimeter of that bounding box, which
+  bounds the distance from its centre to any point of its cells, and it must
+  not exceed 50 um.
+
+The flow drops every cell of a group on one point and the legalizer spreads
+them over a few rows, so a group wider than 50 um has been pulled apart by a
+later step. A group that is incomplete or too wide is not counted, and the
+check also fails on it, so that a lost spare cell is seen even where the
+neighbouring groups still cover every flop. An unplaced flop or spare cell
+fails as well.
+
+On the release layout (run 16) both checks give 238.1 um, from
+``u_core.g_lane[6].u_lane.membrane_i3[4]$_DFF_P_`` to group 35, with 77
+complete groups and a widest spread of 27.0 um (group 23). The placed and the
+routed DEF give the same figures. Before the definition was shared, the
+floorplan check read 227.6 um on this layout, from the origin of a scan flop
+to the origin of any ``spare_*`` cell, and the spare-distance check read
+240.9 um, to the mean of a group's cell centres. The figures of run14 in the
+tables above are of that earlier reading. The spare-cell report is
+``build/checks/spare_distance/spares.rpt``.
 
 Decap and utilization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -388,6 +418,11 @@ findings below are from run14.
      - ``spare_distance_bad.sed``
      - every spare group but the first renamed away
      - 11,264 flops farther than 250 um
+   * - ``check-spare-distance-bad``
+     - ``spare_distance_incomplete.sed``
+     - the mux of spare group 35 renamed away
+     - group 35 lacks ``sg13g2_mux2_1`` and is not counted, 76 groups, the
+       farthest flop 245.6 um from group 34 (run 16)
    * - ``check-decap-util-bad``
      - ``decap_util_bad.sed``
      - decap and fill taken out of rows 10 to 19, the 3,592 scan flops of

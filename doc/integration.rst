@@ -747,8 +747,9 @@ tie cells a group). The gates and tie cells are ``dont_touch``. A cell is
 named ``spare_G_N_CELL`` and a tie cell ``spare_G_tieN``, with ``G`` the
 group. ``make check-spare-distance`` on run 16 found 77 complete groups and
 the farthest of the 11,241 flops 240.9 um (Manhattan) from the centre of its
-nearest group, against the 250 um of the specification. The cells of a
-group lie within 23.5 um of its centre. The report ``spares/spares.rpt``
+nearest group, against the 250 um of the specification. A group is
+counted only while half the perimeter of its cells' bounding box is at most
+50 um (``doc/checks.rst``). The report ``spares/spares.rpt``
 gives every group with its position, cells and farthest flop:
 
 .. code-block:: text
