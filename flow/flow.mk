@@ -21,7 +21,7 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   TREE_SDC=$(FLOW_SDC) $(PNR_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports placed-def placed-image routed-image \
+.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports duty-reports duty-range duty-reports-bad placed-def placed-image routed-image \
   check-floorplan check-floorplan-routed check-floorplan-bad
 
 flow-inputs:
@@ -134,6 +134,61 @@ path-reports:
 	    PATH_REPORT=$$report; \
 	  test -s $$report || { echo "No path report for $$mode at $$corner"; exit 1; }; \
 	done; done
+
+# DUTY CYCLE
+# clk_core times half-cycle paths between its edges, so its high time at the
+# pad is held at each end of the board's range in its own waveform. Each
+# report names the worst half-cycle and full-cycle paths and the worst pulse
+# width, and the check fails on a negative slack or a report it cannot read.
+DUTY_MODES ?= func bist
+DUTY_HIGH  ?= 45 55
+DUTY_DB    ?= $(FLOW_RESULTS)/6_final.odb
+DUTY_SPEF  ?= $(FLOW_RESULTS)/6_final_slow.spef
+DUTY_DIR   ?= $(FLOW_REPORTS)
+
+define duty_reports
+	mkdir -p $(2)
+	for mode in $(DUTY_MODES); do \
+	  rm -f $(foreach high,$(1),$(2)/duty_$${mode}_$(high).txt); \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/duty_report.tcl RUN_LOG_NAME_STEM=duty_$${mode} \
+	    CORNERS=slow DUTY_MODE=$$mode DUTY_HIGH="$(1)" DUTY_DB=$(abspath $(DUTY_DB)) \
+	    DUTY_SDC=$(FLOW_ROOT)/constraints/emerald_$$mode.sdc DUTY_SPEF=$(abspath $(DUTY_SPEF)) \
+	    DUTY_REPORT_DIR=$(2); \
+	done
+endef
+
+duty-reports:
+	$(call duty_reports,$(DUTY_HIGH),$(DUTY_DIR))
+	python3 $(FLOW_ROOT)/scripts/duty_check.py $(foreach mode,$(DUTY_MODES),$(foreach high,$(DUTY_HIGH),$(DUTY_DIR)/duty_$(mode)_$(high).txt))
+
+# The accepted range, timed in steps of 0.5% of the period
+DUTY_SWEEP = $(shell seq 38 0.5 62)
+DUTY_SWEEP_DIR = $(DUTY_DIR)/duty_sweep
+
+duty-range:
+	$(call duty_reports,$(DUTY_SWEEP),$(DUTY_SWEEP_DIR))
+	python3 $(FLOW_ROOT)/scripts/duty_check.py --range \
+	  $(foreach mode,$(DUTY_MODES),$(foreach high,$(DUTY_SWEEP),$(DUTY_SWEEP_DIR)/duty_$(mode)_$(high).txt)) \
+	  > $(DUTY_DIR)/duty_range.txt || { cat $(DUTY_DIR)/duty_range.txt; exit 1; }
+	grep -v '^duty_' $(DUTY_DIR)/duty_range.txt
+
+# A 30% high time must fail on a negative slack, and a report with its pulse
+# width rows taken out must fail as unread.
+DUTY_BAD_DIR = $(DUTY_DIR)/duty_bad
+
+duty-reports-bad:
+	$(call duty_reports,30 50,$(DUTY_BAD_DIR))
+	@if python3 $(FLOW_ROOT)/scripts/duty_check.py $(DUTY_BAD_DIR)/duty_func_30.txt > $(DUTY_BAD_DIR)/check_30.txt; then \
+	  echo "The duty-cycle check passed a 30% high time"; exit 1; fi
+	grep -q 'negative setup slack' $(DUTY_BAD_DIR)/check_30.txt
+	sed -f $(FLOW_ROOT)/tests/cases/duty_report_bad.sed $(DUTY_BAD_DIR)/duty_func_50.txt > $(DUTY_BAD_DIR)/duty_func_50_cut.txt
+	@if cmp -s $(DUTY_BAD_DIR)/duty_func_50.txt $(DUTY_BAD_DIR)/duty_func_50_cut.txt; then \
+	  echo "The edits of duty_report_bad.sed changed nothing"; exit 1; fi
+	@if python3 $(FLOW_ROOT)/scripts/duty_check.py $(DUTY_BAD_DIR)/duty_func_50_cut.txt > $(DUTY_BAD_DIR)/check_cut.txt; then \
+	  echo "The duty-cycle check passed a report without its pulse width rows"; exit 1; fi
+	grep -q 'phase missing' $(DUTY_BAD_DIR)/check_cut.txt
+	cat $(DUTY_BAD_DIR)/check_30.txt $(DUTY_BAD_DIR)/check_cut.txt
+	@echo "The duty-cycle check caught both bad inputs"
 
 # SEAL RING AND FILL
 FINAL_DIR   := $(FLOW_ROOT)/build/flow/final
