@@ -356,6 +356,23 @@ checks`` and the landing checks. ``make antenna-strict-bad`` adds a marker of
 ratio 9999 to a copy of the last report. On run 16 the worst ratio was 199.7
 (``runs/009_antenna_strict.rst``).
 
+Clock duty cycle
+----------------
+
+``make duty-reports`` times the final layout at the slow corner in ``func``
+and ``bist`` with the high time of ``clk_core`` at the pad set to 45% and to
+55% of the period (``DUTY_HIGH``), by a waveform of its own over the mode's
+constraints. Each report names the worst half-cycle setup and hold paths
+(launch and capture on different edges, the clock gate enables included),
+the worst full-cycle paths and the worst pulse width of each clock phase.
+The check fails on a negative slack, on a report line it cannot read and on
+a redefined clock whose full-cycle and crossing slacks differ from the
+mode's own. ``make duty-range`` times high times from 38% to 62% in steps of
+0.5% and writes the passing range to ``duty_range.txt``. ``make
+duty-reports-bad`` must fail on a 30% high time and on a report without its
+pulse width rows (``duty_report_bad.sed``). The database and parasitics are
+the run's own, or ``DUTY_DB`` and ``DUTY_SPEF``.
+
 Hand-off checks
 ---------------
 

@@ -465,14 +465,39 @@ Liberty tables add about another 0.5 ns to the falling edge for each
 nanosecond of input transition, while the rising edge hardly moves. Inside
 the chip the high phase of ``clk_core`` is therefore longer than at the pin.
 
-This matters only at the 704 falling-edge bank input registers, whose
-half-cycle paths carry the SRAM inputs. The worst setup path of the whole
-chip is one of them, from a falling-edge register to a bank clock gate, at
-+0.436 ns. The worst path into a falling-edge register has +0.593 ns. The
-high time of ``clk_core`` at the pad may therefore be at most 0.43 ns longer
-and 0.59 ns shorter than the 4.255 ns of a 50% duty cycle, that is 43% to
-55%. A board edge slower than the sign-off's takes from the first of these
-margins through the pad's added fall delay. The other clocks use one edge in functional mode, and in scan the
+This matters only at the half-cycle paths between the two edges of
+``clk_core``: the 704 falling-edge bank input registers and the enables of
+the bank clock gates, which a falling-edge register drives and the gate
+checks at its rising clock edge. ``make duty-reports`` times them at the slow
+corner with the high time set at the pad. Run 16 (release 1.0 layout, the
+flow's own extraction) gave, in ``func`` and ``bist`` alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - high time
+     - worst half-cycle setup (ns)
+     - path
+     - worst full-cycle setup (ns)
+     - result
+   * - 45%
+     - +0.127
+     - ``u_core.u_mbist.bist_memory_enable`` to
+       ``u_core.u_bank_col2.macro_write_data[12]`` (rise to fall)
+     - +0.871
+     - pass
+   * - 55%
+     - -0.034
+     - ``u_core.u_bank_col0.macro_memory_enable`` to
+       ``u_core.u_bank_col0.u_gate.u_cell/GATE`` (fall to rise)
+     - +0.871
+     - fail
+
+Half-cycle hold slacks stay above +3.6 ns and pulse widths above +2.7 ns at
+both ends. ``make duty-range`` times the high time in steps of 0.5% of the
+period. On run 16 it passes from 44.0% (+0.042 ns) to 54.5% (+0.009 ns). At
+43.5% the rise-to-fall path above fails by 0.001 ns, and at 55.0% the gate
+enable above fails by 0.034 ns. The other clocks use one edge in functional mode, and in scan the
 50 ns ``test_clk`` leaves +10.9 ns.
 
 Resets
@@ -856,8 +881,8 @@ Not checked
   have no model.
 - The hand-off parasitics are the flow's own extraction, not the sign-off's,
   and were not compared with it.
-- The clock duty-cycle and edge-rate margins above are read from the
-  sign-off's slacks and the pad's tables, and were not timed with another
-  waveform.
+- The duty-cycle range above is timed on the flow's own extraction, not on
+  the sign-off's, which left +0.044 ns more on the gate enable path. The
+  edge-rate margin is still read from the pad's tables.
 - The kit's extra DRC rules and its stricter antenna deck were not run.
 - No metal-only fix has been tried on the spare cells.

@@ -86,6 +86,15 @@ All signal pins are pads of the chip top ``emerald_chip``.
      - four scan chains; ``scan_out`` carries the last flop of each chain,
        so it toggles in functional use and has no meaning outside scan
 
+Clock duty cycle
+----------------
+
+The board must give ``clk_core`` a high time of 45% to 54% of the period at
+its pad, because both of its edges clock registers. Timing of run 16 (release
+1.0 layout) passes from 44.0% to 54.5% and fails at 55%
+(``doc/integration.rst``). The other clocks use their rising edge alone in
+functional use.
+
 Test mode
 ---------
 
