@@ -89,6 +89,10 @@ export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TOOL
 # REPAIR
 # The SRAM inputs need extra hold margin at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired to 0.1 ns beyond the SDC. Without it the half-cycle
+# paths into the banks' macro registers moved by tens of picoseconds at
+# sign-off whenever the hold buffering changed, which func could not spare.
+export SETUP_SLACK_MARGIN = 0.1
 
 # ECO
 # The routed design is repaired only where it misses on extracted wires. Its
