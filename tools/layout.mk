@@ -25,9 +25,15 @@ PNR_EXTRACT_ARGS = -allow_connection_faults
 # so the ECO's repair keeps every cell that it does not change in place.
 PNR_ECO_REPAIR_ARGS = -skip_cell_moves
 
+# laypnr's hold repair also pads ends that meet the margin narrowly, which
+# on a routed design with many such ends added hundreds of buffers for a few
+# dozen misses. The ECO pads only the ends that miss.
+PNR_ECO_HOLD_ARGS = -hold_missed_only
+
 # Handed to the flow's Makefile, beside its OpenROAD binary
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) TOOL_SETTINGS="$(PNR_SETTINGS)" TOOL_CTS_ARGS="$(PNR_CTS_ARGS)" \
-  TOOL_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" TOOL_ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)"
+  TOOL_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" TOOL_ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)" \
+  TOOL_ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)"
 
 # NETLIST AS DEF
 # The synthesized netlist, linked and written unplaced, for checks that need
