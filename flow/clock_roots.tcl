@@ -34,3 +34,12 @@ foreach port {clk_core clk_io spi_sclk} {
   puts "Clock root $port: [$mux getName], $moved root gates beside it"
 }
 detailed_placement
+
+# TREES
+# Every tree is built after the flow's own tree step, which keeps what
+# stands: the functional clocks' trees are the project's own
+# (clock_tree.tcl), and the flow's tree builder then makes the test clock's
+# tree on its pad net. No pad net of a functional clock, which has its mux
+# as its one load, gets a tree.
+set ::env(CTS_BASE_ARGS) $::env(CTS_ARGS)
+set ::env(CTS_ARGS) -keep_tree

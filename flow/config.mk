@@ -76,12 +76,16 @@ export SPARE_REACH                   = 240
 export TNS_END_PERCENT               = 100
 
 # CLOCK TREE
-# The cells' fanout limit of 8 binds the tree as well. CTS_ARGS replaces the
-# flow's own options, so the cluster size is given there again, with the
-# tool's own skew bound. Timing is repaired after the tree in POST_CTS_TCL,
-# once the port budgets follow it.
+# The functional clocks' trees are the project's own (clock_tree.tcl, run
+# first in POST_CTS_TCL), with upper levels that branch up to eight ways.
+# The flow's tree step keeps what stands (clock_roots.tcl sets CTS_ARGS to
+# that), and the flow's tree builder makes only the test clock's tree, with
+# the options below, once the others stand. The cells' fanout limit of 8
+# binds every tree. Timing is repaired after the trees in POST_CTS_TCL, once
+# the port budgets follow them.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)clock_roots.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
+export CLOCK_TREE_TCL         = $(FLOW_SCRIPTS)clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE       = 8
 export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TOOL_CTS_ARGS)

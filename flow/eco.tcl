@@ -100,7 +100,8 @@ if {$repair_setup} {
   repair_timing -setup -setup_margin 0 -verbose {*}[env_var_or_empty TOOL_ECO_REPAIR_ARGS]
 }
 if {$repair_hold} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose {*}[env_var_or_empty TOOL_ECO_REPAIR_ARGS]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose {*}[env_var_or_empty TOOL_ECO_REPAIR_ARGS] \
+    {*}[env_var_or_empty TOOL_ECO_HOLD_ARGS]
 }
 
 # LEGAL PLACEMENT

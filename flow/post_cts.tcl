@@ -1,3 +1,5 @@
+source $::env(CLOCK_TREE_TCL)
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC counts port delays from the mean arrival of the tree, so it is read
 # again once the tree exists, and timing is repaired against it.

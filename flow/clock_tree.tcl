@@ -1,0 +1,437 @@
+# The flow sources this file inside a procedure, so the settings and
+# counts that the procedures below share are global.
+global block dbu tree_balance_step tree_buffers tree_cells tree_count tree_delay_cells tree_delays tree_depth_limit \
+  tree_fanout tree_inverters tree_late tree_mux_loads tree_prefix tree_removed tree_root_gates tree_wire_cap
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK TREES
+# The trees of the three functional clocks are built here, level by level
+# from the registers up, and the flow's tree builder makes only the test
+# clock's tree on its pad net. Each net of a clock network (the clock mux's
+# output, each clock gate's output and the clock inverters ahead of the
+# falling-edge registers) gets a tree of its own. Loads are grouped by place into groups of at most
+# eight, the fanout limit of the cells, and each group gets a buffer at its
+# centre. A gate counts as deep as the tree below it, so it joins the level
+# of its parent's tree at which its registers come out level with the rest.
+set tree_fanout 8
+set tree_prefix ctree
+
+# Buffers and inverters in order of drive, each with the largest load in pF
+# that it takes at the tree's slew
+set tree_buffers {sg13g2_buf_2 0.025 sg13g2_buf_4 0.05 sg13g2_buf_8 0.11 sg13g2_buf_16 0.6}
+set tree_inverters {sg13g2_inv_2 0.025 sg13g2_inv_4 0.05 sg13g2_inv_8 0.11 sg13g2_inv_16 0.6}
+
+# The mux drives the top level itself when it has this many loads or fewer
+set tree_mux_loads 4
+
+# Trunks
+set tree_trunk_length 200
+set tree_trunk_layers Metal4-Metal5
+
+# Clock wire capacitance of the platform's setRC.tcl, in pF per micron
+set tree_wire_cap 0.000145
+
+proc tree_output {inst} {
+  foreach name {X Y GCLK p2c} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tree_kind {inst} {
+  switch -glob [[$inst getMaster] getName] {
+    sg13g2_IOPad* { return pad }
+    sg13g2_mux2_* { return mux }
+    sg13g2_slgcp_* { return gate }
+    sg13g2_inv_* { return inverter }
+    sg13g2_buf_* { return buffer }
+    default { return sink }
+  }
+}
+
+proc tree_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# A load is {iterm x y height}: the input pin, its place in DBU and the cells
+# between that pin and the registers.
+proc tree_load {iterm height} {
+  lassign [tree_centre [list $iterm]] x y
+  return [list $iterm $x $y $height]
+}
+
+# Loads are cut in two along the wider side of their spread, in proportion to
+# the groups that each half needs, until no group is over the fanout.
+proc tree_groups {loads} {
+  set count [llength $loads]
+  if {$count <= $::tree_fanout} {
+    return [list $loads]
+  }
+  set groups [expr {($count + $::tree_fanout - 1) / $::tree_fanout}]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  return [concat [tree_groups [lrange $sorted 0 [expr {$first - 1}]]] [tree_groups [lrange $sorted $first end]]]
+}
+
+# The smallest cell that drives the group's pins and a wire of half the star
+# to its pins plus half their span.
+proc tree_cell {cells loads x y} {
+  set pins 0.0
+  set star 0
+  set xs [list $x]
+  set ys [list $y]
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    set pins [expr {$pins + [get_property [lindex [get_lib_pins [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0] capacitance]}]
+    set star [expr {$star + abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}]
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set load [expr {$pins + $::tree_wire_cap * ($star + $span) / 2.0 / $::dbu}]
+  foreach {cell limit} $cells {
+    if {$load <= $limit} {
+      return $cell
+    }
+  }
+  return $cell
+}
+
+proc tree_place {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# One new cell of the tree, driven from the clock net, with the group's pins
+# moved onto its own net
+proc tree_insert {net master_name loads x y} {
+  set name "${::tree_prefix}_[incr ::tree_count]"
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $::block "${name}_clk"]
+  $output setSigType CLOCK
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [tree_output $inst] connect $output
+  tree_place $inst $x $y
+  return $inst
+}
+
+proc tree_build {net cells loads} {
+  set top 0
+  foreach load $loads {
+    set top [expr {max($top, [lindex $load 3])}]
+  }
+
+  # LEVELS
+  # The lowest loads are grouped and their new cells join the next level,
+  # until the loads left stand level and fit on one cell. A group of one
+  # is a delay that levels a branch with the gates' deeper ones.
+  while {1} {
+    set low [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 3}]]
+    if {$low == $top && [llength $loads] <= $::tree_fanout} {
+      break
+    }
+    set level {}
+    set rest {}
+    foreach load $loads {
+      if {[lindex $load 3] == $low} {
+        lappend level $load
+      } else {
+        lappend rest $load
+      }
+    }
+    foreach group [tree_groups $level] {
+      lassign [tree_centre [lmap load $group {lindex $load 0}]] x y
+      set inst [tree_insert $net [tree_cell $cells $group $x $y] $group $x $y]
+      lappend rest [list [$inst findITerm A] $x $y [expr {$low + 1}]]
+      incr ::tree_cells
+    }
+    set loads $rest
+    set cells $::tree_buffers
+    set top [expr {max($top, $low + 1)}]
+  }
+  return [list $loads $top]
+}
+
+# NETWORK
+# Each net is built after the nets below it, so that the depth of every gate
+# is known when its parent's tree is made. The returned depth counts the
+# cells from the net's driver down to the registers.
+proc tree_net {net} {
+  set single [expr {[llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]] == 1}]
+  set loads {}
+  set inverted {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [tree_kind $inst]
+    set pin [[$iterm getMTerm] getName]
+    if {$kind eq "gate" && $pin eq "CLK"} {
+      set below [tree_net [[tree_output $inst] getNet]]
+      lappend loads [tree_load $iterm [expr {$below + 1}]]
+    } elseif {$kind eq "inverter"} {
+      # Clock inverters of the netlist, and their copies by the flow, go.
+      # Their registers are grouped under inverters of the tree's own.
+      set output [[tree_output $inst] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          if {[tree_kind [$load getInst]] ne "sink"} {
+            utl::error FLW 950 "Clock inverter [$inst getName] drives [[$load getInst] getName], which is not a register."
+          }
+          $load disconnect
+          lappend inverted $load
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr ::tree_removed
+    } elseif {$kind eq "sink" || $kind eq "gate"} {
+      lappend loads [tree_load $iterm 0]
+    } else {
+      utl::error FLW 951 "Clock net [$net getName] drives [$inst getName], which the tree does not take."
+    }
+  }
+
+  # A gate below the roots stands at the centre of its registers, so that
+  # the long way to them is taken by the parent's tree, which is shared.
+  set driver [[$net getFirstOutput] getInst]
+  if {[tree_kind $driver] eq "gate" && [lsearch -exact $::tree_root_gates [$driver getName]] < 0} {
+    set x 0
+    set y 0
+    foreach load [concat $loads [lmap iterm $inverted {tree_load $iterm 0}]] {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set count [expr {[llength $loads] + [llength $inverted]}]
+    tree_place $driver [expr {$x / $count}] [expr {$y / $count}]
+  }
+
+  # Inverted registers get a leaf of their own kind, which the levels above
+  # take as a load one cell deep.
+  foreach group [tree_groups [lmap iterm $inverted {tree_load $iterm 0}]] {
+    if {[llength $group] == 0} {
+      continue
+    }
+    lassign [tree_centre [lmap load $group {lindex $load 0}]] x y
+    set inst [tree_insert $net [tree_cell $::tree_inverters $group $x $y] $group $x $y]
+    lappend loads [list [$inst findITerm A] $x $y 1]
+    incr ::tree_cells
+  }
+
+  lassign [tree_build $net $::tree_buffers $loads] loads top
+
+  # ROOT
+  # A gate or the mux drives one root cell beside it, which drives the top
+  # level. A net with a single load is left as it is.
+  if {$single && [llength $inverted] == 0} {
+    return $top
+  }
+  if {[tree_kind $driver] eq "mux" && [llength $loads] <= $::tree_mux_loads} {
+    return $top
+  }
+
+  lassign [tree_centre [list [$net getFirstOutput]]] x y
+  tree_insert $net [tree_cell $::tree_buffers $loads $x $y] $loads $x $y
+  incr ::tree_cells
+  return [expr {$top + 1}]
+}
+
+# BALANCE
+# The levels even out the count of cells, not their delay: gates and long
+# wires take longer than the short delays of a padded branch. Each branch
+# whose latest leaf comes in earlier than the tree's latest by more than a
+# step gets short delay buffers ahead of it, the highest such branch first,
+# timed again after each pass.
+proc tree_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tree_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return 0.0
+  }
+  return $arrival
+}
+
+# Tree cells and gates that a cell drives
+proc tree_below {inst} {
+  set below {}
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ([string match "${::tree_prefix}_*" [[$iterm getInst] getName]] || [tree_kind [$iterm getInst]] eq "gate")} {
+      lappend below [$iterm getInst]
+    }
+  }
+  return $below
+}
+
+proc tree_latest {inst} {
+  set name [$inst getName]
+  if {[info exists ::tree_late($name)]} {
+    return $::tree_late($name)
+  }
+  set below [tree_below $inst]
+  if {[llength $below] == 0} {
+    set latest [tree_arrival [tree_input $inst]]
+  } else {
+    set latest [tcl::mathfunc::max {*}[lmap cell $below {tree_latest $cell}]]
+  }
+  set ::tree_late($name) $latest
+  return $latest
+}
+
+# Cells from the clock port to a cell's input, the pad included, and from
+# a cell to the registers, itself included
+proc tree_above {inst} {
+  if {[tree_kind $inst] eq "mux"} {
+    return 1
+  }
+  set driver [[[tree_input $inst] getNet] getFirstOutput]
+  return [expr {[tree_above [$driver getInst]] + 1}]
+}
+
+proc tree_deepest {inst} {
+  set below [tree_below $inst]
+  if {[llength $below] == 0} {
+    return 1
+  }
+  return [expr {1 + [tcl::mathfunc::max {*}[lmap cell $below {tree_deepest $cell}]]}]
+}
+
+proc tree_even {inst target} {
+  foreach cell [tree_below $inst] {
+    set gap [expr {$target - [tree_latest $cell]}]
+    set room [expr {$::tree_depth_limit - [tree_above $cell] - [tree_deepest $cell]}]
+    if {$gap >= $::tree_balance_step && $room > 0} {
+      foreach {master delay} $::tree_delay_cells {
+        if {$gap >= $delay} {
+          break
+        }
+      }
+      set iterm [tree_input $cell]
+      lassign [tree_centre [list $iterm]] x y
+      tree_insert [$iterm getNet] $master [list [list $iterm $x $y 0]] $x $y
+      incr ::tree_delays
+    } else {
+      tree_even $cell $target
+    }
+  }
+}
+
+# Delay cells by the least gap that each may fill, at the slow corner
+set tree_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.34 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.1}
+set tree_balance_step 0.1
+set tree_balance_passes 2
+set tree_depth_limit 13
+
+# TREES
+# Each functional clock is built from its mux down, then balanced with its
+# own edge alone: the test clock, which the muxes pass in test mode, would
+# stand in for it at every pin.
+set tree_count 0
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+foreach tree_clock {clk_core clk_io spi_sclk} {
+  set tree_cells 0
+  set tree_removed 0
+  set tree_delays 0
+  set tree_mux ""
+  foreach port_load [[[$block findBTerm $tree_clock] getNet] getITerms] {
+    if {[tree_kind [$port_load getInst]] ne "pad"} {
+      continue
+    }
+    foreach iterm [[[tree_output [$port_load getInst]] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [tree_kind [$iterm getInst]] eq "mux"} {
+        set tree_mux [$iterm getInst]
+      }
+    }
+  }
+  if {$tree_mux eq ""} {
+    utl::error FLW 952 "No clock mux behind the $tree_clock pad."
+  }
+  set tree_root_gates {}
+  foreach iterm [[[tree_output $tree_mux] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [tree_kind [$iterm getInst]] eq "gate"} {
+      lappend tree_root_gates [[$iterm getInst] getName]
+    }
+  }
+  set tree_depth [tree_net [[tree_output $tree_mux] getNet]]
+
+  estimate_parasitics -placement
+  array unset tree_late
+  set target [tree_latest $tree_mux]
+  for {set pass 1} {$pass <= $tree_balance_passes} {incr pass} {
+    tree_even $tree_mux $target
+    estimate_parasitics -placement
+    array unset tree_late
+    puts "Clock tree of $tree_clock, balance pass $pass: leaves aimed at [format %.3f $target] ns, latest now [format %.3f [tree_latest $tree_mux]] ns, $tree_delays delay cells in all"
+  }
+  puts "Clock tree of $tree_clock: $tree_cells cells and $tree_delays delay cells, $tree_removed clock inverters replaced, $tree_depth cells deep below the mux"
+}
+unset_case_analysis [get_ports test_mode]
+
+# TRUNKS
+# Nets of the tree that span more than a trunk length are routed on the
+# upper signal layers, whose resistance is a quarter of Metal2's.
+set trunks 0
+foreach net [$block getNets] {
+  if {![string match "${tree_prefix}_*" [$net getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [tree_centre [list $iterm]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $tree_trunk_length * $dbu} {
+    set_net_routing -layers $tree_trunk_layers [$net getName]
+    incr trunks
+  }
+}
+
+# TEST CLOCK
+# The test clock reaches every domain through the three muxes. Its tree on
+# the pad net is built last, by the flow's tree builder, which then brings
+# the three domains' registers level in scan shift and capture.
+foreach iterm [[[$block findBTerm test_clk] getNet] getITerms] {
+  if {[tree_kind [$iterm getInst]] eq "pad"} {
+    set test_net [[tree_output [$iterm getInst]] getNet]
+  }
+}
+clock_tree_synthesis {*}$::env(CTS_BASE_ARGS) -clk_nets [list [$test_net getName]]
+
+global_connect
+detailed_placement
+puts "Clock trees: $trunks trunks on $tree_trunk_layers"
