@@ -104,7 +104,7 @@ proc cell_kind {master} {
     sg13g2_IOPad* { return pad }
     sg13g2_mux2_* { return mux }
     sg13g2_slgcp_* - sg13g2_lgcp_* { return gate }
-    sg13g2_inv_* - sg13g2_buf_* - sg13g2_clkbuf_* - sg13g2_clkinv_* { return buffer }
+    sg13g2_inv_* - sg13g2_buf_* - sg13g2_dlygate* - sg13g2_clkbuf_* - sg13g2_clkinv_* { return buffer }
     default { return other }
   }
 }
@@ -227,6 +227,68 @@ foreach clock [all_clocks] {
     }
     puts $report "  depth $depth, e.g. $pin_name: [join $parts {, }]"
     puts $report "    [join [lmap stage $cells {format %s/%d [lindex $stage 1] [lindex $stage 2]}] { > }]"
+  }
+}
+
+# TREE CELLS BY LOAD
+# Buffers, inverters and delay cells of each clock's network, walked down
+# from its port through pads, muxes, gates and tree cells, counted by the
+# loads that each drives.
+proc tree_output {inst} {
+  foreach name {X Y GCLK p2c} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+puts $report "\nTREE CELLS BY LOAD"
+puts $report [format "  %-10s %6s %6s %6s %6s %6s %6s" clock cells 1 2 3-7 8 gates]
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  array unset loads
+  array set loads {1 0 2 0 3-7 0 8 0 more 0}
+  set gates 0
+  set seen {}
+  set queue [list [$bterm getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [cell_kind [[$inst getMaster] getName]]
+      set pin [[$iterm getMTerm] getName]
+      if {$kind eq "other" || ($kind eq "mux" && $pin eq "S") || ($kind eq "gate" && $pin ne "CLK") || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set output [tree_output $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {$kind eq "buffer"} {
+        set count [llength [lsearch -all -inline [lmap load [[$output getNet] getITerms] {$load isInputSignal}] 1]]
+        set bin [expr {$count <= 2 ? $count : ($count <= 7 ? "3-7" : ($count == 8 ? 8 : "more"))}]
+        incr loads($bin)
+      } elseif {$kind eq "gate"} {
+        incr gates
+      }
+      lappend queue [$output getNet]
+    }
+  }
+  set cells [expr {$loads(1) + $loads(2) + $loads(3-7) + $loads(8) + $loads(more)}]
+  puts $report [format "  %-10s %6d %6d %6d %6d %6d %6d" [get_name $clock] $cells $loads(1) $loads(2) $loads(3-7) $loads(8) $gates]
+  if {$loads(more) > 0} {
+    puts $report "  [get_name $clock]: $loads(more) cells drive more than 8 loads"
   }
 }
 close $report
