@@ -6,16 +6,16 @@ emerald,bench_latency_workload_ns,8400
 emerald,bench_learning_mspikes_per_s,3.735
 emerald,bench_workload_end_ns,923326
 emerald,bench_workload_start_ns,374926
-emerald,cell_area_um2,1.35885e+06
+emerald,cell_area_um2,1.35358e+06
 emerald,core_area_um2,4.90897e+06
 emerald,die_area_um2,8.65536e+06
-emerald,excepted_endpoints,812
+emerald,excepted_endpoints,800
 emerald,exceptions,22
-emerald,hold_slack_ns,0.081416
+emerald,hold_slack_ns,0.050026
 emerald,max_delays_ns,8
 emerald,period_ns,8.51
-emerald,power_mw,130.678
-emerald,setup_slack_ns,0.436467
+emerald,power_mw,130.161
+emerald,setup_slack_ns,0.533215
 emerald,synth_cells,64445
-emerald,timed_endpoints,118984
-emerald,wire_length_um,5.43631e+06
+emerald,timed_endpoints,118986
+emerald,wire_length_um,5.53944e+06
