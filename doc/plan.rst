@@ -279,6 +279,38 @@ low sees no falling edge of it, and a flop behind a closed gate would
 otherwise keep its start value. The gates close again when the reset is
 released, and idle power does not change.
 
+Clock trees
+-----------
+
+The trees of the three functional clocks follow the gates above, and the
+flow builds them with its own script (``flow/clock_tree.tcl``). Every net of
+a clock network gets a tree of its own: the mux output, each gate output and
+the clock inverter ahead of each bank's falling-edge registers. The cells'
+fanout limit of 8 binds every level:
+
+- leaves drive at most eight registers, grouped by place; ``clk_core`` has
+  10,846 sinks, so at least 1,356 leaves, and the 704 falling-edge registers
+  get 88 leaf inverters of their own in place of the netlist's one inverter
+  a bank;
+- each level above groups the level below by eight, so 64 registers need
+  two levels and 512 need three;
+- a bank gate drives 429 rising-edge sinks and 88 falling-edge ones, 65
+  leaves, which is one over what a root and one level can take, so its
+  subtree is a root cell and three levels;
+- a gate joins its parent's tree at the level at which its registers come
+  out level with the parent's own, and each gate below the roots stands at
+  the centre of its registers;
+- each gate drives one root cell beside it; the mux drives its few top loads
+  itself, and the root gates stay beside it;
+- the net from a clock pad to its mux has one load and no tree.
+
+A register behind the walk gate and a bank gate is then 10 cells from the
+``clk_core`` port: pad, mux, walk gate, its root cell, one level, bank gate,
+its root cell, two levels and the leaf inverter. Delay cells level the
+branches that come out early, within 13 cells of the port. The test clock's
+tree on its pad net is left to the flow's tree builder, which levels the
+three domains in shift and capture once their trees stand.
+
 Resets
 ------
 

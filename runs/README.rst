@@ -139,3 +139,13 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.88%
      - 52.1%, 1.359 mm2 cells
      - ``010_release.rst``
+   * - run 17, designed clock trees and whole sign-off
+     - 52f5726
+     - sign-off, PASS
+     - +0.533 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 1
+     - 0; LVS clean; IR drop 0.90%
+     - 52.0%, 1.354 mm2 cells
+     - ``011_clock_trees.rst``
