@@ -57,20 +57,20 @@ empty model of the bond pad, which has no function.
 Results
 -------
 
-The figures come from run14 (RTL ba49b46) after its hold ECO in all four
-modes. ``make checks`` passed on it, with every check judged. Run15, the
-layout that ``build/flow/final`` now holds, differs from run14 only in the
-supply pins on the bond pads (its netlist is the same file, byte for byte),
-and ``make checks`` on run15 passed with the same eight figures.
+The figures come from run 17 (RTL ba49b46, layout of commit 52f5726, the
+designed clock trees). ``make checks`` passed on it, with every check
+judged. The column for run14, the layout of release 1.0 before its supply
+pins were added, is kept for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 12 16 28
+   :widths: 12 26 10 14 20 18
 
    * - check
      - what it measures
      - limit
      - make target
+     - run 17
      - run14
    * - gate share
      - share of flip-flops whose clock pin traces back through buffers and
@@ -78,31 +78,36 @@ and ``make checks`` on run15 passed with the same eight figures.
      - at least 90%
      - ``check-gate-share``
      - 96.74% (10,875 of 11,241 flops behind 91 gates)
+     - the same
    * - spare distance
      - Manhattan distance from every flop to the nearest complete spare-cell
        group
      - 250 um
      - ``check-spare-distance``
-     - 240.9 um worst, 77 complete groups
+     - 241.4 um worst, 77 complete groups
+     - 240.9 um worst, by the earlier reading
    * - decap and utilization
      - free row sites holding decap or fill, and cell plus macro area over
        the core
      - every free site filled, decap wherever one fits, 52% within 0.5
        points
      - ``check-decap-util``
-     - 96.32% of 1,244,554 free sites hold decap, none empty; utilization
-       52.14%
+     - 96.34% of 1,247,461 free sites hold decap, none empty; utilization
+       52.04%
+     - 96.32% of 1,244,554 free sites, none empty; utilization 52.14%
    * - clock slew
      - slew at every clock-tree pin, at each corner and mode, where the SDC
        limits clock paths
      - the SDC's ``set_max_transition -clock_path``
      - ``check-clock-slew``
      - N/A, the constraints set no clock-path limit
+     - N/A
    * - scan shift
      - chains traced in the netlist, and a shift simulation through all four
      - balanced within one flop, no mismatch
      - ``check-scan-shift``
      - 2,810, 2,810, 2,810 and 2,811 flops, no mismatch
+     - the same
    * - unknown after reset
      - control outputs in a four-state simulation after both resets at
        their minimum length
@@ -110,16 +115,19 @@ and ``make checks`` on run15 passed with the same eight figures.
      - ``check-x-after-reset``
      - none unknown in 14,255 samples over 5,000 core cycles, RTL and
        netlist
+     - the same
    * - BIST on the netlist
      - a BIST run started over SPI, with ``BIST_RESULT`` read back
      - every macro passes
      - ``check-bist-netlist``
+     - all eight pass, 46.5 us after the start
      - all eight pass, ``BIST_RESULT`` = 0x0000
    * - idle power
      - standard-cell power of the testbench's idle window against its
        workload window, typical corner
      - at most 15%
      - ``check-idle-power``
+     - 5.96% (2.783 of 46.686 mW)
      - 6.04% (2.850 of 47.205 mW)
 
 Run13 (RTL 0581268) was the final layout before it, and two checks failed
