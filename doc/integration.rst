@@ -37,7 +37,7 @@ Die
    * - core (placement rows)
      - (362.88, 362.88) to (2,579.04, 2,577.96) um, 2,216.16 x 2,215.08 um
    * - core utilization
-     - 52.14% (``make check-decap-util``)
+     - 52.04% (``make check-decap-util``)
 
 The coordinates below are in um from the die's south-west corner, as in the
 GDS and the abstract.
@@ -458,19 +458,77 @@ falling at the ``clk_core`` pin at the slow corner).
      - 20 MHz (50 ns) in scan shift and capture
      - rising, and falling at the bank input registers
 
-The input pad passes a falling edge much more slowly than a rising one. At
-the slow corner ``u_pad_n_clk_core`` adds about 0.7 ns to a falling edge and
-0.12 ns to a rising edge (0.29 and 0.05 ns at the fast corner), and its
-Liberty tables add about another 0.5 ns to the falling edge for each
-nanosecond of input transition, while the rising edge hardly moves. Inside
-the chip the high phase of ``clk_core`` is therefore longer than at the pin.
+The clock trees of ``clk_core``, ``clk_io`` and ``spi_sclk`` are built by
+the flow's own script (``flow/clock_tree.tcl``) and ``test_clk`` by the
+layout tool's tree builder. Each pad drives its root clock mux directly, and
+the clock gates sit below the mux. The latency below runs from the clock's
+edge at its pin to the register clock pins, and the skew is the spread among
+the registers that one edge clocks. ``make path-reports`` read them in
+``func`` on the final layout of run 17 with the flow's own extraction.
+
+.. list-table:: Clock latency and skew, run 17, ``make path-reports``
+   :header-rows: 1
+
+   * - clock
+     - edge
+     - registers
+     - cells from the pad
+     - slow latency (ns)
+     - slow skew (ns)
+     - fast latency (ns)
+     - fast skew (ns)
+   * - ``clk_core``
+     - rising
+     - 10,134
+     - 10 to 12
+     - 2.554 to 2.964
+     - 0.410
+     - 1.017 to 1.230
+     - 0.212
+   * - ``clk_core``
+     - falling
+     - 704
+     - 10 to 12
+     - 3.193 to 3.492
+     - 0.300
+     - 1.318 to 1.423
+     - 0.105
+   * - ``clk_io``
+     - rising
+     - 343
+     - 6 to 7
+     - 1.651 to 1.793
+     - 0.141
+     - 0.665 to 0.736
+     - 0.071
+   * - ``spi_sclk``
+     - rising
+     - 69
+     - 4
+     - 1.357 to 1.376
+     - 0.019
+     - 0.528 to 0.536
+     - 0.008
+
+The one falling-edge register of ``clk_io`` and of ``spi_sclk`` is a scan
+lockup latch, which is left out of the table. The ``clk_core`` tree holds 1,800
+cells, 75 of them clock gates.
+
+The input pad passes a falling edge much more slowly than a rising one. On
+run 17 at the slow corner ``u_pad_n_clk_core`` adds 0.85 ns to a falling edge
+and 0.18 ns to a rising edge (0.34 and 0.07 ns at the fast corner), while it
+drives the 0.52 mm wire to the root clock mux. Its Liberty tables add about
+another 0.4 ns to the falling edge for each nanosecond of input transition,
+while the rising edge hardly moves. Inside the chip the high phase of
+``clk_core`` is therefore longer than at the pin.
 
 This matters only at the half-cycle paths between the two edges of
-``clk_core``: the 704 falling-edge bank input registers and the enables of
-the bank clock gates, which a falling-edge register drives and the gate
-checks at its rising clock edge. ``make duty-reports`` times them at the slow
-corner with the high time set at the pad. Run 16 (release 1.0 layout, the
-flow's own extraction) gave, in ``func`` and ``bist`` alike:
+``clk_core``: the 704 falling-edge bank input registers, the release of the
+core reset into them, and the enables of the bank clock gates, which a
+falling-edge register drives and the gate checks at its rising clock edge.
+``make duty-reports`` times them at the slow corner with the high time set at
+the pad. Run 17 (the flow's own extraction) gave, in ``func`` and ``bist``
+alike:
 
 .. list-table::
    :header-rows: 1
@@ -481,24 +539,25 @@ flow's own extraction) gave, in ``func`` and ``bist`` alike:
      - worst full-cycle setup (ns)
      - result
    * - 45%
-     - +0.127
-     - ``u_core.u_mbist.bist_memory_enable`` to
-       ``u_core.u_bank_col2.macro_write_data[12]`` (rise to fall)
-     - +0.871
+     - +0.052
+     - ``u_core.u_clock_reset.u_sync_rst_core.stage[1]`` to
+       ``u_core.u_bank_col1.macro_write_enable`` reset (rise to fall,
+       recovery)
+     - +0.905
      - pass
    * - 55%
-     - -0.034
-     - ``u_core.u_bank_col0.macro_memory_enable`` to
-       ``u_core.u_bank_col0.u_gate.u_cell/GATE`` (fall to rise)
-     - +0.871
-     - fail
+     - +0.066
+     - ``u_core.u_bank_row1.macro_bist_memory_enable`` to
+       ``u_core.u_bank_row1.u_gate.u_cell/GATE`` (fall to rise)
+     - +0.905
+     - pass
 
-Half-cycle hold slacks stay above +3.6 ns and pulse widths above +2.7 ns at
+Half-cycle hold slacks stay above +3.4 ns and pulse widths above +2.6 ns at
 both ends. ``make duty-range`` times the high time in steps of 0.5% of the
-period. On run 16 it passes from 44.0% (+0.042 ns) to 54.5% (+0.009 ns). At
-43.5% the rise-to-fall path above fails by 0.001 ns, and at 55.0% the gate
-enable above fails by 0.034 ns. The other clocks use one edge in functional mode, and in scan the
-50 ns ``test_clk`` leaves +10.9 ns.
+period. On run 17 it passes from 44.5% (+0.010 ns) to 55.5% (+0.024 ns) in
+both modes. At 44.0% the reset release above fails by 0.033 ns, and at 56.0%
+the gate enable above fails by 0.019 ns. The other clocks use one edge in
+functional mode, and in scan the 50 ns ``test_clk`` leaves +10.9 ns.
 
 Resets
 ------
