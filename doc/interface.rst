@@ -89,9 +89,9 @@ All signal pins are pads of the chip top ``emerald_chip``.
 Clock duty cycle
 ----------------
 
-The board must give ``clk_core`` a high time of 45% to 54% of the period at
-its pad, because both of its edges clock registers. Timing of run 16 (release
-1.0 layout) passes from 44.0% to 54.5% and fails at 55%
+The board must give ``clk_core`` a high time of 45% to 55% of the period at
+its pad, because both of its edges clock registers. Timing of run 17 passes
+at both ends, and its timed range is 44.5% to 55.5%
 (``doc/integration.rst``). The other clocks use their rising edge alone in
 functional use.
 
