@@ -674,7 +674,7 @@ rising edge only. Three lockup latches (``sg13g2_dllrq_1``) stand in chain 0,
 where it passes from the bank registers to the ``clk_io`` tree, from there to
 the ``spi_sclk`` tree and from there to the ``clk_core`` tree.
 
-.. list-table:: Scan chains, run 16, ``make check-scan-shift``
+.. list-table:: Scan chains, run 17, ``make check-scan-shift``
    :header-rows: 1
 
    * - chain
@@ -722,7 +722,7 @@ Memory BIST runs over SPI in functional mode at the core clock:
    fail bit per macro, row banks 0 to 3 in bits 0 to 3 and column banks 0 to 3
    in bits 4 to 7. ``IRQ_STATUS.BIST_DONE`` is set as well.
 
-The netlist simulation of run 16 (``make check-bist-netlist``) saw
+The netlist simulation of run 17 (``make check-bist-netlist``) saw
 ``BIST_DONE`` at the poll 46.5 us after the start frame, with polls every
 5 us, all eight macros passing and ``BIST_RESULT`` at 0. A BIST run clears
 ``WEIGHTS_VALID`` and leaves the mode at stop.
@@ -829,9 +829,11 @@ Every input of a group, the flop's clock and reset included, is tied to an
 ``sg13g2_tielo`` of the same group, at most eight inputs to a tie cell (three
 tie cells a group). The gates and tie cells are ``dont_touch``. A cell is
 named ``spare_G_N_CELL`` and a tie cell ``spare_G_tieN``, with ``G`` the
-group. ``make check-spare-distance`` on run 16 found 77 complete groups and
-the farthest of the 11,241 flops 240.9 um (Manhattan) from the centre of its
-nearest group, against the 250 um of the specification. A group is
+group. ``make check-spare-distance`` on run 17 found 77 complete groups and
+the farthest of the 11,241 flops 241.4 um (Manhattan) from the centre of its
+nearest group (group 19), against the 250 um of the specification. The
+floorplan check of the routed layout measures the same way and gives the
+same figure. A group is
 counted only while half the perimeter of its cells' bounding box is at most
 50 um (``doc/checks.rst``). The report ``spares/spares.rpt``
 gives every group with its position, cells and farthest flop:
@@ -840,10 +842,11 @@ gives every group with its position, cells and farthest flop:
 
    groups   77
    flops    11241
-   worst    240.9 um (Manhattan) from u_core.u_bank_row2.slot_data[72]$_DFFE_PP_ to group 12, limit 250 um
+   worst    241.4 um (Manhattan) from u_core.u_neuron_state.g_stamp[15].post_entries[61]$_DFF_PP0_ to group 19, limit 250 um
+   spread   27.0 um at most (group 23), limit 50 um
 
    group       x_um      y_um  spread  ties   flops  worst_um  cells
-   2          484.0    1203.1    16.4     3      42     177.6  a21oi_1:1 buf_4:1 dfrbpq_1:1 inv_2:2 mux2_1:1 nand2_1:2 nor2_1:2
+   2          488.4    1203.9    20.3     3      44     176.7  a21oi_1:1 buf_4:1 dfrbpq_1:1 inv_2:2 mux2_1:1 nand2_1:2 nor2_1:2
 
 A metal-only fix works on the final database. The inputs that the fix needs
 are taken off their tie net and joined to the nets of the fix, and only the
