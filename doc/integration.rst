@@ -944,8 +944,9 @@ Not checked
   have no model.
 - The hand-off parasitics are the flow's own extraction, not the sign-off's,
   and were not compared with it.
-- The duty-cycle range above is timed on the flow's own extraction, not on
-  the sign-off's, which left +0.044 ns more on the gate enable path. The
+- The duty-cycle figures above are timed on the flow's own extraction.
+  Timed again on the sign-off's slow parasitics of run 17, 45% leaves
+  +0.099 ns and 55% +0.047 ns, and the range is 44.0% to 55.5%. The
   edge-rate margin is still read from the pad's tables.
 - The kit's extra DRC rules and its stricter antenna deck were not run.
 - No metal-only fix has been tried on the spare cells.
