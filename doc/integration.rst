@@ -6,12 +6,14 @@ SG13G2: a square of 2,942 um with 74 pads, a core supply of 1.2 V and an I/O
 supply of 3.3 V. These notes are written for the team that puts the die
 into a package and onto a board.
 
-Every figure comes from run 16 unless it names another run. Run 16 is the
-clean rebuild of commit e05d5af (RTL ba49b46) from an empty build folder,
-whose whole sign-off ended in SIGNOFF PASS with 30 checks passed and whose
-project checks (``make checks``) all passed. The abstract LEF of the hand-off
-was written again from the same database after commit 1055e82, which
-obstructs the seal ring on Metal5 (see Hand-off views).
+Every figure comes from run 17 unless it names another run. Run 17 is the
+layout of commit 52f5726 (RTL ba49b46, unchanged since release 1.0), in which
+the flow's own script builds the trees of the functional clocks and the
+flow's constraints hold the tester's port timing. Its whole sign-off ended in
+SIGNOFF PASS with 30 checks passed (frozen, rebuilt, levels and record not
+applicable), and its project checks (``make checks check-floorplan-routed``)
+all passed. Release 1.0 is the layout of run 16, and its figures stand in
+``runs/``.
 
 Die
 ---
@@ -557,7 +559,7 @@ both ends. ``make duty-range`` times the high time in steps of 0.5% of the
 period. On run 17 it passes from 44.5% (+0.010 ns) to 55.5% (+0.024 ns) in
 both modes. At 44.0% the reset release above fails by 0.033 ns, and at 56.0%
 the gate enable above fails by 0.019 ns. The other clocks use one edge in
-functional mode, and in scan the 50 ns ``test_clk`` leaves +10.9 ns.
+functional mode, and in scan the 50 ns ``test_clk`` leaves +11.0 ns.
 
 Resets
 ------
@@ -611,7 +613,7 @@ at the slow corner, hold at the fast corner) and what follows at the pad.
 A setup or hold time is what the board must give at the pin. A negative hold
 time means that the input may change before the clock edge.
 
-.. list-table:: Port timing, run 16, sign-off ``slack``
+.. list-table:: Port timing, run 17, sign-off ``slack``
    :header-rows: 1
 
    * - pins
@@ -621,44 +623,48 @@ time means that the input may change before the clock edge.
      - at the pad
    * - ``in_data[15:0]``, ``in_valid``
      - valid 2 to 10 ns after ``clk_io``
-     - +5.504 ns
-     - +2.034 ns
-     - setup 4.50 ns, hold -0.03 ns
+     - +6.087 ns
+     - +1.896 ns
+     - setup 3.91 ns, hold 0.10 ns
    * - ``out_ready``
      - valid 2 to 10 ns after ``clk_io``
-     - +4.082 ns
+     - +4.752 ns
      - not the worst start of any hold path
-     - setup 5.92 ns
+     - setup 5.25 ns
    * - ``out_data[15:0]``, ``out_valid``
      - 8 ns setup at the host, 0 ns hold
-     - +4.019 ns
-     - +2.294 ns
-     - clock to output 2.34 to 7.38 ns
+     - +4.304 ns
+     - +2.174 ns
+     - clock to output 2.22 to 7.10 ns
    * - ``in_ready``
      - 8 ns setup at the host, 0 ns hold
-     - +4.264 ns
-     - +2.346 ns
-     - clock to output 2.40 to 7.14 ns
+     - +4.407 ns
+     - +2.269 ns
+     - clock to output 2.32 to 6.99 ns
    * - ``spi_mosi``
      - valid 0 to 40 ns after the rising edge
-     - +52.619 ns
-     - +0.948 ns
-     - setup 7.38 ns, hold -0.95 ns
+     - +52.694 ns
+     - +1.079 ns
+     - setup 7.31 ns, hold -1.08 ns
    * - ``spi_cs_n``
      - valid 0 to 40 ns after the rising edge
-     - +52.990 ns (recovery)
+     - +54.949 ns (recovery)
      - +0.317 ns (removal)
-     - setup 7.01 ns, hold -0.32 ns
+     - setup 5.05 ns, hold -0.32 ns
    * - ``spi_miso``
      - 45 ns setup at the host, 0 ns hold
-     - +44.751 ns
-     - +2.231 ns
-     - clock to output 2.28 to 7.25 ns
+     - +44.303 ns
+     - +2.301 ns
+     - clock to output 2.35 to 7.70 ns
+
+The worst ``in_valid`` setup path of run 17 ends at the enable of an input
+FIFO entry's clock gate. The hold time of 0.10 ns at the ``in_data`` pads is
+well inside the board's 2 ns.
 
 ``irq``, the resets and, in functional mode, the scan pins have no board
 clock. Their delay through the pad is bounded to 8 ns instead: ``irq`` has
-+2.446 ns from its register, and the resets reach their first flops with
-+1.479 ns (``rst_core_n``) and +5.223 ns (``rst_io_n``) of recovery slack.
++2.445 ns from its register, and the resets reach their first flops with
++5.135 ns (``rst_core_n``) and +5.386 ns (``rst_io_n``) of recovery slack.
 ``scan_out`` follows the last flop of each chain and toggles in functional
 use, so the board must ignore it there. ``test_mode`` and ``scan_en`` must be
 held at 0 in functional use.
@@ -708,7 +714,7 @@ falling-edge flop, and a lockup latch adds one cycle. At 20 MHz a full load
 takes 2,811 cycles, or 140.6 us. The tester drives the scan and functional
 inputs 2 to 10 ns after each rising edge of ``test_clk`` and reads the
 outputs at least 10 ns before the next one. The sign-off closes scan shift
-with +10.91 ns of setup slack at the slow corner and +0.081 ns of hold slack
+with +11.02 ns of setup slack at the slow corner and +0.050 ns of hold slack
 at the fast corner, and scan capture with the same figures.
 
 Memory BIST runs over SPI in functional mode at the core clock:
