@@ -745,24 +745,24 @@ cycle (9.4 mW each) so that all eight are active. The idle figure is that of
 clocks running and no events. Both rest on simulated activity without
 glitches.
 
-.. list-table:: Core supply power, run 16, typical corner (estimates)
+.. list-table:: Core supply power, run 17, typical corner (estimates)
    :header-rows: 1
 
    * - part
      - full load
      - idle
    * - standard cells (sequential, combinational, clock)
-     - 48.0 mW (27.6, 9.7, 10.7)
-     - 2.850 mW, 6.04% of the same cells' 47.205 mW in the check's own
+     - 47.5 mW (27.6, 9.7, 10.2)
+     - 2.783 mW, 5.96% of the same cells' 46.686 mW in the check's own
        workload window
    * - SRAMs
      - 82.0 mW (all eight active)
      - 0.003 mW
    * - core side of the pads
-     - 0.65 mW
+     - 0.66 mW
      - not analysed
    * - total
-     - 130.7 mW, of which 0.15 mW leakage
+     - 130.2 mW, of which 0.16 mW leakage
      -
 
 The I/O supply is not analysed. With the 16 mA output pads driving 10 pF at
@@ -778,9 +778,9 @@ above, with every SRAM active, fed at its six bond pads on Metal5 from ideal
 supplies. The limit is 2% of each rail at 1.25 times the workload's power,
 which is 1.6% at the workload's own power, because the drop is linear in
 current. The pads' own current is left out, so the solver's total is
-130.0 mW. IOVDD and IOVSS feed no logic and are not analysed.
+129.0 mW. IOVDD and IOVSS feed no logic and are not analysed.
 
-.. list-table:: Static IR drop, run 16, sign-off ``ir``
+.. list-table:: Static IR drop, run 17, sign-off ``ir``
    :header-rows: 1
 
    * - rail
@@ -788,37 +788,40 @@ current. The pads' own current is left out, so the solver's total is
      - average drop
      - worst point
    * - VDD
-     - 0.88%, 10.6 mV
-     - 8.97 mV
-     - standard cell ``_079537_`` at (1,589.3, 1,855.6), in the spine
+     - 0.90%, 10.9 mV
+     - 8.94 mV
+     - standard cell ``load_slew14234`` at (1,619.0, 1,893.3), where the
+       spine meets the north channel
    * - VSS
      - 0.76%, 9.1 mV
      - 7.27 mV
-     - ``VSS!`` pin of the row bank 2 SRAM at (755.1, 458.6), in the
-       southern macro row
+     - standard cell ``_075348_`` at (1,434.5, 937.7), where the spine meets
+       the south channel
 
 .. image:: images/emerald_ir_drop.png
    :width: 500
 
 The map shows the worst pin drop in each 12.3 um bin over the die, VDD on the
 left and VSS on the right, on one scale from 3.7 mV (the first percentile)
-to 10.6 mV. Grey areas hold no supply pin: the SRAMs, their keep-outs and
-the space outside the pad ring. It was drawn by ``make handoff`` from the
-sign-off's voltage files of run 16. Every pin in the core sees at least
-4.9 mV on VDD and 2.5 mV on VSS, so about half of the VDD drop lies between
-the bond pads and the core. The core grid adds the rest, most where the
-spine meets the north channel on VDD and along the south channel on VSS. The hand-off report ``ir/ir.rpt`` lists ten worst points a rail; its
+to 10.9 mV. Grey areas hold no supply pin: the SRAMs, their keep-outs and
+the space outside the pad ring. It was drawn by the hand-off's IR report
+(``scripts/ir_report.py``) from the sign-off's voltage files of run 17, and
+``make handoff-image`` reduced it for this page. Every pin in the core sees
+at least 4.7 mV on VDD and 2.5 mV on VSS, so more than 40% of the VDD drop
+lies between the bond pads and the core. The core grid adds the rest, most
+where the spine meets the north channel on VDD and along the south channel
+on VSS. The hand-off report ``ir/ir.rpt`` lists ten worst points a rail. Its
 first lines are:
 
 .. code-block:: text
 
-   power over the workload window 130.7 mW (sign-off power_mw), limit 1.60% of each rail
-   VDD: worst 10.59 mV (0.88% of 1.20 V), average 8.97 mV, solver power 130.0 mW, 288661 pins
-        10.59  Metal1      1589.26   1855.56  _079537_/VDD
-        10.45  Metal1      1606.60   1749.69  load_slew14240/VDD
-   VSS: worst 9.12 mV (0.76% of 1.20 V), average 7.27 mV, solver power 130.0 mW, 288653 pins
-         9.12  Metal1       755.12    458.55  u_core.u_bank_row2.u_sram.u_macro/VSS!
-         9.07  Metal1      1036.78    574.85  clkbuf_leaf_89__000842_/VSS
+   power over the workload window 130.2 mW (sign-off power_mw), limit 1.60% of each rail
+   VDD: worst 10.85 mV (0.90% of 1.20 V), average 8.94 mV, solver power 129.0 mW, 288088 pins
+        10.85  Metal1      1619.02   1893.29  load_slew14234/VDD
+        10.85  Metal1      1599.12   1893.78  DECAP_404_2575/VDD
+   VSS: worst 9.12 mV (0.76% of 1.20 V), average 7.27 mV, solver power 129.0 mW, 288080 pins
+         9.12  Metal1      1436.82    937.75  ctree_1642/VSS
+         9.11  Metal1       755.12    458.55  u_core.u_bank_row2.u_sram.u_macro/VSS!
 
 Spare cells
 -----------
