@@ -916,15 +916,17 @@ the sign-off recorded. Its own checks are these:
   label inside it, every GDS label names a pin, and every GDS shape on a
   layer of the abstract lies under that layer's obstruction or pins. On
   run 16 as built the last item failed on Metal5, where the abstract left a
-  70 um frame open over the seal ring, and commit 1055e82 closed it.
+  70 um frame open over the seal ring, and commit 1055e82 closed it. On
+  run 17 every item passes.
 - Each timing model is timed at the board, with the sign-off's drivers,
   loads and ``func`` constraints, and its worst setup and hold slack at every
   board-timed pin must lie within 0.15 ns of the sign-off's. The models keep
   one arc an edge for each pin and no reconvergence credit, which put them
-  up to 0.093 ns from the sign-off on run 16 (0.071 ns typical, 0.067 ns
-  fast). Pins bounded only by a maximum delay (resets, ``irq``, scan pins)
-  are listed and not compared, since the model does not carry those
-  exceptions, and their slacks there differ by up to 2.8 ns.
+  up to 0.102 ns from the sign-off on run 17 (``in_data[0]`` hold at the
+  slow corner, 0.069 ns typical, 0.050 ns fast). Pins bounded only by a
+  maximum delay (resets, ``irq``, scan pins) are listed and not compared,
+  since the model does not carry those exceptions, and their slacks there
+  differ by up to 2.9 ns.
 - The IR report reads both rails, and fails if the sign-off's ``ir`` check
   did not pass, if a rail's worst pin differs from the solver's summary by
   more than 0.1 mV, or if a rail is over the limit.
@@ -934,11 +936,15 @@ the sign-off recorded. Its own checks are these:
 ``tests/cases`` (a pin on the wrong layer, 10 ns more on ``out_valid`` in
 the slow model, one pin of the voltage file 200 mV low) and an empty
 sign-off folder, and passes only when each is caught, as all four were on
-run 16. ``MANIFEST.tsv`` names every file of the folder with its size,
-SHA-256, run and commit and the step that made it. The layout, sign-off and
-checks take ``LAYOUT_COMMIT`` and the views ``VIEWS_COMMIT``, both the
-checkout's own commit unless given, and run 16 was collected with
-``HANDOFF_RUN="run 16" LAYOUT_COMMIT=e05d5af VIEWS_COMMIT=1055e82``.
+run 16. It was not run again on run 17.
+
+``MANIFEST.tsv`` names every file of the folder with its size, SHA-256, run
+and commit and the step that made it. The layout, sign-off and checks take
+``LAYOUT_COMMIT`` and the views ``VIEWS_COMMIT``, both the checkout's own
+commit unless given. Run 17 was collected with the defaults,
+so its manifest names the run ``flow run main`` and the commit
+``52f5726-dirty`` for all 33 files. Its GDS is the one whose digest the
+sign-off of run 17 recorded.
 
 Not checked
 -----------
@@ -953,9 +959,12 @@ Not checked
   have no model.
 - The hand-off parasitics are the flow's own extraction, not the sign-off's,
   and were not compared with it.
+- The edge delays of the ``clk_core`` pad were read once on run 17 with the
+  layout tool's delay calculation, outside any make target.
 - The duty-cycle figures above are timed on the flow's own extraction.
   Timed again on the sign-off's slow parasitics of run 17, 45% leaves
   +0.099 ns and 55% +0.047 ns, and the range is 44.0% to 55.5%. The
   edge-rate margin is still read from the pad's tables.
-- The kit's extra DRC rules and its stricter antenna deck were not run.
+- The kit's extra DRC rules were not run, and the stricter antenna reading
+  (``make antenna-strict``) was not repeated on run 17.
 - No metal-only fix has been tried on the spare cells.
