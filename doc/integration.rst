@@ -6,12 +6,14 @@ SG13G2: a square of 2,942 um with 74 pads, a core supply of 1.2 V and an I/O
 supply of 3.3 V. These notes are written for the team that puts the die
 into a package and onto a board.
 
-Every figure comes from run 16 unless it names another run. Run 16 is the
-clean rebuild of commit e05d5af (RTL ba49b46) from an empty build folder,
-whose whole sign-off ended in SIGNOFF PASS with 30 checks passed and whose
-project checks (``make checks``) all passed. The abstract LEF of the hand-off
-was written again from the same database after commit 1055e82, which
-obstructs the seal ring on Metal5 (see Hand-off views).
+Every figure comes from run 17 unless it names another run. Run 17 is the
+layout of commit 52f5726 (RTL ba49b46, unchanged since release 1.0), in which
+the flow's own script builds the trees of the functional clocks and the
+flow's constraints hold the tester's port timing. Its whole sign-off ended in
+SIGNOFF PASS with 30 checks passed (frozen, rebuilt, levels and record not
+applicable), and its project checks (``make checks check-floorplan-routed``)
+all passed. Release 1.0 is the layout of run 16, and its figures stand in
+``runs/``.
 
 Die
 ---
@@ -37,7 +39,7 @@ Die
    * - core (placement rows)
      - (362.88, 362.88) to (2,579.04, 2,577.96) um, 2,216.16 x 2,215.08 um
    * - core utilization
-     - 52.14% (``make check-decap-util``)
+     - 52.04% (``make check-decap-util``)
 
 The coordinates below are in um from the die's south-west corner, as in the
 GDS and the abstract.
@@ -458,19 +460,77 @@ falling at the ``clk_core`` pin at the slow corner).
      - 20 MHz (50 ns) in scan shift and capture
      - rising, and falling at the bank input registers
 
-The input pad passes a falling edge much more slowly than a rising one. At
-the slow corner ``u_pad_n_clk_core`` adds about 0.7 ns to a falling edge and
-0.12 ns to a rising edge (0.29 and 0.05 ns at the fast corner), and its
-Liberty tables add about another 0.5 ns to the falling edge for each
-nanosecond of input transition, while the rising edge hardly moves. Inside
-the chip the high phase of ``clk_core`` is therefore longer than at the pin.
+The clock trees of ``clk_core``, ``clk_io`` and ``spi_sclk`` are built by
+the flow's own script (``flow/clock_tree.tcl``) and ``test_clk`` by the
+layout tool's tree builder. Each pad drives its root clock mux directly, and
+the clock gates sit below the mux. The latency below runs from the clock's
+edge at its pin to the register clock pins, and the skew is the spread among
+the registers that one edge clocks. ``make path-reports`` read them in
+``func`` on the final layout of run 17 with the flow's own extraction.
+
+.. list-table:: Clock latency and skew, run 17, ``make path-reports``
+   :header-rows: 1
+
+   * - clock
+     - edge
+     - registers
+     - cells from the pad
+     - slow latency (ns)
+     - slow skew (ns)
+     - fast latency (ns)
+     - fast skew (ns)
+   * - ``clk_core``
+     - rising
+     - 10,134
+     - 10 to 12
+     - 2.554 to 2.964
+     - 0.410
+     - 1.017 to 1.230
+     - 0.212
+   * - ``clk_core``
+     - falling
+     - 704
+     - 10 to 12
+     - 3.193 to 3.492
+     - 0.300
+     - 1.318 to 1.423
+     - 0.105
+   * - ``clk_io``
+     - rising
+     - 343
+     - 6 to 7
+     - 1.651 to 1.793
+     - 0.141
+     - 0.665 to 0.736
+     - 0.071
+   * - ``spi_sclk``
+     - rising
+     - 69
+     - 4
+     - 1.357 to 1.376
+     - 0.019
+     - 0.528 to 0.536
+     - 0.008
+
+The one falling-edge register of ``clk_io`` and of ``spi_sclk`` is a scan
+lockup latch, which is left out of the table. The ``clk_core`` tree holds 1,800
+cells, 75 of them clock gates.
+
+The input pad passes a falling edge much more slowly than a rising one. On
+run 17 at the slow corner ``u_pad_n_clk_core`` adds 0.85 ns to a falling edge
+and 0.18 ns to a rising edge (0.34 and 0.07 ns at the fast corner), while it
+drives the 0.52 mm wire to the root clock mux. Its Liberty tables add about
+another 0.4 ns to the falling edge for each nanosecond of input transition,
+while the rising edge hardly moves. Inside the chip the high phase of
+``clk_core`` is therefore longer than at the pin.
 
 This matters only at the half-cycle paths between the two edges of
-``clk_core``: the 704 falling-edge bank input registers and the enables of
-the bank clock gates, which a falling-edge register drives and the gate
-checks at its rising clock edge. ``make duty-reports`` times them at the slow
-corner with the high time set at the pad. Run 16 (release 1.0 layout, the
-flow's own extraction) gave, in ``func`` and ``bist`` alike:
+``clk_core``: the 704 falling-edge bank input registers, the release of the
+core reset into them, and the enables of the bank clock gates, which a
+falling-edge register drives and the gate checks at its rising clock edge.
+``make duty-reports`` times them at the slow corner with the high time set at
+the pad. Run 17 (the flow's own extraction) gave, in ``func`` and ``bist``
+alike:
 
 .. list-table::
    :header-rows: 1
@@ -481,24 +541,25 @@ flow's own extraction) gave, in ``func`` and ``bist`` alike:
      - worst full-cycle setup (ns)
      - result
    * - 45%
-     - +0.127
-     - ``u_core.u_mbist.bist_memory_enable`` to
-       ``u_core.u_bank_col2.macro_write_data[12]`` (rise to fall)
-     - +0.871
+     - +0.052
+     - ``u_core.u_clock_reset.u_sync_rst_core.stage[1]`` to
+       ``u_core.u_bank_col1.macro_write_enable`` reset (rise to fall,
+       recovery)
+     - +0.905
      - pass
    * - 55%
-     - -0.034
-     - ``u_core.u_bank_col0.macro_memory_enable`` to
-       ``u_core.u_bank_col0.u_gate.u_cell/GATE`` (fall to rise)
-     - +0.871
-     - fail
+     - +0.066
+     - ``u_core.u_bank_row1.macro_bist_memory_enable`` to
+       ``u_core.u_bank_row1.u_gate.u_cell/GATE`` (fall to rise)
+     - +0.905
+     - pass
 
-Half-cycle hold slacks stay above +3.6 ns and pulse widths above +2.7 ns at
+Half-cycle hold slacks stay above +3.4 ns and pulse widths above +2.6 ns at
 both ends. ``make duty-range`` times the high time in steps of 0.5% of the
-period. On run 16 it passes from 44.0% (+0.042 ns) to 54.5% (+0.009 ns). At
-43.5% the rise-to-fall path above fails by 0.001 ns, and at 55.0% the gate
-enable above fails by 0.034 ns. The other clocks use one edge in functional mode, and in scan the
-50 ns ``test_clk`` leaves +10.9 ns.
+period. On run 17 it passes from 44.5% (+0.010 ns) to 55.5% (+0.024 ns) in
+both modes. At 44.0% the reset release above fails by 0.033 ns, and at 56.0%
+the gate enable above fails by 0.019 ns. The other clocks use one edge in
+functional mode, and in scan the 50 ns ``test_clk`` leaves +11.0 ns.
 
 Resets
 ------
@@ -552,7 +613,7 @@ at the slow corner, hold at the fast corner) and what follows at the pad.
 A setup or hold time is what the board must give at the pin. A negative hold
 time means that the input may change before the clock edge.
 
-.. list-table:: Port timing, run 16, sign-off ``slack``
+.. list-table:: Port timing, run 17, sign-off ``slack``
    :header-rows: 1
 
    * - pins
@@ -562,44 +623,48 @@ time means that the input may change before the clock edge.
      - at the pad
    * - ``in_data[15:0]``, ``in_valid``
      - valid 2 to 10 ns after ``clk_io``
-     - +5.504 ns
-     - +2.034 ns
-     - setup 4.50 ns, hold -0.03 ns
+     - +6.087 ns
+     - +1.896 ns
+     - setup 3.91 ns, hold 0.10 ns
    * - ``out_ready``
      - valid 2 to 10 ns after ``clk_io``
-     - +4.082 ns
+     - +4.752 ns
      - not the worst start of any hold path
-     - setup 5.92 ns
+     - setup 5.25 ns
    * - ``out_data[15:0]``, ``out_valid``
      - 8 ns setup at the host, 0 ns hold
-     - +4.019 ns
-     - +2.294 ns
-     - clock to output 2.34 to 7.38 ns
+     - +4.304 ns
+     - +2.174 ns
+     - clock to output 2.22 to 7.10 ns
    * - ``in_ready``
      - 8 ns setup at the host, 0 ns hold
-     - +4.264 ns
-     - +2.346 ns
-     - clock to output 2.40 to 7.14 ns
+     - +4.407 ns
+     - +2.269 ns
+     - clock to output 2.32 to 6.99 ns
    * - ``spi_mosi``
      - valid 0 to 40 ns after the rising edge
-     - +52.619 ns
-     - +0.948 ns
-     - setup 7.38 ns, hold -0.95 ns
+     - +52.694 ns
+     - +1.079 ns
+     - setup 7.31 ns, hold -1.08 ns
    * - ``spi_cs_n``
      - valid 0 to 40 ns after the rising edge
-     - +52.990 ns (recovery)
+     - +54.949 ns (recovery)
      - +0.317 ns (removal)
-     - setup 7.01 ns, hold -0.32 ns
+     - setup 5.05 ns, hold -0.32 ns
    * - ``spi_miso``
      - 45 ns setup at the host, 0 ns hold
-     - +44.751 ns
-     - +2.231 ns
-     - clock to output 2.28 to 7.25 ns
+     - +44.303 ns
+     - +2.301 ns
+     - clock to output 2.35 to 7.70 ns
+
+The worst ``in_valid`` setup path of run 17 ends at the enable of an input
+FIFO entry's clock gate. The hold time of 0.10 ns at the ``in_data`` pads is
+well inside the board's 2 ns.
 
 ``irq``, the resets and, in functional mode, the scan pins have no board
 clock. Their delay through the pad is bounded to 8 ns instead: ``irq`` has
-+2.446 ns from its register, and the resets reach their first flops with
-+1.479 ns (``rst_core_n``) and +5.223 ns (``rst_io_n``) of recovery slack.
++2.445 ns from its register, and the resets reach their first flops with
++5.135 ns (``rst_core_n``) and +5.386 ns (``rst_io_n``) of recovery slack.
 ``scan_out`` follows the last flop of each chain and toggles in functional
 use, so the board must ignore it there. ``test_mode`` and ``scan_en`` must be
 held at 0 in functional use.
@@ -615,7 +680,7 @@ rising edge only. Three lockup latches (``sg13g2_dllrq_1``) stand in chain 0,
 where it passes from the bank registers to the ``clk_io`` tree, from there to
 the ``spi_sclk`` tree and from there to the ``clk_core`` tree.
 
-.. list-table:: Scan chains, run 16, ``make check-scan-shift``
+.. list-table:: Scan chains, run 17, ``make check-scan-shift``
    :header-rows: 1
 
    * - chain
@@ -649,7 +714,7 @@ falling-edge flop, and a lockup latch adds one cycle. At 20 MHz a full load
 takes 2,811 cycles, or 140.6 us. The tester drives the scan and functional
 inputs 2 to 10 ns after each rising edge of ``test_clk`` and reads the
 outputs at least 10 ns before the next one. The sign-off closes scan shift
-with +10.91 ns of setup slack at the slow corner and +0.081 ns of hold slack
+with +11.02 ns of setup slack at the slow corner and +0.050 ns of hold slack
 at the fast corner, and scan capture with the same figures.
 
 Memory BIST runs over SPI in functional mode at the core clock:
@@ -663,7 +728,7 @@ Memory BIST runs over SPI in functional mode at the core clock:
    fail bit per macro, row banks 0 to 3 in bits 0 to 3 and column banks 0 to 3
    in bits 4 to 7. ``IRQ_STATUS.BIST_DONE`` is set as well.
 
-The netlist simulation of run 16 (``make check-bist-netlist``) saw
+The netlist simulation of run 17 (``make check-bist-netlist``) saw
 ``BIST_DONE`` at the poll 46.5 us after the start frame, with polls every
 5 us, all eight macros passing and ``BIST_RESULT`` at 0. A BIST run clears
 ``WEIGHTS_VALID`` and leaves the mode at stop.
@@ -680,24 +745,24 @@ cycle (9.4 mW each) so that all eight are active. The idle figure is that of
 clocks running and no events. Both rest on simulated activity without
 glitches.
 
-.. list-table:: Core supply power, run 16, typical corner (estimates)
+.. list-table:: Core supply power, run 17, typical corner (estimates)
    :header-rows: 1
 
    * - part
      - full load
      - idle
    * - standard cells (sequential, combinational, clock)
-     - 48.0 mW (27.6, 9.7, 10.7)
-     - 2.850 mW, 6.04% of the same cells' 47.205 mW in the check's own
+     - 47.5 mW (27.6, 9.7, 10.2)
+     - 2.783 mW, 5.96% of the same cells' 46.686 mW in the check's own
        workload window
    * - SRAMs
      - 82.0 mW (all eight active)
      - 0.003 mW
    * - core side of the pads
-     - 0.65 mW
+     - 0.66 mW
      - not analysed
    * - total
-     - 130.7 mW, of which 0.15 mW leakage
+     - 130.2 mW, of which 0.16 mW leakage
      -
 
 The I/O supply is not analysed. With the 16 mA output pads driving 10 pF at
@@ -713,9 +778,9 @@ above, with every SRAM active, fed at its six bond pads on Metal5 from ideal
 supplies. The limit is 2% of each rail at 1.25 times the workload's power,
 which is 1.6% at the workload's own power, because the drop is linear in
 current. The pads' own current is left out, so the solver's total is
-130.0 mW. IOVDD and IOVSS feed no logic and are not analysed.
+129.0 mW. IOVDD and IOVSS feed no logic and are not analysed.
 
-.. list-table:: Static IR drop, run 16, sign-off ``ir``
+.. list-table:: Static IR drop, run 17, sign-off ``ir``
    :header-rows: 1
 
    * - rail
@@ -723,37 +788,40 @@ current. The pads' own current is left out, so the solver's total is
      - average drop
      - worst point
    * - VDD
-     - 0.88%, 10.6 mV
-     - 8.97 mV
-     - standard cell ``_079537_`` at (1,589.3, 1,855.6), in the spine
+     - 0.90%, 10.9 mV
+     - 8.94 mV
+     - standard cell ``load_slew14234`` at (1,619.0, 1,893.3), where the
+       spine meets the north channel
    * - VSS
      - 0.76%, 9.1 mV
      - 7.27 mV
-     - ``VSS!`` pin of the row bank 2 SRAM at (755.1, 458.6), in the
-       southern macro row
+     - standard cell ``_075348_`` at (1,434.5, 937.7), where the spine meets
+       the south channel
 
 .. image:: images/emerald_ir_drop.png
    :width: 500
 
 The map shows the worst pin drop in each 12.3 um bin over the die, VDD on the
 left and VSS on the right, on one scale from 3.7 mV (the first percentile)
-to 10.6 mV. Grey areas hold no supply pin: the SRAMs, their keep-outs and
-the space outside the pad ring. It was drawn by ``make handoff`` from the
-sign-off's voltage files of run 16. Every pin in the core sees at least
-4.9 mV on VDD and 2.5 mV on VSS, so about half of the VDD drop lies between
-the bond pads and the core. The core grid adds the rest, most where the
-spine meets the north channel on VDD and along the south channel on VSS. The hand-off report ``ir/ir.rpt`` lists ten worst points a rail; its
+to 10.9 mV. Grey areas hold no supply pin: the SRAMs, their keep-outs and
+the space outside the pad ring. It was drawn by the hand-off's IR report
+(``scripts/ir_report.py``) from the sign-off's voltage files of run 17, and
+``make handoff-image`` reduced it for this page. Every pin in the core sees
+at least 4.7 mV on VDD and 2.5 mV on VSS, so more than 40% of the VDD drop
+lies between the bond pads and the core. The core grid adds the rest, most
+where the spine meets the north channel on VDD and along the south channel
+on VSS. The hand-off report ``ir/ir.rpt`` lists ten worst points a rail. Its
 first lines are:
 
 .. code-block:: text
 
-   power over the workload window 130.7 mW (sign-off power_mw), limit 1.60% of each rail
-   VDD: worst 10.59 mV (0.88% of 1.20 V), average 8.97 mV, solver power 130.0 mW, 288661 pins
-        10.59  Metal1      1589.26   1855.56  _079537_/VDD
-        10.45  Metal1      1606.60   1749.69  load_slew14240/VDD
-   VSS: worst 9.12 mV (0.76% of 1.20 V), average 7.27 mV, solver power 130.0 mW, 288653 pins
-         9.12  Metal1       755.12    458.55  u_core.u_bank_row2.u_sram.u_macro/VSS!
-         9.07  Metal1      1036.78    574.85  clkbuf_leaf_89__000842_/VSS
+   power over the workload window 130.2 mW (sign-off power_mw), limit 1.60% of each rail
+   VDD: worst 10.85 mV (0.90% of 1.20 V), average 8.94 mV, solver power 129.0 mW, 288088 pins
+        10.85  Metal1      1619.02   1893.29  load_slew14234/VDD
+        10.85  Metal1      1599.12   1893.78  DECAP_404_2575/VDD
+   VSS: worst 9.12 mV (0.76% of 1.20 V), average 7.27 mV, solver power 129.0 mW, 288080 pins
+         9.12  Metal1      1436.82    937.75  ctree_1642/VSS
+         9.11  Metal1       755.12    458.55  u_core.u_bank_row2.u_sram.u_macro/VSS!
 
 Spare cells
 -----------
@@ -770,9 +838,11 @@ Every input of a group, the flop's clock and reset included, is tied to an
 ``sg13g2_tielo`` of the same group, at most eight inputs to a tie cell (three
 tie cells a group). The gates and tie cells are ``dont_touch``. A cell is
 named ``spare_G_N_CELL`` and a tie cell ``spare_G_tieN``, with ``G`` the
-group. ``make check-spare-distance`` on run 16 found 77 complete groups and
-the farthest of the 11,241 flops 240.9 um (Manhattan) from the centre of its
-nearest group, against the 250 um of the specification. A group is
+group. ``make check-spare-distance`` on run 17 found 77 complete groups and
+the farthest of the 11,241 flops 241.4 um (Manhattan) from the centre of its
+nearest group (group 19), against the 250 um of the specification. The
+floorplan check of the routed layout measures the same way and gives the
+same figure. A group is
 counted only while half the perimeter of its cells' bounding box is at most
 50 um (``doc/checks.rst``). The report ``spares/spares.rpt``
 gives every group with its position, cells and farthest flop:
@@ -781,10 +851,11 @@ gives every group with its position, cells and farthest flop:
 
    groups   77
    flops    11241
-   worst    240.9 um (Manhattan) from u_core.u_bank_row2.slot_data[72]$_DFFE_PP_ to group 12, limit 250 um
+   worst    241.4 um (Manhattan) from u_core.u_neuron_state.g_stamp[15].post_entries[61]$_DFF_PP0_ to group 19, limit 250 um
+   spread   27.0 um at most (group 23), limit 50 um
 
    group       x_um      y_um  spread  ties   flops  worst_um  cells
-   2          484.0    1203.1    16.4     3      42     177.6  a21oi_1:1 buf_4:1 dfrbpq_1:1 inv_2:2 mux2_1:1 nand2_1:2 nor2_1:2
+   2          488.4    1203.9    20.3     3      44     176.7  a21oi_1:1 buf_4:1 dfrbpq_1:1 inv_2:2 mux2_1:1 nand2_1:2 nor2_1:2
 
 A metal-only fix works on the final database. The inputs that the fix needs
 are taken off their tie net and joined to the nets of the fix, and only the
@@ -845,15 +916,17 @@ the sign-off recorded. Its own checks are these:
   label inside it, every GDS label names a pin, and every GDS shape on a
   layer of the abstract lies under that layer's obstruction or pins. On
   run 16 as built the last item failed on Metal5, where the abstract left a
-  70 um frame open over the seal ring, and commit 1055e82 closed it.
+  70 um frame open over the seal ring, and commit 1055e82 closed it. On
+  run 17 every item passes.
 - Each timing model is timed at the board, with the sign-off's drivers,
   loads and ``func`` constraints, and its worst setup and hold slack at every
   board-timed pin must lie within 0.15 ns of the sign-off's. The models keep
   one arc an edge for each pin and no reconvergence credit, which put them
-  up to 0.093 ns from the sign-off on run 16 (0.071 ns typical, 0.067 ns
-  fast). Pins bounded only by a maximum delay (resets, ``irq``, scan pins)
-  are listed and not compared, since the model does not carry those
-  exceptions, and their slacks there differ by up to 2.8 ns.
+  up to 0.102 ns from the sign-off on run 17 (``in_data[0]`` hold at the
+  slow corner, 0.069 ns typical, 0.050 ns fast). Pins bounded only by a
+  maximum delay (resets, ``irq``, scan pins) are listed and not compared,
+  since the model does not carry those exceptions, and their slacks there
+  differ by up to 2.9 ns.
 - The IR report reads both rails, and fails if the sign-off's ``ir`` check
   did not pass, if a rail's worst pin differs from the solver's summary by
   more than 0.1 mV, or if a rail is over the limit.
@@ -863,11 +936,15 @@ the sign-off recorded. Its own checks are these:
 ``tests/cases`` (a pin on the wrong layer, 10 ns more on ``out_valid`` in
 the slow model, one pin of the voltage file 200 mV low) and an empty
 sign-off folder, and passes only when each is caught, as all four were on
-run 16. ``MANIFEST.tsv`` names every file of the folder with its size,
-SHA-256, run and commit and the step that made it. The layout, sign-off and
-checks take ``LAYOUT_COMMIT`` and the views ``VIEWS_COMMIT``, both the
-checkout's own commit unless given, and run 16 was collected with
-``HANDOFF_RUN="run 16" LAYOUT_COMMIT=e05d5af VIEWS_COMMIT=1055e82``.
+run 16. It was not run again on run 17.
+
+``MANIFEST.tsv`` names every file of the folder with its size, SHA-256, run
+and commit and the step that made it. The layout, sign-off and checks take
+``LAYOUT_COMMIT`` and the views ``VIEWS_COMMIT``, both the checkout's own
+commit unless given. Run 17 was collected with the defaults,
+so its manifest names the run ``flow run main`` and the commit
+``52f5726-dirty`` for all 33 files. Its GDS is the one whose digest the
+sign-off of run 17 recorded.
 
 Not checked
 -----------
@@ -882,8 +959,12 @@ Not checked
   have no model.
 - The hand-off parasitics are the flow's own extraction, not the sign-off's,
   and were not compared with it.
-- The duty-cycle range above is timed on the flow's own extraction, not on
-  the sign-off's, which left +0.044 ns more on the gate enable path. The
+- The edge delays of the ``clk_core`` pad were read once on run 17 with the
+  layout tool's delay calculation, outside any make target.
+- The duty-cycle figures above are timed on the flow's own extraction.
+  Timed again on the sign-off's slow parasitics of run 17, 45% leaves
+  +0.099 ns and 55% +0.047 ns, and the range is 44.0% to 55.5%. The
   edge-rate margin is still read from the pad's tables.
-- The kit's extra DRC rules and its stricter antenna deck were not run.
+- The kit's extra DRC rules were not run, and the stricter antenna reading
+  (``make antenna-strict``) was not repeated on run 17.
 - No metal-only fix has been tried on the spare cells.
