@@ -740,7 +740,7 @@ Power is analysed at the typical corner (1.20 V, 25 C) only, so every figure
 here is an estimate. The full-load figure is the sign-off's, over the
 sustained learning window of the testbench's workload run (548.4 us at
 3.735 M learning spikes/s), with every SRAM counted as written on every core
-cycle (9.4 mW each) so that all eight are active. The idle figure is that of
+cycle (about 10.2 mW each) so that all eight are active. The idle figure is that of
 ``make check-idle-power``, from a 25 us stretch after the workload with the
 clocks running and no events. Both rest on simulated activity without
 glitches.
