@@ -513,8 +513,8 @@ the registers that one edge clocks. ``make path-reports`` read them in
      - 0.008
 
 The one falling-edge register of ``clk_io`` and of ``spi_sclk`` is a scan
-lockup latch, which is left out of the table. The ``clk_core`` tree holds 1,800
-cells, 75 of them clock gates.
+lockup latch, which is left out of the table. The ``clk_core`` tree holds
+1,800 buffers, inverters and delay cells beside its 75 clock gates.
 
 The input pad passes a falling edge much more slowly than a rising one. On
 run 17 at the slow corner ``u_pad_n_clk_core`` adds 0.85 ns to a falling edge
