@@ -28,6 +28,21 @@ Verdict
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS emerald: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+The release run, ``signoff run --release`` on the same layout with the
+project at commit ed8a7d9 (the recorded figures included), ended as
+follows:
+
+.. code-block:: text
+
+   PASS  faults       13 of 13 items passed, 193 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS emerald: 31 passed; not applicable: frozen, rebuilt, levels
+
+``make release`` then ran the project's checks, the routed floorplan check
+and ``make handoff`` on the layout, and ended with status 0. The hand-off
+folder was collected again as run 17 (``HANDOFF_RUN="run 17"
+LAYOUT_COMMIT=52f5726``), 33 files, its GDS the one the sign-off judged.
+
 Clock trees
 -----------
 
@@ -288,6 +303,14 @@ group (``scripts/spare_groups.py``, ``doc/checks.rst``). On run 17 both give
 group 19. On run 16 they gave 238.1 um, where they had read 227.6 and
 240.9 um before.
 
+Antennas, stricter reading
+--------------------------
+
+``make antenna-strict`` (``runs/009_antenna_strict.rst``) on run 17's GDS
+took 48 minutes on 2 threads and passed. The worst ratio is 199.9, on
+Metal4 and above at a gate of ``_101973_`` (1719.96, 1272.70) um, and none
+is over 200 (run 16: 199.7).
+
 Not covered by this run
 -----------------------
 
@@ -297,4 +320,3 @@ Not covered by this run
   every one to them was not read.
 - The duty-cycle reports are timed on the flow's extraction at the slow
   corner only.
-- The release bars were not applied in this run.
