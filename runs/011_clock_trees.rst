@@ -198,17 +198,16 @@ extraction reads at +0.01 to +0.03 ns at the fast corner, against the ECO's
 margin of 0.03 ns. 34 are scan links and data inputs of membrane registers
 (``u_neuron_state.g_membrane[*].values[*]``, ``SCD`` and ``D``) and the rest
 scan links in the scheduler, the register file and the row-0 and row-1
-banks. The earlier stages repaired them to their 0.1 ns margin on placement
-and global-route estimates. The link and its capture clock are under two
-different membrane gates, whose subtrees the extraction reads 0.05 to 0.1 ns
-further apart than the estimates did. A hold margin of 0.15 ns in the
+banks. The earlier stages repaired hold to their 0.1 ns margin on placement
+and global-route estimates, and the extraction reads these ends lower. Why
+these links lose more than others was not traced. A hold margin of 0.15 ns in the
 earlier stages removed the ECO's buffers but added 2,204 at the tree step,
 so it was not taken. The target of at most 20 is not met.
 
 The clock tree step adds 570 hold buffers, against 166 in release 1.0 and
-171 with the old tree and the new constraints. They mend scan links between
-registers under different gates, whose subtrees the new tree levels less
-closely than the old one at the fast corner (0.212 ns against 0.127 ns).
+171 with the old tree and the new constraints. The new tree's skew at the
+fast corner is wider (0.212 ns against 0.127 ns); which paths these buffers
+mend was not broken down.
 
 Margin and duty cycle
 ---------------------
