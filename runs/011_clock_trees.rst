@@ -141,10 +141,10 @@ are met. The insertion and skew targets are not.
 
 - **Insertion.** The pad, the port's edge and the mux take 0.73 ns at the
   slow corner before the first tree cell, and a register behind two gates
-  passes two ``sg13g2_slgcp_1`` cells of 0.13 to 0.19 ns each. The spine
-  runs 1.9 mm from the mux at its top to the stamp registers at its foot,
+  passes two ``sg13g2_slgcp_1`` cells of 0.13 to 0.19 ns each. The stamp
+  registers at the foot of the spine lie 1.7 mm below the mux at its top,
   and a bank's registers spread over up to 1.0 x 1.45 mm, so the longest
-  ways need four or five stages of long wire at 0.2 to 0.35 ns each. Fewer,
+  ways pass several stages of long wire at 0.2 to 0.35 ns each. Fewer,
   longer stages were tried: a gate driving its top cells directly put 1.06 ns
   on one net, and moving the mux to the centre of its registers slowed the
   pad's edge by 0.47 ns. The latest registers stay at 2.96 ns, and the
