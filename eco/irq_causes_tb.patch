@@ -1,5 +1,5 @@
 diff --git a/tb/emerald_tb.sv b/tb/emerald_tb.sv
-index 152ddc9..d2a7517 100644
+index 152ddc9..edc4e0e 100644
 --- a/tb/emerald_tb.sv
 +++ b/tb/emerald_tb.sv
 @@ -56,6 +56,9 @@ module emerald_tb;
@@ -266,7 +266,7 @@ index 152ddc9..d2a7517 100644
        if (with_io) begin
          pins.rst_io_n = 1'b0;
          s.tracker.forget_owed();
-@@ -2877,9 +2941,427 @@ module emerald_tb;
+@@ -2877,9 +2941,430 @@ module emerald_tb;
                                     main_model().learning());
      endfunction
  
@@ -649,8 +649,12 @@ index 152ddc9..d2a7517 100644
 +    endtask
 +
      // RUN SELECTION
-+    // Host settings that a run may leave changed, set back before the next run of a list
++    // Host settings that a run may leave changed, set back before the next run of a list. The
++    // checks wait for the next power-on, whose resets start away from a clk_io edge.
 +    task host_defaults();
++      s.checks_armed = 1'b0;
++      @(posedge pins.clk_io);
++      #(IO_PERIOD_NS / 4.0);
 +      s.out_ready_percent = 100;
 +      s.out_ready_forced_low = 1'b0;
 +      s.feed_timed = 1'b1;
@@ -660,7 +664,6 @@ index 152ddc9..d2a7517 100644
 +      s.record_accepts = 1'b0;
 +      s.record_outputs = 1'b0;
 +      s.tracker.schedule_open = 1'b0;
-+      s.checks_armed = 1'b1;
 +      pins.test_mode = 1'b0;
 +    endtask
 +
@@ -695,7 +698,7 @@ index 152ddc9..d2a7517 100644
          "workload": run_workload();
          "load_dump": run_load_dump();
          "spi": run_spi();
-@@ -2892,7 +3374,12 @@ module emerald_tb;
+@@ -2892,7 +3377,12 @@ module emerald_tb;
          "review_a": run_review_a();
          "review_b": run_review_b();
          "random": run_random();
