@@ -201,7 +201,13 @@ to the nearest complete group, against the specification's 250 um:
   reported but not required;
 - the spread of a group is half the perimeter of that bounding box, which
   bounds the distance from its centre to any point of its cells, and it must
-  not exceed 50 um.
+  not exceed 50 um;
+- a group is spare only while it is wired as the flow left it, which is read
+  from the DEF's ``NETS`` section: every input pin of every listed cell (the
+  flop's ``CLK``, ``D`` and ``RESET_B`` included) must be on a net whose
+  only driver is the ``L_LO`` pin of a tie cell of the same group, and no
+  output pin may drive a net with anything else on it. Pin directions come
+  from the typical Liberty files.
 
 The flow drops every cell of a group on one point and the legalizer spreads
 them over a few rows, so a group wider than 50 um has been pulled apart by a
@@ -209,6 +215,12 @@ later step. A group that is incomplete or too wide is not counted, and the
 check also fails on it, so that a lost spare cell is seen even where the
 neighbouring groups still cover every flop. An unplaced flop or spare cell
 fails as well.
+
+A metal-only fix takes spare cells into use by moving their inputs off the
+ties. Such a group is complete but no longer spare, so it is not counted and
+the report lists it with the pins that left their ties. It does not fail
+the check by itself, but the flops around it must still reach another group
+within 250 um. The floorplan check prints the same counts.
 
 On the release layout (run 16) both checks give 238.1 um, from
 ``u_core.g_lane[6].u_lane.membrane_i3[4]$_DFF_P_`` to group 35, with 77
@@ -426,7 +438,9 @@ Bad inputs
 Each ``-bad`` target applies one file of ``tests/cases`` and passes only if
 the check fails with the expected finding. A target also fails when its
 edits change nothing, which happens once the layout's names change. The
-findings below are from run14.
+findings below are from run14. The used spare group is the exception: there
+the check must still pass, with the group listed as in use and left out of
+the count.
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +462,13 @@ findings below are from run14.
      - the mux of spare group 35 renamed away
      - group 35 lacks ``sg13g2_mux2_1`` and is not counted, 76 groups, the
        farthest flop 245.6 um from group 34 (run 16)
+   * - ``check-spare-distance-bad``
+     - ``spare_distance_used.sed``
+     - the select input of the mux of group 19 moved from its tie net to a
+       logic net
+     - group 19 is in use and not counted, 76 groups, the farthest flop
+       242.6 um from group 20, so the check passes. The floorplan check
+       reports 76 groups (1 in use). Run 17.
    * - ``check-decap-util-bad``
      - ``decap_util_bad.sed``
      - decap and fill taken out of rows 10 to 19, the 3,592 scan flops of

@@ -844,7 +844,9 @@ nearest group (group 19), against the 250 um of the specification. The
 floorplan check of the routed layout measures the same way and gives the
 same figure. A group is
 counted only while half the perimeter of its cells' bounding box is at most
-50 um (``doc/checks.rst``). The report ``spares/spares.rpt``
+50 um and while every input of its cells is still on one of its own tie
+nets (``doc/checks.rst``). A group used by a metal-only fix therefore drops
+out of the count. The report ``spares/spares.rpt``
 gives every group with its position, cells and farthest flop:
 
 .. code-block:: text

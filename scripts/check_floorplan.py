@@ -413,10 +413,11 @@ def main():
     check(max(lengths) - min(lengths) <= 1, "chains balanced within one flop (%s)" % lengths)
 
     # SPARE CELLS
-    spares = spare_groups.measure(components, sizes, spare_groups.listed_cells(args.spares), spare_groups.flop_masters())
+    spares = spare_groups.measure(components, sizes, spare_groups.listed_cells(args.spares), spare_groups.library(),
+                                  {name: pins for name, (pins, layers) in nets.items()})
     widest = spares.widest()
-    check(not spares.failures, "every flop within %.0f um of a complete spare group, %d groups, %s%s" % (
-        spare_groups.REACH_UM, len(spares.counted()), spares.summary(),
+    check(not spares.failures, "every flop within %.0f um of a complete spare group, %d groups (%d in use), %s%s" % (
+        spare_groups.REACH_UM, len(spares.counted()), len(spares.used()), spares.summary(),
         (" (%s)" % "; ".join(spares.failures[:4])) if spares.failures else ""))
     if widest:
         print("spare groups spread %.1f um at most (group %d), limit %.0f um"

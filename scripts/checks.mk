@@ -93,6 +93,14 @@ check-spare-distance-bad:
 	  SPARE_DISTANCE_OUT=$(CHECKS_DIR)/spare_distance_incomplete || { echo "spare_distance: the check passed an incomplete group"; exit 1; }
 	$(call caught,spare_distance,group 35 lacks sg13g2_mux2_1,$(CHECKS_DIR)/spare_distance_incomplete/spares.rpt)
 	$(call caught,spare_distance,^groups   76$$,$(CHECKS_DIR)/spare_distance_incomplete/spares.rpt)
+	$(call broken_copy,tests/cases/spare_distance_used.sed,$(CHECK_DEF),$(CHECKS_DIR)/spare_distance_used/layout.def)
+	$(CHECKS_MAKE) check-spare-distance CHECK_DEF=$(CHECKS_DIR)/spare_distance_used/layout.def \
+	  SPARE_DISTANCE_OUT=$(CHECKS_DIR)/spare_distance_used
+	$(call caught,spare_distance,group 19 off its ties: spare_19_8_mux2_1 S on _000001_,$(CHECKS_DIR)/spare_distance_used/spares.rpt)
+	$(call caught,spare_distance,^groups   76$$,$(CHECKS_DIR)/spare_distance_used/spares.rpt)
+	python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/spare_distance_used/layout.def --config flow/config.mk \
+	  --spares flow/spares.tcl > $(CHECKS_DIR)/spare_distance_used/floorplan.txt || true
+	$(call caught,check_floorplan,76 groups (1 in use),$(CHECKS_DIR)/spare_distance_used/floorplan.txt)
 
 # DECAP AND UTILIZATION
 check-decap-util:

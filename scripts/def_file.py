@@ -15,16 +15,19 @@ class Design:
         self.rows = []          # (name, site, x, y, orient, count, step) in database units
         self.components = {}    # name: (master, status, x, y, orient), unplaced ones with status None
         self.blockages = []     # placement blockages as (x1, y1, x2, y2)
+        self.nets = {}          # regular nets: name: [(instance, pin)], a port as ("PIN", port)
 
 
 def unescape(name):
     return name.replace("\\", "")
 
 
-def read(path):
+def read(path, nets=False):
     design = Design()
     section = None
     statement = []
+    net = None
+    net_pins_done = False
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -43,11 +46,28 @@ def read(path):
                         raise ValueError("%s: unread row: %s" % (path, line.strip()))
                     name, site, x, y, orient, count_x, count_y, step_x, step_y = match.groups()
                     design.rows.append((name, site, int(x), int(y), orient, int(count_x) * int(count_y), int(step_x)))
-                elif words[0] in ("COMPONENTS", "BLOCKAGES"):
+                elif words[0] in ("COMPONENTS", "BLOCKAGES") or (nets and words[0] == "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
+                continue
+
+            # Only the connections of a net are kept. They come before its
+            # first option, and the routing that follows can run to many lines.
+            if section == "NETS":
+                if words[0] == "-" and net is None:
+                    net = design.nets.setdefault(unescape(words[1]), [])
+                    net_pins_done = False
+                    line = line.split("-", 1)[1].split(None, 1)[1] if len(words) > 2 else ""
+                if net is not None and not net_pins_done:
+                    head = line.split("+", 1)[0].split(";", 1)[0]
+                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                        net.append((unescape(instance), unescape(pin)))
+                    if "+" in line or ";" in line:
+                        net_pins_done = True
+                if ";" in line:
+                    net = None
                 continue
             statement.append(line)
             if ";" not in line:
@@ -69,6 +89,8 @@ def read(path):
                     design.blockages.append(tuple(int(v) for v in box))
     if design.die is None or not design.components:
         raise ValueError("%s: no die area or no components" % path)
+    if nets and not design.nets:
+        raise ValueError("%s: no nets" % path)
     return design
 
 

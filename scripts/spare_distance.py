@@ -17,13 +17,13 @@ def main():
     parser.add_argument("--reach", type=float, default=spare_groups.REACH_UM)
     args = parser.parse_args()
 
-    design = def_file.read(args.def_path)
+    design = def_file.read(args.def_path, nets=True)
     sizes, classes = def_file.read_lef_macros()
     units = design.units
     components = {name: (master, (x / units, y / units, orient) if status else None)
                   for name, (master, status, x, y, orient) in design.components.items()}
     result = spare_groups.measure(components, sizes, spare_groups.listed_cells(args.spares),
-                                  spare_groups.flop_masters(), args.reach)
+                                  spare_groups.library(), design.nets, args.reach)
     counted = result.counted()
     widest = result.widest()
     worst = result.worst
@@ -33,6 +33,7 @@ def main():
     with open(os.path.join(args.out, "spares.rpt"), "w") as report:
         report.write("layout   %s\n" % os.path.abspath(args.def_path))
         report.write("groups   %d\n" % len(counted))
+        report.write("used     %d\n" % len(result.used()))
         report.write("flops    %d\n" % result.flops)
         if worst[1]:
             report.write("worst    %.1f um (Manhattan) from %s to group %d, limit %.0f um\n" % (worst[0], worst[1], worst[2], args.reach))
@@ -48,13 +49,19 @@ def main():
             report.write("\nGroups not counted\n")
             for group in dropped:
                 report.write("  group %d %s\n" % (group.number, group.reason))
+        used = result.used()
+        if used:
+            report.write("\nGroups in use, not counted\n")
+            for group in used:
+                report.write("  group %d off its ties: %s\n" % (group.number, ", ".join(group.used)))
         if result.beyond:
             report.write("\nFlops beyond reach\n")
             for distance, name, group in sorted(result.beyond, reverse=True)[:50]:
                 report.write("  %8.1f um  %s (group %d)\n" % (distance, name, group))
         report.write("\n%s\n" % ("FAIL: " + "; ".join(result.failures[:20]) if result.failures else "PASS"))
 
-    print("spare_distance: %d groups, %d flops, %s (limit %.0f um)" % (len(counted), result.flops, result.summary(), args.reach))
+    print("spare_distance: %d groups, %d in use, %d flops, %s (limit %.0f um)" % (
+        len(counted), len(result.used()), result.flops, result.summary(), args.reach))
     for failure in result.failures[:20]:
         print("spare_distance: FAIL %s" % failure)
     return 1 if result.failures else 0

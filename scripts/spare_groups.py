@@ -11,7 +11,9 @@ REACH_UM = 250.0
 SPREAD_LIMIT_UM = 50.0
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_(?:\d+_\w+|tie\d+)$")
+TIE_NAME = re.compile(r"^spare_(\d+)_tie\d+$")
 TIE_MASTER = "sg13g2_tielo"
+TIE_OUTPUT = "L_LO"
 
 
 class Group:
@@ -24,6 +26,7 @@ class Group:
         self.spread = 0.0
         self.missing = Counter()
         self.reason = None         # why the group is not counted
+        self.used = []             # pins of its cells taken off the ties
         self.flops = 0
         self.farthest = 0.0
 
@@ -37,7 +40,10 @@ class Measure:
         self.failures = []
 
     def counted(self):
-        return [self.groups[n] for n in sorted(self.groups) if self.groups[n].reason is None]
+        return [self.groups[n] for n in sorted(self.groups) if self.groups[n].reason is None and not self.groups[n].used]
+
+    def used(self):
+        return [self.groups[n] for n in sorted(self.groups) if self.groups[n].reason is None and self.groups[n].used]
 
     def widest(self):
         counted = self.counted()
@@ -59,8 +65,60 @@ def listed_cells(path):
     return Counter(match.group(1).split())
 
 
-def flop_masters(paths=None):
-    return {name for name, cell in liberty.read(paths).items() if cell.kind == "flop"}
+def library(paths=None):
+    return liberty.read(paths)
+
+
+def flop_masters(cells):
+    return {name for name, cell in cells.items() if cell.kind == "flop"}
+
+
+def tie_faults(components, cells, nets):
+    # Pins of spare cells that are no longer as the flow wired them, by group.
+    # Every input must sit on a net driven by one tie cell of its own group
+    # and nothing else, and every output must drive nothing.
+    pin_net = {}
+    for net_name, pins in nets.items():
+        for pin in pins:
+            pin_net[pin] = net_name
+
+    def tie_group(net_name):
+        drivers = []
+        for instance, pin in nets.get(net_name, []):
+            if instance == "PIN":
+                drivers.append((instance, pin))
+                continue
+            master = components[instance][0] if instance in components else None
+            if master not in cells or cells[master].pins.get(pin) != "input":
+                drivers.append((instance, pin))
+        if len(drivers) != 1 or drivers[0][1] != TIE_OUTPUT:
+            return None
+        match = TIE_NAME.match(drivers[0][0])
+        if not match or components[drivers[0][0]][0] != TIE_MASTER:
+            return None
+        return int(match.group(1))
+
+    faults = defaultdict(list)
+    for name, (master, location) in components.items():
+        match = SPARE_NAME.match(name)
+        if not match or master == TIE_MASTER:
+            continue
+        number = int(match.group(1))
+        if master not in cells:
+            faults[number].append("%s is a %s, not in the cell library" % (name, master))
+            continue
+        for pin, direction in sorted(cells[master].pins.items()):
+            net_name = pin_net.get((name, pin))
+            if direction == "input":
+                if net_name is None:
+                    faults[number].append("%s %s unconnected" % (name, pin))
+                elif tie_group(net_name) != number:
+                    faults[number].append("%s %s on %s" % (name, pin, net_name))
+            elif direction == "output" and net_name is not None:
+                loads = [p for p in nets[net_name] if p != (name, pin)]
+                if loads:
+                    faults[number].append("%s %s drives %s" % (name, pin, net_name))
+    return faults
 
 
 def outline(location, size):
@@ -71,10 +129,12 @@ def outline(location, size):
     return (x, y, x + width, y + height)
 
 
-def measure(components, sizes, listed, flops, reach=REACH_UM):
+def measure(components, sizes, listed, cells, nets, reach=REACH_UM):
     # Components map a name to (master, (x, y, orient)) in um, or to
-    # (master, None) when unplaced.
+    # (master, None) when unplaced. Nets map a name to its (instance, pin)
+    # connections, and cells are the library's, with their pin directions.
     result = Measure()
+    flops = flop_masters(cells)
 
     # GROUPS
     for name, (master, location) in components.items():
@@ -108,6 +168,15 @@ def measure(components, sizes, listed, flops, reach=REACH_UM):
             group.reason = "spread %.1f um over %.0f um" % (group.spread, SPREAD_LIMIT_UM)
         if group.reason:
             result.failures.append("group %d %s, not counted" % (group.number, group.reason))
+
+    # TIES
+    # A group whose cells were taken into use is complete but no longer
+    # spare. It drops out of the count without failing the check.
+    if not nets:
+        result.failures.append("no net connections to check the ties against")
+    for number, pins in tie_faults(components, cells, nets or {}).items():
+        if number in result.groups:
+            result.groups[number].used = pins
     counted = result.counted()
     if not counted:
         result.failures.append("no complete spare-cell group in the layout")
