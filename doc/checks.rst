@@ -43,6 +43,23 @@ the layout lacks, which is what a file of another layout gives. The ``-bad``
 targets swap in their broken copy through ``CHECK_NETLIST`` or
 ``CHECK_DEF``.
 
+Two more variables choose the rest of the inputs. ``FINAL_PARASITICS``
+names a sign-off run's ``parasitics`` folder, whose ``typ_1p20V_25C.spef``,
+``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef`` then stand in for the
+flow run's files. ``CHECK_DESIGN`` names the design file that gives the RTL
+and testbench files (``design.json`` by default). ``CHECKS_DIR`` moves the
+reports. Without these settings the checks read release 1.1's layout as
+before.
+
+``make checks-eco`` runs all eight checks and the routed floorplan check on
+the ECO'd layout of release 1.2 with these settings: the layout in
+``build/eco/final`` (``ECO_FINAL_DIR``), the parasitics of the sign-off run
+in ``build/signoff/emerald_eco`` (``ECO_SIGNOFF_OUT``), the patched design
+and testbench of ``eco/design.json``, and the reports in
+``build/checks_eco`` (``ECO_CHECKS_DIR``). It builds nothing. Note that
+``FINAL_DIR`` is also where ``make final`` copies the layout, so it must only
+be changed for targets that build nothing, such as these checks.
+
 A later step of the same flow run (an ECO, say) rewrites its results in
 place. Until ``make final`` copies the layout again, the parasitics then
 belong to another layout than ``build/flow/final``, and the power and slew

@@ -6,7 +6,7 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(CHECKS_ROOT)/tools/netlist_sim.mk
 
-CHECKS_DIR  = build/checks
+CHECKS_DIR ?= build/checks
 export PYTHONDONTWRITEBYTECODE = 1
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIM_TIMEOUT = 3600
@@ -14,23 +14,32 @@ SIM_TIMEOUT = 3600
 # INPUTS
 # Every check reads the final layout that the flow copies into FINAL_DIR.
 # The parasitics stay in the results of the flow run that FINAL_DIR/RUN
-# names. The netlist, DEF and parasitics must all come from one layout. The
-# typical parasitics go with idle power, and each corner's own with clock
-# slew.
+# names, or in a sign-off run's parasitics folder when FINAL_PARASITICS
+# names one. The netlist, DEF and parasitics must all come from one layout.
+# The typical parasitics go with idle power, and each corner's own with
+# clock slew. CHECK_DESIGN gives the RTL and testbench files.
 FINAL_DIR        ?= build/flow/final
 FINAL_NETLIST     = $(FINAL_DIR)/emerald_chip.v
 FINAL_DEF         = $(FINAL_DIR)/emerald_chip.def
 FINAL_RUN         = $(strip $(file < $(FINAL_DIR)/RUN))
 FINAL_RESULTS     = build/flow/$(or $(FINAL_RUN),NO_RUN_FILE)/results/ihp-sg13g2/emerald/base
+FINAL_PARASITICS ?=
+ifeq ($(FINAL_PARASITICS),)
 FINAL_SPEF        = $(FINAL_RESULTS)/6_final.spef
 FINAL_SPEF_SLOW   = $(FINAL_RESULTS)/6_final_slow.spef
 FINAL_SPEF_FAST   = $(FINAL_RESULTS)/6_final_fast.spef
+else
+FINAL_SPEF        = $(FINAL_PARASITICS)/typ_1p20V_25C.spef
+FINAL_SPEF_SLOW   = $(FINAL_PARASITICS)/slow_1p08V_125C.spef
+FINAL_SPEF_FAST   = $(FINAL_PARASITICS)/fast_1p32V_m40C.spef
+endif
 CHECK_NETLIST     = $(FINAL_NETLIST)
 CHECK_DEF         = $(FINAL_DEF)
 CHECK_SPEF        = $(FINAL_SPEF)
+CHECK_DESIGN     ?= design.json
 
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-CHECK_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
+CHECK_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 
 GATE_SHARE_OUT     = $(CHECKS_DIR)/gate_share
 SPARE_DISTANCE_OUT = $(CHECKS_DIR)/spare_distance
@@ -53,6 +62,23 @@ checks:
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Checks failed:$$failed"; exit 1; fi
+
+# RELEASE 1.2
+# The same checks and the routed floorplan check on the ECO'd layout, with
+# the patched design and testbench and the sign-off's parasitics, and their
+# reports in a folder of their own. Nothing is built here.
+ECO_FINAL_DIR   ?= build/eco/final
+ECO_SIGNOFF_OUT ?= build/signoff/emerald_eco
+ECO_CHECKS_DIR  ?= build/checks_eco
+ECO_CHECK_VARS   = FINAL_DIR=$(ECO_FINAL_DIR) FINAL_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
+  CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DESIGN=eco/design.json
+
+.PHONY: checks-eco
+checks-eco:
+	@status=0; \
+	$(CHECKS_MAKE) checks $(ECO_CHECK_VARS) || status=1; \
+	$(CHECKS_MAKE) check-floorplan-routed $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
 
 checks-bad: $(addsuffix -bad,$(PROJECT_CHECKS))
 
