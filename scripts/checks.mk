@@ -258,3 +258,32 @@ antenna-strict-bad:
 	! python3 scripts/antenna_summary.py $(CHECKS_DIR)/antenna_strict_bad/antenna_strict.lyrdb \
 	  --report $(CHECKS_DIR)/antenna_strict_bad/antenna_strict.txt || { echo "antenna_strict: the summary passed a bad report"; exit 1; }
 	$(call caught,antenna_strict,worst 9999.0 on Ant.b_Metal3,$(CHECKS_DIR)/antenna_strict_bad/antenna_strict.txt)
+
+# GDS COMPARISON
+# Two GDS files layer by layer, by the area of their XOR, their shape counts
+# and their labels. The target fails on any layer that differs unless
+# GDS_MAY_DIFFER names it (L/D, L/* or a kit layer name, comma separated).
+GDS_FIRST           ?= build/flow/final/emerald_chip.gds
+GDS_SECOND          ?= build/eco/final/emerald_chip.gds
+GDS_MAY_DIFFER      ?=
+GDS_COMPARE_THREADS ?= 4
+GDS_COMPARE_OUT      = $(CHECKS_DIR)/gds_compare
+
+.PHONY: gds-compare gds-compare-bad
+
+gds-compare:
+	python3 scripts/gds_compare.py $(GDS_FIRST) $(GDS_SECOND) $(if $(GDS_MAY_DIFFER),--may-differ $(GDS_MAY_DIFFER)) \
+	  --threads $(GDS_COMPARE_THREADS) --report $(GDS_COMPARE_OUT)/gds_compare.rpt
+
+# A copy of the first file with one Metal3 square added must fail on 30/0
+# alone, and pass once Metal3 may differ.
+GDS_COMPARE_BAD = $(CHECKS_DIR)/gds_compare_bad
+
+gds-compare-bad:
+	mkdir -p $(GDS_COMPARE_BAD)
+	python3 tests/cases/gds_compare_bad.py $(GDS_FIRST) $(GDS_COMPARE_BAD)/added.gds
+	! $(CHECKS_MAKE) gds-compare GDS_SECOND=$(GDS_COMPARE_BAD)/added.gds GDS_MAY_DIFFER= \
+	  GDS_COMPARE_OUT=$(GDS_COMPARE_BAD) || { echo "gds_compare: the check passed a bad input"; exit 1; }
+	$(call caught,gds_compare,^FAIL: 1 layers differ: 30/0$$,$(GDS_COMPARE_BAD)/gds_compare.rpt)
+	$(CHECKS_MAKE) gds-compare GDS_SECOND=$(GDS_COMPARE_BAD)/added.gds GDS_MAY_DIFFER=Metal3 \
+	  GDS_COMPARE_OUT=$(GDS_COMPARE_BAD)/allowed
