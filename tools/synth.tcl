@@ -1,4 +1,7 @@
-lassign $argv out_dir threads
+lassign $argv out_dir threads rtl_dir
+if {$rtl_dir eq ""} {
+  set rtl_dir rtl
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set_thread_count $threads
@@ -21,7 +24,7 @@ set_dont_use {
 }
 
 # DESIGN
-read_rtl -top emerald_chip [lsort [glob rtl/*.sv]]
+read_rtl -top emerald_chip [lsort [glob $rtl_dir/*.sv]]
 
 # Registers keep their names and polarity, and none is joined or dropped as
 # constant, so that the sign-off's register-by-register checks can pair them.

@@ -31,11 +31,17 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	sha256sum $(SYNTH_INPUTS) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Output folder and RTL folder, so that a patched copy of the RTL goes
+# through the same script and settings.
+define synth_run
+	find $(1) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
+	$(GATESYN) tools/synth.tcl $(1) $(TOOL_THREADS) $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -n 30 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+endef
+
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	find $(SYNTH_DIR) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	$(call synth_run,$(SYNTH_DIR),rtl)
 
 $(SYNTH_DIR)/READY: $(SYNTH_NETLIST)
 	echo $(abspath $(SYNTH_NETLIST)) > $@
@@ -45,11 +51,17 @@ $(SYNTH_DIR)/READY: $(SYNTH_NETLIST)
 # folder, so each job runs in the resolved build folder with its inputs in in/.
 EQUIV_REF_FLAGS = --top emerald_chip --all-boxes $(addprefix --lib ,$(SLOW_LIBS))
 
+# Job folder, reference flags, job template, and optionally the RTL files and
+# the synthesis folder of a patched copy.
 define equiv_job
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(GATESYN) ref $(EQUIV_REF_FLAGS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES)
-	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	$(GATESYN) ref $(EQUIV_REF_FLAGS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(or $(4),$(RTL_FILES))
+	cp -r $(or $(5),$(SYNTH_DIR))/hints $(1)/in/hints
 	sed -e 's|@KIT@|$(KIT_REF)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' $(3) > $(1)/job.yaml
+endef
+
+define equiv_run
+	cd $$(cd $(1) && pwd -P) && $(EQCHECK) --config job.yaml
 endef
 
 equiv: $(SYNTH_DIR)/READY
