@@ -12,6 +12,7 @@ flow-inputs: $(SYNTH_DIR)/READY
 include scripts/checks.mk
 include scripts/handoff.mk
 include model/protocol/model.mk
+include eco/eco.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_CFG  := signoff/emerald.toml
