@@ -188,3 +188,50 @@ Second set of cases
        drains both FIFOs and all walks before switching.
      - ``review_b`` (case e), ``modes`` (stop request behind held output
        words), fault ``switch_before_output_drains``
+
+Release 1.2 interrupt causes
+----------------------------
+
+The interrupt change of release 1.2 (see Interrupts in the interface) was
+worked through in the same way before its RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A teacher word's walk sets ``SPIKE`` like a threshold crossing, so the
+       host cannot tell trained neurons firing from its own teacher words.
+     - moderate
+     - ``SPIKE`` comes only from a walk taken from the pending set: the
+       commit of a learning walk that did not come from the port, or an
+       instant walk that cleared a pending bit.
+     - ``irq_causes`` (teacher words with and without learning)
+   * - Built on the take's hold (``out_blocked``), ``OUT_STALL`` is set in
+       the cycle after every push, with a single word in the FIFO, and also
+       by a dump word held back by a full FIFO.
+     - serious
+     - The condition uses the registered full flag alone, and only where a
+       neuron walk could be taken in run mode.
+     - ``irq_causes`` (single spikes without a stall, dump against a full
+       FIFO)
+   * - The stall event sets its event flop, but the register clock gate is
+       opened only by the other events, so ``IRQ_STATUS.OUT_STALL`` and
+       ``irq`` never rise until an SPI access opens the gate.
+     - serious
+     - The stall event joins the gate enable, as the other events do.
+     - ``irq_causes`` (``irq`` rises during a stall with no SPI access)
+   * - A clearing write of ``OUT_STALL`` in the cycle of a new stall event
+       loses the event.
+     - moderate
+     - The event bits are ORed in after the clear, as for bits 0 to 2.
+     - ``irq_causes`` (clear during a stall)
+   * - ``rst_io_n`` alone holds the output FIFO full, so a waiting neuron
+       walk sets ``OUT_STALL`` although the host has taken every word.
+     - minor
+     - None: the FIFO is full for the core while it is in reset. The
+       interface states the case.
+     - ``irq_causes`` (I/O reset with a neuron pending)

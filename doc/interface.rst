@@ -518,7 +518,7 @@ ignore writes. Unlisted bits read 0.
      - ``IRQ_STATUS``
      - R, write 1 to clear
      - 0
-     - 0 ``SPIKE``, 1 ``BIST_DONE``, 2 ``MODE_DONE``
+     - 0 ``SPIKE``, 1 ``BIST_DONE``, 2 ``MODE_DONE``, 3 ``OUT_STALL``
    * - 0x05
      - ``IRQ_MASK``
      - RW
@@ -560,10 +560,82 @@ ignore writes. Unlisted bits read 0.
      - 0
      - 7:0 fail bit per macro: row banks 0 to 3, then column banks 0 to 3
 
-``IRQ_STATUS.SPIKE`` is set whenever a neuron spike is taken. ``irq`` is high
-while ``IRQ_STATUS & IRQ_MASK`` is not zero. A write to ``IRQ_STATUS`` and a
-new event in the same cycle leave the bit set. A write of ``CONTROL`` that
-keeps ``MODE`` changes only ``LEARN_EN`` and ``DUMP_VIEW``.
+A write of ``CONTROL`` that keeps ``MODE`` changes only ``LEARN_EN`` and
+``DUMP_VIEW``.
+
+Interrupts
+----------
+
+``irq`` is high while ``IRQ_STATUS & IRQ_MASK`` is not zero. Each bit of
+``IRQ_STATUS`` is set by its own event and cleared by a write of 1 to it. A
+clearing write and a new event in the same cycle leave the bit set. Both
+registers are reset to 0 by ``rst_core_n``, and a mode change does not touch
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set by
+   * - 0
+     - ``SPIKE``
+     - the walk of a neuron taken from the pending set, with or without
+       ``LEARN_EN``
+   * - 1
+     - ``BIST_DONE``
+     - the end of a BIST run
+   * - 2
+     - ``MODE_DONE``
+     - a completed mode change, load or dump (see Modes)
+   * - 3
+     - ``OUT_STALL``
+     - a neuron walk held back by a full output FIFO
+
+Release 1.2 changes the interrupts in two ways:
+
+- ``SPIKE`` is set only for a neuron that crossed its threshold. The walk of
+  a teacher word still queues its output word and learns, but it no longer
+  sets ``SPIKE``.
+- ``OUT_STALL`` is new, in bit 3 of ``IRQ_STATUS`` and ``IRQ_MASK``. In
+  release 1.1 bit 3 of both registers reads 0 and ignores writes.
+
+``SPIKE`` is set one ``clk_core`` cycle after the edge that writes the
+neuron's output word into the output FIFO, and ``irq`` rises at the same
+edge when the bit is unmasked.
+
+``OUT_STALL`` is set by a ``clk_core`` cycle in which all of the following
+hold:
+
+- the chip is in run mode and could take a walk, that is, the walk before
+  has issued its last read, no firing of its tail is still on its way into
+  the pending set, and no BIST is running;
+- the walk that it would take is a neuron walk, that is, the lowest pending
+  neuron or, with the pending set empty, a teacher word at the head of the
+  input FIFO;
+- the output FIFO was full, as the core sees it, in the cycle before.
+
+The bit and ``irq`` rise one ``clk_core`` cycle after the edge that ends that
+cycle, with no SPI access. The core sees the output FIFO full from the cycle
+after the write of its sixteenth word until 4 or 5 ``clk_core`` edges after
+the host takes a word (the pointer synchronizer), and while the FIFO is held
+in reset until both of its sides are out of reset. While a stall lasts the
+bit is set again in every cycle, so a clearing write takes effect only once
+the stall has ended.
+
+The following set no ``OUT_STALL``:
+
+- the cycle after each push into the output FIFO, in which the chip takes no
+  neuron walk in case that push filled the FIFO, while the FIFO is not full;
+- a dump word held back by a full output FIFO, since dump mode is not run
+  mode;
+- the release of ``rst_core_n``, after which the core takes the FIFO as
+  full until it has seen it, while the pending set and the input FIFO are
+  empty.
+
+``rst_io_n`` alone sets ``OUT_STALL`` when a neuron walk waits during it,
+because the output FIFO reads as full while it is held in reset. A teacher
+word in the input FIFO is lost with the FIFO at that reset.
 
 Resets
 ------
@@ -594,8 +666,9 @@ a cleared pointer of the other before its own reset. Words in a FIFO at a
 reset are lost.
 
 ``rst_io_n`` alone: the FIFOs empty, the core finishes every walk it has
-taken and waits for the output FIFO before taking a neuron spike, registers
-and weights keep their values. ``rst_core_n`` alone: the core and the FIFOs
+taken and waits for the output FIFO before taking a neuron spike (which
+sets ``IRQ_STATUS.OUT_STALL``, see Interrupts), registers and weights keep
+their values. ``rst_core_n`` alone: the core and the FIFOs
 reset, ``now`` restarts at 0, and the ``clk_io`` side shows ``in_ready`` and
 ``out_valid`` low until the core is out of reset. ``rst_core_n`` is released
 only while ``spi_cs_n`` is high. The SPI frame shifter is held in reset while
@@ -621,7 +694,13 @@ Where requests meet
    * - SPI frame cut short
      - no write; a read returns bits until the frame ends
    * - output FIFO full
-     - no neuron spike is taken; input walks already taken finish
+     - no neuron spike is taken; input walks already taken finish;
+       ``IRQ_STATUS.OUT_STALL`` is set while a neuron walk waits
+   * - teacher word taken
+     - its output word is queued and it learns; ``IRQ_STATUS.SPIKE`` is not
+       set
+   * - ``rst_io_n`` alone with a neuron pending
+     - ``IRQ_STATUS.OUT_STALL`` is set
    * - input FIFO full
      - ``in_ready`` low
    * - several neurons fire in one walk
