@@ -192,8 +192,8 @@ Second set of cases
 Release 1.2 interrupt causes
 ----------------------------
 
-The interrupt change of release 1.2 (see Interrupts in the interface) was
-worked through in the same way before its RTL patch was written.
+These cases belong to the interrupt change of release 1.2 (see Interrupts
+in the interface).
 
 .. list-table::
    :header-rows: 1
