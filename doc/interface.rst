@@ -609,8 +609,8 @@ hold:
 
 - the chip is in run mode and could take a walk, that is, the walk before
   has issued its last read, no firing of its tail is still on its way into
-  the pending set, no neuron left the pending set in the cycle before, and
-  no BIST is running;
+  the pending set, no neuron left the pending set in the cycle before, the
+  stamp sweep is not holding walks (see Latency) and no BIST is running;
 - the walk that it would take is a neuron walk, that is, the lowest pending
   neuron or, with the pending set empty, a teacher word at the head of the
   input FIFO;
