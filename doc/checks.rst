@@ -51,12 +51,16 @@ and testbench files (``design.json`` by default). ``CHECKS_DIR`` moves the
 reports. Without these settings the checks read release 1.1's layout as
 before.
 
+``SIGNOFF_OUT_DIR`` names the sign-off run whose reports the hand-off
+collects (``build/signoff/emerald`` by default).
+
 ``make checks-eco`` runs all eight checks and the routed floorplan check on
 the ECO'd layout of release 1.2 with these settings: the layout in
-``build/eco/final`` (``ECO_FINAL_DIR``), the parasitics of the sign-off run
-in ``build/signoff/emerald_eco`` (``ECO_SIGNOFF_OUT``), the patched design
-and testbench of ``eco/design.json``, and the reports in
-``build/checks_eco`` (``ECO_CHECKS_DIR``). It builds nothing. Note that
+``build/eco/final`` (``ECO_FINAL_DIR``) with the parasitics of the flow run
+that its ``RUN`` file names, the sign-off run in
+``build/signoff/emerald_eco`` (``ECO_SIGNOFF_OUT``), the patched design and
+testbench of ``eco/design.json``, and the reports in ``build/checks_eco``
+(``ECO_CHECKS_DIR``). It builds nothing. Note that
 ``FINAL_DIR`` is also where ``make final`` copies the layout, so it must only
 be changed for targets that build nothing, such as these checks.
 

@@ -37,6 +37,7 @@ CHECK_NETLIST     = $(FINAL_NETLIST)
 CHECK_DEF         = $(FINAL_DEF)
 CHECK_SPEF        = $(FINAL_SPEF)
 CHECK_DESIGN     ?= design.json
+SIGNOFF_OUT_DIR  ?= build/signoff/emerald
 
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 CHECK_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
@@ -65,12 +66,13 @@ checks:
 
 # RELEASE 1.2
 # The same checks and the routed floorplan check on the ECO'd layout, with
-# the patched design and testbench and the sign-off's parasitics, and their
-# reports in a folder of their own. Nothing is built here.
+# the patched design and testbench, and their reports in a folder of their
+# own. The parasitics are those of the flow run that the layout's RUN file
+# names. Nothing is built here.
 ECO_FINAL_DIR   ?= build/eco/final
 ECO_SIGNOFF_OUT ?= build/signoff/emerald_eco
 ECO_CHECKS_DIR  ?= build/checks_eco
-ECO_CHECK_VARS   = FINAL_DIR=$(ECO_FINAL_DIR) FINAL_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics \
+ECO_CHECK_VARS   = FINAL_DIR=$(ECO_FINAL_DIR) SIGNOFF_OUT_DIR=$(ECO_SIGNOFF_OUT) \
   CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DESIGN=eco/design.json
 
 .PHONY: checks-eco

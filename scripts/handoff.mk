@@ -7,7 +7,7 @@
 HANDOFF_DIR      = build/handoff
 HANDOFF_SOURCES  = build/handoff.sources
 HANDOFF_VIEWS   ?= build/views
-HANDOFF_SIGNOFF ?= build/signoff/emerald
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT_DIR)
 HANDOFF_CHECKS  ?= $(CHECKS_DIR)
 HANDOFF_FINAL   ?= $(FINAL_DIR)
 HANDOFF_RUN     ?= flow run $(strip $(file < $(HANDOFF_FINAL)/RUN))
