@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import liberty  # noqa: E402
+import netlist  # noqa: E402
+
+# REGISTERS
+# Register outputs of release 1.1 that the new logic is written over. The
+# scheduler's pipeline stages are one packed vector of 17-bit entries, so
+# stage 6 starts at bit 102 (valid 118, dump 117, neuron 116, slot 114,
+# first 113).
+SCHEDULER = "u_core.u_scheduler."
+REGISTERS = "u_core.u_reg_file."
+SIGNALS = {
+    "valid6": SCHEDULER + "stage[118]",
+    "dump6": SCHEDULER + "stage[117]",
+    "neuron6": SCHEDULER + "stage[116]",
+    "slot6": SCHEDULER + "stage[114]",
+    "first6": SCHEDULER + "stage[113]",
+    "from_port0": SCHEDULER + "slot_from_port[0]",
+    "from_port1": SCHEDULER + "slot_from_port[1]",
+    "instant_done": SCHEDULER + "instant_done",
+    "pending_cleared": SCHEDULER + "pending_cleared",
+    "pending_any": SCHEDULER + "pending_any",
+    "walk_clock_enable": SCHEDULER + "walk_clock_enable",
+    "take_allowed": SCHEDULER + "take_allowed",
+    "walk_active": SCHEDULER + "walk_active",
+    "tail_fired": SCHEDULER + "tail_fired",
+    "out_full_seen": SCHEDULER + "out_full_seen",
+    "head_valid": SCHEDULER + "head_valid",
+    "head8": SCHEDULER + "head_word[8]",
+    "head7": SCHEDULER + "head_word[7]",
+    "request": REGISTERS + "request",
+    "write_sync": REGISTERS + "u_sync_write.stage[1]",
+    "data3": REGISTERS + "g_sync_data[3].u_sync.stage[1]",
+}
+for bit in range(7):
+    SIGNALS["a%d" % bit] = REGISTERS + "g_sync_address[%d].u_sync.stage[1]" % bit
+
+# FUNCTIONS
+# Each is searched for in both polarities. Later entries may use earlier ones.
+# The registers come first, to find their buffered and inverted copies.
+FUNCTIONS = [(alias, alias) for alias in SIGNALS] + [
+    ("commit", "valid6 & ~dump6 & first6"),
+    ("commit_neuron", "commit & neuron6"),
+    ("commit_from_port", "(slot6 & from_port1) | (~slot6 & from_port0)"),
+    ("commit_port", "commit & commit_from_port"),
+    ("spike_pending", "commit_neuron & ~commit_from_port"),
+    ("spike_port", "commit_neuron & commit_from_port"),
+    ("instant_pending", "instant_done & pending_cleared"),
+    ("neuron_walk_event", "commit_neuron | instant_done"),
+    ("spike_event", "spike_pending | instant_pending"),
+    ("can_take", "walk_clock_enable & take_allowed & ~walk_active & ~tail_fired & ~pending_cleared"),
+    ("can_take_full", "can_take & out_full_seen"),
+    ("can_take_pending", "can_take & pending_any"),
+    ("take_not_pending", "can_take & ~pending_any"),
+    ("word_teacher", "~head8 & head7"),
+    ("head_not_pending", "head_valid & ~pending_any"),
+    ("teacher_head", "head_valid & word_teacher"),
+    ("neuron_wanted", "pending_any | teacher_head"),
+    ("can_take_neuron", "can_take & neuron_wanted"),
+    ("stall_event", "can_take_full & neuron_wanted"),
+    ("write_request", "request & write_sync"),
+    ("read_load", "request & ~write_sync"),
+    ("address_high", "~a6 & ~a5 & ~a4 & ~a3 & a2"),
+    ("upper_irq", "address_high & ~a1"),
+    ("address_status", "upper_irq & ~a0"),
+    ("address_mask", "upper_irq & a0"),
+    ("write_status", "write_request & address_status"),
+    ("write_mask", "write_request & address_mask"),
+    ("clear3", "write_status & data3"),
+    ("read_irq", "read_load & upper_irq"),
+    ("read_status", "read_load & address_status"),
+    ("read_mask", "read_load & address_mask"),
+]
+
+WIDTH = 4096
+
+
+def python_form(function):
+    # Liberty's operators as Python's, on bit-parallel integers
+    return function.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+def verilog_name(net):
+    return "\\%s " % net
+
+
+class Model:
+    def __init__(self, path, library_paths):
+        self.design = netlist.read(path)
+        self.cells = liberty.read(library_paths)
+        self.connect = netlist.Connectivity(self.design, self.cells)
+        self.gates = {}           # output net: (instance, cell, {pin: net}, function)
+        self.sources = set()
+        self.constants = {}
+        for instance, (cell_name, pins) in self.design.instances.items():
+            cell = self.cells.get(cell_name)
+            if cell is None:
+                continue
+            for output in cell.outputs():
+                net = pins.get(output)
+                if net is None or isinstance(net, list):
+                    continue
+                net = self.design.net(net)
+                function = cell.functions.get(output, "").replace(" ", "")
+                if cell.kind in ("logic", "buffer", "inverter") and function in ("0", "1"):
+                    self.constants[net] = int(function)
+                elif cell.kind in ("logic", "buffer", "inverter") and function:
+                    inputs = {}
+                    for pin in cell.inputs():
+                        connection = pins.get(pin)
+                        inputs[pin] = self.design.net(connection) if isinstance(connection, str) else None
+                    self.gates[net] = (instance, cell_name, inputs, python_form(function))
+                else:
+                    self.sources.add(net)
+        for port, direction in self.design.ports.items():
+            if direction == "input":
+                self.sources.add(self.design.net(port))
+
+    def order(self):
+        # Gates in topological order, from the sources and constants on
+        result = []
+        state = {}
+        for start in self.gates:
+            if start in state:
+                continue
+            stack = [(start, False)]
+            while stack:
+                net, expanded = stack.pop()
+                if expanded:
+                    state[net] = 2
+                    result.append(net)
+                    continue
+                if state.get(net) == 2:
+                    continue
+                if state.get(net) == 1:
+                    raise ValueError("combinational loop through %s" % net)
+                state[net] = 1
+                stack.append((net, True))
+                for source in self.gates[net][2].values():
+                    if source in self.gates and state.get(source) != 2:
+                        stack.append((source, False))
+        return result
+
+    def simulate(self, seed):
+        generator = random.Random(seed)
+        mask = (1 << WIDTH) - 1
+        values = {net: generator.getrandbits(WIDTH) for net in self.sources}
+        for net, value in self.constants.items():
+            values[net] = mask if value else 0
+        for net in self.order():
+            instance, cell_name, inputs, function = self.gates[net]
+            scope = {pin: values.get(source, 0) if source else 0 for pin, source in inputs.items()}
+            values[net] = eval(function, {}, scope) & mask
+        return values
+
+    def cone(self, net):
+        # Gates from the sources up to net, in topological order
+        seen = set()
+        order = []
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if expanded:
+                order.append(current)
+                continue
+            if current in seen or current not in self.gates:
+                continue
+            seen.add(current)
+            stack.append((current, True))
+            for source in self.gates[current][2].values():
+                if source:
+                    stack.append((source, False))
+        return order
+
+
+def register_outputs(model):
+    # Each register's flop by instance name, and its Q net. A register that
+    # resets to 1 sits in a reset-only flop that holds its complement.
+    flops = {}
+    for instance, (cell_name, pins) in model.design.instances.items():
+        if "$_" in instance and "Q" in pins:
+            register, kind = instance.split("$_", 1)
+            flops[register] = (instance, model.design.net(pins["Q"]), "_PP1" in kind)
+    outputs = {}
+    for alias, register in SIGNALS.items():
+        if register not in flops:
+            raise KeyError("register %s (%s) not in the netlist" % (register, alias))
+        outputs[alias] = flops[register]
+    return outputs
+
+
+def reference_values(values, outputs):
+    scope = {}
+    mask = (1 << WIDTH) - 1
+    for alias, (instance, net, inverted) in outputs.items():
+        scope[alias] = values[net] ^ (mask if inverted else 0)
+    for name, expression in FUNCTIONS:
+        if name not in SIGNALS:
+            scope[name] = eval(expression, {}, scope) & mask
+    return scope
+
+
+def verilog_expression(function, inputs):
+    text = function.replace("~", "!").replace("&", " & ").replace("|", " | ")
+    return re.sub(r"\b([A-Z]\w*)\b", lambda m: verilog_name(inputs[m.group(1)]) if inputs.get(m.group(1)) else "1'b0",
+                  text).replace("!", "~")
+
+
+def prove(model, outputs, net, name, inverted, workdir):
+    sources = set()
+    body = []
+    for gate in model.cone(net):
+        instance, cell_name, inputs, function = model.gates[gate]
+        for source in inputs.values():
+            if source and source not in model.gates:
+                sources.add(source)
+        body.append("  assign %s = %s;" % (verilog_name(gate), verilog_expression(function, inputs)))
+    for alias, (instance, register, _) in outputs.items():
+        sources.add(register)
+    free = sorted(source for source in sources if source not in model.constants)
+    lines = ["module miter (%s);" % ", ".join(["output bad"] + ["input %s" % verilog_name(source) for source in free])]
+    for source in sorted(sources):
+        if source in model.constants:
+            lines.append("  wire %s = 1'b%d;" % (verilog_name(source), model.constants[source]))
+    for gate in model.cone(net):
+        lines.append("  wire %s;" % verilog_name(gate))
+    lines.extend(body)
+    for alias, (instance, register, complement) in outputs.items():
+        lines.append("  wire %s = %s%s;" % (alias, "~" if complement else "", verilog_name(register)))
+    for function_name, expression in FUNCTIONS:
+        if function_name not in SIGNALS:
+            lines.append("  wire %s = %s;" % (function_name, expression))
+        if function_name == name:
+            break
+    lines.append("  assign bad = %s ^ %s%s;" % (verilog_name(net), "~" if inverted else "", name))
+    lines.append("endmodule")
+    path = os.path.join(workdir, "miter.v")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    result = subprocess.run(["yosys", "-q", "-p", "read_verilog -sv %s; prep -top miter; sat -prove bad 0 -verify -show-ports" % path],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return result.returncode == 0, len(model.cone(net))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Find the nets of release 1.1 that compute the ECO's terms, and prove each.")
+    parser.add_argument("netlist")
+    parser.add_argument("--liberty", action="append")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--flip", action="store_true", help="prove each net against the wrong polarity, which must fail")
+    arguments = parser.parse_args()
+
+    model = Model(arguments.netlist, arguments.liberty)
+    values = model.simulate(1)
+    outputs = register_outputs(model)
+    reference = reference_values(values, outputs)
+    mask = (1 << WIDTH) - 1
+    signatures = {}
+    for net, value in values.items():
+        signatures.setdefault(value, []).append(net)
+
+    rows = []
+    failures = 0
+    with tempfile.TemporaryDirectory() as workdir:
+        for name, _ in FUNCTIONS:
+            value = reference[name]
+            if value in (0, mask):
+                raise ValueError("%s is constant under random registers" % name)
+            for inverted, signature in ((False, value), (True, value ^ mask)):
+                for net in sorted(signatures.get(signature, [])):
+                    if net in model.constants:
+                        continue
+                    driver = model.connect.driver.get(net, ("-", "-"))
+                    loads = len(model.connect.loads.get(net, []))
+                    proved, size = prove(model, outputs, net, name, inverted != arguments.flip, workdir)
+                    failures += not proved
+                    rows.append((name, "inverted" if inverted else "true", net, driver[0],
+                                 model.design.instances.get(driver[0], ("port",))[0], loads, size,
+                                 "proved" if proved else "FAILED"))
+
+    with open(arguments.output, "w") as handle:
+        handle.write("# Generated by eco/find_nets.py from %s: nets of release 1.1 equal to each term,\n"
+                     "# found by %d random register values and proved by SAT\n" % (os.path.basename(arguments.netlist), WIDTH))
+        handle.write("term\tpolarity\tnet\tdriver\tcell\tloads\tcone\tproof\n")
+        for row in rows:
+            handle.write("\t".join(str(field) for field in row) + "\n")
+    found = {row[0] for row in rows if row[-1] == "proved"}
+    for name, _ in FUNCTIONS:
+        print("%-18s %s" % (name, ", ".join("%s%s (%s)" % ("~" if row[1] == "inverted" else "", row[2], row[4])
+                                             for row in rows if row[0] == name) or "not found"))
+    print("%d terms found, %d not found, %d proofs failed" % (len(found), len(FUNCTIONS) - len(found), failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,81 @@
+# RELEASE 1.2 LAYOUT
+# The change is wired from spare cells on release 1.1's routed database.
+# Each step saves its database in the ECO run's results, and make starts
+# again from the first step whose inputs changed. eco-layout starts from the
+# release 1.1 layout as it stands, eco-final builds that layout first.
+ECO_DIR      := $(FLOW_ROOT)/eco
+ECO_WORK     := $(FLOW_ROOT)/build/flow/eco
+ECO_RESULTS  := $(ECO_WORK)/results/ihp-sg13g2/emerald/base
+ECO_REPORTS  := $(ECO_WORK)/reports/ihp-sg13g2/emerald/base
+ifndef ECO_START
+ECO_START    := $(FLOW_RESULTS)
+endif
+ECO_FINAL    := $(FLOW_ROOT)/build/eco/final
+ECO_CORES    ?= 6
+
+ECO_ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) \
+  $(PNR_FLOW_VARS) $(PNR_ECO_VARS) -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+
+# Rerouted nets keep to these layers where they can, and the nets of
+# release 1.1 chosen for new loads are those without wire above them.
+ECO_LAYERS       ?= Metal2-Metal3
+ECO_UPPER_LAYERS ?= Metal4 Metal5 TopMetal1 TopMetal2
+
+.PHONY: eco-final eco-layout eco-nets-bad
+
+eco-final: final
+	$(MAKE) --no-print-directory eco-layout
+
+eco-layout: $(ECO_FINAL)/emerald_chip.gds
+
+# NETS
+# The nets of release 1.1 that compute each term of the change, each proved
+# equal to it.
+$(ECO_RESULTS)/eco_nets.tsv: $(ECO_START)/6_final.v $(ECO_DIR)/find_nets.py
+	mkdir -p $(ECO_RESULTS)
+	python3 $(ECO_DIR)/find_nets.py $(ECO_START)/6_final.v --output $@.new
+	mv $@.new $@
+
+# A term paired with the complement of its net must fail its proof.
+eco-nets-bad: $(ECO_START)/6_final.v
+	mkdir -p $(ECO_RESULTS)
+	@if python3 $(ECO_DIR)/find_nets.py $< --output $(ECO_RESULTS)/eco_nets_bad.tsv --flip; then \
+	  echo "The net search proved nets of the wrong polarity"; exit 1; \
+	fi
+	@echo "The net search refused every net of the wrong polarity"
+
+# NETLIST EDIT
+$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.tsv $(ECO_DIR)/edit.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/edit.tcl RUN_LOG_NAME_STEM=eco_1_edit \
+	  ECO_START_DB=$(ECO_START)/6_final.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.tsv \
+	  ECO_REPORT=$(ECO_REPORTS)/eco_spares.tsv ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv \
+	  ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" ECO_EDIT_DB=$@.new
+	mv $@.new $@
+
+# ROUTING
+# Global and detailed routing of the touched nets, each saved
+$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_1_edit.odb $(ECO_DIR)/route.tcl $(FLOW_DIR)/routing_layers.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+	  ECO_EDIT_DB=$< ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv ECO_LAYERS=$(ECO_LAYERS) \
+	  ECO_GROUTE_DB=$(ECO_RESULTS)/eco_2_groute.odb ECO_ROUTE_DB=$@.new ECO_REPORTS=$(ECO_REPORTS)
+	mv $@.new $@
+
+# FINAL DATABASE AND GDS
+# The flow's own final step, GDS merge, seal ring and fill, on the ECO run's
+# results.
+$(ECO_RESULTS)/6_filled.gds: FLOW_RESULTS := $(ECO_RESULTS)
+$(ECO_RESULTS)/6_filled.gds: $(ECO_RESULTS)/eco_3_route.odb $(FLOW_DIR)/final.tcl $(FLOW_ROOT)/scripts/gds_fill.py
+	cp $< $(ECO_RESULTS)/5_4_eco.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/final.tcl RUN_LOG_NAME_STEM=6_final \
+	  FUNC_SDC=$(FLOW_ROOT)/constraints/emerald_func.sdc
+	$(ECO_ORFS) do-gds
+	$(gds_merge)
+
+$(ECO_FINAL)/emerald_chip.gds: $(ECO_RESULTS)/6_filled.gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/emerald_chip.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/emerald_chip.v
+	cp $(ECO_RESULTS)/6_final_slow.spef $(ECO_FINAL)/emerald_chip_slow.spef
+	cp $(ECO_RESULTS)/6_final_fast.spef $(ECO_FINAL)/emerald_chip_fast.spef
+	cp $< $@
