@@ -2,47 +2,59 @@
 # One line a gate: its name, the spare cell, and each input pin with its
 # source. A source is a term of the nets table (a leading ! takes the net of
 # its complement), a gate of this list (=name), a new register (=name) or the
-# old D net of a register (old:name). The output net of a gate is eco_NAME.
+# net that a rewired pin had before (old:name). The output net of a gate is
+# eco_NAME.
 set gates {
   {spike_commit_n  sg13g2_nand2_1 {A commit_neuron B !commit_from_port}}
-  {spike_instant_n sg13g2_nand2_1 {A instant_done B pending_cleared}}
-  {spike_event     sg13g2_nand2_1 {A =spike_commit_n B =spike_instant_n}}
+  {spike_commit    sg13g2_inv_2   {A =spike_commit_n}}
+  {spike_event_n   sg13g2_a21oi_1 {A1 instant_done A2 pending_cleared B1 =spike_commit}}
   {take_ready      sg13g2_nor2_1  {A !out_full_seen B !can_take}}
   {take_ready_n    sg13g2_inv_2   {A =take_ready}}
   {teacher_ready   sg13g2_nor2_1  {A !word_teacher B !head_not_pending}}
   {teacher_ready_n sg13g2_inv_2   {A =teacher_ready}}
   {stall_event     sg13g2_a21oi_1 {A1 take_not_pending A2 =teacher_ready_n B1 =take_ready_n}}
-  {clock_enable    sg13g2_mux2_1  {S =stall_event A0 old:clock_enable A1 =stall_event}}
+  {stall_event_n   sg13g2_inv_2   {A =stall_event}}
+  {walk_or_stall   sg13g2_nand2_1 {A !neuron_walk_event B =stall_event_n}}
+  {clock_enable    sg13g2_mux2_1  {S =walk_or_stall A0 old:clock_enable A1 =walk_or_stall}}
   {write_status_n  sg13g2_nand2_1 {A write_request B address_status}}
   {write_status    sg13g2_inv_2   {A =write_status_n}}
   {keep_status3    sg13g2_nand2_1 {A =write_status B data3}}
   {status3_next_n  sg13g2_a21oi_1 {A1 =irq_status3 A2 =keep_status3 B1 =event_bits3}}
   {status3_next    sg13g2_inv_2   {A =status3_next_n}}
   {mask3_next      sg13g2_mux2_1  {S write_mask A0 =irq_mask3 A1 data3}}
-  {irq_n           sg13g2_a21oi_1 {A1 =status3_next A2 =mask3_next B1 old:irq}}
-  {irq             sg13g2_inv_2   {A =irq_n}}
-  {select3         sg13g2_mux2_1  {S a0 A0 =irq_status3 A1 =irq_mask3}}
-  {read3_high_n    sg13g2_nand2_1 {A address_high B =select3}}
-  {read3_value     sg13g2_nor2_1  {A =read3_high_n B a1}}
+  {irq3_n          sg13g2_nand2_1 {A =status3_next B =mask3_next}}
+  {irq_hold        sg13g2_mux2_1  {S =irq3_n A0 =irq3_n A1 old:irq_hold}}
+  {read3_status_n  sg13g2_nand2_1 {A address_status B =irq_status3}}
+  {read3_mask_n    sg13g2_nand2_1 {A address_mask B =irq_mask3}}
+  {read3_value     sg13g2_nand2_1 {A =read3_status_n B =read3_mask_n}}
   {read3_n         sg13g2_a21oi_1 {A1 read_load A2 =read3_value B1 old:read_data3}}
   {read3           sg13g2_inv_2   {A =read3_n}}
 }
 
-# New registers: name, the release 1.1 register whose clock and reset it
-# shares, its Q net, and its D source.
+# New registers: name, the release 1.1 register (bit 2 of the same vector)
+# whose clock tree and reset it shares, and its D source.
 set registers {
-  {event_bits3 u_core.u_reg_file.event_bits[2]$_DFF_PP0_ u_core.u_reg_file.event_bits[3] =stall_event}
-  {irq_status3 u_core.u_reg_file.irq_status[2]$_DFF_PP0_ u_core.u_reg_file.irq_status[3] =status3_next}
-  {irq_mask3   u_core.u_reg_file.irq_mask[2]$_DFF_PP0_   u_core.u_reg_file.irq_mask[3]   =mask3_next}
+  {event_bits3 u_core.u_reg_file.event_bits[2]$_DFF_PP0_ =stall_event}
+  {irq_status3 u_core.u_reg_file.irq_status[2]$_DFF_PP0_ =status3_next}
+  {irq_mask3   u_core.u_reg_file.irq_mask[2]$_DFF_PP0_   =mask3_next}
 }
 
-# Registers of release 1.1 whose D input moves to a gate of the list. The
-# old D net stays in place and is read as old:NAME.
+# Pins of release 1.1 that move to a gate of the list: a register's D, or
+# (depth 1) a pin of the cell that drives that D, which must be of the given
+# cell. Moving a driver's input keeps the long wires from the driver to the
+# register in place.
+# - The inverter into event_bits[0] takes the complement of the new spike
+#   event. It also feeds the OR into clock_enable, so the walk event that
+#   this OR loses comes back through walk_or_stall.
+# - irq is an OAI of the bits 2:0 (B1 low sets it), so its B1 is held low
+#   also while bit 3 is set and enabled.
+# - read_data[3] reads 0 at both interrupt addresses in release 1.1, so the
+#   new value is ORed into its old D.
 set rewired {
-  {event_bits0 u_core.u_reg_file.event_bits[0]$_DFF_PP0_ =spike_event}
-  {clock_enable u_core.u_reg_file.clock_enable$_DFF_PP0_ =clock_enable}
-  {irq u_core.u_reg_file.irq$_DFF_PP0_ =irq}
-  {read_data3 u_core.u_reg_file.read_data[3]$_DFFE_PP0P_ =read3}
+  {spike    u_core.u_reg_file.event_bits[0]$_DFF_PP0_ 1 A  sg13g2_inv_* =spike_event_n}
+  {clock_enable u_core.u_reg_file.clock_enable$_DFF_PP0_ 0 D * =clock_enable}
+  {irq_hold u_core.u_reg_file.irq$_DFF_PP0_ 1 B1 sg13g2_o21ai_1 =irq_hold}
+  {read_data3 u_core.u_reg_file.read_data[3]$_DFFE_PP0P_ 0 D * =read3}
 }
 
 # DATABASE
@@ -244,33 +256,53 @@ proc tree_nets {root} {
   return $nets
 }
 
-# The net of the tree nearest to a point with fewer than eight loads. For
-# a clock, only leaves (nets that reach register clock pins) count.
-proc tree_net {root point clock} {
-  set best ""
+# Nets of a tree that can take one more load: fewer than eight loads and,
+# for a clock, only register clock pins on it (a leaf), so that no clock
+# gate or buffer below it sees the new wire.
+proc open_nets {root clock} {
+  set nets {}
   foreach net [tree_nets $root] {
     if {[loads $net] >= 8} {
       continue
     }
-    set sinks {}
+    set leaf 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
-        lappend sinks [center [$iterm getInst]]
+      if {[$iterm isInputSignal] && ![string match sg13g2_*dfrbp* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
       }
     }
-    if {[llength $sinks] == 0 || ($clock && ![[driver $net] isOutputSignal])} {
-      continue
+    if {!$clock || $leaf} {
+      lappend nets $net
     }
-    set gap [distance $point [mean $sinks]]
+  }
+  if {[llength $nets] == 0} {
+    error "no net of the tree of [$root getName] can take another load"
+  }
+  return $nets
+}
+
+# Distance from a point to the nearest pin of a net
+proc net_distance {net point} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set gap [distance $point [center [$iterm getInst]]]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+    }
+  }
+  return $best
+}
+
+proc nearest_net {nets point} {
+  set best ""
+  foreach net $nets {
+    set gap [net_distance $net $point]
     if {$best eq "" || $gap < $best_gap} {
       set best $net
       set best_gap $gap
     }
   }
-  if {$best eq ""} {
-    error "no net of the tree of [$root getName] can take another load"
-  }
-  return $best
+  return [list $best $best_gap]
 }
 
 # PLACES
@@ -279,54 +311,195 @@ proc tree_net {root point clock} {
 # the mean place of what it joins: the drivers of its terms, the spares
 # already taken for its inputs, and the registers that it feeds.
 set old_d [dict create]
+set moved_pin [dict create]
 foreach entry $rewired {
-  lassign $entry name register source
-  dict set old_d $name [[[$block findInst $register] findITerm D] getNet]
+  lassign $entry name register depth pin master source
+  set iterm [[$block findInst $register] findITerm D]
+  if {$depth == 1} {
+    set cell [[driver [$iterm getNet]] getInst]
+    if {![string match $master [[$cell getMaster] getName]]} {
+      error "[$cell getName] drives $register and is no $master"
+    }
+    set iterm [$cell findITerm $pin]
+  }
+  dict set moved_pin $name $iterm
+  dict set old_d $name [$iterm getNet]
 }
 
-set spare [dict create]
-foreach entry $registers {
-  lassign $entry name sibling q_name source
-  dict set spare $name [take_spare sg13g2_dfrbpq_1 [center [$block findInst $sibling]]]
-}
-
+# WIRES BETWEEN THE NEW CELLS
+# Each wire joins two ends: a new cell (by name) or a fixed point, the mean
+# place of a term's drivers or the cell of a rewired pin.
+set edges {}
+set master_of [dict create]
 foreach entry $gates {
   lassign $entry name master pins
-  set points {}
+  dict set master_of $name $master
   foreach {pin source} $pins {
     if {[string match =* $source]} {
-      if {[dict exists $spare [string range $source 1 end]]} {
-        lappend points [center [dict get $spare [string range $source 1 end]]]
-      }
+      lappend edges [list $name [string range $source 1 end]]
     } elseif {[string match old:* $source]} {
-      lappend points [center [[driver [dict get $old_d [string range $source 4 end]]] getInst]]
+      lappend edges [list $name [list point [center [[dict get $moved_pin [string range $source 4 end]] getInst]]]]
     } else {
-      lappend points [term_point $source]
+      lappend edges [list $name [list point [term_point $source]]]
     }
   }
-  foreach other [concat $registers $rewired] {
-    if {[lindex $other end] eq "=$name"} {
-      if {[dict exists $spare [lindex $other 0]]} {
-        lappend points [center [dict get $spare [lindex $other 0]]]
-      } else {
-        lappend points [center [$block findInst [lindex $other 1]]]
+}
+foreach entry $registers {
+  lassign $entry name sibling source
+  dict set master_of $name sg13g2_dfrbpq_1
+  lappend edges [list $name [string range $source 1 end]]
+}
+foreach entry $rewired {
+  lassign $entry name register depth pin master source
+  lappend edges [list [string range $source 1 end] [list point [center [[dict get $moved_pin $name] getInst]]]]
+}
+
+# A register's clock wire counts four times: the distance from each spare flop
+# to the nearest open leaf of its sibling's clock tree.
+set leaf_cost [dict create]
+set leaf_of [dict create]
+foreach entry $registers {
+  lassign $entry name sibling source
+  set leaves [open_nets [tree_root [[[$block findInst $sibling] findITerm CLK] getNet]] 1]
+  foreach inst [dict get $free sg13g2_dfrbpq_1] {
+    lassign [nearest_net $leaves [center $inst]] leaf gap
+    dict set leaf_cost $name $inst [expr {4 * $gap}]
+    dict set leaf_of $name $inst $leaf
+  }
+}
+
+proc place_of {end} {
+  global spare
+  if {[lindex $end 0] eq "point"} {
+    return [lindex $end 1]
+  }
+  return [center [dict get $spare $end]]
+}
+
+proc total_cost {} {
+  global edges spare leaf_cost
+  set cost 0
+  foreach edge $edges {
+    set cost [expr {$cost + [distance [place_of [lindex $edge 0]] [place_of [lindex $edge 1]]]}]
+  }
+  dict for {name cells} $leaf_cost {
+    set cost [expr {$cost + [dict get $cells [dict get $spare $name]]}]
+  }
+  return $cost
+}
+
+# PLACES
+# Each new cell first takes the free spare of its kind nearest to the mean
+# place of its ends that are placed already, cells with the most fixed ends
+# first. Then cells move to other spares, or swap with a cell of the same
+# kind, while the total wire length falls.
+proc placed_ends {name} {
+  global edges spare
+  set points {}
+  foreach edge $edges {
+    foreach {a b} [list [lindex $edge 0] [lindex $edge 1] [lindex $edge 1] [lindex $edge 0]] {
+      if {$a eq $name && ([lindex $b 0] eq "point" || [dict exists $spare $b])} {
+        lappend points [place_of $b]
       }
     }
   }
-  dict set spare $name [take_spare $master [mean $points]]
+  return $points
+}
+set spare [dict create]
+set order [lsort -command {apply {{a b} {
+  expr {[llength [placed_ends $b]] - [llength [placed_ends $a]]}
+}}} [dict keys $master_of]]
+foreach name $order {
+  set points [placed_ends $name]
+  if {[llength $points] == 0} {
+    set points [list [center [$block findInst [lindex [lindex $registers 0] 1]]]]
+  }
+  dict set spare $name [take_spare [dict get $master_of $name] [mean $points]]
+}
+# Moves and swaps, each among the spares of a kind within 500 um of the
+# cell, are taken by simulated annealing from a fixed seed, so that groups
+# of cells can move together. The best assignment seen is kept.
+proc move {name inst} {
+  global spare free master_of
+  set master [dict get $master_of $name]
+  set here [dict get $spare $name]
+  dict for {other other_inst} $spare {
+    if {$other_inst eq $inst} {
+      dict set spare $other $here
+      dict set spare $name $inst
+      return
+    }
+  }
+  dict set free $master [concat [lsearch -all -inline -not -exact [dict get $free $master] $inst] [list $here]]
+  dict set spare $name $inst
+}
+
+set reach [expr {500 * $dbu}]
+set kinds [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
+    dict lappend kinds [[$inst getMaster] getName] $inst
+  }
+}
+expr {srand(12)}
+set names [dict keys $master_of]
+set cost [total_cost]
+set best $cost
+set best_spare $spare
+set best_free $free
+set steps 20000
+for {set step 0} {$step < $steps} {incr step} {
+  set temperature [expr {200.0 * $dbu * pow(0.005, double($step) / $steps)}]
+  set name [lindex $names [expr {int(rand() * [llength $names])}]]
+  set here [dict get $spare $name]
+  set near [lmap inst [dict get $kinds [dict get $master_of $name]] {
+    expr {[distance [center $inst] [center $here]] <= $reach && $inst ne $here ? $inst : [continue]}
+  }]
+  if {[llength $near] == 0} {
+    continue
+  }
+  set target [lindex $near [expr {int(rand() * [llength $near])}]]
+  set saved_spare $spare
+  set saved_free $free
+  move $name $target
+  set trial [total_cost]
+  if {$trial <= $cost || rand() < exp(($cost - $trial) / $temperature)} {
+    set cost $trial
+    if {$cost < $best} {
+      set best $cost
+      set best_spare $spare
+      set best_free $free
+    }
+  } else {
+    set spare $saved_spare
+    set free $saved_free
+  }
+}
+set spare $best_spare
+set free $best_free
+puts [format "ECO: new cells placed on spares with %.0f um of wire (Manhattan, by cell centers)" [expr {$best / double($dbu)}]]
+
+set clock_net [dict create]
+foreach entry $registers {
+  set name [lindex $entry 0]
+  dict set clock_net $name [dict get $leaf_of $name [dict get $spare $name]]
 }
 
 # CONNECTIONS
 # Every net that gains or loses a pin is recorded, to be routed anew.
 set touched [dict create]
+set lost [dict create]
 set new_nets [dict create]
 foreach entry $gates {
   set name [lindex $entry 0]
   dict set new_nets $name [odb::dbNet_create $block eco_$name]
 }
+# A new register's Q net is named as its sibling's, with bit 3 for bit 2.
+# The database keeps the brackets of a flattened name escaped.
 foreach entry $registers {
-  lassign $entry name sibling q_name source
-  dict set new_nets $name [odb::dbNet_create $block $q_name]
+  lassign $entry name sibling source
+  set sibling_q [[[$block findInst $sibling] findITerm Q] getNet]
+  dict set new_nets $name [odb::dbNet_create $block [string map [list {\[2\]} {\[3\]}] [$sibling_q getName]]]
 }
 
 proc source_net {source point} {
@@ -341,11 +514,12 @@ proc source_net {source point} {
 }
 
 proc connect {inst pin net} {
-  global touched
+  global touched lost
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] $old
+    dict set lost [$old getName] 1
     set held [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -356,12 +530,20 @@ proc connect {inst pin net} {
 }
 
 puts $report "cell\tspare\tpin\tnet\tdistance_um"
+# The distance is that to the nearest other pin of the net.
 proc record {name inst pin net} {
   global report dbu
-  set source [driver $net]
   set gap ""
-  if {$source ne "" && [$source getInst] ne $inst} {
-    set gap [format %.1f [expr {[distance [center $inst] [center [$source getInst]]] / double($dbu)}]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set here [distance [center $inst] [center [$iterm getInst]]]
+      if {$gap eq "" || $here < $gap} {
+        set gap $here
+      }
+    }
+  }
+  if {$gap ne ""} {
+    set gap [format %.1f [expr {$gap / double($dbu)}]]
   }
   puts $report "$name\t[$inst getName]\t$pin\t[$net getName]\t$gap"
 }
@@ -383,12 +565,12 @@ foreach entry $gates {
 }
 
 foreach entry $registers {
-  lassign $entry name sibling q_name source
+  lassign $entry name sibling source
   set inst [dict get $spare $name]
   set point [center $inst]
   set sibling_inst [$block findInst $sibling]
-  set clock [tree_net [tree_root [[$sibling_inst findITerm CLK] getNet]] $point 1]
-  set reset [tree_net [tree_root [[$sibling_inst findITerm RESET_B] getNet]] $point 0]
+  set clock [dict get $clock_net $name]
+  set reset [lindex [nearest_net [open_nets [tree_root [[$sibling_inst findITerm RESET_B] getNet]] 0] $point] 0]
   foreach {pin net} [list CLK $clock RESET_B $reset D [source_net $source $point] Q [dict get $new_nets $name]] {
     connect $inst $pin $net
     record $name $inst $pin $net
@@ -396,23 +578,26 @@ foreach entry $registers {
 }
 
 foreach entry $rewired {
-  lassign $entry name register source
-  set inst [$block findInst $register]
+  lassign $entry name register depth pin master source
+  set iterm [dict get $moved_pin $name]
+  set inst [$iterm getInst]
   set net [source_net $source [center $inst]]
-  connect $inst D $net
-  record $name $inst D $net
+  connect $inst $pin $net
+  record $name $inst $pin $net
 }
 close $report
 
 # ROUTES
-# The wires of every touched net are taken out. The list of them is kept for
-# the routing step and its layer ranges.
+# A net that lost a pin loses its wire, and so does every touched net when
+# ECO_REROUTE is all. A net that only gained pins keeps its wire, and the
+# router adds the new branches. The list of touched nets, with the layers
+# that their wires used, is kept for the routing step.
 set listing [open $::env(ECO_TOUCHED) w]
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
   set layers [wire_layers $net]
   puts $listing "$name\t[join $layers ,]"
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL" && ($::env(ECO_REROUTE) eq "all" || [dict exists $lost $name])} {
     odb::dbWire_destroy [$net getWire]
   }
 }

@@ -18,9 +18,11 @@ ECO_ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
   $(PNR_FLOW_VARS) $(PNR_ECO_VARS) -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 
 # Rerouted nets keep to these layers where they can, and the nets of
-# release 1.1 chosen for new loads are those without wire above them.
+# release 1.1 chosen for new loads are those without wire above them. Only
+# nets that lost a pin are routed anew, unless ECO_REROUTE is all.
 ECO_LAYERS       ?= Metal2-Metal3
 ECO_UPPER_LAYERS ?= Metal4 Metal5 TopMetal1 TopMetal2
+ECO_REROUTE      ?= changed
 
 .PHONY: eco-final eco-layout eco-nets-bad
 
@@ -50,23 +52,24 @@ $(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/edit.tcl RUN_LOG_NAME_STEM=eco_1_edit \
 	  ECO_START_DB=$(ECO_START)/6_final.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.tsv \
 	  ECO_REPORT=$(ECO_REPORTS)/eco_spares.tsv ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv \
-	  ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" ECO_EDIT_DB=$@.new
+	  ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" ECO_REROUTE=$(ECO_REROUTE) ECO_EDIT_DB=$@.new
 	mv $@.new $@
 
 # ROUTING
 # Global and detailed routing of the touched nets, each saved
 $(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_1_edit.odb $(ECO_DIR)/route.tcl $(FLOW_DIR)/routing_layers.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=eco_2_route \
-	  ECO_EDIT_DB=$< ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv ECO_LAYERS=$(ECO_LAYERS) \
+	  ECO_EDIT_DB=$< ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv ECO_LAYERS=$(ECO_LAYERS) ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" \
 	  ECO_GROUTE_DB=$(ECO_RESULTS)/eco_2_groute.odb ECO_ROUTE_DB=$@.new ECO_REPORTS=$(ECO_REPORTS)
 	mv $@.new $@
 
 # FINAL DATABASE AND GDS
 # The flow's own final step, GDS merge, seal ring and fill, on the ECO run's
-# results.
+# results, which then hold what a flow run's results hold.
 $(ECO_RESULTS)/6_filled.gds: FLOW_RESULTS := $(ECO_RESULTS)
 $(ECO_RESULTS)/6_filled.gds: $(ECO_RESULTS)/eco_3_route.odb $(FLOW_DIR)/final.tcl $(FLOW_ROOT)/scripts/gds_fill.py
 	cp $< $(ECO_RESULTS)/5_4_eco.odb
+	cp $(ECO_START)/5_route.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/final.tcl RUN_LOG_NAME_STEM=6_final \
 	  FUNC_SDC=$(FLOW_ROOT)/constraints/emerald_func.sdc
 	$(ECO_ORFS) do-gds
@@ -76,6 +79,5 @@ $(ECO_FINAL)/emerald_chip.gds: $(ECO_RESULTS)/6_filled.gds
 	mkdir -p $(ECO_FINAL)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/emerald_chip.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/emerald_chip.v
-	cp $(ECO_RESULTS)/6_final_slow.spef $(ECO_FINAL)/emerald_chip_slow.spef
-	cp $(ECO_RESULTS)/6_final_fast.spef $(ECO_FINAL)/emerald_chip_fast.spef
 	cp $< $@
+	echo eco > $(ECO_FINAL)/RUN

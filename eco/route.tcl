@@ -6,19 +6,32 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. flow routing_layers.tcl]
 
 # LAYERS OF THE ROUTED NETS
-# Each rerouted net is held to the lower signal layers where it can, so that
-# fewer masks change. A net that reached an upper layer before may use it
-# again.
-set touched {}
+# Each touched net is held to the lowest signal layers (ECO_LAYERS), or up
+# to the highest layer that its wire used before, so that a net which keeps
+# its wire is not routed anew and fewer masks change.
+set low_layers [split $::env(ECO_LAYERS) -]
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set ranges [dict create]
 set listing [open $::env(ECO_TOUCHED)]
 foreach line [split [read $listing] "\n"] {
-  if {$line ne ""} {
-    lappend touched [lindex [split $line "\t"] 0]
+  lassign [split $line "\t"] name layers
+  if {$name eq ""} {
+    continue
   }
+  set top [lindex $low_layers 1]
+  foreach layer [split $layers ,] {
+    if {[lsearch $signal_layers $layer] > [lsearch $signal_layers $top]} {
+      set top $layer
+    }
+  }
+  dict lappend ranges "[lindex $low_layers 0]-$top" $name
 }
 close $listing
 if {[env_var_exists_and_non_empty TOOL_NET_LAYERS]} {
-  eval $::env(TOOL_NET_LAYERS) $::env(ECO_LAYERS) [list $touched]
+  dict for {range names} $ranges {
+    puts "ECO: [llength $names] nets on $range"
+    eval $::env(TOOL_NET_LAYERS) $range [list $names]
+  }
 }
 
 # GLOBAL ROUTE
