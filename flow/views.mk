@@ -8,9 +8,14 @@ VIEWS_DIR    := $(FLOW_ROOT)/build/views
 VIEW_CORNERS := slow typ fast
 MODES        := func bist shift capture
 
-.PHONY: views check-views
+.PHONY: views views-only check-views
 
 views: final
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk views-only
+
+# The views of the layout in FINAL_DIR and the results of FLOW_RUN, which
+# this target does not build.
+views-only:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $(FINAL_DIR)/emerald_chip.gds $(FINAL_DIR)/emerald_chip.v $(VIEWS_DIR)/
