@@ -6,7 +6,7 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(CHECKS_ROOT)/tools/netlist_sim.mk
 
-CHECKS_DIR  = build/checks
+CHECKS_DIR ?= build/checks
 export PYTHONDONTWRITEBYTECODE = 1
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 SIM_TIMEOUT = 3600
@@ -14,23 +14,33 @@ SIM_TIMEOUT = 3600
 # INPUTS
 # Every check reads the final layout that the flow copies into FINAL_DIR.
 # The parasitics stay in the results of the flow run that FINAL_DIR/RUN
-# names. The netlist, DEF and parasitics must all come from one layout. The
-# typical parasitics go with idle power, and each corner's own with clock
-# slew.
+# names, or in a sign-off run's parasitics folder when FINAL_PARASITICS
+# names one. The netlist, DEF and parasitics must all come from one layout.
+# The typical parasitics go with idle power, and each corner's own with
+# clock slew. CHECK_DESIGN gives the RTL and testbench files.
 FINAL_DIR        ?= build/flow/final
 FINAL_NETLIST     = $(FINAL_DIR)/emerald_chip.v
 FINAL_DEF         = $(FINAL_DIR)/emerald_chip.def
 FINAL_RUN         = $(strip $(file < $(FINAL_DIR)/RUN))
 FINAL_RESULTS     = build/flow/$(or $(FINAL_RUN),NO_RUN_FILE)/results/ihp-sg13g2/emerald/base
+FINAL_PARASITICS ?=
+ifeq ($(FINAL_PARASITICS),)
 FINAL_SPEF        = $(FINAL_RESULTS)/6_final.spef
 FINAL_SPEF_SLOW   = $(FINAL_RESULTS)/6_final_slow.spef
 FINAL_SPEF_FAST   = $(FINAL_RESULTS)/6_final_fast.spef
+else
+FINAL_SPEF        = $(FINAL_PARASITICS)/typ_1p20V_25C.spef
+FINAL_SPEF_SLOW   = $(FINAL_PARASITICS)/slow_1p08V_125C.spef
+FINAL_SPEF_FAST   = $(FINAL_PARASITICS)/fast_1p32V_m40C.spef
+endif
 CHECK_NETLIST     = $(FINAL_NETLIST)
 CHECK_DEF         = $(FINAL_DEF)
 CHECK_SPEF        = $(FINAL_SPEF)
+CHECK_DESIGN     ?= design.json
+SIGNOFF_OUT_DIR  ?= build/signoff/emerald
 
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-CHECK_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
+CHECK_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 
 GATE_SHARE_OUT     = $(CHECKS_DIR)/gate_share
 SPARE_DISTANCE_OUT = $(CHECKS_DIR)/spare_distance
@@ -53,6 +63,24 @@ checks:
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Checks failed:$$failed"; exit 1; fi
+
+# RELEASE 1.2
+# The same checks and the routed floorplan check on the ECO'd layout, with
+# the patched design and testbench, and their reports in a folder of their
+# own. The parasitics are those of the flow run that the layout's RUN file
+# names. Nothing is built here.
+ECO_FINAL_DIR   ?= build/eco/final
+ECO_SIGNOFF_OUT ?= build/signoff/emerald_eco
+ECO_CHECKS_DIR  ?= build/checks_eco
+ECO_CHECK_VARS   = FINAL_DIR=$(ECO_FINAL_DIR) SIGNOFF_OUT_DIR=$(ECO_SIGNOFF_OUT) \
+  CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DESIGN=eco/design.json
+
+.PHONY: checks-eco
+checks-eco:
+	@status=0; \
+	$(CHECKS_MAKE) checks $(ECO_CHECK_VARS) || status=1; \
+	$(CHECKS_MAKE) check-floorplan-routed $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
 
 checks-bad: $(addsuffix -bad,$(PROJECT_CHECKS))
 
@@ -93,6 +121,14 @@ check-spare-distance-bad:
 	  SPARE_DISTANCE_OUT=$(CHECKS_DIR)/spare_distance_incomplete || { echo "spare_distance: the check passed an incomplete group"; exit 1; }
 	$(call caught,spare_distance,group 35 lacks sg13g2_mux2_1,$(CHECKS_DIR)/spare_distance_incomplete/spares.rpt)
 	$(call caught,spare_distance,^groups   76$$,$(CHECKS_DIR)/spare_distance_incomplete/spares.rpt)
+	$(call broken_copy,tests/cases/spare_distance_used.sed,$(CHECK_DEF),$(CHECKS_DIR)/spare_distance_used/layout.def)
+	$(CHECKS_MAKE) check-spare-distance CHECK_DEF=$(CHECKS_DIR)/spare_distance_used/layout.def \
+	  SPARE_DISTANCE_OUT=$(CHECKS_DIR)/spare_distance_used
+	$(call caught,spare_distance,group 19 off its ties: spare_19_8_mux2_1 S on _000001_,$(CHECKS_DIR)/spare_distance_used/spares.rpt)
+	$(call caught,spare_distance,^groups   76$$,$(CHECKS_DIR)/spare_distance_used/spares.rpt)
+	python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/spare_distance_used/layout.def --config flow/config.mk \
+	  --spares flow/spares.tcl > $(CHECKS_DIR)/spare_distance_used/floorplan.txt || true
+	$(call caught,check_floorplan,76 groups (1 in use),$(CHECKS_DIR)/spare_distance_used/floorplan.txt)
 
 # DECAP AND UTILIZATION
 check-decap-util:
@@ -224,3 +260,32 @@ antenna-strict-bad:
 	! python3 scripts/antenna_summary.py $(CHECKS_DIR)/antenna_strict_bad/antenna_strict.lyrdb \
 	  --report $(CHECKS_DIR)/antenna_strict_bad/antenna_strict.txt || { echo "antenna_strict: the summary passed a bad report"; exit 1; }
 	$(call caught,antenna_strict,worst 9999.0 on Ant.b_Metal3,$(CHECKS_DIR)/antenna_strict_bad/antenna_strict.txt)
+
+# GDS COMPARISON
+# Two GDS files layer by layer, by the area of their XOR, their shape counts
+# and their labels. The target fails on any layer that differs unless
+# GDS_MAY_DIFFER names it (L/D, L/* or a kit layer name, comma separated).
+GDS_FIRST           ?= build/flow/final/emerald_chip.gds
+GDS_SECOND          ?= build/eco/final/emerald_chip.gds
+GDS_MAY_DIFFER      ?=
+GDS_COMPARE_THREADS ?= 4
+GDS_COMPARE_OUT      = $(CHECKS_DIR)/gds_compare
+
+.PHONY: gds-compare gds-compare-bad
+
+gds-compare:
+	python3 scripts/gds_compare.py $(GDS_FIRST) $(GDS_SECOND) $(if $(GDS_MAY_DIFFER),--may-differ $(GDS_MAY_DIFFER)) \
+	  --threads $(GDS_COMPARE_THREADS) --report $(GDS_COMPARE_OUT)/gds_compare.rpt
+
+# A copy of the first file with one Metal3 square added must fail on 30/0
+# alone, and pass once Metal3 may differ.
+GDS_COMPARE_BAD = $(CHECKS_DIR)/gds_compare_bad
+
+gds-compare-bad:
+	mkdir -p $(GDS_COMPARE_BAD)
+	python3 tests/cases/gds_compare_bad.py $(GDS_FIRST) $(GDS_COMPARE_BAD)/added.gds
+	! $(CHECKS_MAKE) gds-compare GDS_SECOND=$(GDS_COMPARE_BAD)/added.gds GDS_MAY_DIFFER= \
+	  GDS_COMPARE_OUT=$(GDS_COMPARE_BAD) || { echo "gds_compare: the check passed a bad input"; exit 1; }
+	$(call caught,gds_compare,^FAIL: 1 layers differ: 30/0$$,$(GDS_COMPARE_BAD)/gds_compare.rpt)
+	$(CHECKS_MAKE) gds-compare GDS_SECOND=$(GDS_COMPARE_BAD)/added.gds GDS_MAY_DIFFER=Metal3 \
+	  GDS_COMPARE_OUT=$(GDS_COMPARE_BAD)/allowed
