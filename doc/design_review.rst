@@ -193,7 +193,9 @@ Release 1.2 interrupt causes
 ----------------------------
 
 These cases belong to the interrupt change of release 1.2 (see Interrupts
-in the interface).
+in the interface). The five ``irq_*`` runs make up the testbench run
+``+test=irq`` of the patched bench, and the faults are planted in the
+patch by the release 1.2 sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -209,29 +211,30 @@ in the interface).
      - ``SPIKE`` comes only from a walk taken from the pending set: the
        commit of a learning walk that did not come from the port, or an
        instant walk that cleared a pending bit.
-     - ``irq_causes`` (teacher words with and without learning)
+     - ``irq_teacher``, ``spi`` and ``load_dump`` runs; fault
+       ``eco_spike_from_commit_only``
    * - Built on the take's hold (``out_blocked``), ``OUT_STALL`` is set in
        the cycle after every push, with a single word in the FIFO, and also
        by a dump word held back by a full FIFO.
      - serious
      - The condition uses the registered full flag alone, and only where a
        neuron walk could be taken in run mode.
-     - ``irq_causes`` (single spikes without a stall, dump against a full
-       FIFO)
+     - ``irq_no_stall``, ``irq_stall`` (no rise before the FIFO can be
+       full) and ``workload`` runs; fault ``eco_stall_from_out_blocked``
    * - The stall event sets its event flop, but the register clock gate is
        opened only by the other events, so ``IRQ_STATUS.OUT_STALL`` and
        ``irq`` never rise until an SPI access opens the gate.
      - serious
      - The stall event joins the gate enable, as the other events do.
-     - ``irq_causes`` (``irq`` rises during a stall with no SPI access)
+     - ``irq_stall`` run; fault ``eco_stall_not_in_gate``
    * - A clearing write of ``OUT_STALL`` in the cycle of a new stall event
        loses the event.
      - moderate
      - The event bits are ORed in after the clear, as for bits 0 to 2.
-     - ``irq_causes`` (clear during a stall)
+     - ``irq_stall_rules`` run
    * - ``rst_io_n`` alone holds the output FIFO full, so a waiting neuron
        walk sets ``OUT_STALL`` although the host has taken every word.
      - minor
      - None: the FIFO is full for the core while it is in reset. The
        interface states the case.
-     - ``irq_causes`` (I/O reset with a neuron pending)
+     - ``irq_stall_rules`` run

@@ -46,3 +46,10 @@ eco-equiv: $(ECO_SYNTH_DIR)/READY
 	$(call equiv_job,$(ECO_DIR)/equiv,,tools/eqcheck/synth.yaml,$(ECO_SRC)/rtl/*.sv,$(ECO_SYNTH_DIR))
 	cp $(ECO_NETLIST) $(ECO_DIR)/equiv/in/net.v
 	$(call equiv_run,$(ECO_DIR)/equiv)
+
+# NETLIST AS DEF
+# The patched copy's netlist, linked and written unplaced, for the crossings
+# fault, which needs no layout.
+.PHONY: eco-netlist-def
+eco-netlist-def: $(ECO_SYNTH_DIR)/READY
+	$(MAKE) --no-print-directory netlist-def SYNTH_NETLIST=$(ECO_NETLIST) NETLIST_DEF=$(NETLIST_DEF)

@@ -184,53 +184,66 @@ extra_rules = false
 
 # FAULTS
 # Each patch puts back one hazard of the plan as first written, before the
-# review's fix, and the run named must catch it.
+# review's fix, and the run named must catch it. The patches change rtl/, so
+# each build makes the patched copy again.
 [[fault]]
 patch = "tests/faults/merge_without_last_patch.patch"
+build = "make eco-src"
 fails = "bench:run/test=review_a"
 
 [[fault]]
 patch = "tests/faults/read_beside_write_back.patch"
+build = "make eco-src"
 fails = "bench:run/test=review_a"
 
 [[fault]]
 patch = "tests/faults/write_back_keeps_patches.patch"
+build = "make eco-src"
 fails = "bench:run/test=hazards"
 
 [[fault]]
 patch = "tests/faults/read_past_inflight_patch.patch"
+build = "make eco-src"
 fails = "bench:run/test=hazards"
 
 [[fault]]
 patch = "tests/faults/run_without_weights.patch"
+build = "make eco-src"
 fails = "bench:run/test=review_b"
 
 [[fault]]
 patch = "tests/faults/no_speculative_walk.patch"
+build = "make eco-src"
 fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/eight_entry_queues.patch"
+build = "make eco-src"
 fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/write_back_at_i6.patch"
+build = "make eco-src"
 fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/register_gate_under_walk_gate.patch"
+build = "make eco-src"
 fails = "bench:run/test=spi"
 
 [[fault]]
 patch = "tests/faults/bist_gate_under_walk_gate.patch"
+build = "make eco-src"
 fails = "bench:run/test=bist"
 
 [[fault]]
 patch = "tests/faults/request_toggle_in_frame_reset.patch"
+build = "make eco-src"
 fails = "bench:run/test=spi"
 
 [[fault]]
 patch = "tests/faults/switch_before_output_drains.patch"
+build = "make eco-src"
 fails = "bench:run/test=modes"
 
 # The pointer hazard needs a cycle of synchronizer uncertainty, which a
@@ -239,5 +252,21 @@ fails = "bench:run/test=modes"
 # netlist catches them by their stage count.
 [[fault]]
 patch = "tests/faults/two_flop_pointers.patch"
-build = "make netlist-def TOOL_THREADS=2 NETLIST_DEF=build/flow/final/emerald_chip.def"
+build = "make eco-netlist-def TOOL_THREADS=2 NETLIST_DEF=build/eco/final/emerald_chip.def"
 fails = "crossings:synchroniser/u_core.u_event_in.write_gray"
+
+# Each of these changes the release 1.2 patch into a plausible wrong one.
+[[fault]]
+patch = "tests/faults/eco_stall_from_out_blocked.patch"
+build = "make eco-src"
+fails = "bench:run/test=irq"
+
+[[fault]]
+patch = "tests/faults/eco_spike_from_commit_only.patch"
+build = "make eco-src"
+fails = "bench:run/test=irq"
+
+[[fault]]
+patch = "tests/faults/eco_stall_not_in_gate.patch"
+build = "make eco-src"
+fails = "bench:run/test=irq"
