@@ -453,6 +453,31 @@ the sign-off's port slacks, within the margin given in
 ``doc/integration.rst``. It also checks that the GDS is the one the sign-off
 read. ``make handoff-bad`` breaks each of its inputs once.
 
+GDS comparison
+--------------
+
+``make gds-compare`` compares two GDS files layer by layer
+(``GDS_FIRST``, by default release 1.1's ``build/flow/final``, and
+``GDS_SECOND``, by default the ECO's ``build/eco/final``). For every
+layer and datatype it gives the area of the XOR of the two files, summed
+over 200 um tiles, the number of shapes stored in each file and the number
+of labels that differ. A layer differs when any of the three is not zero.
+The target fails on a differing layer unless ``GDS_MAY_DIFFER`` names it,
+as ``L/D``, ``L/*`` or a layer name of the kit's layer properties
+(``Metal3`` takes every datatype of Metal3). A metal-only change is
+expected to differ on the metal, via and fill layers only. The file's time
+stamps are not compared, because every write of the layout gives new ones.
+``GDS_COMPARE_THREADS`` sets the threads (4 at most).
+
+``make gds-compare-bad`` adds a 2 x 2 um square of Metal3 to a copy of the
+first file. The comparison must fail on ``30/0`` alone, with an XOR of
+4.000 um2, and pass once Metal3 may differ.
+
+A rebuild of release 1.1 from its commit (``make final``) gave the same DEF
+and netlist byte for byte. Its GDS differed from the signed-off one only in
+the 264 time stamps of the library and its cells, and ``make gds-compare``
+found every one of the 57 layers the same (480 s on 2 threads).
+
 Bad inputs
 ----------
 
