@@ -11,14 +11,14 @@ set gates {
   {take_ready      sg13g2_nor2_1  {A !out_full_seen B !can_take}}
   {take_ready_n    sg13g2_inv_2   {A =take_ready}}
   {teacher_ready   sg13g2_nor2_1  {A !word_teacher B !head_not_pending}}
-  {teacher_ready_n sg13g2_inv_2   {A =teacher_ready}}
-  {stall_event     sg13g2_a21oi_1 {A1 take_not_pending A2 =teacher_ready_n B1 =take_ready_n}}
+  {pending_wait    sg13g2_mux2_1  {S =teacher_ready A0 take_not_pending A1 !word_teacher}}
+  {stall_event     sg13g2_nor2_1  {A =take_ready_n B =pending_wait}}
   {stall_event_n   sg13g2_inv_2   {A =stall_event}}
-  {walk_or_stall   sg13g2_nand2_1 {A !neuron_walk_event B =stall_event_n}}
-  {clock_enable    sg13g2_mux2_1  {S =walk_or_stall A0 old:clock_enable A1 =walk_or_stall}}
-  {write_status_n  sg13g2_nand2_1 {A write_request B address_status}}
-  {write_status    sg13g2_inv_2   {A =write_status_n}}
-  {keep_status3    sg13g2_nand2_1 {A =write_status B data3}}
+  {bist_walk_n     sg13g2_nor2_1  {A old:bist_enable B neuron_walk_event}}
+  {bist_walk_stall sg13g2_nand2_1 {A =bist_walk_n B =stall_event_n}}
+  {data3_status_n  sg13g2_nand2_1 {A address_status B data3}}
+  {clear_status3   sg13g2_nor2_1  {A !write_request B =data3_status_n}}
+  {keep_status3    sg13g2_inv_2   {A =clear_status3}}
   {status3_next_n  sg13g2_a21oi_1 {A1 =irq_status3 A2 =keep_status3 B1 =event_bits3}}
   {status3_next    sg13g2_inv_2   {A =status3_next_n}}
   {mask3_next      sg13g2_mux2_1  {S write_mask A0 =irq_mask3 A1 data3}}
@@ -26,8 +26,8 @@ set gates {
   {irq_hold        sg13g2_mux2_1  {S =irq3_n A0 =irq3_n A1 old:irq_hold}}
   {read3_status_n  sg13g2_nand2_1 {A address_status B =irq_status3}}
   {read3_mask_n    sg13g2_nand2_1 {A address_mask B =irq_mask3}}
-  {read3_value     sg13g2_nand2_1 {A =read3_status_n B =read3_mask_n}}
-  {read3_n         sg13g2_a21oi_1 {A1 read_load A2 =read3_value B1 old:read_data3}}
+  {read3_load      sg13g2_a21oi_1 {A1 =read3_status_n A2 =read3_mask_n B1 !read_load}}
+  {read3_n         sg13g2_nor2_1  {A old:read_data3 B =read3_load}}
   {read3           sg13g2_inv_2   {A =read3_n}}
 }
 
@@ -44,17 +44,18 @@ set registers {
 # cell. Moving a driver's input keeps the long wires from the driver to the
 # register in place.
 # - The inverter into event_bits[0] takes the complement of the new spike
-#   event. It also feeds the OR into clock_enable, so the walk event that
-#   this OR loses comes back through walk_or_stall.
+#   event. It also feeds the OR into clock_enable, so that OR sees the new
+#   spike event in place of the walk event, and its input A (the BIST done
+#   event) takes in the walk and stall events too.
 # - irq is an OAI of the bits 2:0 (B1 low sets it), so its B1 is held low
 #   also while bit 3 is set and enabled.
 # - read_data[3] reads 0 at both interrupt addresses in release 1.1, so the
 #   new value is ORed into its old D.
 set rewired {
-  {spike    u_core.u_reg_file.event_bits[0]$_DFF_PP0_ 1 A  sg13g2_inv_* =spike_event_n}
-  {clock_enable u_core.u_reg_file.clock_enable$_DFF_PP0_ 0 D * =clock_enable}
-  {irq_hold u_core.u_reg_file.irq$_DFF_PP0_ 1 B1 sg13g2_o21ai_1 =irq_hold}
-  {read_data3 u_core.u_reg_file.read_data[3]$_DFFE_PP0P_ 0 D * =read3}
+  {spike       u_core.u_reg_file.event_bits[0]$_DFF_PP0_   1 A  sg13g2_inv_*    =spike_event_n}
+  {bist_enable u_core.u_reg_file.clock_enable$_DFF_PP0_    1 A  sg13g2_or4_1    =bist_walk_stall}
+  {irq_hold    u_core.u_reg_file.irq$_DFF_PP0_             1 B1 sg13g2_o21ai_1  =irq_hold}
+  {read_data3  u_core.u_reg_file.read_data[3]$_DFFE_PP0P_  0 D  *               =read3}
 }
 
 # DATABASE
@@ -155,7 +156,7 @@ proc term_net {key point} {
   set best ""
   foreach name [dict get $candidates $key] {
     set net [$block findNet $name]
-    if {[loads $net] >= 8} {
+    if {[loads $net] >= 8 || [dict exists $::altered [$net getName]]} {
       continue
     }
     set source [driver $net]
@@ -179,7 +180,10 @@ proc term_point {key} {
   global block candidates
   set points {}
   foreach name [dict get $candidates $key] {
-    lappend points [center [[driver [$block findNet $name]] getInst]]
+    set net [$block findNet $name]
+    if {![dict exists $::altered [$net getName]]} {
+      lappend points [center [[driver $net] getInst]]
+    }
   }
   return [mean $points]
 }
@@ -230,7 +234,8 @@ proc take_spare {master point} {
 # A tree is followed up through buffers to its root, and down from the root
 # through buffers to every net that it reaches.
 proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
 }
 
 proc tree_root {net} {
@@ -305,11 +310,7 @@ proc nearest_net {nets point} {
   return [list $best $best_gap]
 }
 
-# PLACES
-# A new register takes the free spare flop nearest to the register of
-# release 1.1 beside which it stands. A gate takes the free spare nearest to
-# the mean place of what it joins: the drivers of its terms, the spares
-# already taken for its inputs, and the registers that it feeds.
+# REWIRED PINS
 set old_d [dict create]
 set moved_pin [dict create]
 foreach entry $rewired {
@@ -324,6 +325,31 @@ foreach entry $rewired {
   }
   dict set moved_pin $name $iterm
   dict set old_d $name [$iterm getNet]
+}
+
+# A net whose function a moved pin changes (the output of a cell whose input
+# moves, and the logic after it up to the registers) is no source for a term.
+set altered [dict create]
+set queue {}
+dict for {name iterm} $moved_pin {
+  if {![[[$iterm getInst] getMaster] isSequential]} {
+    lappend queue [$iterm getInst]
+  }
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $altered [$net getName]]} {
+      continue
+    }
+    dict set altered [$net getName] 1
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isSequential]} {
+        lappend queue [$load getInst]
+      }
+    }
+  }
 }
 
 # WIRES BETWEEN THE NEW CELLS
@@ -354,7 +380,7 @@ foreach entry $rewired {
   lappend edges [list [string range $source 1 end] [list point [center [[dict get $moved_pin $name] getInst]]]]
 }
 
-# A register's clock wire counts four times: the distance from each spare flop
+# A register's clock wire counts ECO_CLOCK_WEIGHT times: the distance from each spare flop
 # to the nearest open leaf of its sibling's clock tree.
 set leaf_cost [dict create]
 set leaf_of [dict create]
@@ -363,9 +389,73 @@ foreach entry $registers {
   set leaves [open_nets [tree_root [[[$block findInst $sibling] findITerm CLK] getNet]] 1]
   foreach inst [dict get $free sg13g2_dfrbpq_1] {
     lassign [nearest_net $leaves [center $inst]] leaf gap
-    dict set leaf_cost $name $inst [expr {4 * $gap}]
+    dict set leaf_cost $name $inst [expr {$::env(ECO_CLOCK_WEIGHT) * $gap}]
     dict set leaf_of $name $inst $leaf
   }
+}
+
+# SPARE GROUPS
+# A group with any cell in use no longer counts as spare, and every flop
+# must keep an unused group within reach (ECO_SPARE_REACH, under the 250 um
+# of the specification). For each flop the set of groups within reach is
+# kept, each distinct set once, and a choice of groups must leave a group
+# of every set unused.
+set group_box [dict create]
+set group_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName]] } {
+    continue
+  }
+  set number [lindex [regexp -inline {^spare_(\d+)_} [$inst getName]] 1]
+  set box [$inst getBBox]
+  if {[dict exists $group_box $number]} {
+    lassign [dict get $group_box $number] x1 y1 x2 y2
+    dict set group_box $number [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  } else {
+    dict set group_box $number [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
+    dict lappend group_cells $number $inst
+  }
+}
+set group_center [dict create]
+dict for {number box} $group_box {
+  lassign $box x1 y1 x2 y2
+  dict set group_center $number [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+set cover_reach [expr {$::env(ECO_SPARE_REACH) * $dbu}]
+set cover_sets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![string match sg13g2_*dfrbp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set point [center $inst]
+  set near {}
+  dict for {number place} $group_center {
+    if {[distance $point $place] <= $cover_reach} {
+      lappend near $number
+    }
+  }
+  dict set cover_sets [lsort -integer $near] 1
+}
+set cover_sets [dict keys $cover_sets]
+
+proc covers {groups} {
+  global cover_sets
+  foreach near $cover_sets {
+    set open 0
+    foreach number $near {
+      if {$number ni $groups} {
+        set open 1
+        break
+      }
+    }
+    if {!$open} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc place_of {end} {
@@ -388,11 +478,7 @@ proc total_cost {} {
   return $cost
 }
 
-# PLACES
-# Each new cell first takes the free spare of its kind nearest to the mean
-# place of its ends that are placed already, cells with the most fixed ends
-# first. Then cells move to other spares, or swap with a cell of the same
-# kind, while the total wire length falls.
+# Ends of a new cell that are placed already
 proc placed_ends {name} {
   global edges spare
   set points {}
@@ -405,20 +491,8 @@ proc placed_ends {name} {
   }
   return $points
 }
-set spare [dict create]
-set order [lsort -command {apply {{a b} {
-  expr {[llength [placed_ends $b]] - [llength [placed_ends $a]]}
-}}} [dict keys $master_of]]
-foreach name $order {
-  set points [placed_ends $name]
-  if {[llength $points] == 0} {
-    set points [list [center [$block findInst [lindex [lindex $registers 0] 1]]]]
-  }
-  dict set spare $name [take_spare [dict get $master_of $name] [mean $points]]
-}
-# Moves and swaps, each among the spares of a kind within 500 um of the
-# cell, are taken by simulated annealing from a fixed seed, so that groups
-# of cells can move together. The best assignment seen is kept.
+
+# Moves a cell to a spare of its kind, swapping with the cell that holds it
 proc move {name inst} {
   global spare free master_of
   set master [dict get $master_of $name]
@@ -434,51 +508,147 @@ proc move {name inst} {
   dict set spare $name $inst
 }
 
-set reach [expr {500 * $dbu}]
-set kinds [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
-    dict lappend kinds [[$inst getMaster] getName] $inst
+# Places every new cell on the spares of the given groups: each cell first
+# takes the free spare of its kind nearest to the mean place of its placed
+# ends, cells with the most fixed ends first, then single moves and swaps
+# are kept while the wire length falls.
+proc assign {groups} {
+  global spare free master_of group_cells
+  set free [dict create]
+  foreach number $groups {
+    foreach inst [dict get $group_cells $number] {
+      dict lappend free [[$inst getMaster] getName] $inst
+    }
+  }
+  set spare [dict create]
+  set order [lsort -command {apply {{a b} {
+    expr {[llength [placed_ends $b]] - [llength [placed_ends $a]]}
+  }}} [dict keys $master_of]]
+  foreach name $order {
+    dict set spare $name [take_spare [dict get $master_of $name] [mean [placed_ends $name]]]
+  }
+  set cost [total_cost]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    foreach name [dict keys $master_of] {
+      set master [dict get $master_of $name]
+      set targets [dict get $free $master]
+      dict for {other inst} $spare {
+        if {[dict get $master_of $other] eq $master && $other ne $name} {
+          lappend targets $inst
+        }
+      }
+      foreach target $targets {
+        set saved_spare $spare
+        set saved_free $free
+        move $name $target
+        set trial [total_cost]
+        if {$trial < $cost} {
+          set cost $trial
+          set improved 1
+        } else {
+          set spare $saved_spare
+          set free $saved_free
+        }
+      }
+    }
+  }
+  return $cost
+}
+
+# CHOICE OF GROUPS
+# Sets of three to ECO_MAX_GROUPS groups among the nearest to the change
+# are tried, each that holds enough cells of every kind and leaves every
+# flop a spare group. The set with the least wire wins, each group counting
+# ECO_GROUP_COST of wire more, so that the change leaves as many groups as
+# it can.
+set needed [dict create]
+dict for {name master} $master_of {
+  dict incr needed $master
+}
+set all_points {}
+foreach edge $edges {
+  foreach end $edge {
+    if {[lindex $end 0] eq "point"} {
+      lappend all_points [lindex $end 1]
+    }
   }
 }
-expr {srand(12)}
-set names [dict keys $master_of]
-set cost [total_cost]
-set best $cost
-set best_spare $spare
-set best_free $free
-set steps 20000
-for {set step 0} {$step < $steps} {incr step} {
-  set temperature [expr {200.0 * $dbu * pow(0.005, double($step) / $steps)}]
-  set name [lindex $names [expr {int(rand() * [llength $names])}]]
-  set here [dict get $spare $name]
-  set near [lmap inst [dict get $kinds [dict get $master_of $name]] {
-    expr {[distance [center $inst] [center $here]] <= $reach && $inst ne $here ? $inst : [continue]}
-  }]
-  if {[llength $near] == 0} {
-    continue
+set middle [mean $all_points]
+set nearest [lrange [lsort -command {apply {{a b} {
+  global group_center middle
+  expr {[distance [dict get $group_center $a] $middle] - [distance [dict get $group_center $b] $middle]}
+}}} [dict keys $group_cells]] 0 [expr {$::env(ECO_GROUP_CHOICES) - 1}]]
+
+proc subsets {items size} {
+  if {$size == 0} {
+    return [list {}]
   }
-  set target [lindex $near [expr {int(rand() * [llength $near])}]]
-  set saved_spare $spare
-  set saved_free $free
-  move $name $target
-  set trial [total_cost]
-  if {$trial <= $cost || rand() < exp(($cost - $trial) / $temperature)} {
-    set cost $trial
-    if {$cost < $best} {
+  set result {}
+  for {set index 0} {$index <= [llength $items] - $size} {incr index} {
+    foreach rest [subsets [lrange $items [expr {$index + 1}] end] [expr {$size - 1}]] {
+      lappend result [concat [list [lindex $items $index]] $rest]
+    }
+  }
+  return $result
+}
+
+set best ""
+set tried 0
+set ranking {}
+# ECO_GROUPS, when given, names the one set to try.
+set choices {}
+if {[info exists ::env(ECO_GROUPS)] && $::env(ECO_GROUPS) ne ""} {
+  set choices [list $::env(ECO_GROUPS)]
+} else {
+  for {set size 3} {$size <= $::env(ECO_MAX_GROUPS)} {incr size} {
+    lappend choices {*}[subsets $nearest $size]
+  }
+}
+foreach groups $choices {
+  set size [llength $groups]
+  if {1} {
+    set enough 1
+    dict for {master count} $needed {
+      set have 0
+      foreach number $groups {
+        foreach inst [dict get $group_cells $number] {
+          if {[[$inst getMaster] getName] eq $master} {
+            incr have
+          }
+        }
+      }
+      if {$have < $count} {
+        set enough 0
+      }
+    }
+    if {!$enough || ![covers $groups]} {
+      continue
+    }
+    incr tried
+    set cost [expr {[assign $groups] + $size * $::env(ECO_GROUP_COST) * $dbu}]
+    lappend ranking [list $cost $groups]
+    if {$best eq "" || $cost < $best} {
       set best $cost
+      set best_groups $groups
       set best_spare $spare
       set best_free $free
     }
-  } else {
-    set spare $saved_spare
-    set free $saved_free
   }
+}
+if {$best eq ""} {
+  error "no set of up to $::env(ECO_MAX_GROUPS) of the $::env(ECO_GROUP_CHOICES) nearest spare groups holds the change and leaves every flop a spare group"
 }
 set spare $best_spare
 set free $best_free
-puts [format "ECO: new cells placed on spares with %.0f um of wire (Manhattan, by cell centers)" [expr {$best / double($dbu)}]]
+foreach entry [lrange [lsort -real -index 0 $ranking] 0 4] {
+  puts [format "ECO: groups %-16s cost %.0f um" [join [lindex $entry 1] ,] [expr {[lindex $entry 0] / double($dbu)}]]
+}
+puts [format "ECO: spare groups %s, of %d sets that hold the change and keep the cover, with %.0f um of wire (Manhattan, by cell centers)" \
+  [join $best_groups ", "] $tried [expr {[total_cost] / double($dbu)}]]
 
+# Each new register takes the open leaf nearest to its spare flop.
 set clock_net [dict create]
 foreach entry $registers {
   set name [lindex $entry 0]

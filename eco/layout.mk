@@ -3,7 +3,7 @@
 # Each step saves its database in the ECO run's results, and make starts
 # again from the first step whose inputs changed. eco-layout starts from the
 # release 1.1 layout as it stands, eco-final builds that layout first.
-ECO_DIR      := $(FLOW_ROOT)/eco
+ECO_SCRIPTS  := $(FLOW_ROOT)/eco
 ECO_WORK     := $(FLOW_ROOT)/build/flow/eco
 ECO_RESULTS  := $(ECO_WORK)/results/ihp-sg13g2/emerald/base
 ECO_REPORTS  := $(ECO_WORK)/reports/ihp-sg13g2/emerald/base
@@ -24,6 +24,18 @@ ECO_LAYERS       ?= Metal2-Metal3
 ECO_UPPER_LAYERS ?= Metal4 Metal5 TopMetal1 TopMetal2
 ECO_REROUTE      ?= changed
 
+# Spare groups: the sets of up to ECO_MAX_GROUPS among the ECO_GROUP_CHOICES
+# nearest groups are tried, every flop must keep an unused group within
+# ECO_SPARE_REACH um (the specification's 250 less a margin), each group
+# counts as ECO_GROUP_COST um of wire and a clock wire ECO_CLOCK_WEIGHT
+# times its length. ECO_GROUPS names a set to take instead.
+ECO_SPARE_REACH   ?= 248
+ECO_MAX_GROUPS    ?= 4
+ECO_GROUP_CHOICES ?= 16
+ECO_GROUP_COST    ?= 200
+ECO_CLOCK_WEIGHT  ?= 4
+ECO_GROUPS        ?=
+
 .PHONY: eco-final eco-layout eco-nets-bad
 
 eco-final: final
@@ -34,31 +46,33 @@ eco-layout: $(ECO_FINAL)/emerald_chip.gds
 # NETS
 # The nets of release 1.1 that compute each term of the change, each proved
 # equal to it.
-$(ECO_RESULTS)/eco_nets.tsv: $(ECO_START)/6_final.v $(ECO_DIR)/find_nets.py
+$(ECO_RESULTS)/eco_nets.tsv: $(ECO_START)/6_final.v $(ECO_SCRIPTS)/find_nets.py
 	mkdir -p $(ECO_RESULTS)
-	python3 $(ECO_DIR)/find_nets.py $(ECO_START)/6_final.v --output $@.new
+	python3 $(ECO_SCRIPTS)/find_nets.py $(ECO_START)/6_final.v --output $@.new
 	mv $@.new $@
 
 # A term paired with the complement of its net must fail its proof.
 eco-nets-bad: $(ECO_START)/6_final.v
 	mkdir -p $(ECO_RESULTS)
-	@if python3 $(ECO_DIR)/find_nets.py $< --output $(ECO_RESULTS)/eco_nets_bad.tsv --flip; then \
+	@if python3 $(ECO_SCRIPTS)/find_nets.py $< --output $(ECO_RESULTS)/eco_nets_bad.tsv --flip; then \
 	  echo "The net search proved nets of the wrong polarity"; exit 1; \
 	fi
 	@echo "The net search refused every net of the wrong polarity"
 
 # NETLIST EDIT
-$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.tsv $(ECO_DIR)/edit.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/edit.tcl RUN_LOG_NAME_STEM=eco_1_edit \
+$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.tsv $(ECO_SCRIPTS)/edit.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/edit.tcl RUN_LOG_NAME_STEM=eco_1_edit \
 	  ECO_START_DB=$(ECO_START)/6_final.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.tsv \
 	  ECO_REPORT=$(ECO_REPORTS)/eco_spares.tsv ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv \
-	  ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" ECO_REROUTE=$(ECO_REROUTE) ECO_EDIT_DB=$@.new
+	  ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" ECO_REROUTE=$(ECO_REROUTE) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+	  ECO_MAX_GROUPS=$(ECO_MAX_GROUPS) ECO_GROUP_CHOICES=$(ECO_GROUP_CHOICES) ECO_GROUP_COST=$(ECO_GROUP_COST) \
+	  ECO_CLOCK_WEIGHT=$(ECO_CLOCK_WEIGHT) ECO_GROUPS="$(ECO_GROUPS)" ECO_EDIT_DB=$@.new
 	mv $@.new $@
 
 # ROUTING
 # Global and detailed routing of the touched nets, each saved
-$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_1_edit.odb $(ECO_DIR)/route.tcl $(FLOW_DIR)/routing_layers.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=eco_2_route \
+$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_1_edit.odb $(ECO_SCRIPTS)/route.tcl $(FLOW_DIR)/routing_layers.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_2_route \
 	  ECO_EDIT_DB=$< ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv ECO_LAYERS=$(ECO_LAYERS) ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" \
 	  ECO_GROUTE_DB=$(ECO_RESULTS)/eco_2_groute.odb ECO_ROUTE_DB=$@.new ECO_REPORTS=$(ECO_REPORTS)
 	mv $@.new $@
