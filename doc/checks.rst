@@ -43,6 +43,27 @@ the layout lacks, which is what a file of another layout gives. The ``-bad``
 targets swap in their broken copy through ``CHECK_NETLIST`` or
 ``CHECK_DEF``.
 
+Two more variables choose the rest of the inputs. ``FINAL_PARASITICS``
+names a sign-off run's ``parasitics`` folder, whose ``typ_1p20V_25C.spef``,
+``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef`` then stand in for the
+flow run's files. ``CHECK_DESIGN`` names the design file that gives the RTL
+and testbench files (``design.json`` by default). ``CHECKS_DIR`` moves the
+reports. Without these settings the checks read release 1.1's layout as
+before.
+
+``SIGNOFF_OUT_DIR`` names the sign-off run whose reports the hand-off
+collects (``build/signoff/emerald`` by default).
+
+``make checks-eco`` runs all eight checks and the routed floorplan check on
+the ECO'd layout of release 1.2 with these settings: the layout in
+``build/eco/final`` (``ECO_FINAL_DIR``) with the parasitics of the flow run
+that its ``RUN`` file names, the sign-off run in
+``build/signoff/emerald_eco`` (``ECO_SIGNOFF_OUT``), the patched design and
+testbench of ``eco/design.json``, and the reports in ``build/checks_eco``
+(``ECO_CHECKS_DIR``). It builds nothing. Note that
+``FINAL_DIR`` is also where ``make final`` copies the layout, so it must only
+be changed for targets that build nothing, such as these checks.
+
 A later step of the same flow run (an ECO, say) rewrites its results in
 place. Until ``make final`` copies the layout again, the parasitics then
 belong to another layout than ``build/flow/final``, and the power and slew
@@ -201,7 +222,13 @@ to the nearest complete group, against the specification's 250 um:
   reported but not required;
 - the spread of a group is half the perimeter of that bounding box, which
   bounds the distance from its centre to any point of its cells, and it must
-  not exceed 50 um.
+  not exceed 50 um;
+- a group is spare only while it is wired as the flow left it, which is read
+  from the DEF's ``NETS`` section: every input pin of every listed cell (the
+  flop's ``CLK``, ``D`` and ``RESET_B`` included) must be on a net whose
+  only driver is the ``L_LO`` pin of a tie cell of the same group, and no
+  output pin may drive a net with anything else on it. Pin directions come
+  from the typical Liberty files.
 
 The flow drops every cell of a group on one point and the legalizer spreads
 them over a few rows, so a group wider than 50 um has been pulled apart by a
@@ -209,6 +236,12 @@ later step. A group that is incomplete or too wide is not counted, and the
 check also fails on it, so that a lost spare cell is seen even where the
 neighbouring groups still cover every flop. An unplaced flop or spare cell
 fails as well.
+
+A metal-only fix takes spare cells into use by moving their inputs off the
+ties. Such a group is complete but no longer spare, so it is not counted and
+the report lists it with the pins that left their ties. It does not fail
+the check by itself, but the flops around it must still reach another group
+within 250 um. The floorplan check prints the same counts.
 
 On the release layout (run 16) both checks give 238.1 um, from
 ``u_core.g_lane[6].u_lane.membrane_i3[4]$_DFF_P_`` to group 35, with 77
@@ -420,13 +453,40 @@ the sign-off's port slacks, within the margin given in
 ``doc/integration.rst``. It also checks that the GDS is the one the sign-off
 read. ``make handoff-bad`` breaks each of its inputs once.
 
+GDS comparison
+--------------
+
+``make gds-compare`` compares two GDS files layer by layer
+(``GDS_FIRST``, by default release 1.1's ``build/flow/final``, and
+``GDS_SECOND``, by default the ECO's ``build/eco/final``). For every
+layer and datatype it gives the area of the XOR of the two files, summed
+over 200 um tiles, the number of shapes stored in each file and the number
+of labels that differ. A layer differs when any of the three is not zero.
+The target fails on a differing layer unless ``GDS_MAY_DIFFER`` names it,
+as ``L/D``, ``L/*`` or a layer name of the kit's layer properties
+(``Metal3`` takes every datatype of Metal3). A metal-only change is
+expected to differ on the metal, via and fill layers only. The file's time
+stamps are not compared, because every write of the layout gives new ones.
+``GDS_COMPARE_THREADS`` sets the threads (4 at most).
+
+``make gds-compare-bad`` adds a 2 x 2 um square of Metal3 to a copy of the
+first file. The comparison must fail on ``30/0`` alone, with an XOR of
+4.000 um2, and pass once Metal3 may differ.
+
+A rebuild of release 1.1 from its commit (``make final``) gave the same DEF
+and netlist byte for byte. Its GDS differed from the signed-off one only in
+the 264 time stamps of the library and its cells, and ``make gds-compare``
+found every one of the 57 layers the same (480 s on 2 threads).
+
 Bad inputs
 ----------
 
 Each ``-bad`` target applies one file of ``tests/cases`` and passes only if
 the check fails with the expected finding. A target also fails when its
 edits change nothing, which happens once the layout's names change. The
-findings below are from run14.
+findings below are from run14. The used spare group is the exception: there
+the check must still pass, with the group listed as in use and left out of
+the count.
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +508,13 @@ findings below are from run14.
      - the mux of spare group 35 renamed away
      - group 35 lacks ``sg13g2_mux2_1`` and is not counted, 76 groups, the
        farthest flop 245.6 um from group 34 (run 16)
+   * - ``check-spare-distance-bad``
+     - ``spare_distance_used.sed``
+     - the select input of the mux of group 19 moved from its tie net to a
+       logic net
+     - group 19 is in use and not counted, 76 groups, the farthest flop
+       242.6 um from group 20, so the check passes. The floorplan check
+       reports 76 groups (1 in use). Run 17.
    * - ``check-decap-util-bad``
      - ``decap_util_bad.sed``
      - decap and fill taken out of rows 10 to 19, the 3,592 scan flops of
