@@ -24,6 +24,18 @@ ECO_LAYERS       ?= Metal2-Metal3
 ECO_UPPER_LAYERS ?= Metal4 Metal5 TopMetal1 TopMetal2
 ECO_REROUTE      ?= changed
 
+# Spare groups: the sets of up to ECO_MAX_GROUPS among the ECO_GROUP_CHOICES
+# nearest groups are tried, every flop must keep an unused group within
+# ECO_SPARE_REACH um (the specification's 250 less a margin), each group
+# counts as ECO_GROUP_COST um of wire and a clock wire ECO_CLOCK_WEIGHT
+# times its length. ECO_GROUPS names a set to take instead.
+ECO_SPARE_REACH   ?= 248
+ECO_MAX_GROUPS    ?= 4
+ECO_GROUP_CHOICES ?= 16
+ECO_GROUP_COST    ?= 200
+ECO_CLOCK_WEIGHT  ?= 4
+ECO_GROUPS        ?=
+
 .PHONY: eco-final eco-layout eco-nets-bad
 
 eco-final: final
@@ -52,7 +64,9 @@ $(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/edit.tcl RUN_LOG_NAME_STEM=eco_1_edit \
 	  ECO_START_DB=$(ECO_START)/6_final.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.tsv \
 	  ECO_REPORT=$(ECO_REPORTS)/eco_spares.tsv ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv \
-	  ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" ECO_REROUTE=$(ECO_REROUTE) ECO_EDIT_DB=$@.new
+	  ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" ECO_REROUTE=$(ECO_REROUTE) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+	  ECO_MAX_GROUPS=$(ECO_MAX_GROUPS) ECO_GROUP_CHOICES=$(ECO_GROUP_CHOICES) ECO_GROUP_COST=$(ECO_GROUP_COST) \
+	  ECO_CLOCK_WEIGHT=$(ECO_CLOCK_WEIGHT) ECO_GROUPS="$(ECO_GROUPS)" ECO_EDIT_DB=$@.new
 	mv $@.new $@
 
 # ROUTING
