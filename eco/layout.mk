@@ -95,3 +95,18 @@ $(ECO_FINAL)/emerald_chip.gds: $(ECO_RESULTS)/6_filled.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/emerald_chip.v
 	cp $< $@
 	echo eco > $(ECO_FINAL)/RUN
+
+# PICTURE
+# The metal that the change moved, from release 1.1's GDS to the ECO'd one,
+# in a window around the spare groups that it took
+ECO_IMAGE_WINDOW ?= 900 1740 1560 2230
+ECO_IMAGE_LABELS ?= --label "spare group 16" 928 1945 --label "spare group 25" 1163 2180 \
+  --label "spare group 33" 1408 1945 --label "register file" 1250 2010 --label "scheduler" 1360 1790 \
+  --label "changed: Metal2 red, Metal3 blue, Metal4 green, fill grey" 920 1750
+
+.PHONY: eco-image
+eco-image: $(ECO_FINAL)/emerald_chip.gds
+	mkdir -p $(FLOW_ROOT)/doc/images
+	$(or $(PYTHON_EXE),python3) $(ECO_SCRIPTS)/picture.py $(FINAL_DIR)/emerald_chip.gds $< \
+	  --window $(ECO_IMAGE_WINDOW) $(ECO_IMAGE_LABELS) --output $(ECO_WORK)/eco_changes.png
+	convert $(ECO_WORK)/eco_changes.png -colors 32 PNG8:$(FLOW_ROOT)/doc/images/eco_changes.png
