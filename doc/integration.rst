@@ -860,13 +860,24 @@ gives every group with its position, cells and farthest flop:
    2          488.4    1203.9    20.3     3      44     176.7  a21oi_1:1 buf_4:1 dfrbpq_1:1 inv_2:2 mux2_1:1 nand2_1:2 nor2_1:2
 
 A metal-only fix works on the final database. The inputs that the fix needs
-are taken off their tie net and joined to the nets of the fix, and only the
-touched nets are routed again, on Metal1 to Metal5 and their vias. No cell
-moves, so the layers below Metal1 stay as they are, and the GDS step draws
-the metal fill again around the new wires. A fix
-that uses the spare flop must also join its clock to a nearby leaf of the
-tree, and that branch then needs its own timing. No metal-only fix has been
-made on this layout yet.
+are taken off their tie net and joined to the nets of the fix. A net that
+loses a pin is routed again, and a net that only gains one keeps its wire
+and gets a new branch, on Metal1 to Metal5 and their vias. No cell moves,
+so the layers below Metal1 stay as they are, and the GDS step draws the
+metal fill again around the new wires. A fix that uses the spare flop must
+also join its clock to a nearby leaf of the tree, and that branch then
+needs its own timing.
+
+Release 1.2 is such a fix (``make eco-layout``, scripts in ``eco/``). It
+takes every cell of groups 16, 25 and 33 except the buffers: 24 gates and
+the three flops of ``event_bits[3]``, ``irq_status[3]`` and
+``irq_mask[3]``. Because a used group stops counting, the three groups are
+chosen together so that every flop keeps an unused group within reach.
+``make check-spare-distance`` on the ECO'd layout finds 74 groups, with the
+farthest flop 247.2 um from one. The GDS comparison shows that the fix
+changes Via1 to Metal4 and the fill of Metal2 to Metal4, and leaves Metal1,
+Via4, Metal5 and the grid layers as they were
+(``doc/images/eco_changes.png``).
 
 Hand-off views
 --------------
