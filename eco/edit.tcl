@@ -61,7 +61,6 @@ set rewired {
 # DATABASE
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(ECO_REPORT) w]
 
@@ -147,7 +146,8 @@ proc uses_upper {net} {
 
 # The net of a term nearest to a point that can take one more load within
 # the fanout limit of 8. Nets without upper-layer wire come first, because
-# a net with a new load is routed anew.
+# the router may take the new branch of a net up to the highest layer that
+# the net already uses.
 proc term_net {key point} {
   global block candidates
   if {![dict exists $candidates $key]} {
@@ -197,11 +197,6 @@ proc mean {points} {
   }
   set count [llength $points]
   return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
-proc microns {point} {
-  global dbu
-  return [format "(%.1f, %.1f)" [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
 }
 
 # SPARE CELLS
@@ -594,9 +589,6 @@ proc subsets {items size} {
   return $result
 }
 
-set best ""
-set tried 0
-set ranking {}
 # ECO_GROUPS, when given, names the one set to try.
 set choices {}
 if {[info exists ::env(ECO_GROUPS)] && $::env(ECO_GROUPS) ne ""} {
@@ -606,35 +598,40 @@ if {[info exists ::env(ECO_GROUPS)] && $::env(ECO_GROUPS) ne ""} {
     lappend choices {*}[subsets $nearest $size]
   }
 }
-foreach groups $choices {
-  set size [llength $groups]
-  if {1} {
-    set enough 1
-    dict for {master count} $needed {
-      set have 0
-      foreach number $groups {
-        foreach inst [dict get $group_cells $number] {
-          if {[[$inst getMaster] getName] eq $master} {
-            incr have
-          }
+
+proc holds {groups} {
+  global needed group_cells
+  dict for {master count} $needed {
+    set have 0
+    foreach number $groups {
+      foreach inst [dict get $group_cells $number] {
+        if {[[$inst getMaster] getName] eq $master} {
+          incr have
         }
       }
-      if {$have < $count} {
-        set enough 0
-      }
     }
-    if {!$enough || ![covers $groups]} {
-      continue
+    if {$have < $count} {
+      return 0
     }
-    incr tried
-    set cost [expr {[assign $groups] + $size * $::env(ECO_GROUP_COST) * $dbu}]
-    lappend ranking [list $cost $groups]
-    if {$best eq "" || $cost < $best} {
-      set best $cost
-      set best_groups $groups
-      set best_spare $spare
-      set best_free $free
-    }
+  }
+  return 1
+}
+
+set best ""
+set tried 0
+set ranking {}
+foreach groups $choices {
+  if {![holds $groups] || ![covers $groups]} {
+    continue
+  }
+  incr tried
+  set cost [expr {[assign $groups] + [llength $groups] * $::env(ECO_GROUP_COST) * $dbu}]
+  lappend ranking [list $cost $groups]
+  if {$best eq "" || $cost < $best} {
+    set best $cost
+    set best_groups $groups
+    set best_spare $spare
+    set best_free $free
   }
 }
 if {$best eq ""} {
@@ -656,7 +653,7 @@ foreach entry $registers {
 }
 
 # CONNECTIONS
-# Every net that gains or loses a pin is recorded, to be routed anew.
+# Every net that gains or loses a pin is recorded for the routing step.
 set touched [dict create]
 set lost [dict create]
 set new_nets [dict create]
