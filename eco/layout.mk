@@ -73,7 +73,7 @@ $(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.
 # Global and detailed routing of the touched nets, each saved
 $(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_1_edit.odb $(ECO_SCRIPTS)/route.tcl $(FLOW_DIR)/routing_layers.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_2_route \
-	  ECO_EDIT_DB=$< ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv ECO_LAYERS=$(ECO_LAYERS) ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" \
+	  ECO_EDIT_DB=$< ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv ECO_LAYERS=$(ECO_LAYERS) \
 	  ECO_GROUTE_DB=$(ECO_RESULTS)/eco_2_groute.odb ECO_ROUTE_DB=$@.new ECO_REPORTS=$(ECO_REPORTS)
 	mv $@.new $@
 

@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 # DATABASE
 read_db $::env(ECO_EDIT_DB)
-set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. flow routing_layers.tcl]
 
 # LAYERS OF THE ROUTED NETS
@@ -27,11 +26,9 @@ foreach line [split [read $listing] "\n"] {
   dict lappend ranges "[lindex $low_layers 0]-$top" $name
 }
 close $listing
-if {[env_var_exists_and_non_empty TOOL_NET_LAYERS]} {
-  dict for {range names} $ranges {
-    puts "ECO: [llength $names] nets on $range"
-    eval $::env(TOOL_NET_LAYERS) $range [list $names]
-  }
+dict for {range names} $ranges {
+  puts "ECO: [llength $names] nets on $range"
+  eval $::env(TOOL_NET_LAYERS) $range [list $names]
 }
 
 # GLOBAL ROUTE
@@ -40,7 +37,15 @@ global_route -end_incremental
 write_db $::env(ECO_GROUTE_DB)
 
 # DETAILED ROUTE
-# No cell may be added, so antennas are cured by jumpers alone.
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -verbose 1 {*}[env_var_or_empty TOOL_ECO_ROUTE_ARGS]
-check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
+# No cell may be added, so antennas are cured by jumpers alone. The step
+# fails on a violation that the router leaves.
+set drc_report $::env(ECO_REPORTS)/eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 {*}[env_var_or_empty TOOL_ECO_ROUTE_ARGS]
+if {[file size $drc_report] > 0} {
+  error "detailed routing left violations, see $drc_report"
+}
+set antennas [check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log]
+if {$antennas > 0} {
+  error "$antennas antenna violations after routing"
+}
 write_db $::env(ECO_ROUTE_DB)
