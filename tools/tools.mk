@@ -64,6 +64,14 @@ define equiv_run
 	cd $$(cd $(1) && pwd -P) && $(EQCHECK) --config job.yaml
 endef
 
+# The nets of release 1.1 that the release 1.2 ECO reuses, each proved equal
+# to its term: the folder holds a golden module of the terms and the cells
+# copied from release 1.1, with every net as an output.
+define eco_nets_proof
+	cd $$(cd $(1) && pwd -P) && $(EQCHECK) in/golden.v in/candidate.v --top eco_terms \
+	  $(addprefix --lib ,$(SLOW_LIBS)) --threads $(TOOL_THREADS) --report report.json --log eqcheck.log
+endef
+
 equiv: $(SYNTH_DIR)/READY
 	$(call equiv_job,$(BUILD_DIR)/equiv/synth,,tools/eqcheck/synth.yaml)
 	cp $(SYNTH_NETLIST) $(BUILD_DIR)/equiv/synth/in/net.v
