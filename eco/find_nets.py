@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import random
-import re
-import subprocess
 import sys
-import tempfile
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import liberty  # noqa: E402
@@ -89,16 +87,12 @@ def python_form(function):
     return function.replace("!", "~").replace("*", "&").replace("+", "|")
 
 
-def verilog_name(net):
-    return "\\%s " % net
-
-
 class Model:
     def __init__(self, path, library_paths):
         self.design = netlist.read(path)
         self.cells = liberty.read(library_paths)
         self.connect = netlist.Connectivity(self.design, self.cells)
-        self.gates = {}           # output net: (instance, cell, {pin: net}, function)
+        self.gates = {}           # output net: (instance, cell, {pin: net}, function, output pin)
         self.sources = set()
         self.constants = {}
         for instance, (cell_name, pins) in self.design.instances.items():
@@ -118,7 +112,7 @@ class Model:
                     for pin in cell.inputs():
                         connection = pins.get(pin)
                         inputs[pin] = self.design.net(connection) if isinstance(connection, str) else None
-                    self.gates[net] = (instance, cell_name, inputs, python_form(function))
+                    self.gates[net] = (instance, cell_name, inputs, python_form(function), output)
                 else:
                     self.sources.add(net)
         for port, direction in self.design.ports.items():
@@ -157,7 +151,7 @@ class Model:
         for net, value in self.constants.items():
             values[net] = mask if value else 0
         for net in self.order():
-            instance, cell_name, inputs, function = self.gates[net]
+            instance, cell_name, inputs, function, _ = self.gates[net]
             scope = {pin: values.get(source, 0) if source else 0 for pin, source in inputs.items()}
             values[net] = eval(function, {}, scope) & mask
         return values
@@ -209,55 +203,92 @@ def reference_values(values, outputs):
     return scope
 
 
-def verilog_expression(function, inputs):
-    text = function.replace("~", "!").replace("&", " & ").replace("|", " | ")
-    return re.sub(r"\b([A-Z]\w*)\b", lambda m: verilog_name(inputs[m.group(1)]) if inputs.get(m.group(1)) else "1'b0",
-                  text).replace("!", "~")
-
-
-def prove(model, outputs, net, name, inverted, workdir):
+def write_check(model, outputs, rows, folder):
+    # The golden design computes every term from the register outputs, and
+    # the candidate holds the cells of release 1.1 that drive each net found,
+    # copied with their cones. Output o_N of both is row N of the table.
+    os.makedirs(os.path.join(folder, "in"), exist_ok=True)
+    cones = []
+    for row in rows:
+        for gate in model.cone(row["net"]):
+            if gate not in cones:
+                cones.append(gate)
     sources = set()
-    body = []
-    for gate in model.cone(net):
-        instance, cell_name, inputs, function = model.gates[gate]
-        for source in inputs.values():
+    for gate in cones:
+        for source in model.gates[gate][2].values():
             if source and source not in model.gates:
                 sources.add(source)
-        body.append("  assign %s = %s;" % (verilog_name(gate), verilog_expression(function, inputs)))
-    for alias, (instance, register, _) in outputs.items():
+    for instance, register, complement in outputs.values():
         sources.add(register)
-    free = sorted(source for source in sources if source not in model.constants)
-    lines = ["module miter (%s);" % ", ".join(["output bad"] + ["input %s" % verilog_name(source) for source in free])]
-    for source in sorted(sources):
-        if source in model.constants:
-            lines.append("  wire %s = 1'b%d;" % (verilog_name(source), model.constants[source]))
-    for gate in model.cone(net):
-        lines.append("  wire %s;" % verilog_name(gate))
-    lines.extend(body)
+    constants = {net: value for net, value in model.constants.items() if net in sources}
+    inputs = {source: "i_%d" % index for index, source in enumerate(sorted(sources - set(constants)))}
+    names = dict(inputs)
+    for index, net in enumerate(sorted(set(cones) | set(constants))):
+        names.setdefault(net, "n_%d" % index)
+    for row in rows:
+        names.setdefault(row["net"], inputs.get(row["net"]))
+    ports = ["input %s" % name for name in inputs.values()] + ["output o_%d" % index for index in range(len(rows))]
+
+    golden = ["module eco_terms (%s);" % ", ".join(ports)]
     for alias, (instance, register, complement) in outputs.items():
-        lines.append("  wire %s = %s%s;" % (alias, "~" if complement else "", verilog_name(register)))
-    for function_name, expression in FUNCTIONS:
-        if function_name not in SIGNALS:
-            lines.append("  wire %s = %s;" % (function_name, expression))
-        if function_name == name:
-            break
-    lines.append("  assign bad = %s ^ %s%s;" % (verilog_name(net), "~" if inverted else "", name))
-    lines.append("endmodule")
-    path = os.path.join(workdir, "miter.v")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    result = subprocess.run(["yosys", "-q", "-p", "read_verilog -sv %s; prep -top miter; sat -prove bad 0 -verify -show-ports" % path],
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    return result.returncode == 0, len(model.cone(net))
+        golden.append("  wire %s = %s%s;" % (alias, "~" if complement else "", inputs[register]))
+    for name, expression in FUNCTIONS:
+        if name not in SIGNALS:
+            golden.append("  wire %s = %s;" % (name, expression))
+    for index, row in enumerate(rows):
+        golden.append("  assign o_%d = %s%s;" % (index, "~" if row["inverted"] else "", row["term"]))
+    golden.append("endmodule")
+
+    candidate = ["module eco_terms (%s);" % ", ".join(ports)]
+    for net in sorted(set(cones) | set(constants)):
+        if net not in inputs:
+            candidate.append("  wire %s;" % names[net])
+    for net, value in sorted(constants.items()):
+        candidate.append("  assign %s = 1'b%d;" % (names[net], value))
+    for gate in cones:
+        instance, cell_name, pins, function, output = model.gates[gate]
+        connections = ["." + output + "(" + names[gate] + ")"]
+        connections += [".%s(%s)" % (pin, names[net] if net else "1'b0") for pin, net in sorted(pins.items())]
+        candidate.append("  %s g_%d (%s);" % (cell_name, len(candidate), ", ".join(connections)))
+    for index, row in enumerate(rows):
+        candidate.append("  assign o_%d = %s;" % (index, names[row["net"]]))
+    candidate.append("endmodule")
+
+    for name, lines in (("golden.v", golden), ("candidate.v", candidate)):
+        with open(os.path.join(folder, "in", name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Find the nets of release 1.1 that compute the ECO's terms, and prove each.")
-    parser.add_argument("netlist")
-    parser.add_argument("--liberty", action="append")
-    parser.add_argument("--output", required=True)
-    parser.add_argument("--flip", action="store_true", help="prove each net against the wrong polarity, which must fail")
+    parser = argparse.ArgumentParser(description="Find the nets of release 1.1 that compute the ECO's terms.")
+    sub = parser.add_subparsers(dest="step", required=True)
+    search = sub.add_parser("search", help="find the nets by simulation and write the designs of their proof")
+    search.add_argument("netlist")
+    search.add_argument("--liberty", action="append")
+    search.add_argument("--folder", required=True)
+    search.add_argument("--flip", action="store_true", help="pair each net with the wrong polarity, which the proof must refuse")
+    table = sub.add_parser("table", help="write the nets table once the proof has passed")
+    table.add_argument("--folder", required=True)
+    table.add_argument("--output", required=True)
     arguments = parser.parse_args()
+
+    if arguments.step == "table":
+        report = os.path.join(arguments.folder, "report.json")
+        if not os.path.exists(report):
+            print("no proof report in %s" % arguments.folder)
+            return 1
+        verdict = json.load(open(report)).get("verdict")
+        if verdict != "EQUIVALENT":
+            print("the proof of the nets gave %s" % verdict)
+            return 1
+        rows = open(os.path.join(arguments.folder, "found.tsv")).read().splitlines()
+        with open(arguments.output, "w") as handle:
+            handle.write("# Generated by eco/find_nets.py: nets of release 1.1 equal to each term,\n"
+                         "# found by %d random register values and proved by the equivalence check\n" % WIDTH)
+            handle.write(rows[0] + "\tproof\n")
+            for row in rows[1:]:
+                handle.write(row + "\tproved\n")
+        return 0
 
     model = Model(arguments.netlist, arguments.liberty)
     values = model.simulate(1)
@@ -269,36 +300,29 @@ def main():
         signatures.setdefault(value, []).append(net)
 
     rows = []
-    failures = 0
-    with tempfile.TemporaryDirectory() as workdir:
-        for name, _ in FUNCTIONS:
-            value = reference[name]
-            if value in (0, mask):
-                raise ValueError("%s is constant under random registers" % name)
-            for inverted, signature in ((False, value), (True, value ^ mask)):
-                for net in sorted(signatures.get(signature, [])):
-                    if net in model.constants:
-                        continue
-                    driver = model.connect.driver.get(net, ("-", "-"))
-                    loads = len(model.connect.loads.get(net, []))
-                    proved, size = prove(model, outputs, net, name, inverted != arguments.flip, workdir)
-                    failures += not proved
-                    rows.append((name, "inverted" if inverted else "true", net, driver[0],
-                                 model.design.instances.get(driver[0], ("port",))[0], loads, size,
-                                 "proved" if proved else "FAILED"))
-
-    with open(arguments.output, "w") as handle:
-        handle.write("# Generated by eco/find_nets.py from %s: nets of release 1.1 equal to each term,\n"
-                     "# found by %d random register values and proved by SAT\n" % (os.path.basename(arguments.netlist), WIDTH))
-        handle.write("term\tpolarity\tnet\tdriver\tcell\tloads\tcone\tproof\n")
-        for row in rows:
-            handle.write("\t".join(str(field) for field in row) + "\n")
-    found = {row[0] for row in rows if row[-1] == "proved"}
     for name, _ in FUNCTIONS:
-        print("%-18s %s" % (name, ", ".join("%s%s (%s)" % ("~" if row[1] == "inverted" else "", row[2], row[4])
-                                             for row in rows if row[0] == name) or "not found"))
-    print("%d terms found, %d not found, %d proofs failed" % (len(found), len(FUNCTIONS) - len(found), failures))
-    return 1 if failures else 0
+        value = reference[name]
+        if value in (0, mask):
+            raise ValueError("%s is constant under random registers" % name)
+        for inverted, signature in ((False, value), (True, value ^ mask)):
+            for net in sorted(signatures.get(signature, [])):
+                if net in model.constants:
+                    continue
+                driver = model.connect.driver.get(net, ("-", "-"))
+                rows.append({"term": name, "inverted": inverted != arguments.flip, "polarity": "inverted" if inverted else "true",
+                             "net": net, "driver": driver[0], "cell": model.design.instances.get(driver[0], ("port",))[0],
+                             "loads": len(model.connect.loads.get(net, [])), "cone": len(model.cone(net))})
+    write_check(model, outputs, rows, arguments.folder)
+    with open(os.path.join(arguments.folder, "found.tsv"), "w") as handle:
+        handle.write("term\tpolarity\tnet\tdriver\tcell\tloads\tcone\n")
+        for row in rows:
+            handle.write("\t".join(str(row[key]) for key in ("term", "polarity", "net", "driver", "cell", "loads", "cone")) + "\n")
+    found = {row["term"] for row in rows}
+    for name, _ in FUNCTIONS:
+        print("%-18s %s" % (name, ", ".join("%s%s (%s)" % ("~" if row["polarity"] == "inverted" else "", row["net"], row["cell"])
+                                             for row in rows if row["term"] == name) or "not found"))
+    print("%d terms found, %d not found, %d nets to prove" % (len(found), len(FUNCTIONS) - len(found), len(rows)))
+    return 0
 
 
 if __name__ == "__main__":

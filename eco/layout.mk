@@ -44,20 +44,28 @@ eco-final: final
 eco-layout: $(ECO_FINAL)/emerald_chip.gds
 
 # NETS
-# The nets of release 1.1 that compute each term of the change, each proved
-# equal to it.
-$(ECO_RESULTS)/eco_nets.tsv: $(ECO_START)/6_final.v $(ECO_SCRIPTS)/find_nets.py
-	mkdir -p $(ECO_RESULTS)
-	python3 $(ECO_SCRIPTS)/find_nets.py $(ECO_START)/6_final.v --output $@.new
-	mv $@.new $@
+# The nets of release 1.1 that compute each term of the change, found by
+# simulation and each proved equal to its term.
+ECO_NETS_DIR := $(ECO_RESULTS)/eco_nets
 
-# A term paired with the complement of its net must fail its proof.
+$(ECO_RESULTS)/eco_nets.tsv: $(ECO_START)/6_final.v $(ECO_SCRIPTS)/find_nets.py
+	rm -rf $(ECO_NETS_DIR)
+	python3 $(ECO_SCRIPTS)/find_nets.py search $< --folder $(ECO_NETS_DIR)
+	$(call eco_nets_proof,$(ECO_NETS_DIR))
+	python3 $(ECO_SCRIPTS)/find_nets.py table --folder $(ECO_NETS_DIR) --output $@
+
+# Every net paired with the wrong polarity must fail the proof, and the
+# table must then refuse it.
 eco-nets-bad: $(ECO_START)/6_final.v
-	mkdir -p $(ECO_RESULTS)
-	@if python3 $(ECO_SCRIPTS)/find_nets.py $< --output $(ECO_RESULTS)/eco_nets_bad.tsv --flip; then \
-	  echo "The net search proved nets of the wrong polarity"; exit 1; \
+	rm -rf $(ECO_NETS_DIR)_bad
+	python3 $(ECO_SCRIPTS)/find_nets.py search $< --folder $(ECO_NETS_DIR)_bad --flip
+	@if $(call eco_nets_proof,$(ECO_NETS_DIR)_bad); then \
+	  echo "The proof passed nets of the wrong polarity"; exit 1; \
 	fi
-	@echo "The net search refused every net of the wrong polarity"
+	@if python3 $(ECO_SCRIPTS)/find_nets.py table --folder $(ECO_NETS_DIR)_bad --output $(ECO_NETS_DIR)_bad/nets.tsv; then \
+	  echo "The nets table took a failed proof"; exit 1; \
+	fi
+	@echo "The proof refused every net of the wrong polarity"
 
 # NETLIST EDIT
 $(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.tsv $(ECO_SCRIPTS)/edit.tcl
