@@ -44,20 +44,28 @@ eco-final: final
 eco-layout: $(ECO_FINAL)/emerald_chip.gds
 
 # NETS
-# The nets of release 1.1 that compute each term of the change, each proved
-# equal to it.
-$(ECO_RESULTS)/eco_nets.tsv: $(ECO_START)/6_final.v $(ECO_SCRIPTS)/find_nets.py
-	mkdir -p $(ECO_RESULTS)
-	python3 $(ECO_SCRIPTS)/find_nets.py $(ECO_START)/6_final.v --output $@.new
-	mv $@.new $@
+# The nets of release 1.1 that compute each term of the change, found by
+# simulation and each proved equal to its term.
+ECO_NETS_DIR := $(ECO_RESULTS)/eco_nets
 
-# A term paired with the complement of its net must fail its proof.
+$(ECO_RESULTS)/eco_nets.tsv: $(ECO_START)/6_final.v $(ECO_SCRIPTS)/find_nets.py
+	rm -rf $(ECO_NETS_DIR)
+	python3 $(ECO_SCRIPTS)/find_nets.py search $< --folder $(ECO_NETS_DIR)
+	$(call eco_nets_proof,$(ECO_NETS_DIR))
+	python3 $(ECO_SCRIPTS)/find_nets.py table --folder $(ECO_NETS_DIR) --output $@
+
+# Every net paired with the wrong polarity must fail the proof, and the
+# table must then refuse it.
 eco-nets-bad: $(ECO_START)/6_final.v
-	mkdir -p $(ECO_RESULTS)
-	@if python3 $(ECO_SCRIPTS)/find_nets.py $< --output $(ECO_RESULTS)/eco_nets_bad.tsv --flip; then \
-	  echo "The net search proved nets of the wrong polarity"; exit 1; \
+	rm -rf $(ECO_NETS_DIR)_bad
+	python3 $(ECO_SCRIPTS)/find_nets.py search $< --folder $(ECO_NETS_DIR)_bad --flip
+	@if $(call eco_nets_proof,$(ECO_NETS_DIR)_bad); then \
+	  echo "The proof passed nets of the wrong polarity"; exit 1; \
 	fi
-	@echo "The net search refused every net of the wrong polarity"
+	@if python3 $(ECO_SCRIPTS)/find_nets.py table --folder $(ECO_NETS_DIR)_bad --output $(ECO_NETS_DIR)_bad/nets.tsv; then \
+	  echo "The nets table took a failed proof"; exit 1; \
+	fi
+	@echo "The proof refused every net of the wrong polarity"
 
 # NETLIST EDIT
 $(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.tsv $(ECO_SCRIPTS)/edit.tcl
@@ -73,7 +81,7 @@ $(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.
 # Global and detailed routing of the touched nets, each saved
 $(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_1_edit.odb $(ECO_SCRIPTS)/route.tcl $(FLOW_DIR)/routing_layers.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_2_route \
-	  ECO_EDIT_DB=$< ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv ECO_LAYERS=$(ECO_LAYERS) ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" \
+	  ECO_EDIT_DB=$< ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv ECO_LAYERS=$(ECO_LAYERS) \
 	  ECO_GROUTE_DB=$(ECO_RESULTS)/eco_2_groute.odb ECO_ROUTE_DB=$@.new ECO_REPORTS=$(ECO_REPORTS)
 	mv $@.new $@
 
@@ -95,3 +103,18 @@ $(ECO_FINAL)/emerald_chip.gds: $(ECO_RESULTS)/6_filled.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/emerald_chip.v
 	cp $< $@
 	echo eco > $(ECO_FINAL)/RUN
+
+# PICTURE
+# The metal that the change moved, from release 1.1's GDS to the ECO'd one,
+# in a window around the spare groups that it took
+ECO_IMAGE_WINDOW ?= 900 1740 1560 2230
+ECO_IMAGE_LABELS ?= --label "spare group 16" 928 1945 --label "spare group 25" 1163 2180 \
+  --label "spare group 33" 1408 1945 --label "register file" 1250 2010 --label "scheduler" 1360 1790 \
+  --label "changed: Metal2 red, Metal3 blue, Metal4 green, fill grey" 920 1750
+
+.PHONY: eco-image
+eco-image: $(ECO_FINAL)/emerald_chip.gds
+	mkdir -p $(FLOW_ROOT)/doc/images
+	$(or $(PYTHON_EXE),python3) $(ECO_SCRIPTS)/picture.py $(FINAL_DIR)/emerald_chip.gds $< \
+	  --window $(ECO_IMAGE_WINDOW) $(ECO_IMAGE_LABELS) --output $(ECO_WORK)/eco_changes.png
+	convert $(ECO_WORK)/eco_changes.png -colors 32 PNG8:$(FLOW_ROOT)/doc/images/eco_changes.png
