@@ -13,11 +13,14 @@ gds = "build/eco/final/emerald_chip.gds"
 
 # METAL-ONLY CHANGE
 # Release 1.1's layout, as make final rebuilds it, is the start. The ECO
-# rewires spare cells and reroutes only the nets that it touches.
+# rewires spare cells and reroutes only the nets that it touches. By the GDS
+# comparison Via1, Metal2, Via2, Metal3, Via3 and Metal4 change and every
+# other layer is the same. Metal1 is left off the list although its GDS
+# shapes are unchanged, because the new Via1 cuts count as Metal1 wiring here.
 [frozen]
 start = "build/flow/final/emerald_chip.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only ECO through the spare cells of release 1.1"
 
 # ECO TARGETS
