@@ -59,7 +59,7 @@ eco-views: eco-final
 # SIGN-OFF
 # Release 1.2: the ECO'd layout, with the project's own checks on it. The
 # checks run even when the sign-off fails, and the target fails if either did.
-signoff: eco-views
+signoff: eco-views eco-synth
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/emerald_eco || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
@@ -78,7 +78,7 @@ signoff-base: views
 ECO_HANDOFF_VARS = HANDOFF_VIEWS=build/eco/views HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/emerald_eco \
   HANDOFF_FINAL=build/eco/final HANDOFF_CHECKS=$(ECO_CHECKS_DIR)
 
-release: eco-views
+release: eco-views eco-synth
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/emerald_eco || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
