@@ -76,7 +76,7 @@ signoff-base: views
 # The release bars on the ECO'd layout, against the recorded figures, then
 # the project's checks and the hand-off folder. Run it after make signoff.
 ECO_HANDOFF_VARS = HANDOFF_VIEWS=build/eco/views HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/emerald_eco \
-  HANDOFF_FINAL=build/eco/final HANDOFF_CHECKS=$(ECO_CHECKS_DIR)
+  HANDOFF_FINAL=build/eco/final HANDOFF_CHECKS=$(ECO_CHECKS_DIR) HANDOFF_LAYOUT_STEP="make eco-final"
 
 release: eco-views eco-synth
 	status=0; \

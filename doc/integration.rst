@@ -6,14 +6,44 @@ SG13G2: a square of 2,942 um with 74 pads, a core supply of 1.2 V and an I/O
 supply of 3.3 V. These notes are written for the team that puts the die
 into a package and onto a board.
 
-Every figure comes from run 17 unless it names another run. Run 17 is the
-layout of commit 52f5726 (RTL ba49b46, unchanged since release 1.0), in which
-the flow's own script builds the trees of the functional clocks and the
-flow's constraints hold the tester's port timing. Its whole sign-off ended in
-SIGNOFF PASS with 30 checks passed (frozen, rebuilt, levels and record not
-applicable), and its project checks (``make checks check-floorplan-routed``)
-all passed. Release 1.0 is the layout of run 16, and its figures stand in
-``runs/``.
+Release 1.2 is the layout of run 17 with one metal-only change made through
+its spare cells (run 18, below). Every figure comes from run 17 unless it
+names another run. Run 17 is the layout of commit 52f5726 (RTL ba49b46,
+unchanged since release 1.0), in which the flow's own script builds the
+trees of the functional clocks and the flow's constraints hold the tester's
+port timing. Its whole sign-off ended in SIGNOFF PASS with 30 checks passed
+(frozen, rebuilt, levels and record not applicable), and its project checks
+(``make checks check-floorplan-routed``) all passed. Release 1.0 is the
+layout of run 16, and its figures stand in ``runs/``.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two interrupt causes (``doc/interface.rst``,
+Interrupts). ``IRQ_STATUS.SPIKE`` is now set only by the walk of a neuron
+that crossed its threshold, no longer by a teacher word's walk, and bit 3 of
+``IRQ_STATUS`` and ``IRQ_MASK`` is the new ``OUT_STALL``, set while a neuron
+walk waits for room in the output FIFO. The change was made as an ECO on
+release 1.1's routed database (``make eco-final``, scripts in ``eco/``), so
+the die differs from release 1.1 only in its interconnect.
+
+- Pins, pads, pin shapes and their order are unchanged. ``irq`` follows the
+  new rule, and nothing else is seen at the pins.
+- Registers: ``IRQ_STATUS`` and ``IRQ_MASK`` gain bit 3, and the set rule of
+  ``IRQ_STATUS.SPIKE`` changes. Every other register reads as before.
+- Masks: Via1, Metal2, Via2, Metal3, Via3 and Metal4 change, drawing and
+  fill. Every base layer, Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2
+  and TopMetal2 are the same as release 1.1's, by a GDS comparison layer by
+  layer (``make gds-compare``, ``runs/012_release_1_2.rst``).
+- The netlist implements ``rtl/`` with ``eco/irq_causes_rtl.patch`` applied,
+  which ``make eco-src`` does in ``build/eco/src``. The sign-off proves it
+  against that RTL and against its own synthesis.
+- Timing at the ports and the worst setup and hold inside are release 1.1's
+  to the picosecond, and the hand-off views are made again from the ECO'd
+  layout.
+- The three new flops (``event_bits[3]``, ``irq_status[3]``,
+  ``irq_mask[3]``) are spare ``sg13g2_dfrbpq_1`` cells, which have no scan
+  input, so they are not on the scan chains. The chains are release 1.1's.
 
 Die
 ---
@@ -980,4 +1010,5 @@ Not checked
   edge-rate margin is still read from the pad's tables.
 - The kit's extra DRC rules were not run. The stricter antenna reading
   (``make antenna-strict``) passed on run 17 with a worst ratio of 199.9.
-- No metal-only fix has been tried on the spare cells.
+- The three flops of release 1.2 are outside the scan chains, so scan
+  patterns do not reach them.

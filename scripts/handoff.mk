@@ -10,6 +10,7 @@ HANDOFF_VIEWS   ?= build/views
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT_DIR)
 HANDOFF_CHECKS  ?= $(CHECKS_DIR)
 HANDOFF_FINAL   ?= $(FINAL_DIR)
+HANDOFF_LAYOUT_STEP ?= make final
 HANDOFF_RUN     ?= flow run $(strip $(file < $(HANDOFF_FINAL)/RUN))
 # The layout, the sign-off and the checks come from LAYOUT_COMMIT, the views
 # from VIEWS_COMMIT, and this target's own reports from the checkout it runs in.
@@ -69,8 +70,8 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)
 
 # VIEWS
-	$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip.gds,emerald_chip.gds,make final: layout GDS with seal ring and fill,$(LAYOUT_COMMIT))
-	$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip.v,emerald_chip.v,make final: routed netlist,$(LAYOUT_COMMIT))
+	$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip.gds,emerald_chip.gds,$(HANDOFF_LAYOUT_STEP): layout GDS with seal ring and fill,$(LAYOUT_COMMIT))
+	$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip.v,emerald_chip.v,$(HANDOFF_LAYOUT_STEP): routed netlist,$(LAYOUT_COMMIT))
 	$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip.lef,emerald_chip.lef,make views: abstract,$(VIEWS_COMMIT))
 	$(foreach corner,slow typ fast,$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip_$(corner).lib,emerald_chip_$(corner).lib,make views: func mode timing model,$(VIEWS_COMMIT)))
 	$(foreach corner,slow typ fast,$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip_$(corner).spef,emerald_chip_$(corner).spef,make views: parasitics,$(VIEWS_COMMIT)))
