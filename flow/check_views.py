@@ -5,6 +5,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+import def_file  # noqa: E402
+
 failures = []
 
 
@@ -126,15 +129,21 @@ def main():
 
     # PARASITICS
     # Each SPEF names only nets of the netlist, and leaves out only the pads'
-    # own nets, which the extraction drops on purpose.
+    # own nets, which the extraction drops on purpose, and nets with a single
+    # pin and no wire, such as the tie net of a spare group whose inputs an
+    # ECO has all taken.
     nets = netlist_nets(view("emerald_chip.v"))
     signal_ports = {name for name, use in ports.items() if use not in ("POWER", "GROUND")}
+    layout = def_file.read(args.def_file, nets=True)
+    single = {name for name, connections in layout.nets.items() if len(connections) < 2}
     for corner in args.corners.split():
         design, extracted = spef_nets(view("emerald_chip_%s.spef" % corner))
         unknown = sorted(extracted - nets)
-        absent = sorted(nets - extracted - signal_ports)
+        absent = sorted(nets - extracted - signal_ports - single)
+        unwired = len((nets - extracted) & single)
         check(design == "emerald_chip" and not unknown and not absent,
-              "%s SPEF: %d nets of %d in the netlist%s%s" % (corner, len(extracted), len(nets),
+              "%s SPEF: %d nets of %d in the netlist%s%s%s" % (corner, len(extracted), len(nets),
+              (", %d single-pin nets not extracted" % unwired) if unwired else "",
               (", %d not in it (%s)" % (len(unknown), unknown[:3])) if unknown else "",
               (", %d left out (%s)" % (len(absent), absent[:3])) if absent else ""))
 
