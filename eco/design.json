@@ -74,7 +74,7 @@
       "+test=bist",
       "+test=resets_alone,resets_both",
       "+test=modes",
-      "+test=hazards",
+      "+test=hazards,merge_slots",
       "+test=review_a",
       "+test=review_b",
       "+test=random",

@@ -1,5 +1,5 @@
 diff --git a/tb/emerald_tb.sv b/tb/emerald_tb.sv
-index 152ddc9..edc4e0e 100644
+index 152ddc9..2d999fe 100644
 --- a/tb/emerald_tb.sv
 +++ b/tb/emerald_tb.sv
 @@ -56,6 +56,9 @@ module emerald_tb;
@@ -266,7 +266,51 @@ index 152ddc9..edc4e0e 100644
        if (with_io) begin
          pins.rst_io_n = 1'b0;
          s.tracker.forget_owed();
-@@ -2877,9 +2941,430 @@ module emerald_tb;
+@@ -2362,6 +2426,43 @@ module emerald_tb;
+       dump_both();
+     endtask
+ 
++    // MERGE FROM A QUEUED SLOT
++    // A full load queues 4096 patches in every row bank after power-on, and
++    // each learning column walk below queues 32 more, since every input of
++    // row bank 1 has just spiked. W[121][0], from the last word of the third
++    // column walk, lands at position 4190, slot 2 of row bank 1, and the read
++    // of that word by the row walk of input 121 right behind it waits for the
++    // patch and takes the byte through the merge while it is still queued.
++    task run_merge_slots();
++      bit [15:0] words[$];
++
++      bring_up(16'h00FF);
++      image_random(30, 90);
++      image_set(121, 0, 35);
++      image_set(121, 3, 85);
++      load_weights();
++      enter_run();
++      reg_write(ADDR_THRESHOLD, 16'h0FFF);
++      reg_write(ADDR_AMPLITUDE, {8'd40, 8'd30});
++      set_control(1'b1, 1'b0);
++
++      note("row walks of the 32 inputs of row bank 1");
++      words.delete();
++      for (int i = 1; i < INPUTS; i += 4)
++        words.push_back(input_spike(i));
++      run_burst(words, 32);
++
++      note("column walks of neurons 64, 65 and 0, then the row walk of input 121");
++      words.delete();
++      words.push_back(teacher_spike(64));
++      words.push_back(teacher_spike(65));
++      words.push_back(teacher_spike(0));
++      words.push_back(input_spike(121));
++      run_burst(words, 4);
++      set_control(1'b0, 1'b0);
++      dump_both();
++    endtask
++
+     // RUN 10: SECOND REVIEW, CASES A TO C, AND THE FIRST PROTOCOL COUNTEREXAMPLE
+     task run_review_a();
+       bit [15:0] words[$];
+@@ -2877,9 +2978,430 @@ module emerald_tb;
                                     main_model().learning());
      endfunction
  
@@ -698,7 +742,11 @@ index 152ddc9..edc4e0e 100644
          "workload": run_workload();
          "load_dump": run_load_dump();
          "spi": run_spi();
-@@ -2892,7 +3377,12 @@ module emerald_tb;
+@@ -2889,10 +3411,16 @@ module emerald_tb;
+         "resets_both": run_resets_both();
+         "modes": run_modes();
+         "hazards": run_hazards();
++        "merge_slots": run_merge_slots();
          "review_a": run_review_a();
          "review_b": run_review_b();
          "random": run_random();
