@@ -202,12 +202,12 @@ fails = "bench:run/test=review_a"
 [[fault]]
 patch = "tests/faults/write_back_keeps_patches.patch"
 build = "make eco-src"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,merge_slots"
 
 [[fault]]
 patch = "tests/faults/read_past_inflight_patch.patch"
 build = "make eco-src"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,merge_slots"
 
 [[fault]]
 patch = "tests/faults/run_without_weights.patch"
