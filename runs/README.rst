@@ -159,3 +159,33 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.90%
      - 52.0%, 1.354 mm2 cells
      - ``011_clock_trees.rst``
+   * - release 1.1 rebuilt from a fresh clone, 8 layout threads
+     - 7148b19
+     - final, DEF and netlist equal to run 17's, GDS equal by layer
+     - +0.533 (run 17)
+     - 0
+     - +0.050 (run 17)
+     - 1
+     - 0
+     - 52.0%, 1.354 mm2 cells
+     - ``012_release_1_2.rst``
+   * - trial sign-off of release 1.2 on the ECO stage's first layout
+     - cf3d9a8 (stage), e2308f6 (configuration)
+     - sign-off, PASS
+     - +0.533 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 1
+     - 0; LVS clean; IR drop 0.90%
+     - 52.0%, 1.354 mm2 cells
+     - ``012_release_1_2.rst``
+   * - run 18, release 1.2 by make signoff from a fresh clone
+     - 5139231
+     - sign-off with ``--record``, PASS; ``make checks-eco``, PASS
+     - +0.533 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 1
+     - 0; LVS clean; IR drop 0.90%
+     - 52.0%, 1.354 mm2 cells
+     - ``012_release_1_2.rst``

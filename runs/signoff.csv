@@ -1,21 +1,21 @@
 name,figure,value
-emerald,bench_idle_end_ns,1.32049e+06
-emerald,bench_idle_start_ns,1.29549e+06
+emerald,bench_idle_end_ns,1.32219e+06
+emerald,bench_idle_start_ns,1.29719e+06
 emerald,bench_latency_full_fifo_ns,4360
-emerald,bench_latency_workload_ns,8400
-emerald,bench_learning_mspikes_per_s,3.735
-emerald,bench_workload_end_ns,923326
-emerald,bench_workload_start_ns,374926
+emerald,bench_latency_workload_ns,8380
+emerald,bench_learning_mspikes_per_s,3.724
+emerald,bench_workload_end_ns,925946
+emerald,bench_workload_start_ns,377366
 emerald,cell_area_um2,1.35358e+06
 emerald,core_area_um2,4.90897e+06
 emerald,die_area_um2,8.65536e+06
 emerald,excepted_endpoints,800
 emerald,exceptions,22
-emerald,hold_slack_ns,0.050026
+emerald,hold_slack_ns,0.050025
 emerald,max_delays_ns,8
 emerald,period_ns,8.51
-emerald,power_mw,130.161
-emerald,setup_slack_ns,0.533215
-emerald,synth_cells,64445
-emerald,timed_endpoints,118986
-emerald,wire_length_um,5.53944e+06
+emerald,power_mw,129.722
+emerald,setup_slack_ns,0.533129
+emerald,synth_cells,64564
+emerald,timed_endpoints,119010
+emerald,wire_length_um,5.54985e+06
