@@ -311,6 +311,13 @@ Whole runs that judged the layout:
   extraction leaves them out of the SPEF. The check now allows a net with a
   single pin and no wire (commit 5139231), and the run was started again from
   the saved stages.
+- The release run: ``make release HANDOFF_RUN="run 18" LAYOUT_COMMIT=5139231``
+  in the same clone, updated to commit c6e3f76 (the recorded figures and the
+  ``merge_slots`` sub-run). Its ``signoff run --release`` on run 18's layout
+  ended in SIGNOFF PASS with 32 checks passed, among them record 22 of 22,
+  mutants 27 of 30 and 15 of 20, and faults 16 of 16. ``make checks-eco``
+  passed again, and ``make handoff`` collected 33 files of run 18 from the
+  ECO'd layout, its GDS the one the sign-off judged.
 
 .. code-block:: text
 
@@ -323,6 +330,16 @@ Whole runs that judged the layout:
    PASS  faults       16 of 16 items passed, 208 s
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS emerald: 31 passed; not applicable: rebuilt, levels, record
+
+The release run ended as follows:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2312 s
+   PASS  lvs          24 of 24 items passed, 2406 s
+   PASS  faults       16 of 16 items passed, 183 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS emerald: 32 passed; not applicable: rebuilt, levels
 
 .. list-table:: Release 1.1 (run 17) against release 1.2 (run 18), sign-off
    :header-rows: 1

@@ -189,3 +189,13 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.90%
      - 52.0%, 1.354 mm2 cells
      - ``012_release_1_2.rst``
+   * - release run on run 18
+     - c6e3f76
+     - sign-off at the release bars, PASS
+     - +0.533 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 1
+     - 0; LVS clean; IR drop 0.90%
+     - 52.0%, 1.354 mm2 cells
+     - ``012_release_1_2.rst``
