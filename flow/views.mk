@@ -8,7 +8,7 @@ VIEWS_DIR    := $(FLOW_ROOT)/build/views
 VIEW_CORNERS := slow typ fast
 MODES        := func bist shift capture
 
-.PHONY: views views-only check-views
+.PHONY: views views-only check-views check-views-bad
 
 views: final
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk views-only
@@ -44,3 +44,23 @@ check-views:
 	    || { cat $(FLOW_REPORTS)/views_$$corner.log; echo "The $$corner model does not load"; exit 1; }; \
 	  tail -n 1 $(FLOW_REPORTS)/views_$$corner.log; \
 	done
+
+# A copy of the views whose slow SPEF lacks its first extracted net must
+# fail the check on that net.
+VIEWS_BAD_DIR = $(VIEWS_DIR)_bad
+
+check-views-bad:
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)/constraints
+	for file in $(VIEWS_DIR)/*.gds $(VIEWS_DIR)/*.v $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.spef; do \
+	  ln -s $$file $(VIEWS_BAD_DIR)/; \
+	done
+	cp $(VIEWS_DIR)/constraints/*.sdc $(VIEWS_BAD_DIR)/constraints/
+	rm $(VIEWS_BAD_DIR)/emerald_chip_slow.spef
+	awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
+	  $(VIEWS_DIR)/emerald_chip_slow.spef > $(VIEWS_BAD_DIR)/emerald_chip_slow.spef
+	@if python3 $(FLOW_DIR)/check_views.py --views $(VIEWS_BAD_DIR) --def $(FINAL_DIR)/emerald_chip.def \
+	  --corners "$(VIEW_CORNERS)" --modes "$(MODES)" > $(VIEWS_BAD_DIR)/check.txt; then \
+	  echo "The view check passed a SPEF without one of its nets"; exit 1; fi
+	grep 'FAIL  slow SPEF: .* 1 left out' $(VIEWS_BAD_DIR)/check.txt
+	@echo "The view check caught the missing net"

@@ -11,6 +11,7 @@ import netlist  # noqa: E402
 
 LIMIT_PERCENT = 90.0
 SPARE_PREFIX = "spare_"
+TIE_CELL = "sg13g2_tielo"
 
 
 def clock_source(connectivity, instance, pin):
@@ -52,15 +53,18 @@ def main():
     cells = liberty.read()
     connectivity = netlist.Connectivity(design, cells)
 
+    # A spare flop counts once a fix has taken its clock off the tie cell.
     flops = []
     spares = 0
     for name, (cell_name, pins) in design.instances.items():
         cell = cells.get(cell_name)
         if cell is None or cell.kind != "flop":
             continue
-        if name.startswith(SPARE_PREFIX):
-            spares += 1
-            continue
+        if name.startswith(SPARE_PREFIX) and len(cell.clock_pins) == 1:
+            kind, source = clock_source(connectivity, name, cell.clock_pins[0])
+            if kind == "root" and source.endswith("(%s)" % TIE_CELL):
+                spares += 1
+                continue
         flops.append((name, cell))
 
     gated = Counter()
@@ -95,7 +99,7 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as report:
         report.write("netlist        %s\n" % os.path.abspath(args.netlist))
-        report.write("flops          %d (spare flops left out: %d)\n" % (total, spares))
+        report.write("flops          %d (unused spare flops left out: %d)\n" % (total, spares))
         report.write("behind gates   %d through %d gates\n" % (behind_gates, len(gated)))
         report.write("from roots     %d\n" % sum(roots.values()))
         report.write("share          %.2f%% (limit %.0f%%)\n" % (share, args.limit))

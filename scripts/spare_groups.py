@@ -174,7 +174,8 @@ def measure(components, sizes, listed, cells, nets, reach=REACH_UM):
     # spare. It drops out of the count without failing the check.
     if not nets:
         result.failures.append("no net connections to check the ties against")
-    for number, pins in tie_faults(components, cells, nets or {}).items():
+    faults = tie_faults(components, cells, nets or {})
+    for number, pins in faults.items():
         if number in result.groups:
             result.groups[number].used = pins
     counted = result.counted()
@@ -182,9 +183,11 @@ def measure(components, sizes, listed, cells, nets, reach=REACH_UM):
         result.failures.append("no complete spare-cell group in the layout")
 
     # FLOPS
+    # A spare flop that a fix has taken into use is a flop of the design.
+    in_use = {text.split()[0] for pins in faults.values() for text in pins}
     positions = []
     for name, (master, location) in components.items():
-        if master not in flops or SPARE_NAME.match(name):
+        if master not in flops or (SPARE_NAME.match(name) and name not in in_use):
             continue
         if location is None:
             result.failures.append("flop %s is not placed" % name)
