@@ -197,7 +197,9 @@ Gate share
 Cell roles come from the typical Liberty files (flip-flop, latch, clock gate,
 buffer, inverter). The trace from a clock pin stops at the first clock gate,
 at a port or at any other cell, which counts as a root. Spare flops
-(``spare_*``) are left out, because their clock is tied. Lockup latches are
+(``spare_*``) whose clock is still on its tie cell are left out. A spare
+flop that a fix has clocked, as the three of release 1.2 are, counts like
+any other flop. Lockup latches are
 not flip-flops and are not counted. In run14 the ungated flops sit below the
 three clock muxes: 210 on ``clk_core``, 87 on ``clk_io`` and 69 on
 ``spi_sclk``.
@@ -212,8 +214,8 @@ distance on one layout. The measure is the Manhattan distance from every flop
 to the nearest complete group, against the specification's 250 um:
 
 - a flop is any instance whose cell is a flip-flop in the typical Liberty
-  files, scan or not, except the spare flops, and it stands at the centre of
-  its placed outline;
+  files, scan or not, except the spare flops that are still tied, and it
+  stands at the centre of its placed outline;
 - a group is every instance that ``flow/spares.tcl`` names ``spare_G_N_cell``
   or ``spare_G_tieN``, with ``G`` the group, and it stands at the centre of
   the bounding box of its cells' outlines, tie cells included;

@@ -393,6 +393,13 @@ for the same reason.
 with no mismatch, BIST on the netlist, no unknown output after reset, idle
 power 5.95%, spare distance 247.2 um, and the routed floorplan check.
 
+The checks of run 18 and of the release run counted flops without the three
+spare flops in use (11,241). They now count a spare flop that a fix has clocked, and
+``make checks-eco`` on run 18 then gives 11,244 flops, a gate share of
+96.74% (10,877 behind gates) and the same spare distance of 247.2 um, and
+the hand-off was collected again with it. A copy of the views whose SPEF
+lacks one net now makes the view check fail (``make check-views-bad``).
+
 .. code-block:: text
 
    layer     name                      shapes_1    shapes_2        xor_um2  texts  result
