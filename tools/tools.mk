@@ -60,6 +60,9 @@ define equiv_job
 	sed -e 's|@KIT@|$(KIT_REF)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' $(3) > $(1)/job.yaml
 endef
 
+# Job template of a synthesized netlist against its RTL
+EQUIV_SYNTH_JOB = tools/eqcheck/synth.yaml
+
 define equiv_run
 	cd $$(cd $(1) && pwd -P) && $(EQCHECK) --config job.yaml
 endef
@@ -73,7 +76,7 @@ define eco_nets_proof
 endef
 
 equiv: $(SYNTH_DIR)/READY
-	$(call equiv_job,$(BUILD_DIR)/equiv/synth,,tools/eqcheck/synth.yaml)
+	$(call equiv_job,$(BUILD_DIR)/equiv/synth,,$(EQUIV_SYNTH_JOB))
 	cp $(SYNTH_NETLIST) $(BUILD_DIR)/equiv/synth/in/net.v
 	cd $$(cd $(BUILD_DIR)/equiv/synth && pwd -P) && $(EQCHECK) --config job.yaml
 
