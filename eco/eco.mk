@@ -43,7 +43,7 @@ $(ECO_SYNTH_DIR)/READY: $(ECO_NETLIST)
 
 # EQUIVALENCE
 eco-equiv: $(ECO_SYNTH_DIR)/READY
-	$(call equiv_job,$(ECO_DIR)/equiv,,tools/eqcheck/synth.yaml,$(ECO_SRC)/rtl/*.sv,$(ECO_SYNTH_DIR))
+	$(call equiv_job,$(ECO_DIR)/equiv,,$(EQUIV_SYNTH_JOB),$(ECO_SRC)/rtl/*.sv,$(ECO_SYNTH_DIR))
 	cp $(ECO_NETLIST) $(ECO_DIR)/equiv/in/net.v
 	$(call equiv_run,$(ECO_DIR)/equiv)
 
