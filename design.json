@@ -72,13 +72,13 @@
       "+test=spi",
       "+test=inference",
       "+test=bist",
-      "+test=resets_alone",
-      "+test=resets_both",
+      "+test=resets_alone,resets_both",
       "+test=modes",
-      "+test=hazards",
+      "+test=hazards,merge_slots",
       "+test=review_a",
       "+test=review_b",
-      "+test=random"
+      "+test=random",
+      "+test=irq"
     ]
   },
   "spec": "doc/interface.rst",

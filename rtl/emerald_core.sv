@@ -143,6 +143,8 @@ module emerald_core #(
   logic        bist_done;
   logic [7:0]  now;
   logic        spike_event;
+  logic        neuron_walk_event;
+  logic        stall_event;
   logic        mode_done_event;
   logic        bist_done_event;
 
@@ -192,6 +194,8 @@ module emerald_core #(
     .bist_fail       (bist_fail),
     .now             (now),
     .spike_event     (spike_event),
+    .neuron_walk_event (neuron_walk_event),
+    .stall_event     (stall_event),
     .mode_done_event (mode_done_event),
     .bist_done_event (bist_done_event),
     .irq             (irq)
@@ -296,6 +300,8 @@ module emerald_core #(
     .bist_done           (bist_done),
     .now                 (now),
     .spike_event         (spike_event),
+    .neuron_walk_event   (neuron_walk_event),
+    .stall_event         (stall_event),
     .mode_done_event     (mode_done_event),
     .bist_done_event     (bist_done_event),
     .port_open           (port_open),

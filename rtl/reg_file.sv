@@ -33,6 +33,8 @@ module reg_file (
   input  logic [7:0]  now,
 
   input  logic        spike_event,
+  input  logic        neuron_walk_event,
+  input  logic        stall_event,
   input  logic        mode_done_event,
   input  logic        bist_done_event,
   output logic        irq
@@ -61,15 +63,15 @@ module reg_file (
   logic [1:0]  arm_count;
   logic        request_edge;
   logic        request;
-  logic [2:0]  event_bits;
+  logic [3:0]  event_bits;
   logic        clock_enable;
   logic        register_clk;
 
   logic [1:0]  control_mode;
-  logic [2:0]  irq_status;
-  logic [2:0]  irq_mask;
-  logic [2:0]  irq_status_next;
-  logic [2:0]  irq_mask_next;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_mask;
+  logic [3:0]  irq_status_next;
+  logic [3:0]  irq_mask_next;
   logic        write_request;
   logic [15:0] register_value;
 
@@ -124,8 +126,8 @@ module reg_file (
       if (arm_count != 2'd3)
         arm_count <= arm_count + 2'd1;
       request <= request_edge;
-      event_bits <= {mode_done_event, bist_done_event, spike_event};
-      clock_enable <= request_edge | spike_event | mode_done_event | bist_done_event;
+      event_bits <= {stall_event, mode_done_event, bist_done_event, spike_event};
+      clock_enable <= request_edge | neuron_walk_event | mode_done_event | bist_done_event | stall_event;
     end
   end
 
@@ -150,8 +152,8 @@ module reg_file (
       ADDRESS_ID:          register_value = 16'hE511;
       ADDRESS_CONTROL:     register_value = {12'd0, dump_view, learn_enable, control_mode};
       ADDRESS_STATUS:      register_value = {8'd0, |bist_fail, bist_done, bist_busy, run_refused, weights_valid, mode_busy, mode};
-      ADDRESS_IRQ_STATUS:  register_value = {13'd0, irq_status};
-      ADDRESS_IRQ_MASK:    register_value = {13'd0, irq_mask};
+      ADDRESS_IRQ_STATUS:  register_value = {12'd0, irq_status};
+      ADDRESS_IRQ_MASK:    register_value = {12'd0, irq_mask};
       ADDRESS_THRESHOLD:   register_value = {4'd0, threshold};
       ADDRESS_LEAK:        register_value = {8'd0, leak};
       ADDRESS_AMPLITUDE:   register_value = {amplitude_minus, amplitude_plus};
@@ -169,9 +171,9 @@ module reg_file (
     irq_status_next = irq_status;
     irq_mask_next = irq_mask;
     if (write_request && address_sync == ADDRESS_IRQ_STATUS)
-      irq_status_next = irq_status & ~data_sync[2:0];
+      irq_status_next = irq_status & ~data_sync[3:0];
     if (write_request && address_sync == ADDRESS_IRQ_MASK)
-      irq_mask_next = data_sync[2:0];
+      irq_mask_next = data_sync[3:0];
     irq_status_next = irq_status_next | event_bits;
   end
 

@@ -30,6 +30,8 @@ module scheduler #(
   output logic                      bist_done,
   output logic [7:0]                now,
   output logic                      spike_event,
+  output logic                      neuron_walk_event,
+  output logic                      stall_event,
   output logic                      mode_done_event,
   output logic                      bist_done_event,
 
@@ -455,6 +457,11 @@ module scheduler #(
 
   assign out_blocked = out_full_seen || pushed;
 
+  // OUTPUT STALL
+  // A neuron walk could be taken but the output FIFO was full at the last
+  // walk clock edge. The push-to-full hold and a held dump word do not count.
+  assign stall_event = can_take && out_full_seen && (pending_any || (head_valid && word_teacher));
+
   // A neuron walk without learning uses no memory, so it completes when taken.
   always_comb begin
     take = 1'b0;
@@ -816,7 +823,10 @@ module scheduler #(
     stamp_write_value <= instant_done ? instant_now : slot_now[stage[6].slot];
   end
 
-  assign spike_event = commit_neuron || instant_done;
+  // Only a walk of a neuron from the pending set raises SPIKE. The register
+  // clock gate still opens for every neuron walk.
+  assign spike_event = (commit_neuron && !commit_from_port) || (instant_done && pending_cleared);
+  assign neuron_walk_event = commit_neuron || instant_done;
 
   // The sweep rewrites a stamp group only while no walk that took an older
   // now can still read stamps, because an age of 128 or more must stay so.

@@ -163,11 +163,11 @@ fails = "bench:run/test=review_a"
 
 [[fault]]
 patch = "tests/faults/write_back_keeps_patches.patch"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,merge_slots"
 
 [[fault]]
 patch = "tests/faults/read_past_inflight_patch.patch"
-fails = "bench:run/test=hazards"
+fails = "bench:run/test=hazards,merge_slots"
 
 [[fault]]
 patch = "tests/faults/run_without_weights.patch"
@@ -209,3 +209,17 @@ fails = "bench:run/test=modes"
 patch = "tests/faults/two_flop_pointers.patch"
 build = "make netlist-def TOOL_THREADS=2 NETLIST_DEF=build/flow/final/emerald_chip.def"
 fails = "crossings:synchroniser/u_core.u_event_in.write_gray"
+
+# Interrupt causes: each changes the SPIKE or OUT_STALL logic into a
+# plausible wrong one.
+[[fault]]
+patch = "tests/faults/irq_stall_from_out_blocked.patch"
+fails = "bench:run/test=irq"
+
+[[fault]]
+patch = "tests/faults/irq_spike_from_commit_only.patch"
+fails = "bench:run/test=irq"
+
+[[fault]]
+patch = "tests/faults/irq_stall_not_in_gate.patch"
+fails = "bench:run/test=irq"
