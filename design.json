@@ -15,6 +15,7 @@
     "rtl/neuron_state.sv",
     "rtl/reg_file.sv",
     "rtl/scheduler.sv",
+    "rtl/sleep_control.sv",
     "rtl/emerald_core.sv",
     "rtl/emerald_chip.sv"
   ],

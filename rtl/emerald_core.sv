@@ -38,6 +38,10 @@ module emerald_core #(
   logic rst_io_core_n;
   logic rst_core_io_n;
   logic rst_spi_n;
+  logic awake_clk;
+  logic awake;
+  logic walk_enable_next;
+  logic register_enable_next;
   logic walk_clk;
   logic walk_clock_enable;
 
@@ -59,9 +63,26 @@ module emerald_core #(
     .rst_spi_n      (rst_spi_n)
   );
 
+  // SLEEP GATE
+  sleep_control u_sleep_control (
+    .clk                  (clk_core),
+    .rst_n                (rst_core_n),
+    .walk_enable_next     (walk_enable_next),
+    .register_enable_next (register_enable_next),
+    .awake                (awake)
+  );
+
+  clock_gate u_sleep_gate (
+    .clk         (clk_core),
+    .rst_n       (1'b1),             // awake resets to 1
+    .enable      (awake),
+    .test_enable (scan_en),
+    .gated_clk   (awake_clk)
+  );
+
   // Walk datapath root gate, enabled from a flop in the scheduler.
   clock_gate u_walk_gate (
-    .clk         (clk_core),
+    .clk         (awake_clk),
     .rst_n       (rst_core_n),
     .enable      (walk_clock_enable),
     .test_enable (scan_en),
@@ -84,6 +105,7 @@ module emerald_core #(
   event_in u_event_in (
     .clk_io        (clk_io),
     .clk_core      (clk_core),
+    .awake_clk     (awake_clk),
     .rst_io_n      (rst_io_n),
     .rst_core_n    (rst_core_n),
     .rst_io_core_n (rst_io_core_n),
@@ -102,6 +124,7 @@ module emerald_core #(
   event_out u_event_out (
     .clk_io        (clk_io),
     .clk_core      (clk_core),
+    .awake_clk     (awake_clk),
     .rst_io_n      (rst_io_n),
     .rst_core_n    (rst_core_n),
     .rst_io_core_n (rst_io_core_n),
@@ -166,6 +189,7 @@ module emerald_core #(
 
   reg_file u_reg_file (
     .clk             (clk_core),
+    .awake_clk       (awake_clk),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .request_toggle  (request_toggle),
@@ -198,7 +222,8 @@ module emerald_core #(
     .stall_event     (stall_event),
     .mode_done_event (mode_done_event),
     .bist_done_event (bist_done_event),
-    .irq             (irq)
+    .irq             (irq),
+    .register_enable_next (register_enable_next)
   );
 
   // MEMORY BIST
@@ -214,7 +239,7 @@ module emerald_core #(
   logic [7:0][63:0] bist_read_data;
 
   mbist u_mbist (
-    .clk                (clk_core),
+    .clk                (awake_clk),
     .rst_n              (rst_core_n),
     .scan_en            (scan_en),
     .start              (bist_start),
@@ -277,9 +302,11 @@ module emerald_core #(
 
   scheduler #(.LANES(LANES)) u_scheduler (
     .clk                 (clk_core),
+    .awake_clk           (awake_clk),
     .walk_clk            (walk_clk),
     .rst_n               (rst_core_n),
     .walk_clock_enable   (walk_clock_enable),
+    .walk_enable_next    (walk_enable_next),
     .learn_enable        (learn_enable),
     .dump_view           (dump_view),
     .threshold           (threshold),

@@ -1,7 +1,8 @@
 // Input event port: 16-entry asynchronous FIFO from clk_io into clk_core.
 module event_in (
   input  logic        clk_io,
-  input  logic        clk_core,
+  input  logic        clk_core,         // always on
+  input  logic        awake_clk,
   input  logic        rst_io_n,
   input  logic        rst_core_n,
   input  logic        rst_io_core_n,
@@ -156,7 +157,7 @@ module event_in (
   assign read_binary_next = read_binary + {4'd0, pop & not_empty};
   assign data = store[read_binary[3:0]];
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  always_ff @(posedge awake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;

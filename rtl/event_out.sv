@@ -1,7 +1,8 @@
 // Output event port: 16-entry asynchronous FIFO from clk_core out to clk_io.
 module event_out (
   input  logic        clk_io,
-  input  logic        clk_core,
+  input  logic        clk_core,         // always on
+  input  logic        awake_clk,
   input  logic        rst_io_n,
   input  logic        rst_core_n,
   input  logic        rst_io_core_n,
@@ -60,7 +61,7 @@ module event_out (
   assign write = push & ~full;
   assign write_binary_next = write_binary + {4'd0, write};
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  always_ff @(posedge awake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
@@ -75,7 +76,7 @@ module event_out (
     assign entry_write[entry] = write & (write_binary[3:0] == 4'(entry));
 
     clock_gate u_gate (
-      .clk         (clk_core),
+      .clk         (awake_clk),
       .rst_n       (core_rst_n),
       .enable      (entry_write[entry]),
       .test_enable (scan_en),

@@ -1,6 +1,7 @@
 // SPI-visible registers, interrupt status and the request handshake from the SPI clock.
 module reg_file (
-  input  logic        clk,
+  input  logic        clk,                    // always on
+  input  logic        awake_clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -37,7 +38,8 @@ module reg_file (
   input  logic        stall_event,
   input  logic        mode_done_event,
   input  logic        bist_done_event,
-  output logic        irq
+  output logic        irq,
+  output logic        register_enable_next
 );
 
   localparam logic [6:0] ADDRESS_ID = 7'h00;
@@ -55,9 +57,6 @@ module reg_file (
   localparam logic [6:0] ADDRESS_BIST_RESULT = 7'h0C;
 
   logic        toggle_sync;
-  logic        write_sync;
-  logic [6:0]  address_sync;
-  logic [15:0] data_sync;
 
   logic        toggle_seen;
   logic [1:0]  arm_count;
@@ -75,7 +74,7 @@ module reg_file (
   logic        write_request;
   logic [15:0] register_value;
 
-  // REQUEST SYNCHRONIZERS
+  // REQUEST SYNCHRONIZER
   sync_cell #(.STAGES(2)) u_sync_toggle (
     .clk   (clk),
     .rst_n (rst_n),
@@ -83,56 +82,38 @@ module reg_file (
     .q     (toggle_sync)
   );
 
-  sync_cell #(.STAGES(2)) u_sync_write (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (request_write),
-    .q     (write_sync)
-  );
-
-  for (genvar b = 0; b < 7; b++) begin : g_sync_address
-    sync_cell #(.STAGES(2)) u_sync (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .d     (request_address[b]),
-      .q     (address_sync[b])
-    );
-  end
-
-  for (genvar b = 0; b < 16; b++) begin : g_sync_data
-    sync_cell #(.STAGES(2)) u_sync (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .d     (request_data[b]),
-      .q     (data_sync[b])
-    );
-  end
-
   // REQUEST EDGE
-  // The held fields change on the same SPI edge as the toggle, so they are
-  // used one core cycle after the toggle edge is seen. The detector is armed
-  // only once the synchronizer has settled after reset.
+  // The held fields change on the same SPI edge as the toggle and stay until
+  // the next frame's toggle, so they are read without synchronizers, only
+  // while request is high, two core cycles after the toggle edge is seen.
+  // The detector is armed only once the synchronizer has settled after reset.
   assign request_edge = (arm_count == 2'd3) && (toggle_sync != toggle_seen);
+  assign register_enable_next = request_edge | neuron_walk_event | mode_done_event | bist_done_event | stall_event;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
       arm_count <= '0;
       request <= 1'b0;
-      event_bits <= '0;
       clock_enable <= 1'b0;
     end else begin
       toggle_seen <= toggle_sync;
       if (arm_count != 2'd3)
         arm_count <= arm_count + 2'd1;
       request <= request_edge;
-      event_bits <= {stall_event, mode_done_event, bist_done_event, spike_event};
-      clock_enable <= request_edge | neuron_walk_event | mode_done_event | bist_done_event | stall_event;
+      clock_enable <= register_enable_next;
     end
   end
 
+  always_ff @(posedge awake_clk or negedge rst_n) begin
+    if (!rst_n)
+      event_bits <= '0;
+    else
+      event_bits <= {stall_event, mode_done_event, bist_done_event, spike_event};
+  end
+
   clock_gate u_gate (
-    .clk         (clk),
+    .clk         (awake_clk),
     .rst_n       (rst_n),
     .enable      (clock_enable),
     .test_enable (scan_en),
@@ -140,15 +121,15 @@ module reg_file (
   );
 
   // REQUESTS TO THE SCHEDULER
-  assign write_request = request & write_sync;
-  assign mode_request = write_request && address_sync == ADDRESS_CONTROL && data_sync[1:0] != control_mode;
-  assign mode_requested = data_sync[1:0];
-  assign bist_request = write_request && address_sync == ADDRESS_COMMAND && data_sync[0];
+  assign write_request = request & request_write;
+  assign mode_request = write_request && request_address == ADDRESS_CONTROL && request_data[1:0] != control_mode;
+  assign mode_requested = request_data[1:0];
+  assign bist_request = write_request && request_address == ADDRESS_COMMAND && request_data[0];
 
   // READ VALUE
   always_comb begin
     register_value = '0;
-    case (address_sync)
+    case (request_address)
       ADDRESS_ID:          register_value = 16'hE511;
       ADDRESS_CONTROL:     register_value = {12'd0, dump_view, learn_enable, control_mode};
       ADDRESS_STATUS:      register_value = {8'd0, |bist_fail, bist_done, bist_busy, run_refused, weights_valid, mode_busy, mode};
@@ -170,10 +151,10 @@ module reg_file (
   always_comb begin
     irq_status_next = irq_status;
     irq_mask_next = irq_mask;
-    if (write_request && address_sync == ADDRESS_IRQ_STATUS)
-      irq_status_next = irq_status & ~data_sync[3:0];
-    if (write_request && address_sync == ADDRESS_IRQ_MASK)
-      irq_mask_next = data_sync[3:0];
+    if (write_request && request_address == ADDRESS_IRQ_STATUS)
+      irq_status_next = irq_status & ~request_data[3:0];
+    if (write_request && request_address == ADDRESS_IRQ_MASK)
+      irq_mask_next = request_data[3:0];
     irq_status_next = irq_status_next | event_bits;
   end
 
@@ -199,27 +180,27 @@ module reg_file (
       irq_mask <= irq_mask_next;
       irq <= |(irq_status_next & irq_mask_next);
 
-      if (request && !write_sync)
+      if (request && !request_write)
         read_data <= register_value;
 
       if (write_request) begin
-        case (address_sync)
+        case (request_address)
           ADDRESS_CONTROL: begin
-            control_mode <= data_sync[1:0];
-            learn_enable <= data_sync[2];
-            dump_view <= data_sync[3];
+            control_mode <= request_data[1:0];
+            learn_enable <= request_data[2];
+            dump_view <= request_data[3];
           end
-          ADDRESS_THRESHOLD: threshold <= data_sync[11:0];
-          ADDRESS_LEAK:      leak <= data_sync[7:0];
+          ADDRESS_THRESHOLD: threshold <= request_data[11:0];
+          ADDRESS_LEAK:      leak <= request_data[7:0];
           ADDRESS_AMPLITUDE: begin
-            amplitude_plus <= data_sync[7:0];
-            amplitude_minus <= data_sync[15:8];
+            amplitude_plus <= request_data[7:0];
+            amplitude_minus <= request_data[15:8];
           end
           ADDRESS_TAU: begin
-            tau_plus <= data_sync[2:0];
-            tau_minus <= data_sync[6:4];
+            tau_plus <= request_data[2:0];
+            tau_minus <= request_data[6:4];
           end
-          ADDRESS_TICK_DIV:  tick_divider <= data_sync[15:0];
+          ADDRESS_TICK_DIV:  tick_divider <= request_data[15:0];
           default: ;
         endcase
       end

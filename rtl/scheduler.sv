@@ -4,10 +4,12 @@ module scheduler #(
   localparam int STEPS = 128 / LANES,
   localparam int STEP_BITS = $clog2(STEPS)
 ) (
-  input  logic                      clk,
+  input  logic                      clk,               // always on
+  input  logic                      awake_clk,
   input  logic                      walk_clk,
   input  logic                      rst_n,
   output logic                      walk_clock_enable,
+  output logic                      walk_enable_next,
 
   input  logic                      learn_enable,
   input  logic                      dump_view,
@@ -118,7 +120,7 @@ module scheduler #(
     logic [STEP_BITS-1:0] step;
   } stage_t;
 
-  // TICK AND TIME (ungated)
+  // TICK AND TIME (always on)
 
   logic [5:0]  prescale;
   logic [15:0] divide;
@@ -153,7 +155,7 @@ module scheduler #(
       ticks_since_walk <= ticks_since_walk + 12'd1;
   end
 
-  // STAMP SWEEP CONTROL (ungated)
+  // STAMP SWEEP CONTROL
 
   logic                 sweep_active;
   logic                 sweep_checked;
@@ -165,31 +167,41 @@ module scheduler #(
   assign sweep_post = sweep_position[4];
   assign sweep_group = sweep_position[3:0];
 
+  // The sweep starts on a tick edge, which may come while the core sleeps,
+  // so the start and the sweep's age run always on. The position is zero
+  // whenever no sweep is active.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
-      sweep_checked <= 1'b0;
-      sweep_position <= '0;
       sweep_age <= '0;
-      sweep_urgent <= 1'b0;
     end else begin
-      sweep_checked <= sweep_check;
       if (tick && now[5:0] == 6'd63) begin
         sweep_active <= 1'b1;
-        sweep_position <= '0;
         sweep_age <= '0;
-      end else if (sweep_go) begin
-        sweep_position <= sweep_position + 1'b1;
-        if (sweep_position == 5'd31)
-          sweep_active <= 1'b0;
+      end else if (sweep_go && sweep_position == 5'd31) begin
+        sweep_active <= 1'b0;
       end
       if (sweep_active && tick && sweep_age != 4'hF)
         sweep_age <= sweep_age + 4'd1;
+    end
+  end
+
+  always_ff @(posedge awake_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_checked <= 1'b0;
+      sweep_position <= '0;
+      sweep_urgent <= 1'b0;
+    end else begin
+      sweep_checked <= sweep_check;
+      if (tick && now[5:0] == 6'd63)
+        sweep_position <= '0;
+      else if (sweep_go)
+        sweep_position <= sweep_position + 1'b1;
       sweep_urgent <= sweep_active && sweep_age >= 4'(SWEEP_URGENT);
     end
   end
 
-  // MODES AND REQUESTS (ungated)
+  // MODES AND REQUESTS
 
   logic       request_pending;
   logic [1:0] request_mode;
@@ -219,20 +231,24 @@ module scheduler #(
   assign mode_busy = request_pending;
   assign bist_busy = bist_pending || bist_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge awake_clk or negedge rst_n) begin
+    if (!rst_n)
       port_open <= 1'b0;
-      close_count <= '0;
-    end else begin
+    else
       port_open <= port_open_next;
-      if (port_open)
-        close_count <= '0;
-      else if (close_count != 6'(CLOSE_WAIT))
-        close_count <= close_count + 6'd1;
-    end
   end
 
+  // The wait after reset counts while the core may sleep, so it runs always on.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      close_count <= '0;
+    else if (port_open)
+      close_count <= '0;
+    else if (close_count != 6'(CLOSE_WAIT))
+      close_count <= close_count + 6'd1;
+  end
+
+  always_ff @(posedge awake_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= MODE_STOP;
       request_pending <= 1'b0;
@@ -430,7 +446,7 @@ module scheduler #(
   // to be taken, or holds back walks only as a matter of priority.
   logic take_allowed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge awake_clk or negedge rst_n) begin
     if (!rst_n)
       take_allowed <= 1'b0;
     else
@@ -1069,7 +1085,7 @@ module scheduler #(
     end
   end
 
-  // ROOT CLOCK ENABLE (ungated)
+  // ROOT CLOCK ENABLE (always on)
 
   logic       queues_empty;
   logic       any_stage;
@@ -1094,12 +1110,14 @@ module scheduler #(
                  || bist_request || bist_pending || bist_active
                  || bist_running || load_complete || (in_not_empty && (mode == MODE_RUN || mode == MODE_LOAD));
 
+  assign walk_enable_next = activity || tail != 3'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_clock_enable <= 1'b0;
       tail <= '0;
     end else begin
-      walk_clock_enable <= activity || tail != 3'd0;
+      walk_clock_enable <= walk_enable_next;
       tail <= activity ? 3'd4 : (tail != 3'd0 ? tail - 3'd1 : 3'd0);
     end
   end
