@@ -676,6 +676,128 @@ only while ``spi_cs_n`` is high. The SPI frame shifter is held in reset while
 ``spi_cs_n`` is high, but the request that it hands to the core is cleared
 only by ``rst_core_n``, so the end of a frame never makes a second request.
 
+Low-power idle
+--------------
+
+Release 1.3 adds a clock gate at the root of ``clk_core``, the sleep gate. It
+stops the clock of every core register and SRAM while the core has nothing
+to do, and leaves a small always-on branch running that keeps time and
+watches for work. Nothing of it is seen at the pins: the latencies, the SPI
+timing, the tick and every other figure on this page are those of release
+1.2.
+
+The core sleeps while none of the clock gates below the sleep gate would
+open at the next edge. The walk clock's enable counts the walk pipeline, the
+pending set, the patch queues, a word in the input FIFO in run or load mode,
+a load or dump in progress, a mode request or BIST, and the stamp sweep, and
+it stays up four cycles after the last of them. The register file's gate
+opens for an SPI request, a neuron walk and each interrupt event. A
+mode-change drain, the end of a BIST run, a dump held by a full output FIFO
+and a neuron walk that waits for room in the output FIFO therefore keep the
+core awake, and ``MODE_DONE``, ``BIST_DONE``, ``OUT_STALL`` and ``irq``
+behave as in release 1.2.
+
+These registers run while the core sleeps. Every other register on
+``clk_core`` stops, because its next state equals its present state whenever
+the core sleeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - needed for
+   * - ``clock_reset``
+     - ``u_sync_rst_core``, ``u_sync_rst_io_core``
+     - 4
+     - the core reset and the copy of ``rst_io_n``
+   * - ``event_in``
+     - write pointer synchronizer, ``u_sync_accepting``, ``open_core``
+     - 25
+     - a new input word, and the port under ``rst_io_n`` alone
+   * - ``event_out``
+     - read pointer synchronizer, ``u_sync_running``
+     - 22
+     - room in the output FIFO, and its state under ``rst_io_n`` alone
+   * - ``reg_file``
+     - ``u_sync_toggle``, ``toggle_seen``, ``arm_count``, ``request``,
+       ``clock_enable``
+     - 7
+     - the SPI request, the detector's arming after reset and the register
+       gate's enable
+   * - ``scheduler``
+     - ``prescale``, ``divide``, ``now``
+     - 30
+     - the tick counter
+   * - ``scheduler``
+     - ``ticks_since_walk``
+     - 12
+     - the lazy leak's tick count
+   * - ``scheduler``
+     - ``sweep_active``, ``sweep_age``
+     - 5
+     - the stamp sweep, which starts at a tick
+   * - ``scheduler``
+     - ``close_count``
+     - 6
+     - the wait for the closed port, which counts after reset
+   * - ``scheduler``
+     - ``walk_clock_enable``, ``tail``
+     - 4
+     - the walk gate's enable
+   * - ``sleep_control``
+     - ``awake``
+     - 1
+     - the sleep gate's enable
+
+A wake is started only by synchronized signals. Each source wakes the core
+at the same edge at which release 1.2 opened the gate that serves it, so the
+first access comes at the same edge as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wake source
+     - wake edge
+     - first access
+   * - word taken into the input FIFO, in run or load mode
+     - the edge after the pointer synchronizer shows the word (the wake-up
+       of the walk clock in the first row of Latency)
+     - head register at the next edge, take one cycle later, 8 cycles from
+       the ``clk_io`` edge
+   * - SPI request
+     - the third ``clk_core`` edge after the ``spi_sclk`` edge that
+       completes it
+     - write applied or read value taken at the fourth edge (see SPI)
+   * - stamp sweep
+     - the edge after the tick at which ``now`` reaches a multiple of 64
+     - first stamp group checked at the edge after the wake
+   * - ``rst_core_n``
+     - the gate is open while the reset is asserted
+     - as after any reset
+
+``rst_io_n`` alone needs no wake: the input port reopens and the output FIFO
+comes out of reset through the always-on branch, and the first word that
+arrives afterwards wakes the core as above. Room made by the host in a full
+output FIFO needs none either, because a neuron walk that waits for it keeps
+the core awake.
+
+Every latency bound still holds, for these reasons:
+
+- release 1.2 already spent one cycle opening the walk gate and the
+  register file's gate after the synchronized signal, and every bound counts
+  it; the sleep gate's enable loads at that same edge, from the same next
+  values as those two enables, which are themselves always-on registers;
+- the tick counter, ``now``, the leak's tick count and the sweep start never
+  stop, so ticks, the leak and the sweep every 64 ticks keep their cycles;
+- a register that stops has nothing to do while stopped, so stopping it
+  changes no value and no later cycle.
+
+In scan shift ``scan_en`` holds the sleep gate open, as it holds every
+other gate. In capture the gate follows its enable, as every gate does, and
+in BIST the core stays awake from the request to the end of the run.
+
 Where requests meet
 -------------------
 
@@ -713,6 +835,8 @@ Where requests meet
        did not send or the core did not queue
    * - IRQ clear and a new event in one cycle
      - the bit stays set
+   * - input word, SPI request or stamp sweep while the core sleeps
+     - handled at the same cycles as in release 1.2 (see Low-power idle)
    * - ``TICK_DIV`` write during a tick interval
      - the tick in progress ends at the new count, or at the end of the lap
        in progress when the count has passed it (see Tick counter)

@@ -264,11 +264,11 @@ The core tree has a root gate for the walk datapath (lanes, merge, state
 write), enabled from a flop while the scheduler is busy or BIST runs. Below
 it are gates per membrane group of ``LANES`` neurons, per stamp group of 8
 entries, and per bank (input and capture registers, queue), whose enables
-include BIST active. The ``reg_file`` and ``mbist`` gates hang from the
-ungated trunk, enabled by the synchronized SPI request and by BIST active,
-so a register write or a BIST run in idle is clocked. Only the scheduler's
-idle logic, FIFO pointers, tick counter and synchronizers run ungated, which
-puts at least 90% of flops behind gates. Root-level gate enables come
+include BIST active. The ``reg_file`` and ``mbist`` gates hang beside the
+walk gate, enabled by the synchronized SPI request and by BIST active, so a
+register write or a BIST run in idle is clocked. All of these hang below the
+sleep gate, and only its always-on branch runs ungated, which puts far more
+than 90% of flops behind gates. Root-level gate enables come
 straight from flops, because the gate is clocked up to a tree depth earlier
 than the flops that launch its enable. Every gate is ``sg13g2_slgcp_1`` with
 its test enable on ``scan_en``.
@@ -278,6 +278,59 @@ flops behind it during reset. A simulation that starts with a reset already
 low sees no falling edge of it, and a flop behind a closed gate would
 otherwise keep its start value. The gates close again when the reset is
 released, and idle power does not change.
+
+Sleep gate
+----------
+
+Release 1.3 adds a sleep gate (``u_sleep_gate``) at the root of the core
+tree, right below the test mux. In release 1.2 the idle power of the core
+clock went mostly to the trunk from the pad to some 90 local gates and to
+those gates, which no local gate can stop. The sleep gate's output now feeds
+every ``clk_core`` register and SRAM clock, the walk, register file, BIST and
+output FIFO entry gates included. Only an always-on branch stays on the
+ungated root.
+
+The always-on branch holds every register whose next state can differ from
+its present state while the core has nothing owed, and no other:
+
+- the core reset synchronizer and the copy of the I/O reset;
+- the FIFO pointer synchronizers, the port's accepting and running
+  synchronizers and ``open_core``, which follow an I/O reset alone;
+- the SPI toggle synchronizer, the request detector and its arming;
+- the tick prescaler, divide count and ``now``, the lazy leak's tick count,
+  and the sweep start and age, which change on a tick edge;
+- the closing wait, which counts after reset with nothing else to do;
+- the walk gate's and the register file's gate enables, and ``awake``.
+
+That is 116 flops in the synthesized netlist (``make synth``), where release
+1.2 had 211 ungated flops on ``clk_core``. Of the 11,197 registers, 48 sit
+behind the sleep gate alone (the core sides of the FIFO pointers, the mode,
+request and sweep flags, and the interrupt event register), and each of them
+changes only while some gate below would open anyway.
+
+The enable ``awake`` is one flop on the branch. It loads from the next values
+of the walk gate's enable (its activity with the four-cycle tail) and of the
+register file's gate enable, which are always-on flops themselves and load at
+the same edge. A gate that a wake opens therefore sees its first edge
+exactly where it did in release 1.2, and no latency bound changes. The core
+sleeps only while every gate below would stay closed, because a list of idle
+conditions term by term is easy to leave short, for example of a
+mode-change drain, the end of BIST or a dump held by a full output FIFO. The
+BIST gate adds no term, since the scheduler counts BIST as walk activity
+from its request to its end. Every wake condition comes from a synchronized
+signal.
+
+The SPI request's direction, address and data lose their 48 synchronizer
+flops. They change with the toggle and hold until the next frame's toggle,
+at least eight ``spi_sclk`` periods later, and the core reads them only
+while its request flop, set from the synchronized toggle, is high. They are
+listed as a qualified crossing.
+
+The sleep gate is an ``sg13g2_slgcp_1`` like the others, with its test enable
+on ``scan_en``, so it is open in scan shift and follows ``awake`` in capture.
+``awake`` resets to 1, which holds the gate open in reset without the
+wrapper's reset term. The kit has no set flop, so synthesis keeps the
+complement and a single inverter drives the gate.
 
 Clock trees
 -----------
