@@ -88,8 +88,15 @@ reason = "Gray-coded FIFO pointers, four flops so that they arrive after the res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_event_in.accepting_io", "u_core.u_event_in.open_core", "u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
-reason = "port open and running flags, and the SPI request, whose fields are held from one toggle to the next and read two core cycles after the toggle arrives"
+from = ["u_core.u_event_in.accepting_io", "u_core.u_event_in.open_core", "u_core.u_spi_slave.request_toggle"]
+reason = "port open and running flags, and the SPI request toggle"
+
+# The SPI request's fields change on the toggle's spi_sclk edge and hold
+# until the next frame's toggle, at least eight spi_sclk periods later.
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
+reason = "SPI request fields, read only while the request flop after the synchronized toggle is high, two core cycles after the toggle edge is seen"
 
 [[crossing]]
 scheme = "qualified"
