@@ -713,11 +713,12 @@ the core sleeps.
      - 4
      - the core reset and the copy of ``rst_io_n``
    * - ``event_in``
-     - write pointer synchronizer, ``u_sync_accepting``, ``open_core``
+     - ``g_pointer_sync[*].u_sync_write`` (write pointer),
+       ``u_sync_accepting``, ``open_core``
      - 25
      - a new input word, and the port under ``rst_io_n`` alone
    * - ``event_out``
-     - read pointer synchronizer, ``u_sync_running``
+     - ``g_pointer_sync[*].u_sync_read`` (read pointer), ``u_sync_running``
      - 22
      - room in the output FIFO, and its state under ``rst_io_n`` alone
    * - ``reg_file``
@@ -764,8 +765,8 @@ first access comes at the same edge as before.
    * - word taken into the input FIFO, in run or load mode
      - the edge after the pointer synchronizer shows the word (the wake-up
        of the walk clock in the first row of Latency)
-     - head register at the next edge, take one cycle later, 8 cycles from
-       the ``clk_io`` edge
+     - the head register (in load mode the load stage) at the next edge,
+       and the take within the 8 cycles of that row
    * - SPI request
      - the third ``clk_core`` edge after the ``spi_sclk`` edge that
        completes it
