@@ -48,21 +48,15 @@ names a sign-off run's ``parasitics`` folder, whose ``typ_1p20V_25C.spef``,
 ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef`` then stand in for the
 flow run's files. ``CHECK_DESIGN`` names the design file that gives the RTL
 and testbench files (``design.json`` by default). ``CHECKS_DIR`` moves the
-reports. Without these settings the checks read release 1.1's layout as
-before.
+reports. Without these settings the checks read the layout that ``make
+final`` copies.
 
 ``SIGNOFF_OUT_DIR`` names the sign-off run whose reports the hand-off
 collects (``build/signoff/emerald`` by default).
 
-``make checks-eco`` runs all eight checks and the routed floorplan check on
-the ECO'd layout of release 1.2 with these settings: the layout in
-``build/eco/final`` (``ECO_FINAL_DIR``) with the parasitics of the flow run
-that its ``RUN`` file names, the sign-off run in
-``build/signoff/emerald_eco`` (``ECO_SIGNOFF_OUT``), the patched design and
-testbench of ``eco/design.json``, and the reports in ``build/checks_eco``
-(``ECO_CHECKS_DIR``). It builds nothing. Note that
-``FINAL_DIR`` is also where ``make final`` copies the layout, so it must only
-be changed for targets that build nothing, such as these checks.
+Note that ``FINAL_DIR`` is also where ``make final`` copies the layout, so
+it must only be changed for targets that build nothing, such as these
+checks.
 
 A later step of the same flow run (an ECO, say) rewrites its results in
 place. Until ``make final`` copies the layout again, the parasitics then
@@ -459,7 +453,7 @@ GDS comparison
 --------------
 
 ``make gds-compare`` compares two GDS files layer by layer
-(``GDS_FIRST``, by default release 1.1's ``build/flow/final``, and
+(``GDS_FIRST``, by default the flow's ``build/flow/final``, and
 ``GDS_SECOND``, by default the ECO's ``build/eco/final``). For every
 layer and datatype it gives the area of the XOR of the two files, summed
 over 200 um tiles, the number of shapes stored in each file and the number

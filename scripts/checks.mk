@@ -64,24 +64,6 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "Checks failed:$$failed"; exit 1; fi
 
-# RELEASE 1.2
-# The same checks and the routed floorplan check on the ECO'd layout, with
-# the patched design and testbench, and their reports in a folder of their
-# own. The parasitics are those of the flow run that the layout's RUN file
-# names. Nothing is built here.
-ECO_FINAL_DIR   ?= build/eco/final
-ECO_SIGNOFF_OUT ?= build/signoff/emerald_eco
-ECO_CHECKS_DIR  ?= build/checks_eco
-ECO_CHECK_VARS   = FINAL_DIR=$(ECO_FINAL_DIR) SIGNOFF_OUT_DIR=$(ECO_SIGNOFF_OUT) \
-  CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DESIGN=eco/design.json
-
-.PHONY: checks-eco
-checks-eco:
-	@status=0; \
-	$(CHECKS_MAKE) checks $(ECO_CHECK_VARS) || status=1; \
-	$(CHECKS_MAKE) check-floorplan-routed $(ECO_CHECK_VARS) || status=1; \
-	exit $$status
-
 checks-bad: $(addsuffix -bad,$(PROJECT_CHECKS))
 
 # $(call broken_copy,EDITS,INPUT,COPY) fails where the edits match nothing,

@@ -1,275 +1,0 @@
-include = "signoff/emerald.limits.toml"
-name = "emerald"
-
-# Release 1.2: release 1.1's routed layout with the interrupt-cause change
-# built from spare cells. The design is the patched copy of the RTL and the
-# bench that make eco-src writes, and the synthesized netlist is that copy's.
-design = "eco/design.json"
-
-[files]
-synth = "build/eco/synth/emerald_chip.v"
-def = "build/eco/final/emerald_chip.def"
-gds = "build/eco/final/emerald_chip.gds"
-
-# METAL-ONLY CHANGE
-# Release 1.1's layout, as make final rebuilds it, is the start. The ECO
-# rewires spare cells and reroutes only the nets that it touches. By the GDS
-# comparison Via1, Metal2, Via2, Metal3, Via3 and Metal4 change and every
-# other layer is the same. Metal1 is left off the list although its GDS
-# shapes are unchanged, because the new Via1 cuts count as Metal1 wiring here.
-[frozen]
-start = "build/flow/final/emerald_chip.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only ECO through the spare cells of release 1.1"
-
-# ECO TARGETS
-# No cell is added, removed, resized or moved.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# The kit's pad library, for the pads' LEF and GDS; its timing views stand
-# under the corners below.
-[[macro]]
-name = "sg13g2_io"
-lib = {}
-
-# The flow's bond pads are metal only. Their timing view and model hold the
-# one pin and nothing else.
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
-model = ["views/bondpad_70x70.v"]
-
-# CORNERS
-# The pad cells' timing views, beside the kit's cells and macros
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# BOARD LOAD
-[[timing.macro_pin]]
-name = ["u_pad_e_out_data_*/pad", "u_pad_e_out_valid/pad", "u_pad_w_in_ready/pad", "u_pad_n_spi_miso/pad", "u_pad_n_irq/pad", "u_pad_s_scan_out_*/pad"]
-reason = "the 10 pF board load is above the 16 mA output pad's own capacitance limit but inside its timing tables"
-
-# TEST MODE BENCH
-# Scan capture clocking: test_clk on every root, resets from the pads
-[[extra_bench]]
-top = "emerald_capture_tb"
-files = ["tests/emerald_capture_tb.sv"]
-plusargs = ["+test=capture"]
-
-# CROSSINGS
-# In scan capture test_mode bypasses the reset synchronizers, and the tester
-# holds both resets steady while test_clk runs.
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["rst_core_n", "rst_io_n"]
-reason = "test_mode bypasses the reset synchronizers, and the tester changes a reset only with test_clk stopped"
-
-# The SPI slave takes rst_core_n straight from its pad, because spi_sclk runs
-# only during a frame. The interface releases rst_core_n only while spi_cs_n
-# is high, so the release never meets an spi_sclk edge.
-[[crossing]]
-scheme = "other"
-modes = ["func", "bist"]
-from = ["rst_core_n"]
-to = ["u_core.u_spi_slave.*"]
-reason = "rst_core_n is released only while spi_cs_n is high, when spi_sclk does not toggle"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_io_n"]
-to = ["u_core.u_clock_reset.u_sync_rst_core.stage", "u_core.u_clock_reset.u_sync_rst_io.stage"]
-reason = "each pad reset is released through a two-flop synchronizer in its own clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_clock_reset.u_sync_rst_core.stage[1]", "u_core.u_clock_reset.u_sync_rst_io.stage[1]", "u_core.u_event_out.io_running"]
-reason = "a reset copy that enters the other clock reaches only that clock's synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_event_in.write_gray", "u_core.u_event_in.read_gray", "u_core.u_event_out.write_gray", "u_core.u_event_out.read_gray"]
-stages = 4
-reason = "Gray-coded FIFO pointers, four flops so that they arrive after the reset copies"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_event_in.accepting_io", "u_core.u_event_in.open_core", "u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
-reason = "port open and running flags, and the SPI request, whose fields are held from one toggle to the next and read two core cycles after the toggle arrives"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_event_in.g_entry[*].word", "u_core.u_event_out.g_entry[*].word"]
-reason = "FIFO words, read only at an entry that the synchronized write pointer shows as full"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_reg_file.read_data"]
-to = ["u_core.u_spi_slave.send_shift"]
-reason = "read data settles about 60 ns after the last address bit and is loaded at the turnaround bit, one spi_sclk period (100 ns at least) later; the spi run reads every register"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/emerald_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/emerald_bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/emerald_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/emerald_capture.sdc"]
-
-# SCAN
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# POWER
-# Power is taken over the sustained learning window of the workload run, not
-# its load and idle stretches. Each SRAM is counted as written on every
-# clk_core cycle (80.0 pJ an access in the typical view, 9.4 mW at 117.5 MHz)
-# on top of its simulated activity, so that the drop holds with all eight
-# macros active.
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 9.4
-
-# DECKS
-# The extra rules run on one core for over an hour on this die, and a
-# release of over 10,000 cells leaves them out.
-[decks]
-extra_rules = false
-
-# FAULTS
-# Each patch puts back one hazard of the plan as first written, before the
-# review's fix, and the run named must catch it. The patches change rtl/, so
-# each build makes the patched copy again.
-[[fault]]
-patch = "tests/faults/merge_without_last_patch.patch"
-build = "make eco-src"
-fails = "bench:run/test=review_a"
-
-[[fault]]
-patch = "tests/faults/read_beside_write_back.patch"
-build = "make eco-src"
-fails = "bench:run/test=review_a"
-
-[[fault]]
-patch = "tests/faults/write_back_keeps_patches.patch"
-build = "make eco-src"
-fails = "bench:run/test=hazards,merge_slots"
-
-[[fault]]
-patch = "tests/faults/read_past_inflight_patch.patch"
-build = "make eco-src"
-fails = "bench:run/test=hazards,merge_slots"
-
-[[fault]]
-patch = "tests/faults/run_without_weights.patch"
-build = "make eco-src"
-fails = "bench:run/test=review_b"
-
-[[fault]]
-patch = "tests/faults/no_speculative_walk.patch"
-build = "make eco-src"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/eight_entry_queues.patch"
-build = "make eco-src"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/write_back_at_i6.patch"
-build = "make eco-src"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/register_gate_under_walk_gate.patch"
-build = "make eco-src"
-fails = "bench:run/test=spi"
-
-[[fault]]
-patch = "tests/faults/bist_gate_under_walk_gate.patch"
-build = "make eco-src"
-fails = "bench:run/test=bist"
-
-[[fault]]
-patch = "tests/faults/request_toggle_in_frame_reset.patch"
-build = "make eco-src"
-fails = "bench:run/test=spi"
-
-[[fault]]
-patch = "tests/faults/switch_before_output_drains.patch"
-build = "make eco-src"
-fails = "bench:run/test=modes"
-
-# The pointer hazard needs a cycle of synchronizer uncertainty, which a
-# zero-delay simulation does not have, so two-flop pointers pass the bench
-# exactly as four-flop ones do. The crossings check on the synthesized
-# netlist catches them by their stage count.
-[[fault]]
-patch = "tests/faults/two_flop_pointers.patch"
-build = "make eco-netlist-def TOOL_THREADS=2 NETLIST_DEF=build/eco/final/emerald_chip.def"
-fails = "crossings:synchroniser/u_core.u_event_in.write_gray"
-
-# Each of these changes the release 1.2 patch into a plausible wrong one.
-[[fault]]
-patch = "tests/faults/eco_stall_from_out_blocked.patch"
-build = "make eco-src"
-fails = "bench:run/test=irq"
-
-[[fault]]
-patch = "tests/faults/eco_spike_from_commit_only.patch"
-build = "make eco-src"
-fails = "bench:run/test=irq"
-
-[[fault]]
-patch = "tests/faults/eco_stall_not_in_gate.patch"
-build = "make eco-src"
-fails = "bench:run/test=irq"
