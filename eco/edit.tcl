@@ -1,62 +1,18 @@
 # LOGIC OF THE CHANGE
-# One line a gate: its name, the spare cell, and each input pin with its
-# source. A source is a term of the nets table (a leading ! takes the net of
-# its complement), a gate of this list (=name), a new register (=name) or the
-# net that a rewired pin had before (old:name). The output net of a gate is
-# eco_NAME.
-set gates {
-  {spike_commit_n  sg13g2_nand2_1 {A commit_neuron B !commit_from_port}}
-  {spike_commit    sg13g2_inv_2   {A =spike_commit_n}}
-  {spike_event_n   sg13g2_a21oi_1 {A1 instant_done A2 pending_cleared B1 =spike_commit}}
-  {take_ready      sg13g2_nor2_1  {A !out_full_seen B !can_take}}
-  {take_ready_n    sg13g2_inv_2   {A =take_ready}}
-  {teacher_ready   sg13g2_nor2_1  {A !word_teacher B !head_not_pending}}
-  {pending_wait    sg13g2_mux2_1  {S =teacher_ready A0 take_not_pending A1 !word_teacher}}
-  {stall_event     sg13g2_nor2_1  {A =take_ready_n B =pending_wait}}
-  {stall_event_n   sg13g2_inv_2   {A =stall_event}}
-  {bist_walk_n     sg13g2_nor2_1  {A old:bist_enable B neuron_walk_event}}
-  {bist_walk_stall sg13g2_nand2_1 {A =bist_walk_n B =stall_event_n}}
-  {data3_status_n  sg13g2_nand2_1 {A address_status B data3}}
-  {clear_status3   sg13g2_nor2_1  {A !write_request B =data3_status_n}}
-  {keep_status3    sg13g2_inv_2   {A =clear_status3}}
-  {status3_next_n  sg13g2_a21oi_1 {A1 =irq_status3 A2 =keep_status3 B1 =event_bits3}}
-  {status3_next    sg13g2_inv_2   {A =status3_next_n}}
-  {mask3_next      sg13g2_mux2_1  {S write_mask A0 =irq_mask3 A1 data3}}
-  {irq3_n          sg13g2_nand2_1 {A =status3_next B =mask3_next}}
-  {irq_hold        sg13g2_mux2_1  {S =irq3_n A0 =irq3_n A1 old:irq_hold}}
-  {read3_status_n  sg13g2_nand2_1 {A address_status B =irq_status3}}
-  {read3_mask_n    sg13g2_nand2_1 {A address_mask B =irq_mask3}}
-  {read3_load      sg13g2_a21oi_1 {A1 =read3_status_n A2 =read3_mask_n B1 !read_load}}
-  {read3_n         sg13g2_nor2_1  {A old:read_data3 B =read3_load}}
-  {read3           sg13g2_inv_2   {A =read3_n}}
-}
-
-# New registers: name, the release 1.1 register (bit 2 of the same vector)
-# whose clock tree and reset it shares, and its D source.
-set registers {
-  {event_bits3 u_core.u_reg_file.event_bits[2]$_DFF_PP0_ =stall_event}
-  {irq_status3 u_core.u_reg_file.irq_status[2]$_DFF_PP0_ =status3_next}
-  {irq_mask3   u_core.u_reg_file.irq_mask[2]$_DFF_PP0_   =mask3_next}
-}
-
-# Pins of release 1.1 that move to a gate of the list: a register's D, or
-# (depth 1) a pin of the cell that drives that D, which must be of the given
-# cell. Moving a driver's input keeps the long wires from the driver to the
-# register in place.
-# - The inverter into event_bits[0] takes the complement of the new spike
-#   event. It also feeds the OR into clock_enable, so that OR sees the new
-#   spike event in place of the walk event, and its input A (the BIST done
-#   event) takes in the walk and stall events too.
-# - irq is an OAI of the bits 2:0 (B1 low sets it), so its B1 is held low
-#   also while bit 3 is set and enabled.
-# - read_data[3] reads 0 at both interrupt addresses in release 1.1, so the
-#   new value is ORed into its old D.
-set rewired {
-  {spike       u_core.u_reg_file.event_bits[0]$_DFF_PP0_   1 A  sg13g2_inv_*    =spike_event_n}
-  {bist_enable u_core.u_reg_file.clock_enable$_DFF_PP0_    1 A  sg13g2_or4_1    =bist_walk_stall}
-  {irq_hold    u_core.u_reg_file.irq$_DFF_PP0_             1 B1 sg13g2_o21ai_1  =irq_hold}
-  {read_data3  u_core.u_reg_file.read_data[3]$_DFFE_PP0P_  0 D  *               =read3}
-}
+# ECO_LOGIC names a Tcl file that sets three lists.
+# - gates: one entry a gate, with its name, the spare cell, and each input
+#   pin with its source. A source is a term of the nets table (a leading !
+#   takes the net of its complement), a gate of this list (=name), a new
+#   register (=name) or the net that a rewired pin had before (old:name). The
+#   output net of a gate is eco_NAME.
+# - registers: one entry a new register, with its name, the register of the
+#   layout whose clock tree and reset it shares, and its D source.
+# - rewired: pins of the layout that move to a gate of the list, each with a
+#   name, a register, a depth (0 for the register's D, 1 for a pin of the
+#   cell that drives that D), the pin, the cell that must hold it (a glob)
+#   and the new source. Moving a driver's input keeps the long wires from
+#   the driver to the register in place.
+source $::env(ECO_LOGIC)
 
 # DATABASE
 read_db $::env(ECO_START_DB)
@@ -65,7 +21,7 @@ set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(ECO_REPORT) w]
 
 # TERMS
-# The nets table lists, for each term, the nets of release 1.1 that were
+# The nets table lists, for each term, the nets of the layout that were
 # proved equal to it or to its complement.
 set candidates [dict create]
 set table [open $::env(ECO_NETS)]
@@ -151,7 +107,7 @@ proc uses_upper {net} {
 proc term_net {key point} {
   global block candidates
   if {![dict exists $candidates $key]} {
-    error "no net of release 1.1 computes $key"
+    error "no net of the layout computes $key"
   }
   set best ""
   foreach name [dict get $candidates $key] {

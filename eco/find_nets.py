@@ -9,75 +9,36 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import liberty  # noqa: E402
 import netlist  # noqa: E402
 
-# REGISTERS
-# Register outputs of release 1.1 that the new logic is written over. The
-# scheduler's pipeline stages are one packed vector of 17-bit entries, so
-# stage 6 starts at bit 102 (valid 118, dump 117, neuron 116, slot 114,
-# first 113).
-SCHEDULER = "u_core.u_scheduler."
-REGISTERS = "u_core.u_reg_file."
-SIGNALS = {
-    "valid6": SCHEDULER + "stage[118]",
-    "dump6": SCHEDULER + "stage[117]",
-    "neuron6": SCHEDULER + "stage[116]",
-    "slot6": SCHEDULER + "stage[114]",
-    "first6": SCHEDULER + "stage[113]",
-    "from_port0": SCHEDULER + "slot_from_port[0]",
-    "from_port1": SCHEDULER + "slot_from_port[1]",
-    "instant_done": SCHEDULER + "instant_done",
-    "pending_cleared": SCHEDULER + "pending_cleared",
-    "pending_any": SCHEDULER + "pending_any",
-    "walk_clock_enable": SCHEDULER + "walk_clock_enable",
-    "take_allowed": SCHEDULER + "take_allowed",
-    "walk_active": SCHEDULER + "walk_active",
-    "tail_fired": SCHEDULER + "tail_fired",
-    "out_full_seen": SCHEDULER + "out_full_seen",
-    "head_valid": SCHEDULER + "head_valid",
-    "head8": SCHEDULER + "head_word[8]",
-    "head7": SCHEDULER + "head_word[7]",
-    "request": REGISTERS + "request",
-    "write_sync": REGISTERS + "u_sync_write.stage[1]",
-    "data3": REGISTERS + "g_sync_data[3].u_sync.stage[1]",
-}
-for bit in range(7):
-    SIGNALS["a%d" % bit] = REGISTERS + "g_sync_address[%d].u_sync.stage[1]" % bit
+# TERMS
+# The terms file names the register outputs that the new logic is written
+# over, one a line ("register ALIAS INSTANCE"), and the terms to search for
+# ("term NAME EXPRESSION", with &, | and ~ over aliases and earlier terms,
+# which read the same in Python and Verilog). Each term is searched for in both polarities. The
+# registers come first, to find their buffered and inverted copies.
 
-# FUNCTIONS
-# Each is searched for in both polarities. Later entries may use earlier ones.
-# The registers come first, to find their buffered and inverted copies.
-FUNCTIONS = [(alias, alias) for alias in SIGNALS] + [
-    ("commit", "valid6 & ~dump6 & first6"),
-    ("commit_neuron", "commit & neuron6"),
-    ("commit_from_port", "(slot6 & from_port1) | (~slot6 & from_port0)"),
-    ("commit_port", "commit & commit_from_port"),
-    ("spike_pending", "commit_neuron & ~commit_from_port"),
-    ("spike_port", "commit_neuron & commit_from_port"),
-    ("instant_pending", "instant_done & pending_cleared"),
-    ("neuron_walk_event", "commit_neuron | instant_done"),
-    ("spike_event", "spike_pending | instant_pending"),
-    ("can_take", "walk_clock_enable & take_allowed & ~walk_active & ~tail_fired & ~pending_cleared"),
-    ("can_take_full", "can_take & out_full_seen"),
-    ("can_take_pending", "can_take & pending_any"),
-    ("take_not_pending", "can_take & ~pending_any"),
-    ("word_teacher", "~head8 & head7"),
-    ("head_not_pending", "head_valid & ~pending_any"),
-    ("teacher_head", "head_valid & word_teacher"),
-    ("neuron_wanted", "pending_any | teacher_head"),
-    ("can_take_neuron", "can_take & neuron_wanted"),
-    ("stall_event", "can_take_full & neuron_wanted"),
-    ("write_request", "request & write_sync"),
-    ("read_load", "request & ~write_sync"),
-    ("address_high", "~a6 & ~a5 & ~a4 & ~a3 & a2"),
-    ("upper_irq", "address_high & ~a1"),
-    ("address_status", "upper_irq & ~a0"),
-    ("address_mask", "upper_irq & a0"),
-    ("write_status", "write_request & address_status"),
-    ("write_mask", "write_request & address_mask"),
-    ("clear3", "write_status & data3"),
-    ("read_irq", "read_load & upper_irq"),
-    ("read_status", "read_load & address_status"),
-    ("read_mask", "read_load & address_mask"),
-]
+
+def read_terms(path):
+    signals = {}
+    functions = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split(None, 2)
+            if len(fields) != 3 or fields[0] not in ("register", "term"):
+                raise ValueError("%s:%d: not a register or term line: %s" % (path, number, line))
+            kind, name, value = fields
+            if name in signals or any(name == known for known, _ in functions):
+                raise ValueError("%s:%d: %s is named twice" % (path, number, name))
+            if kind == "register":
+                signals[name] = value
+            else:
+                functions.append((name, value))
+    if not signals or not functions:
+        raise ValueError("%s: no registers or no terms" % path)
+    return signals, [(alias, alias) for alias in signals] + functions
+
 
 WIDTH = 4096
 ROUNDS = 8
@@ -188,7 +149,7 @@ class Model:
         return order
 
 
-def register_outputs(model):
+def register_outputs(model, signals):
     # Each register's flop by instance name, and its Q net. A register that
     # resets to 1 sits in a reset-only flop that holds its complement.
     flops = {}
@@ -197,27 +158,27 @@ def register_outputs(model):
             register, kind = instance.split("$_", 1)
             flops[register] = (instance, model.design.net(pins["Q"]), "_PP1" in kind)
     outputs = {}
-    for alias, register in SIGNALS.items():
+    for alias, register in signals.items():
         if register not in flops:
             raise KeyError("register %s (%s) not in the netlist" % (register, alias))
         outputs[alias] = flops[register]
     return outputs
 
 
-def reference_values(values, outputs):
+def reference_values(values, outputs, signals, functions):
     scope = {}
     mask = (1 << WIDTH) - 1
     for alias, (instance, net, inverted) in outputs.items():
         scope[alias] = values[net] ^ (mask if inverted else 0)
-    for name, expression in FUNCTIONS:
-        if name not in SIGNALS:
+    for name, expression in functions:
+        if name not in signals:
             scope[name] = eval(expression, {}, scope) & mask
     return scope
 
 
-def write_check(model, outputs, rows, folder):
+def write_check(model, outputs, signals, functions, rows, folder):
     # The golden design computes every term from the register outputs, and
-    # the candidate holds the cells of release 1.1 that drive each net found,
+    # the candidate holds the cells of the layout that drive each net found,
     # copied with their cones. Output o_N of both is row N of the table.
     os.makedirs(os.path.join(folder, "in"), exist_ok=True)
     cones = []
@@ -244,8 +205,8 @@ def write_check(model, outputs, rows, folder):
     golden = ["module eco_terms (%s);" % ", ".join(ports)]
     for alias, (instance, register, complement) in outputs.items():
         golden.append("  wire %s = %s%s;" % (alias, "~" if complement else "", inputs[register]))
-    for name, expression in FUNCTIONS:
-        if name not in SIGNALS:
+    for name, expression in functions:
+        if name not in signals:
             golden.append("  wire %s = %s;" % (name, expression))
     for index, row in enumerate(rows):
         golden.append("  assign o_%d = %s%s;" % (index, "~" if row["inverted"] else "", row["term"]))
@@ -272,10 +233,11 @@ def write_check(model, outputs, rows, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Find the nets of release 1.1 that compute the ECO's terms.")
+    parser = argparse.ArgumentParser(description="Find the nets of a routed netlist that compute the terms of a metal-only change.")
     sub = parser.add_subparsers(dest="step", required=True)
     search = sub.add_parser("search", help="find the nets by simulation and write the designs of their proof")
     search.add_argument("netlist")
+    search.add_argument("--terms", required=True, help="registers and terms of the change")
     search.add_argument("--liberty", action="append")
     search.add_argument("--folder", required=True)
     search.add_argument("--flip", action="store_true", help="pair each net with the wrong polarity, which the proof must refuse")
@@ -295,17 +257,18 @@ def main():
             return 1
         rows = open(os.path.join(arguments.folder, "found.tsv")).read().splitlines()
         with open(arguments.output, "w") as handle:
-            handle.write("# Generated by eco/find_nets.py: nets of release 1.1 equal to each term,\n"
+            handle.write("# Generated by eco/find_nets.py: nets of the layout equal to each term,\n"
                          "# found by %d random register values and proved by the equivalence check\n" % (WIDTH * (ROUNDS + 1)))
             handle.write(rows[0] + "\tproof\n")
             for row in rows[1:]:
                 handle.write(row + "\tproved\n")
         return 0
 
+    signals, functions = read_terms(arguments.terms)
     model = Model(arguments.netlist, arguments.liberty)
     values = model.simulate(1, False)
-    outputs = register_outputs(model)
-    reference = reference_values(values, outputs)
+    outputs = register_outputs(model, signals)
+    reference = reference_values(values, outputs, signals, functions)
     mask = (1 << WIDTH) - 1
     signatures = {}
     for net, value in values.items():
@@ -316,14 +279,14 @@ def main():
     rounds = []
     for seed in range(2, 2 + ROUNDS):
         round_values = model.simulate(seed, True)
-        rounds.append((round_values, reference_values(round_values, outputs)))
+        rounds.append((round_values, reference_values(round_values, outputs, signals, functions)))
 
     def holds(name, net, inverted):
         return all(round_values[net] == round_reference[name] ^ (mask if inverted else 0)
                    for round_values, round_reference in rounds)
 
     rows = []
-    for name, _ in FUNCTIONS:
+    for name, _ in functions:
         value = reference[name]
         if value in (0, mask):
             raise ValueError("%s is constant under random registers" % name)
@@ -335,16 +298,16 @@ def main():
                 rows.append({"term": name, "inverted": inverted != arguments.flip, "polarity": "inverted" if inverted else "true",
                              "net": net, "driver": driver[0], "cell": model.design.instances.get(driver[0], ("port",))[0],
                              "loads": len(model.connect.loads.get(net, [])), "cone": len(model.cone(net))})
-    write_check(model, outputs, rows, arguments.folder)
+    write_check(model, outputs, signals, functions, rows, arguments.folder)
     with open(os.path.join(arguments.folder, "found.tsv"), "w") as handle:
         handle.write("term\tpolarity\tnet\tdriver\tcell\tloads\tcone\n")
         for row in rows:
             handle.write("\t".join(str(row[key]) for key in ("term", "polarity", "net", "driver", "cell", "loads", "cone")) + "\n")
     found = {row["term"] for row in rows}
-    for name, _ in FUNCTIONS:
+    for name, _ in functions:
         print("%-18s %s" % (name, ", ".join("%s%s (%s)" % ("~" if row["polarity"] == "inverted" else "", row["net"], row["cell"])
                                              for row in rows if row["term"] == name) or "not found"))
-    print("%d terms found, %d not found, %d nets to prove" % (len(found), len(FUNCTIONS) - len(found), len(rows)))
+    print("%d terms found, %d not found, %d nets to prove" % (len(found), len(functions) - len(found), len(rows)))
     return 0
 
 

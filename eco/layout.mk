@@ -1,8 +1,8 @@
-# RELEASE 1.2 LAYOUT
-# The change is wired from spare cells on release 1.1's routed database.
-# Each step saves its database in the ECO run's results, and make starts
-# again from the first step whose inputs changed. eco-layout starts from the
-# release 1.1 layout as it stands, eco-final builds that layout first.
+# METAL-ONLY CHANGE
+# A change is wired from spare cells on the flow's routed database. Each
+# step saves its database in the ECO run's results, and make starts again
+# from the first step whose inputs changed. eco-layout starts from the
+# flow's layout as it stands, eco-final builds that layout first.
 ECO_SCRIPTS  := $(FLOW_ROOT)/eco
 ECO_WORK     := $(FLOW_ROOT)/build/flow/eco
 ECO_RESULTS  := $(ECO_WORK)/results/ihp-sg13g2/emerald/base
@@ -13,12 +13,18 @@ endif
 ECO_FINAL    := $(FLOW_ROOT)/build/eco/final
 ECO_CORES    ?= 6
 
+# The change itself: the terms that its logic reads from the layout, for
+# find_nets.py, and its gates, registers and rewired pins, for edit.tcl
+# (formats in eco/README.rst).
+ECO_TERMS ?=
+ECO_LOGIC ?=
+
 ECO_ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) \
   $(PNR_FLOW_VARS) $(PNR_ECO_VARS) -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 
 # Rerouted nets keep to these layers where they can, and the nets of
-# release 1.1 chosen for new loads are those without wire above them. Only
+# the layout chosen for new loads are those without wire above them. Only
 # nets that lost a pin are routed anew, unless ECO_REROUTE is all.
 ECO_LAYERS       ?= Metal2-Metal3
 ECO_UPPER_LAYERS ?= Metal4 Metal5 TopMetal1 TopMetal2
@@ -44,21 +50,25 @@ eco-final: final
 eco-layout: $(ECO_FINAL)/emerald_chip.gds
 
 # NETS
-# The nets of release 1.1 that compute each term of the change, found by
+# The nets of the layout that compute each term of the change, found by
 # simulation and each proved equal to its term.
 ECO_NETS_DIR := $(ECO_RESULTS)/eco_nets
 
-$(ECO_RESULTS)/eco_nets.tsv: $(ECO_START)/6_final.v $(ECO_SCRIPTS)/find_nets.py
+$(ECO_RESULTS)/eco_nets.tsv: $(ECO_START)/6_final.v $(ECO_SCRIPTS)/find_nets.py $(ECO_TERMS)
+	@test -f "$(ECO_TERMS)" || { echo "ECO_TERMS names no terms file: '$(ECO_TERMS)'"; exit 1; }
 	rm -rf $(ECO_NETS_DIR)
-	python3 $(ECO_SCRIPTS)/find_nets.py search $< --folder $(ECO_NETS_DIR)
+	python3 $(ECO_SCRIPTS)/find_nets.py search $< --terms $(ECO_TERMS) --folder $(ECO_NETS_DIR)
 	$(call eco_nets_proof,$(ECO_NETS_DIR))
 	python3 $(ECO_SCRIPTS)/find_nets.py table --folder $(ECO_NETS_DIR) --output $@
 
 # Every net paired with the wrong polarity must fail the proof, and the
-# table must then refuse it.
+# table must then refuse it. The terms are a few of the scheduler and the
+# register file, whatever change is in work.
+ECO_NETS_BAD_TERMS = tests/cases/eco_nets_terms.txt
+
 eco-nets-bad: $(ECO_START)/6_final.v
 	rm -rf $(ECO_NETS_DIR)_bad
-	python3 $(ECO_SCRIPTS)/find_nets.py search $< --folder $(ECO_NETS_DIR)_bad --flip
+	python3 $(ECO_SCRIPTS)/find_nets.py search $< --terms $(ECO_NETS_BAD_TERMS) --folder $(ECO_NETS_DIR)_bad --flip
 	@if $(call eco_nets_proof,$(ECO_NETS_DIR)_bad); then \
 	  echo "The proof passed nets of the wrong polarity"; exit 1; \
 	fi
@@ -68,9 +78,10 @@ eco-nets-bad: $(ECO_START)/6_final.v
 	@echo "The proof refused every net of the wrong polarity"
 
 # NETLIST EDIT
-$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.tsv $(ECO_SCRIPTS)/edit.tcl
+$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_nets.tsv $(ECO_SCRIPTS)/edit.tcl $(ECO_LOGIC)
+	@test -f "$(ECO_LOGIC)" || { echo "ECO_LOGIC names no logic file: '$(ECO_LOGIC)'"; exit 1; }
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/edit.tcl RUN_LOG_NAME_STEM=eco_1_edit \
-	  ECO_START_DB=$(ECO_START)/6_final.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.tsv \
+	  ECO_START_DB=$(ECO_START)/6_final.odb ECO_NETS=$(ECO_RESULTS)/eco_nets.tsv ECO_LOGIC=$(abspath $(ECO_LOGIC)) \
 	  ECO_REPORT=$(ECO_REPORTS)/eco_spares.tsv ECO_TOUCHED=$(ECO_RESULTS)/eco_touched.tsv \
 	  ECO_UPPER_LAYERS="$(ECO_UPPER_LAYERS)" ECO_REROUTE=$(ECO_REROUTE) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
 	  ECO_MAX_GROUPS=$(ECO_MAX_GROUPS) ECO_GROUP_CHOICES=$(ECO_GROUP_CHOICES) ECO_GROUP_COST=$(ECO_GROUP_COST) \
@@ -105,15 +116,15 @@ $(ECO_FINAL)/emerald_chip.gds: $(ECO_RESULTS)/6_filled.gds
 	echo eco > $(ECO_FINAL)/RUN
 
 # PICTURE
-# The metal that the change moved, from release 1.1's GDS to the ECO'd one,
-# in a window around the spare groups that it took
-ECO_IMAGE_WINDOW ?= 900 1740 1560 2230
-ECO_IMAGE_LABELS ?= --label "spare group 16" 928 1945 --label "spare group 25" 1163 2180 \
-  --label "spare group 33" 1408 1945 --label "register file" 1250 2010 --label "scheduler" 1360 1790 \
-  --label "changed: Metal2 red, Metal3 blue, Metal4 green, fill grey" 920 1750
+# The metal that the change moved, from the flow's GDS to the ECO'd one, in
+# a window (x0 y0 x1 y1 in um) around the spare groups that it took, with
+# labels given as --label "TEXT" X Y.
+ECO_IMAGE_WINDOW ?=
+ECO_IMAGE_LABELS ?=
 
 .PHONY: eco-image
 eco-image: $(ECO_FINAL)/emerald_chip.gds
+	@test -n "$(ECO_IMAGE_WINDOW)" || { echo "ECO_IMAGE_WINDOW gives no window"; exit 1; }
 	mkdir -p $(FLOW_ROOT)/doc/images
 	$(or $(PYTHON_EXE),python3) $(ECO_SCRIPTS)/picture.py $(FINAL_DIR)/emerald_chip.gds $< \
 	  --window $(ECO_IMAGE_WINDOW) $(ECO_IMAGE_LABELS) --output $(ECO_WORK)/eco_changes.png
