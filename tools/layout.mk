@@ -35,7 +35,7 @@ PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) TOOL_SETTINGS="$(PNR_SETTINGS)" TOOL_CTS
   TOOL_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" TOOL_ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)" \
   TOOL_ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)"
 
-# RELEASE 1.2 ECO
+# METAL-ONLY ECO
 # Each rerouted net gets a range of layers with set_net_routing, laypnr's
 # own command. Its detailed router may otherwise cure an antenna with a
 # repeater or a diode, and the ECO adds no cell, so it bridges antennas in

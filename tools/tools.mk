@@ -51,12 +51,11 @@ $(SYNTH_DIR)/READY: $(SYNTH_NETLIST)
 # folder, so each job runs in the resolved build folder with its inputs in in/.
 EQUIV_REF_FLAGS = --top emerald_chip --all-boxes $(addprefix --lib ,$(SLOW_LIBS))
 
-# Job folder, reference flags, job template, and optionally the RTL files and
-# the synthesis folder of a patched copy.
+# Job folder, reference flags and job template
 define equiv_job
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(GATESYN) ref $(EQUIV_REF_FLAGS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(or $(4),$(RTL_FILES))
-	cp -r $(or $(5),$(SYNTH_DIR))/hints $(1)/in/hints
+	$(GATESYN) ref $(EQUIV_REF_FLAGS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES)
+	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
 	sed -e 's|@KIT@|$(KIT_REF)|g' -e 's|@THREADS@|$(TOOL_THREADS)|g' $(3) > $(1)/job.yaml
 endef
 
@@ -67,9 +66,9 @@ define equiv_run
 	cd $$(cd $(1) && pwd -P) && $(EQCHECK) --config job.yaml
 endef
 
-# The nets of release 1.1 that the release 1.2 ECO reuses, each proved equal
+# The nets of the layout that a metal-only change reuses, each proved equal
 # to its term: the folder holds a golden module of the terms and the cells
-# copied from release 1.1, with every net as an output.
+# copied from the layout, with every net as an output.
 define eco_nets_proof
 	cd $$(cd $(1) && pwd -P) && $(EQCHECK) in/golden.v in/candidate.v --top eco_terms \
 	  $(addprefix --lib ,$(SLOW_LIBS)) --threads $(TOOL_THREADS) --report report.json --log eqcheck.log
