@@ -19,7 +19,7 @@ SIGNOFF_CFG  := signoff/emerald.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: all ci test bench function early signoff signoff-slack release
+.PHONY: all ci test bench function early signoff signoff-slack release drc-full
 
 all: views
 
@@ -62,3 +62,9 @@ release: views
 signoff-slack:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/slack
 
+# FULL DRC DECK
+# The kit's extra rules on the final GDS, which the release sign-off leaves
+# out at this size. They run on one core for over an hour, and the layout is
+# not built here.
+drc-full:
+	$(SIGNOFF) run signoff/emerald_full_drc.toml --only drc -j 2 --out $(SIGNOFF_OUT)/emerald_full_drc
