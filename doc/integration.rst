@@ -16,6 +16,14 @@ port timing. Its whole sign-off ended in SIGNOFF PASS with 30 checks passed
 (``make checks check-floorplan-routed``) all passed. Release 1.0 is the
 layout of run 16, and its figures stand in ``runs/``.
 
+Release 1.3, with a sleep gate at the root of the core clock, is in work,
+and release 1.2 stays the release until it is signed off. Both earlier
+releases are built from commit 79c16f7, each from a clean checkout: ``make
+signoff`` and then ``make release`` build release 1.2, and ``make
+signoff-base`` builds release 1.1. The sign-off's lock holds release 1.2's
+testbench and reference model, so while it stands, an earlier commit's
+``lock`` item fails on the newer bench.
+
 Release 1.2
 -----------
 
@@ -24,8 +32,8 @@ Interrupts). ``IRQ_STATUS.SPIKE`` is now set only by the walk of a neuron
 that crossed its threshold, no longer by a teacher word's walk, and bit 3 of
 ``IRQ_STATUS`` and ``IRQ_MASK`` is the new ``OUT_STALL``, set while a neuron
 walk waits for room in the output FIFO. The change was made as an ECO on
-release 1.1's routed database (``make eco-final``, scripts in ``eco/``), so
-the die differs from release 1.1 only in its interconnect.
+release 1.1's routed database (scripts in ``eco/``), so the die differs
+from release 1.1 only in its interconnect.
 
 - Pins, pads, pin shapes and their order are unchanged. ``irq`` follows the
   new rule, and nothing else is seen at the pins.
@@ -35,9 +43,9 @@ the die differs from release 1.1 only in its interconnect.
   fill. Every base layer, Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2
   and TopMetal2 are the same as release 1.1's, by a GDS comparison layer by
   layer (``make gds-compare``, ``runs/012_release_1_2.rst``).
-- The netlist implements ``rtl/`` with ``eco/irq_causes_rtl.patch`` applied,
-  which ``make eco-src`` does in ``build/eco/src``. The sign-off proves it
-  against that RTL and against its own synthesis.
+- The netlist implements release 1.1's RTL with the interrupt change
+  applied, which ``rtl/`` now holds. The sign-off proved it against that
+  RTL and against its own synthesis.
 - Timing at the ports and the worst setup and hold inside are release 1.1's
   to the picosecond, and the hand-off views are made again from the ECO'd
   layout.
@@ -898,7 +906,8 @@ metal fill again around the new wires. A fix that uses the spare flop must
 also join its clock to a nearby leaf of the tree, and that branch then
 needs its own timing.
 
-Release 1.2 is such a fix (``make eco-layout``, scripts in ``eco/``). It
+Release 1.2 is such a fix (scripts in ``eco/``, its change list at commit
+79c16f7). It
 takes every cell of groups 16, 25 and 33 except the buffers: 24 gates and
 the three flops of ``event_bits[3]``, ``irq_status[3]`` and
 ``irq_mask[3]``. Because a used group stops counting, the three groups are
