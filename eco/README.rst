@@ -76,7 +76,7 @@ list stands in commit 79c16f7, in ``SIGNALS`` and ``FUNCTIONS`` of
    git show 79c16f7:eco/eco.mk
 
 Written out as the two files, with each name and expression as it stands
-there, they give the same candidate nets and proof inputs as release 1.2's
-run.
+there, they give release 1.2's nets table, spare groups and nets to route
+again from release 1.1's database.
 The sources have since taken the change in (``rtl/``, ``model/`` and
 ``tb/``), so a new layout of them needs no ECO for it.
