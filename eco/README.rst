@@ -67,13 +67,16 @@ Release 1.2
 
 Release 1.2 (the interrupt-cause change) was built this way. Its change
 list stands in commit 79c16f7, in ``SIGNALS`` and ``FUNCTIONS`` of
-``eco/find_nets.py`` and in the lists at the head of ``eco/edit.tcl``:
+``eco/find_nets.py`` and in the lists at the head of ``eco/edit.tcl``. The
+same commit holds its patches and patched-copy targets (``eco/eco.mk``) and
+its picture's window and labels (``eco/layout.mk``):
 
 .. code-block:: sh
 
    git show 79c16f7:eco/find_nets.py
    git show 79c16f7:eco/edit.tcl
    git show 79c16f7:eco/eco.mk
+   git show 79c16f7:eco/layout.mk
 
 Written out as the two files, with each name and expression as it stands
 there, they give release 1.2's nets table, spare groups and nets to route

@@ -13,8 +13,9 @@ import netlist  # noqa: E402
 # The terms file names the register outputs that the new logic is written
 # over, one a line ("register ALIAS INSTANCE"), and the terms to search for
 # ("term NAME EXPRESSION", with &, | and ~ over aliases and earlier terms,
-# which read the same in Python and Verilog). Each term is searched for in both polarities. The
-# registers come first, to find their buffered and inverted copies.
+# which read the same in Python and Verilog). Each term is searched for in
+# both polarities. The registers come first, to find their buffered and
+# inverted copies.
 
 
 def read_terms(path):
