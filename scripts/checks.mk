@@ -222,6 +222,64 @@ check-idle-power-bad:
 	  CHECK_NETLIST=$(CHECKS_DIR)/idle_power_bad/netlist.v || { echo "idle_power: the check passed a bad input"; exit 1; }
 	$(call caught,idle_power,above 15%,$(CHECKS_DIR)/idle_power_bad/idle_power.rpt)
 
+# SLEEP GATE
+# Every bench run with the sleep gate held open, and a monitor generated from
+# the flattened RTL that flags any register, memory or macro below the gate
+# that changes, or is enabled, on an edge that the gate would have stopped.
+SLEEP_OUT      = $(CHECKS_DIR)/sleep
+SLEEP_GATE    ?= u_core.u_sleep_gate
+SLEEP_ROOT     = u_core.u_clock_reset.u_mux_clk_core
+SLEEP_ROOT_DIR ?= .
+SLEEP_RTL      = $(addprefix $(SLEEP_ROOT_DIR)/,$(CHECK_RTL))
+SLEEP_PERIOD   = $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
+SLEEP_LIBS     = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+SLEEP_FLATTEN   = $(foreach lib,$(SLEEP_LIBS),read_liberty -lib $(lib);) read_slang --top emerald_chip $(SLEEP_RTL); \
+  hierarchy -top emerald_chip; proc; flatten; opt_clean; write_json $(SLEEP_OUT)/flat.json
+SLEEP_RUN_NAMES = python3 -c 'import json; [print(p) for p in json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]]'
+
+.PHONY: check-sleep check-sleep-bad check-sleep-faults
+
+check-sleep:
+	rm -rf $(SLEEP_OUT) && mkdir -p $(SLEEP_OUT)/runs
+	yosys -q -l $(SLEEP_OUT)/flatten.log -p '$(SLEEP_FLATTEN)' > /dev/null
+	python3 scripts/sleep_monitor.py --netlist $(SLEEP_OUT)/flat.json --gate $(SLEEP_GATE) --root $(SLEEP_ROOT) \
+	  --scope emerald_tb.dut --monitor $(SLEEP_OUT)/sleep_monitor.sv --list $(SLEEP_OUT)/state.txt
+	$(SLEEP_RUN_NAMES) | while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/ /g' -e 's/[^A-Za-z0-9_,=]/_/g'); \
+	  timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_tb sleep_monitor,$(SLEEP_RTL) $(BENCH_FILES) $(SLEEP_OUT)/sleep_monitor.sv) \
+	    $$plusargs +period_ns=$(SLEEP_PERIOD) > $(SLEEP_OUT)/runs/$$name.log 2>&1; \
+	  echo $$? > $(SLEEP_OUT)/runs/$$name.status; \
+	done
+	python3 scripts/sleep_report.py --design $(CHECK_DESIGN) --runs $(SLEEP_OUT)/runs --state $(SLEEP_OUT)/state.txt \
+	  --title "Sleep gate $(SLEEP_GATE) held open over the bench runs of $(CHECK_DESIGN) on $(SLEEP_ROOT_DIR)/rtl" \
+	  --report $(SLEEP_OUT)/sleep.rpt
+
+# $(call sleep_fault,PATCH,FINDING): the check on a patched copy of the RTL
+# must fail with the finding in its report
+define sleep_fault
+	rm -rf $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))) && mkdir -p $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1)))
+	cp -r rtl $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1)))/
+	patch -p1 -s -d $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))) < $(1)
+	! $(CHECKS_MAKE) check-sleep SLEEP_ROOT_DIR=$(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))) \
+	  SLEEP_OUT=$(CHECKS_DIR)/sleep_$(basename $(notdir $(1))) > $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))).log 2>&1 \
+	  || { echo "sleep: the check passed $(1)"; exit 1; }
+	@grep -q -- '$(2)' $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))).log $(wildcard $(CHECKS_DIR)/sleep_$(basename $(notdir $(1)))/sleep.rpt) \
+	  || { echo "sleep: the check failed on $(1) without finding '$(2)'"; exit 1; }
+	@echo "sleep: $(1) was caught"
+endef
+
+# The core sleeps with patches and write-backs in flight. The pipeline
+# freezes and resumes in order, so the pin-level runs may pass, and only the
+# check sees the queue and write-back registers that miss their edges.
+check-sleep-bad:
+	$(call sleep_fault,tests/faults/sleep_with_patches_in_flight.patch,: [0-9][0-9]* misses$$)
+
+# Faults that no bench run can see
+check-sleep-faults: check-sleep-bad
+	$(call sleep_fault,tests/faults/sleep_gate_closed_in_shift.patch,test enable of u_core.u_sleep_gate.u_cell is)
+
 # STRICT ANTENNA READING
 # The kit's antenna deck, made stricter at run time, on the final GDS. It is
 # slow (over half an hour), so it stays out of the landing checks and out of
