@@ -230,3 +230,26 @@ fails = "bench:run/test=irq"
 [[fault]]
 patch = "tests/faults/irq_stall_not_in_gate.patch"
 fails = "bench:run/test=irq"
+
+# RELEASE 1.3 SLEEP GATE
+# Sleep with patches in flight and the gate closed in shift are caught by
+# make check-sleep-faults, since no bench run can see them.
+[[fault]]
+patch = "tests/faults/sleep_without_spi_request.patch"
+fails = "bench:run/test=spi"
+
+[[fault]]
+patch = "tests/faults/sleep_during_mode_drain.patch"
+fails = "bench:run/test=spi"
+
+[[fault]]
+patch = "tests/faults/sleep_with_neuron_walk_held.patch"
+fails = "bench:run/test=inference"
+
+[[fault]]
+patch = "tests/faults/leak_count_under_sleep_gate.patch"
+fails = "bench:run/test=hazards,merge_slots"
+
+[[fault]]
+patch = "tests/faults/wake_register_under_sleep_gate.patch"
+fails = "bench:run/test=spi"
