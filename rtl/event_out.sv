@@ -72,12 +72,14 @@ module event_out (
   end
 
   // WORD STORE
+  // The entry gates open in a core reset only. Under an I/O reset alone the
+  // sleep gate above them can stay closed, and the words have no reset.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     assign entry_write[entry] = write & (write_binary[3:0] == 4'(entry));
 
     clock_gate u_gate (
       .clk         (awake_clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (rst_core_n),
       .enable      (entry_write[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry])
