@@ -305,6 +305,7 @@ module emerald_core #(
     .awake_clk           (awake_clk),
     .walk_clk            (walk_clk),
     .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
     .walk_clock_enable   (walk_clock_enable),
     .walk_enable_next    (walk_enable_next),
     .learn_enable        (learn_enable),

@@ -8,6 +8,7 @@ module scheduler #(
   input  logic                      awake_clk,
   input  logic                      walk_clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   output logic                      walk_clock_enable,
   output logic                      walk_enable_next,
 
@@ -121,8 +122,12 @@ module scheduler #(
   } stage_t;
 
   // TICK AND TIME (always on)
+  // Only the prescaler needs every clk_core edge. The other time registers
+  // change at a lap end, while the walk clock runs or while the closing wait
+  // counts, so they take lap_clk from the lap gate further down.
 
   logic [5:0]  prescale;
+  logic        lap_clk;
   logic [15:0] divide;
   logic        tick;
   logic [11:0] ticks_since_walk;
@@ -132,12 +137,17 @@ module scheduler #(
   assign tick = (prescale == 6'd63) && (divide >= tick_divider);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       prescale <= '0;
+    else
+      prescale <= prescale + 6'd1;
+  end
+
+  always_ff @(posedge lap_clk or negedge rst_n) begin
+    if (!rst_n) begin
       divide <= '0;
       now <= '0;
     end else begin
-      prescale <= prescale + 6'd1;
       if (prescale == 6'd63)
         divide <= tick ? 16'd0 : divide + 16'd1;
       if (tick)
@@ -146,7 +156,7 @@ module scheduler #(
   end
 
   // Ticks since the last input walk started, for the lazy leak.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lap_clk or negedge rst_n) begin
     if (!rst_n)
       ticks_since_walk <= '0;
     else if (commit_input)
@@ -170,7 +180,7 @@ module scheduler #(
   // The sweep starts on a tick edge, which may come while the core sleeps,
   // so the start and the sweep's age run always on. The position is zero
   // whenever no sweep is active.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lap_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
       sweep_age <= '0;
@@ -239,7 +249,7 @@ module scheduler #(
   end
 
   // The wait after reset counts while the core may sleep, so it runs always on.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lap_clk or negedge rst_n) begin
     if (!rst_n)
       close_count <= '0;
     else if (port_open)
@@ -1084,6 +1094,26 @@ module scheduler #(
       out_word = dump_word[16*dump_pair +: 16];
     end
   end
+
+  // LAP GATE (always on)
+  // lap_enable resets to 1, so that the closing wait's first count after
+  // reset is clocked.
+  logic lap_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lap_enable <= 1'b1;
+    else
+      lap_enable <= prescale == 6'd62 || walk_enable_next || (!port_open && close_count != 6'(CLOSE_WAIT));
+  end
+
+  clock_gate u_lap_gate (
+    .clk         (clk),
+    .rst_n       (1'b1),                // lap_enable resets to 1
+    .enable      (lap_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lap_clk)
+  );
 
   // ROOT CLOCK ENABLE (always on)
 
