@@ -34,6 +34,7 @@ module event_in (
   logic [15:0]      store [DEPTH];
   logic [DEPTH-1:0] entry_clk;
   logic [DEPTH-1:0] entry_write;
+  logic [15:0]      store_data;
 
   logic [4:0]       write_binary;
   logic [4:0]       write_gray;
@@ -106,6 +107,10 @@ module event_in (
   end
 
   // WORD STORE
+  // The word is forced to 0 unless it is pushed, so that a host that drives
+  // in_data while idle toggles no entry's data pins.
+  assign store_data = in_data & {16{push}};
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     assign entry_write[entry] = push & (write_binary[3:0] == 4'(entry));
 
@@ -120,7 +125,7 @@ module event_in (
     logic [15:0] word;
 
     always_ff @(posedge entry_clk[entry]) begin
-      word <= in_data;
+      word <= store_data;
     end
 
     assign store[entry] = word;
