@@ -699,7 +699,11 @@ behave as in release 1.2.
 
 These registers run while the core sleeps. Every other register on
 ``clk_core`` stops, because its next state equals its present state whenever
-the core sleeps.
+the core sleeps. The prescaler alone takes every edge of the always-on
+branch. The other time registers and the closing wait change only at the end
+of a prescaler lap, while the walk clock runs or while the wait counts after
+reset, so they sit behind a lap gate on the branch that opens for exactly
+those edges, once every 64 cycles in idle.
 
 .. list-table::
    :header-rows: 1
@@ -728,18 +732,26 @@ the core sleeps.
      - the SPI request, the detector's arming after reset and the register
        gate's enable
    * - ``scheduler``
-     - ``prescale``, ``divide``, ``now``
-     - 30
-     - the tick counter
+     - ``prescale``
+     - 6
+     - the tick counter's prescaler
    * - ``scheduler``
+     - ``lap_enable``
+     - 1
+     - the lap gate's enable
+   * - ``scheduler``, behind the lap gate
+     - ``divide``, ``now``
+     - 24
+     - the tick counter
+   * - ``scheduler``, behind the lap gate
      - ``ticks_since_walk``
      - 12
      - the lazy leak's tick count
-   * - ``scheduler``
+   * - ``scheduler``, behind the lap gate
      - ``sweep_active``, ``sweep_age``
      - 5
      - the stamp sweep, which starts at a tick
-   * - ``scheduler``
+   * - ``scheduler``, behind the lap gate
      - ``close_count``
      - 6
      - the wait for the closed port, which counts after reset
@@ -780,7 +792,9 @@ first access comes at the same edge as before.
 
 ``rst_io_n`` alone needs no wake: the input port reopens and the output FIFO
 comes out of reset through the always-on branch, and the first word that
-arrives afterwards wakes the core as above. Room made by the host in a full
+arrives afterwards wakes the core as above. The output FIFO's word registers
+take no clock during that reset, since their clock gates open in a core
+reset only, and every word is written again before it is read. Room made by the host in a full
 output FIFO needs none either, because a neuron walk that waits for it keeps
 the core awake.
 

@@ -300,13 +300,21 @@ its present state while the core has nothing owed, and no other:
 - the tick prescaler, divide count and ``now``, the lazy leak's tick count,
   and the sweep start and age, which change on a tick edge;
 - the closing wait, which counts after reset with nothing else to do;
-- the walk gate's and the register file's gate enables, and ``awake``.
+- the walk gate's, the register file's and the lap gate's enables, and
+  ``awake``.
 
-That is 116 flops in the synthesized netlist (``make synth``), where release
-1.2 had 211 ungated flops on ``clk_core``. Of the 11,197 registers, 48 sit
-behind the sleep gate alone (the core sides of the FIFO pointers, the mode,
-request and sweep flags, and the interrupt event register), and each of them
-changes only while some gate below would open anyway.
+That is 117 flops in the synthesized netlist (``make synth``), where release
+1.2 had 211 ungated flops on ``clk_core``. Only 70 of them take every edge.
+The tick divide count, ``now``, the leak's tick count, the sweep start and
+age, and the closing wait change at most once a prescaler lap outside walks
+and after reset, so they hang from a lap gate on the branch
+(``u_scheduler.u_lap_gate``). Its enable flop is set for the prescaler's
+last cycle of a lap, from the walk gate's next enable and while the closing
+wait counts, which gives these registers one edge in 64 in idle and every
+edge at which they change. Of the 11,198 registers, 48 sit behind the sleep
+gate alone (the core sides of the FIFO pointers, the mode, request and sweep
+flags, and the interrupt event register), and each of them changes only
+while some gate below would open anyway.
 
 The enable ``awake`` is one flop on the branch. It loads from the next values
 of the walk gate's enable (its activity with the four-cycle tail) and of the
@@ -331,6 +339,12 @@ on ``scan_en``, so it is open in scan shift and follows ``awake`` in capture.
 ``awake`` resets to 1, which holds the gate open in reset without the
 wrapper's reset term. The kit has no set flop, so synthesis keeps the
 complement and a single inverter drives the gate.
+
+The output FIFO's entry gates open in a core reset only, not in the FIFO's
+side reset, because the sleep gate above them can stay closed through an
+I/O reset alone and the words have no reset. The input FIFO's entries take
+``in_data`` through an AND with the push, so a host that drives the bus
+while the port idles toggles 16 gates instead of 256 data pins.
 
 Clock trees
 -----------
