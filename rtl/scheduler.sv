@@ -891,14 +891,30 @@ module scheduler #(
 
   assign pending_clear = take_from_pending && (take || instant);
 
+  // The set changes only with a firing or a take, so it has its own gate.
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (walk_clk),
+    .rst_n       (rst_n),
+    .enable      ((membrane_stage && (|lane_fire)) || pending_clear),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n)
+      pending <= '0;
+    else
+      pending <= pending_next;
+  end
+
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
       pending_lowest <= '0;
       pending_any <= 1'b0;
       pending_cleared <= 1'b0;
     end else begin
-      pending <= pending_next;
       pending_any <= |pending_groups;
       pending_lowest <= {lowest_group, lowest_member};
       pending_cleared <= pending_clear;
