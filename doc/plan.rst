@@ -264,16 +264,19 @@ The core tree has a root gate for the walk datapath (lanes, merge, state
 write), enabled from a flop while the scheduler is busy or BIST runs. Below
 it are gates per membrane group of ``LANES`` neurons, per stamp group of 8
 entries, and per bank (input and capture registers, queue), whose enables
-include BIST active. The ``reg_file`` and ``mbist`` gates hang beside the
-walk gate, enabled by the synchronized SPI request and by BIST active, so a
-register write or a BIST run in idle is clocked. All of these hang below the
-sleep gate, and only its always-on branch runs ungated, which puts far more
-than 90% of flops behind gates. Root-level gate enables come
-straight from flops, because the gate is clocked up to a tree depth earlier
-than the flops that launch its enable. Every gate is ``sg13g2_slgcp_1`` with
-its test enable on ``scan_en``.
+include BIST active. The pending set has a gate of its own, opened by a
+firing or a take, because it changes far less often than the walk clock
+runs. The ``reg_file`` and ``mbist`` gates hang beside the walk gate,
+enabled by the synchronized SPI request and by BIST active, so a register
+write or a BIST run in idle is clocked. All of these hang below the sleep
+gate, and only its always-on branch runs ungated, which puts far more than
+90% of flops behind gates. Root-level gate enables come straight from flops,
+because the gate is clocked up to a tree depth earlier than the flops that
+launch its enable. Every gate is ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``.
 
-Each gate is also held open while its domain is in reset, which clocks the
+Each gate other than the sleep and lap gates, whose enable flops reset to
+1 instead, is also held open while its domain is in reset, which clocks the
 flops behind it during reset. A simulation that starts with a reset already
 low sees no falling edge of it, and a flop behind a closed gate would
 otherwise keep its start value. The gates close again when the reset is
