@@ -51,6 +51,7 @@ X_AFTER_RESET_OUT  = $(CHECKS_DIR)/x_after_reset
 BIST_NETLIST_OUT   = $(CHECKS_DIR)/bist_netlist
 IDLE_POWER_OUT     = $(CHECKS_DIR)/idle_power
 IDLE_POWER_MECHANICS_OUT = $(CHECKS_DIR)/idle_power_mechanics
+IDLE_POWER_OPTIONS =
 
 PROJECT_CHECKS = check-gate-share check-spare-distance check-decap-util check-clock-slew \
   check-scan-shift check-x-after-reset check-bist-netlist check-idle-power
@@ -221,7 +222,8 @@ check-idle-power:
 	  --simulate "$(call gate_sim,emerald_tb power_dump,views/bondpad_70x70.v $(CHECK_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
 	  --plusargs "+test=workload +period_ns=8.51" --pass-line "BENCH PASS" --scope emerald_tb/dut \
 	  --busy workload_start_ns workload_end_ns --idle idle_start_ns idle_end_ns \
-	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
+	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT) \
+  $(IDLE_POWER_OPTIONS)
 
 # The BIST run and the idle stretch after it give a shorter run with the same
 # steps, which the bad input uses.

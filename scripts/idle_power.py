@@ -123,6 +123,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--out", required=True)
     parser.add_argument("--label", default="")
+    parser.add_argument("--keep-dumps", action="store_true", help="keep the pin-level dump of each window for later analysis")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -208,7 +209,8 @@ def main():
                 name, len(strangers), strangers[0].strip()))
         parasitics = open(power_report).readline().split()[-1]
         power[name] = (groups, parasitics, nets, pins)
-        os.remove(pin_dump)
+        if not args.keep_dumps:
+            os.remove(pin_dump)
 
     # VERDICT
     lines.append("corner      typical (1.20 V, 25 C), an estimate from typical Liberty and zero-delay activity")
