@@ -415,6 +415,17 @@ and the pauses between them. On run13 a 20 us stretch from the middle of a
 burst gave 54.413 mW, or 4.87%. Of the 299,070 pins of run14, 893 have no
 activity in the dumps. The macros drew 5.973 mW in the workload window.
 
+Power breakdown
+---------------
+
+``make power-breakdown`` runs the idle check with its pin dumps kept and
+splits both windows by clock domain, kind, unit and clock branch from the
+power of each instance (``scripts/power_breakdown.py``), with the same
+``CHECK_*`` inputs. It judges no limit and fails where a grouping does not
+add up to the total of ``report_power`` within 0.5%, which
+``power-breakdown-bad`` shows on the last run's idle window with the clock
+gates taken out.
+
 Strict antenna reading
 ----------------------
 
@@ -543,6 +554,10 @@ the count.
      - ``idle_power_bad.sed``
      - every clock gate held open
      - idle at 89.79% of full load
+   * - ``power-breakdown-bad``
+     - ``power_breakdown_bad.sed``
+     - the 91 clock gates taken out of the idle window's power by instance
+     - the groups do not add up, 2.7868 against 2.8323 mW (run 18)
 
 The idle power bad input runs through ``check-idle-power-mechanics``, which
 takes the BIST run and the 20 us of idle after it in place of the workload.

@@ -242,6 +242,40 @@ check-idle-power-bad:
 	  CHECK_NETLIST=$(CHECKS_DIR)/idle_power_bad/netlist.v || { echo "idle_power: the check passed a bad input"; exit 1; }
 	$(call caught,idle_power,above 15%,$(CHECKS_DIR)/idle_power_bad/idle_power.rpt)
 
+# POWER BREAKDOWN
+# The idle check's run with its pin dumps kept, broken down from the power of
+# each instance by clock domain, kind, unit and clock branch. It reports and
+# judges no limit, and fails only where the groups do not add up to the
+# total. SLEEP_ALWAYS_ON names the clk_core registers that a sleep gate after
+# the test mux would leave running, for the idle window's estimate.
+POWER_BREAKDOWN_OUT = $(CHECKS_DIR)/power_breakdown
+SLEEP_ALWAYS_ON = 'u_sync_rst_(core|io_core)\.' 'u_event_in\.(g_pointer_sync|open_core|u_sync_accepting)' \
+  'u_event_out\.(g_pointer_sync|u_sync_running)' 'u_reg_file\.(u_sync_toggle|toggle_seen|arm_count|request|clock_enable|g_sync_)' \
+  'u_scheduler\.(prescale|divide|now|ticks_since_walk|sweep_|walk_clock_enable)'
+POWER_BREAKDOWN_ARGS = --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --scope emerald_tb/dut \
+  --always-on $(SLEEP_ALWAYS_ON)
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	$(CHECKS_MAKE) check-idle-power IDLE_POWER_OUT=$(POWER_BREAKDOWN_OUT)/run IDLE_POWER_OPTIONS=--keep-dumps \
+	  || echo "power_breakdown: the idle check failed, see $(POWER_BREAKDOWN_OUT)/run/idle_power.rpt"
+	status=0; \
+	python3 scripts/power_breakdown.py $(POWER_BREAKDOWN_ARGS) --dumps $(POWER_BREAKDOWN_OUT)/run \
+	  --threads $(TOOL_THREADS) --out $(POWER_BREAKDOWN_OUT) || status=1; \
+	rm -f $(POWER_BREAKDOWN_OUT)/run/pins_*.vcd; \
+	exit $$status
+
+# The idle window's instances of the last breakdown without the clock gates.
+power-breakdown-bad:
+	mkdir -p $(CHECKS_DIR)/power_breakdown_bad
+	cp $(POWER_BREAKDOWN_OUT)/power_*.rpt $(POWER_BREAKDOWN_OUT)/activity_*.txt $(POWER_BREAKDOWN_OUT)/instances_busy.txt \
+	  $(CHECKS_DIR)/power_breakdown_bad/
+	$(call broken_copy,tests/cases/power_breakdown_bad.sed,$(POWER_BREAKDOWN_OUT)/instances_idle.txt,$(CHECKS_DIR)/power_breakdown_bad/instances_idle.txt)
+	! python3 scripts/power_breakdown.py $(POWER_BREAKDOWN_ARGS) --dumps $(POWER_BREAKDOWN_OUT)/run --reuse \
+	  --out $(CHECKS_DIR)/power_breakdown_bad || { echo "power_breakdown: the check passed a bad input"; exit 1; }
+	$(call caught,power_breakdown,idle window: the groups by kind do not add up,$(CHECKS_DIR)/power_breakdown_bad/power_breakdown.rpt)
+
 # STRICT ANTENNA READING
 # The kit's antenna deck, made stricter at run time, on the final GDS. It is
 # slow (over half an hour), so it stays out of the landing checks and out of
