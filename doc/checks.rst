@@ -424,7 +424,8 @@ power of each instance (``scripts/power_breakdown.py``), with the same
 ``CHECK_*`` inputs. It judges no limit and fails where a grouping does not
 add up to the total of ``report_power`` within 0.5%, which
 ``power-breakdown-bad`` shows on the last run's idle window with the clock
-gates taken out.
+gates taken out. ``make power-sweep`` gives the energy of one stamp sweep
+from the hazards run.
 
 Strict antenna reading
 ----------------------
@@ -558,6 +559,10 @@ the count.
      - ``power_breakdown_bad.sed``
      - the 91 clock gates taken out of the idle window's power by instance
      - the groups do not add up, 2.7868 against 2.8323 mW (run 18)
+   * - ``power-sweep-bad``
+     - ``SWEEP_WINDOW_NS`` of 100 to 170 us
+     - a dump taken before the hazards run sets ``TICK_DIV`` to 0
+     - no whole sweep in the dump (run 18)
 
 The idle power bad input runs through ``check-idle-power-mechanics``, which
 takes the BIST run and the 20 us of idle after it in place of the workload.

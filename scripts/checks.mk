@@ -276,6 +276,29 @@ power-breakdown-bad:
 	  --out $(CHECKS_DIR)/power_breakdown_bad || { echo "power_breakdown: the check passed a bad input"; exit 1; }
 	$(call caught,power_breakdown,idle window: the groups by kind do not add up,$(CHECKS_DIR)/power_breakdown_bad/power_breakdown.rpt)
 
+# STAMP SWEEP
+# The hazards run sets TICK_DIV to 0 and then idles for about 2.3 ms, with
+# a sweep every 64 ticks (34.9 us). Two sweep periods of that stretch are
+# dumped, and the power of four ticks around one sweep is compared with four
+# ticks half a period later. The average is given at the workload's TICK_DIV.
+SWEEP_POWER_OUT = $(CHECKS_DIR)/sweep_power
+SWEEP_WINDOW_NS = 1000000 1070000
+
+.PHONY: power-sweep power-sweep-bad
+
+power-sweep:
+	python3 scripts/sweep_power.py --out $(SWEEP_POWER_OUT) \
+	  --simulate "$(call gate_sim,emerald_tb power_dump,views/bondpad_70x70.v $(CHECK_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
+	  --plusargs "+test=hazards +period_ns=8.51" --dump-from-ns $(word 1,$(SWEEP_WINDOW_NS)) --dump-to-ns $(word 2,$(SWEEP_WINDOW_NS)) \
+	  --tick-div 0 --average-tick-div 319 --average-tick-div 0 --scope emerald_tb/dut \
+	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
+
+# Before the gap the run ticks every 139 us at TICK_DIV 255, with no sweep.
+power-sweep-bad:
+	! $(CHECKS_MAKE) power-sweep SWEEP_POWER_OUT=$(CHECKS_DIR)/sweep_power_bad SWEEP_WINDOW_NS="100000 170000" \
+	  || { echo "sweep_power: the check passed a bad input"; exit 1; }
+	$(call caught,sweep_power,no whole sweep,$(CHECKS_DIR)/sweep_power_bad/sweep_power.rpt)
+
 # STRICT ANTENNA READING
 # The kit's antenna deck, made stricter at run time, on the final GDS. It is
 # slow (over half an hour), so it stays out of the landing checks and out of
