@@ -425,7 +425,8 @@ power of each instance (``scripts/power_breakdown.py``), with the same
 add up to the total of ``report_power`` within 0.5%, which
 ``power-breakdown-bad`` shows on the last run's idle window with the clock
 gates taken out. ``make power-sweep`` gives the energy of one stamp sweep
-from the hazards run.
+from the hazards run. Run 18's figures are in
+``runs/013_idle_power_breakdown.rst``.
 
 Strict antenna reading
 ----------------------
