@@ -17,7 +17,7 @@ own check read the flow's extraction and gave 2.793 and 46.956 mW.
 
 .. code-block:: text
 
-   make power-breakdown power-breakdown-bad power-sweep CHECKS_DIR=build/checks \
+   make power-breakdown power-breakdown-bad power-sweep power-sweep-bad CHECKS_DIR=build/checks \
      CHECK_NETLIST=.../eco/final/emerald_chip.v CHECK_DEF=.../eco/final/emerald_chip.def \
      CHECK_SPEF=.../signoff/emerald_eco/parasitics/typ_1p20V_25C.spef
 
@@ -112,25 +112,31 @@ on keeps the part of the tree that feeds it today. A rebuilt tree for the
 branch alone may come out somewhat cheaper. The sleep gate's own clock pin
 (about 0.002 mW) is not counted.
 
-============================================================  ======  ======
-idle window, mW                                               159 on  113 on
-============================================================  ======  ======
-saved: ``clk_core`` trunk below the gate, less the branch     0.2435  0.3552
-saved: clock pins of the 75 ``clk_core`` gates                0.0335  0.0335
-saved: ``clk_core`` flops behind the gate (52 or 98 ungated)  0.2657  0.5006
-saved in all                                                  0.5426  0.8894
-remains: ``clk_core`` always-on branch, flops                 0.8039  0.5690
-remains: ``clk_core`` always-on branch, share of the trunk    0.5685  0.4567
-remains: ``clk_core`` logic                                   0.0060  0.0060
-remains: ``clk_core`` trunk from the pad to the sleep gate    0.0206  0.0206
-remains: ``clk_io``                                           0.7127  0.7127
-remains: ``spi_sclk`` and ``test_clk``                        0.0227  0.0227
-remains: leakage                                              0.1552  0.1552
-remains in all                                                2.2897  1.9429
-============================================================  ======  ======
+==========================================================  ======  ======  ======
+idle window, mW                                             159 on  113 on  65 on
+==========================================================  ======  ======  ======
+saved: ``clk_core`` trunk below the gate, less the branch   0.2435  0.3552  0.5814
+saved: clock pins of the 75 ``clk_core`` gates              0.0335  0.0335  0.0335
+saved: ``clk_core`` flops behind the gate (ungated today)   0.2657  0.5006  0.7338
+saved in all                                                0.5426  0.8894  1.3488
+remains: ``clk_core`` always-on branch, flops               0.8039  0.5690  0.3358
+remains: ``clk_core`` always-on branch, share of the trunk  0.5685  0.4567  0.2305
+remains: ``clk_core`` logic                                 0.0060  0.0060  0.0060
+remains: ``clk_core`` trunk from the pad to the sleep gate  0.0206  0.0206  0.0206
+remains: ``clk_io``                                         0.7127  0.7127  0.7127
+remains: ``spi_sclk`` and ``test_clk``                      0.0227  0.0227  0.0227
+remains: leakage                                            0.1552  0.1552  0.1552
+remains in all                                              2.2897  1.9429  1.4835
+==========================================================  ======  ======  ======
 
-The gate alone therefore saves 0.54 to 0.89 mW and leaves 1.9 to 2.3 mW,
-above the target of 1.40 mW. Each always-on flop costs about 8.6 uW
+The third column keeps the prescaler on every edge but moves the divide
+count, ``now``, the lazy leak's count and the sweep control (48 flops) off
+the always-on clock, as if they sat below a local gate of their own that
+opens at a lap end. That gate and their clocks once a lap would add about
+0.01 mW, which the column leaves out.
+
+With the branch as planned (the first two columns), the gate saves 0.54 to
+0.89 mW and leaves 1.9 to 2.3 mW, above the target of 1.40 mW. Each always-on flop costs about 8.6 uW
 (5.1 uW at its own clock pin and 3.6 uW of trunk), and the remainder with
 no always-on flop at all would be 0.92 mW. The target leaves room for
 about 55 always-on flops, so the branch must be cut further, or the other
@@ -145,6 +151,11 @@ parts of the remainder must shrink:
 - The input FIFO's entries take ``in_data`` on their D pins whether or not
   a word is taken (0.32 mW in this testbench), and the ``clk_io`` trunk and
   flops stay as they are (0.37 mW).
+
+With the 48 flops off the always-on clock and ``in_data`` held away from the
+entries, the estimate comes to about 1.17 mW. Once release 1.3's layout
+exists, ``make power-breakdown`` on it gives the figures to set against
+these.
 
 Workload window
 ---------------
