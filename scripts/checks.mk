@@ -51,6 +51,7 @@ X_AFTER_RESET_OUT  = $(CHECKS_DIR)/x_after_reset
 BIST_NETLIST_OUT   = $(CHECKS_DIR)/bist_netlist
 IDLE_POWER_OUT     = $(CHECKS_DIR)/idle_power
 IDLE_POWER_MECHANICS_OUT = $(CHECKS_DIR)/idle_power_mechanics
+IDLE_POWER_OPTIONS =
 
 PROJECT_CHECKS = check-gate-share check-spare-distance check-decap-util check-clock-slew \
   check-scan-shift check-x-after-reset check-bist-netlist check-idle-power
@@ -203,7 +204,8 @@ check-idle-power:
 	  --simulate "$(call gate_sim,emerald_tb power_dump,views/bondpad_70x70.v $(CHECK_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
 	  --plusargs "+test=workload +period_ns=8.51" --pass-line "BENCH PASS" --scope emerald_tb/dut \
 	  --busy workload_start_ns workload_end_ns --idle idle_start_ns idle_end_ns \
-	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
+	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT) \
+  $(IDLE_POWER_OPTIONS)
 
 # The BIST run and the idle stretch after it give a shorter run with the same
 # steps, which the bad input uses.
@@ -221,6 +223,63 @@ check-idle-power-bad:
 	! $(CHECKS_MAKE) check-idle-power-mechanics IDLE_POWER_MECHANICS_OUT=$(CHECKS_DIR)/idle_power_bad \
 	  CHECK_NETLIST=$(CHECKS_DIR)/idle_power_bad/netlist.v || { echo "idle_power: the check passed a bad input"; exit 1; }
 	$(call caught,idle_power,above 15%,$(CHECKS_DIR)/idle_power_bad/idle_power.rpt)
+
+# POWER BREAKDOWN
+# The idle check's run with its pin dumps kept, broken down from the power of
+# each instance by clock domain, kind, unit and clock branch. It reports and
+# judges no limit, and fails only where the groups do not add up to the
+# total. SLEEP_ALWAYS_ON names the clk_core registers that a sleep gate after
+# the test mux would leave running, for the idle window's estimate.
+POWER_BREAKDOWN_OUT = $(CHECKS_DIR)/power_breakdown
+SLEEP_ALWAYS_ON = 'u_sync_rst_(core|io_core)\.' 'u_event_in\.(g_pointer_sync|open_core|u_sync_accepting)' \
+  'u_event_out\.(g_pointer_sync|u_sync_running)' 'u_reg_file\.(u_sync_toggle|toggle_seen|arm_count|request|clock_enable|g_sync_)' \
+  'u_scheduler\.(prescale|divide|now|ticks_since_walk|sweep_|walk_clock_enable)'
+POWER_BREAKDOWN_ARGS = --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --scope emerald_tb/dut \
+  --always-on $(SLEEP_ALWAYS_ON)
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	$(CHECKS_MAKE) check-idle-power IDLE_POWER_OUT=$(POWER_BREAKDOWN_OUT)/run IDLE_POWER_OPTIONS=--keep-dumps \
+	  || echo "power_breakdown: the idle check failed, see $(POWER_BREAKDOWN_OUT)/run/idle_power.rpt"
+	status=0; \
+	python3 scripts/power_breakdown.py $(POWER_BREAKDOWN_ARGS) --dumps $(POWER_BREAKDOWN_OUT)/run \
+	  --threads $(TOOL_THREADS) --out $(POWER_BREAKDOWN_OUT) || status=1; \
+	rm -f $(POWER_BREAKDOWN_OUT)/run/pins_*.vcd; \
+	exit $$status
+
+# The idle window's instances of the last breakdown without the clock gates.
+power-breakdown-bad:
+	mkdir -p $(CHECKS_DIR)/power_breakdown_bad
+	cp $(POWER_BREAKDOWN_OUT)/power_*.rpt $(POWER_BREAKDOWN_OUT)/activity_*.txt $(POWER_BREAKDOWN_OUT)/instances_busy.txt \
+	  $(CHECKS_DIR)/power_breakdown_bad/
+	$(call broken_copy,tests/cases/power_breakdown_bad.sed,$(POWER_BREAKDOWN_OUT)/instances_idle.txt,$(CHECKS_DIR)/power_breakdown_bad/instances_idle.txt)
+	! python3 scripts/power_breakdown.py $(POWER_BREAKDOWN_ARGS) --dumps $(POWER_BREAKDOWN_OUT)/run --reuse \
+	  --out $(CHECKS_DIR)/power_breakdown_bad || { echo "power_breakdown: the check passed a bad input"; exit 1; }
+	$(call caught,power_breakdown,idle window: the groups by kind do not add up,$(CHECKS_DIR)/power_breakdown_bad/power_breakdown.rpt)
+
+# STAMP SWEEP
+# The hazards run sets TICK_DIV to 0 and then idles for about 2.3 ms, with
+# a sweep every 64 ticks (34.9 us). Two sweep periods of that stretch are
+# dumped, and the power of four ticks around one sweep is compared with four
+# ticks half a period later. The average is given at the workload's TICK_DIV.
+SWEEP_POWER_OUT = $(CHECKS_DIR)/sweep_power
+SWEEP_WINDOW_NS = 1000000 1070000
+
+.PHONY: power-sweep power-sweep-bad
+
+power-sweep:
+	python3 scripts/sweep_power.py --out $(SWEEP_POWER_OUT) \
+	  --simulate "$(call gate_sim,emerald_tb power_dump,views/bondpad_70x70.v $(CHECK_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
+	  --plusargs "+test=hazards +period_ns=8.51" --dump-from-ns $(word 1,$(SWEEP_WINDOW_NS)) --dump-to-ns $(word 2,$(SWEEP_WINDOW_NS)) \
+	  --tick-div 0 --average-tick-div 319 --average-tick-div 0 --scope emerald_tb/dut \
+	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
+
+# Before the gap the run ticks every 139 us at TICK_DIV 255, with no sweep.
+power-sweep-bad:
+	! $(CHECKS_MAKE) power-sweep SWEEP_POWER_OUT=$(CHECKS_DIR)/sweep_power_bad SWEEP_WINDOW_NS="100000 170000" \
+	  || { echo "sweep_power: the check passed a bad input"; exit 1; }
+	$(call caught,sweep_power,no whole sweep,$(CHECKS_DIR)/sweep_power_bad/sweep_power.rpt)
 
 # STRICT ANTENNA READING
 # The kit's antenna deck, made stricter at run time, on the final GDS. It is
