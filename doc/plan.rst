@@ -264,16 +264,19 @@ The core tree has a root gate for the walk datapath (lanes, merge, state
 write), enabled from a flop while the scheduler is busy or BIST runs. Below
 it are gates per membrane group of ``LANES`` neurons, per stamp group of 8
 entries, and per bank (input and capture registers, queue), whose enables
-include BIST active. The ``reg_file`` and ``mbist`` gates hang beside the
-walk gate, enabled by the synchronized SPI request and by BIST active, so a
-register write or a BIST run in idle is clocked. All of these hang below the
-sleep gate, and only its always-on branch runs ungated, which puts far more
-than 90% of flops behind gates. Root-level gate enables come
-straight from flops, because the gate is clocked up to a tree depth earlier
-than the flops that launch its enable. Every gate is ``sg13g2_slgcp_1`` with
-its test enable on ``scan_en``.
+include BIST active. The pending set has a gate of its own, opened by a
+firing or a take, because it changes far less often than the walk clock
+runs. The ``reg_file`` and ``mbist`` gates hang beside the walk gate,
+enabled by the synchronized SPI request and by BIST active, so a register
+write or a BIST run in idle is clocked. All of these hang below the sleep
+gate, and only its always-on branch runs ungated, which puts far more than
+90% of flops behind gates. Root-level gate enables come straight from flops,
+because the gate is clocked up to a tree depth earlier than the flops that
+launch its enable. Every gate is ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``.
 
-Each gate is also held open while its domain is in reset, which clocks the
+Each gate other than the sleep and lap gates, whose enable flops reset to
+1 instead, is also held open while its domain is in reset, which clocks the
 flops behind it during reset. A simulation that starts with a reset already
 low sees no falling edge of it, and a flop behind a closed gate would
 otherwise keep its start value. The gates close again when the reset is
@@ -300,13 +303,21 @@ its present state while the core has nothing owed, and no other:
 - the tick prescaler, divide count and ``now``, the lazy leak's tick count,
   and the sweep start and age, which change on a tick edge;
 - the closing wait, which counts after reset with nothing else to do;
-- the walk gate's and the register file's gate enables, and ``awake``.
+- the walk gate's, the register file's and the lap gate's enables, and
+  ``awake``.
 
-That is 116 flops in the synthesized netlist (``make synth``), where release
-1.2 had 211 ungated flops on ``clk_core``. Of the 11,197 registers, 48 sit
-behind the sleep gate alone (the core sides of the FIFO pointers, the mode,
-request and sweep flags, and the interrupt event register), and each of them
-changes only while some gate below would open anyway.
+That is 117 flops in the synthesized netlist (``make synth``), where release
+1.2 had 211 ungated flops on ``clk_core``. Only 70 of them take every edge.
+The tick divide count, ``now``, the leak's tick count, the sweep start and
+age, and the closing wait change at most once a prescaler lap outside walks
+and after reset, so they hang from a lap gate on the branch
+(``u_scheduler.u_lap_gate``). Its enable flop is set for the prescaler's
+last cycle of a lap, from the walk gate's next enable and while the closing
+wait counts, which gives these registers one edge in 64 in idle and every
+edge at which they change. Of the 11,198 registers, 48 sit behind the sleep
+gate alone (the core sides of the FIFO pointers, the mode, request and sweep
+flags, and the interrupt event register), and each of them changes only
+while some gate below would open anyway.
 
 The enable ``awake`` is one flop on the branch. It loads from the next values
 of the walk gate's enable (its activity with the four-cycle tail) and of the
@@ -331,6 +342,12 @@ on ``scan_en``, so it is open in scan shift and follows ``awake`` in capture.
 ``awake`` resets to 1, which holds the gate open in reset without the
 wrapper's reset term. The kit has no set flop, so synthesis keeps the
 complement and a single inverter drives the gate.
+
+The output FIFO's entry gates open in a core reset only, not in the FIFO's
+side reset, because the sleep gate above them can stay closed through an
+I/O reset alone and the words have no reset. The input FIFO's entries take
+``in_data`` through an AND with the push, so a host that drives the bus
+while the port idles toggles 16 gates instead of 256 data pins.
 
 Clock trees
 -----------
