@@ -289,6 +289,7 @@ SLEEP_OUT      = $(CHECKS_DIR)/sleep
 SLEEP_GATE    ?= u_core.u_sleep_gate
 SLEEP_ROOT     = u_core.u_clock_reset.u_mux_clk_core
 SLEEP_ROOT_DIR ?= .
+SLEEP_CLOSED  ?= asleep
 SLEEP_RTL      = $(addprefix $(SLEEP_ROOT_DIR)/,$(CHECK_RTL))
 SLEEP_PERIOD   = $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
 SLEEP_LIBS     = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -298,7 +299,7 @@ SLEEP_FLATTEN   = $(foreach lib,$(SLEEP_LIBS),read_liberty -lib $(lib);) read_sl
   hierarchy -top emerald_chip; proc; flatten; opt_clean; write_json $(SLEEP_OUT)/flat.json
 SLEEP_RUN_NAMES = python3 -c 'import json; [print(p) for p in json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]]'
 
-.PHONY: check-sleep check-sleep-bad check-sleep-faults
+.PHONY: check-sleep check-sleep-bad check-sleep-faults check-lap-gate check-lap-gate-bad
 
 check-sleep:
 	rm -rf $(SLEEP_OUT) && mkdir -p $(SLEEP_OUT)/runs
@@ -312,20 +313,27 @@ check-sleep:
 	  echo $$? > $(SLEEP_OUT)/runs/$$name.status; \
 	done
 	python3 scripts/sleep_report.py --design $(CHECK_DESIGN) --runs $(SLEEP_OUT)/runs --state $(SLEEP_OUT)/state.txt \
-	  --title "Sleep gate $(SLEEP_GATE) held open over the bench runs of $(CHECK_DESIGN) on $(SLEEP_ROOT_DIR)/rtl" \
-	  --report $(SLEEP_OUT)/sleep.rpt
+	  --title "Gate $(SLEEP_GATE) held open over the bench runs of $(CHECK_DESIGN) on $(SLEEP_ROOT_DIR)/rtl" \
+	  --closed $(SLEEP_CLOSED) --report $(SLEEP_OUT)/sleep.rpt
 
-# $(call sleep_fault,PATCH,FINDING): the check on a patched copy of the RTL
-# must fail with the finding in its report
+# The lap gate on the always-on branch, by the same check
+check-lap-gate:
+	$(CHECKS_MAKE) check-sleep SLEEP_GATE=u_core.u_scheduler.u_lap_gate SLEEP_OUT=$(CHECKS_DIR)/lap_gate SLEEP_CLOSED=closed
+
+check-lap-gate-bad:
+	$(call sleep_fault,tests/faults/lap_gate_without_walk_term.patch,miss u_core.u_scheduler.ticks_since_walk,SLEEP_GATE=u_core.u_scheduler.u_lap_gate SLEEP_CLOSED=closed)
+
+# $(call sleep_fault,PATCH,FINDING,SETTINGS): the check on a patched copy of
+# the RTL must fail with the finding in its report
 define sleep_fault
 	rm -rf $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))) && mkdir -p $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1)))
 	cp -r rtl $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1)))/
 	patch -p1 -s -d $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))) < $(1)
-	! $(CHECKS_MAKE) check-sleep SLEEP_ROOT_DIR=$(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))) \
+	! $(CHECKS_MAKE) check-sleep $(3) SLEEP_ROOT_DIR=$(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))) \
 	  SLEEP_OUT=$(CHECKS_DIR)/sleep_$(basename $(notdir $(1))) > $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))).log 2>&1 \
 	  || { echo "sleep: the check passed $(1)"; exit 1; }
-	@grep -q -- '$(2)' $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))).log $(wildcard $(CHECKS_DIR)/sleep_$(basename $(notdir $(1)))/sleep.rpt) \
-	  || { echo "sleep: the check failed on $(1) without finding '$(2)'"; exit 1; }
+	@cat $(CHECKS_DIR)/sleep_rtl_$(basename $(notdir $(1))).log $(CHECKS_DIR)/sleep_$(basename $(notdir $(1)))/sleep.rpt 2> /dev/null \
+	  | grep -q -- '$(2)' || { echo "sleep: the check failed on $(1) without finding '$(2)'"; exit 1; }
 	@echo "sleep: $(1) was caught"
 endef
 
@@ -335,9 +343,12 @@ endef
 check-sleep-bad:
 	$(call sleep_fault,tests/faults/sleep_with_patches_in_flight.patch,: [0-9][0-9]* misses$$)
 
-# Faults that no bench run can see
+# The gate left closed in shift is a fault that no bench run can see. The
+# leak count below the gate is also caught by bench runs, but it is the
+# state that the check exists for.
 check-sleep-faults: check-sleep-bad
 	$(call sleep_fault,tests/faults/sleep_gate_closed_in_shift.patch,test enable of u_core.u_sleep_gate.u_cell is)
+	$(call sleep_fault,tests/faults/leak_count_under_sleep_gate.patch,miss u_core.u_scheduler.ticks_since_walk)
 
 # STRICT ANTENNA READING
 # The kit's antenna deck, made stricter at run time, on the final GDS. It is

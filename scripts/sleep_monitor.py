@@ -111,10 +111,12 @@ def main():
                          % (gate_cell, gate_root, " ".join(gate_path) or "no gate", args.root))
 
     # TEST ENABLE
-    # In shift the sleep gate must be held open as the gates below it are,
-    # so its test enable must be the net that theirs is.
+    # In shift the gate must be held open as the gates below it are, so its
+    # test enable must be the net that theirs is. A gate with none below it
+    # is compared with the other gates on its root.
     gate_test = netlist.cells[gate_cell]["connections"]["SCE"][0]
     below_tests = collections.Counter()
+    beside_tests = collections.Counter()
     for name, cell in netlist.cells.items():
         if name != gate_cell and GATE_CELL.match(cell["type"]):
             try:
@@ -124,12 +126,16 @@ def main():
                 continue
             if gate_cell in gates:
                 below_tests[cell["connections"]["SCE"][0]] += 1
-    if not below_tests:
-        problems.append("no clock gate below %s to compare its test enable with" % gate_cell)
-    elif set(below_tests) != {gate_test}:
-        problems.append("test enable of %s is %s, but the %d gates below it take %s"
-                        % (gate_cell, netlist.bit_name(gate_test), sum(below_tests.values()),
-                           " and ".join(netlist.bit_name(bit) for bit in below_tests)))
+            elif root == gate_root:
+                beside_tests[cell["connections"]["SCE"][0]] += 1
+    compared = below_tests or beside_tests
+    place = "below it" if below_tests else "on its root"
+    if not compared:
+        problems.append("no other clock gate on %s to compare the test enable of %s with" % (gate_root, gate_cell))
+    elif set(compared) != {gate_test}:
+        problems.append("test enable of %s is %s, but the %d gates %s take %s"
+                        % (gate_cell, netlist.bit_name(gate_test), sum(compared.values()), place,
+                           " and ".join(netlist.bit_name(bit) for bit in compared)))
 
     # STATE ELEMENTS
     # A register is compared on the wire that names it, over the bits that it
@@ -181,19 +187,23 @@ def main():
             continue
         if inverted:
             edge = "negedge" if edge == "posedge" else "posedge"
+        label = parameters["MEMID"].lstrip("\\") if kind == "$memwr_v2" else name.replace("$driver$", "")
         if gate_cell not in gates:
-            domain = "always-on " + args.root if root.startswith(args.root + ".") and not gates else \
-                "gated, not below the sleep gate" if root.startswith(args.root + ".") else "other clock " + root
+            if not root.startswith(args.root + "."):
+                domain = "other clock " + root
+            elif gates:
+                domain = "beside the gate, below " + gates[-1]
+            else:
+                domain = "beside the gate, ungated"
             counts[domain] += 1
-            listing.append("%-40s %s %s" % (domain, edge, name.replace("$driver$", "")))
+            listing.append("%-40s %s %s" % (domain, edge, label))
             continue
         local = [g for g in gates if g != gate_cell]
-        label = parameters["MEMID"].lstrip("\\") if kind == "$memwr_v2" else name.replace("$driver$", "")
-        listing.append("%-40s %s %s%s" % ("below the sleep gate", edge, label,
+        listing.append("%-40s %s %s%s" % ("below the gate", edge, label,
                                           (" through " + ", ".join(local)) if local else ""))
         if SRAM_CELL.match(kind):
             macros.append(name)
-            counts["below the sleep gate: macros"] += 1
+            counts["below the gate: macros"] += 1
             continue
         if kind == "$memwr_v2":
             memory = parameters["MEMID"].lstrip("\\")
@@ -203,9 +213,9 @@ def main():
                 continue
             key = ("memory", memory, edge)
             below[key] = (int(info["start_offset"]), int(info["size"]), int(info["width"]))
-            counts["below the sleep gate: memory write ports"] += 1
+            counts["below the gate: memory write ports"] += 1
             continue
-        counts["below the sleep gate: registers"] += 1
+        counts["below the gate: registers"] += 1
         for pin in ("ALOAD", "ARST", "SET", "CLR"):
             if pin in connections:
                 reset = netlist.bit_name(connections[pin][0])
@@ -324,10 +334,14 @@ def main():
     out("    reset_seen_fall = 1'b1;")
     out("  end")
     out("")
+    out("  // The first miss of each register is printed.")
+    out("  bit missed [string];")
     out("  function automatic void miss(string name);")
     out("    misses++;")
-    out("    if (misses <= 20)")
+    out("    if (!missed.exists(name) && missed.num() < 200) begin")
+    out("      missed[name] = 1'b1;")
     out("      $display(\"sleep_check: miss %s at %0.1f ns\", name, $realtime);")
+    out("    end")
     out("  endfunction")
     out("")
     out("  // RISING EDGE")
@@ -383,9 +397,9 @@ def main():
         for domain, count in sorted(counts.items()):
             listed.write("count %-48s %d\n" % (domain, count))
         listed.write("\n".join(listing) + "\n")
-    print("sleep_monitor: %d registers, %d memory write ports and %d macros below %s; %d always-on on %s"
-          % (counts["below the sleep gate: registers"], counts["below the sleep gate: memory write ports"],
-             len(macros), gate_cell, counts["always-on " + args.root], args.root))
+    print("sleep_monitor: %d registers, %d memory write ports and %d macros below %s; %d ungated beside it"
+          % (counts["below the gate: registers"], counts["below the gate: memory write ports"],
+             len(macros), gate_cell, counts["beside the gate, ungated"]))
     return 0
 
 

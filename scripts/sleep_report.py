@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--runs", required=True, help="folder of the run logs and exit statuses")
     parser.add_argument("--state", required=True, help="state list of the monitor generator")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--closed", default="asleep", help="heading of the closed-cycle column")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -106,13 +107,14 @@ def main():
     else:
         failures.append("no state list %s" % args.state)
 
+    transitions = ("sleeps", "wakes") if args.closed == "asleep" else ("closes", "opens")
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as report:
         report.write("%s\n\n" % args.title)
         for line in counts:
             report.write("%s\n" % line)
         report.write("\n%-30s %10s %10s %8s %8s %8s  %s\n"
-                     % ("run", "cycles", "asleep", "sleeps", "wakes", "misses", "verdict"))
+                     % (("run", "cycles", args.closed) + transitions + ("misses", "verdict")))
         for name, figures, verdict in rows:
             if figures:
                 edges, asleep, held, sleeps, wakes, missed = figures
@@ -122,7 +124,7 @@ def main():
         report.write("%-30s %10d %10d %8d %8d %8d\n"
                      % ("all runs", totals[0], totals[1], totals[3], totals[4], totals[5]))
         if miss_lines:
-            report.write("\nFirst misses of each run\n")
+            report.write("\nFirst miss of each register, by run\n")
             for line in miss_lines:
                 report.write("  %s\n" % line)
         if failures:
@@ -130,7 +132,7 @@ def main():
             for failure in failures:
                 report.write("  %s\n" % failure)
         else:
-            report.write("\nPASS: %d runs, %d clk_core cycles asleep, no misses\n" % (len(runs), totals[1]))
+            report.write("\nPASS: %d runs, %d clk_core cycles %s, no misses\n" % (len(runs), totals[1], args.closed))
     for failure in failures:
         print("sleep_check: FAIL %s" % failure)
     print("sleep_check: %s, report in %s" % ("FAIL" if failures else "PASS", args.report))
