@@ -238,3 +238,134 @@ patch by the release 1.2 sign-off.
      - None: the FIFO is full for the core while it is in reset. The
        interface states the case.
      - ``irq_stall_rules`` run
+
+Release 1.3 sleep gate
+----------------------
+
+These cases belong to the sleep gate at the root of ``clk_core`` (see
+Low-power idle in the interface). The first five were found by a review of
+the sleep-gate plan against release 1.2's RTL, its latency and SPI timing and
+the idle power breakdown, and the plan was fixed before the RTL was written.
+The rest came up while the RTL and its checks were written. Faults named
+here are patches in ``tests/faults``. Those that a testbench run catches are
+planted by the sign-off's faults check, and ``make check-sleep-faults`` and
+``make check-lap-gate-bad`` plant the others (see the sleep gate check in the
+check notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A sleep condition listed term by term leaves out the mode-change
+       drain, the end of BIST and a dump held by a full output FIFO. A
+       ``CONTROL.MODE`` write in run mode then lets the core sleep during
+       the drain, and ``MODE_DONE`` and ``irq`` wait for the next stamp
+       sweep (8.9 ms at the reset ``TICK_DIV``).
+     - serious
+     - The core sleeps only while every gate below the sleep gate would
+       stay closed (the walk gate with its tail, the register file's and
+       the BIST gates) and no SPI toggle is unseen.
+     - ``modes``, ``bist``, ``load_dump`` and ``irq`` runs, and
+       ``check-sleep``. Fault ``sleep_during_mode_drain`` is caught by the
+       ``spi`` run (the port does not open after a load request in test
+       mode). The other runs pass it at the pins, and ``check-sleep`` finds
+       misses in all twelve (207 in ``modes``, first the mode-done event).
+   * - Naming only the prescaler, divide count and ``now`` as always-on
+       misses the lazy leak's tick count (5,000 idle ticks leak as none),
+       the sweep start that loads on a tick (no sweep, so stamps wrap after
+       256 ticks), the request detector's arming after reset (the first SPI
+       write is lost) and ``open_core`` under ``rst_io_n`` alone
+       (``in_ready`` stays low).
+     - serious
+     - Every register whose next state can differ from its present state
+       while the core has nothing owed is on the always-on branch, and the
+       sleep gate check shows over every testbench run that no register
+       below the gate misses a change while it is closed.
+     - ``check-sleep`` over all twelve runs, ``hazards``, ``resets_alone``
+       and ``spi`` runs. Fault ``leak_count_under_sleep_gate`` is caught by
+       the ``hazards`` run and by ``check-sleep`` in all twelve runs.
+   * - A sleep enable in front of a walk-gate enable that loads only once
+       the sleep gate has opened adds a cycle to a wake (9 cycles against
+       the 8 of the first latency row), and a request detector behind the
+       gate applies an SPI write one edge later than the interface states.
+     - serious
+     - The enables of the gates that a wake opens load on the same edge as
+       the sleep enable, from the always-on branch.
+     - The testbench's latency checks (``bench_latency_workload_ns`` 8,380
+       and ``bench_latency_full_fifo_ns`` 4,360, as in release 1.2) and the
+       ``spi`` run.
+   * - A core put to sleep with patches or write-backs in flight freezes
+       whole and resumes in order, so no testbench run sees it.
+     - moderate
+     - The sleep gate check catches it, and the faults for the testbench
+       runs are ones that the pins see.
+     - ``check-sleep-bad`` with fault ``sleep_with_patches_in_flight``
+       (misses in eleven of twelve runs, while the testbench passes all of
+       them)
+   * - The idle target was set on a wrong flop count. Of the 211 ungated
+       flops on ``clk_core`` about 160 must stay always-on, so the gate
+       stops the trunk and the gates but few flops, and 1.0 mW is not
+       derived.
+     - moderate
+     - The target is half of release 1.2's idle figure (at most 1.40 mW),
+       with 1.0 mW as an aim, and held SPI fields that the synchronized
+       toggle qualifies need no synchronizer flops of their own.
+     - ``check-idle-power`` with a before-and-after table by clock domain,
+       not yet run on release 1.3's layout
+   * - The SPI request is left out of the wake. A frame that arrives while
+       the core sleeps waits for the next walk, sweep or event.
+     - serious
+     - The register file's next enable, which holds the request edge, is
+       one of the two terms of ``awake``.
+     - ``spi`` run, and every other run, whose first register read after
+       reset returns 0 (fault ``sleep_without_spi_request``)
+   * - A neuron walk held for room in the output FIFO lets the core sleep.
+       The walk and its stall event then wait past the host's read for the
+       next sweep or event.
+     - serious
+     - The pending set keeps the walk gate's enable up, and the stall event
+       keeps the register gate's, so both keep the core awake.
+     - ``inference`` and ``irq`` runs, and ``check-sleep`` with misses in
+       the same two runs (fault ``sleep_with_neuron_walk_held``)
+   * - ``awake`` clocked below the gate that it enables never loads again
+       once the core sleeps.
+     - serious
+     - ``awake`` is clocked from the ``clk_core`` root.
+     - every run, the first register read after reset returns 0 (fault
+       ``wake_register_under_sleep_gate``)
+   * - A sleep gate whose test enable is not ``scan_en`` follows ``awake``
+       in shift, so the chains below it stop. No testbench run holds
+       ``scan_en`` high.
+     - serious
+     - The sleep gate takes ``scan_en`` as every other gate does.
+     - ``check-sleep``, which compares the gate's test enable with those of
+       the 76 gates below it (fault ``sleep_gate_closed_in_shift``, in
+       ``check-sleep-faults``). The netlist's shift simulation
+       (``check-scan-shift``) needs a layout and was not run on the fault.
+   * - An I/O reset alone while the core sleeps opens the output FIFO's
+       entry gates (their reset input is the core side's combined reset)
+       while the sleep gate above them stays closed. The entry words miss
+       the edges that release 1.2 gave them. They are written again before
+       they are read, so the pins do not show it, but the held and the real
+       design then differ in state.
+     - minor
+     - The entry gates open in a core reset only, not on the FIFO's side
+       reset (commit 775df50). The interface states that the words are
+       not clocked under ``rst_io_n`` alone.
+     - ``check-sleep``, which found it in the ``resets_alone``,
+       ``review_a`` and ``irq`` runs (46 misses on commit 7036832, none
+       since)
+   * - The lap gate on the always-on branch stops ``divide``, ``now``,
+       ``ticks_since_walk``, the sweep start and ``close_count`` between
+       lap ends. An enable that leaves out the walk clock's misses the
+       commit of an input walk, so the lazy leak counts from the wrong
+       tick.
+     - serious
+     - The lap gate's enable holds the walk clock's next enable and the
+       closing wait beside the lap end.
+     - ``check-lap-gate``, the same check on the lap gate (fault
+       ``lap_gate_without_walk_term``, in ``check-lap-gate-bad``)
