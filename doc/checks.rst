@@ -9,10 +9,11 @@ a make target in ``scripts/checks.mk``, writes its report to
 (a missing layout, netlist, parasitics file or testbench, a crash, a
 time-out, a report line that cannot be read) fails as well.
 
-``make checks`` runs all eight and fails if any of them failed, and ``make
-checks-bad`` shows that each one catches a broken copy of its input. The
-sleep gate check (``make check-sleep``) needs only the RTL and the testbench,
-so it stays out of that list and runs on its own.
+``make checks`` runs all ten and fails if any of them failed, and ``make
+checks-bad`` shows that each one catches a broken copy of its input. Eight
+read the final layout. The sleep gate and lap gate checks (``make
+check-sleep`` and ``make check-lap-gate``) read only the RTL and the
+testbench.
 
 Inputs
 ------

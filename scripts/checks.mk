@@ -54,7 +54,7 @@ IDLE_POWER_MECHANICS_OUT = $(CHECKS_DIR)/idle_power_mechanics
 IDLE_POWER_OPTIONS =
 
 PROJECT_CHECKS = check-gate-share check-spare-distance check-decap-util check-clock-slew \
-  check-scan-shift check-x-after-reset check-bist-netlist check-idle-power
+  check-scan-shift check-x-after-reset check-bist-netlist check-idle-power check-sleep check-lap-gate
 
 .PHONY: checks checks-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS)) check-idle-power-mechanics
 
@@ -299,7 +299,7 @@ SLEEP_FLATTEN   = $(foreach lib,$(SLEEP_LIBS),read_liberty -lib $(lib);) read_sl
   hierarchy -top emerald_chip; proc; flatten; opt_clean; write_json $(SLEEP_OUT)/flat.json
 SLEEP_RUN_NAMES = python3 -c 'import json; [print(p) for p in json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]]'
 
-.PHONY: check-sleep check-sleep-bad check-sleep-faults check-lap-gate check-lap-gate-bad
+.PHONY: check-sleep-faults
 
 check-sleep:
 	rm -rf $(SLEEP_OUT) && mkdir -p $(SLEEP_OUT)/runs
