@@ -607,6 +607,29 @@ sleep gate with its test enable tied low, and the lazy leak's tick count
 moved below the gate. ``make check-lap-gate-bad`` plants a lap enable
 without the walk clock's term. The findings are in the table of bad inputs.
 
+Core reset inside a stamp sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No run of the main testbench resets the core in the middle of a stamp sweep,
+so the sleep gate check cannot speak for that state. The sign-off runs a
+second testbench for it, ``tests/emerald_sweep_reset_tb.sv``, as an extra
+bench in its mutants and coverage checks. It drives the pins only, and after
+every reset it repeats one sequence: a tick of 192 cycles, stop mode past the
+sweep at ``now`` = 64 (which starts while the core sleeps), a load, seven
+learning walks at ``now`` between 128 and 255, and a dump of the row view.
+Its first epoch follows power-up, and its reference follows a core reset
+between two sweeps. Three more follow core resets 16, 32 and 48 cycles into
+the sweep at a multiple of 64 ticks, and each must give the same spike and
+dump words as the reference.
+
+The bench places the resets from the tick counter as the interface gives
+it, and checks that count against a read of ``NOW``. The core clock runs at
+8.5 ns, and every reset is released at a multiple of 340 ns, so that all
+epochs see the clocks in one phase and equal outputs are exact. It runs in
+about two seconds. A scheduler whose sweep position is not reset (a copy of
+``rtl/scheduler.sv``, not committed) fails it with 164, 356 and 459 of
+8,196 words differing at the three offsets.
+
 Power breakdown
 ---------------
 

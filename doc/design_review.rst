@@ -369,3 +369,15 @@ check notes).
        closing wait beside the lap end.
      - ``check-lap-gate``, the same check on the lap gate (fault
        ``lap_gate_without_walk_term``, in ``check-lap-gate-bad``)
+   * - The sweep position clears at a sweep start only when its clock
+       runs, and a sweep normally starts while the core sleeps. A core
+       reset in the middle of a sweep that left the position where it was
+       would make the next sweep skip its first groups. Their stamps keep
+       the value of the reset, so walks at ``now`` 128 to 255 take an age
+       below 128 instead of 128 or more, and learn where they must not.
+     - serious
+     - ``rst_core_n`` resets the sweep position with the rest of the
+       scheduler.
+     - ``tests/emerald_sweep_reset_tb.sv``, an extra bench of the sign-off
+       that resets the core 16, 32 and 48 cycles into a sweep and compares
+       the dumps with a reset between sweeps

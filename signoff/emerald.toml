@@ -50,6 +50,15 @@ top = "emerald_capture_tb"
 files = ["tests/emerald_capture_tb.sv"]
 plusargs = ["+test=capture"]
 
+# CORE RESET INSIDE A STAMP SWEEP
+# A core reset in the middle of a sweep, followed by a sweep that starts while
+# the core sleeps, must leave the same weights and spike words as a reset
+# between sweeps.
+[[extra_bench]]
+top = "emerald_sweep_reset_tb"
+files = ["tests/emerald_sweep_reset_tb.sv"]
+plusargs = ["+test=sweep_reset"]
+
 # CROSSINGS
 # In scan capture test_mode bypasses the reset synchronizers, and the tester
 # holds both resets steady while test_clk runs.
