@@ -630,6 +630,12 @@ about two seconds. A scheduler whose sweep position is not reset (a copy of
 ``rtl/scheduler.sv``, not committed) fails it with 164, 356 and 459 of
 8,196 words differing at the three offsets.
 
+In the sign-off's mutants check on commit 217f9fc (``signoff run
+signoff/emerald.toml -j 4 --only mutants``) the bench catches the same
+mutant (``sweep_position`` never reset), so the control mutants reach 14 of
+20 against the bar of 14. At a release only the main testbench counts, and
+it catches 13 of 20.
+
 Power breakdown
 ---------------
 

@@ -380,4 +380,6 @@ check notes).
        scheduler.
      - ``tests/emerald_sweep_reset_tb.sv``, an extra bench of the sign-off
        that resets the core 16, 32 and 48 cycles into a sweep and compares
-       the dumps with a reset between sweeps
+       the dumps with a reset between sweeps. It catches the sign-off's
+       mutant of the position without reset, which the main testbench
+       passes.
