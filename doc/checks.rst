@@ -307,6 +307,22 @@ a leaf buffer of the tree (0.140 ns typical, 0.093 ns fast). On run13 it was
 minutes. The check also fails when the parasitics of a corner do not match
 the layout, as a run with run13's parasitics on the run14 layout showed.
 
+Clock depth
+~~~~~~~~~~~
+
+The script reads the final DEF and follows each clock from its port through
+the pad, the mux, clock gates, buffers, inverters and delay cells to every
+register, latch and SRAM clock pin. The depth of a pin is the count of cells
+on that way, pad and mux included, and every pin of ``clk_core``,
+``clk_io`` and ``spi_sclk`` must lie within 14 cells. The tree cells of all
+four clocks, the test clock's included, are counted once each and must not
+exceed 2,000. A clock that reaches any other pin (a logic gate, a data pin)
+fails the check, and so does a port without a net or a clock that reaches no
+clock pin. The bad input is a small DEF of its own
+(``tests/cases/clock_depth_bad.def``) with a tree 15 cells deep, a clock
+through an AND gate, and a limit of 10 cells against its 12 buffers, all
+three of which must be reported.
+
 Scan shift
 ~~~~~~~~~~
 

@@ -46,13 +46,14 @@ GATE_SHARE_OUT     = $(CHECKS_DIR)/gate_share
 SPARE_DISTANCE_OUT = $(CHECKS_DIR)/spare_distance
 DECAP_UTIL_OUT     = $(CHECKS_DIR)/decap_util
 CLOCK_SLEW_OUT     = $(CHECKS_DIR)/clock_slew
+CLOCK_DEPTH_OUT    = $(CHECKS_DIR)/clock_depth
 SCAN_SHIFT_OUT     = $(CHECKS_DIR)/scan_shift
 X_AFTER_RESET_OUT  = $(CHECKS_DIR)/x_after_reset
 BIST_NETLIST_OUT   = $(CHECKS_DIR)/bist_netlist
 IDLE_POWER_OUT     = $(CHECKS_DIR)/idle_power
 IDLE_POWER_MECHANICS_OUT = $(CHECKS_DIR)/idle_power_mechanics
 
-PROJECT_CHECKS = check-gate-share check-spare-distance check-decap-util check-clock-slew \
+PROJECT_CHECKS = check-gate-share check-spare-distance check-decap-util check-clock-slew check-clock-depth \
   check-scan-shift check-x-after-reset check-bist-netlist check-idle-power
 
 .PHONY: checks checks-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS)) check-idle-power-mechanics
@@ -154,6 +155,19 @@ check-clock-slew-bad:
 	! $(CHECKS_MAKE) check-clock-slew CLOCK_SLEW_EXTRA=tests/cases/clock_slew_limit.sdc \
 	  CLOCK_SLEW_OUT=$(CHECKS_DIR)/clock_slew_bad || { echo "clock_slew: the check passed a bad input"; exit 1; }
 	$(call caught,clock_slew,clock pins over the limit,$(CHECKS_DIR)/clock_slew_bad/clock_slew.rpt)
+
+# CLOCK DEPTH
+check-clock-depth:
+	python3 scripts/clock_depth.py --def $(CHECK_DEF) --out $(CLOCK_DEPTH_OUT)
+
+# A tree of 15 cells, a clock through an AND gate, and a cell limit of 10
+# against the tree's 12 buffers
+check-clock-depth-bad:
+	! python3 scripts/clock_depth.py --def tests/cases/clock_depth_bad.def --depth-ports clk_core --count-ports clk_core \
+	  --max-cells 10 --out $(CHECKS_DIR)/clock_depth_bad || { echo "clock_depth: the check passed a bad input"; exit 1; }
+	$(call caught,clock_depth,deeper than 14 cells,$(CHECKS_DIR)/clock_depth_bad/clock_depth.rpt)
+	$(call caught,clock_depth,neither a tree cell nor a clock pin: u_and/A,$(CHECKS_DIR)/clock_depth_bad/clock_depth.rpt)
+	$(call caught,clock_depth,12 tree cells. more than 10,$(CHECKS_DIR)/clock_depth_bad/clock_depth.rpt)
 
 # SCAN SHIFT
 check-scan-shift:
