@@ -1,10 +1,68 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc root_gate {iterm} {
+  return [expr {[$iterm isInputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]
+    && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc root_output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# A register whose output reaches, through logic, the enable of a root gate
+# and no other register, macro or port. Scan links are timed in shift alone.
+proc root_enable_only {inst gates} {
+  set queue [root_output_nets $inst]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        continue
+      }
+      if {[dict exists $gates [$load getName]] && $pin eq "GATE"} {
+        continue
+      }
+      if {[$master isBlock] || [$master isPad] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"} {
+        return 0
+      }
+      lappend queue {*}[root_output_nets $load]
+    }
+  }
+  return 1
+}
+
 # ROOT GATES
 # Each domain's root is the output of its clock mux, found from the clock
-# port through its pad. The clock gates on that net move beside the mux, so
-# that they sit ahead of the tree and the tree is built below them.
+# port through its pad. The clock gates on that net are root gates. One that
+# clocks further gates is a sleep gate, which stops the whole domain but its
+# always-on registers, and the gates below it are root gates too. Root gates
+# move beside the mux, so that they sit ahead of the tree and the tree is
+# built below them.
+set clock_root_gates {}
+set clock_sleep_gates {}
+set clock_early_registers {}
 foreach port {clk_core clk_io spi_sclk} {
   set mux ""
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -15,24 +73,79 @@ foreach port {clk_core clk_io spi_sclk} {
     foreach load [[$core_side getNet] getITerms] {
       if {[$load isInputSignal] && [string match sg13g2_mux2_* [[[$load getInst] getMaster] getName]]} {
         set mux [$load getInst]
+        set pad_pin $core_side
       }
     }
   }
   if {$mux eq ""} {
     utl::error FLW 940 "No clock mux behind the $port pad."
   }
+  set root_net [[$mux findITerm X] getNet]
 
-  lassign [$mux getLocation] x y
-  set moved 0
-  foreach load [[[$mux findITerm X] getNet] getITerms] {
+  # The mux stands at the point of the core nearest its pad. Left to the
+  # placer it can drift towards its loads, and the pad's net, which no tree
+  # cell drives, then slows the edge of every register.
+  set pin_box [$pad_pin getBBox]
+  set core [$block getCoreArea]
+  set mux_width [[$mux getMaster] getWidth]
+  set mux_height [[$mux getMaster] getHeight]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $mux_width)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $mux_height)}]
+  $mux setLocation $x $y
+
+  set gates [dict create]
+  set sleep_gates {}
+  foreach load [$root_net getITerms] {
+    if {![root_gate $load]} {
+      continue
+    }
     set gate [$load getInst]
-    if {[[$gate getMaster] getName] eq "sg13g2_slgcp_1" && [[$load getMTerm] getName] eq "CLK"} {
-      $gate setLocation [expr {$x + ($moved % 4) * round(12 * $dbu)}] [expr {$y + ($moved / 4 + 1) * round(3.78 * $dbu)}]
-      incr moved
+    dict set gates [$gate getName] $gate
+    foreach below [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[root_gate $below]} {
+        dict set gates [[$below getInst] getName] [$below getInst]
+        if {[lsearch -exact $sleep_gates $gate] < 0} {
+          lappend sleep_gates $gate
+        }
+      }
     }
   }
-  puts "Clock root $port: [$mux getName], $moved root gates beside it"
+
+  # EARLY REGISTERS
+  # In a domain with a sleep gate, the always-on registers that only feed
+  # root gate enables (the sleep gate's own enable flop among them) stay on
+  # the mux output, clocked ahead of the tree. Their paths to the gates then
+  # have the whole cycle, and since they launch into no register, the early
+  # edge costs no hold anywhere.
+  set early {}
+  if {[llength $sleep_gates] > 0} {
+    foreach load [$root_net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && ![dict exists $gates [$inst getName]]
+          && [root_enable_only $inst $gates]} {
+        lappend early $inst
+      }
+    }
+  }
+
+  # Beside the mux, in rows towards the core's centre
+  set inward [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? 1 : -1}]
+  set moved 0
+  foreach inst [concat [dict values $gates] $early] {
+    $inst setLocation [expr {$x + ($moved % 4) * round(12 * $dbu)}] [expr {$y + $inward * ($moved / 4 + 1) * round(3.78 * $dbu)}]
+    incr moved
+  }
+  lappend clock_root_gates {*}[dict keys $gates]
+  lappend clock_sleep_gates {*}[lmap gate $sleep_gates {$gate getName}]
+  lappend clock_early_registers {*}[lmap inst $early {$inst getName}]
+  puts "Clock root $port: [$mux getName], [dict size $gates] root gates ([llength $sleep_gates] sleep gates) and [llength $early] early registers beside it"
+  foreach inst $early {
+    puts "Clock root $port: early register [$inst getName]"
+  }
 }
+set ::clock_root_gates $clock_root_gates
+set ::clock_sleep_gates $clock_sleep_gates
+set ::clock_early_registers $clock_early_registers
 detailed_placement
 
 # TREES

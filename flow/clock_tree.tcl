@@ -14,6 +14,19 @@ set dbu [$block getDbUnitsPerMicron]
 # eight, the fanout limit of the cells, and each group gets a buffer at its
 # centre. A gate counts as deep as the tree below it, so it joins the level
 # of its parent's tree at which its registers come out level with the rest.
+#
+# A sleep gate at the root of clk_core stops every register, gate and SRAM
+# clock of the domain but its always-on registers (clock_roots.tcl finds it,
+# places it beside the mux and names the registers that only feed root gate
+# enables). The always-on registers that launch into the gated logic, the
+# tick count and the synchronizers among them, form a branch of their own on
+# the mux output, built level by level like the rest until it stands as deep
+# as the sleep gate's tree, then balanced in delay with it below. Their data
+# then leaves with the gated registers' own clock edge, so hold into the
+# gated logic costs no buffers. The enable registers of the root gates stay
+# on the mux output itself, beside the mux, so their paths to the gates'
+# enables get almost the whole cycle at setup, and the gates' own setup and
+# hold arcs time them.
 set tree_fanout 8
 set tree_prefix ctree
 
@@ -22,7 +35,8 @@ set tree_prefix ctree
 set tree_buffers {sg13g2_buf_2 0.025 sg13g2_buf_4 0.05 sg13g2_buf_8 0.11 sg13g2_buf_16 0.6}
 set tree_inverters {sg13g2_inv_2 0.025 sg13g2_inv_4 0.05 sg13g2_inv_8 0.11 sg13g2_inv_16 0.6}
 
-# The mux drives the top level itself when it has this many loads or fewer
+# The mux drives the top level itself when it has this many loads or fewer,
+# beside the early registers
 set tree_mux_loads 4
 
 # Trunks
@@ -48,7 +62,7 @@ proc tree_kind {inst} {
     sg13g2_mux2_* { return mux }
     sg13g2_slgcp_* { return gate }
     sg13g2_inv_* { return inverter }
-    sg13g2_buf_* { return buffer }
+    sg13g2_buf_* - sg13g2_dlygate* { return buffer }
     default { return sink }
   }
 }
@@ -189,6 +203,9 @@ proc tree_net {net} {
     set inst [$iterm getInst]
     set kind [tree_kind $inst]
     set pin [[$iterm getMTerm] getName]
+    if {[lsearch -exact $::clock_early_registers [$inst getName]] >= 0} {
+      continue
+    }
     if {$kind eq "gate" && $pin eq "CLK"} {
       set below [tree_net [[tree_output $inst] getNet]]
       lappend loads [tree_load $iterm [expr {$below + 1}]]
@@ -348,11 +365,33 @@ proc tree_even {inst target} {
   }
 }
 
+# Registers that a net clocks through tree cells and gates, sleep gates
+# aside
+proc tree_always_on {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [tree_kind $inst]
+    if {[lsearch -exact $::clock_sleep_gates [$inst getName]] >= 0} {
+      continue
+    }
+    if {$kind eq "sink"} {
+      lappend registers [$inst getName]
+    } elseif {$kind ne "pad" && $kind ne "mux"} {
+      lappend registers {*}[tree_always_on [[tree_output $inst] getNet]]
+    }
+  }
+  return $registers
+}
+
 # Delay cells by the least gap that each may fill, at the slow corner
 set tree_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.34 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.1}
 set tree_balance_step 0.1
 set tree_balance_passes 2
-set tree_depth_limit 13
+set tree_depth_limit 14
 
 # TREES
 # Each functional clock is built from its mux down, then balanced with its
@@ -379,12 +418,7 @@ foreach tree_clock {clk_core clk_io spi_sclk} {
   if {$tree_mux eq ""} {
     utl::error FLW 952 "No clock mux behind the $tree_clock pad."
   }
-  set tree_root_gates {}
-  foreach iterm [[[tree_output $tree_mux] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [tree_kind [$iterm getInst]] eq "gate"} {
-      lappend tree_root_gates [[$iterm getInst] getName]
-    }
-  }
+  set tree_root_gates $::clock_root_gates
   set tree_depth [tree_net [[tree_output $tree_mux] getNet]]
 
   estimate_parasitics -placement
@@ -397,6 +431,23 @@ foreach tree_clock {clk_core clk_io spi_sclk} {
     puts "Clock tree of $tree_clock, balance pass $pass: leaves aimed at [format %.3f $target] ns, latest now [format %.3f [tree_latest $tree_mux]] ns, $tree_delays delay cells in all"
   }
   puts "Clock tree of $tree_clock: $tree_cells cells and $tree_delays delay cells, $tree_removed clock inverters replaced, $tree_depth cells deep below the mux"
+
+  # ALWAYS-ON BRANCH
+  # The worst hold from the registers that no sleep gate stops, on placement
+  # estimates and before any repair, shows whether the branch came out level
+  # with the gated leaves. Scan links are left out, since they are timed in
+  # shift.
+  set always_on [tree_always_on [[tree_output $tree_mux] getNet]]
+  if {[llength $always_on] > 0 && [llength $::clock_sleep_gates] > 0} {
+    set_case_analysis 0 [get_ports scan_en]
+    set cells [get_cells [lmap name $always_on {string map {[ \\[ ] \\]} $name}]]
+    foreach path [find_timing_paths -from $cells -path_delay min -sort_by_slack -group_path_count 5 -endpoint_path_count 1] {
+      puts [format "Clock tree of %s: hold from an always-on register %.3f ns, %s to %s" $tree_clock [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    puts "Clock tree of $tree_clock: [llength $always_on] always-on registers"
+    unset_case_analysis [get_ports scan_en]
+  }
 }
 unset_case_analysis [get_ports test_mode]
 
