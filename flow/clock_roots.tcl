@@ -16,8 +16,9 @@ proc root_output_nets {inst} {
   return $nets
 }
 
-# A register whose output reaches, through logic, the enable of a root gate
-# and no other register, macro or port. Scan links are timed in shift alone.
+# A register whose output reaches, through logic, the enable of one of the
+# gates and no other register, macro or port. Scan links are timed in shift
+# alone.
 proc root_enable_only {inst gates} {
   set queue [root_output_nets $inst]
   set seen [dict create]
@@ -55,11 +56,10 @@ proc root_enable_only {inst gates} {
 
 # ROOT GATES
 # Each domain's root is the output of its clock mux, found from the clock
-# port through its pad. The clock gates on that net are root gates. One that
-# clocks further gates is a sleep gate, which stops the whole domain but its
-# always-on registers, and the gates below it are root gates too. Root gates
-# move beside the mux, so that they sit ahead of the tree and the tree is
-# built below them.
+# port through its pad. The clock gates on that net are root gates, unless
+# one of them is a sleep gate, which stops the whole domain but its
+# always-on registers. Root gates move beside the mux, so that they sit
+# ahead of the tree and the tree is built below them.
 set clock_root_gates {}
 set clock_sleep_gates {}
 set clock_early_registers {}
@@ -93,6 +93,10 @@ foreach port {clk_core clk_io spi_sclk} {
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $mux_height)}]
   $mux setLocation $x $y
 
+  # A root gate that clocks further gates is a sleep gate. With one, the
+  # root gates are the sleep gates and the gates that they clock. Any other
+  # gate on the mux output, on the always-on branch, joins that branch's
+  # tree like a gate below the roots.
   set gates [dict create]
   set sleep_gates {}
   foreach load [$root_net getITerms] {
@@ -102,27 +106,39 @@ foreach port {clk_core clk_io spi_sclk} {
     set gate [$load getInst]
     dict set gates [$gate getName] $gate
     foreach below [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[root_gate $below]} {
-        dict set gates [[$below getInst] getName] [$below getInst]
-        if {[lsearch -exact $sleep_gates $gate] < 0} {
-          lappend sleep_gates $gate
+      if {[root_gate $below] && [lsearch -exact $sleep_gates $gate] < 0} {
+        lappend sleep_gates $gate
+      }
+    }
+  }
+  if {[llength $sleep_gates] > 0} {
+    set gates [dict create]
+    foreach gate $sleep_gates {
+      dict set gates [$gate getName] $gate
+      foreach below [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[root_gate $below]} {
+          dict set gates [[$below getInst] getName] [$below getInst]
         }
       }
     }
   }
 
   # EARLY REGISTERS
-  # In a domain with a sleep gate, the always-on registers that only feed
-  # root gate enables (the sleep gate's own enable flop among them) stay on
-  # the mux output, clocked ahead of the tree. Their paths to the gates then
-  # have the whole cycle, and since they launch into no register, the early
-  # edge costs no hold anywhere.
+  # The always-on registers that feed only a sleep gate's enable (its enable
+  # flop) stay on the mux output, beside the mux, and are clocked with the
+  # sleep gate itself. Their paths to the enable then take almost the whole
+  # cycle at setup, the gate's own setup and hold arcs time them, and since
+  # they launch into no register, the early edge costs no hold elsewhere.
   set early {}
+  set enables [dict create]
+  foreach gate $sleep_gates {
+    dict set enables [$gate getName] $gate
+  }
   if {[llength $sleep_gates] > 0} {
     foreach load [$root_net getITerms] {
       set inst [$load getInst]
       if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && ![dict exists $gates [$inst getName]]
-          && [root_enable_only $inst $gates]} {
+          && [root_enable_only $inst $enables]} {
         lappend early $inst
       }
     }

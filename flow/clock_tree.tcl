@@ -17,16 +17,16 @@ set dbu [$block getDbUnitsPerMicron]
 #
 # A sleep gate at the root of clk_core stops every register, gate and SRAM
 # clock of the domain but its always-on registers (clock_roots.tcl finds it,
-# places it beside the mux and names the registers that only feed root gate
-# enables). The always-on registers that launch into the gated logic, the
+# places it beside the mux and names the registers that only feed its
+# enable). The always-on registers that launch into the gated logic, the
 # tick count and the synchronizers among them, form a branch of their own on
 # the mux output, built level by level like the rest until it stands as deep
 # as the sleep gate's tree, then balanced in delay with it below. Their data
 # then leaves with the gated registers' own clock edge, so hold into the
-# gated logic costs no buffers. The enable registers of the root gates stay
-# on the mux output itself, beside the mux, so their paths to the gates'
-# enables get almost the whole cycle at setup, and the gates' own setup and
-# hold arcs time them.
+# gated logic costs no buffers. The sleep gate's enable register stays on the
+# mux output itself, beside the mux and the gate, so its path to the gate's
+# enable gets almost the whole cycle at setup, and the gate's own setup and
+# hold arcs time it.
 set tree_fanout 8
 set tree_prefix ctree
 
@@ -435,18 +435,31 @@ foreach tree_clock {clk_core clk_io spi_sclk} {
   # ALWAYS-ON BRANCH
   # The worst hold from the registers that no sleep gate stops, on placement
   # estimates and before any repair, shows whether the branch came out level
-  # with the gated leaves. Scan links are left out, since they are timed in
-  # shift.
+  # with the gated leaves: the repair that follows pads every end under the
+  # hold margin. Scan links are counted apart, since the early
+  # registers launch into them too and they matter in shift alone.
   set always_on [tree_always_on [[tree_output $tree_mux] getNet]]
   if {[llength $always_on] > 0 && [llength $::clock_sleep_gates] > 0} {
-    set_case_analysis 0 [get_ports scan_en]
     set cells [get_cells [lmap name $always_on {string map {[ \\[ ] \\]} $name}]]
-    foreach path [find_timing_paths -from $cells -path_delay min -sort_by_slack -group_path_count 5 -endpoint_path_count 1] {
-      puts [format "Clock tree of %s: hold from an always-on register %.3f ns, %s to %s" $tree_clock [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set worst(data) ""
+    set worst(scan) ""
+    set misses(data) 0
+    set misses(scan) 0
+    set margin $::env(HOLD_SLACK_MARGIN)
+    foreach path [find_timing_paths -from $cells -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set kind [expr {[get_property [get_property $path endpoint] lib_pin_name] eq "SCD" ? "scan" : "data"}]
+      incr misses($kind)
+      if {$worst($kind) eq ""} {
+        set worst($kind) $path
+      }
+    }
+    foreach kind {data scan} {
+      set path $worst($kind)
+      puts [format "Clock tree of %s: %d %s ends under the hold margin of %s ns from always-on registers%s" $tree_clock $misses($kind) $kind $margin \
+        [expr {$path eq "" ? "" : [format ", worst %.3f ns, %s to %s" [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]}]]
     }
     puts "Clock tree of $tree_clock: [llength $always_on] always-on registers"
-    unset_case_analysis [get_ports scan_en]
   }
 }
 unset_case_analysis [get_ports test_mode]

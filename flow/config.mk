@@ -93,10 +93,11 @@ export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TOOL
 # REPAIR
 # The SRAM inputs need extra hold margin at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
-# Setup is repaired to 0.1 ns beyond the SDC. Without it the half-cycle
-# paths into the banks' macro registers moved by tens of picoseconds at
-# sign-off whenever the hold buffering changed, which func could not spare.
-export SETUP_SLACK_MARGIN = 0.1
+# Setup is repaired to the specification's margin of 0.5 ns in func and
+# bist. At 0.1 ns the half-cycle paths from the BIST controller into the
+# banks' falling-edge input registers came out at +0.24 ns, and their
+# repair to 0.5 ns took about 2,000 um2 of cells.
+export SETUP_SLACK_MARGIN = 0.5
 
 # ECO
 # The routed design is repaired only where it misses on extracted wires. Its
