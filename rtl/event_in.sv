@@ -1,7 +1,8 @@
 // Input event port: 16-entry asynchronous FIFO from clk_io into clk_core.
 module event_in (
   input  logic        clk_io,
-  input  logic        clk_core,
+  input  logic        clk_core,         // always on
+  input  logic        awake_clk,
   input  logic        rst_io_n,
   input  logic        rst_core_n,
   input  logic        rst_io_core_n,
@@ -33,6 +34,7 @@ module event_in (
   logic [15:0]      store [DEPTH];
   logic [DEPTH-1:0] entry_clk;
   logic [DEPTH-1:0] entry_write;
+  logic [15:0]      store_data;
 
   logic [4:0]       write_binary;
   logic [4:0]       write_gray;
@@ -105,6 +107,10 @@ module event_in (
   end
 
   // WORD STORE
+  // The word is forced to 0 unless it is pushed, so that a host that drives
+  // in_data while idle toggles no entry's data pins.
+  assign store_data = in_data & {16{push}};
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     assign entry_write[entry] = push & (write_binary[3:0] == 4'(entry));
 
@@ -119,7 +125,7 @@ module event_in (
     logic [15:0] word;
 
     always_ff @(posedge entry_clk[entry]) begin
-      word <= in_data;
+      word <= store_data;
     end
 
     assign store[entry] = word;
@@ -156,7 +162,7 @@ module event_in (
   assign read_binary_next = read_binary + {4'd0, pop & not_empty};
   assign data = store[read_binary[3:0]];
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  always_ff @(posedge awake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;

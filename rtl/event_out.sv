@@ -1,7 +1,8 @@
 // Output event port: 16-entry asynchronous FIFO from clk_core out to clk_io.
 module event_out (
   input  logic        clk_io,
-  input  logic        clk_core,
+  input  logic        clk_core,         // always on
+  input  logic        awake_clk,
   input  logic        rst_io_n,
   input  logic        rst_core_n,
   input  logic        rst_io_core_n,
@@ -60,7 +61,7 @@ module event_out (
   assign write = push & ~full;
   assign write_binary_next = write_binary + {4'd0, write};
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  always_ff @(posedge awake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
@@ -71,12 +72,14 @@ module event_out (
   end
 
   // WORD STORE
+  // The entry gates open in a core reset only. Under an I/O reset alone the
+  // sleep gate above them can stay closed, and the words have no reset.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     assign entry_write[entry] = write & (write_binary[3:0] == 4'(entry));
 
     clock_gate u_gate (
-      .clk         (clk_core),
-      .rst_n       (core_rst_n),
+      .clk         (awake_clk),
+      .rst_n       (rst_core_n),
       .enable      (entry_write[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry])
