@@ -462,7 +462,7 @@ one of two horizontal logic channels:
      - ``col1``
      - FS
      - channel N
-   * - C, back to back with B
+   * - C, one row (3.78 um) below B
      - ``col2``
      - ``col3``
      - N
@@ -472,6 +472,11 @@ one of two horizontal logic channels:
      - ``row3``
      - FS
      - channel S
+
+Rows B and C stand one placement row (3.78 um) apart. The macros' NWell
+reaches their top edge, and the kit's full deck asks for 1.8 um of PWell
+between NWells of different nets, which two macros back to back (1.66 um)
+do not give.
 
 Each channel meets two row banks and two column banks, so both carry the same
 traffic. The spine runs the full core height between the west and east

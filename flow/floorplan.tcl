@@ -123,9 +123,9 @@ puts "Supply pins: VDD [lindex $supply_pins 0], VSS [lindex $supply_pins 1]"
 
 # MACROS
 # Four rows of two strips, all upright. Row A and row D stand at the core's
-# north and south edges, B and C back to back in the middle, and the pin edge
-# of each faces one of the two channels: N keeps the pins at the bottom, MX
-# (FS) turns them to the top.
+# north and south edges, B and C one placement row apart in the middle, and
+# the pin edge of each faces one of the two channels: N keeps the pins at the
+# bottom, MX (FS) turns them to the top.
 set macro_rows {
   row0 west A R0
   row1 east A R0
@@ -171,7 +171,9 @@ set row_y [dict create \
   A [expr {$core_ly + ($core_uy - $core_ly - $macro_height) / $row_height * $row_height}] \
   C [expr {$core_ly + ($macro_height + $channel) / $row_height * $row_height}] \
   D $core_ly]
-dict set row_y B [expr {[dict get $row_y C] + $macro_height}]
+# The macros' NWell reaches their top edge, and the kit's deck wants 1.8 um
+# of PWell between NWells of different nets, so B stands one row above C.
+dict set row_y B [expr {[dict get $row_y C] + $macro_height + $row_height}]
 set column_x [dict create \
   west $core_lx \
   east [expr {$core_lx + ($core_ux - $core_lx - $macro_width) / $site_width * $site_width}]]
@@ -197,7 +199,7 @@ dict for {bank inst} $macros {
 }
 
 # SPINE NECK
-# Rows B and C stand back to back, so every wire between the two channels
+# Rows B and C stand a row apart, so every wire between the two channels
 # passes through the spine between them. The neck is kept free of logic, and
 # so are its two mouths, where those wires turn into the channels. Soft
 # blockages still take the repair buffers.

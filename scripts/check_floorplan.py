@@ -269,7 +269,8 @@ def main():
             check(abs(boxes[west][1] - boxes[east][1]) < 0.01, "%s and %s in one row" % (west, east))
         check(core[3] - boxes["row0"][3] < 3.78, "row A at the core's north edge")
         check(abs(boxes["row2"][1] - core[1]) < 0.01, "row D at the core's south edge")
-        check(abs(boxes["col0"][1] - boxes["col2"][3]) < 0.01, "rows B and C back to back")
+        gap = boxes["col0"][1] - boxes["col2"][3]
+        check(1.8 <= gap <= 3.79, "rows B and C 1.8 to 3.78 um apart (%.2f um)" % gap)
         channel_north = boxes["row0"][1] - boxes["col0"][3]
         channel_south = boxes["col2"][1] - boxes["row2"][3]
         spine = boxes["row1"][0] - boxes["row0"][2]
