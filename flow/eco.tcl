@@ -53,9 +53,9 @@ proc electrical_misses {} {
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set electrical [electrical_misses]
-puts [format "ECO: setup %.3f ns, hold %.3f ns (margin %s), %d slew, load or fanout misses" \
-  [expr {$setup * 1e9}] [expr {$hold * 1e9}] $::env(ECO_HOLD_MARGIN) [llength $electrical]]
-set repair_setup [expr {$setup < 0}]
+puts [format "ECO: setup %.3f ns (margin %s), hold %.3f ns (margin %s), %d slew, load or fanout misses" \
+  [expr {$setup * 1e9}] $::env(ECO_SETUP_MARGIN) [expr {$hold * 1e9}] $::env(ECO_HOLD_MARGIN) [llength $electrical]]
+set repair_setup [expr {$setup * 1e9 < $::env(ECO_SETUP_MARGIN)}]
 set repair_hold [expr {$hold * 1e9 < $::env(ECO_HOLD_MARGIN)}]
 if {!$repair_setup && !$repair_hold && [llength $electrical] == 0} {
   puts "ECO: nothing to repair, the routed database passes unchanged"
@@ -97,7 +97,7 @@ if {[llength $electrical] > 0} {
   repair_design -verbose
 }
 if {$repair_setup} {
-  repair_timing -setup -setup_margin 0 -verbose {*}[env_var_or_empty TOOL_ECO_REPAIR_ARGS]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}[env_var_or_empty TOOL_ECO_REPAIR_ARGS]
 }
 if {$repair_hold} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose {*}[env_var_or_empty TOOL_ECO_REPAIR_ARGS] \
