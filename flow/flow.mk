@@ -21,7 +21,7 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   TREE_SDC=$(FLOW_SDC) $(PNR_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports duty-reports duty-range duty-reports-bad placed-def placed-image routed-image \
+.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports duty-reports duty-range duty-reports-bad placed-def placed-image routed-image clock-image \
   check-floorplan check-floorplan-routed check-floorplan-bad
 
 flow-inputs:
@@ -236,6 +236,14 @@ routed-image:
 	  IMAGE=$(FINAL_DIR)/emerald_routed_full.png FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -threads 4 -exit $(FLOW_DIR)/image.tcl
 	convert $(FINAL_DIR)/emerald_routed_full.png -resize 600x600 -colors 32 PNG8:$(FLOW_ROOT)/doc/images/emerald_routed.png
+
+# The clk_core tree of the final layout, with its sleep gate, the gate's
+# enable flop and the always-on branch marked
+clock-image:
+	mkdir -p $(FLOW_ROOT)/doc/images
+	$(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/clock_picture.py --def $(FINAL_DIR)/emerald_chip.def \
+	  --output $(FINAL_DIR)/clock_tree_full.png
+	convert $(FINAL_DIR)/clock_tree_full.png -resize 600x600 -colors 32 PNG8:$(FLOW_ROOT)/doc/images/clock_tree.png
 
 # FLOORPLAN CHECK
 check-floorplan:
