@@ -125,9 +125,9 @@ foreach port {clk_core clk_io spi_sclk} {
 
   # EARLY REGISTERS
   # The always-on registers that feed only a sleep gate's enable (its enable
-  # flop) stay on the mux output, beside the mux, and are clocked with the
-  # sleep gate itself. Their paths to the enable then take almost the whole
-  # cycle at setup, the gate's own setup and hold arcs time them, and since
+  # flop) stand beside the mux, and the tree script clocks them from the
+  # always-on branch ahead of the leaves. Their paths to the enable gain that
+  # much at setup, the gate's own setup and hold arcs time them, and since
   # they launch into no register, the early edge costs no hold elsewhere.
   set early {}
   set enables [dict create]

@@ -1,6 +1,7 @@
 # The flow sources this file inside a procedure, so the settings and
 # counts that the procedures below share are global.
-global block dbu tree_balance_step tree_buffers tree_cells tree_count tree_delay_cells tree_delays tree_depth_limit \
+global block dbu tree_balance_step tree_branch_lead tree_branch_roots tree_buffers tree_cells tree_count tree_delay_cells tree_enable_lead \
+  tree_delays tree_depth_limit \
   tree_fanout tree_inverters tree_late tree_mux_loads tree_prefix tree_removed tree_root_gates tree_wire_cap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,10 +21,10 @@ set dbu [$block getDbUnitsPerMicron]
 # places it beside the mux and names the registers that only feed its
 # enable). The always-on registers that launch into the gated logic, the
 # tick count and the synchronizers among them, form a branch of their own on
-# the mux output, built level by level like the rest until it stands as deep
-# as the sleep gate's tree, then balanced in delay with it below. Their data
-# then leaves with the gated registers' own clock edge, so hold into the
-# gated logic costs no buffers. The sleep gate's enable register stays on the
+# the mux output, with a root cell beside the mux. The balancing pass delays
+# that branch as a whole until its leaves stand the repair's hold margin
+# later than the latest gated leaf. Their data then leaves after the gated
+# registers' own clock edge, so hold into the gated logic costs no buffers. The sleep gate's enable register stays on the
 # mux output itself, beside the mux and the gate, so its path to the gate's
 # enable gets almost the whole cycle at setup, and the gate's own setup and
 # hold arcs time it.
@@ -83,6 +84,14 @@ proc tree_centre {iterms} {
 # between that pin and the registers.
 proc tree_load {iterm height} {
   lassign [tree_centre [list $iterm]] x y
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    # A macro's clock pin stands at its pin edge, far from its centre
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      set x $pin_x
+      set y $pin_y
+    }
+  }
   return [list $iterm $x $y $height]
 }
 
@@ -258,6 +267,34 @@ proc tree_net {net} {
     incr ::tree_cells
   }
 
+  # ALWAYS-ON BRANCH
+  # On the mux output beside a sleep gate, the other loads are built into a
+  # branch of their own, and a root cell beside the mux drives that branch.
+  # Left to the levels, the branch's top cell stood at the centre of its
+  # registers, and the mux drove it there over 1.5 mm, which slowed the sleep
+  # gate's own edge by 0.4 ns. The branch is not levelled with the sleep
+  # gate's tree by single buffers: the balancing pass delays it as a whole,
+  # which takes fewer cells, each of which runs in idle, and leaves room
+  # under the depth limit.
+  set sleep_loads {}
+  set branch_loads {}
+  foreach load $loads {
+    if {[lsearch -exact $::clock_sleep_gates [[[lindex $load 0] getInst] getName]] >= 0} {
+      lappend sleep_loads $load
+    } else {
+      lappend branch_loads $load
+    }
+  }
+  if {[tree_kind $driver] eq "mux" && [llength $sleep_loads] > 0 && [llength $branch_loads] > 0} {
+    set height [tcl::mathfunc::max {*}[lmap load $sleep_loads {lindex $load 3}]]
+    lassign [tree_build $net $::tree_buffers $branch_loads] branch_top branch_height
+    lassign [tree_centre [list [$net getFirstOutput]]] x y
+    set root [tree_insert $net [tree_cell $::tree_buffers $branch_top $x $y] $branch_top $x $y]
+    lappend ::tree_branch_roots [$root getName]
+    incr ::tree_cells
+    return [expr {max($height, $branch_height + 1)}]
+  }
+
   lassign [tree_build $net $::tree_buffers $loads] loads top
 
   # ROOT
@@ -347,20 +384,38 @@ proc tree_deepest {inst} {
 
 proc tree_even {inst target} {
   foreach cell [tree_below $inst] {
-    set gap [expr {$target - [tree_latest $cell]}]
+    set aim $target
+    set branch [expr {[lsearch -exact $::tree_branch_roots [$cell getName]] >= 0}]
+    if {$branch} {
+      set aim [expr {$target + $::tree_branch_lead}]
+    }
+    set gap [expr {$aim - [tree_latest $cell]}]
     set room [expr {$::tree_depth_limit - [tree_above $cell] - [tree_deepest $cell]}]
-    if {$gap >= $::tree_balance_step && $room > 0} {
+    if {$gap < $::tree_balance_step || $room <= 0} {
+      tree_even $cell $aim
+      continue
+    }
+
+    # The always-on branch takes its whole delay in one pass, as a chain of
+    # delay cells beside the mux, each counted at the least delay it gives.
+    # Other branches take one cell a pass.
+    set iterm [tree_input $cell]
+    while {$gap >= $::tree_balance_step && $room > 0} {
       foreach {master delay} $::tree_delay_cells {
         if {$gap >= $delay} {
           break
         }
       }
-      set iterm [tree_input $cell]
       lassign [tree_centre [list $iterm]] x y
-      tree_insert [$iterm getNet] $master [list [list $iterm $x $y 0]] $x $y
+      set added [tree_insert [$iterm getNet] $master [list [list $iterm $x $y 0]] $x $y]
+      set iterm [$added findITerm A]
       incr ::tree_delays
-    } else {
-      tree_even $cell $target
+      if {!$branch} {
+        break
+      }
+      lappend ::tree_branch_roots [$added getName]
+      set gap [expr {$gap - $delay}]
+      incr room -1
     }
   }
 }
@@ -392,6 +447,16 @@ set tree_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.34 sg13g2_
 set tree_balance_step 0.1
 set tree_balance_passes 2
 set tree_depth_limit 14
+
+# The always-on branch is aimed later than the gated leaves by the repair's
+# hold margin. Level with them, a few of its paths into the gated logic
+# (ticks_since_walk into ticks_taken) stood 0.01 to 0.02 ns under the margin
+# and took hold buffers.
+set tree_branch_roots {}
+set tree_branch_lead $::env(HOLD_SLACK_MARGIN)
+
+# How far ahead of the leaves the sleep gate's enable flop is clocked, in ns
+set tree_enable_lead 1.0
 
 # TREES
 # Each functional clock is built from its mux down, then balanced with its
@@ -431,6 +496,50 @@ foreach tree_clock {clk_core clk_io spi_sclk} {
     puts "Clock tree of $tree_clock, balance pass $pass: leaves aimed at [format %.3f $target] ns, latest now [format %.3f [tree_latest $tree_mux]] ns, $tree_delays delay cells in all"
   }
   puts "Clock tree of $tree_clock: $tree_cells cells and $tree_delays delay cells, $tree_removed clock inverters replaced, $tree_depth cells deep below the mux"
+
+  # ENABLE FLOP CLOCK
+  # The sleep gate's enable flop is a port register in shift and capture,
+  # where its reset comes from the pad, and the sign-off holds such
+  # registers within 1.5 ns (3% of the test clock's period) of their mean.
+  # On the mux output it stood 2.6 ns ahead. It takes its clock instead from
+  # the always-on branch's chain of delay cells beside the mux, at the first
+  # cell that stands within a lead of the leaves, and keeps it early by that
+  # lead.
+  set chain {}
+  set net [[tree_output $tree_mux] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $::tree_branch_roots [[$iterm getInst] getName]] >= 0} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net [[tree_output $next] getNet]
+    set below [lsearch -all -inline [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : ""}}] ?*]
+    if {[llength $below] != 1 || [lsearch -exact $::tree_branch_roots [lindex $below 0]] < 0} {
+      break
+    }
+    lappend chain $next
+  }
+  set tap [tree_output $tree_mux]
+  foreach cell $chain {
+    set tap [tree_output $cell]
+    if {[tree_arrival [tree_input $cell]] + $tree_enable_lead >= $target} {
+      break
+    }
+  }
+  foreach name $::clock_early_registers {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    if {[$clock_pin getNet] eq [[tree_output $tree_mux] getNet]} {
+      $clock_pin disconnect
+      $clock_pin connect [$tap getNet]
+      puts "Clock tree of $tree_clock: enable flop $name clocked from [[$tap getInst] getName], [llength $chain] delay cells on the branch"
+    }
+  }
+  estimate_parasitics -placement
 
   # ALWAYS-ON BRANCH
   # The worst hold from the registers that no sleep gate stops, on placement
