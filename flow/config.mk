@@ -102,12 +102,13 @@ export SETUP_SLACK_MARGIN = 0.5
 # ECO
 # The routed design is repaired only where it misses on extracted wires. Its
 # hold margin is what the flow's extraction read over the sign-off's, with
-# some to spare. Setup is held to the specification's 0.5 ns, because the
-# long nets from the scheduler to the column banks' falling-edge input
-# registers came out 0.15 to 0.25 ns slower on extracted wires than the
-# global route's estimate.
+# some to spare. Setup is held to the specification's 0.5 ns and 0.05 ns
+# more, because the long nets from the scheduler to the column banks'
+# falling-edge input registers came out 0.15 to 0.25 ns slower on extracted
+# wires than the global route's estimate, and routing the repaired nets again
+# took back 0.02 ns.
 export ECO_HOLD_MARGIN  = 0.03
-export ECO_SETUP_MARGIN = 0.5
+export ECO_SETUP_MARGIN = 0.55
 
 # GLOBAL ROUTE
 # The capacity kept back for the detailed router is set in the global route
