@@ -151,6 +151,43 @@ foreach port {clk_core clk_io spi_sclk} {
     $inst setLocation [expr {$x + ($moved % 4) * round(12 * $dbu)}] [expr {$y + $inward * ($moved / 4 + 1) * round(3.78 * $dbu)}]
     incr moved
   }
+
+  # SPARE REACH
+  # The spare groups were placed for the flops where global placement left
+  # them. An early register moved beside the mux can fall out of reach of
+  # every group (awake stood 264.8 um from the nearest), so it moves towards
+  # the centre of the nearest group until it stands 20 um inside the reach,
+  # which leaves room for legalization.
+  set centres [dict create]
+  foreach spare [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$spare getName] -> group]} {
+      set box [$spare getBBox]
+      dict lappend centres $group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set reach [expr {round(($::env(SPARE_REACH) - 20) * $dbu)}]
+  foreach inst $early {
+    set box [$inst getBBox]
+    set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    dict for {group points} $centres {
+      set sx [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap {px py} $points {set px}]] / ([llength $points] / 2.0)}]]
+      set sy [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap {px py} $points {set py}]] / ([llength $points] / 2.0)}]]
+      set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $sx $sy $group]
+      }
+    }
+    lassign $nearest distance sx sy group
+    if {$nearest ne "" && $distance > $reach} {
+      set share [expr {double($distance - $reach) / $distance}]
+      lassign [$inst getLocation] lx ly
+      $inst setLocation [expr {round($lx + ($sx - $fx) * $share)}] [expr {round($ly + ($sy - $fy) * $share)}]
+      puts [format "Clock root %s: early register %s moved %.1f um towards spare group %s" $port [$inst getName] \
+        [expr {($distance - $reach) / double($dbu)}] $group]
+    }
+  }
   lappend clock_root_gates {*}[dict keys $gates]
   lappend clock_sleep_gates {*}[lmap gate $sleep_gates {$gate getName}]
   lappend clock_early_registers {*}[lmap inst $early {$inst getName}]

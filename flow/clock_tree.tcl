@@ -2,7 +2,7 @@
 # counts that the procedures below share are global.
 global block dbu tree_balance_step tree_branch_lead tree_branch_roots tree_buffers tree_cells tree_count tree_delay_cells tree_enable_lead \
   tree_delays tree_depth_limit \
-  tree_fanout tree_inverters tree_late tree_mux_loads tree_prefix tree_removed tree_root_gates tree_wire_cap
+  tree_fanout tree_inverters tree_late tree_mux_loads tree_outlier tree_prefix tree_removed tree_root_gates tree_wire_cap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -35,6 +35,10 @@ set tree_prefix ctree
 # that it takes at the tree's slew
 set tree_buffers {sg13g2_buf_2 0.025 sg13g2_buf_4 0.05 sg13g2_buf_8 0.11 sg13g2_buf_16 0.6}
 set tree_inverters {sg13g2_inv_2 0.025 sg13g2_inv_4 0.05 sg13g2_inv_8 0.11 sg13g2_inv_16 0.6}
+
+# Distance in um from the rest of its leaf group at which a register gets a
+# leaf of its own
+set tree_outlier 400
 
 # The mux drives the top level itself when it has this many loads or fewer,
 # beside the early registers
@@ -112,6 +116,37 @@ proc tree_groups {loads} {
   return [concat [tree_groups [lrange $sorted 0 [expr {$first - 1}]]] [tree_groups [lrange $sorted $first end]]]
 }
 
+# A register that the cuts leave far from the rest of its leaf group gets a
+# leaf of its own. One such register stood about 700 um from the rest of its
+# group, and its clock pin read 165 to 191 ps at the typical corner, over
+# the sign-off's 150 ps. At 150 um, 790 registers took leaves of their own.
+proc tree_outliers {groups low} {
+  if {$low > 0} {
+    return $groups
+  }
+  set result {}
+  foreach group $groups {
+    set kept {}
+    foreach load $group {
+      set others [lsearch -all -inline -not -exact $group $load]
+      if {[llength $others] == 0} {
+        lappend kept $load
+        continue
+      }
+      lassign [tree_centre [lmap other $others {lindex $other 0}]] x y
+      if {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y) > $::tree_outlier * $::dbu} {
+        lappend result [list $load]
+      } else {
+        lappend kept $load
+      }
+    }
+    if {[llength $kept] > 0} {
+      lappend result $kept
+    }
+  }
+  return $result
+}
+
 # The smallest cell that drives the group's pins and a wire of half the star
 # to its pins plus half their span.
 proc tree_cell {cells loads x y} {
@@ -184,7 +219,7 @@ proc tree_build {net cells loads} {
         lappend rest $load
       }
     }
-    foreach group [tree_groups $level] {
+    foreach group [tree_outliers [tree_groups $level] $low] {
       lassign [tree_centre [lmap load $group {lindex $load 0}]] x y
       set inst [tree_insert $net [tree_cell $cells $group $x $y] $group $x $y]
       lappend rest [list [$inst findITerm A] $x $y [expr {$low + 1}]]
@@ -257,7 +292,7 @@ proc tree_net {net} {
 
   # Inverted registers get a leaf of their own kind, which the levels above
   # take as a load one cell deep.
-  foreach group [tree_groups [lmap iterm $inverted {tree_load $iterm 0}]] {
+  foreach group [tree_outliers [tree_groups [lmap iterm $inverted {tree_load $iterm 0}]] 0] {
     if {[llength $group] == 0} {
       continue
     }
