@@ -199,3 +199,33 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.90%
      - 52.0%, 1.354 mm2 cells
      - ``012_release_1_2.rst``
+   * - release 1.3 stand-in and first trees (runs s1 to r3)
+     - ed06eff, a82cda2, 218b2ff
+     - final, path reports
+     - +0.172 to +0.591 (flow)
+     - 0
+     - +0.038 to +0.045 (flow)
+     -
+     - 0
+     - 52%
+     - ``014_sleep_gate_layout.rst``
+   * - release 1.3, always-on branch root and enable flop (runs r4 to r10)
+     - 68b9c55, 9da999b, cd27b49
+     - final, sign-off slack, clocks and electrical
+     - +0.493 to +0.554 (sign-off)
+     - 0
+     - +0.057 to +0.077 (sign-off)
+     - 54 (r8)
+     - 0
+     - 52.1 to 52.2%
+     - ``014_sleep_gate_layout.rst``
+   * - run 19, release 1.3 with the sleep gate
+     - 8bb2017
+     - final, sign-off slack, clocks and electrical PASS
+     - +0.592 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 71
+     - 0
+     - 52.21%, 1.362 mm2 cells
+     - ``014_sleep_gate_layout.rst``
