@@ -140,6 +140,11 @@ estimates.
      - 97.55% and 95.28% of 11,198 (``r8``, counted from the DEF)
      - at least 90% local
 
+On the flow's extraction of run 19, ``awake`` is clocked at 2.34 ns at the
+slow corner, 1.7 ns after the sleep gate (0.60 ns) and about 1 ns ahead of
+the latest leaves. Its path to the gate's ``GATE`` pin has +5.18 ns setup
+and +2.63 ns hold at the slow corner, +7.07 and +0.98 ns at the fast one.
+
 The flow's own repairs added 1,058 hold buffers at the tree step, 386 after
 global routing and 13 in the ECO, against 755, 543 and 63 for release 1.2's
 RTL built by the same scripts before these changes. They go to scan links
