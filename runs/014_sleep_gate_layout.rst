@@ -82,11 +82,10 @@ Results
 
 Run 19 is the layout of the scripts at commit 8bb2017 (flow run ``r11``).
 Timing is the sign-off's, ``signoff run signoff/emerald.toml -j 4 --only
-slack,clocks,electrical``, which passed its three checks. The tree figures
-are ``make check-clock-depth`` and the tree step's log, the power figures
-``make check-idle-power`` on the layout before the last two fixes (``r10``,
-same netlist but for 42 tree cells), at the typical corner and therefore
-estimates.
+slack,clocks,electrical``, which passed its three checks. ``make checks``
+passed on the same layout. The tree figures are ``make check-clock-depth``
+and the tree step's log, the power figures ``make check-idle-power``, at the
+typical corner and therefore estimates.
 
 .. list-table::
    :header-rows: 1
@@ -127,13 +126,13 @@ estimates.
      - 52.04%, 247.2 um
      - 52.21%, 238.1 um, 76 groups unused
      - near 52%, at most 250 um
-   * - idle standard-cell power (``r10``)
+   * - idle standard-cell power
      - 2.793 mW
-     - 1.339 mW
+     - 1.309 mW
      - at most 1.40 mW, aim 1.0 mW
-   * - workload standard-cell power (``r10``)
+   * - workload standard-cell power
      - 46.956 mW
-     - 47.052 mW
+     - 46.945 mW
      - at most 46.96 mW
    * - flops behind local gates, behind the sleep gate
      - 96.74%, none
@@ -154,8 +153,10 @@ paths from the always-on branch.
 Not met and not run
 -------------------
 
-- The workload's standard-cell power is 0.09 mW over its limit on ``r10``.
-  It was not traced further here.
+- The workload's standard-cell power meets its limit by 15 uW (46.945 mW).
+  On ``r10`` it read 47.052 mW, 0.09 mW over, so the margin rests on the
+  tree and repair cells of each build. Sign-off ``power_mw`` and
+  ``clock_power_mw`` were not run.
 - ``port_skew_ns`` stands 36 ps under its limit, set by ``awake``. A lead of
   0.7 ns instead of 1.0 ns (``tree_enable_lead``) would leave more room; it
   was not run.
@@ -164,9 +165,11 @@ Not met and not run
   root.
 - ``scripts/gate_share.py`` counts the sleep gate like a local gate
   (97.98%). The local share above was counted separately on ``r8``'s DEF.
-- ``make checks`` passed on ``r10`` (gate share, spare distance, decap and
-  utilization, clock depth, scan shift on four chains of 2,799 to 2,800
-  flops, no unknown after reset, BIST on the netlist, idle power; clock slew
-  N/A as before). On run 19 itself, ``make checks`` and ``make
-  antenna-strict`` were still running when this record was written, and the
-  whole sign-off was not run.
+- ``make checks`` passed on run 19: gate share, spare distance, decap and
+  utilization (96.29% of free sites, 52.21%), clock depth, scan shift on four
+  chains of 2,799 to 2,800 flops, no unknown after reset, BIST on the
+  netlist and idle power (2.79%). Clock slew is N/A as before, since the
+  constraints set no clock-path limit.
+- ``make antenna-strict`` was still running on run 19 when this record was
+  written, and the whole sign-off (DRC, LVS, IR, power, antennas) was not
+  run.

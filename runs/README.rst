@@ -221,7 +221,7 @@ and fast corners in ``func`` unless a record says otherwise.
      - ``014_sleep_gate_layout.rst``
    * - run 19, release 1.3 with the sleep gate
      - 8bb2017
-     - final, sign-off slack, clocks and electrical PASS
+     - final, sign-off slack, clocks and electrical PASS; ``make checks`` PASS
      - +0.592 (sign-off)
      - 0
      - +0.071 (sign-off)
