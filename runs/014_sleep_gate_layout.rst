@@ -136,7 +136,7 @@ typical corner and therefore estimates.
      - at most 46.96 mW
    * - flops behind local gates, behind the sleep gate
      - 96.74%, none
-     - 97.55% and 95.28% of 11,198 (``r8``, counted from the DEF)
+     - 97.55% and 95.28% of 11,198 (counted from the DEF)
      - at least 90% local
 
 On the flow's extraction of run 19, ``awake`` is clocked at 2.34 ns at the
@@ -164,7 +164,7 @@ Not met and not run
   in the last runs. Nothing failed for it, but no repair should touch the
   root.
 - ``scripts/gate_share.py`` counts the sleep gate like a local gate
-  (97.98%). The local share above was counted separately on ``r8``'s DEF.
+  (97.98%). The local share above was counted separately from the DEF.
 - ``make checks`` passed on run 19: gate share, spare distance, decap and
   utilization (96.29% of free sites, 52.21%), clock depth, scan shift on four
   chains of 2,799 to 2,800 flops, no unknown after reset, BIST on the
