@@ -1,7 +1,8 @@
 # The flow sources this file inside a procedure, so the settings and
 # counts that the procedures below share are global.
-global block dbu tree_balance_step tree_buffers tree_cells tree_count tree_delay_cells tree_delays tree_depth_limit \
-  tree_fanout tree_inverters tree_late tree_mux_loads tree_prefix tree_removed tree_root_gates tree_wire_cap
+global block dbu tree_balance_step tree_branch_lead tree_branch_roots tree_buffers tree_cells tree_count tree_delay_cells tree_enable_lead \
+  tree_delays tree_depth_limit \
+  tree_fanout tree_inverters tree_late tree_mux_loads tree_outlier tree_prefix tree_removed tree_root_gates tree_wire_cap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -14,6 +15,19 @@ set dbu [$block getDbUnitsPerMicron]
 # eight, the fanout limit of the cells, and each group gets a buffer at its
 # centre. A gate counts as deep as the tree below it, so it joins the level
 # of its parent's tree at which its registers come out level with the rest.
+#
+# A sleep gate at the root of clk_core stops every register, gate and SRAM
+# clock of the domain but its always-on registers (clock_roots.tcl finds it,
+# places it beside the mux and names the registers that only feed its
+# enable). The always-on registers that launch into the gated logic, the
+# tick count and the synchronizers among them, form a branch of their own on
+# the mux output, with a root cell beside the mux. The balancing pass delays
+# that branch as a whole until its leaves stand the repair's hold margin
+# later than the latest gated leaf. Their data then leaves after the gated
+# registers' own clock edge, so hold into the gated logic costs no buffers. The sleep gate's enable register stays on the
+# mux output itself, beside the mux and the gate, so its path to the gate's
+# enable gets almost the whole cycle at setup, and the gate's own setup and
+# hold arcs time it.
 set tree_fanout 8
 set tree_prefix ctree
 
@@ -22,7 +36,12 @@ set tree_prefix ctree
 set tree_buffers {sg13g2_buf_2 0.025 sg13g2_buf_4 0.05 sg13g2_buf_8 0.11 sg13g2_buf_16 0.6}
 set tree_inverters {sg13g2_inv_2 0.025 sg13g2_inv_4 0.05 sg13g2_inv_8 0.11 sg13g2_inv_16 0.6}
 
-# The mux drives the top level itself when it has this many loads or fewer
+# Distance in um from the rest of its leaf group at which a register gets a
+# leaf of its own
+set tree_outlier 400
+
+# The mux drives the top level itself when it has this many loads or fewer,
+# beside the early registers
 set tree_mux_loads 4
 
 # Trunks
@@ -48,7 +67,7 @@ proc tree_kind {inst} {
     sg13g2_mux2_* { return mux }
     sg13g2_slgcp_* { return gate }
     sg13g2_inv_* { return inverter }
-    sg13g2_buf_* { return buffer }
+    sg13g2_buf_* - sg13g2_dlygate* { return buffer }
     default { return sink }
   }
 }
@@ -69,6 +88,14 @@ proc tree_centre {iterms} {
 # between that pin and the registers.
 proc tree_load {iterm height} {
   lassign [tree_centre [list $iterm]] x y
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    # A macro's clock pin stands at its pin edge, far from its centre
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      set x $pin_x
+      set y $pin_y
+    }
+  }
   return [list $iterm $x $y $height]
 }
 
@@ -87,6 +114,37 @@ proc tree_groups {loads} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
   return [concat [tree_groups [lrange $sorted 0 [expr {$first - 1}]]] [tree_groups [lrange $sorted $first end]]]
+}
+
+# A register that the cuts leave far from the rest of its leaf group gets a
+# leaf of its own. One such register stood about 700 um from the rest of its
+# group, and its clock pin read 165 to 191 ps at the typical corner, over
+# the sign-off's 150 ps. At 150 um, 790 registers took leaves of their own.
+proc tree_outliers {groups low} {
+  if {$low > 0} {
+    return $groups
+  }
+  set result {}
+  foreach group $groups {
+    set kept {}
+    foreach load $group {
+      set others [lsearch -all -inline -not -exact $group $load]
+      if {[llength $others] == 0} {
+        lappend kept $load
+        continue
+      }
+      lassign [tree_centre [lmap other $others {lindex $other 0}]] x y
+      if {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y) > $::tree_outlier * $::dbu} {
+        lappend result [list $load]
+      } else {
+        lappend kept $load
+      }
+    }
+    if {[llength $kept] > 0} {
+      lappend result $kept
+    }
+  }
+  return $result
 }
 
 # The smallest cell that drives the group's pins and a wire of half the star
@@ -161,7 +219,7 @@ proc tree_build {net cells loads} {
         lappend rest $load
       }
     }
-    foreach group [tree_groups $level] {
+    foreach group [tree_outliers [tree_groups $level] $low] {
       lassign [tree_centre [lmap load $group {lindex $load 0}]] x y
       set inst [tree_insert $net [tree_cell $cells $group $x $y] $group $x $y]
       lappend rest [list [$inst findITerm A] $x $y [expr {$low + 1}]]
@@ -189,6 +247,9 @@ proc tree_net {net} {
     set inst [$iterm getInst]
     set kind [tree_kind $inst]
     set pin [[$iterm getMTerm] getName]
+    if {[lsearch -exact $::clock_early_registers [$inst getName]] >= 0} {
+      continue
+    }
     if {$kind eq "gate" && $pin eq "CLK"} {
       set below [tree_net [[tree_output $inst] getNet]]
       lappend loads [tree_load $iterm [expr {$below + 1}]]
@@ -231,7 +292,7 @@ proc tree_net {net} {
 
   # Inverted registers get a leaf of their own kind, which the levels above
   # take as a load one cell deep.
-  foreach group [tree_groups [lmap iterm $inverted {tree_load $iterm 0}]] {
+  foreach group [tree_outliers [tree_groups [lmap iterm $inverted {tree_load $iterm 0}]] 0] {
     if {[llength $group] == 0} {
       continue
     }
@@ -239,6 +300,34 @@ proc tree_net {net} {
     set inst [tree_insert $net [tree_cell $::tree_inverters $group $x $y] $group $x $y]
     lappend loads [list [$inst findITerm A] $x $y 1]
     incr ::tree_cells
+  }
+
+  # ALWAYS-ON BRANCH
+  # On the mux output beside a sleep gate, the other loads are built into a
+  # branch of their own, and a root cell beside the mux drives that branch.
+  # Left to the levels, the branch's top cell stood at the centre of its
+  # registers, and the mux drove it there over 1.5 mm, which slowed the sleep
+  # gate's own edge by 0.4 ns. The branch is not levelled with the sleep
+  # gate's tree by single buffers: the balancing pass delays it as a whole,
+  # which takes fewer cells, each of which runs in idle, and leaves room
+  # under the depth limit.
+  set sleep_loads {}
+  set branch_loads {}
+  foreach load $loads {
+    if {[lsearch -exact $::clock_sleep_gates [[[lindex $load 0] getInst] getName]] >= 0} {
+      lappend sleep_loads $load
+    } else {
+      lappend branch_loads $load
+    }
+  }
+  if {[tree_kind $driver] eq "mux" && [llength $sleep_loads] > 0 && [llength $branch_loads] > 0} {
+    set height [tcl::mathfunc::max {*}[lmap load $sleep_loads {lindex $load 3}]]
+    lassign [tree_build $net $::tree_buffers $branch_loads] branch_top branch_height
+    lassign [tree_centre [list [$net getFirstOutput]]] x y
+    set root [tree_insert $net [tree_cell $::tree_buffers $branch_top $x $y] $branch_top $x $y]
+    lappend ::tree_branch_roots [$root getName]
+    incr ::tree_cells
+    return [expr {max($height, $branch_height + 1)}]
   }
 
   lassign [tree_build $net $::tree_buffers $loads] loads top
@@ -330,29 +419,79 @@ proc tree_deepest {inst} {
 
 proc tree_even {inst target} {
   foreach cell [tree_below $inst] {
-    set gap [expr {$target - [tree_latest $cell]}]
+    set aim $target
+    set branch [expr {[lsearch -exact $::tree_branch_roots [$cell getName]] >= 0}]
+    if {$branch} {
+      set aim [expr {$target + $::tree_branch_lead}]
+    }
+    set gap [expr {$aim - [tree_latest $cell]}]
     set room [expr {$::tree_depth_limit - [tree_above $cell] - [tree_deepest $cell]}]
-    if {$gap >= $::tree_balance_step && $room > 0} {
+    if {$gap < $::tree_balance_step || $room <= 0} {
+      tree_even $cell $aim
+      continue
+    }
+
+    # The always-on branch takes its whole delay in one pass, as a chain of
+    # delay cells beside the mux, each counted at the least delay it gives.
+    # Other branches take one cell a pass.
+    set iterm [tree_input $cell]
+    while {$gap >= $::tree_balance_step && $room > 0} {
       foreach {master delay} $::tree_delay_cells {
         if {$gap >= $delay} {
           break
         }
       }
-      set iterm [tree_input $cell]
       lassign [tree_centre [list $iterm]] x y
-      tree_insert [$iterm getNet] $master [list [list $iterm $x $y 0]] $x $y
+      set added [tree_insert [$iterm getNet] $master [list [list $iterm $x $y 0]] $x $y]
+      set iterm [$added findITerm A]
       incr ::tree_delays
-    } else {
-      tree_even $cell $target
+      if {!$branch} {
+        break
+      }
+      lappend ::tree_branch_roots [$added getName]
+      set gap [expr {$gap - $delay}]
+      incr room -1
     }
   }
+}
+
+# Registers that a net clocks through tree cells and gates, sleep gates
+# aside
+proc tree_always_on {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [tree_kind $inst]
+    if {[lsearch -exact $::clock_sleep_gates [$inst getName]] >= 0} {
+      continue
+    }
+    if {$kind eq "sink"} {
+      lappend registers [$inst getName]
+    } elseif {$kind ne "pad" && $kind ne "mux"} {
+      lappend registers {*}[tree_always_on [[tree_output $inst] getNet]]
+    }
+  }
+  return $registers
 }
 
 # Delay cells by the least gap that each may fill, at the slow corner
 set tree_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.34 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.1}
 set tree_balance_step 0.1
 set tree_balance_passes 2
-set tree_depth_limit 13
+set tree_depth_limit 14
+
+# The always-on branch is aimed later than the gated leaves by the repair's
+# hold margin. Level with them, a few of its paths into the gated logic
+# (ticks_since_walk into ticks_taken) stood 0.01 to 0.02 ns under the margin
+# and took hold buffers.
+set tree_branch_roots {}
+set tree_branch_lead $::env(HOLD_SLACK_MARGIN)
+
+# How far ahead of the leaves the sleep gate's enable flop is clocked, in ns
+set tree_enable_lead 1.0
 
 # TREES
 # Each functional clock is built from its mux down, then balanced with its
@@ -379,12 +518,7 @@ foreach tree_clock {clk_core clk_io spi_sclk} {
   if {$tree_mux eq ""} {
     utl::error FLW 952 "No clock mux behind the $tree_clock pad."
   }
-  set tree_root_gates {}
-  foreach iterm [[[tree_output $tree_mux] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [tree_kind [$iterm getInst]] eq "gate"} {
-      lappend tree_root_gates [[$iterm getInst] getName]
-    }
-  }
+  set tree_root_gates $::clock_root_gates
   set tree_depth [tree_net [[tree_output $tree_mux] getNet]]
 
   estimate_parasitics -placement
@@ -397,6 +531,80 @@ foreach tree_clock {clk_core clk_io spi_sclk} {
     puts "Clock tree of $tree_clock, balance pass $pass: leaves aimed at [format %.3f $target] ns, latest now [format %.3f [tree_latest $tree_mux]] ns, $tree_delays delay cells in all"
   }
   puts "Clock tree of $tree_clock: $tree_cells cells and $tree_delays delay cells, $tree_removed clock inverters replaced, $tree_depth cells deep below the mux"
+
+  # ENABLE FLOP CLOCK
+  # The sleep gate's enable flop is a port register in shift and capture,
+  # where its reset comes from the pad, and the sign-off holds such
+  # registers within 1.5 ns (3% of the test clock's period) of their mean.
+  # On the mux output it stood 2.6 ns ahead. It takes its clock instead from
+  # the always-on branch's chain of delay cells beside the mux, at the first
+  # cell that stands within a lead of the leaves, and keeps it early by that
+  # lead.
+  set chain {}
+  set net [[tree_output $tree_mux] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $::tree_branch_roots [[$iterm getInst] getName]] >= 0} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net [[tree_output $next] getNet]
+    set below [lsearch -all -inline [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : ""}}] ?*]
+    if {[llength $below] != 1 || [lsearch -exact $::tree_branch_roots [lindex $below 0]] < 0} {
+      break
+    }
+    lappend chain $next
+  }
+  set tap [tree_output $tree_mux]
+  foreach cell $chain {
+    set tap [tree_output $cell]
+    if {[tree_arrival [tree_input $cell]] + $tree_enable_lead >= $target} {
+      break
+    }
+  }
+  foreach name $::clock_early_registers {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    if {[$clock_pin getNet] eq [[tree_output $tree_mux] getNet]} {
+      $clock_pin disconnect
+      $clock_pin connect [$tap getNet]
+      puts "Clock tree of $tree_clock: enable flop $name clocked from [[$tap getInst] getName], [llength $chain] delay cells on the branch"
+    }
+  }
+  estimate_parasitics -placement
+
+  # ALWAYS-ON BRANCH
+  # The worst hold from the registers that no sleep gate stops, on placement
+  # estimates and before any repair, shows whether the branch came out level
+  # with the gated leaves: the repair that follows pads every end under the
+  # hold margin. Scan links are counted apart, since the early
+  # registers launch into them too and they matter in shift alone.
+  set always_on [tree_always_on [[tree_output $tree_mux] getNet]]
+  if {[llength $always_on] > 0 && [llength $::clock_sleep_gates] > 0} {
+    set cells [get_cells [lmap name $always_on {string map {[ \\[ ] \\]} $name}]]
+    set worst(data) ""
+    set worst(scan) ""
+    set misses(data) 0
+    set misses(scan) 0
+    set margin $::env(HOLD_SLACK_MARGIN)
+    foreach path [find_timing_paths -from $cells -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set kind [expr {[get_property [get_property $path endpoint] lib_pin_name] eq "SCD" ? "scan" : "data"}]
+      incr misses($kind)
+      if {$worst($kind) eq ""} {
+        set worst($kind) $path
+      }
+    }
+    foreach kind {data scan} {
+      set path $worst($kind)
+      puts [format "Clock tree of %s: %d %s ends under the hold margin of %s ns from always-on registers%s" $tree_clock $misses($kind) $kind $margin \
+        [expr {$path eq "" ? "" : [format ", worst %.3f ns, %s to %s" [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]}]]
+    }
+    puts "Clock tree of $tree_clock: [llength $always_on] always-on registers"
+  }
 }
 unset_case_analysis [get_ports test_mode]
 

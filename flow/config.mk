@@ -93,16 +93,22 @@ export CTS_ARGS               = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TOOL
 # REPAIR
 # The SRAM inputs need extra hold margin at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1
-# Setup is repaired to 0.1 ns beyond the SDC. Without it the half-cycle
-# paths into the banks' macro registers moved by tens of picoseconds at
-# sign-off whenever the hold buffering changed, which func could not spare.
-export SETUP_SLACK_MARGIN = 0.1
+# Setup is repaired to the specification's margin of 0.5 ns in func and
+# bist. At 0.1 ns the half-cycle paths from the BIST controller into the
+# banks' falling-edge input registers came out at +0.24 ns, and their
+# repair to 0.5 ns took about 2,000 um2 of cells.
+export SETUP_SLACK_MARGIN = 0.5
 
 # ECO
 # The routed design is repaired only where it misses on extracted wires. Its
 # hold margin is what the flow's extraction read over the sign-off's, with
-# some to spare.
-export ECO_HOLD_MARGIN = 0.03
+# some to spare. Setup is held to the specification's 0.5 ns and 0.05 ns
+# more, because the long nets from the scheduler to the column banks'
+# falling-edge input registers came out 0.15 to 0.25 ns slower on extracted
+# wires than the global route's estimate, and routing the repaired nets again
+# took back 0.02 ns.
+export ECO_HOLD_MARGIN  = 0.03
+export ECO_SETUP_MARGIN = 0.55
 
 # GLOBAL ROUTE
 # The capacity kept back for the detailed router is set in the global route
