@@ -114,7 +114,7 @@ for name, layer, datatype, fill_datatype, width, height, gap, clearance, keepout
     columns = max(1, int(TILE / (width + gap)))
     rows = max(1, int(TILE / (height + gap)))
     pattern = boxes(um(width), um(height), pitch_x, pitch_y, columns, rows)
-    device_fill = sum((region for other, region in fills.items() if other in ("Activ", "GatPoly")), pya.Region())
+    device_fill = sum((region for other, (_, region) in fills.items() if other in ("Activ", "GatPoly")), pya.Region())
     fill = pya.Region()
 
     for tile_y in range(0, die.top, rows * pitch_y):
