@@ -16,8 +16,10 @@ port timing. Its whole sign-off ended in SIGNOFF PASS with 30 checks passed
 (``make checks check-floorplan-routed``) all passed. Release 1.0 is the
 layout of run 16, and its figures stand in ``runs/``.
 
-Release 1.3, with a sleep gate at the root of the core clock, is in work,
-and release 1.2 stays the release until it is signed off. Both earlier
+Release 1.3, with a sleep gate at the root of the core clock, was built
+and signed off at the sign-off's ordinary bars (run 20) but not released
+(below), so release 1.2 stays the release and the hand-off is release
+1.2's. Both earlier
 releases are built from commit 79c16f7, each from a clean checkout: ``make
 signoff`` and then ``make release`` build release 1.2, and ``make
 signoff-base`` builds release 1.1. The sign-off's lock holds release 1.2's
@@ -52,6 +54,31 @@ from release 1.1 only in its interconnect.
 - The three new flops (``event_bits[3]``, ``irq_status[3]``,
   ``irq_mask[3]``) are spare ``sg13g2_dfrbpq_1`` cells, which have no scan
   input, so they are not on the scan chains. The chains are release 1.1's.
+
+Release 1.3 (not released)
+--------------------------
+
+Release 1.3 is a full build of ``rtl/`` with a clock gate at the root of
+``clk_core`` (``doc/interface.rst``, Low-power idle). Nothing changes at the
+pins: the latencies, the SPI timing and the register map are release 1.2's.
+
+- Clocks. The board still drives ``clk_core`` without a stop. The sleep
+  gate stands beside the clock mux and stops the core's registers and SRAM
+  clocks while nothing is owed. An always-on branch of 117 flops keeps the
+  tick, the FIFO pointers, the SPI request and the wake decision running. A
+  wake costs no cycle, so no bound of the interface changes. In scan
+  shift ``scan_en`` holds it open as it holds every gate, in capture it
+  follows its enable as every gate does, and in ``bist`` it stays open from
+  the request to the end of the run.
+- Power (typical corner, estimates, run 20). Idle standard-cell power is
+  1.304 mW against release 1.2's 2.779 mW, and the workload window's is
+  46.689 mW against 46.691 mW, both on the sign-off's extraction. The
+  sign-off's full-load figure with all eight SRAMs active is 129.90 mW
+  (release 1.2: 129.72 mW), of which 10.62 mW is clock.
+- Release 1.3 was not released, because the design's own testbench catches
+  13 of the 20 control mutants that a release requires 14 of, and its
+  sign-off workload and clock power stand above release 1.2's
+  (``runs/015_release_1_3.rst``).
 
 Die
 ---

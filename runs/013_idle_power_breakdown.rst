@@ -262,3 +262,13 @@ Not covered
   repair buffer) is the most common unit among the cells it drives.
 - The idle window contains the testbench's random ``in_data`` and its
   running ``test_clk``. No run with a still input bus was made.
+
+After the change
+----------------
+
+``make power-breakdown`` on release 1.3's layout (run 20, the sign-off's
+typical extraction) gives 1.340 mW in the idle window, 1.304 mW of it in
+standard cells, against the estimate of about 1.17 mW. ``clk_core`` takes
+0.771 mW, ``clk_io`` 0.419 mW and leakage 0.154 mW. The workload window's
+standard cells draw 46.689 mW. ``runs/015_release_1_3.rst`` sets the
+tables side by side.

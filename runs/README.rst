@@ -229,3 +229,23 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0
      - 52.21%, 1.362 mm2 cells
      - ``014_sleep_gate_layout.rst``
+   * - run 20, release 1.3 by make signoff from a fresh clone
+     - dbe3a60
+     - sign-off with ``--record``, PASS; project checks, PASS
+     - +0.592 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 71
+     - 0; LVS clean; IR drop 0.87%
+     - 52.21%, 1.362 mm2 cells
+     - ``015_release_1_3.rst``
+   * - r12, run 19's flow with a gate per patch queue slot
+     - 07a7b17 (RTL) on 8bb2017
+     - final, sign-off slack and electrical PASS
+     - +0.579 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     -
+     -
+     - 51.80%
+     - ``015_release_1_3.rst``
