@@ -291,8 +291,10 @@ three kinds of marker:
 - Pad.fR on the six metals (889 in all) where a bond pad meets its I/O cell,
   inside the kit's cells, which the sign-off does not count.
 
-The run on run 20's GDS (``make drc-full`` in the run's clone) had not
-ended when this record was written.
+On run 20's GDS (``make drc-full`` in the run's clone) the wells, front,
+back and density parts are clean but for the same 889 Pad.fR markers inside
+the kit's cells: NW.b1 and M2.b are gone. The part with the extra rules,
+which holds GFil.j, had not ended when this record was written.
 
 Mutants at a release
 --------------------
@@ -383,7 +385,7 @@ Targets
 Not checked
 -----------
 
-- The full DRC deck on run 20's GDS (above).
+- The extra-rules part of the full DRC deck on run 20's GDS (above).
 
 - The cause of the higher clock and wire power was not traced.
 - The sweep energy was not measured again on run 20.
