@@ -10,6 +10,11 @@ sign-off ended in SIGNOFF PASS with 30 checks passed (frozen, rebuilt,
 levels and record not applicable), and it wrote the figures of
 ``runs/signoff.csv``.
 
+The release run, ``make release`` on the same layout at commit ded7321
+(DEF and netlist unchanged), ended in SIGNOFF FAIL with 30 checks passed,
+the record of run 20's figures (22 of 22) and the faults (21 of 21) among
+them, and one failed: mutants, at 13 of 20 control mutants.
+
 Release 1.3 was not made. The sign-off's control-mutant bar is met only
 with the extra bench of a core reset inside a stamp sweep, which does not
 count at a release, and the sign-off's workload power and clock power are

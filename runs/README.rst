@@ -249,3 +249,13 @@ and fast corners in ``func`` unless a record says otherwise.
      -
      - 51.80%
      - ``015_release_1_3.rst``
+   * - release run on run 20
+     - ded7321
+     - sign-off at the release bars, FAIL (mutants, 13 of 20 control)
+     - +0.592 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 71
+     - 0; LVS clean; IR drop 0.87%
+     - 52.21%, 1.362 mm2 cells
+     - ``015_release_1_3.rst``
