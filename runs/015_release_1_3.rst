@@ -15,6 +15,15 @@ The release run, ``make release`` on the same layout at commit ded7321
 the record of run 20's figures (22 of 22) and the faults (21 of 21) among
 them, and one failed: mutants, at 13 of 20 control mutants.
 
+The project's checks passed again after it. The hand-off folder was
+collected (33 files), but its timing-model check (``model_ports``) failed:
+for 13 of the 16 ``in_data`` bits the sign-off's timing facts hold no path
+from the port, because the worst path into every input FIFO entry now
+starts at ``in_valid``, through the gate that holds the entry data at 0
+unless a word is pushed. The sign-off times every such endpoint and passes
+it. The check compares only ports that start a reported worst path, so it
+cannot judge these bits, and it was not changed.
+
 Release 1.3 was not made. The sign-off's control-mutant bar is met only
 with the extra bench of a core reset inside a stamp sweep, which does not
 count at a release, and the sign-off's workload power and clock power are
@@ -395,3 +404,4 @@ Not checked
 - The cause of the higher clock and wire power was not traced.
 - The sweep energy was not measured again on run 20.
 - Run r12's layout was not signed off whole.
+- The hand-off timing models' ``in_data`` arcs against the sign-off (above).
