@@ -305,10 +305,15 @@ three kinds of marker:
 - Pad.fR on the six metals (889 in all) where a bond pad meets its I/O cell,
   inside the kit's cells, which the sign-off does not count.
 
-On run 20's GDS (``make drc-full`` in the run's clone) the wells, front,
-back and density parts are clean but for the same 889 Pad.fR markers inside
-the kit's cells: NW.b1 and M2.b are gone. The part with the extra rules,
-which holds GFil.j, had not ended when this record was written.
+On run 20's GDS, ``make drc-full`` in the run's clone passed in 2.6 hours:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9362 s
+           note: not counted: 889 markers inside black boxes, where a bond pad meets its I/O cell
+           (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+No GFil.j, NW.b1 or M2.b marker is left.
 
 Mutants at a release
 --------------------
@@ -390,7 +395,7 @@ Targets
      - pass, no ratio over 1.1 times its limit
    * - DRC, LVS, scan, BIST, coverage
      - clean, pass
-     - DRC 0 (release deck), LVS 24 of 24, four chains shift, BIST passes,
+     - DRC 0 (release deck and the full deck), LVS 24 of 24, four chains shift, BIST passes,
        lines 99.2%, branches 99.1%
    * - mutants
      - 85% and 70%
@@ -399,7 +404,6 @@ Targets
 Not checked
 -----------
 
-- The extra-rules part of the full DRC deck on run 20's GDS (above).
 
 - The cause of the higher clock and wire power was not traced.
 - The sweep energy was not measured again on run 20.
