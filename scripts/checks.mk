@@ -413,3 +413,46 @@ gds-compare-bad:
 	$(call caught,gds_compare,^FAIL: 1 layers differ: 30/0$$,$(GDS_COMPARE_BAD)/gds_compare.rpt)
 	$(CHECKS_MAKE) gds-compare GDS_SECOND=$(GDS_COMPARE_BAD)/added.gds GDS_MAY_DIFFER=Metal3 \
 	  GDS_COMPARE_OUT=$(GDS_COMPARE_BAD)/allowed
+
+# PATCH QUEUE REPLACEMENT
+# Every bench run and the aimed runs under a monitor generated from the
+# flattened RTL, which counts in each bank the patches that meet a valid
+# slot of their byte on either port, the head replacements and the patches
+# to a head slot that is being written. doc/checks.rst argues that no pin
+# sequence reaches them at eight lanes, so any such cycle fails the check,
+# as does a run that fails, a missing signal and a disagreement between the
+# design's match terms and the monitor's.
+QUEUE_OUT      = $(CHECKS_DIR)/queue_reach
+QUEUE_ROOT_DIR ?= .
+QUEUE_RTL      = $(addprefix $(QUEUE_ROOT_DIR)/,$(CHECK_RTL))
+QUEUE_AIMED   ?= +test=queue_rows +test=queue_columns +test=queue_fired +test=queue_modes
+QUEUE_FLATTEN  = $(foreach lib,$(SLEEP_LIBS),read_liberty -lib $(lib);) read_slang --top emerald_chip $(QUEUE_RTL); \
+  hierarchy -top emerald_chip; proc; flatten; opt_clean; write_json $(QUEUE_OUT)/flat.json
+
+.PHONY: check-queue-reach check-queue-reach-bad
+
+check-queue-reach:
+	rm -rf $(QUEUE_OUT) && mkdir -p $(QUEUE_OUT)/runs
+	yosys -q -l $(QUEUE_OUT)/flatten.log -p '$(QUEUE_FLATTEN)' > /dev/null
+	python3 scripts/queue_monitor.py --netlist $(QUEUE_OUT)/flat.json --scope emerald_tb.dut --core-clock u_core.clk_core \
+	  --monitor $(QUEUE_OUT)/queue_monitor.sv --list $(QUEUE_OUT)/banks.txt
+	{ $(SLEEP_RUN_NAMES); for run in $(QUEUE_AIMED); do echo $$run; done; } | while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/ /g' -e 's/[^A-Za-z0-9_,=]/_/g'); \
+	  timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_tb queue_monitor,$(QUEUE_RTL) $(BENCH_FILES) $(QUEUE_OUT)/queue_monitor.sv) \
+	    $$plusargs +period_ns=$(SLEEP_PERIOD) > $(QUEUE_OUT)/runs/$$name.log 2>&1; \
+	  echo $$? > $(QUEUE_OUT)/runs/$$name.status; \
+	done
+	python3 scripts/queue_report.py --design $(CHECK_DESIGN) --aimed "$(QUEUE_AIMED)" --runs $(QUEUE_OUT)/runs \
+	  --banks $(QUEUE_OUT)/banks.txt --title "Patch queue replacement over the bench runs of $(CHECK_DESIGN) on $(QUEUE_ROOT_DIR)/rtl" \
+	  --report $(QUEUE_OUT)/queue_reach.rpt
+
+# The queues of a copy of the RTL write a patch only after their port has
+# been free for 64 cycles, so patches stay queued past the walks that hold
+# their bank and meet the next patch of their byte.
+check-queue-reach-bad:
+	rm -rf $(CHECKS_DIR)/queue_rtl_bad && mkdir -p $(CHECKS_DIR)/queue_rtl_bad
+	cp -r rtl $(CHECKS_DIR)/queue_rtl_bad/
+	patch -p1 -s -d $(CHECKS_DIR)/queue_rtl_bad < tests/faults/patch_waits_for_idle_port.patch
+	! $(CHECKS_MAKE) check-queue-reach QUEUE_ROOT_DIR=$(CHECKS_DIR)/queue_rtl_bad QUEUE_OUT=$(CHECKS_DIR)/queue_reach_bad \
+	  > $(CHECKS_DIR)/queue_rtl_bad.log 2>&1 || { echo "queue_reach: the check passed the bad input"; exit 1; }
+	$(call caught,queue_reach,cycles with match,$(CHECKS_DIR)/queue_reach_bad/queue_reach.rpt)
