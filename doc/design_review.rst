@@ -383,3 +383,63 @@ check notes).
        the dumps with a reset between sweeps. It catches the sign-off's
        mutant of the position without reset, which the main testbench
        passes.
+
+Release 1.3 testbench: patch queue replacement
+----------------------------------------------
+
+Release 1.3's mutants check found that no testbench run makes a patch
+replace another in its queue. These rows come from a review of the plan to
+settle that, and the check notes (Patch queue replacement) give the
+argument and the monitor's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - No testbench run makes a patch meet a queued patch of its byte, so
+       the in-place replacement (``match0``, ``match1``, the head copy) and
+       the exclusion of a head slot being written are never exercised, and
+       their mutants survive (control mutant 110 of release 1.3's draw).
+     - moderate
+     - None in the RTL. The replacement is shown unreachable at eight lanes:
+       a second patch to a byte comes from the next learning walk of its row
+       or column at the same step, at least 31 cycles later, and the queue
+       has written or retired the first by then, with a margin of at least
+       1 cycle at full queues and 29 cycles measured. Mutant 110 is listed
+       as unreachable at ``LANES`` = 8.
+     - ``make check-queue-reach`` (every count 0 over the twelve runs and
+       four aimed runs), the argument in the check notes
+   * - The pins may not reach the replacement at all (every patch goes to
+       the other view, a walk or load patches each byte once, no stage after
+       the take stalls, and a queue drains soon after the walk that held its
+       port), so aimed sequences would show nothing.
+     - moderate
+     - Reachability is settled first, by a monitor over every run, runs
+       aimed at each case (rows and columns walked twice around walks of the
+       other view, firings that squash and hold a bank, a mode change and
+       BIST) and the written argument. None reaches a case, so no sequence
+       joins a run of ``design.json``.
+     - ``make check-queue-reach``, its report's margins, and
+       ``check-queue-reach-bad`` (a queue that writes only after 64 free
+       port cycles makes replacements, which the check reports)
+   * - A fault planted in an unreachable path passes every run, so as a
+       sign-off fault it would fail the faults check.
+     - minor
+     - No fault is planted in the replacement logic, since no run shows a
+       differing dump or spike word. The fault of the bad input above is
+       used by that target only and is not one of the sign-off's faults.
+     - the faults check, unchanged
+   * - The slot-gate mutants of run r12 sit in match terms that the pins may
+       not reach, and a locked testbench cannot help the power closure with
+       them.
+     - moderate
+     - The pins reach no match, head replacement or exclusion at eight
+       lanes, so a gate or mutant that acts only on those terms is not
+       visible at the pins. A closure that changes the queue can run ``make
+       check-queue-reach`` on its RTL, which fails if any run reaches a
+       case.
+     - ``make check-queue-reach``
