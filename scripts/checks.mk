@@ -425,7 +425,7 @@ gds-compare-bad:
 QUEUE_OUT      = $(CHECKS_DIR)/queue_reach
 QUEUE_ROOT_DIR ?= .
 QUEUE_RTL      = $(addprefix $(QUEUE_ROOT_DIR)/,$(CHECK_RTL))
-QUEUE_AIMED   ?= +test=queue_rows +test=queue_columns +test=queue_fired +test=queue_modes
+QUEUE_AIMED   ?= +test=queue_rows +test=queue_columns +test=queue_fired +test=queue_held +test=queue_modes
 QUEUE_FLATTEN  = $(foreach lib,$(SLEEP_LIBS),read_liberty -lib $(lib);) read_slang --top emerald_chip $(QUEUE_RTL); \
   hierarchy -top emerald_chip; proc; flatten; opt_clean; write_json $(QUEUE_OUT)/flat.json
 
