@@ -698,7 +698,7 @@ second patch to a byte after its first one (entry to entry), and the margin,
 from the first patch leaving its queue to the second one arriving. A
 replacement has no margin, and the exclusion has a margin of 0.
 
-The target runs the twelve runs of ``design.json`` and four runs of the
+The target runs the twelve runs of ``design.json`` and five runs of the
 testbench that ``design.json`` does not list (``QUEUE_AIMED``). They check
 the weights against the model as the other runs do, and they are aimed at
 the cases that the argument below has to cover:
@@ -722,6 +722,9 @@ the cases that the argument below has to cover:
        column walks hold the bank, and the row walks again; one of them
        changes only bytes of its last three words, so that no credit wait
        empties the queue early
+   * - ``queue_held``
+     - a row walk, then a column walk of one column bank held back by a
+       full output FIFO, then the same row, for each of the four banks
    * - ``queue_modes``
      - a row walk and a column walk cut by a stop and run request, and by
        BIST with a reload
@@ -736,10 +739,10 @@ reported and not judged. They are the cycles in which a lane compare that
 is held at 1, as in the sign-off's control mutant 110 in ``match1`` of
 ``u_bank_col2``, would change the design.
 
-The check passed on commit 7750f89, with every count at 0 and the
-design's terms equal to the monitor's in every cycle. It took 2 minutes 13
-seconds on four threads. Over the 16 runs it saw 1,226,212 patches, of
-which 439,004 went to a byte patched before:
+The check passed on commit ac17773, with every count at 0 and the design's
+terms equal to the monitor's in every cycle. It took 2 minutes 10 seconds
+on four threads. Over the 17 runs it saw 1,285,092 patches, of which
+465,116 went to a byte patched before:
 
 .. list-table::
    :header-rows: 1
@@ -804,6 +807,12 @@ which 439,004 went to a byte patched before:
      - 5
      - 102
      - 30
+   * - ``queue_held``
+     - 7
+     - 35
+     - 7
+     - 225
+     - 223
    * - ``queue_modes``
      - 7
      - 35
@@ -884,12 +893,14 @@ fault is planted in that logic, since no run shows a differing dump or
 spike word. The logic stays in the RTL. At four and sixteen lanes the
 cycles above differ, and the argument has not been made.
 
-The aimed runs do not hold the output port. A hold stops only the take of
-a neuron walk, so it holds no bank and only lengthens the time in which
-the queues drain. The testbench's model also cannot follow a learning walk
-while the port is held, since the hold leaves the walk's start, and so the
-ages of the stamps that it reads, open by many ticks, and the weight step
-changes with the age.
+A held output port stops only the take of a neuron walk, so it holds no
+bank and only lengthens the time in which the queues drain, as
+``queue_held`` shows. The testbench's model takes a held port to leave the
+start of every walk open by up to 10 ms, and with it the ages of the
+stamps that a learning walk reads, which change its weight step. The run
+therefore writes 65535 to ``TICK_DIV`` inside a tick, so that the next
+tick comes 65,536 laps (35.7 ms) after the one before, and every walk
+after the write falls in that long tick.
 
 The check is not in the list that ``make checks`` runs. It needs only the
 RTL and the testbench, and should be run after any change to the queues or
@@ -1063,7 +1074,7 @@ read the RTL.
        2 on port 1 and 1 exclusion. No head replacement, since the head
        waits with the port open, where the exclusion takes it. ``workload``,
        ``hazards,merge_slots`` and ``review_b`` fail at the pins on the
-       later walks. Commit 7750f89.
+       later walks. Commit ac17773.
    * - ``check-lap-gate-bad``
      - ``tests/faults/lap_gate_without_walk_term.patch``
      - lap enable without the walk clock's next enable
@@ -1097,3 +1108,6 @@ Open points
 - The sleep gate check speaks for shift only through the gate's test
   enable. The shift simulation on a netlist with the sleep gate has not been
   run, and neither has it on the fault with the test enable tied low.
+- The patch queue check's argument is made for eight lanes only. A walk
+  sequence that toggles ``LEARN_EN`` between inference and learning walks is
+  argued and not run.

@@ -412,7 +412,7 @@ argument and the monitor's figures.
        1 cycle at full queues and 29 cycles measured. Mutant 110 is listed
        as unreachable at ``LANES`` = 8.
      - ``make check-queue-reach`` (every count 0 over the twelve runs and
-       four aimed runs), the argument in the check notes
+       five aimed runs), the argument in the check notes
    * - The pins may not reach the replacement at all (every patch goes to
        the other view, a walk or load patches each byte once, no stage after
        the take stalls, and a queue drains soon after the walk that held its
@@ -420,9 +420,9 @@ argument and the monitor's figures.
      - moderate
      - Reachability is settled first, by a monitor over every run, runs
        aimed at each case (rows and columns walked twice around walks of the
-       other view, firings that squash and hold a bank, a mode change and
-       BIST) and the written argument. None reaches a case, so no sequence
-       joins a run of ``design.json``.
+       other view, firings that squash and hold a bank, a held output port,
+       a mode change and BIST) and the written argument. None reaches a
+       case, so no sequence joins a run of ``design.json``.
      - ``make check-queue-reach``, its report's margins, and
        ``check-queue-reach-bad`` (a queue that writes only after 64 free
        port cycles makes replacements, which the check reports)
