@@ -838,10 +838,11 @@ The cycles below are those of ``rtl/scheduler.sv`` and
    address ``a`` holds exactly one weight ``W[i][j]``, and in run mode
    only a learning walk of row ``i`` patches it, at step ``j div 8``. The
    same holds for the row view with the roles exchanged. Loads patch only
-   in load mode, and a mode change, like a BIST start, waits until every
-   queue is empty. A squashed walk makes no patch. So the two patches of
-   one byte come from two learning walks of one row at the same step
-   ``s``, with no load, mode change or BIST between them.
+   in load mode, a mode change, like a BIST start, waits until every queue
+   is empty, and a core reset empties them. A squashed walk makes no
+   patch. So the two patches of one byte come from two learning walks of
+   one row at the same step ``s``, with no load, mode change, BIST or core
+   reset between them.
 #. A learning walk issues its steps at least two cycles apart, and the
    next walk is taken at the earliest in the cycle after the last issue.
    The read of step ``k`` uses the port in cycle ``I(k) + 1``, its
