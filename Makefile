@@ -19,7 +19,7 @@ SIGNOFF_CFG  := signoff/emerald.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: all ci test bench function early signoff signoff-slack release drc-full
+.PHONY: all ci test bench function early signoff signoff-slack release drc-full mutants-release
 
 all: views
 
@@ -58,6 +58,18 @@ release: views
 	$(MAKE) --no-print-directory checks check-floorplan-routed || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# MUTANTS AS A RELEASE COUNTS THEM
+# A release counts the design's own testbench alone, so this run takes a copy
+# of the configuration without its extra benches.
+RELEASE_BENCH_CFG := $(SIGNOFF_OUT)/emerald_design_bench.toml
+
+mutants-release:
+	mkdir -p $(SIGNOFF_OUT)
+	sed '/^\[\[extra_bench\]\]/,/^$$/d' $(SIGNOFF_CFG) > $(RELEASE_BENCH_CFG)
+	@test $$(grep -c '^\[\[extra_bench\]\]' $(SIGNOFF_CFG)) -gt 0 && ! grep -q 'extra_bench' $(RELEASE_BENCH_CFG) \
+	  || { echo "mutants-release: no extra bench was taken out of $(SIGNOFF_CFG)"; exit 1; }
+	$(SIGNOFF) run $(RELEASE_BENCH_CFG) -j $(SIGNOFF_JOBS) --only design,mutants --out $(SIGNOFF_OUT)/mutants_release
 
 signoff-slack:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/slack

@@ -9,11 +9,11 @@ a make target in ``scripts/checks.mk``, writes its report to
 (a missing layout, netlist, parasitics file or testbench, a crash, a
 time-out, a report line that cannot be read) fails as well.
 
-``make checks`` runs all ten and fails if any of them failed, and ``make
-checks-bad`` shows that each one catches a broken copy of its input. Eight
-read the final layout. The sleep gate and lap gate checks (``make
-check-sleep`` and ``make check-lap-gate``) read only the RTL and the
-testbench.
+``make checks`` runs all twelve and fails if any of them failed, and ``make
+checks-bad`` shows that each one catches a broken copy of its input. Nine
+read the final layout. The sleep gate, lap gate and patch queue checks
+(``make check-sleep``, ``make check-lap-gate`` and ``make
+check-queue-reach``) read only the RTL and the testbench.
 
 Inputs
 ------
@@ -903,9 +903,9 @@ therefore writes 65535 to ``TICK_DIV`` inside a tick, so that the next
 tick comes 65,536 laps (35.7 ms) after the one before, and every walk
 after the write falls in that long tick.
 
-The check is not in the list that ``make checks`` runs. It needs only the
-RTL and the testbench, and should be run after any change to the queues or
-the walk pipeline.
+The check is one of those that ``make checks`` runs. It needs only the RTL
+and the testbench, so it can also be run alone after any change to the
+queues or the walk pipeline.
 
 Power breakdown
 ---------------
@@ -1066,14 +1066,14 @@ read the RTL.
      - misses of ``ticks_since_walk`` in all twelve runs (4,718 misses in
        all). Commit 80c3dbd.
    * - ``check-queue-reach-bad``
-     - ``tests/faults/patches_wait_for_other_view.patch``
-     - a patch queue also waits while the bank of its number in the other
-       view uses its port
+     - ``tests/faults/patch_waits_for_idle_port.patch``
+     - a patch queue writes only after its port has been free for 64
+       cycles
      - 15 matches on port 0, 9 on port 1 and 12 exclusions in
        ``hazards,merge_slots`` and ``queue_fired``. In ``queue_fired``,
        which still passes its dumps, column bank 2 has 1 match on port 0,
-       2 on port 1 and 1 exclusion. No head replacement, since the head
-       waits with the port open, where the exclusion takes it. ``workload``,
+       2 on port 1 and 1 exclusion. No head replacement was seen, so that
+       count has not been shown to fail. ``workload``,
        ``hazards,merge_slots`` and ``review_b`` fail at the pins on the
        later walks. Commit ac17773.
    * - ``check-lap-gate-bad``

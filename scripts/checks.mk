@@ -55,7 +55,7 @@ IDLE_POWER_MECHANICS_OUT = $(CHECKS_DIR)/idle_power_mechanics
 IDLE_POWER_OPTIONS =
 
 PROJECT_CHECKS = check-gate-share check-spare-distance check-decap-util check-clock-slew check-clock-depth \
-  check-scan-shift check-x-after-reset check-bist-netlist check-idle-power check-sleep check-lap-gate
+  check-scan-shift check-x-after-reset check-bist-netlist check-idle-power check-sleep check-lap-gate check-queue-reach
 
 .PHONY: checks checks-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS)) check-idle-power-mechanics
 
