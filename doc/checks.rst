@@ -626,9 +626,15 @@ without the walk clock's term. The findings are in the table of bad inputs.
 Core reset inside a stamp sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No run of the main testbench resets the core in the middle of a stamp sweep,
-so the sleep gate check cannot speak for that state. The sign-off runs a
-second testbench for it, ``tests/emerald_sweep_reset_tb.sv``, as an extra
+The ``resets_alone`` part of the main testbench's resets run resets the
+core 24 cycles into the sweep at ``now`` = 128, lets the next sweep start
+while the core sleeps, loads the weights, learns from four teacher walks at
+``now`` = 130 and checks a dump of the row view against the model. Both
+resets are released in the middle of a core cycle and ``TICK_DIV`` is
+written at a known edge, so the bench knows every tick edge. The reset must
+fall in the second sweep after the one before it, since the first sweep
+after a reset from an all-ones start runs only one group. The sign-off also
+runs a second testbench for this state, ``tests/emerald_sweep_reset_tb.sv``, as an extra
 bench in its mutants and coverage checks. It drives the pins only, and after
 every reset it repeats one sequence: a tick of 192 cycles, stop mode past the
 sweep at ``now`` = 64 (which starts while the core sleeps), a load, seven
@@ -650,7 +656,10 @@ In the sign-off's mutants check on commit 217f9fc (``signoff run
 signoff/emerald.toml -j 4 --only mutants``) the bench catches the same
 mutant (``sweep_position`` never reset), so the control mutants reach 14 of
 20 against the bar of 14. At a release only the main testbench counts, and
-it catches 13 of 20.
+release 1.3's caught 13 of 20 then. The resets run has caught this mutant
+since commit 15ba11d (dump word 11 of the row view is 9e16 against the
+model's 1f16), and the extra bench stays for its three other offsets and its
+comparison of whole epochs.
 
 Patch queue replacement
 ~~~~~~~~~~~~~~~~~~~~~~~

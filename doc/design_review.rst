@@ -381,16 +381,21 @@ check notes).
      - ``tests/emerald_sweep_reset_tb.sv``, an extra bench of the sign-off
        that resets the core 16, 32 and 48 cycles into a sweep and compares
        the dumps with a reset between sweeps. It catches the sign-off's
-       mutant of the position without reset, which the main testbench
-       passes.
+       mutant of the position without reset. The ``resets_alone`` run
+       catches it as well (see Release 1.3 testbench).
 
-Release 1.3 testbench: patch queue replacement
-----------------------------------------------
+Release 1.3 testbench
+---------------------
 
-Release 1.3's mutants check found that no testbench run makes a patch
-replace another in its queue. These rows come from a review of the plan to
-settle that, and the check notes (Patch queue replacement) give the
-argument and the monitor's figures.
+At a release only the design's own testbench counts for mutants, and
+release 1.3's caught 13 of 20 in control logic. Three holes of the
+testbench were named in its record: no run resets the core inside a stamp
+sweep, the random run fails with some seeds, and no run makes a patch
+replace another in its queue. The plan to mend them was reviewed against
+the queue's RTL, the testbench and the sign-off's testbench rules before
+the work, and the later rows are that review's findings. The check notes
+(Patch queue replacement) give the queue argument and the monitor's
+figures, and ``runs/016_release_1_3_testbench.rst`` the runs.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +405,44 @@ argument and the monitor's figures.
      - severity
      - fix
      - covered by
+   * - No run of the design's own testbench resets the core inside a
+       stamp sweep, so a sweep position that a reset leaves in place (the
+       sign-off's mutant of ``sweep_position`` without reset) is caught
+       only by the extra bench, which a release does not count.
+     - moderate
+     - The ``resets_alone`` part of the resets run resets the core 24
+       cycles into the sweep at ``now`` = 128, lets the next sweep start
+       while the core sleeps, learns from four teacher walks at ``now`` =
+       130 and checks a dump of the row view against the model. A left
+       position shows in dump word 11.
+     - ``resets_alone,resets_both`` run (mutant 92 of release 1.3's draw);
+       the extra bench ``tests/emerald_sweep_reset_tb.sv`` stays
+   * - The random run waits a fixed 300 us for each burst, the default of
+       ``wait_quiet``, and a burst that causes many neuron walks outlasts it
+       (seeds 8, 56 and 61 of 200 fail, on release 1.2's RTL too).
+     - minor
+     - Before each burst the run computes its wait from the walks that a
+       copy of the model makes of the burst's words, at the cycles that the
+       latency section gives for each walk, and the ticks that the feeder's
+       window leaves free.
+     - ``random`` run with seeds 1 to 200 on release 1.3's and release
+       1.2's RTL; the bound cut to a quarter fails seeds 1 and 56
+   * - Release 1.2's sources were named by commit 79c16f7, whose ``rtl/``,
+       ``model/`` and ``tb/`` are release 1.1's with the interrupt change in
+       ``eco/`` patches. The present testbench does not compile against
+       that model, and release 1.1's testbench expects a teacher word to set
+       ``SPIKE``.
+     - moderate
+     - Release 1.2's sources are commit 2dbc754.
+     - the twelve runs of ``design.json`` and the random run's 200 seeds
+       pass on 2dbc754's ``rtl/`` and ``model/``
+   * - Raising the 300 us default, or deriving a burst's wait from the
+       outputs seen, removes the drain bound from all twelve runs.
+     - moderate
+     - Only the random run computes its own wait, from what it sends and
+       never from what it sees, and the default stays.
+     - ``random`` run; the record lists every changed line of the
+       testbench
    * - No testbench run makes a patch meet a queued patch of its byte, so
        the in-place replacement (``match0``, ``match1``, the head copy) and
        the exclusion of a head slot being written are never exercised, and
