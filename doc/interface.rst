@@ -284,7 +284,8 @@ its ``now``, and each figure counts to the edge that ends the cycle named.
    * - take of a learning walk
      - next take
      - 37
-     - 16 reads 2 cycles apart (31), held at most 6 cycles at the start
+     - 16 reads 2 cycles apart (31), held at most 6 cycles at the start and
+       between reads together
    * - take of an inference input walk
      - next take
      - 22
@@ -317,12 +318,19 @@ A neuron walk, a teacher word without learning and a reserved word wait for
 the last word of an input walk before them. Any other walk is taken right
 after the last read of an input walk, and squashed if that walk then fires.
 
-A walk is held at its start while a patch of the walk before it is still in
-I1 to I6 (at most 6 cycles, since that walk read its last word before the
-take), while the write-backs of the walk before hold the same bank (at most 4
-cycles), or while patch credits are short. The bound of 6 on the credits is
-measured and not derived: the most seen was 6, over every testbench run and
-a sequence that alternates row and column walks with every weight changing.
+A walk is held at its start while a patch of the walk before it is still in I1
+to I6 (at most 6 cycles, since that walk read its last word before the take),
+while the write-backs of the walk before hold the same bank (at most 4
+cycles), or while patch credits are short. A learning walk can also be held
+between two of its reads, for the same reasons: a patch on its way to a queue
+that the read would miss, a write-back to its bank, or short patch credits.
+The holds at the start and between the reads of one walk add up to at most 6
+cycles, so its last read comes at most 36 cycles after its take. This bound of
+6 is measured and not derived. At the start alone the most seen was 6, over
+every testbench run and a sequence that alternates row and column walks with
+every weight changing. With the holds between reads counted too, the most seen
+was again 6, over the testbench runs with seeds 1 to 20, in which a hold
+between reads lasted 2 or 4 cycles.
 The stamp sweep never holds a walk. It needs two free cycles of the stamp
 port for each of its 32 groups, 64 cycles in all when idle. Under traffic it
 waits up to 37 cycles for a walk that took the old ``now`` and finds at least
