@@ -443,6 +443,29 @@ figures, and ``runs/016_release_1_3_testbench.rst`` the runs.
        never from what it sees, and the default stays.
      - ``random`` run; the record lists every changed line of the
        testbench
+   * - The latency section said that a learning walk makes its 16 reads 2
+       cycles apart and is held only at its start. The scheduler checks
+       every read against patches on their way, write-backs to its bank
+       and patch credits, so a walk is also held between reads (2,164 of
+       88,910 learning walks over ten runs with seeds 1 to 20, for 2 or 4
+       cycles).
+     - minor
+     - The section states the holds between reads, and the measured bound
+       of 6 cycles counts them with the start's. The 37-cycle bound from
+       take to take stands (last read at most 36 cycles after the take).
+     - ``review_b``'s output spacing check, which follows the corrected
+       text
+   * - A spacing check that bounds each gap between the output words of
+       back-to-back learning walks by 37 cycles assumes holds at the start
+       only, so it is stricter than the specification (one gap may reach
+       43 cycles) and could fail a design that meets it.
+     - moderate
+     - Every window of K consecutive gaps is bounded by 37 K + 6 cycles
+       plus two ``clk_io`` periods, which the latency rows give. With it,
+       the credit mutant that stretches some walks to 41 cycles is no
+       longer caught, since it averages 36 cycles a walk at best.
+     - ``review_b``; a copy of the testbench that adds 50 ns to every
+       output word fails the windows of 13 gaps and more
    * - No testbench run makes a patch meet a queued patch of its byte, so
        the in-place replacement (``match0``, ``match1``, the head copy) and
        the exclusion of a head slot being written are never exercised, and

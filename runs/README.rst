@@ -259,3 +259,14 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.87%
      - 52.21%, 1.362 mm2 cells
      - ``015_release_1_3.rst``
+   * - release 1.3 testbench, function checks on run 20's RTL and netlists
+     - 7522d79
+     - bench, coverage, faults, gate simulation, mutants as a release
+       counts them (27 of 30, 14 of 20 control), PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``016_release_1_3_testbench.rst``
