@@ -10,9 +10,9 @@ with this testbench.
 
 With the new testbench the design's own runs catch 27 of 30 mutants and 14
 of 20 in control logic, as a release counts them (``make mutants-release``
-on commit 7522d79), which meets both bars, the control bar with no margin. Every other figure of the testbench stands: the
-twelve runs, their FIGURE lines, coverage, the 21 faults and the sleep and
-lap gate checks.
+on commit 7522d79), which meets both bars, the control bar with no margin.
+Every other figure of the testbench stands: the twelve runs, their FIGURE
+lines, coverage, the 21 faults and the sleep and lap gate checks.
 
 What changed in the testbench
 -----------------------------
@@ -173,7 +173,11 @@ As a release counts them, with the design's own testbench alone:
      - 14 of 20 (70%)
      - 14 of 20 (70%)
 
-@SIGNOFFMUT@
+At sign-off, where the extra benches count too (``signoff run
+signoff/emerald.toml --only mutants`` on 7522d79, 578 s), the figures are 28
+of 30 and 14 of 20: ``tests/emerald_sweep_reset_tb.sv`` also catches mutant
+16, and mutant 92 is caught by both benches. The extra bench stays, for its
+three other reset offsets and its comparison of whole epochs.
 
 The survivors and why no pin sequence shows them:
 
