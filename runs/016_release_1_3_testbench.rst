@@ -192,11 +192,15 @@ The survivors and why no pin sequence shows them:
        allow for any window of K gaps.
    * - 16 (all)
      - ``awake`` never reset
-     - In reset every term of ``awake``'s next value comes from a cleared
-       flop, so both designs load 0 at the first edge in reset. The edge
-       after release is the only one that differs, and at it every gate
-       below has a closed enable and every flop on ``awake_clk`` has its
-       reset value as its next value.
+     - The original holds ``awake`` at 1 through a core reset. The mutant
+       loads 0 at the first edge in reset, since every term of its next
+       value comes from a cleared flop, and its clock below the sleep gate
+       stops until after release. The fall of ``rst_core_n`` clears every
+       flop with reset there without a clock, so only flops without reset
+       keep older values, each read only under a flag that the reset
+       clears. At the first edge after release every gate below has a
+       closed enable and every flop on ``awake_clk`` has its reset value as
+       its next value.
    * - 32 (all)
      - column bank 0's ``A_MEN`` held at 1
      - The macro acts only on ``A_MEN`` with ``A_WEN`` or ``A_REN``, which
@@ -243,6 +247,48 @@ testbench for 16, 32, 99, 105 and 106, with every pin logged at each
 ``test_clk`` edge and equal to the unmutated design's, while a mutant that
 the testbench catches (11) differed. It catches none of the drawn survivors
 and was not added.
+
+The sign-off's extra testbench ``tests/emerald_sweep_reset_tb.sv`` catches
+mutant 16 at power-up on commit 7522d79: ``NOW`` reads 180 where the bench
+counts 173, and 8,191 of the 8,196 output words of the next epoch differ
+from the power-up epoch's. That bench starts from the simulator's all-zero
+state with both reset pads low from time 0, so the core reset never falls,
+and a flop with asynchronous reset takes its reset value only at a clock
+edge in reset. The original sets ``awake`` at the first ``clk_core`` edge,
+and every gate below it is open in reset, so every register is cleared
+there. The mutant's ``awake`` loads 0 and its sleep gate stays shut for the
+whole reset, so each register below it with a reset value other than 0
+keeps 0:
+
+- ``TICK_DIV`` (0 against 0x00FF), so ``now`` steps at every 64th cycle
+  until the bench's ``TICK_DIV`` write is applied and stays 7 ticks ahead;
+- ``THRESHOLD``, ``AMPLITUDE`` and ``TAU``, which the bench writes before
+  use;
+- the stamp entries (0 against 0x80), the scheduler's ``out_full_seen``
+  and the queue pointers ``read_slot`` and ``write_slot`` of all eight
+  banks. In the power-up epoch's dump 8,187 of 8,192 words differ from
+  the unmutated design's, 8,186 of them with a high byte of 0 (the first
+  is 0x0020 against 0x2d20). The path from these registers to the lost
+  bytes was not traced.
+
+No pin sequence gives that state. From the main testbench's start and
+after it, every core reset is a fall of the reset (the synchronizer's
+output, or the pad itself in test mode), which clears these registers with
+no clock, and in silicon the reset acts on its level. The main testbench
+gives its power-on reset twice for this reason, and its twelve runs from an
+all-zero start pass with mutant 16 as they do from all ones. They pass from
+random starts too (simulator seeds 2 to 4), where the mutant's flops without
+reset below the sleep gate keep their random start values through both
+power-on resets (a scratch trace of the ``spi`` run at seed 2 shows
+``awake`` at 0 through both, and the lanes' and row bank 0's flops without
+reset differing from the unmutated design's after release). In scratch
+runs (not committed) the extra bench passes with the mutant when its reset
+pads start high and fall after 200 ns. From an all-ones or random start the
+extra bench fails on the unmutated RTL too (``NOW`` reads 2). Its frame
+logic, held in reset by ``spi_cs_n``, sees no edge of that reset before the
+first frame and keeps its start count, so the first frame, the
+``TICK_DIV`` write, is lost. The bench is sound only from the all-zero
+start that the sign-off gives it.
 
 Other checks on the new testbench
 ---------------------------------
