@@ -288,7 +288,11 @@ extra bench fails on the unmutated RTL too (``NOW`` reads 2). Its frame
 logic, held in reset by ``spi_cs_n``, sees no edge of that reset before the
 first frame and keeps its start count, so the first frame, the
 ``TICK_DIV`` write, is lost. The bench is sound only from the all-zero
-start that the sign-off gives it.
+start that the sign-off gives it. A scratch copy with a power-up like the
+main testbench's (both reset pads falling 200 ns in, and an empty SPI frame
+in that reset) passes on the RTL from all-zero, all-ones and random starts,
+still catches mutant 92 with the same words, and no longer catches 16. The
+extra bench was left as it is.
 
 Other checks on the new testbench
 ---------------------------------
