@@ -341,6 +341,9 @@ Other checks on the new testbench
    * - random run, seeds 1 to 200
      - 200 pass on main's RTL and on release 1.2's (2dbc754)
      - commit dc63edc
+   * - landing checks (``.ci/run``) from a fresh clone with an empty HOME
+     - PASS in 593 s
+     - d192b59
    * - ``review_b``, seeds 1 to 200
      - 181 pass; 19 fail at counterexample 4's wait (see Seeds)
      - commit 3cf7d6b
@@ -355,6 +358,14 @@ What stays open
 - The queue argument is made for eight lanes only, and a ``LEARN_EN``
   toggle between inference and learning walks is argued and not run. The
   head replacement count has not been seen to fail on a bad input.
+- The extra bench ``tests/emerald_sweep_reset_tb.sv`` is sound only from
+  the all-zero start that the sign-off gives it, and it catches mutant 16
+  only through that start.
+- ``review_b`` fails 19 of 200 seeds at counterexample 4's 300 us wait.
+- The twelve runs took 24 s together on a quiet machine, but a sign-off
+  bench run on a loaded machine (load average 2 to 4) on d192b59's
+  testbench noted 41 s, over the 40 s that keeps gate simulation and
+  mutants fast. Their time under load was not traced.
 - The power closure of release 1.3 (sign-off workload and clock power above
   release 1.2's, the idle aim of 1.0 mW) and the hand-off's ``model_ports``
   check on ``in_data`` are open as ``015_release_1_3.rst`` gives them.
