@@ -341,6 +341,10 @@ Other checks on the new testbench
    * - random run, seeds 1 to 200
      - 200 pass on main's RTL and on release 1.2's (2dbc754)
      - commit dc63edc
+   * - testbench on release 1.2's RTL and model
+     - PASS, 18 of 18 items, figures as on main's RTL
+     - ``signoff run ... --only design,bench`` in a worktree of 2dbc754
+       with 7522d79's ``tb/``
    * - landing checks (``.ci/run``) from a fresh clone with an empty HOME
      - PASS in 593 s
      - d192b59
@@ -362,6 +366,9 @@ What stays open
   the all-zero start that the sign-off gives it, and it catches mutant 16
   only through that start.
 - ``review_b`` fails 19 of 200 seeds at counterexample 4's 300 us wait.
+- The specification lets an inference walk be held only at its start. The
+  scheduler checks every read of an inference walk as well, but no hold
+  between reads was seen in 16,080 inference walks, and none is argued.
 - The twelve runs took 24 s together on a quiet machine, but a sign-off
   bench run on a loaded machine (load average 2 to 4) on d192b59's
   testbench noted 41 s, over the 40 s that keeps gate simulation and
