@@ -169,7 +169,10 @@ module queue_bank_watch #(
         deepest = positions;
       if (port_open_for_patch)
         free_cycles++;
-      excluded = port_open_for_patch ? read_slot : '0;
+      // The head slot counts as written only when the write is issued, not
+      // whenever the design's exclusion term sees the port open, so a wrong
+      // exclusion shows as a disagreement.
+      excluded = use_patch ? read_slot : '0;
       head_next = advance ? {read_slot[SLOTS-2:0], read_slot[SLOTS-1]} : read_slot;
 
       // slots that leave in this cycle
