@@ -448,7 +448,12 @@ check-queue-reach:
 
 # The queues of a copy of the RTL write a patch only after their port has
 # been free for 64 cycles, so patches stay queued past the walks that hold
-# their bank and meet the next patch of their byte.
+# their bank and meet the next patch of their byte. The design still keeps
+# a waiting head out of the match, which the monitor sees as a disagreement.
+# In a second copy the exclusion follows the write, so the waiting head is
+# replaced in place; the bench runs with one aimed run are enough for it.
+QUEUE_HEAD_AIMED = +test=queue_fired
+
 check-queue-reach-bad:
 	rm -rf $(CHECKS_DIR)/queue_rtl_bad && mkdir -p $(CHECKS_DIR)/queue_rtl_bad
 	cp -r rtl $(CHECKS_DIR)/queue_rtl_bad/
@@ -456,3 +461,11 @@ check-queue-reach-bad:
 	! $(CHECKS_MAKE) check-queue-reach QUEUE_ROOT_DIR=$(CHECKS_DIR)/queue_rtl_bad QUEUE_OUT=$(CHECKS_DIR)/queue_reach_bad \
 	  > $(CHECKS_DIR)/queue_rtl_bad.log 2>&1 || { echo "queue_reach: the check passed the bad input"; exit 1; }
 	$(call caught,queue_reach,cycles with match,$(CHECKS_DIR)/queue_reach_bad/queue_reach.rpt)
+	$(call caught,queue_reach,match terms differ from the monitor,$(CHECKS_DIR)/queue_reach_bad/queue_reach.rpt)
+	rm -rf $(CHECKS_DIR)/queue_rtl_head && mkdir -p $(CHECKS_DIR)/queue_rtl_head
+	cp -r rtl $(CHECKS_DIR)/queue_rtl_head/
+	patch -p1 -s -d $(CHECKS_DIR)/queue_rtl_head < tests/faults/head_replaced_while_waiting.patch
+	! $(CHECKS_MAKE) check-queue-reach QUEUE_ROOT_DIR=$(CHECKS_DIR)/queue_rtl_head QUEUE_OUT=$(CHECKS_DIR)/queue_reach_head \
+	  QUEUE_AIMED=$(QUEUE_HEAD_AIMED) > $(CHECKS_DIR)/queue_rtl_head.log 2>&1 \
+	  || { echo "queue_reach: the check passed the bad input with the head exclusion after the write"; exit 1; }
+	$(call caught,queue_reach,cycles with head,$(CHECKS_DIR)/queue_reach_head/queue_reach.rpt)
