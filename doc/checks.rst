@@ -700,6 +700,11 @@ compares the incoming patches with the slot registers itself and counts:
      - the design's ``match0``, ``match1``, ``head_match0`` or
        ``head_match1`` differs from the monitor's
 
+The monitor takes a head slot as written in the cycle in which the bank
+issues its write (``use_patch``), not from the design's exclusion term, so
+an exclusion that keeps out a head that is not being written shows as a
+disagreement.
+
 For every byte it also keeps the core cycle in which its last patch entered
 the queue and the cycle in which that patch was written or retired. The
 report gives the deepest queue, the longest wait of a patch, the closest
@@ -835,6 +840,13 @@ The other six runs patch no byte twice within 270 cycles. The least margin
 of ``queue_rows`` comes from ``W[97][124]``, patched on the last word of
 row 97's walk, which waited 129 cycles in column bank 0 behind four column
 walks and left 29 cycles before the next walk of row 97 patched it again.
+
+On commit 1d5f398, with the head slot's write taken from ``use_patch``, the
+check passed again over 1,323,892 patches (471,232 to a byte patched
+before) in 2 minutes 47 seconds, with every count and disagreement at 0.
+The runs in the table gave the same figures. ``resets_alone,resets_both``
+now patches one byte twice 249 cycles apart, with a least margin of 247
+cycles.
 
 Why no sequence reaches the replacement
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1077,14 +1089,25 @@ read the RTL.
    * - ``check-queue-reach-bad``
      - ``tests/faults/patch_waits_for_idle_port.patch``
      - a patch queue writes only after its port has been free for 64
-       cycles
-     - 15 matches on port 0, 9 on port 1 and 12 exclusions in
-       ``hazards,merge_slots`` and ``queue_fired``. In ``queue_fired``,
-       which still passes its dumps, column bank 2 has 1 match on port 0,
-       2 on port 1 and 1 exclusion. No head replacement was seen, so that
-       count has not been shown to fail. ``workload``,
-       ``hazards,merge_slots`` and ``review_b`` fail at the pins on the
-       later walks. Commit ac17773.
+       cycles, and the design's term still keeps the waiting head out of a
+       match
+     - 24 matches on port 0, 11 on port 1, 12 head replacements and 12
+       disagreements in ``hazards,merge_slots`` and ``queue_fired``. Each
+       disagreement is a patch to a waiting head that the design excludes
+       although the head is not being written. ``queue_fired`` still passes
+       its dumps, with 2 of the disagreements in column bank 2 and row bank
+       1. ``workload``, ``hazards,merge_slots`` and ``review_b`` fail at the
+       pins on the later walks. Commit f4b1b57.
+   * - ``check-queue-reach-bad``
+     - ``tests/faults/head_replaced_while_waiting.patch``
+     - the same wait, with the exclusion following the write, so the
+       waiting head is replaced in place
+     - 11 head replacements (9 in ``hazards,merge_slots``, 2 in
+       ``queue_fired``) with 24 matches on port 0, 11 on port 1, no
+       exclusion and no disagreement. The target runs the twelve runs and
+       ``queue_fired`` of the aimed runs for it. ``queue_fired`` still
+       passes its dumps. Both bad inputs take 3 minutes 38 seconds.
+       Commit f4b1b57.
    * - ``check-lap-gate-bad``
      - ``tests/faults/lap_gate_without_walk_term.patch``
      - lap enable without the walk clock's next enable

@@ -491,7 +491,8 @@ figures, and ``runs/016_release_1_3_testbench.rst`` the runs.
        case, so no sequence joins a run of ``design.json``.
      - ``make check-queue-reach``, its report's margins, and
        ``check-queue-reach-bad`` (a queue that writes only after 64 free
-       port cycles makes replacements, which the check reports)
+       port cycles makes replacements, which the check reports, and with
+       its exclusion following the write it replaces the waiting head)
    * - A fault planted in an unreachable path passes every run, so as a
        sign-off fault it would fail the faults check.
      - minor

@@ -147,10 +147,15 @@ margin of at least 1 cycle at full queues. On commit 7522d79:
 
 Its bad input, a queue that writes only after its port has been free for 64
 cycles, gives 15 matches on port 0, 9 on port 1 and 12 exclusions, and the
-check fails. No head replacement was seen on it, so that count has not been
-shown to fail. Since no run reaches the replacement logic, no fault is
-planted there, and its mutants (110 of the draw) are listed as unreachable
-at eight lanes. The logic stays in the RTL.
+check fails. No head replacement was seen on it. The monitor then took the
+head slot's write from the design's own exclusion term, which holds the head
+out whenever the port is open. Since commit 1d5f398 it takes the write from
+``use_patch``, and the 12 exclusions become head replacements and
+disagreements, because the waiting head is not being written. A second bad
+input whose exclusion follows the write gives 11 head replacements and no
+disagreement (check notes, Bad inputs). Since no run reaches the replacement
+logic, no fault is planted there, and its mutants (110 of the draw) are
+listed as unreachable at eight lanes. The logic stays in the RTL.
 
 Mutants
 -------
