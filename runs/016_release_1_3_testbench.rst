@@ -338,11 +338,11 @@ Other checks on the new testbench
    * - ``make check-lap-gate``
      - PASS, 12 runs, 1,136,278 cycles closed, no miss
      - 7522d79
-   * - ``make check-queue-reach`` and its bad input
+   * - ``make check-queue-reach`` and its bad inputs
      - PASS, 17 runs, 1,323,892 patches, 471,232 to a byte patched before,
-       every match, head and exclusion count 0, least margin 29 cycles; the
-       bad input is caught
-     - 7522d79
+       every match, head and exclusion count 0, no disagreement, least
+       margin 29 cycles; both bad inputs are caught
+     - 7522d79, and 36bd642 with the corrected monitor
    * - random run, seeds 1 to 200
      - 200 pass on main's RTL and on release 1.2's (2dbc754)
      - commit dc63edc
@@ -365,8 +365,7 @@ What stays open
 - The random run's wait rests on a dry run of the model at one tick, an
   estimate that held on 200 seeds.
 - The queue argument is made for eight lanes only, and a ``LEARN_EN``
-  toggle between inference and learning walks is argued and not run. The
-  head replacement count has not been seen to fail on a bad input.
+  toggle between inference and learning walks is argued and not run.
 - The extra bench ``tests/emerald_sweep_reset_tb.sv`` is sound only from
   the all-zero start that the sign-off gives it, and it catches mutant 16
   only through that start.
