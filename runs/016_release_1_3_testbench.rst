@@ -351,8 +351,8 @@ Other checks on the new testbench
      - ``signoff run ... --only design,bench`` in a worktree of 2dbc754
        with 7522d79's ``tb/``
    * - landing checks (``.ci/run``) from a fresh clone with an empty HOME
-     - PASS in 593 s
-     - d192b59
+     - PASS in 593 s, and in 611 s after the queue monitor's fix
+     - d192b59 and 5511d86
    * - ``review_b``, seeds 1 to 200
      - 181 pass; 19 fail at counterexample 4's wait (see Seeds)
      - commit 3cf7d6b
