@@ -270,3 +270,13 @@ and fast corners in ``func`` unless a record says otherwise.
      -
      -
      - ``016_release_1_3_testbench.rst``
+   * - power trace of run 20 against run 18, sign-off files read only
+     - dbe3a60 and 79c16f7
+     - none built; workload power and wire split by group and net class
+     -
+     -
+     -
+     - first global route 23,917 against 12,904 tracks
+     -
+     - wire 937.7 against 836.6 pF, 6.02 against 5.55 m
+     - ``017_release_1_3_power_trace.rst``
