@@ -187,9 +187,9 @@ The pending gate and the lap gate cut the flops' power, but the clock tree
 below the gates draws 0.85 mW more than release 1.2's (9.78 against
 8.93 mW in the breakdown), and the sign-off's wire capacitance rose 12%
 (937.7 against 836.6 pF at typical) with 8.5% more wire (6.02 against
-5.55 m). The walk gate's own tree has fewer cells than release 1.2's (316
-against 346), so the count of tree cells does not explain it, and the cause
-was not traced. The limits that the job set, at most 129.72 mW and
+5.55 m). This record first gave the walk gate's tree of release 1.2 as 346
+cells. On run 18's signed-off netlist it has 291, so it grew by 25 cells
+(316). ``017_release_1_3_power_trace.rst`` traces the rest of the cause. The limits that the job set, at most 129.72 mW and
 10.20 mW, are missed by 0.18 and 0.42 mW.
 
 One gate per patch queue slot (run r12, RTL commit 07a7b17 on the same
@@ -405,7 +405,8 @@ Not checked
 -----------
 
 
-- The cause of the higher clock and wire power was not traced.
+- The cause of the higher clock and wire power was traced later, in
+  ``017_release_1_3_power_trace.rst``.
 - The sweep energy was not measured again on run 20.
 - Run r12's layout was not signed off whole.
 - The hand-off timing models' ``in_data`` arcs against the sign-off (above).
