@@ -37,8 +37,7 @@ The power difference has three parts:
   against eight.
 - **Longer data wires (+0.46 mW).** The repair buffers take +0.32 mW of
   it, the banks' and lanes' flops and logic the rest, and 0.40 mW of the
-    whole is switching on wire. Global placement of the release 1.3 netlist
-  ended 5.1% longer
+  whole is switching on wire. Global placement of the release 1.3 netlist ended 5.1% longer
   than release 1.1's at the same settings (4.356 against 4.144 m, and
   already 4.3% longer at its twentieth iteration). The logic of the east
   banks (``row1``, ``row3``, ``col3``) sits 500 to 800 um west of the
@@ -57,8 +56,7 @@ and the removed synchronizers of the register file 0.242 mW. The lap gate,
 the sleep gate and the walk gate are each open on about 90% of the
 workload's clock edges (``GCLK`` at 2.12e8 of 2.35e8 transitions a second
 for the lap and sleep gates), so in this window they stop about one edge in
-ten, and the lap gate's own tree (7 cells, 0.077 mW) costs more than its
-flops gain
+ten, and the lap gate's own tree (7 cells, 0.077 mW) costs more than its flops gain
 (0.021 mW).
 
 The 0.85 mW rise of the tree below the gates in the power breakdown
@@ -507,14 +505,10 @@ Lines from the flow logs of the two builds (``3_3_place_gp.log``,
    [INFO GPL-1018] Final HPWL (um): 4355518.62
    Final HPWL             4904023.3 u
    Final HPWL             5135391.7 u
-      Clock tree of clk_core: 1621 cells and 179 delay cells, 705 clock
-   inverters replaced, 8 cells deep below the mux
-      Clock tree of clk_core: 1661 cells and 69 delay cells, 705 clock
-   inverters replaced, 10 cells deep below the mux
-      [INFO GRT-9038] Overflow of the first routes: 12904 tracks on 9869
-   gcell edges, 5366 edges short of tracks.
-      [INFO GRT-9038] Overflow of the first routes: 23917 tracks on 18401
-   gcell edges, 12094 edges short of tracks.
+   Clock tree of clk_core: 1621 cells and 179 delay cells, 705 clock inverters replaced, 8 cells deep below the mux
+   Clock tree of clk_core: 1661 cells and 69 delay cells, 705 clock inverters replaced, 10 cells deep below the mux
+   [INFO GRT-9038] Overflow of the first routes: 12904 tracks on 9869 gcell edges, 5366 edges short of tracks.
+   [INFO GRT-9038] Overflow of the first routes: 23917 tracks on 18401 gcell edges, 12094 edges short of tracks.
 
 What would remove it
 --------------------
@@ -556,8 +550,7 @@ The sign-off's wire figure is the sum of the SPEF's net totals:
 
 .. code-block:: sh
 
-      awk '/^\*D_NET/ {sum += $3} END {printf "%.1f pF\n", sum}'
-   build/signoff/emerald/parasitics/typ_1p20V_25C.spef
+   awk '/^\*D_NET/ {sum += $3} END {printf "%.1f pF\n", sum}' build/signoff/emerald/parasitics/typ_1p20V_25C.spef
 
 The tables come from this script, run from the repository's root with the
 two sign-off folders (release 1.2's ``build/signoff/emerald_eco`` and run
@@ -613,17 +606,14 @@ The rows above are sums of its groups.
    def routed_lengths(path):
        lengths, net, inside = defaultdict(float), None, False
        for line in open(path):
-                      inside = line.startswith("NETS") or (inside and not
-           line.startswith("END NETS"))
+           inside = line.startswith("NETS") or (inside and not line.startswith("END NETS"))
            match = re.match(r"\s+- (\S+)", line)
            if inside and match:
                net = match.group(1).replace("\\", "")
-                      segment = re.search(r"(?:ROUTED|NEW) \w+ \( (\d+)
-           (\d+) \S*\s*\) \( (\S+) (\S+) \S*\s*\)", line)
+           segment = re.search(r"(?:ROUTED|NEW) \w+ \( (\d+) (\d+) \S*\s*\) \( (\S+) (\S+) \S*\s*\)", line)
            if inside and segment:
                x1, y1, x2, y2 = segment.groups()
-                              lengths[net] += (abs(int(x2) - int(x1)) if x2
-               != "*" else 0) + (abs(int(y2) - int(y1)) if y2 != "*" else 0)
+               lengths[net] += (abs(int(x2) - int(x1)) if x2 != "*" else 0) + (abs(int(y2) - int(y1)) if y2 != "*" else 0)
        return {net: length / 1000.0 for net, length in lengths.items()}
 
 
@@ -632,8 +622,7 @@ The rows above are sums of its groups.
        for line in open(path):
            match = re.match(r"\s*(cell|pin)\s*\(\s*\"?([^\")]*)", line)
            if match:
-                              cell, pin = (match.group(2), None) if
-               match.group(1) == "cell" else (cell, match.group(2))
+               cell, pin = (match.group(2), None) if match.group(1) == "cell" else (cell, match.group(2))
            value = re.match(r"\s*capacitance\s*:\s*([\d.eE+-]+)", line)
            if value and pin:
                caps.setdefault((cell, pin), float(value.group(1)))
@@ -643,8 +632,7 @@ The rows above are sums of its groups.
    def group(design, name, above, lap, pending):
        kind, unit = design.kind.get(name), design.unit.get(name, "other")
        master = design.master(name) if name in design.netlist.instances else ""
-              if kind in ("clock trunk", "clock below gates") and not
-       master.startswith("sg13g2_IOPad"):
+       if kind in ("clock trunk", "clock below gates") and not master.startswith("sg13g2_IOPad"):
            if design.domain.get(name) != "clk_core":
                return "clock tree: %s" % design.domain.get(name)
            if not above:
@@ -652,70 +640,52 @@ The rows above are sums of its groups.
            return "clock tree: below " + fold(above[0])
        if kind in ("flops gated", "flops ungated"):
            register = name.split("$")[0]
-                      return ("flops: lap registers" if register in lap else
-           "flops: pending set" if register in pending
+           return ("flops: lap registers" if register in lap else "flops: pending set" if register in pending
                    else "flops: " + unit)
        if kind == "combinational":
-                      return "repair buffers: " +
-           REPAIR.match(name).group(1) if REPAIR.match(name) else "logic: "
-           + unit
+           return "repair buffers: " + REPAIR.match(name).group(1) if REPAIR.match(name) else "logic: " + unit
        return kind or "fill, decap, antenna"
 
 
-      designs = {run: Design(folder + "/layout/final.v") for run, folder in
-   RUNS.items()}
+   designs = {run: Design(folder + "/layout/final.v") for run, folder in RUNS.items()}
    above = {run: {} for run in RUNS}
    for run, design in designs.items():
        for name in design.kind:
            cell = design.connectivity.cell(name)
-                      pin = cell.inputs()[0] if name in design.clock_cells
-           and cell.kind in ("buffer", "inverter") else \
+           pin = cell.inputs()[0] if name in design.clock_cells and cell.kind in ("buffer", "inverter") else \
                (cell.clock_pins[0] if cell.clock_pins else None)
            if pin:
-                              above[run][name] = gates_above(design, name,
-               design.connectivity.net_of(name, pin))
-      lap = {n.split("$")[0] for n, a in above["20"].items() if a and
-   a[0].endswith("u_lap_gate.u_cell") and
-   designs["20"].kind[n].startswith("flops")}
-      pending = {n.split("$")[0] for n, a in above["20"].items() if a and
-   a[0].endswith("u_pending_gate.u_cell") and
-   designs["20"].kind[n].startswith("flops")}
+               above[run][name] = gates_above(design, name, design.connectivity.net_of(name, pin))
+   lap = {n.split("$")[0] for n, a in above["20"].items() if a and a[0].endswith("u_lap_gate.u_cell") and designs["20"].kind[n].startswith("flops")}
+   pending = {n.split("$")[0] for n, a in above["20"].items() if a and a[0].endswith("u_pending_gate.u_cell") and designs["20"].kind[n].startswith("flops")}
 
    caps_of_pins = {}
    for path in liberty.TYPICAL_LIBS:
        caps_of_pins.update(pin_caps(path))
-      power, wire = defaultdict(lambda: defaultdict(float)),
-   defaultdict(lambda: defaultdict(float))
+   power, wire = defaultdict(lambda: defaultdict(float)), defaultdict(lambda: defaultdict(float))
    for run, design in designs.items():
        caps = wire_caps(RUNS[run] + "/parasitics/typ_1p20V_25C.spef")
        lengths = routed_lengths(RUNS[run] + "/layout/final.def")
        loads = defaultdict(float)
        for net, pins in design.connectivity.loads.items():
-                      loads[net] = sum(caps_of_pins.get((design.master(i),
-           p.split("[")[0]), 0.0) for i, p in pins)
-              clock_group = {line.split()[2] for line in open(RUNS[run] +
-       "/power/clocks.log") if line.startswith("GROUP clock ")}
+           loads[net] = sum(caps_of_pins.get((design.master(i), p.split("[")[0]), 0.0) for i, p in pins)
+       clock_group = {line.split()[2] for line in open(RUNS[run] + "/power/clocks.log") if line.startswith("GROUP clock ")}
        for line in list(open(RUNS[run] + "/power/instances.tsv"))[1:]:
            name, master, internal, switching, leakage, _ = line.split("\t")
            label = group(design, name, above[run].get(name, []), lap, pending)
-                      for column, value in (("internal", internal),
-           ("switching", switching), ("leakage", leakage)):
+           for column, value in (("internal", internal), ("switching", switching), ("leakage", leakage)):
                power[label][run, column] += 1e3 * float(value)
-                      outputs = [design.connectivity.net_of(name, pin) for
-           pin in design.connectivity.cell(name).outputs()] \
+           outputs = [design.connectivity.net_of(name, pin) for pin in design.connectivity.cell(name).outputs()] \
                if name in design.kind and design.connectivity.cell(name) else []
            on_wire = sum(caps.get(net, 0.0) for net in outputs if net)
            on_pins = sum(loads[net] for net in outputs if net)
            if on_wire + on_pins > 0:
-                              power[label][run, "on wire"] += 1e3 *
-               float(switching) * on_wire / (on_wire + on_pins)
+               power[label][run, "on wire"] += 1e3 * float(switching) * on_wire / (on_wire + on_pins)
            if name in clock_group and not master.startswith("sg13g2_IOPad"):
-                              power[label][run, "clock group"] += 1e3 *
-               (float(internal) + float(switching) + float(leakage))
+               power[label][run, "clock group"] += 1e3 * (float(internal) + float(switching) + float(leakage))
        for net, cap in caps.items():
            driver = design.connectivity.driver.get(net, ("PORT", ""))[0]
-                      label = "ports" if driver == "PORT" else group(design,
-           driver, above[run].get(driver, []), lap, pending)
+           label = "ports" if driver == "PORT" else group(design, driver, above[run].get(driver, []), lap, pending)
            if design.kind.get(driver) == "clock gates":
                label = "clock tree: below " + fold(driver)
            elif label in ("flops: lap registers", "flops: pending set"):
@@ -725,13 +695,10 @@ The rows above are sums of its groups.
            wire[label][run, "pF"] += cap
            wire[label][run, "mm"] += lengths.get(net, 0.0) / 1000.0
 
-      for title, table, columns in (("power, mW", power, ("internal",
-   "switching", "leakage", "on wire", "clock group")), ("wire", wire, ("pF",
-   "mm"))):
+   for title, table, columns in (("power, mW", power, ("internal", "switching", "leakage", "on wire", "clock group")), ("wire", wire, ("pF", "mm"))):
        print(title)
        for label, values in sorted(table.items()):
-                      print("%-60s" % label, " ".join("%9.4f %9.4f" %
-           (values["18", c], values["20", c]) for c in columns))
+           print("%-60s" % label, " ".join("%9.4f %9.4f" % (values["18", c], values["20", c]) for c in columns))
 
 The walk gate's cells by master, the gate and leaf positions, unit
 positions, half-perimeters, the matched register outputs and the gates'
