@@ -37,8 +37,8 @@ The power difference has three parts:
   against eight.
 - **Longer data wires (+0.46 mW).** The repair buffers take +0.32 mW of
   it, the banks' and lanes' flops and logic the rest, and 0.40 mW of the
-  whole is switching on wire. Global placement of the release 1.3 netlist ended 5.1% longer
-  than release 1.1's at the same settings (4.356 against 4.144 m, and
+  whole is switching on wire. Global placement of the release 1.3 netlist
+  ended 5.1% longer than release 1.1's at the same settings (4.356 against 4.144 m, and
   already 4.3% longer at its twentieth iteration). The logic of the east
   banks (``row1``, ``row3``, ``col3``) sits 500 to 800 um west of the
   strip in front of its macro, ``col2``'s logic 650 um north, the lanes and
@@ -56,8 +56,8 @@ and the removed synchronizers of the register file 0.242 mW. The lap gate,
 the sleep gate and the walk gate are each open on about 90% of the
 workload's clock edges (``GCLK`` at 2.12e8 of 2.35e8 transitions a second
 for the lap and sleep gates), so in this window they stop about one edge in
-ten, and the lap gate's own tree (7 cells, 0.077 mW) costs more than its flops gain
-(0.021 mW).
+ten, and the lap gate's own tree (7 cells, 0.077 mW) costs more than its
+flops gain (0.021 mW).
 
 The 0.85 mW rise of the tree below the gates in the power breakdown
 (``015_release_1_3.rst``) is half a change of label: with the sleep gate at
