@@ -44,6 +44,17 @@ export CHANNEL_MIN_HEIGHT = 450
 export CORE_TO_PAD_GAP    = 40
 export MACRO_KEEPOUT      = 10
 export NECK_MOUTH_DEPTH   = 75
+# Placement regions (regions.tcl): the least room that each must give its
+# unit, at a density and with a share of tree, repair and spare cells over
+# its own, and the regions' shape in um
+export REGION_DENSITY     = 0.65
+export REGION_SHARE       = 1.15
+export REGION_BANK_DEPTH  = 350
+export REGION_BANK_WIDTH  = 520
+export REGION_CENTRE_WING = 0
+export REGION_REGISTERS_HEIGHT = 90
+export REGION_FIFO_WIDTH  = 160
+export REGION_PIN_STRIP   = 30
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)outline.tcl
 export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
@@ -64,9 +75,10 @@ export PDN_MACRO_STRIPE_PITCH = 30.0
 export PLACE_DENSITY                 = 0.55
 export DONT_BUFFER_PORTS             = 1
 export GPL_TIMING_DRIVEN             = 0
-export GPL_ROUTABILITY_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN        = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)pin_registers.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)region_join.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)region_release.tcl
 export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)spares.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)place_repair.tcl
 export SCAN_CHAINS                   = 4

@@ -218,3 +218,5 @@ foreach area $neck_areas {
 puts [format "Spine neck %.1f to %.1f um across, %.1f to %.1f um up, mouths %.1f um deep" \
   [expr {$neck_lx / double($dbu)}] [expr {$neck_ux / double($dbu)}] \
   [expr {$neck_ly / double($dbu)}] [expr {$neck_uy / double($dbu)}] $::env(NECK_MOUTH_DEPTH)]
+
+source [file join [file dirname [info script]] regions.tcl]

@@ -15,8 +15,15 @@ if {$scan_en_net eq "" || $scan_en_net eq "NULL"} {
 }
 
 # SWAP
-# Each flop is rebuilt as its scan twin under the same name and on the same
-# nets. The scan input stays open until the chains are stitched by location.
+# Each flop is rebuilt as its scan twin under the same name, on the same nets
+# and in the same placement region. The scan input stays open until the
+# chains are stitched by location.
+set regions [dict create]
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    dict set regions [$inst getName] $region
+  }
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -41,6 +48,9 @@ foreach inst [$block getInsts] {
   }
   [$scan_flop findITerm SCE] connect $scan_en_net
   $scan_flop setDoNotTouch $dont_touch
+  if {[dict exists $regions $name]} {
+    [dict get $regions $name] addInst $scan_flop
+  }
   incr swapped
 }
 
