@@ -71,6 +71,8 @@ export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)spares.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)place_repair.tcl
 export SCAN_CHAINS                   = 4
 export SCAN_CLOCK                    = test_clk
+# The chains end at BIST state, which holds still in function
+export SCAN_TAIL_FLOPS               = u_core.u_mbist.* u_core.u_bank_*.bist_enable_*
 export SPARE_PITCH                   = 240
 export SPARE_REACH                   = 240
 export TNS_END_PERCENT               = 100

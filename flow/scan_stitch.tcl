@@ -83,19 +83,80 @@ proc snake_order {insts {from_north 0}} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
 }
 
+# CHAIN TAILS
+# Each chain ends at a flop that holds still in function, so that its
+# scan_out pad does not drive the board load outside test. SCAN_TAIL_FLOPS
+# names BIST state: the BIST controller's registers, whose own gate opens
+# only for a run, and each bank's BIST enable stages, which follow the
+# controller's enable and stay low outside a run. A run starts only once the
+# core is empty, so no BIST state changes while events are served.
+proc is_tail_class {inst} {
+  foreach pattern $::env(SCAN_TAIL_FLOPS) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A synchronizer's first stage takes its D from another domain and never
+# ends a chain.
+proc first_stage {inst domain} {
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [dict exists $domain [$driver getInst]] &&
+                [dict get $domain [$driver getInst]] ne [dict get $domain $inst]}]
+}
+
+set largest [lindex $domain_rank 0]
+set tail_candidates {}
+foreach inst $flops {
+  if {[is_tail_class $inst] && ![dict exists $falling $inst] &&
+      [dict get $domain $inst] eq $largest && ![first_stage $inst $domain]} {
+    lappend tail_candidates $inst
+  }
+}
+
+# Each chain in turn, west to east as its pads stand, takes the candidate
+# nearest its scan_out pad.
+set tails {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set pad_box [[[pad_core_iterm "scan_out\[$k\]" c2p] getInst] getBBox]
+  set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set nearest ""
+  foreach inst $tail_candidates {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 921 "No flop of SCAN_TAIL_FLOPS is left to end scan chain $k."
+  }
+  lappend tails $nearest
+  set tail_candidates [lsearch -all -inline -not -exact $tail_candidates $nearest]
+}
+set tail_set [dict create]
+foreach inst $tails {
+  dict set tail_set $inst 1
+}
+
 # CHAIN CONTENT
 # Every chain gets an equal share of the falling-edge flops at its head. The
-# smaller domains follow in the first chain, and each chain ends with the
+# smaller domains follow in the first chain, then each chain takes the
 # rising-edge flops of the largest domain in its own strip of the die, west
 # to east as the scan_out pads stand, snaking north to south so that the
-# chain ends near its pad on the south side. Lengths differ by one flop at
-# most.
-set largest [lindex $domain_rank 0]
+# strip ends near its pad on the south side, and its tail last. Lengths
+# differ by one flop at most.
 set head_flops {}
 set main_flops {}
 set minor_flops {}
 foreach inst $flops {
-  if {[dict exists $falling $inst]} {
+  if {[dict exists $tail_set $inst]} {
+    continue
+  } elseif {[dict exists $falling $inst]} {
     lappend head_flops $inst
   } elseif {[dict get $domain $inst] eq $largest} {
     lappend main_flops $inst
@@ -122,24 +183,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set head_end [expr {([llength $head_flops] * ($k + 1)) / $chain_count}]
   set heads [lrange $head_flops $head_start [expr {$head_end - 1}]]
   set minors [expr {$k == 0 ? $minor_flops : {}}]
-  set main_end [expr {$main_start + $length - [llength $heads] - [llength $minors]}]
+  set main_end [expr {$main_start + $length - [llength $heads] - [llength $minors] - 1}]
   set strip [snake_order [lrange $main_flops $main_start [expr {$main_end - 1}]] 1]
-  set chain [concat $heads $minors $strip]
+  lappend chains [concat $heads $minors $strip [list [lindex $tails $k]]]
   set head_start $head_end
   set main_start $main_end
-
-  # A chain must not end on a synchronizer's first stage, whose input comes
-  # from another domain: such a flop is moved back from the tail.
-  for {set tail [expr {[llength $chain] - 1}]} {$tail > 0} {incr tail -1} {
-    set inst [lindex $chain $tail]
-    set driver [[[$inst findITerm D] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![dict exists $domain [$driver getInst]] ||
-        [dict get $domain [$driver getInst]] eq [dict get $domain $inst]} {
-      break
-    }
-  }
-  set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
-  lappend chains $chain
 }
 
 # STITCH
