@@ -22,7 +22,7 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   TREE_SDC=$(FLOW_SDC) $(PNR_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports duty-reports duty-range duty-reports-bad placed-def placed-image routed-image clock-image \
-  check-floorplan check-floorplan-routed check-floorplan-bad
+  check-floorplan check-floorplan-routed check-floorplan-bad check-scan-tail-bad
 
 flow-inputs:
 	@test -n "$(FLOW_NETLIST)" && test -f "$(FLOW_NETLIST)" || { echo "No synthesized netlist: $(FLOW_NETLIST)"; exit 1; }
@@ -261,5 +261,16 @@ check-floorplan-bad:
 	else \
 	  echo "The floorplan check caught the bad floorplan"; \
 	fi
+
+# The scan_out[0] pad moved onto a capture flop that toggles in function must
+# fail the tail check.
+check-scan-tail-bad:
+	sed -f $(FLOW_ROOT)/tests/cases/scan_tail_bad.sed $(PLACED_DEF) > $(PLACED_DIR)/emerald_chip_tail_bad.def
+	@! cmp -s $(PLACED_DEF) $(PLACED_DIR)/emerald_chip_tail_bad.def || { echo "scan_tail_bad.sed changed nothing"; exit 1; }
+	@if python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DIR)/emerald_chip_tail_bad.def --config $(FLOW_DIR)/config.mk \
+	  --spares $(FLOW_DIR)/spares.tcl > $(PLACED_DIR)/scan_tail_bad.txt; then \
+	  echo "The floorplan check passed a chain tail outside SCAN_TAIL_FLOPS"; exit 1; \
+	fi
+	grep '^FAIL  scan_out\[0\] driven by u_core\.u_bank_row2\.capture\[4\]' $(PLACED_DIR)/scan_tail_bad.txt
 
 include $(FLOW_DIR)/views.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -412,6 +413,31 @@ def main():
     scan_flops = [n for n, (m, _) in components.items() if SCAN_FLOP.match(m)]
     check(len(stitched) == len(scan_flops), "every scan flop in a chain (%d of %d)" % (len(stitched), len(scan_flops)))
     check(max(lengths) - min(lengths) <= 1, "chains balanced within one flop (%s)" % lengths)
+
+    # CHAIN TAILS
+    # Each scan_out pad is traced back through buffers and inverters to the
+    # flop that drives it, which must be of the class that SCAN_TAIL_FLOPS
+    # names, so that the pad holds still in function.
+    tail_patterns = settings.get("SCAN_TAIL_FLOPS", "").split()
+    check(bool(tail_patterns), "SCAN_TAIL_FLOPS names the class of the chain tails")
+    for k in range(chain_count):
+        net_name = net_of_pin.get((port_pad.get("scan_out[%d]" % k), "c2p"))
+        driver = None
+        for _ in range(100):
+            outputs = [(inst, pin) for inst, pin in nets.get(net_name, ([], set()))[0]
+                       if pin in ("Q", "X", "Y") and inst in components]
+            if len(outputs) != 1:
+                break
+            inst, pin = outputs[0]
+            if PASS_THROUGH.match(components[inst][0]):
+                net_name = net_of_pin.get((inst, "A"))
+                continue
+            driver = inst
+            break
+        driven = SCAN_FLOP.match(components.get(driver, ("", None))[0]) is not None
+        in_class = driven and any(fnmatch.fnmatchcase(driver, pattern) for pattern in tail_patterns)
+        check(in_class, "scan_out[%d] driven by %s%s" % (
+            k, driver or "no single driver", "" if in_class else ", not a flop of SCAN_TAIL_FLOPS"))
 
     # SPARE CELLS
     spares = spare_groups.measure(components, sizes, spare_groups.listed_cells(args.spares), spare_groups.library(),
