@@ -347,6 +347,22 @@ In run14 every chain has 176 falling-edge flops at its head, and chain 0 has
 three lockup latches, so the latencies are 2,810, 2,809, 2,809 and 2,810
 cycles.
 
+Scan chain tails
+~~~~~~~~~~~~~~~~
+
+The floorplan check (``make check-floorplan`` on the placed design in CI and
+``make check-floorplan-routed`` on the final one) traces each ``scan_out``
+pad back through buffers and inverters to the flop that drives it. That flop
+must match a pattern of ``SCAN_TAIL_FLOPS`` in ``flow/config.mk``, the BIST
+state that holds still in function (``doc/plan.rst``, Test modes). A pad
+driven by any other flop, or by no single driver, fails the check.
+
+Release 1.3's placed layout (run 20) fails on all four pads, because its
+stitch did not yet choose the tails: ``scan_out[0]`` follows
+``u_core.u_bank_row2.capture[4]`` and the others follow stamp entries. On
+the layout of commit 11ecd56 (flow run ``scan``) the pads follow
+``u_core.u_mbist.fail[2]``, ``fail[3]``, ``fail[7]`` and ``fail[1]``.
+
 Unknown outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1059,6 +1075,13 @@ read the RTL.
      - ``scan_shift_bad.sed``
      - scan enable of one capture flop tied off
      - 128 mismatches on chain 0, ``SCAN FAIL``
+   * - ``check-scan-tail-bad``
+     - ``scan_tail_bad.sed``
+     - the ``scan_out[0]`` pad moved off its chain onto
+       ``u_core.u_bank_row2.capture[4]``
+     - ``scan_out[0]`` driven by that flop, not a flop of
+       ``SCAN_TAIL_FLOPS``. The chain checks fail as well, since chain 0
+       now forks at that flop. Placed layout of commit 11ecd56.
    * - ``check-x-after-reset-bad``
      - ``reset_x_bad.sed``
      - output FIFO read pointer without reset

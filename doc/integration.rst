@@ -730,9 +730,10 @@ well inside the board's 2 ns.
 clock. Their delay through the pad is bounded to 8 ns instead: ``irq`` has
 +2.445 ns from its register, and the resets reach their first flops with
 +5.135 ns (``rst_core_n``) and +5.386 ns (``rst_io_n``) of recovery slack.
-``scan_out`` follows the last flop of each chain and toggles in functional
-use, so the board must ignore it there. ``test_mode`` and ``scan_en`` must be
-held at 0 in functional use.
+``scan_out`` follows the last flop of each chain, a register of BIST state
+that changes only during a BIST run, so it holds still in functional use. It
+carries no meaning there and the board must ignore it. ``test_mode`` and
+``scan_en`` must be held at 0 in functional use.
 
 Test access
 -----------

@@ -434,6 +434,18 @@ head of each chain, so a chain passes only from falling to rising edge.
 Lockup latches stand where a chain crosses from one domain's tree to
 another's.
 
+Each chain ends at a register of BIST state, so that no ``scan_out`` pad
+switches its 10 pF board load in function. The class is the BIST
+controller's registers (``u_core.u_mbist``) and the BIST enable stages of
+each bank (``bist_enable_stage`` and ``bist_enable_late``). The controller's
+clock gate opens only for a run and the cycle after it. The bank stages
+follow the controller's enable, which is low outside a run, and a run starts
+only once the core is empty. After the first global placement each chain in
+turn, west to east, takes the register of this class nearest its
+``scan_out`` pad. ``SCAN_TAIL_FLOPS`` in ``flow/config.mk`` names the class
+for the stitch and for the floorplan check, which fails on a ``scan_out``
+pad driven by any other flop.
+
 Floorplan
 ---------
 
