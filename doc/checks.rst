@@ -363,6 +363,14 @@ stitch did not yet choose the tails: ``scan_out[0]`` follows
 the layout of commit 11ecd56 (flow run ``scan``) the pads follow
 ``u_core.u_mbist.fail[2]``, ``fail[3]``, ``fail[7]`` and ``fail[1]``.
 
+On that layout the sign-off's power step (``--only power``) counts no
+transition on any ``scan_out`` pad in the workload window, and
+``pad_power_mw`` falls from run 20's 0.757 to 0.637 mW (typical corner,
+estimate). The tails stand 0.9 to 1.4 mm from their pads (Manhattan), and
+the sign-off's slack step (``--only slack``) gives ``scan_out`` +0.915 ns
+against the 8 ns bound in ``func`` at the slow corner (run 20: +1.120 ns),
+and in ``shift`` +27.41 ns of setup (slow) and +3.41 ns of hold (fast).
+
 Unknown outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
