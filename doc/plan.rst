@@ -532,6 +532,46 @@ output into 10 pF, under the 12 ns budget, where a 4 mA pad would take 8.6 ns
 in the pad alone. The board load is above the pad's own Liberty limit (2.1 pF
 at the slow corner) but inside its tables.
 
+Placement regions
+-----------------
+
+The standard cells follow the data flow rather than the stock global
+placement (``flow/regions.tcl``, sourced at the end of the floorplan):
+
+- Each bank's read, merge and patch logic in the channel in front of its
+  macro's pins, over the 520 um of the macro nearest the spine and up to
+  350 um deep, with a 30 um strip along the rest of the pin edge for the
+  capture registers that stand at the pins.
+- The lanes, the scheduler and the neuron state (``centre``) in the spine,
+  above and below the neck and its mouths, from the spine's top (less the
+  register file's strip) to the core's south edge between the macros of row
+  D. Logic that no unit claims goes with them.
+- The input FIFO in a 160 um column at the west end of the north channel,
+  by its pads, and the output FIFO in one at the east end.
+- The register file and the SPI slave in a 90 um strip at the top of the
+  spine, by the clock, reset and SPI pads.
+
+Cells are given to units by name where they have one (registers) and by
+their neighbours where synthesis flattened them: each flat cell takes the
+unit that most of its neighbours over nets of up to 24 pins have, pass by
+pass, and a cell that two units claim equally goes with the centre. The
+drivers of wide nets that stay open take the unit that holds over half of
+their pins' neighbours. Each region gives its unit at least the room that it
+needs at a density of 0.65 with 15% more cells for the tree, repair and
+spare cells that it will take; the floorplan fails if one does not.
+
+The regions are inclusive and shape the first global placement alone. Before
+any repair buffer, spare group or tree cell is made, ``flow/region_release.tcl``
+removes them and writes their boxes and cells beside the database
+(``3_3_regions.txt``), and a second global placement goes on from there with
+room for the routes. So no cell that joins no region later is pushed out of
+one, as a fence would push it, and no region holds the repair or the tree
+back. The scan enable tree and the lockup latches, made between the two
+placements, join the region where most of their neighbours stand.
+
+.. image:: images/emerald_floorplan_regions.png
+   :width: 600
+
 Sizes
 -----
 
