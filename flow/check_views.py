@@ -87,14 +87,17 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--corners", required=True)
     parser.add_argument("--modes", required=True)
+    parser.add_argument("--spef-corners", help="names of the SPEF files, emerald_chip_NAME.spef; the corners if not given")
     args = parser.parse_args()
+    spef_corners = (args.spef_corners or args.corners).split()
 
     def view(name):
         return os.path.join(args.views, name)
 
     # FILES
     for name in ["emerald_chip.gds", "emerald_chip.v", "emerald_chip.lef"] + \
-            ["emerald_chip_%s.%s" % (corner, kind) for corner in args.corners.split() for kind in ("lib", "spef")]:
+            ["emerald_chip_%s.lib" % corner for corner in args.corners.split()] + \
+            ["emerald_chip_%s.spef" % corner for corner in spef_corners]:
         check(os.path.isfile(view(name)) and os.path.getsize(view(name)) > 0, "%s written" % name)
     for mode in args.modes.split():
         name = "emerald_%s.sdc" % mode
@@ -136,7 +139,7 @@ def main():
     signal_ports = {name for name, use in ports.items() if use not in ("POWER", "GROUND")}
     layout = def_file.read(args.def_file, nets=True)
     single = {name for name, connections in layout.nets.items() if len(connections) < 2}
-    for corner in args.corners.split():
+    for corner in spef_corners:
         design, extracted = spef_nets(view("emerald_chip_%s.spef" % corner))
         unknown = sorted(extracted - nets)
         absent = sorted(nets - extracted - signal_ports - single)

@@ -19,23 +19,41 @@ LAYOUT_COMMIT   ?= $(HANDOFF_COMMIT)
 VIEWS_COMMIT    ?= $(LAYOUT_COMMIT)
 
 HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_SPEF    = $(foreach corner,$(HANDOFF_CORNERS),$(lastword $(subst :, ,$(corner))))
 HANDOFF_SDC     = $(filter-out %/emerald_flow.sdc,$(wildcard $(HANDOFF_VIEWS)/constraints/*.sdc))
 CELL_LIB_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 LAYER_MAP       = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 IR_LIMIT_PCT    = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/emerald.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
 
-# The models differ from the flat sign-off by up to 0.1 ns at the board-timed
+# The models differ from the flat layout by up to 0.15 ns at the board-timed
 # ports, because each port keeps one arc an edge and no reconvergence credit.
 MODEL_MARGIN_NS = 0.15
 
+# MODEL CHECK
+# Each corner's model against the flat layout, timed with the sign-off's
+# parasitics of that corner and the Liberty of its cells, pads and banks,
+# cells first.
+PAD_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+MODEL_LIBS_slow = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib,$(PAD_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+MODEL_LIBS_typ  = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib,$(PAD_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+MODEL_LIBS_fast = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib,$(PAD_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# $(call model_corner,CORNER,PARASITICS_FOLDER) names one corner of the check
+model_corner = --corner $(firstword $(subst :, ,$(1))):$(2)/$(lastword $(subst :, ,$(1))).spef:$(MODEL_LIBS_$(firstword $(subst :, ,$(1))))
+
+# $(call model_ports,VIEWS,NETLIST,CORNERS,PARASITICS_FOLDER,OUT)
+model_ports = python3 scripts/model_ports.py --views $(1) --sdc constraints/emerald_func.sdc --netlist $(2) \
+  --margin $(MODEL_MARGIN_NS) $(foreach corner,$(3),$(call model_corner,$(corner),$(4))) --out $(5)
+
 HANDOFF_INPUTS = \
   $(addprefix $(HANDOFF_VIEWS)/,emerald_chip.gds emerald_chip.v emerald_chip.lef) \
-  $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/emerald_chip_$(corner).lib $(HANDOFF_VIEWS)/emerald_chip_$(corner).spef) \
+  $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/emerald_chip_$(corner).lib) \
   $(foreach mode,func bist shift capture,$(HANDOFF_VIEWS)/constraints/emerald_$(mode).sdc) \
-  $(HANDOFF_FINAL)/emerald_chip.v $(HANDOFF_FINAL)/emerald_chip.gds $(HANDOFF_FINAL)/RUN \
+  $(HANDOFF_FINAL)/emerald_chip.v $(HANDOFF_FINAL)/emerald_chip.gds $(HANDOFF_FINAL)/emerald_chip.def $(HANDOFF_FINAL)/RUN \
   $(HANDOFF_SIGNOFF)/report.json \
   $(foreach net,VDD VSS,$(HANDOFF_SIGNOFF)/ir/$(net).log $(HANDOFF_SIGNOFF)/ir/$(net).voltage.csv) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/timing/func/$(lastword $(subst :, ,$(corner)))/sta.tsv) \
+  $(foreach corner,$(HANDOFF_SPEF),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef) \
   $(HANDOFF_CHECKS)/spare_distance/spares.rpt \
   $(HANDOFF_CHECKS)/bist_netlist/bist_netlist.rpt $(HANDOFF_CHECKS)/bist_netlist/sim.log \
   $(HANDOFF_CHECKS)/scan_shift/scan_shift.rpt $(HANDOFF_CHECKS)/scan_shift/sim.log
@@ -74,7 +92,7 @@ handoff:
 	$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip.v,emerald_chip.v,$(HANDOFF_LAYOUT_STEP): routed netlist,$(LAYOUT_COMMIT))
 	$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip.lef,emerald_chip.lef,make views: abstract,$(VIEWS_COMMIT))
 	$(foreach corner,slow typ fast,$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip_$(corner).lib,emerald_chip_$(corner).lib,make views: func mode timing model,$(VIEWS_COMMIT)))
-	$(foreach corner,slow typ fast,$(call handoff_copy,$(HANDOFF_VIEWS)/emerald_chip_$(corner).spef,emerald_chip_$(corner).spef,make views: parasitics,$(VIEWS_COMMIT)))
+	$(foreach corner,$(HANDOFF_SPEF),$(call handoff_copy,$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef,emerald_chip_$(corner).spef,sign-off parasitics,$(LAYOUT_COMMIT)))
 	$(foreach file,$(HANDOFF_SDC),$(call handoff_copy,$(file),constraints/$(notdir $(file)),make views: constraints,$(VIEWS_COMMIT)))
 
 # REPORTS AND SIMULATIONS
@@ -91,16 +109,19 @@ handoff:
 	status=0; \
 	python3 scripts/abstract_gds.py --lef $(HANDOFF_VIEWS)/emerald_chip.lef --gds $(HANDOFF_VIEWS)/emerald_chip.gds \
 	  --map $(LAYER_MAP) --report $(HANDOFF_DIR)/checks/abstract_gds.rpt || status=1; \
-	python3 scripts/model_ports.py --views $(HANDOFF_VIEWS) --sdc constraints/emerald_func.sdc --margin $(MODEL_MARGIN_NS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(firstword $(subst :, ,$(corner))):$(HANDOFF_SIGNOFF)/timing/func/$(lastword $(subst :, ,$(corner))):$(CELL_LIB_DIR)/sg13g2_stdcell_$(lastword $(subst :, ,$(corner))).lib) \
-	  --out build/handoff_models || status=1; \
+	python3 $(FLOW_DIR)/check_views.py --views $(HANDOFF_DIR) --def $(HANDOFF_FINAL)/emerald_chip.def \
+	  --corners "slow typ fast" --spef-corners "$(HANDOFF_SPEF)" --modes "func bist shift capture" \
+	  > $(HANDOFF_DIR)/checks/views.rpt || { cat $(HANDOFF_DIR)/checks/views.rpt; status=1; }; \
+	rm -rf build/handoff_models; \
+	$(call model_ports,$(HANDOFF_VIEWS),$(HANDOFF_VIEWS)/emerald_chip.v,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics,build/handoff_models) \
+	  || status=1; \
 	cp build/handoff_models/model_ports.rpt $(HANDOFF_DIR)/checks/model_ports.rpt || status=1; \
 	python3 scripts/ir_report.py --signoff $(HANDOFF_SIGNOFF) --limit-pct $(IR_LIMIT_PCT) --label "$(HANDOFF_RUN)" \
 	  --out $(HANDOFF_DIR)/ir || status=1; \
 	for report in $(HANDOFF_REPORTS); do \
 	  grep -q '^PASS' $$report && ! grep -q '^FAIL' $$report || { echo "handoff: $$report holds no pass"; status=1; }; \
 	done; \
-	for file in checks/abstract_gds.rpt checks/model_ports.rpt ir/ir.rpt ir/ir_drop.png; do \
+	for file in checks/abstract_gds.rpt checks/views.rpt checks/model_ports.rpt ir/ir.rpt ir/ir_drop.png; do \
 	  printf '%s\t%s\t%s\t%s\n' $$file - 'make handoff' '$(HANDOFF_COMMIT)' >> $(HANDOFF_SOURCES); \
 	done; \
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --sources $(HANDOFF_SOURCES) --run "$(HANDOFF_RUN)" \
@@ -127,10 +148,29 @@ handoff-bad:
 	cp $(HANDOFF_VIEWS)/emerald_chip_typ.lib $(HANDOFF_VIEWS)/emerald_chip_fast.lib $(HANDOFF_BAD)/views/
 	cp $(HANDOFF_VIEWS)/constraints/*.sdc $(HANDOFF_BAD)/views/constraints/
 	$(call broken_copy,tests/cases/model_ports_bad.sed,$(HANDOFF_VIEWS)/emerald_chip_slow.lib,$(HANDOFF_BAD)/views/emerald_chip_slow.lib)
-	! python3 scripts/model_ports.py --views $(HANDOFF_BAD)/views --sdc constraints/emerald_func.sdc --margin $(MODEL_MARGIN_NS) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(firstword $(subst :, ,$(corner))):$(HANDOFF_SIGNOFF)/timing/func/$(lastword $(subst :, ,$(corner))):$(CELL_LIB_DIR)/sg13g2_stdcell_$(lastword $(subst :, ,$(corner))).lib) \
-	  --out $(HANDOFF_BAD)/models || { echo "model_ports: the check passed a bad input"; exit 1; }
+	! $(call model_ports,$(HANDOFF_BAD)/views,$(HANDOFF_VIEWS)/emerald_chip.v,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics,$(HANDOFF_BAD)/models) \
+	  || { echo "model_ports: the check passed a bad input"; exit 1; }
 	$(call caught,model_ports,slow: out_valid setup slack,$(HANDOFF_BAD)/models/model_ports.rpt)
+	$(call caught,model_ports,slow: the model has no setup arc for in_data.3.,$(HANDOFF_BAD)/models/model_ports.rpt)
+	$(call broken_copy,tests/cases/model_ports_unconnected.sed,$(HANDOFF_VIEWS)/emerald_chip.v,$(HANDOFF_BAD)/emerald_chip.v)
+	! $(call model_ports,$(HANDOFF_VIEWS),$(HANDOFF_BAD)/emerald_chip.v,$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_SIGNOFF)/parasitics,$(HANDOFF_BAD)/unconnected) \
+	  || { echo "model_ports: the check passed a port that the layout cannot time"; exit 1; }
+	$(call caught,model_ports,slow: in_data.3. cannot be timed for setup in the layout,$(HANDOFF_BAD)/unconnected/model_ports.rpt)
+	! $(call model_ports,$(HANDOFF_VIEWS),$(HANDOFF_VIEWS)/emerald_chip.v,$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_BAD)/empty,$(HANDOFF_BAD)/no_parasitics) \
+	  || { echo "model_ports: the check passed without parasitics"; exit 1; }
+	$(call caught,model_ports,slow: missing $(HANDOFF_BAD)/empty/slow_1p08V_125C.spef,$(HANDOFF_BAD)/no_parasitics/model_ports.rpt)
+	mkdir -p $(HANDOFF_BAD)/handoff/constraints
+	for file in $(HANDOFF_DIR)/*.gds $(HANDOFF_DIR)/*.v $(HANDOFF_DIR)/*.lef $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/*.spef; do \
+	  ln -s $(abspath $$file) $(HANDOFF_BAD)/handoff/; \
+	done
+	cp $(HANDOFF_DIR)/constraints/*.sdc $(HANDOFF_BAD)/handoff/constraints/
+	rm $(HANDOFF_BAD)/handoff/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef
+	awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
+	  $(HANDOFF_DIR)/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef > $(HANDOFF_BAD)/handoff/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef
+	! python3 $(FLOW_DIR)/check_views.py --views $(HANDOFF_BAD)/handoff --def $(HANDOFF_FINAL)/emerald_chip.def \
+	  --corners "slow typ fast" --spef-corners "$(HANDOFF_SPEF)" --modes "func bist shift capture" \
+	  > $(HANDOFF_BAD)/views.rpt || { echo "check_views: the check passed a hand-off SPEF without one of its nets"; exit 1; }
+	$(call caught,check_views,FAIL  $(firstword $(HANDOFF_SPEF)) SPEF: .* 1 left out,$(HANDOFF_BAD)/views.rpt)
 	cp $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_BAD)/signoff/
 	cp $(HANDOFF_SIGNOFF)/ir/VDD.log $(HANDOFF_SIGNOFF)/ir/VSS.log $(HANDOFF_SIGNOFF)/ir/VSS.voltage.csv $(HANDOFF_BAD)/signoff/ir/
 	$(call broken_copy,tests/cases/ir_report_bad.sed,$(HANDOFF_SIGNOFF)/ir/VDD.voltage.csv,$(HANDOFF_BAD)/signoff/ir/VDD.voltage.csv)
