@@ -972,18 +972,28 @@ handoff`` collects them with the reports into ``build/handoff``.
      - ``check-views`` (one pin for each port and supply bond pad) and the
        abstract check of ``make handoff``
    * - timing models, ``emerald_chip_{slow,typ,fast}.lib``
-     - the layout tool's model writer, one session a corner, from the
-       ``func`` constraints without the board drivers (``make views``)
+     - the layout tool's model writer, one session a corner that reads only
+       that corner's Liberty, from the ``func`` constraints without the
+       board drivers (``make views``)
      - ``check-views`` (each loads in OpenSTA) and the model check of
        ``make handoff``
-   * - parasitics, ``emerald_chip_{slow,typ,fast}.spef``
-     - the flow's extraction, scaled by 1.12 and 0.88 for the slow and fast
-       corners (``make views``)
-     - ``check-views`` (every net of the netlist but the pads' own)
+   * - parasitics, ``emerald_chip_slow_1p08V_125C.spef``,
+       ``emerald_chip_typ_1p20V_25C.spef`` and
+       ``emerald_chip_fast_1p32V_m40C.spef``
+     - the sign-off's extraction at each of its corners, copied by ``make
+       handoff``
+     - the view check of ``make handoff`` (every net of the netlist but the
+       pads' own)
    * - constraints, ``constraints/emerald_{func,bist,shift,capture}.sdc``
      - copies of the project's mode files with the files they source
      - ``check-views`` (unchanged), and the sign-off's ``sdc``,
        ``exceptions`` and ``constrained`` checks
+
+The models are written before the sign-off runs, so ``make views`` takes
+the flow's own extraction for them, scaled like the sign-off's, and keeps it
+in ``build/views`` as ``emerald_chip_{slow,typ,fast}.spef``. Those files
+are not handed off. The hand-off carries the sign-off's parasitics, named by
+the sign-off corner, and the model check below times the layout with them.
 
 ``make handoff`` builds nothing. It runs after ``make signoff``, stops on any
 missing input, and checks that the views are the final layout's, that every
@@ -997,25 +1007,93 @@ the sign-off recorded. Its own checks are these:
   run 16 as built the last item failed on Metal5, where the abstract left a
   70 um frame open over the seal ring, and commit 1055e82 closed it. On
   run 17 every item passes.
-- Each timing model is timed at the board, with the sign-off's drivers,
-  loads and ``func`` constraints, and its worst setup and hold slack at every
-  board-timed pin must lie within 0.15 ns of the sign-off's. The models keep
-  one arc an edge for each pin and no reconvergence credit, which put them
-  up to 0.102 ns from the sign-off on run 17 (``in_data[0]`` hold at the
-  slow corner, 0.069 ns typical, 0.050 ns fast). Pins bounded only by a
-  maximum delay (resets, ``irq``, scan pins) are listed and not compared,
-  since the model does not carry those exceptions, and their slacks there
-  differ by up to 2.9 ns.
+- The views of the hand-off folder are read back as ``check-views`` reads
+  ``build/views``, with each of the three SPEF files against the netlist.
+- Each timing model is compared with the layout, port by port
+  (``scripts/model_ports.py``). For every corner one OpenSTA session reads
+  the routed netlist, the Liberty of the cells, pads and banks at that
+  corner, the sign-off's SPEF of that corner and the ``func`` constraints,
+  and reports the worst setup and the worst hold path from each input and
+  to each output. A second session times the model alone at the board, with
+  the same constraints, drivers and loads. At every port with a board delay
+  both checks must be timed in both sessions, and the model's slack must lie
+  within 0.15 ns (``MODEL_MARGIN_NS``) of the layout's. Ports bounded only
+  by a maximum delay (resets, ``irq``, scan pins) must have an arc wherever
+  the layout times them, and their slacks are listed, not compared, because
+  the model does not carry those exceptions. A session that fails or warns,
+  a port that either session leaves out, or a driver without parasitics
+  other than a pad's own net or an unloaded spare output fails the check.
+  The only warnings let through are the SPEF's references to antenna
+  diodes, which the netlist does not hold.
 - The IR report reads both rails, and fails if the sign-off's ``ir`` check
   did not pass, if a rail's worst pin differs from the solver's summary by
   more than 0.1 mV, or if a rail is over the limit.
 - The BIST and scan-shift reports must hold a pass and no failure.
 
-``make handoff-bad`` gives each of these one broken input from
-``tests/cases`` (a pin on the wrong layer, 10 ns more on ``out_valid`` in
-the slow model, one pin of the voltage file 200 mV low) and an empty
-sign-off folder, and passes only when each is caught, as all four were on
-run 16. It was not run again on run 17.
+The models keep one arc an edge for each pin and no reconvergence credit.
+On run 20 every port with a board delay was timed at all three corners, all
+16 ``in_data`` bits among them, and the largest differences were these
+(``make handoff`` at commit 3895b95 on copies of run 20's views, sign-off,
+checks and final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - checks compared
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``in_data[15:0]``
+     - setup, hold
+     - +0.140
+     - +0.116
+     - +0.098
+   * - ``in_valid``
+     - setup, hold
+     - +0.146
+     - +0.116
+     - +0.097
+   * - ``out_ready``
+     - setup, hold
+     - +0.062
+     - +0.062
+     - +0.060
+   * - ``out_data[15:0]``, ``out_valid``
+     - setup, hold
+     - +0.078
+     - +0.077
+     - +0.077
+   * - ``in_ready``
+     - setup, hold
+     - +0.094
+     - +0.102
+     - +0.097
+   * - ``spi_mosi``, ``spi_cs_n``, ``spi_miso``
+     - setup, hold
+     - -0.109
+     - -0.062
+     - -0.038
+   * - ``rst_core_n``, ``rst_io_n``, ``irq``, ``scan_in``, ``scan_out``
+     - arc present, not compared
+     - up to 3.23
+     - up to 2.04
+     - up to 1.36
+
+A positive difference means that the model gives more slack than the
+layout. Every input difference above 0.1 ns is on hold, so the models are
+optimistic there by up to 0.146 ns (``in_valid`` at the slow corner), which
+leaves 0.004 ns of the margin. ``scan_en``, ``test_mode`` and ``test_clk``
+are held by case analysis or are a clock in ``func`` and have no arc.
+
+``make handoff-bad`` gives each of these checks broken inputs from
+``tests/cases`` and passes only when each is caught: a pin on the wrong
+layer in the abstract; a slow model with 10 ns more on ``out_valid`` and
+without the setup arc of ``in_data[3]``; a netlist whose ``in_data[3]`` pad
+is cut from its port, which the layout then cannot time; a missing SPEF; a
+hand-off slow SPEF without one of its nets; one pin of the voltage file
+200 mV low; and an empty sign-off folder. All were caught on run 20's
+folders at commit 3895b95.
 
 ``MANIFEST.tsv`` names every file of the folder with its size, SHA-256, run
 and commit and the step that made it. The layout, sign-off and checks take
@@ -1036,8 +1114,9 @@ Not checked
 - The timing models cover ``func`` only. ``bist`` uses the same
   constraints, and scan shift and capture are timed flat by the sign-off but
   have no model.
-- The hand-off parasitics are the flow's own extraction, not the sign-off's,
-  and were not compared with it.
+- The timing models rest on the flow's extraction, and the hand-off
+  parasitics are the sign-off's. The model check bounds the difference at
+  the ports, but the two extractions were not compared net by net.
 - The edge delays of the ``clk_core`` pad were read once on run 17 with the
   layout tool's delay calculation, outside any make target.
 - The duty-cycle figures above are timed on the flow's own extraction.
