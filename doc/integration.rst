@@ -1010,8 +1010,8 @@ the sign-off recorded. Its own checks are these:
 - The views of the hand-off folder are read back as ``check-views`` reads
   ``build/views``, with each of the three SPEF files against the netlist.
 - Each timing model is compared with the layout, port by port
-  (``scripts/model_ports.py``). For every corner one OpenSTA session reads
-  the routed netlist, the Liberty of the cells, pads and banks at that
+  (``scripts/model_ports.py``). For every corner one OpenROAD session reads
+  the final DEF, the Liberty of the cells, pads, banks and bond pads at that
   corner, the sign-off's SPEF of that corner and the ``func`` constraints,
   and reports the worst setup and the worst hold path from each input and
   to each output. A second session times the model alone at the board, with
@@ -1023,8 +1023,6 @@ the sign-off recorded. Its own checks are these:
   the model does not carry those exceptions. A session that fails or warns,
   a port that either session leaves out, or a driver without parasitics
   other than a pad's own net or an unloaded spare output fails the check.
-  The only warnings let through are the SPEF's references to antenna
-  diodes, which the netlist does not hold.
 - The IR report reads both rails, and fails if the sign-off's ``ir`` check
   did not pass, if a rail's worst pin differs from the solver's summary by
   more than 0.1 mV, or if a rail is over the limit.
@@ -1089,8 +1087,8 @@ are held by case analysis or are a clock in ``func`` and have no arc.
 ``make handoff-bad`` gives each of these checks broken inputs from
 ``tests/cases`` and passes only when each is caught: a pin on the wrong
 layer in the abstract; a slow model with 10 ns more on ``out_valid`` and
-without the setup arc of ``in_data[3]``; a netlist whose ``in_data[3]`` pad
-is cut from its port, which the layout then cannot time; a missing SPEF; a
+without the setup arc of ``in_data[3]``; a DEF whose ``in_data[3]`` pad is
+cut from its port, which the layout then cannot time; a missing SPEF; a
 hand-off slow SPEF without one of its nets; one pin of the voltage file
 200 mV low; and an empty sign-off folder. All were caught on run 20's
 folders at commit 3895b95.

@@ -30,21 +30,24 @@ IR_LIMIT_PCT    = $(shell python3 -c 'import tomllib; print(tomllib.load(open("s
 MODEL_MARGIN_NS = 0.15
 
 # MODEL CHECK
-# Each corner's model against the flat layout, timed with the sign-off's
-# parasitics of that corner and the Liberty of its cells, pads and banks,
-# cells first.
+# Each corner's model against the final DEF, timed with the sign-off's
+# parasitics of that corner and the Liberty of its cells, pads, banks and
+# bond pads, cells first.
 PAD_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-MODEL_LIBS_slow = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib,$(PAD_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-MODEL_LIBS_typ  = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib,$(PAD_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-MODEL_LIBS_fast = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib,$(PAD_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+MODEL_LIBS_slow = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib,$(PAD_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib,views/bondpad_70x70.lib
+MODEL_LIBS_typ  = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib,$(PAD_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib,views/bondpad_70x70.lib
+MODEL_LIBS_fast = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib,$(PAD_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib,views/bondpad_70x70.lib
+MODEL_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+MODEL_LEFS    = $(addprefix $(MODEL_LEF_DIR)/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  sg13g2_io.lef bondpad_70x70.lef)
 
 # $(call model_corner,CORNER,PARASITICS_FOLDER) names one corner of the check
 model_corner = --corner $(firstword $(subst :, ,$(1))):$(2)/$(lastword $(subst :, ,$(1))).spef:$(MODEL_LIBS_$(firstword $(subst :, ,$(1))))
 
-# $(call model_ports,VIEWS,NETLIST,CORNERS,PARASITICS_FOLDER,OUT)
-model_ports = python3 scripts/model_ports.py --views $(1) --sdc constraints/emerald_func.sdc --netlist $(2) \
-  --margin $(MODEL_MARGIN_NS) $(foreach corner,$(3),$(call model_corner,$(corner),$(4))) --out $(5)
+# $(call model_ports,VIEWS,DEF,CORNERS,PARASITICS_FOLDER,OUT)
+model_ports = python3 scripts/model_ports.py --views $(1) --sdc constraints/emerald_func.sdc --def $(2) \
+  $(addprefix --lef ,$(MODEL_LEFS)) --margin $(MODEL_MARGIN_NS) $(foreach corner,$(3),$(call model_corner,$(corner),$(4))) --out $(5)
 
 HANDOFF_INPUTS = \
   $(addprefix $(HANDOFF_VIEWS)/,emerald_chip.gds emerald_chip.v emerald_chip.lef) \
@@ -113,7 +116,7 @@ handoff:
 	  --corners "slow typ fast" --spef-corners "$(HANDOFF_SPEF)" --modes "func bist shift capture" \
 	  > $(HANDOFF_DIR)/checks/views.rpt || { cat $(HANDOFF_DIR)/checks/views.rpt; status=1; }; \
 	rm -rf build/handoff_models; \
-	$(call model_ports,$(HANDOFF_VIEWS),$(HANDOFF_VIEWS)/emerald_chip.v,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics,build/handoff_models) \
+	$(call model_ports,$(HANDOFF_VIEWS),$(HANDOFF_FINAL)/emerald_chip.def,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics,build/handoff_models) \
 	  || status=1; \
 	cp build/handoff_models/model_ports.rpt $(HANDOFF_DIR)/checks/model_ports.rpt || status=1; \
 	python3 scripts/ir_report.py --signoff $(HANDOFF_SIGNOFF) --limit-pct $(IR_LIMIT_PCT) --label "$(HANDOFF_RUN)" \
@@ -148,15 +151,15 @@ handoff-bad:
 	cp $(HANDOFF_VIEWS)/emerald_chip_typ.lib $(HANDOFF_VIEWS)/emerald_chip_fast.lib $(HANDOFF_BAD)/views/
 	cp $(HANDOFF_VIEWS)/constraints/*.sdc $(HANDOFF_BAD)/views/constraints/
 	$(call broken_copy,tests/cases/model_ports_bad.sed,$(HANDOFF_VIEWS)/emerald_chip_slow.lib,$(HANDOFF_BAD)/views/emerald_chip_slow.lib)
-	! $(call model_ports,$(HANDOFF_BAD)/views,$(HANDOFF_VIEWS)/emerald_chip.v,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics,$(HANDOFF_BAD)/models) \
+	! $(call model_ports,$(HANDOFF_BAD)/views,$(HANDOFF_FINAL)/emerald_chip.def,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics,$(HANDOFF_BAD)/models) \
 	  || { echo "model_ports: the check passed a bad input"; exit 1; }
 	$(call caught,model_ports,slow: out_valid setup slack,$(HANDOFF_BAD)/models/model_ports.rpt)
 	$(call caught,model_ports,slow: the model has no setup arc for in_data.3.,$(HANDOFF_BAD)/models/model_ports.rpt)
-	$(call broken_copy,tests/cases/model_ports_unconnected.sed,$(HANDOFF_VIEWS)/emerald_chip.v,$(HANDOFF_BAD)/emerald_chip.v)
-	! $(call model_ports,$(HANDOFF_VIEWS),$(HANDOFF_BAD)/emerald_chip.v,$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_SIGNOFF)/parasitics,$(HANDOFF_BAD)/unconnected) \
+	$(call broken_copy,tests/cases/model_ports_unconnected.sed,$(HANDOFF_FINAL)/emerald_chip.def,$(HANDOFF_BAD)/emerald_chip.def)
+	! $(call model_ports,$(HANDOFF_VIEWS),$(HANDOFF_BAD)/emerald_chip.def,$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_SIGNOFF)/parasitics,$(HANDOFF_BAD)/unconnected) \
 	  || { echo "model_ports: the check passed a port that the layout cannot time"; exit 1; }
 	$(call caught,model_ports,slow: in_data.3. cannot be timed for setup in the layout,$(HANDOFF_BAD)/unconnected/model_ports.rpt)
-	! $(call model_ports,$(HANDOFF_VIEWS),$(HANDOFF_VIEWS)/emerald_chip.v,$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_BAD)/empty,$(HANDOFF_BAD)/no_parasitics) \
+	! $(call model_ports,$(HANDOFF_VIEWS),$(HANDOFF_FINAL)/emerald_chip.def,$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_BAD)/empty,$(HANDOFF_BAD)/no_parasitics) \
 	  || { echo "model_ports: the check passed without parasitics"; exit 1; }
 	$(call caught,model_ports,slow: missing $(HANDOFF_BAD)/empty/slow_1p08V_125C.spef,$(HANDOFF_BAD)/no_parasitics/model_ports.rpt)
 	mkdir -p $(HANDOFF_BAD)/handoff/constraints

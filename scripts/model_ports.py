@@ -92,6 +92,9 @@ foreach port [get_ports *] {
     puts "CLOCK $name"
     continue
   }
+  if {$direction in {power ground}} {
+    continue
+  }
   foreach side {max min} {
     if {$direction eq "input"} {
       set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
@@ -143,10 +146,9 @@ foreach line [split $annotation \n] {
 """
 
 
-def run_session(script, log):
+def run_session(command, log):
     try:
-        process = subprocess.Popen(["sta", "-no_splash", "-exit", script], stdout=open(log, "w"),
-                                   stderr=subprocess.STDOUT)
+        process = subprocess.Popen(command, stdout=open(log, "w"), stderr=subprocess.STDOUT)
     except OSError as error:
         open(log, "w").write(str(error))
         return None
@@ -214,17 +216,8 @@ def board_netlist(cell, pins):
     return "\n".join(lines) + "\n"
 
 
-def session_errors(output, allowed):
-    # Every warning and error of a session, but the SPEF's references to
-    # antenna diodes, which the netlist does not hold.
-    found = []
-    for line in output.splitlines():
-        if not re.match(r"(Error|Warning)\b", line):
-            continue
-        if any(re.search(pattern, line) for pattern in allowed):
-            continue
-        found.append(line)
-    return found
+def session_errors(output):
+    return [line for line in output.splitlines() if re.match(r"(Error|Warning|\[ERROR|\[WARNING)\b", line)]
 
 
 def port_order(port):
@@ -236,8 +229,8 @@ def main():
                                                  "each timing model's arcs with it.")
     parser.add_argument("--views", required=True, help="folder with emerald_chip_CORNER.lib and constraints/")
     parser.add_argument("--sdc", required=True, help="mode file, relative to --views")
-    parser.add_argument("--netlist", required=True, help="routed netlist of the final layout")
-    parser.add_argument("--top", default="emerald_chip")
+    parser.add_argument("--def", dest="def_file", required=True, help="the final layout")
+    parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then each cell library's")
     parser.add_argument("--corner", action="append", required=True,
                         help="NAME:SPEF:LIBERTY[,LIBERTY...], the cells' Liberty first, which also gives the board's driver")
     parser.add_argument("--margin", type=float, required=True, help="largest difference in slack, ns")
@@ -246,7 +239,6 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     report = []
     sdc_path = os.path.join(args.views, args.sdc)
-    antenna_refs = [r"Warning 16(48|50): .*\.spef line \d+, (instance|net) ANTENNA_\d+(:\w+)? not found"]
 
     # SESSIONS
     # The flat layout and the model of each corner, each in a session of its
@@ -259,7 +251,8 @@ def main():
             continue
         name, spef, libraries = fields[0], fields[1], fields[2].split(",")
         model = os.path.join(args.views, "emerald_chip_%s.lib" % name)
-        missing = [path for path in [model, spef, args.netlist, sdc_path] + libraries if not os.path.isfile(path)]
+        missing = [path for path in [model, spef, args.def_file, sdc_path] + args.lef + libraries
+                   if not os.path.isfile(path)]
         if missing:
             fail("%s: missing %s" % (name, " ".join(missing)))
             continue
@@ -272,10 +265,11 @@ def main():
         flat_script = os.path.join(args.out, "flat_%s.tcl" % name)
         constraints = os.path.abspath(os.path.join(args.out, "flat_%s.sdc" % name))
         with open(flat_script, "w") as tcl:
+            for lef in args.lef:
+                tcl.write("read_lef %s\n" % os.path.abspath(lef))
             for library in libraries:
                 tcl.write("read_liberty %s\n" % os.path.abspath(library))
-            tcl.write("read_verilog %s\n" % os.path.abspath(args.netlist))
-            tcl.write("link_design %s\n" % args.top)
+            tcl.write("read_def %s\n" % os.path.abspath(args.def_file))
             tcl.write("read_spef %s\n" % os.path.abspath(spef))
             tcl.write("cd %s\n" % os.path.abspath(args.views))
             tcl.write("read_sdc %s\n" % args.sdc)
@@ -301,17 +295,18 @@ def main():
         board_log = os.path.join(args.out, "board_%s.log" % name)
         corners.append(dict(name=name, spef=spef, model=model, pins=pins, constraints=constraints,
                             flat_log=flat_log, board_log=board_log,
-                            flat=run_session(flat_script, flat_log), board=run_session(board_script, board_log)))
+                            flat=run_session(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", flat_script],
+                                             flat_log),
+                            board=run_session(["sta", "-no_splash", "-exit", board_script], board_log)))
 
     for corner in corners:
         name, pins = corner["name"], corner["pins"]
         flat_status, flat_output = wait_session(corner["flat"], corner["flat_log"])
         board_status, board_output = wait_session(corner["board"], corner["board_log"])
         ok = True
-        for label, status, output, allowed, log in (
-                ("flat layout", flat_status, flat_output, antenna_refs, corner["flat_log"]),
-                ("model", board_status, board_output, [], corner["board_log"])):
-            errors = session_errors(output, allowed)
+        for label, status, output, log in (("flat layout", flat_status, flat_output, corner["flat_log"]),
+                                           ("model", board_status, board_output, corner["board_log"])):
+            errors = session_errors(output)
             if status != 0 or errors or "PORTS TIMED" not in output:
                 fail("%s: the %s session did not time cleanly (status %s, %s)" % (
                     name, label, status, errors[0] if errors else "see %s" % log))
@@ -320,8 +315,6 @@ def main():
             continue
         flat, flat_clocks = port_paths(flat_output)
         model, _ = port_paths(board_output)
-        antennas = len([line for line in flat_output.splitlines()
-                        if any(re.search(pattern, line) for pattern in antenna_refs)])
 
         # PARASITICS
         unannotated = [line.split()[1:] for line in flat_output.splitlines() if line.startswith("UNANNOTATED ")]
@@ -349,8 +342,7 @@ def main():
                 fail("%s: the constraints name %s, which the layout lacks" % (name, port))
 
         report.append("corner %s: model %s against the flat layout with %s" % (name, corner["model"], corner["spef"]))
-        report.append("%d drivers without parasitics (pad nets and unloaded spare outputs), "
-                      "%d references to antenna diodes outside the netlist" % (len(listed), antennas))
+        report.append("%d drivers without parasitics, each a pad net or an unloaded spare output" % len(listed))
         report.append("%-14s %-5s %6s %9s %9s %8s  %s" % ("port", "check", "arcs", "layout", "model", "diff",
                                                           "layout path"))
         worst = 0.0

@@ -1,2 +1,2 @@
 # The pad of in_data[3] cut off from its port
-s/^\(    \.pad(\)in_data\[3\]\());\)$/\1\2/
+s/^\(    - in_data\[3\] ( PIN in_data\[3\] )\) ( u_pad_w_in_data_3 pad )/\1/
