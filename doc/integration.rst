@@ -1031,7 +1031,7 @@ the sign-off recorded. Its own checks are these:
 The models keep one arc an edge for each pin and no reconvergence credit.
 On run 20 every port with a board delay was timed at all three corners, all
 16 ``in_data`` bits among them, and the largest differences were these
-(``make handoff`` at commit 3895b95 on copies of run 20's views, sign-off,
+(``make handoff`` at commit 7a0dd24 on copies of run 20's views, sign-off,
 checks and final layout):
 
 .. list-table::
@@ -1091,7 +1091,7 @@ without the setup arc of ``in_data[3]``; a DEF whose ``in_data[3]`` pad is
 cut from its port, which the layout then cannot time; a missing SPEF; a
 hand-off slow SPEF without one of its nets; one pin of the voltage file
 200 mV low; and an empty sign-off folder. All were caught on run 20's
-folders at commit 3895b95.
+folders at commit 7a0dd24.
 
 ``MANIFEST.tsv`` names every file of the folder with its size, SHA-256, run
 and commit and the step that made it. The layout, sign-off and checks take
