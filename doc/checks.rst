@@ -976,10 +976,17 @@ Hand-off checks
 ---------------
 
 ``make handoff`` checks the abstract LEF against the GDS (outline, pin
-shapes, labels and layers) and times each Liberty model at the board against
-the sign-off's port slacks, within the margin given in
-``doc/integration.rst``. It also checks that the GDS is the one the sign-off
-read. ``make handoff-bad`` breaks each of its inputs once.
+shapes, labels and layers), reads the hand-off's views and the sign-off's
+SPEF files back against the netlist, and times each Liberty model at the
+board against the final layout timed port by port with the sign-off's
+parasitics, within the margin given in ``doc/integration.rst``. It also
+checks that the GDS is the one the sign-off read. ``make handoff-bad``
+breaks each of its inputs once.
+
+Each model is written in a session that reads its own corner's libraries
+alone, and the session stops on any library of another corner. ``make
+views-corner-bad`` starts the slow model's session with the fast libraries
+loaded too and must see it stop before a model is written.
 
 GDS comparison
 --------------

@@ -8,7 +8,7 @@ VIEWS_DIR    := $(FLOW_ROOT)/build/views
 VIEW_CORNERS := slow typ fast
 MODES        := func bist shift capture
 
-.PHONY: views views-only check-views check-views-bad
+.PHONY: views views-only views-corner-bad check-views check-views-bad
 
 views: final
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk views-only
@@ -64,3 +64,16 @@ check-views-bad:
 	  echo "The view check passed a SPEF without one of its nets"; exit 1; fi
 	grep 'FAIL  slow SPEF: .* 1 left out' $(VIEWS_BAD_DIR)/check.txt
 	@echo "The view check caught the missing net"
+
+# A model session that also reads the fast corner's libraries must stop
+# before it writes a model.
+views-corner-bad:
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)
+	! ($(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_corner_bad \
+	  CORNERS="slow fast" VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_BAD_DIR) \
+	  VIEW_SDC=$(FLOW_ROOT)/constraints/emerald_func.sdc) > $(VIEWS_BAD_DIR)/corner.log 2>&1 \
+	  || { echo "views: a model session with two corners went on"; exit 1; }
+	grep -q 'the slow model session holds the library sg13g2_stdcell_fast_1p32V_m40C' $(VIEWS_BAD_DIR)/corner.log
+	test ! -e $(VIEWS_BAD_DIR)/emerald_chip_slow.lib
+	@echo "The view session stopped on the second corner"

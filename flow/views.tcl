@@ -1,9 +1,19 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-set block [ord::get_db_block]
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
+
+# ONE CORNER
+# The model writer takes every library of the session, so a second corner
+# would mix its arcs into this one's.
+foreach library [get_libs *] {
+  if {![string match "*_${corner}_*" [get_name $library]]} {
+    error "the $corner model session holds the library [get_name $library]"
+  }
+}
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+set block [ord::get_db_block]
 
 # MODEL CONSTRAINTS
 # The functional constraints in one file, without the board's driving cells,
