@@ -25,8 +25,8 @@ CELL_LIB_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 LAYER_MAP       = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 IR_LIMIT_PCT    = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/emerald.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
 
-# The models differ from the flat layout by up to 0.15 ns at the board-timed
-# ports, because each port keeps one arc an edge and no reconvergence credit.
+# A model keeps one arc an edge at each port and no reconvergence credit, so
+# its port slacks differ a little from the layout's.
 MODEL_MARGIN_NS = 0.15
 
 # MODEL CHECK
@@ -138,7 +138,8 @@ handoff-image:
 
 # BAD INPUTS
 # Each own check of the hand-off gets one broken copy of its input and must
-# fail on it, and the target must stop on a missing input.
+# fail on it, and the target must stop on a missing input. The broken SPEF is
+# taken from the last hand-off folder, so make handoff runs first.
 HANDOFF_BAD = build/handoff_bad
 
 handoff-bad:
@@ -163,8 +164,8 @@ handoff-bad:
 	  || { echo "model_ports: the check passed without parasitics"; exit 1; }
 	$(call caught,model_ports,slow: missing $(HANDOFF_BAD)/empty/slow_1p08V_125C.spef,$(HANDOFF_BAD)/no_parasitics/model_ports.rpt)
 	mkdir -p $(HANDOFF_BAD)/handoff/constraints
-	for file in $(HANDOFF_DIR)/*.gds $(HANDOFF_DIR)/*.v $(HANDOFF_DIR)/*.lef $(HANDOFF_DIR)/*.lib $(HANDOFF_DIR)/*.spef; do \
-	  ln -s $(abspath $$file) $(HANDOFF_BAD)/handoff/; \
+	for file in $(foreach kind,gds v lef lib spef,$(abspath $(HANDOFF_DIR))/*.$(kind)); do \
+	  ln -s $$file $(HANDOFF_BAD)/handoff/; \
 	done
 	cp $(HANDOFF_DIR)/constraints/*.sdc $(HANDOFF_BAD)/handoff/constraints/
 	rm $(HANDOFF_BAD)/handoff/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef
