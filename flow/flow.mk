@@ -22,7 +22,7 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   TREE_SDC=$(FLOW_SDC) $(PNR_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports duty-reports duty-range duty-reports-bad placed-def placed-image routed-image clock-image \
-  check-floorplan check-floorplan-routed check-floorplan-bad check-scan-tail-bad
+  region-image plan-image check-floorplan check-floorplan-routed check-floorplan-bad check-scan-tail-bad
 
 flow-inputs:
 	@test -n "$(FLOW_NETLIST)" && test -f "$(FLOW_NETLIST)" || { echo "No synthesized netlist: $(FLOW_NETLIST)"; exit 1; }
@@ -236,6 +236,22 @@ routed-image:
 	  IMAGE=$(FINAL_DIR)/emerald_routed_full.png FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -threads 4 -exit $(FLOW_DIR)/image.tcl
 	convert $(FINAL_DIR)/emerald_routed_full.png -resize 600x600 -colors 32 PNG8:$(FLOW_ROOT)/doc/images/emerald_routed.png
+
+# The final layout with the cells of each placement region, the clock tree
+# and the sleep and walk gates, and the floorplan with the regions alone.
+# The regions are read from the run that made the final layout.
+FINAL_RUN     = $(file < $(FINAL_DIR)/RUN)
+REGIONS_FILE ?= $(FLOW_ROOT)/build/flow/$(FINAL_RUN)/results/ihp-sg13g2/emerald/base/3_3_regions.txt
+
+region-image:
+	mkdir -p $(FLOW_ROOT)/doc/images
+	python3 $(FLOW_ROOT)/scripts/layout_picture.py --def $(FINAL_DIR)/emerald_chip.def --regions $(REGIONS_FILE) \
+	  --title "layout $(FINAL_RUN)" --output $(FLOW_ROOT)/doc/images/emerald_regions.png
+
+plan-image:
+	mkdir -p $(FLOW_ROOT)/doc/images
+	python3 $(FLOW_ROOT)/scripts/layout_picture.py --plan --def $(FINAL_DIR)/emerald_chip.def --regions $(REGIONS_FILE) \
+	  --output $(FLOW_ROOT)/doc/images/emerald_floorplan_regions.png
 
 # The clk_core tree of the final layout, with its sleep gate, the gate's
 # enable flop and the always-on branch marked
