@@ -92,7 +92,8 @@ pins were added, is kept for comparison.
      - run14
    * - gate share
      - share of flip-flops whose clock pin traces back through buffers and
-       inverters to a ``sg13g2_slgcp_1`` output
+       inverters to the output of a local ``sg13g2_slgcp_1`` (not a sleep
+       gate)
      - at least 90%
      - ``check-gate-share``
      - 96.74% (10,875 of 11,241 flops behind 91 gates)
@@ -193,7 +194,13 @@ Gate share
 
 Cell roles come from the typical Liberty files (flip-flop, latch, clock gate,
 buffer, inverter). The trace from a clock pin stops at the first clock gate,
-at a port or at any other cell, which counts as a root. Spare flops
+at a port or at any other cell, which counts as a root. A gate on a root
+whose clock reaches further gates is a sleep gate. It stops the domain only
+while the core has nothing to do, so a flop behind it alone is counted as
+ungated, and the 90% bar holds for the flops behind local gates. The share
+of flops with a sleep gate anywhere above them is given on its own line
+(run 20: 97.55% local and 95.28% behind the sleep gate, where the count
+that took the sleep gate as a local gate gave 97.98%). Spare flops
 (``spare_*``) whose clock is still on its tie cell are left out. A spare
 flop that a fix has clocked, as the three of release 1.2 are, counts like
 any other flop. Lockup latches are
@@ -1060,6 +1067,11 @@ read the RTL.
      - ``gate_share_bad.v``
      - one of four flops behind a gate
      - 25.00%, below 90%
+   * - ``check-gate-share-bad``
+     - ``gate_share_sleep_bad.v``
+     - eight of ten flops behind local gates, one behind the sleep gate
+       alone (the former count gave 90.00% and passed)
+     - 80.00% of flops behind local clock gates, below 90%
    * - ``check-spare-distance-bad``
      - ``spare_distance_bad.sed``
      - every spare group but the first renamed away

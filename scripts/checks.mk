@@ -90,6 +90,9 @@ check-gate-share-bad:
 	! $(CHECKS_MAKE) check-gate-share CHECK_NETLIST=tests/cases/gate_share_bad.v \
 	  GATE_SHARE_OUT=$(CHECKS_DIR)/gate_share_bad || { echo "gate_share: the check passed a bad input"; exit 1; }
 	$(call caught,gate_share,below 90%,$(CHECKS_DIR)/gate_share_bad/gate_share.rpt)
+	! $(CHECKS_MAKE) check-gate-share CHECK_NETLIST=tests/cases/gate_share_sleep_bad.v \
+	  GATE_SHARE_OUT=$(CHECKS_DIR)/gate_share_sleep_bad || { echo "gate_share: the check passed a bad input"; exit 1; }
+	$(call caught,gate_share,80.00% of flops behind local clock gates,$(CHECKS_DIR)/gate_share_sleep_bad/gate_share.rpt)
 
 # SPARE CELLS
 check-spare-distance:

@@ -43,7 +43,7 @@ def clock_source(connectivity, instance, pin):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Share of flip-flops whose clock comes through a clock gate.")
+    parser = argparse.ArgumentParser(description="Share of flip-flops whose clock comes through a local clock gate.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT)
@@ -82,9 +82,38 @@ def main():
         else:
             broken.append("%s: %s" % (name, source))
 
+    # SLEEP GATES
+    # A gate on a root that clocks further gates stops a whole domain but
+    # its always-on flops. It saves no power that a local gate would not,
+    # so a flop behind it alone counts as ungated.
+    parent = {}
+    for gate_name, (cell_name, pins) in design.instances.items():
+        gate_cell = cells.get(cell_name)
+        if gate_cell is None or gate_cell.kind != "gate":
+            continue
+        kind, source = clock_source(connectivity, gate_name, gate_cell.clock_pins[0])
+        if kind == "gate":
+            parent[gate_name] = source
+        elif kind == "broken":
+            broken.append("%s: %s" % (gate_name, source))
+    sleep_gates = {above for above in parent.values() if above not in parent}
+
+    def behind_sleep_gate(gate_name):
+        seen = set()
+        while gate_name is not None and gate_name not in seen:
+            if gate_name in sleep_gates:
+                return True
+            seen.add(gate_name)
+            gate_name = parent.get(gate_name)
+        return False
+
     total = len(flops)
     behind_gates = sum(gated.values())
-    share = 100.0 * behind_gates / total if total else 0.0
+    local = sum(count for gate_name, count in gated.items() if gate_name not in sleep_gates)
+    sleep_alone = behind_gates - local
+    behind_sleep = sum(count for gate_name, count in gated.items() if behind_sleep_gate(gate_name))
+    share = 100.0 * local / total if total else 0.0
+    sleep_share = 100.0 * behind_sleep / total if total else 0.0
     failures = []
     unknown = connectivity.unknown_cells - netlist.PHYSICAL_ONLY
     if unknown:
@@ -94,28 +123,34 @@ def main():
     if broken:
         failures.append("%d clock pins could not be traced" % len(broken))
     if share < args.limit:
-        failures.append("%.2f%% of flops behind clock gates, below %.0f%%" % (share, args.limit))
+        failures.append("%.2f%% of flops behind local clock gates, below %.0f%%" % (share, args.limit))
 
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as report:
         report.write("netlist        %s\n" % os.path.abspath(args.netlist))
         report.write("flops          %d (unused spare flops left out: %d)\n" % (total, spares))
-        report.write("behind gates   %d through %d gates\n" % (behind_gates, len(gated)))
+        report.write("behind local   %d through %d local gates\n" % (local, len([name for name in gated if name not in sleep_gates])))
+        report.write("sleep alone    %d (sleep gates: %d)\n" % (sleep_alone, len(sleep_gates)))
         report.write("from roots     %d\n" % sum(roots.values()))
-        report.write("share          %.2f%% (limit %.0f%%)\n" % (share, args.limit))
+        report.write("local share    %.2f%% (limit %.0f%%)\n" % (share, args.limit))
+        report.write("sleep share    %.2f%% (%d flops behind a sleep gate, local gates between or not)\n" % (sleep_share, behind_sleep))
+        report.write("\nSleep gates\n")
+        for gate_name in sorted(sleep_gates):
+            report.write("  %s\n" % gate_name)
         report.write("\nUngated flops by root\n")
         for source, count in roots.most_common():
             report.write("  %6d  %s\n" % (count, source))
         report.write("\nFlops by gate\n")
         for source, count in sorted(gated.items()):
-            report.write("  %6d  %s\n" % (count, source))
+            report.write("  %6d  %s%s\n" % (count, source, " (sleep gate)" if source in sleep_gates else ""))
         if broken:
             report.write("\nUntraced clock pins\n")
             for line in broken[:50]:
                 report.write("  %s\n" % line)
         report.write("\n%s\n" % ("FAIL: " + "; ".join(failures) if failures else "PASS"))
 
-    print("gate_share: %d of %d flops behind %d gates, %.2f%% (limit %.0f%%)" % (behind_gates, total, len(gated), share, args.limit))
+    print("gate_share: %d of %d flops behind local gates, %.2f%% (limit %.0f%%); %.2f%% behind a sleep gate"
+          % (local, total, share, args.limit, sleep_share))
     for failure in failures:
         print("gate_share: FAIL %s" % failure)
     return 1 if failures else 0
