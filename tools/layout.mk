@@ -30,17 +30,22 @@ PNR_ECO_REPAIR_ARGS = -skip_cell_moves
 # dozen misses. The ECO pads only the ends that miss.
 PNR_ECO_HOLD_ARGS = -hold_missed_only
 
+# NET LAYERS
+# A net gets a range of routing layers with set_net_routing, laypnr's own
+# command. The clock tree's trunks and the metal-only ECO's rerouted nets
+# take it from TOOL_NET_LAYERS.
+PNR_NET_LAYERS = set_net_routing -layers
+
 # Handed to the flow's Makefile, beside its OpenROAD binary
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) TOOL_SETTINGS="$(PNR_SETTINGS)" TOOL_CTS_ARGS="$(PNR_CTS_ARGS)" \
   TOOL_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" TOOL_ECO_REPAIR_ARGS="$(PNR_ECO_REPAIR_ARGS)" \
-  TOOL_ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)"
+  TOOL_ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)" TOOL_NET_LAYERS="$(PNR_NET_LAYERS)"
 
 # METAL-ONLY ECO
-# Each rerouted net gets a range of layers with set_net_routing, laypnr's
-# own command. Its detailed router may otherwise cure an antenna with a
-# repeater or a diode, and the ECO adds no cell, so it bridges antennas in
-# metal and routes without timing.
-PNR_ECO_VARS = TOOL_NET_LAYERS="set_net_routing -layers" TOOL_ECO_ROUTE_ARGS="-bridge_antennas -no_timing"
+# laypnr's detailed router may cure an antenna with a repeater or a diode,
+# and the ECO adds no cell, so it bridges antennas in metal and routes
+# without timing.
+PNR_ECO_VARS = TOOL_ECO_ROUTE_ARGS="-bridge_antennas -no_timing"
 
 # NETLIST AS DEF
 # The synthesized netlist, linked and written unplaced, for checks that need
