@@ -610,7 +610,8 @@ unset_case_analysis [get_ports test_mode]
 
 # TRUNKS
 # Nets of the tree that span more than a trunk length are routed on the
-# upper signal layers, whose resistance is a quarter of Metal2's.
+# upper signal layers, whose resistance is a quarter of Metal2's. The
+# router's own command for a net's layers comes from the tool settings.
 set trunks 0
 foreach net [$block getNets] {
   if {![string match "${tree_prefix}_*" [$net getName]]} {
@@ -624,7 +625,7 @@ foreach net [$block getNets] {
     lappend ys $y
   }
   if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $tree_trunk_length * $dbu} {
-    set_net_routing -layers $tree_trunk_layers [$net getName]
+    eval $::env(TOOL_NET_LAYERS) $tree_trunk_layers [list [$net getName]]
     incr trunks
   }
 }
