@@ -532,6 +532,11 @@ foreach tree_clock {clk_core clk_io spi_sclk} {
   }
   puts "Clock tree of $tree_clock: $tree_cells cells and $tree_delays delay cells, $tree_removed clock inverters replaced, $tree_depth cells deep below the mux"
 
+  # The tree is built and balanced for the mux that the netlist gives, and
+  # the repair after it sized the clk_core mux down to mux2_1 (run 20), so
+  # each mux is kept as it stands.
+  set_dont_touch [get_cells [$tree_mux getName]]
+
   # ENABLE FLOP CLOCK
   # The sleep gate's enable flop is a port register in shift and capture,
   # where its reset comes from the pad, and the sign-off holds such
