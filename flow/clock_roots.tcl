@@ -115,11 +115,6 @@ foreach port {clk_core clk_io spi_sclk} {
     set gates [dict create]
     foreach gate $sleep_gates {
       dict set gates [$gate getName] $gate
-      foreach below [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[root_gate $below]} {
-          dict set gates [[$below getInst] getName] [$below getInst]
-        }
-      }
     }
   }
 
