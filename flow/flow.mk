@@ -21,7 +21,7 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   TREE_SDC=$(FLOW_SDC) $(PNR_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports duty-reports duty-range duty-reports-bad placed-def placed-image routed-image clock-image \
+.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports enable-reports clock-trunk duty-reports duty-range duty-reports-bad placed-def placed-image routed-image clock-image \
   region-image plan-image check-floorplan check-floorplan-routed check-floorplan-bad check-scan-tail-bad
 
 flow-inputs:
@@ -134,6 +134,29 @@ path-reports:
 	    PATH_REPORT=$$report; \
 	  test -s $$report || { echo "No path report for $$mode at $$corner"; exit 1; }; \
 	done; done
+
+# SLEEP GATE ENABLE AND CLOCK TRUNK
+# The worst setup and hold path into each sleep gate's enable, with the
+# clock arrival at both ends, in a session for each mode and corner on the
+# final layout and its own extracted parasitics; and the routed layers,
+# length and cells from the clk_core pad to the walk gate, with the tree
+# below it.
+ENABLE_MODES ?= func bist shift capture
+
+enable-reports:
+	for mode in $(ENABLE_MODES); do for corner in slow fast; do \
+	  report=$(FLOW_REPORTS)/enable_$${mode}_$$corner.txt; rm -f $$report; \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_enable.tcl RUN_LOG_NAME_STEM=enable_$${mode}_$$corner \
+	    CORNERS=$$corner ENABLE_MODE=$$mode ENABLE_DB=$(FLOW_RESULTS)/6_final.odb \
+	    ENABLE_SDC=$(FLOW_ROOT)/constraints/emerald_$$mode.sdc ENABLE_SPEF=$(FLOW_RESULTS)/6_final_$$corner.spef \
+	    ENABLE_REPORT=$$report || exit 1; \
+	  test -s $$report || { echo "No enable report for $$mode at $$corner"; exit 1; }; \
+	done; done
+	cat $(foreach mode,$(ENABLE_MODES),$(FLOW_REPORTS)/enable_$(mode)_slow.txt $(FLOW_REPORTS)/enable_$(mode)_fast.txt)
+
+clock-trunk:
+	python3 $(FLOW_ROOT)/scripts/clock_trunk.py --def $(FINAL_DIR)/emerald_chip.def --out $(FLOW_REPORTS)/clock_trunk.txt
+	cat $(FLOW_REPORTS)/clock_trunk.txt
 
 # DUTY CYCLE
 # clk_core times half-cycle paths between its edges, so its high time at the
