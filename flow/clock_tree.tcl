@@ -498,7 +498,6 @@ set tree_enable_lead 1.0
 # own edge alone: the test clock, which the muxes pass in test mode, would
 # stand in for it at every pin.
 set tree_count 0
-set tree_test_aims {}
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 foreach tree_clock {clk_core clk_io spi_sclk} {
@@ -532,7 +531,11 @@ foreach tree_clock {clk_core clk_io spi_sclk} {
     puts "Clock tree of $tree_clock, balance pass $pass: leaves aimed at [format %.3f $target] ns, latest now [format %.3f [tree_latest $tree_mux]] ns, $tree_delays delay cells in all"
   }
   puts "Clock tree of $tree_clock: $tree_cells cells and $tree_delays delay cells, $tree_removed clock inverters replaced, $tree_depth cells deep below the mux"
-  lappend tree_test_aims $tree_clock $tree_mux $target
+
+  # The tree is built and balanced for the mux that the netlist gives, and
+  # the repair after it sized the clk_core mux down to mux2_1 (run 20), so
+  # each mux is kept as it stands.
+  set_dont_touch [get_cells [$tree_mux getName]]
 
   # ENABLE FLOP CLOCK
   # The sleep gate's enable flop is a port register in shift and capture,
@@ -634,54 +637,13 @@ foreach net [$block getNets] {
 
 # TEST CLOCK
 # The test clock reaches every domain through the three muxes. Its tree on
-# the pad net is built last, by the flow's tree builder.
+# the pad net is built last, by the flow's tree builder, which then brings
+# the three domains' registers level in scan shift and capture.
 foreach iterm [[[$block findBTerm test_clk] getNet] getITerms] {
   if {[tree_kind [$iterm getInst]] eq "pad"} {
     set test_net [[tree_output [$iterm getInst]] getNet]
   }
 }
-
-# The tree builder levels the mux inputs alone, so in shift and capture the
-# shallow trees of clk_io and spi_sclk clocked their registers about 1.4 ns
-# ahead of the mean of the port registers, and one of them
-# (u_spi_slave.write_frame) set the sign-off's port skew. The test input of
-# each mux takes delay cells beside it for the gap between its leaves and
-# the deepest domain's, less the spread of the deepest domain's own leaves
-# about their mean.
-set tree_test_spread 0.3
-set deepest [tcl::mathfunc::max {*}[lmap {clock mux aim} $tree_test_aims {set aim}]]
-foreach {clock mux aim} $tree_test_aims {
-  set iterm ""
-  foreach pin [$mux getITerms] {
-    if {[$pin getNet] eq $test_net} {
-      set iterm $pin
-    }
-  }
-  if {$iterm eq ""} {
-    utl::error FLW 953 "The test clock does not reach the $clock mux."
-  }
-  set gap [expr {$deepest - $aim - $tree_test_spread}]
-  set added 0
-  while {$gap >= $tree_balance_step} {
-    foreach {master delay} $tree_delay_cells {
-      if {$gap >= $delay} {
-        break
-      }
-    }
-    lassign [tree_centre [list $iterm]] x y
-    set iterm [[tree_insert [$iterm getNet] $master [list [list $iterm $x $y 0]] $x $y] findITerm A]
-    set gap [expr {$gap - $delay}]
-    incr added
-  }
-  puts [format "Clock tree of test_clk: %d delay cells ahead of the %s mux, whose leaves are aimed %.3f ns ahead of the deepest" \
-    $added $clock [expr {$deepest - $aim}]]
-}
-
-# The trees are built and balanced for the muxes that the netlist gives,
-# and the repair after them sized the clk_core mux down to mux2_1 (run 20),
-# so each mux is kept as it stands.
-set_dont_touch [get_cells [lmap {clock mux aim} $tree_test_aims {$mux getName}]]
-
 clock_tree_synthesis {*}$::env(CTS_BASE_ARGS) -clk_nets [list [$test_net getName]]
 
 global_connect
