@@ -510,3 +510,119 @@ figures, and ``runs/016_release_1_3_testbench.rst`` the runs.
        check-queue-reach`` on its RTL, which fails if any run reaches a
        case.
      - ``make check-queue-reach``
+
+Release 1.3 power closure
+-------------------------
+
+The plan to bring release 1.3's workload and clock power back under release
+1.2's by placement, tree and scan changes on the same RTL had one review
+before the work: findings 38 to 42. The later rows are hazards of the
+placement plan that came up while it was built, each with the try that
+showed it (``runs/018_release_1_3_power_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38: the record check holds every main figure within 2% of the
+       recorded file, so a plain clean ``make signoff`` of a layout with
+       less wire than run 20 fails ``record``.
+     - serious
+     - The clean run is ``make signoff SIGNOFF_ARGS=--record``, as run 20's
+       was, and ``runs/signoff.csv`` is committed before ``make release``.
+     - the clean run's verdict (run 21)
+   * - 39: the clock power bound of 10.20 mW is release 1.1's figure
+       (10.202, run 17), not release 1.2's (10.160, run 18).
+     - minor
+     - The bound stays 10.20 mW, named as release 1.1's, with 10.16 mW as
+       the aim.
+     - the run record gives ``clock_power_mw`` against both
+   * - 40: the hand-off model check compares only ports that start a worst
+       path in the sign-off's timing facts, so 13 of the 16 ``in_data``
+       bits have no reference and a dropped arc would pass.
+     - moderate
+     - ``scripts/model_ports.py`` times every port itself on the final
+       layout, with the sign-off's parasitics at each corner, and compares
+       the model's arcs with that.
+     - ``make handoff`` and ``make handoff-bad`` (a model without the setup
+       arc of ``in_data[3]`` fails)
+   * - 41: fences push the cells that join no group (tree cells, repair
+       buffers, spare groups) out of the regions, lengthening the wires
+       that the regions shorten and moving spare groups from the flops.
+     - serious
+     - The regions are inclusive and shape the first global placement
+       alone; ``flow/region_release.tcl`` removes them before any repair,
+       spare or tree cell is made, and a second global placement goes on
+       from there. Each region is sized for its unit and its share of
+       those cells, and the floorplan fails if one lacks the room.
+     - the placement tries of the run record; ``make check-spare-distance``
+       and ``make clock-trunk`` (leaf distance) on each routed try; the
+       room check failed on a try with 250 um centre strips (FLW-960)
+   * - 42: the levers named for port skew (the enable flop's lead, chain
+       order, latency) may not reach the flop that sets it.
+     - moderate
+     - Run 20's port skew was set by ``u_spi_slave.write_frame`` in shift
+       and capture, not by ``awake``, so the finding's premise was wrong.
+       With the placement regions and the gates at their registers the
+       sign-off's port skew is 1.176 ns at the unchanged lead of 1.0 ns
+       (flow run reg7). Delaying the test clock into the ``clk_io`` and
+       ``spi_sclk`` muxes brought it to 0.670 ns but func setup to +0.428
+       ns (flow run reg9), so it was not taken. The enable flop's path is
+       reported in every mode at both corners.
+     - the sign-off's ``port_skew_ns``; ``make enable-reports`` (hold at
+       least +0.3 ns)
+   * - The scan swap destroys each flop and makes its scan twin, so the
+       flops left their region and every unit's logic was placed apart
+       from its flops (global placement 9.80 m against 4.36 m).
+     - serious
+     - ``flow/scan_swap.tcl`` puts each twin in its flop's region.
+     - first try of the run record; the release line of the placement log
+       counts every cell of the regions
+   * - The placer keeps a cell of no region out of every region, so the
+       scan enable tree and the lockup latches, made after the regions,
+       had only the neck and the channel strips, and its route estimate
+       stood at 22 times its target (global placement 8.24 m).
+     - serious
+     - Every cell made after the regions joins the region where most of
+       its neighbours stand (``flow/region_join.tcl``), and the regions are
+       released after the first global placement.
+     - the route estimate of the second global placement (1.05 of its
+       target); the run record's tries
+   * - Logic shared by several banks (the four-bank OR of the banks' merged
+       data, shared decoders) was given to the first bank of a tie and held
+       in that bank's region, far from the others (nets between two banks
+       846 against 241 mm).
+     - moderate
+     - A cell that two units claim equally goes with the centre, and a
+       driver of wide nets takes a unit only with over half of its
+       neighbours' weight.
+     - the run record's wire by unit pair
+   * - The banks' logic in front of their macros lengthens the nets of the
+       merged data to the lanes, which pass the four-bank OR gates in the
+       spine (about 450 against 168 mm of placed wire in run 20).
+     - moderate
+     - Taken: the bank regions stand on the spine's side of each macro and
+       reach 350 um into the channel, and the wire inside the banks and to
+       their macros falls by more than these nets gain.
+     - the sign-off's wire and power figures of the clean run
+   * - With the gates below the sleep gate at their registers, the sleep
+       gate's own tree runs whenever the core is awake and carries the
+       clock to the register file, BIST and output FIFO gates, closed in
+       most of the workload; and the gates near the walk gate take delay
+       cells to level with the bank gates 0.6 to 1.4 mm away.
+     - moderate
+     - Taken for the walk gate's leaf distance (0.65 against 1.13 mm), with
+       its clock power measured; the walk gate's tree stays above run 18's
+       291 cells (see the run record).
+     - ``make clock-trunk``; the sign-off's ``clock_power_mw``
+   * - The chains end at BIST state flops, which stand in the centre of the
+       core, 0.9 to 1.4 mm from the ``scan_out`` pads.
+     - minor
+     - Taken: the long nets cost about 0.2 ns of ``scan_out`` slack in
+       ``func``, with over 0.9 ns left.
+     - the sign-off's slack; ``make check-floorplan`` (each ``scan_out``
+       traced to a flop of ``SCAN_TAIL_FLOPS``)
