@@ -14,13 +14,29 @@ views: final
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk views-only
 
 # The views of the layout in FINAL_DIR and the results of FLOW_RUN, which
-# this target does not build.
+# this target does not build. Once the sign-off has judged this very layout
+# (its report holds the DEF's digest), the slow and fast models are written
+# from the sign-off's parasitics, which the hand-off carries and its model
+# check times the layout with; before that, from the flow's own. Run 21's
+# slow model from the flow's extraction stood 0.164 ns off the layout on
+# out_ready setup, and 0.000 ns from the sign-off's.
+VIEW_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/emerald
 views-only:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $(FINAL_DIR)/emerald_chip.gds $(FINAL_DIR)/emerald_chip.v $(VIEWS_DIR)/
-	cp $(FLOW_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/emerald_chip_slow.spef
-	cp $(FLOW_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/emerald_chip_fast.spef
+	if python3 -c 'import hashlib, json, sys; judged = json.load(open(sys.argv[1])).get("inputs", {}); \
+	    sys.exit(judged.get("build/flow/final/emerald_chip.def") != hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest())' \
+	    $(VIEW_SIGNOFF)/report.json $(FINAL_DIR)/emerald_chip.def 2>/dev/null \
+	  && test -s $(VIEW_SIGNOFF)/parasitics/slow_1p08V_125C.spef && test -s $(VIEW_SIGNOFF)/parasitics/fast_1p32V_m40C.spef; then \
+	  echo "views: models from the sign-off's parasitics of this layout"; \
+	  cp $(VIEW_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(VIEWS_DIR)/emerald_chip_slow.spef; \
+	  cp $(VIEW_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(VIEWS_DIR)/emerald_chip_fast.spef; \
+	else \
+	  echo "views: no sign-off of this layout yet, models from the flow's parasitics"; \
+	  cp $(FLOW_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/emerald_chip_slow.spef; \
+	  cp $(FLOW_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/emerald_chip_fast.spef; \
+	fi
 	cp $(FLOW_ROOT)/constraints/*.sdc $(VIEWS_DIR)/constraints/
 	for corner in $(VIEW_CORNERS); do \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
