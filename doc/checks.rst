@@ -189,6 +189,23 @@ net forced to 0 from a separate module, so that the run went on.
 Notes on each check
 -------------------
 
+Clock trunk and sleep gate enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two reports on the final layout, not checks with a bar. ``make
+clock-trunk`` (``scripts/clock_trunk.py``) follows the clock from the
+``clk_core`` pad through the mux and the sleep gate to the walk gate and
+gives each net's routed length by layer and its driver, then the tree cells
+below the walk gate and their leaves' mean distance from it; it fails on a
+net of that path without routed wire (seen on run 20's DEF with the sleep
+gate's output net stripped of its wire). On run 21 the path is four nets of
+1,826 um, the long one 1,738 um on Metal4 and Metal5, with 327 tree cells
+and the leaves 0.65 mm from the walk gate on average. ``make
+enable-reports`` (``scripts/clock_enable.tcl``) times the sleep gate's
+enable path in each mode at each corner in a session of its own; on run
+21's layout its hold is +1.033 ns at the fast corner and +2.659 ns at the
+slow one in every mode. It has not been seen to fail on a bad input.
+
 Gate share
 ~~~~~~~~~~
 
