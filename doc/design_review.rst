@@ -626,3 +626,14 @@ showed it (``runs/018_release_1_3_power_closure.rst``).
        ``func``, with over 0.9 ns left.
      - the sign-off's slack; ``make check-floorplan`` (each ``scan_out``
        traced to a flop of ``SCAN_TAIL_FLOPS``)
+   * - The timing models are written before the sign-off, from the flow's
+       own extraction, while the hand-off carries the sign-off's parasitics
+       and its model check times the layout with them: in run 21's first
+       release run the slow model stood 0.164 ns off the layout on
+       ``out_ready`` setup, over the check's 0.15 ns.
+     - moderate
+     - Once the sign-off has judged the layout (its report holds the DEF's
+       digest), ``make views`` writes the slow and fast models from the
+       sign-off's parasitics; the typical model still comes from the flow's
+       nominal extraction.
+     - the model check of ``make handoff`` in the release run
