@@ -16,15 +16,19 @@ port timing. Its whole sign-off ended in SIGNOFF PASS with 30 checks passed
 (``make checks check-floorplan-routed``) all passed. Release 1.0 is the
 layout of run 16, and its figures stand in ``runs/``.
 
-Release 1.3, with a sleep gate at the root of the core clock, was built
-and signed off at the sign-off's ordinary bars (run 20) but not released
-(below), so release 1.2 stays the release and the hand-off is release
-1.2's. Both earlier
-releases are built from commit 79c16f7, each from a clean checkout: ``make
-signoff`` and then ``make release`` build release 1.2, and ``make
-signoff-base`` builds release 1.1. The sign-off's lock holds release 1.2's
-testbench and reference model, so while it stands, an earlier commit's
-``lock`` item fails on the newer bench.
+Release 1.3, with a sleep gate at the root of the core clock, is the
+layout of run 21 (``runs/018_release_1_3_power_closure.rst``): release
+1.3's RTL on a new placement of the standard cells, tree and scan chains.
+It is signed off and released (release run at commit 0034bd8), and the
+hand-off is release 1.3's. The sections below that name run 17 give release 1.1's
+figures and were not made again for release 1.3; the hand-off folder
+carries run 21's own reports (IR drop, spare cells, BIST and scan-shift
+simulations, the model check). Releases 1.2 and 1.1 are built from commit
+79c16f7, each from a clean checkout: ``make signoff`` and then ``make
+release`` build release 1.2, and ``make signoff-base`` builds release 1.1.
+The sign-off's lock holds the testbench and reference model of release
+1.3's power closure, so while it stands, an earlier commit's ``lock`` item
+fails on the newer bench.
 
 Release 1.2
 -----------
@@ -55,8 +59,8 @@ from release 1.1 only in its interconnect.
   ``irq_mask[3]``) are spare ``sg13g2_dfrbpq_1`` cells, which have no scan
   input, so they are not on the scan chains. The chains are release 1.1's.
 
-Release 1.3 (not released)
---------------------------
+Release 1.3
+-----------
 
 Release 1.3 is a full build of ``rtl/`` with a clock gate at the root of
 ``clk_core`` (``doc/interface.rst``, Low-power idle). Nothing changes at the
@@ -70,15 +74,20 @@ pins: the latencies, the SPI timing and the register map are release 1.2's.
   shift ``scan_en`` holds it open as it holds every gate, in capture it
   follows its enable as every gate does, and in ``bist`` it stays open from
   the request to the end of the run.
-- Power (typical corner, estimates, run 20). Idle standard-cell power is
-  1.304 mW against release 1.2's 2.779 mW, and the workload window's is
-  46.689 mW against 46.691 mW, both on the sign-off's extraction. The
-  sign-off's full-load figure with all eight SRAMs active is 129.90 mW
-  (release 1.2: 129.72 mW), of which 10.62 mW is clock.
-- Release 1.3 was not released, because the design's own testbench catches
-  13 of the 20 control mutants that a release requires 14 of, and its
-  sign-off workload and clock power stand above release 1.2's
-  (``runs/015_release_1_3.rst``).
+- Power (typical corner, estimates, run 21). Idle standard-cell power is
+  1.263 mW against release 1.2's 2.779 mW, and the workload window's is
+  45.978 mW against 46.956 mW. The sign-off's full-load figure with all
+  eight SRAMs active is 128.79 mW (release 1.2: 129.72 mW), of which 9.954
+  mW is clock.
+- Layout. Placement regions follow the data flow (``doc/plan.rst``,
+  Placement regions). Die, pads, pin shapes and macro places are release
+  1.2's. Static IR drop is 0.86% (10.37 mV) at 1.25 times the workload's
+  power with all eight SRAMs active.
+- Test. Each scan chain (2,799 or 2,800 flops) now ends at a BIST state
+  flop, so no ``scan_out`` pad toggles in function. The chains' order and
+  their lockup latches are run 21's, not release 1.1's.
+- Timing at the ports: the hand-off's models are checked against the
+  layout at every port and corner (Hand-off views, below).
 
 Die
 ---
@@ -990,10 +999,11 @@ handoff`` collects them with the reports into ``build/handoff``.
      - ``check-views`` (unchanged), and the sign-off's ``sdc``,
        ``exceptions`` and ``constrained`` checks
 
-The models are written before the sign-off runs, so ``make views`` takes
-the flow's own extraction for them, scaled like the sign-off's, and keeps it
-in ``build/views`` as ``emerald_chip_{slow,typ,fast}.spef``. Those files
-are not handed off. The hand-off carries the sign-off's parasitics, named by
+Before the sign-off has judged the layout, ``make views`` takes the flow's
+own extraction for the models, scaled like the sign-off's; once it has (its
+report holds the final DEF's digest), it takes the sign-off's slow and fast
+parasitics, as ``make release`` does. It keeps them in ``build/views`` as
+``emerald_chip_{slow,typ,fast}.spef``, which are not handed off. The hand-off carries the sign-off's parasitics, named by
 the sign-off corner, and the model check below times the layout with them.
 
 ``make handoff`` builds nothing. It runs after ``make signoff``, stops on any
@@ -1030,10 +1040,12 @@ the sign-off recorded. Its own checks are these:
 - The BIST and scan-shift reports must hold a pass and no failure.
 
 The models keep one arc an edge for each pin and no reconvergence credit.
-On run 20 every port with a board delay was timed at all three corners, all
-16 ``in_data`` bits among them, and the largest differences were these
-(``make handoff`` at commit 7a0dd24 on copies of run 20's views, sign-off,
-checks and final layout):
+The slow and fast models are written from the sign-off's parasitics once the
+sign-off has judged the layout (``make views`` after ``make signoff``), the
+typical one from the flow's nominal extraction. On run 21 every port with a
+board delay was timed at all three corners, all 16 ``in_data`` bits among
+them, and the largest differences were these (``make release`` at commit
+0034bd8):
 
 .. list-table::
    :header-rows: 1
@@ -1045,45 +1057,48 @@ checks and final layout):
      - fast (ns)
    * - ``in_data[15:0]``
      - setup, hold
-     - +0.140
-     - +0.116
-     - +0.098
+     - +0.002
+     - +0.045
+     - +0.001
    * - ``in_valid``
      - setup, hold
-     - +0.146
-     - +0.116
-     - +0.097
+     - +0.002
+     - +0.049
+     - +0.001
    * - ``out_ready``
      - setup, hold
-     - +0.062
-     - +0.062
-     - +0.060
+     - +0.001
+     - -0.109
+     - +0.001
    * - ``out_data[15:0]``, ``out_valid``
      - setup, hold
-     - +0.078
-     - +0.077
-     - +0.077
+     - -0.003
+     - +0.070
+     - +0.001
    * - ``in_ready``
      - setup, hold
-     - +0.094
-     - +0.102
-     - +0.097
+     - -0.003
+     - +0.035
+     - +0.000
    * - ``spi_mosi``, ``spi_cs_n``, ``spi_miso``
      - setup, hold
-     - -0.109
-     - -0.062
-     - -0.038
+     - -0.074
+     - -0.045
+     - -0.031
    * - ``rst_core_n``, ``rst_io_n``, ``irq``, ``scan_in``, ``scan_out``
      - arc present, not compared
-     - up to 3.23
-     - up to 2.04
-     - up to 1.36
+     -
+     -
+     -
 
 A positive difference means that the model gives more slack than the
-layout. Every input difference above 0.1 ns is on hold, so the models are
-optimistic there by up to 0.146 ns (``in_valid`` at the slow corner), which
-leaves 0.004 ns of the margin. ``scan_en``, ``test_mode`` and ``test_clk``
-are held by case analysis or are a clock in ``func`` and have no arc.
+layout. At the slow and fast corners the models lie within 0.074 ns of the
+layout, the SPI inputs' hold on the pessimistic side. At the typical corner
+the model from the flow's nominal extraction is up to 0.070 ns optimistic
+(``out_data`` setup). On run 20, with every model from the flow's
+extraction, the inputs' hold was up to 0.146 ns optimistic (``in_valid`` at
+the slow corner). ``scan_en``, ``test_mode`` and ``test_clk`` are held by
+case analysis or are a clock in ``func`` and have no arc.
 
 ``make handoff-bad`` gives each of these checks broken inputs from
 ``tests/cases`` and passes only when each is caught: a pin on the wrong

@@ -280,3 +280,15 @@ and fast corners in ``func`` unless a record says otherwise.
      -
      - wire 937.7 against 836.6 pF, 6.02 against 5.55 m
      - ``017_release_1_3_power_trace.rst``
+   * - run 21: release 1.3 power closure, placement regions, gates at their
+       registers, quiet scan tails, from a clean checkout
+     - 8f1d275
+     - whole sign-off, SIGNOFF PASS (30 checks), power 128.79 mW, clock
+       9.954 mW; release run at 0034bd8 SIGNOFF PASS (31 checks, mutants 27 of 30 and 14 of 20 control), hand-off passed
+     - +0.647 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - first global route 10,430 tracks
+     - 0; LVS clean; IR drop 0.86%
+     - 52.06%, 1.355 mm2 cells; wire 881.5 pF, 5.715 m
+     - ``018_release_1_3_power_closure.rst``
