@@ -21,7 +21,7 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   TREE_SDC=$(FLOW_SDC) $(PNR_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports enable-reports clock-trunk duty-reports duty-range duty-reports-bad placed-def placed-image routed-image clock-image \
+.PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports enable-reports clock-trunk duty-reports duty-range duty-reports-bad timing-classes timing-classes-bad placed-def placed-image routed-image clock-image \
   region-image plan-image check-floorplan check-floorplan-routed check-floorplan-bad check-scan-tail-bad
 
 flow-inputs:
@@ -168,6 +168,7 @@ DUTY_HIGH  ?= 45 55
 DUTY_DB    ?= $(FLOW_RESULTS)/6_final.odb
 DUTY_SPEF  ?= $(FLOW_RESULTS)/6_final_slow.spef
 DUTY_DIR   ?= $(FLOW_REPORTS)
+DUTY_ENDPOINTS ?=
 
 define duty_reports
 	mkdir -p $(2)
@@ -176,7 +177,7 @@ define duty_reports
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/duty_report.tcl RUN_LOG_NAME_STEM=duty_$${mode} \
 	    CORNERS=slow DUTY_MODE=$$mode DUTY_HIGH="$(1)" DUTY_DB=$(abspath $(DUTY_DB)) \
 	    DUTY_SDC=$(FLOW_ROOT)/constraints/emerald_$$mode.sdc DUTY_SPEF=$(abspath $(DUTY_SPEF)) \
-	    DUTY_REPORT_DIR=$(2); \
+	    DUTY_REPORT_DIR=$(2) DUTY_ENDPOINTS=$(DUTY_ENDPOINTS); \
 	done
 endef
 
@@ -212,6 +213,50 @@ duty-reports-bad:
 	grep -q 'phase missing' $(DUTY_BAD_DIR)/check_cut.txt
 	cat $(DUTY_BAD_DIR)/check_30.txt $(DUTY_BAD_DIR)/check_cut.txt
 	@echo "The duty-cycle check caught both bad inputs"
+
+# TIMING CLASSES
+# Each endpoint is put into one class by the edges, cells and check of its
+# worst path: half-cycle data into the falling-edge bank registers, clock gate
+# enables from them, reset release into them, full-cycle logic, the SRAM read,
+# or other. The report counts classes and units at each high time. Given
+# CLASSES_SIGNOFF, a sign-off timing folder, its endpoints at 50% are counted
+# too, with the edges that the tables give their pins.
+CLASSES_HIGH    ?= 45 50 55
+CLASSES_DIR     ?= $(DUTY_DIR)/classes
+CLASSES_SIGNOFF ?=
+CLASSES_REPORT   = $(CLASSES_DIR)/timing_classes.txt
+CLASSES_TABLES   = $(foreach mode,$(DUTY_MODES),$(foreach high,$(CLASSES_HIGH),$(CLASSES_DIR)/duty_$(mode)_$(high)_endpoints.tsv))
+CLASSES_ARGS     = --modes $(DUTY_MODES) --high $(CLASSES_HIGH) --tables $(CLASSES_DIR) $(if $(CLASSES_SIGNOFF),--signoff $(abspath $(CLASSES_SIGNOFF)))
+
+timing-classes: DUTY_ENDPOINTS = 1
+timing-classes:
+	rm -f $(CLASSES_TABLES) $(CLASSES_REPORT)
+	$(call duty_reports,$(CLASSES_HIGH),$(CLASSES_DIR))
+	python3 $(FLOW_ROOT)/scripts/timing_classes.py $(CLASSES_ARGS) > $(CLASSES_REPORT).part
+	mv $(CLASSES_REPORT).part $(CLASSES_REPORT)
+	cat $(CLASSES_REPORT)
+
+# The tables of timing-classes with one row garbled, and with one missing,
+# must each stop the report.
+CLASSES_BAD_DIR = $(CLASSES_DIR)/bad
+
+timing-classes-bad:
+	rm -rf $(CLASSES_BAD_DIR)
+	mkdir -p $(CLASSES_BAD_DIR)
+	cp $(CLASSES_TABLES) $(CLASSES_BAD_DIR)
+	sed -i -f $(FLOW_ROOT)/tests/cases/timing_classes_bad.sed $(CLASSES_BAD_DIR)/duty_$(firstword $(DUTY_MODES))_50_endpoints.tsv
+	@if cmp -s $(CLASSES_DIR)/duty_$(firstword $(DUTY_MODES))_50_endpoints.tsv $(CLASSES_BAD_DIR)/duty_$(firstword $(DUTY_MODES))_50_endpoints.tsv; then \
+	  echo "The edits of timing_classes_bad.sed changed nothing"; exit 1; fi
+	@if python3 $(FLOW_ROOT)/scripts/timing_classes.py $(subst $(CLASSES_DIR),$(CLASSES_BAD_DIR),$(CLASSES_ARGS)) \
+	  > $(CLASSES_BAD_DIR)/garbled.txt 2>&1; then echo "The timing classes passed a garbled table"; exit 1; fi
+	grep -q 'not read' $(CLASSES_BAD_DIR)/garbled.txt
+	cp $(CLASSES_TABLES) $(CLASSES_BAD_DIR)
+	rm $(CLASSES_BAD_DIR)/duty_$(lastword $(DUTY_MODES))_$(lastword $(CLASSES_HIGH))_endpoints.tsv
+	@if python3 $(FLOW_ROOT)/scripts/timing_classes.py $(subst $(CLASSES_DIR),$(CLASSES_BAD_DIR),$(CLASSES_ARGS)) \
+	  > $(CLASSES_BAD_DIR)/missing.txt 2>&1; then echo "The timing classes passed without a table"; exit 1; fi
+	grep -q 'no table' $(CLASSES_BAD_DIR)/missing.txt
+	cat $(CLASSES_BAD_DIR)/garbled.txt $(CLASSES_BAD_DIR)/missing.txt
+	@echo "The timing classes stopped on both bad inputs"
 
 # SEAL RING AND FILL
 FINAL_DIR   := $(FLOW_ROOT)/build/flow/final

@@ -116,6 +116,66 @@ proc pulse_width {} {
   return [list $worst(high) $worst(low)]
 }
 
+# ENDPOINT SLACKS
+# Given DUTY_ENDPOINTS, each high time also gets a TSV of the worst late and
+# early path into every endpoint. The launch edge is the clk_core edge at the
+# source that the worst path starts from, found by matching its slack against
+# the rise-launched and fall-launched paths to the same endpoint.
+set write_endpoints [expr {[info exists ::env(DUTY_ENDPOINTS)] && $::env(DUTY_ENDPOINTS) ne ""}]
+
+proc cell_type {pin} {
+  global cell_types
+  if {![info exists cell_types($pin)]} {
+    set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
+    set cell_types($pin) [expr {[llength $cell] ? [get_property $cell ref_name] : "port"}]
+  }
+  return $cell_types($pin)
+}
+
+proc clock_name {clock} {
+  return [expr {$clock eq "" ? "-" : [get_name $clock]}]
+}
+
+proc endpoint_rows {delay} {
+  set clock [get_clocks clk_core]
+  set options [list -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1]
+  foreach edge {rise fall} {
+    foreach path_end [find_timing_paths {*}$options -${edge}_from $clock] {
+      set launched([get_full_name [get_property $path_end endpoint]],$edge) [get_property $path_end slack]
+    }
+  }
+  set rows {}
+  foreach path_end [find_timing_paths {*}$options] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set startpoint [get_full_name [get_property $path_end startpoint]]
+    set slack [get_property $path_end slack]
+    set start_clock [clock_name [get_property $path_end startpoint_clock]]
+    set end_clock [clock_name [get_property $path_end endpoint_clock]]
+
+    set launch -
+    if {$start_clock eq "clk_core"} {
+      foreach edge {rise fall} {
+        if {$launch eq "-" && [info exists launched($endpoint,$edge)] && abs($launched($endpoint,$edge) - $slack) < 1e-6} {
+          set launch $edge
+        }
+      }
+      if {$launch eq "-"} {
+        error "launch edge of the path $startpoint -> $endpoint not found"
+      }
+    }
+
+    set capture -
+    if {$end_clock ne "-"} {
+      set target [$path_end target_clk_edge]
+      set capture [dict get {^ rise v fall} [$target transition]]
+    }
+
+    lappend rows [join [list $delay [string map {" " _} [$path_end check_role]] [format %.4f $slack] \
+      $start_clock $launch $end_clock $capture [cell_type $startpoint] [cell_type $endpoint] $startpoint $endpoint] \t]
+  }
+  return $rows
+}
+
 # DUTY CYCLES
 foreach high $::env(DUTY_HIGH) {
   set report_name [file join $::env(DUTY_REPORT_DIR) duty_${mode}_${high}.txt]
@@ -179,4 +239,20 @@ foreach high $::env(DUTY_HIGH) {
   close $report
   file rename -force $report_name.part $report_name
   puts "duty report: $report_name"
+
+  if {$write_endpoints} {
+    set table_name [file join $::env(DUTY_REPORT_DIR) duty_${mode}_${high}_endpoints.tsv]
+    file delete $table_name
+    set table [open $table_name.part w]
+    puts $table [format "# mode %s corner %s high %.1f period %.3f" $mode $::env(CORNERS) $high $period]
+    puts $table [join {delay check slack start_clock launch end_clock capture start_cell end_cell startpoint endpoint} \t]
+    foreach delay {max min} {
+      foreach row [endpoint_rows $delay] {
+        puts $table $row
+      }
+    }
+    close $table
+    file rename -force $table_name.part $table_name
+    puts "endpoint slacks: $table_name"
+  }
 }
