@@ -170,7 +170,7 @@ proc endpoint_rows {delay} {
       set capture [dict get {^ rise v fall} [$target transition]]
     }
 
-    lappend rows [join [list $delay [string map {" " _} [$path_end check_role]] [format %.4f $slack] \
+    lappend rows [join [list $delay [string map {" " _} [$path_end check_role]] [format %.6f $slack] \
       $start_clock $launch $end_clock $capture [cell_type $startpoint] [cell_type $endpoint] $startpoint $endpoint] \t]
   }
   return $rows

@@ -8,6 +8,7 @@ from pathlib import Path
 
 CLASSES = ["half-cycle data", "gate enable", "reset release", "full cycle", "SRAM read", "other"]
 NEAR = 0.05
+LOWEST = 5
 COLUMNS = ["delay", "check", "slack", "start_clock", "launch", "end_clock", "capture",
            "start_cell", "end_cell", "startpoint", "endpoint"]
 HEADER = re.compile(r"^# mode (?P<mode>\w+) corner (?P<corner>\w+) high (?P<high>\d+(\.\d+)?) period (?P<period>\d+\.\d+)$")
@@ -157,17 +158,19 @@ def summary(rows):
 
 
 def table_lines(title, columns, groups, names):
-    lines = [title, f"{'':22}" + "".join(f"{column:>26}" for column in columns),
-             f"{'':22}" + "".join(f"{'n  <0 <0.05    TNS  worst':>26}" for _ in columns)]
+    width = 34
+    lines = [title, f"{'':18}" + "".join(f"{column:>{width}}" for column in columns),
+             f"{'':18}" + "".join(f"{'endpoints':>10} {'<0':>4} {'<0.05':>5} {'TNS':>7} {'worst':>6}".rjust(width) for _ in columns)]
     for name in names:
         cells = []
         for group in groups:
             entry = group.get(name)
             if entry is None or entry["count"] == 0:
-                cells.append(f"{'-':>26}")
+                cells.append(f"{'-':>{width}}")
             else:
-                cells.append(f"{entry['count']:6d} {entry['negative']:4d} {entry['near']:5d} {entry['tns']:7.3f} {entry['worst']['slack']:6.3f}".rjust(26))
-        lines.append(f"{name:22}" + "".join(cells))
+                cells.append(f"{entry['count']:10d} {entry['negative']:4d} {entry['near']:5d} {entry['tns']:7.3f} "
+                             f"{entry['worst']['slack']:6.3f}".rjust(width))
+        lines.append(f"{name:18}" + "".join(cells))
     return lines
 
 
@@ -242,6 +245,9 @@ def main():
                 out += table_lines(f"{mode}, {corner}: {len(rows)} endpoint rows, {missing} without one known edge (counted as other)",
                                    ["late", "early"], [late_classes, early_classes], CLASSES)
                 out += worst_lines("late", late_classes) + worst_lines("early", early_classes)
+                out.append("  Lowest early slacks")
+                for row in sorted(early, key=lambda row: row["slack"])[:LOWEST]:
+                    out.append(f"  {row['slack']:7.3f}  {row['check']:8} {row['class']:16} {row['startpoint']} -> {row['endpoint']}")
                 out.append("")
 
     print("\n".join(out))
