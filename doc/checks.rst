@@ -1020,6 +1020,41 @@ duty-reports-bad`` must fail on a 30% high time and on a report without its
 pulse width rows (``duty_report_bad.sed``). The database and parasitics are
 the run's own, or ``DUTY_DB`` and ``DUTY_SPEF``.
 
+``make timing-classes`` writes, beside those reports, a table of every
+endpoint's worst late and early path at 45%, 50% and 55% high time
+(``DUTY_ENDPOINTS``), and sorts each endpoint into one class by the clock
+edges, cells and check of that path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - path
+   * - half-cycle data
+     - setup or hold from a rising edge to a falling edge, into a register
+   * - gate enable
+     - from a falling edge into a clock gate enable, captured on the rising edge
+   * - reset release
+     - recovery or removal from a rising edge to a falling edge
+   * - full cycle
+     - setup, hold, recovery or removal between like edges
+   * - SRAM read
+     - from a macro's read data
+   * - other
+     - every other path, ports and the other clocks included
+
+Since the class follows the worst path, an endpoint can change class with
+the high time. ``timing_classes.txt`` gives, for each class and for each unit,
+the endpoints under 0 and under +0.05 ns, the total negative slack and the
+worst path. Given ``CLASSES_SIGNOFF`` (a sign-off run's ``timing`` folder),
+it also counts the sign-off's own endpoints at 50% at the slow and fast
+corners, with the edges that the tables give their pins. A pin with no
+single known edge is counted as other and the count is printed. The report
+fails on a missing or short table, on a line it cannot read and on a
+sign-off table whose worst slack is not among the rows read. ``make
+timing-classes-bad`` must fail on a table with a garbled row
+(``timing_classes_bad.sed``) and on a missing table.
+
 Hand-off checks
 ---------------
 
