@@ -1053,7 +1053,9 @@ single known edge is counted as other and the count is printed. The report
 fails on a missing or short table, on a line it cannot read and on a
 sign-off table whose worst slack is not among the rows read. ``make
 timing-classes-bad`` must fail on a table with a garbled row
-(``timing_classes_bad.sed``) and on a missing table.
+(``timing_classes_bad.sed``), on a missing table and, given
+``CLASSES_SIGNOFF``, on a sign-off table with a garbled row
+(``timing_classes_signoff_bad.sed``).
 
 Hand-off checks
 ---------------

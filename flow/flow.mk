@@ -226,7 +226,9 @@ CLASSES_DIR     ?= $(DUTY_DIR)/classes
 CLASSES_SIGNOFF ?=
 CLASSES_REPORT   = $(CLASSES_DIR)/timing_classes.txt
 CLASSES_TABLES   = $(foreach mode,$(DUTY_MODES),$(foreach high,$(CLASSES_HIGH),$(CLASSES_DIR)/duty_$(mode)_$(high)_endpoints.tsv))
-CLASSES_ARGS     = --modes $(DUTY_MODES) --high $(CLASSES_HIGH) --tables $(CLASSES_DIR) $(if $(CLASSES_SIGNOFF),--signoff $(abspath $(CLASSES_SIGNOFF)))
+CLASSES_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+CLASSES_ARGS     = --modes $(DUTY_MODES) --high $(CLASSES_HIGH) --tables $(CLASSES_DIR) \
+  $(if $(CLASSES_SIGNOFF),--signoff $(abspath $(CLASSES_SIGNOFF)) --corners $(CLASSES_CORNERS))
 
 timing-classes: DUTY_ENDPOINTS = 1
 timing-classes:
@@ -237,7 +239,8 @@ timing-classes:
 	cat $(CLASSES_REPORT)
 
 # The tables of timing-classes with one row garbled, and with one missing,
-# must each stop the report.
+# must each stop the report, and so must a garbled sign-off table where
+# CLASSES_SIGNOFF is given.
 CLASSES_BAD_DIR = $(CLASSES_DIR)/bad
 
 timing-classes-bad:
@@ -256,7 +259,30 @@ timing-classes-bad:
 	  > $(CLASSES_BAD_DIR)/missing.txt 2>&1; then echo "The timing classes passed without a table"; exit 1; fi
 	grep -q 'no table' $(CLASSES_BAD_DIR)/missing.txt
 	cat $(CLASSES_BAD_DIR)/garbled.txt $(CLASSES_BAD_DIR)/missing.txt
-	@echo "The timing classes stopped on both bad inputs"
+	$(if $(CLASSES_SIGNOFF),$(classes_signoff_bad))
+	@echo "The timing classes stopped on every bad input"
+
+# The sign-off's tables are linked, not copied, and the garbled one is
+# written in place of its link, so that the sign-off run is never touched.
+CLASSES_SIGNOFF_BAD = $(CLASSES_BAD_DIR)/signoff/$(lastword $(DUTY_MODES))/$(lastword $(CLASSES_CORNERS))/sta.tsv
+CLASSES_SIGNOFF_GOOD = $(subst $(CLASSES_BAD_DIR)/signoff,$(abspath $(CLASSES_SIGNOFF)),$(CLASSES_SIGNOFF_BAD))
+
+define classes_signoff_bad
+	cp $(CLASSES_TABLES) $(CLASSES_BAD_DIR)
+	for mode in $(DUTY_MODES); do for corner in $(CLASSES_CORNERS); do \
+	  mkdir -p $(CLASSES_BAD_DIR)/signoff/$$mode/$$corner; \
+	  ln -s $(abspath $(CLASSES_SIGNOFF))/$$mode/$$corner/sta.tsv $(CLASSES_BAD_DIR)/signoff/$$mode/$$corner/sta.tsv; \
+	done; done
+	rm $(CLASSES_SIGNOFF_BAD)
+	sed -f $(FLOW_ROOT)/tests/cases/timing_classes_signoff_bad.sed $(CLASSES_SIGNOFF_GOOD) > $(CLASSES_SIGNOFF_BAD)
+	@if cmp -s $(CLASSES_SIGNOFF_GOOD) $(CLASSES_SIGNOFF_BAD); then \
+	  echo "The edits of timing_classes_signoff_bad.sed changed nothing"; exit 1; fi
+	@if python3 $(FLOW_ROOT)/scripts/timing_classes.py \
+	  $(subst $(abspath $(CLASSES_SIGNOFF)),$(CLASSES_BAD_DIR)/signoff,$(subst $(CLASSES_DIR),$(CLASSES_BAD_DIR),$(CLASSES_ARGS))) \
+	  > $(CLASSES_BAD_DIR)/signoff.txt 2>&1; then echo "The timing classes passed a garbled sign-off table"; exit 1; fi
+	grep -q 'not read' $(CLASSES_BAD_DIR)/signoff.txt
+	cat $(CLASSES_BAD_DIR)/signoff.txt
+endef
 
 # SEAL RING AND FILL
 FINAL_DIR   := $(FLOW_ROOT)/build/flow/final
