@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "clk_io",

@@ -1,5 +1,6 @@
 # CORE CLOCK
-create_clock -name clk_core -period 8.51 [get_ports clk_core]
+source constraints/core_period.tcl
+create_clock -name clk_core -period $core_period_ns [get_ports clk_core]
 set_clock_uncertainty -setup 0.255 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 

@@ -17,7 +17,7 @@ set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
 # INTERRUPT
 # irq is a level that the host samples at any time, so it has no board clock.
 # Its delay from the status register is bounded instead.
-set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq]
+set_max_delay $core_async_bound_ns -ignore_clock_latency -to [get_ports irq]
 # A level output has no hold requirement at the board.
 set_false_path -hold -to [get_ports irq]
 
@@ -25,7 +25,7 @@ set_false_path -hold -to [get_ports irq]
 # Both resets are asynchronous to every clock. They are released through the
 # reset synchronizers, or at the SPI request registers while spi_sclk is
 # stopped, so only their delay is bounded.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_io_n}]
+set_max_delay $core_async_bound_ns -ignore_clock_latency -from [get_ports {rst_core_n rst_io_n}]
 # Release is resolved by the synchronizers or comes with spi_sclk stopped,
 # so removal is not timed against the pad clocks. Removal against test_clk
 # stays timed where the tester's delays are read beside these.

@@ -18,5 +18,5 @@ set_output_delay {*}$tester_clock -min $tester_output_min $tester_outputs
 # RESETS UNDER TEST
 # Removal against test_clk needs only the tester's earliest release. Its
 # latest release is set in ports_test_control.sdc, because beside the
-# functional set_max_delay it would count into the 8 ns reset bound.
+# functional set_max_delay it would count into the functional reset bound.
 set_input_delay {*}$tester_clock -min $tester_input_min [get_ports {rst_core_n rst_io_n}]
