@@ -32,7 +32,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff constraints/emerald_func.sdc
+# The core period comes from design.json at the checkout's root, which an
+# SDC file may read only from a folder named here.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] constraints/emerald_func.sdc
 
 # Pads stay although the scan inputs are unread until scan is stitched.
 set_dont_touch [get_cells u_pad_*]

@@ -22,13 +22,14 @@ FORCE:
 # checkout or a rewritten but unchanged file does not start a new run.
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/emerald_chip.v
-SYNTH_INPUTS = $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) constraints/core_period.tcl tools/synth.tcl
 
 synth: $(SYNTH_DIR)/READY
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	mkdir -p $(@D)
 	sha256sum $(SYNTH_INPUTS) > $@.new
+	period=$$(python3 scripts/core_period.py) && echo "clk_core period_ns $$period" >> $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Output folder and RTL folder, so that a patched copy of the RTL goes
@@ -37,6 +38,7 @@ define synth_run
 	find $(1) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
 	$(GATESYN) tools/synth.tcl $(1) $(TOOL_THREADS) $(2) > $(1)/synth.log 2>&1 \
 	  || { tail -n 30 $(1)/synth.log; exit 1; }
+	@! grep 'SDC-002' $(1)/synth.log || { echo "synthesis: a constraint line did not run"; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
 endef
 
