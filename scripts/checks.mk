@@ -39,6 +39,9 @@ CHECK_SPEF        = $(FINAL_SPEF)
 CHECK_DESIGN     ?= design.json
 SIGNOFF_OUT_DIR  ?= build/signoff/emerald
 
+# Every simulation runs at the clk_core period of CHECK_DESIGN.
+CORE_PERIOD_NS = $(or $(shell python3 scripts/core_period.py --design $(CHECK_DESIGN)),$(error no clk_core period in $(CHECK_DESIGN)))
+
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 CHECK_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 
@@ -54,7 +57,7 @@ IDLE_POWER_OUT     = $(CHECKS_DIR)/idle_power
 IDLE_POWER_MECHANICS_OUT = $(CHECKS_DIR)/idle_power_mechanics
 IDLE_POWER_OPTIONS =
 
-PROJECT_CHECKS = check-gate-share check-spare-distance check-decap-util check-clock-slew check-clock-depth \
+PROJECT_CHECKS = check-period check-gate-share check-spare-distance check-decap-util check-clock-slew check-clock-depth \
   check-scan-shift check-x-after-reset check-bist-netlist check-idle-power check-sleep check-lap-gate check-queue-reach
 
 .PHONY: checks checks-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS)) check-idle-power-mechanics
@@ -81,6 +84,28 @@ define caught
 	@grep -q -- '$(2)' $(3) || { echo "$(1): the check failed without finding '$(2)' in $(3)"; exit 1; }
 	@echo "$(1): the bad input was caught"
 endef
+
+# CORE PERIOD
+# design.json holds the clk_core period. The constraints, the make targets,
+# the netlist benches, the power scripts and the sign-off's SRAM power line
+# must all follow it. The power line is rewritten by
+# scripts/core_period.py --write.
+CORE_PERIOD_OUT = $(CHECKS_DIR)/core_period
+
+check-period:
+	mkdir -p $(CORE_PERIOD_OUT)
+	python3 scripts/core_period.py --check --toml $(or $(CORE_PERIOD_TOML),signoff/emerald.toml) \
+	  > $(CORE_PERIOD_OUT)/core_period.rpt; status=$$?; cat $(CORE_PERIOD_OUT)/core_period.rpt; exit $$status
+
+# The sign-off configuration with release 1.3's SRAM power line
+check-period-bad:
+	mkdir -p $(CHECKS_DIR)/core_period_bad
+	sed 's/^\(macro_mw\.RM_IHPSG13_1P_512x64_c2_bm_bist = \).*/\19.4/' signoff/emerald.toml \
+	  > $(CHECKS_DIR)/core_period_bad/emerald.toml
+	@! cmp -s signoff/emerald.toml $(CHECKS_DIR)/core_period_bad/emerald.toml || { echo "check-period-bad changed nothing"; exit 1; }
+	! $(CHECKS_MAKE) check-period CORE_PERIOD_TOML=$(abspath $(CHECKS_DIR))/core_period_bad/emerald.toml \
+	  CORE_PERIOD_OUT=$(CHECKS_DIR)/core_period_bad || { echo "core_period: the check passed a bad input"; exit 1; }
+	$(call caught,core_period,FAIL  .*macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 10.67 (found .* = 9.4),$(CHECKS_DIR)/core_period_bad/core_period.rpt)
 
 # CLOCK GATES
 check-gate-share:
@@ -181,12 +206,13 @@ check-x-after-reset:
 	echo "Control outputs after both resets at 320 ns" > $(X_AFTER_RESET_OUT)/x_after_reset.rpt
 	status=0; \
 	if [ "$(X_AFTER_RESET_RTL)" = 1 ]; then \
-	  timeout $(SIM_TIMEOUT) $(call gate_sim,reset_x_tb,$(CHECK_RTL) tests/reset_x_tb.sv) > $(X_AFTER_RESET_OUT)/rtl.log 2>&1; \
+	  timeout $(SIM_TIMEOUT) $(call gate_sim,reset_x_tb,$(CHECK_RTL) tests/reset_x_tb.sv) +period_ns=$(CORE_PERIOD_NS) \
+	    > $(X_AFTER_RESET_OUT)/rtl.log 2>&1; \
 	  python3 scripts/sim_verdict.py --status $$? --log $(X_AFTER_RESET_OUT)/rtl.log --pass-line "RESET X PASS" \
 	    --keep 'first known|samples|after reset|RESET' --report $(X_AFTER_RESET_OUT)/x_after_reset.rpt --title "RTL" || status=1; \
 	fi; \
 	timeout $(SIM_TIMEOUT) $(call gate_sim,reset_x_tb,views/bondpad_70x70.v $(CHECK_NETLIST) tests/reset_x_tb.sv) \
-	  > $(X_AFTER_RESET_OUT)/netlist.log 2>&1; \
+	  +period_ns=$(CORE_PERIOD_NS) > $(X_AFTER_RESET_OUT)/netlist.log 2>&1; \
 	python3 scripts/sim_verdict.py --status $$? --log $(X_AFTER_RESET_OUT)/netlist.log --pass-line "RESET X PASS" \
 	  --keep 'first known|samples|after reset|RESET' --report $(X_AFTER_RESET_OUT)/x_after_reset.rpt \
 	  --title "Netlist $(CHECK_NETLIST)" || status=1; \
@@ -203,7 +229,7 @@ check-bist-netlist:
 	mkdir -p $(BIST_NETLIST_OUT)
 	echo "Memory BIST over SPI on $(CHECK_NETLIST)" > $(BIST_NETLIST_OUT)/bist_netlist.rpt
 	timeout $(SIM_TIMEOUT) $(call gate_sim,bist_netlist_tb,views/bondpad_70x70.v $(CHECK_NETLIST) tests/bist_netlist_tb.sv) \
-	  > $(BIST_NETLIST_OUT)/sim.log 2>&1; \
+	  +period_ns=$(CORE_PERIOD_NS) > $(BIST_NETLIST_OUT)/sim.log 2>&1; \
 	python3 scripts/sim_verdict.py --status $$? --log $(BIST_NETLIST_OUT)/sim.log --pass-line "BIST NETLIST PASS" \
 	  --keep 'bank|BIST|expected|unknown' --report $(BIST_NETLIST_OUT)/bist_netlist.rpt --title "Netlist simulation"
 
@@ -219,7 +245,7 @@ check-bist-netlist-bad:
 check-idle-power:
 	python3 scripts/idle_power.py --out $(IDLE_POWER_OUT) --label "testbench workload run" \
 	  --simulate "$(call gate_sim,emerald_tb power_dump,views/bondpad_70x70.v $(CHECK_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
-	  --plusargs "+test=workload +period_ns=8.51" --pass-line "BENCH PASS" --scope emerald_tb/dut \
+	  --plusargs "+test=workload +period_ns=$(CORE_PERIOD_NS)" --pass-line "BENCH PASS" --scope emerald_tb/dut \
 	  --busy workload_start_ns workload_end_ns --idle idle_start_ns idle_end_ns \
 	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT) \
   $(IDLE_POWER_OPTIONS)
@@ -229,7 +255,7 @@ check-idle-power:
 check-idle-power-mechanics:
 	python3 scripts/idle_power.py --out $(IDLE_POWER_MECHANICS_OUT) --label "BIST run in place of the workload" \
 	  --simulate "$(call gate_sim,bist_netlist_tb power_dump,views/bondpad_70x70.v $(CHECK_NETLIST) tests/bist_netlist_tb.sv tests/power_dump.sv,DUMP_SCOPE=bist_netlist_tb.dut)" \
-	  --pass-line "BIST NETLIST PASS" --scope bist_netlist_tb/dut \
+	  --plusargs "+period_ns=$(CORE_PERIOD_NS)" --pass-line "BIST NETLIST PASS" --scope bist_netlist_tb/dut \
 	  --busy bist_start_ns bist_end_ns --idle idle_start_ns idle_end_ns \
 	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
 
@@ -288,7 +314,7 @@ SWEEP_WINDOW_NS = 1000000 1070000
 power-sweep:
 	python3 scripts/sweep_power.py --out $(SWEEP_POWER_OUT) \
 	  --simulate "$(call gate_sim,emerald_tb power_dump,views/bondpad_70x70.v $(CHECK_NETLIST) $(BENCH_FILES) tests/power_dump.sv,DUMP_SCOPE=emerald_tb.dut)" \
-	  --plusargs "+test=hazards +period_ns=8.51" --dump-from-ns $(word 1,$(SWEEP_WINDOW_NS)) --dump-to-ns $(word 2,$(SWEEP_WINDOW_NS)) \
+	  --plusargs "+test=hazards +period_ns=$(CORE_PERIOD_NS)" --period-ns $(CORE_PERIOD_NS) --dump-from-ns $(word 1,$(SWEEP_WINDOW_NS)) --dump-to-ns $(word 2,$(SWEEP_WINDOW_NS)) \
 	  --tick-div 0 --average-tick-div 319 --average-tick-div 0 --scope emerald_tb/dut \
 	  --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef $(CHECK_SPEF) --threads $(TOOL_THREADS) --timeout $(SIM_TIMEOUT)
 
@@ -308,7 +334,6 @@ SLEEP_ROOT     = u_core.u_clock_reset.u_mux_clk_core
 SLEEP_ROOT_DIR ?= .
 SLEEP_CLOSED  ?= asleep
 SLEEP_RTL      = $(addprefix $(SLEEP_ROOT_DIR)/,$(CHECK_RTL))
-SLEEP_PERIOD   = $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
 SLEEP_LIBS     = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
@@ -326,7 +351,7 @@ check-sleep:
 	$(SLEEP_RUN_NAMES) | while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/ /g' -e 's/[^A-Za-z0-9_,=]/_/g'); \
 	  timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_tb sleep_monitor,$(SLEEP_RTL) $(BENCH_FILES) $(SLEEP_OUT)/sleep_monitor.sv) \
-	    $$plusargs +period_ns=$(SLEEP_PERIOD) > $(SLEEP_OUT)/runs/$$name.log 2>&1; \
+	    $$plusargs +period_ns=$(CORE_PERIOD_NS) > $(SLEEP_OUT)/runs/$$name.log 2>&1; \
 	  echo $$? > $(SLEEP_OUT)/runs/$$name.status; \
 	done
 	python3 scripts/sleep_report.py --design $(CHECK_DESIGN) --runs $(SLEEP_OUT)/runs --state $(SLEEP_OUT)/state.txt \
@@ -442,7 +467,7 @@ check-queue-reach:
 	{ $(SLEEP_RUN_NAMES); for run in $(QUEUE_AIMED); do echo $$run; done; } | while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/ /g' -e 's/[^A-Za-z0-9_,=]/_/g'); \
 	  timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_tb queue_monitor,$(QUEUE_RTL) $(BENCH_FILES) $(QUEUE_OUT)/queue_monitor.sv) \
-	    $$plusargs +period_ns=$(SLEEP_PERIOD) > $(QUEUE_OUT)/runs/$$name.log 2>&1; \
+	    $$plusargs +period_ns=$(CORE_PERIOD_NS) > $(QUEUE_OUT)/runs/$$name.log 2>&1; \
 	  echo $$? > $(QUEUE_OUT)/runs/$$name.status; \
 	done
 	python3 scripts/queue_report.py --design $(CHECK_DESIGN) --aimed "$(QUEUE_AIMED)" --runs $(QUEUE_OUT)/runs \

@@ -9,6 +9,7 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import core_period  # noqa: E402
 import netlist  # noqa: E402
 from idle_power import pin_level_vcd, power_groups, simulate, timescale  # noqa: E402
 
@@ -109,7 +110,7 @@ def main():
     parser.add_argument("--dump-to-ns", type=float, required=True)
     parser.add_argument("--tick-div", type=int, required=True, help="TICK_DIV of the simulated run")
     parser.add_argument("--average-tick-div", type=int, action="append", default=[], help="TICK_DIV for the average power")
-    parser.add_argument("--period-ns", type=float, default=8.51)
+    parser.add_argument("--period-ns", type=float, default=core_period.read_period(), help="core period of the simulated run")
     parser.add_argument("--scope", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_path", required=True)

@@ -150,7 +150,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # POWER
 # Power is taken over the sustained learning window of the workload run, not
 # its load and idle stretches. Each SRAM is counted as written on every
-# clk_core cycle (80.0 pJ an access in the typical view, 9.4 mW at 117.5 MHz)
+# clk_core cycle (80.0 pJ an access in the typical view, 10.67 mW at 133.33 MHz)
 # on top of its simulated activity, so that the drop holds with all eight
 # macros active.
 [power]
@@ -158,7 +158,7 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 9.4
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 10.67
 
 # DECKS
 # The extra rules run on one core for over an hour on this die, and a

@@ -48,7 +48,7 @@ module bist_netlist_tb;
     .scan_out   (scan_out)
   );
 
-  localparam real CORE_PERIOD_NS = 8.51;
+  real core_period_ns;                        // +period_ns, the grade's core period
   localparam real IO_PERIOD_NS = 20.0;
   localparam real SPI_HALF_NS = 50.0;         // 10 MHz
   localparam real RESET_NS = 320.0;
@@ -68,14 +68,22 @@ module bist_netlist_tb;
   int errors = 0;
   bit miso_unknown = 1'b0;
 
+  // CORE PERIOD
+  // The core period has no default here, so that a run can only use the
+  // period that make passes from the design's setting.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0)
+      $fatal(1, "no core period: run with +period_ns=NS");
+  end
+
   // CLOCKS
   initial begin
     #1.37;
     forever begin
       clk_core = 1'b1;
-      #(CORE_PERIOD_NS / 2.0);
+      #(core_period_ns / 2.0);
       clk_core = 1'b0;
-      #(CORE_PERIOD_NS / 2.0);
+      #(core_period_ns / 2.0);
     end
   end
 

@@ -48,7 +48,7 @@ module reset_x_tb;
     .scan_out   (scan_out)
   );
 
-  localparam real CORE_PERIOD_NS = 8.51;
+  real core_period_ns;                        // +period_ns, the grade's core period
   localparam real IO_PERIOD_NS = 20.0;
   localparam real RESET_NS = 320.0;           // 16 cycles of clk_io, more than 16 of clk_core
 
@@ -59,15 +59,23 @@ module reset_x_tb;
   real first_known [4];
   string names [4] = '{"in_ready", "out_valid", "spi_miso", "irq"};
 
+  // CORE PERIOD
+  // The core period has no default here, so that a run can only use the
+  // period that make passes from the design's setting.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0)
+      $fatal(1, "no core period: run with +period_ns=NS");
+  end
+
   // CLOCKS
   // Unrelated phases, as the clocks are asynchronous
   initial begin
     #1.37;
     forever begin
       clk_core = 1'b1;
-      #(CORE_PERIOD_NS / 2.0);
+      #(core_period_ns / 2.0);
       clk_core = 1'b0;
-      #(CORE_PERIOD_NS / 2.0);
+      #(core_period_ns / 2.0);
     end
   end
 
@@ -120,7 +128,7 @@ module reset_x_tb;
     rst_io_n = 1'b1;
     released = 1'b1;
     $display("resets held %0.0f ns, released at %0.2f ns", RESET_NS, $realtime);
-    #(core_cycles * CORE_PERIOD_NS);
+    #(core_cycles * core_period_ns);
     begin
       bit ok;
       ok = samples > 0;
