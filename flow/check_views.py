@@ -6,6 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+import core_period  # noqa: E402
 import def_file  # noqa: E402
 
 failures = []
@@ -104,6 +105,10 @@ def main():
         source = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "constraints", name)
         copied = view(os.path.join("constraints", name))
         check(os.path.isfile(copied) and filecmp.cmp(source, copied, shallow=False), "%s copied unchanged" % name)
+    period_file = view(os.path.join("constraints", "core_period.tcl"))
+    period_lines = core_period.tcl_lines(core_period.read_period())
+    check(os.path.isfile(period_file) and open(period_file).read().splitlines() == period_lines,
+          "core_period.tcl holds the core period of design.json (%s)" % period_lines[1])
     if failures:
         return 1
 

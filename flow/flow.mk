@@ -24,15 +24,21 @@ ORFS = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 .PHONY: flow-inputs floorplan place cts grt route eco gds final clock-reports path-reports enable-reports clock-trunk duty-reports duty-range duty-reports-bad placed-def placed-image routed-image clock-image \
   region-image plan-image check-floorplan check-floorplan-routed check-floorplan-bad check-scan-tail-bad
 
+# The SDC reads the core period from design.json, so a new period alone also
+# starts the run afresh.
+FLOW_PERIOD = $(or $(shell cd $(FLOW_ROOT) && python3 scripts/core_period.py),$(error no clk_core period in $(FLOW_ROOT)/design.json))
+
 flow-inputs:
 	@test -n "$(FLOW_NETLIST)" && test -f "$(FLOW_NETLIST)" || { echo "No synthesized netlist: $(FLOW_NETLIST)"; exit 1; }
 	mkdir -p $(FLOW_RESULTS)
-	@if ! cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; then \
-	  echo "New netlist or SDC: starting $(FLOW_RUN) afresh"; \
+	@if ! cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || ! cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc \
+	    || [ "$(FLOW_PERIOD)" != "$$(cat $(FLOW_RESULTS)/core_period_ns 2>/dev/null)" ]; then \
+	  echo "New netlist, SDC or core period: starting $(FLOW_RUN) afresh"; \
 	  rm -rf $(FLOW_RESULTS) $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects; \
 	  mkdir -p $(FLOW_RESULTS); \
 	  cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; \
 	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	  echo $(FLOW_PERIOD) > $(FLOW_RESULTS)/core_period_ns; \
 	fi
 
 # STAGES

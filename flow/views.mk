@@ -38,6 +38,9 @@ views-only:
 	  cp $(FLOW_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/emerald_chip_fast.spef; \
 	fi
 	cp $(FLOW_ROOT)/constraints/*.sdc $(VIEWS_DIR)/constraints/
+# The hand-off has no design.json, so its copy of the core period file
+# holds the setting's values instead of reading them.
+	cd $(FLOW_ROOT) && python3 scripts/core_period.py --tcl > $(VIEWS_DIR)/constraints/core_period.tcl
 	for corner in $(VIEW_CORNERS); do \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    CORNERS=$$corner VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
@@ -71,7 +74,7 @@ check-views-bad:
 	for file in $(VIEWS_DIR)/*.gds $(VIEWS_DIR)/*.v $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.spef; do \
 	  ln -s $$file $(VIEWS_BAD_DIR)/; \
 	done
-	cp $(VIEWS_DIR)/constraints/*.sdc $(VIEWS_BAD_DIR)/constraints/
+	cp $(VIEWS_DIR)/constraints/*.sdc $(VIEWS_DIR)/constraints/core_period.tcl $(VIEWS_BAD_DIR)/constraints/
 	rm $(VIEWS_BAD_DIR)/emerald_chip_slow.spef
 	awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
 	  $(VIEWS_DIR)/emerald_chip_slow.spef > $(VIEWS_BAD_DIR)/emerald_chip_slow.spef

@@ -20,7 +20,8 @@ VIEWS_COMMIT    ?= $(LAYOUT_COMMIT)
 
 HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_SPEF    = $(foreach corner,$(HANDOFF_CORNERS),$(lastword $(subst :, ,$(corner))))
-HANDOFF_SDC     = $(filter-out %/emerald_flow.sdc,$(wildcard $(HANDOFF_VIEWS)/constraints/*.sdc))
+HANDOFF_SDC     = $(filter-out %/emerald_flow.sdc,$(wildcard $(HANDOFF_VIEWS)/constraints/*.sdc)) \
+  $(HANDOFF_VIEWS)/constraints/core_period.tcl
 CELL_LIB_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 LAYER_MAP       = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 IR_LIMIT_PCT    = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/emerald.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
@@ -53,6 +54,7 @@ HANDOFF_INPUTS = \
   $(addprefix $(HANDOFF_VIEWS)/,emerald_chip.gds emerald_chip.v emerald_chip.lef) \
   $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/emerald_chip_$(corner).lib) \
   $(foreach mode,func bist shift capture,$(HANDOFF_VIEWS)/constraints/emerald_$(mode).sdc) \
+  $(HANDOFF_VIEWS)/constraints/core_period.tcl \
   $(HANDOFF_FINAL)/emerald_chip.v $(HANDOFF_FINAL)/emerald_chip.gds $(HANDOFF_FINAL)/emerald_chip.def $(HANDOFF_FINAL)/RUN \
   $(HANDOFF_SIGNOFF)/report.json \
   $(foreach net,VDD VSS,$(HANDOFF_SIGNOFF)/ir/$(net).log $(HANDOFF_SIGNOFF)/ir/$(net).voltage.csv) \
@@ -150,7 +152,7 @@ handoff-bad:
 	  --map $(LAYER_MAP) --report $(HANDOFF_BAD)/abstract_gds.rpt || { echo "abstract_gds: the check passed a bad input"; exit 1; }
 	$(call caught,abstract_gds,each a GDS pin shape .not: spi_miso,$(HANDOFF_BAD)/abstract_gds.rpt)
 	cp $(HANDOFF_VIEWS)/emerald_chip_typ.lib $(HANDOFF_VIEWS)/emerald_chip_fast.lib $(HANDOFF_BAD)/views/
-	cp $(HANDOFF_VIEWS)/constraints/*.sdc $(HANDOFF_BAD)/views/constraints/
+	cp $(HANDOFF_VIEWS)/constraints/*.sdc $(HANDOFF_VIEWS)/constraints/core_period.tcl $(HANDOFF_BAD)/views/constraints/
 	$(call broken_copy,tests/cases/model_ports_bad.sed,$(HANDOFF_VIEWS)/emerald_chip_slow.lib,$(HANDOFF_BAD)/views/emerald_chip_slow.lib)
 	! $(call model_ports,$(HANDOFF_BAD)/views,$(HANDOFF_FINAL)/emerald_chip.def,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics,$(HANDOFF_BAD)/models) \
 	  || { echo "model_ports: the check passed a bad input"; exit 1; }
@@ -167,7 +169,7 @@ handoff-bad:
 	for file in $(foreach kind,gds v lef lib spef,$(abspath $(HANDOFF_DIR))/*.$(kind)); do \
 	  ln -s $$file $(HANDOFF_BAD)/handoff/; \
 	done
-	cp $(HANDOFF_DIR)/constraints/*.sdc $(HANDOFF_BAD)/handoff/constraints/
+	cp $(HANDOFF_DIR)/constraints/*.sdc $(HANDOFF_DIR)/constraints/core_period.tcl $(HANDOFF_BAD)/handoff/constraints/
 	rm $(HANDOFF_BAD)/handoff/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef
 	awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
 	  $(HANDOFF_DIR)/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef > $(HANDOFF_BAD)/handoff/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef
