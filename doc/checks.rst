@@ -9,11 +9,12 @@ a make target in ``scripts/checks.mk``, writes its report to
 (a missing layout, netlist, parasitics file or testbench, a crash, a
 time-out, a report line that cannot be read) fails as well.
 
-``make checks`` runs all twelve and fails if any of them failed, and ``make
-checks-bad`` shows that each one catches a broken copy of its input. Nine
-read the final layout. The sleep gate, lap gate and patch queue checks
+``make checks`` runs all thirteen and fails if any of them failed, and
+``make checks-bad`` shows that each one catches a broken copy of its input.
+Nine read the final layout. The sleep gate, lap gate and patch queue checks
 (``make check-sleep``, ``make check-lap-gate`` and ``make
-check-queue-reach``) read only the RTL and the testbench.
+check-queue-reach``) read only the RTL and the testbench, and the core
+period check (``make check-period``) only the sources.
 
 Inputs
 ------
@@ -975,6 +976,32 @@ after the write falls in that long tick.
 The check is one of those that ``make checks`` runs. It needs only the RTL
 and the testbench, so it can also be run alone after any change to the
 queues or the walk pipeline.
+
+Core period
+-----------
+
+The ``clk_core`` period of the speed grade is the ``period_ns`` of the
+``clk_core`` entry in ``design.json``. ``make check-period``
+(``scripts/core_period.py --check``) fails where a reader disagrees with it:
+
+- ``target_ns`` of the same entry differs from ``period_ns``;
+- the period is above the specification's, or the asynchronous bound (the
+  period less 0.5 ns) above its ``max_delay_ns``;
+- ``constraints/core_period.tcl``, sourced in ``tclsh``, gives another
+  period or bound;
+- a ``clk_core`` clock or a ``set_max_delay -ignore_clock_latency`` in
+  ``constraints/`` holds a number instead of the variable;
+- a make file passes a fixed ``+period_ns`` or ``--period-ns``;
+- the BIST and reset netlist benches have a period other than their
+  ``+period_ns`` plusarg, or ``scripts/sweep_power.py`` a default other
+  than the setting;
+- the sign-off's SRAM power line or its comment differs from what
+  ``scripts/core_period.py --write`` gives (80.0 pJ an access each core
+  cycle).
+
+``make check-period-bad`` gives the check a copy of ``signoff/emerald.toml``
+with release 1.3's line (9.4 mW) and must see it fail on that line. Both
+targets are landing checks.
 
 Power breakdown
 ---------------

@@ -519,7 +519,8 @@ falling at the ``clk_core`` pin at the slow corner).
      - edges used
    * - ``clk_core``
      - north 7
-     - 117.5 MHz (8.51 ns)
+     - 117.5 MHz (8.51 ns), or 133.33 MHz (7.50 ns) in that grade
+       (``doc/interface.rst``, Clock grades)
      - rising, and falling at the bank input registers
    * - ``clk_io``
      - north 8

@@ -22,7 +22,7 @@ All signal pins are pads of the chip top ``emerald_chip``.
    * - ``clk_core``
      - in
      -
-     - core clock, 117.5 MHz
+     - core clock, up to the grade's frequency (Clock grades)
    * - ``clk_io``
      - in
      -
@@ -86,12 +86,33 @@ All signal pins are pads of the chip top ``emerald_chip``.
      - four scan chains; ``scan_out`` carries the last flop of each chain,
        so it toggles in functional use and has no meaning outside scan
 
+Clock grades
+------------
+
+The part is built in speed grades that differ only in the highest
+``clk_core`` frequency. The pins, registers and cycle counts are the same in
+every grade, and ``clk_io``, ``spi_sclk`` and ``test_clk`` keep the
+frequencies above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` up to
+     - period
+     - releases
+   * - 117.5 MHz
+     - 8.51 ns
+     - 1.1 to 1.3
+   * - 133.33 MHz
+     - 7.50 ns
+     - 1.4
+
 Clock duty cycle
 ----------------
 
 The board must give ``clk_core`` a high time of 45% to 55% of the period at
-its pad, because both of its edges clock registers. Timing of run 17 passes
-at both ends, and its timed range is 44.5% to 55.5%
+its pad in every grade, because both of its edges clock registers. Timing of
+run 17 (117.5 MHz) passes at both ends, and its timed range is 44.5% to 55.5%
 (``doc/integration.rst``). The other clocks use their rising edge alone in
 functional use.
 

@@ -229,7 +229,7 @@ Clocks
      - source
      - domain
    * - ``clk_core``
-     - 8.51 ns
+     - 8.51 ns (7.50 ns in the 133.33 MHz grade)
      - pad
      - scheduler, banks, lanes, state, registers, BIST
    * - ``clk_io``
