@@ -8,35 +8,18 @@ VIEWS_DIR    := $(FLOW_ROOT)/build/views
 VIEW_CORNERS := slow typ fast
 MODES        := func bist shift capture
 
-.PHONY: views views-only views-corner-bad check-views check-views-bad
+.PHONY: views views-only views-parasitics views-corner-bad check-views check-views-bad
 
 views: final
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk views-only
 
 # The views of the layout in FINAL_DIR and the results of FLOW_RUN, which
-# this target does not build. Once the sign-off has judged this very layout
-# (its report holds the DEF's digest), the slow and fast models are written
-# from the sign-off's parasitics, which the hand-off carries and its model
-# check times the layout with; before that, from the flow's own. Run 21's
-# slow model from the flow's extraction stood 0.164 ns off the layout on
-# out_ready setup, and 0.000 ns from the sign-off's.
-VIEW_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/emerald
+# this target does not build.
 views-only:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $(FINAL_DIR)/emerald_chip.gds $(FINAL_DIR)/emerald_chip.v $(VIEWS_DIR)/
-	if python3 -c 'import hashlib, json, sys; judged = json.load(open(sys.argv[1])).get("inputs", {}); \
-	    sys.exit(judged.get("build/flow/final/emerald_chip.def") != hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest())' \
-	    $(VIEW_SIGNOFF)/report.json $(FINAL_DIR)/emerald_chip.def 2>/dev/null \
-	  && test -s $(VIEW_SIGNOFF)/parasitics/slow_1p08V_125C.spef && test -s $(VIEW_SIGNOFF)/parasitics/fast_1p32V_m40C.spef; then \
-	  echo "views: models from the sign-off's parasitics of this layout"; \
-	  cp $(VIEW_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(VIEWS_DIR)/emerald_chip_slow.spef; \
-	  cp $(VIEW_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(VIEWS_DIR)/emerald_chip_fast.spef; \
-	else \
-	  echo "views: no sign-off of this layout yet, models from the flow's parasitics"; \
-	  cp $(FLOW_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/emerald_chip_slow.spef; \
-	  cp $(FLOW_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/emerald_chip_fast.spef; \
-	fi
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk views-parasitics
 	cp $(FLOW_ROOT)/constraints/*.sdc $(VIEWS_DIR)/constraints/
 # The hand-off has no design.json, so its copy of the core period file
 # holds the setting's values instead of reading them.
@@ -47,6 +30,38 @@ views-only:
 	    VIEW_SDC=$(FLOW_ROOT)/constraints/emerald_func.sdc || exit 1; \
 	done
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk check-views
+
+# PARASITICS
+# Once the sign-off has judged this very layout (its report holds the DEF's
+# digest), every model is written from the sign-off's parasitics of its
+# corner, which the hand-off carries and its model check times the layout
+# with. Before that they come from the flow's extraction, the typical one
+# from the nominal extraction without the pads' own nets. Run 21's slow model
+# from the flow's extraction stood 0.164 ns off the layout on out_ready
+# setup, and 0.000 ns from the sign-off's.
+VIEW_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/emerald
+VIEW_SIGNOFF_SPEF = $(addprefix $(VIEW_SIGNOFF)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
+
+views-parasitics:
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/emerald_chip_slow.spef $(VIEWS_DIR)/emerald_chip_typ.spef $(VIEWS_DIR)/emerald_chip_fast.spef
+	if python3 -c 'import hashlib, json, sys; judged = json.load(open(sys.argv[1])).get("inputs", {}); \
+	    sys.exit(judged.get("build/flow/final/emerald_chip.def") != hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest())' \
+	    $(VIEW_SIGNOFF)/report.json $(FINAL_DIR)/emerald_chip.def 2>/dev/null; then \
+	  echo "views: models from the sign-off's parasitics of this layout"; \
+	  for file in $(VIEW_SIGNOFF_SPEF); do \
+	    test -s $$file || { echo "views: the sign-off judged this layout but wrote no $$file"; exit 1; }; \
+	  done; \
+	  cp $(VIEW_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(VIEWS_DIR)/emerald_chip_slow.spef; \
+	  cp $(VIEW_SIGNOFF)/parasitics/typ_1p20V_25C.spef $(VIEWS_DIR)/emerald_chip_typ.spef; \
+	  cp $(VIEW_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(VIEWS_DIR)/emerald_chip_fast.spef; \
+	else \
+	  echo "views: no sign-off of this layout yet, models from the flow's parasitics"; \
+	  cp $(FLOW_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/emerald_chip_slow.spef; \
+	  cp $(FLOW_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/emerald_chip_fast.spef; \
+	  echo 'source $(FLOW_DIR)/spef_corners.tcl; corner_spef $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/emerald_chip_typ.spef 1.0' \
+	    | tclsh || exit 1; \
+	fi
 
 # Every view is read back: the abstract's pins against the chip's ports and
 # pads, each model in the timing tool, and each SPEF against the netlist.

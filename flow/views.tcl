@@ -40,12 +40,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The slow and fast SPEF are the final stage's. The typical one is the
-# nominal extraction with the pads' own nets left out in the same way.
-if {$corner eq "typ"} {
-  source [file join [file dirname [info script]] spef_corners.tcl]
-  corner_spef $::env(RESULTS_DIR)/6_final.spef $views/emerald_chip_typ.spef 1.0
-}
+# The views target puts each corner's SPEF in place first.
 read_spef $views/emerald_chip_$corner.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
