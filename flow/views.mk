@@ -8,7 +8,7 @@ VIEWS_DIR    := $(FLOW_ROOT)/build/views
 VIEW_CORNERS := slow typ fast
 MODES        := func bist shift capture
 
-.PHONY: views views-only views-parasitics views-corner-bad check-views check-views-bad
+.PHONY: views views-only views-parasitics views-corner-bad views-digest-bad check-views check-views-bad
 
 views: final
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk views-only
@@ -79,8 +79,8 @@ check-views:
 	  tail -n 1 $(FLOW_REPORTS)/views_$$corner.log; \
 	done
 
-# A copy of the views whose slow SPEF lacks its first extracted net must
-# fail the check on that net.
+# A copy of the views whose slow and typical SPEF each lack their first
+# extracted net must fail the check on both.
 VIEWS_BAD_DIR = $(VIEWS_DIR)_bad
 
 check-views-bad:
@@ -90,14 +90,40 @@ check-views-bad:
 	  ln -s $$file $(VIEWS_BAD_DIR)/; \
 	done
 	cp $(VIEWS_DIR)/constraints/*.sdc $(VIEWS_DIR)/constraints/core_period.tcl $(VIEWS_BAD_DIR)/constraints/
-	rm $(VIEWS_BAD_DIR)/emerald_chip_slow.spef
-	awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
-	  $(VIEWS_DIR)/emerald_chip_slow.spef > $(VIEWS_BAD_DIR)/emerald_chip_slow.spef
+	for corner in slow typ; do \
+	  rm $(VIEWS_BAD_DIR)/emerald_chip_$$corner.spef; \
+	  awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
+	    $(VIEWS_DIR)/emerald_chip_$$corner.spef > $(VIEWS_BAD_DIR)/emerald_chip_$$corner.spef; \
+	done
 	@if python3 $(FLOW_DIR)/check_views.py --views $(VIEWS_BAD_DIR) --def $(FINAL_DIR)/emerald_chip.def \
 	  --corners "$(VIEW_CORNERS)" --modes "$(MODES)" > $(VIEWS_BAD_DIR)/check.txt; then \
 	  echo "The view check passed a SPEF without one of its nets"; exit 1; fi
 	grep 'FAIL  slow SPEF: .* 1 left out' $(VIEWS_BAD_DIR)/check.txt
-	@echo "The view check caught the missing net"
+	grep 'FAIL  typ SPEF: .* 1 left out' $(VIEWS_BAD_DIR)/check.txt
+	@echo "The view check caught the missing net in both"
+
+# A sign-off whose report holds another DEF's digest has judged another
+# layout, and the models must not take its parasitics.
+VIEWS_DIGEST_BAD = $(VIEWS_BAD_DIR)/digest
+
+views-digest-bad:
+	rm -rf $(VIEWS_DIGEST_BAD)
+	mkdir -p $(VIEWS_DIGEST_BAD)/signoff
+	ln -s $(VIEW_SIGNOFF)/parasitics $(VIEWS_DIGEST_BAD)/signoff/parasitics
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); inputs = report["inputs"]; \
+	  digest = inputs["build/flow/final/emerald_chip.def"]; inputs["build/flow/final/emerald_chip.def"] = digest[::-1]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(VIEW_SIGNOFF)/report.json $(VIEWS_DIGEST_BAD)/signoff/report.json
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk views-parasitics VIEW_SIGNOFF=$(VIEWS_DIGEST_BAD)/signoff \
+	  VIEWS_DIR=$(VIEWS_DIGEST_BAD)/views > $(VIEWS_DIGEST_BAD)/parasitics.log 2>&1 \
+	  || { cat $(VIEWS_DIGEST_BAD)/parasitics.log; exit 1; }
+	grep "^views: no sign-off of this layout yet" $(VIEWS_DIGEST_BAD)/parasitics.log
+	@for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  view=$(VIEWS_DIGEST_BAD)/views/emerald_chip_$${pair%%:*}.spef; \
+	  test -s $$view || { echo "views: no $$view"; exit 1; }; \
+	  ! cmp -s $$view $(VIEW_SIGNOFF)/parasitics/$${pair#*:}.spef \
+	    || { echo "views: the $${pair%%:*} model took the parasitics of another layout"; exit 1; }; \
+	done
+	@echo "The views took the flow's parasitics, not the other layout's"
 
 # A model session that also reads the fast corner's libraries must stop
 # before it writes a model.

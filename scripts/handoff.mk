@@ -140,9 +140,11 @@ handoff-image:
 
 # BAD INPUTS
 # Each own check of the hand-off gets one broken copy of its input and must
-# fail on it, and the target must stop on a missing input. The broken SPEF is
-# taken from the last hand-off folder, so make handoff runs first.
+# fail on it, and the target must stop on a missing input. The broken SPEF
+# files (slow and typical, one net short each) are taken from the last
+# hand-off folder, so make handoff runs first.
 HANDOFF_BAD = build/handoff_bad
+HANDOFF_CUT_SPEF = $(filter slow_% typ_%,$(HANDOFF_SPEF))
 
 handoff-bad:
 	rm -rf $(HANDOFF_BAD)
@@ -170,13 +172,16 @@ handoff-bad:
 	  ln -s $$file $(HANDOFF_BAD)/handoff/; \
 	done
 	cp $(HANDOFF_DIR)/constraints/*.sdc $(HANDOFF_DIR)/constraints/core_period.tcl $(HANDOFF_BAD)/handoff/constraints/
-	rm $(HANDOFF_BAD)/handoff/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef
-	awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
-	  $(HANDOFF_DIR)/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef > $(HANDOFF_BAD)/handoff/emerald_chip_$(firstword $(HANDOFF_SPEF)).spef
+	for corner in $(HANDOFF_CUT_SPEF); do \
+	  rm $(HANDOFF_BAD)/handoff/emerald_chip_$$corner.spef; \
+	  awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
+	    $(HANDOFF_DIR)/emerald_chip_$$corner.spef > $(HANDOFF_BAD)/handoff/emerald_chip_$$corner.spef; \
+	done
 	! python3 $(FLOW_DIR)/check_views.py --views $(HANDOFF_BAD)/handoff --def $(HANDOFF_FINAL)/emerald_chip.def \
 	  --corners "slow typ fast" --spef-corners "$(HANDOFF_SPEF)" --modes "func bist shift capture" \
 	  > $(HANDOFF_BAD)/views.rpt || { echo "check_views: the check passed a hand-off SPEF without one of its nets"; exit 1; }
-	$(call caught,check_views,FAIL  $(firstword $(HANDOFF_SPEF)) SPEF: .* 1 left out,$(HANDOFF_BAD)/views.rpt)
+	$(call caught,check_views,FAIL  $(word 1,$(HANDOFF_CUT_SPEF)) SPEF: .* 1 left out,$(HANDOFF_BAD)/views.rpt)
+	$(call caught,check_views,FAIL  $(word 2,$(HANDOFF_CUT_SPEF)) SPEF: .* 1 left out,$(HANDOFF_BAD)/views.rpt)
 	cp $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_BAD)/signoff/
 	cp $(HANDOFF_SIGNOFF)/ir/VDD.log $(HANDOFF_SIGNOFF)/ir/VSS.log $(HANDOFF_SIGNOFF)/ir/VSS.voltage.csv $(HANDOFF_BAD)/signoff/ir/
 	$(call broken_copy,tests/cases/ir_report_bad.sed,$(HANDOFF_SIGNOFF)/ir/VDD.voltage.csv,$(HANDOFF_BAD)/signoff/ir/VDD.voltage.csv)
