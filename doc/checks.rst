@@ -1100,6 +1100,13 @@ alone, and the session stops on any library of another corner. ``make
 views-corner-bad`` starts the slow model's session with the fast libraries
 loaded too and must see it stop before a model is written.
 
+The models take the sign-off's parasitics only when the sign-off's report
+holds the final DEF's digest. ``make views-digest-bad`` gives the views a
+copy of the sign-off whose report holds another digest, and every model
+must then take the flow's parasitics, none of the sign-off's files. ``make
+check-views-bad`` and the view check of ``make handoff-bad`` each cut one
+net from the slow and from the typical SPEF, and the check must name both.
+
 GDS comparison
 --------------
 

@@ -633,7 +633,9 @@ showed it (``runs/018_release_1_3_power_closure.rst``).
        ``out_ready`` setup, over the check's 0.15 ns.
      - moderate
      - Once the sign-off has judged the layout (its report holds the DEF's
-       digest), ``make views`` writes the slow and fast models from the
-       sign-off's parasitics; the typical model still comes from the flow's
-       nominal extraction.
-     - the model check of ``make handoff`` in the release run
+       digest), ``make views`` writes every model from the sign-off's
+       parasitics of its corner. The typical model followed the slow and
+       fast ones later, after it stood 0.109 ns off the layout in the
+       release run, and 0.044 ns from the sign-off's parasitics.
+     - the model check of ``make handoff`` in the release run; ``make
+       views-digest-bad`` (a sign-off of another layout is not used)

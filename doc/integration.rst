@@ -1001,11 +1001,14 @@ handoff`` collects them with the reports into ``build/handoff``.
        ``exceptions`` and ``constrained`` checks
 
 Before the sign-off has judged the layout, ``make views`` takes the flow's
-own extraction for the models, scaled like the sign-off's; once it has (its
-report holds the final DEF's digest), it takes the sign-off's slow and fast
-parasitics, as ``make release`` does. It keeps them in ``build/views`` as
-``emerald_chip_{slow,typ,fast}.spef``, which are not handed off. The hand-off carries the sign-off's parasitics, named by
-the sign-off corner, and the model check below times the layout with them.
+own extraction for the models, the slow and fast ones scaled like the
+sign-off's and the typical one nominal. Once it has (its report holds the
+final DEF's digest), it takes the sign-off's parasitics at all three
+corners, as ``make release`` does, and stops if one of the three files is
+missing. A sign-off of another layout is not used. It keeps them in
+``build/views`` as ``emerald_chip_{slow,typ,fast}.spef``, which are not
+handed off. The hand-off carries the sign-off's parasitics, named by the
+sign-off corner, and the model check below times the layout with them.
 
 ``make handoff`` builds nothing. It runs after ``make signoff``, stops on any
 missing input, and checks that the views are the final layout's, that every
@@ -1041,12 +1044,14 @@ the sign-off recorded. Its own checks are these:
 - The BIST and scan-shift reports must hold a pass and no failure.
 
 The models keep one arc an edge for each pin and no reconvergence credit.
-The slow and fast models are written from the sign-off's parasitics once the
-sign-off has judged the layout (``make views`` after ``make signoff``), the
-typical one from the flow's nominal extraction. On run 21 every port with a
-board delay was timed at all three corners, all 16 ``in_data`` bits among
-them, and the largest differences were these (``make release`` at commit
-0034bd8):
+All three are written from the sign-off's parasitics once the sign-off has
+judged the layout (``make views`` after ``make signoff``). The figures
+below come from ``make views-only`` and ``make handoff`` at commit 2dde97e
+on run 21's layout and release 1.3's sign-off. The constraints were release
+1.4's, with ``clk_core`` at 7.50 ns, while run 21 was built for 8.51 ns, so
+the slacks themselves are not run 21's. Every port with a board delay was
+timed at all three corners, all 16 ``in_data`` bits among them, and the
+largest differences were these:
 
 .. list-table::
    :header-rows: 1
@@ -1059,32 +1064,32 @@ them, and the largest differences were these (``make release`` at commit
    * - ``in_data[15:0]``
      - setup, hold
      - +0.002
-     - +0.045
+     - -0.006
      - +0.001
    * - ``in_valid``
      - setup, hold
      - +0.002
-     - +0.049
+     - -0.006
      - +0.001
    * - ``out_ready``
      - setup, hold
      - +0.001
-     - -0.109
+     - -0.006
      - +0.001
    * - ``out_data[15:0]``, ``out_valid``
      - setup, hold
      - -0.003
-     - +0.070
+     - +0.002
      - +0.001
    * - ``in_ready``
      - setup, hold
      - -0.003
-     - +0.035
+     - +0.002
      - +0.000
    * - ``spi_mosi``, ``spi_cs_n``, ``spi_miso``
      - setup, hold
      - -0.074
-     - -0.045
+     - -0.044
      - -0.031
    * - ``rst_core_n``, ``rst_io_n``, ``irq``, ``scan_in``, ``scan_out``
      - arc present, not compared
@@ -1093,10 +1098,16 @@ them, and the largest differences were these (``make release`` at commit
      -
 
 A positive difference means that the model gives more slack than the
-layout. At the slow and fast corners the models lie within 0.074 ns of the
-layout, the SPI inputs' hold on the pessimistic side. At the typical corner
-the model from the flow's nominal extraction is up to 0.070 ns optimistic
-(``out_data`` setup). On run 20, with every model from the flow's
+layout. Every model lies within 0.074 ns of the layout, and the largest
+difference at each corner is the hold of ``spi_cs_n``, on the pessimistic
+side. The slow and fast figures equal those of the release run at 0034bd8,
+which was made at 8.51 ns. In that run the typical model still
+came from the flow's nominal extraction and stood up to 0.109 ns off the
+layout (``out_ready`` setup, pessimistic) and up to 0.070 ns optimistic
+(``out_data`` setup). A typical model written from the flow's extraction
+at 7.50 ns, on the same layout, again stands 0.109 ns off on ``out_ready``
+setup, where the one from the sign-off's parasitics stands 0.006 ns off.
+On run 20, with every model from the flow's
 extraction, the inputs' hold was up to 0.146 ns optimistic (``in_valid`` at
 the slow corner). ``scan_en``, ``test_mode`` and ``test_clk`` are held by
 case analysis or are a clock in ``func`` and have no arc.
@@ -1106,9 +1117,10 @@ case analysis or are a clock in ``func`` and have no arc.
 layer in the abstract; a slow model with 10 ns more on ``out_valid`` and
 without the setup arc of ``in_data[3]``; a DEF whose ``in_data[3]`` pad is
 cut from its port, which the layout then cannot time; a missing SPEF; a
-hand-off slow SPEF without one of its nets; one pin of the voltage file
-200 mV low; and an empty sign-off folder. All were caught on run 20's
-folders at commit 7a0dd24.
+hand-off slow SPEF and a typical one, each without one of its nets; one pin
+of the voltage file 200 mV low; and an empty sign-off folder. All were
+caught on run 20's folders at commit 7a0dd24, and again on run 21's at
+commit db13887, the typical SPEF among them.
 
 ``MANIFEST.tsv`` names every file of the folder with its size, SHA-256, run
 and commit and the step that made it. The layout, sign-off and checks take

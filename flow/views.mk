@@ -36,9 +36,10 @@ views-only:
 # digest), every model is written from the sign-off's parasitics of its
 # corner, which the hand-off carries and its model check times the layout
 # with. Before that they come from the flow's extraction, the typical one
-# from the nominal extraction without the pads' own nets. Run 21's slow model
-# from the flow's extraction stood 0.164 ns off the layout on out_ready
-# setup, and 0.000 ns from the sign-off's.
+# from the nominal extraction without the pads' own nets. On run 21 the
+# flow's extraction put the slow model 0.164 ns off the layout (out_ready
+# setup) and the typical one 0.109 ns, against 0.074 and 0.044 ns at worst
+# from the sign-off's.
 VIEW_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/emerald
 VIEW_SIGNOFF_SPEF = $(addprefix $(VIEW_SIGNOFF)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 
