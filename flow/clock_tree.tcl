@@ -1,7 +1,7 @@
 # The flow sources this file inside a procedure, so the settings and
 # counts that the procedures below share are global.
 global block dbu tree_balance_step tree_branch_lead tree_branch_roots tree_buffers tree_cells tree_count tree_delay_cells tree_enable_lead \
-  tree_delays tree_depth_limit \
+  tree_delays tree_depth_limit tree_macro_lead \
   tree_fanout tree_inverters tree_late tree_mux_loads tree_outlier tree_prefix tree_removed tree_root_gates tree_wire_cap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,6 +43,13 @@ set tree_outlier 400
 # The mux drives the top level itself when it has this many loads or fewer,
 # beside the early registers
 set tree_mux_loads 4
+
+# Tree levels by which a macro's clock pin stands above the registers, so
+# that it is clocked that many cells ahead of them. The read data leaves the
+# SRAM 6.4 to 6.7 ns after its clock at the slow corner and is captured one
+# cycle later, while its input registers launch on the falling edge half a
+# cycle ahead of it and had over 0.9 ns to spare.
+set tree_macro_lead 2
 
 # Trunks
 set tree_trunk_length 200
@@ -269,6 +276,8 @@ proc tree_net {net} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
       incr ::tree_removed
+    } elseif {$kind eq "sink" && [[$inst getMaster] isBlock]} {
+      lappend loads [tree_load $iterm $::tree_macro_lead]
     } elseif {$kind eq "sink" || $kind eq "gate"} {
       lappend loads [tree_load $iterm 0]
     } else {
@@ -610,6 +619,22 @@ foreach tree_clock {clk_core clk_io spi_sclk} {
     }
     puts "Clock tree of $tree_clock: [llength $always_on] always-on registers"
   }
+}
+
+# MACRO CLOCK LEAD
+# Each macro's clock against the latest clock of the registers that take
+# its read data
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [get_pins "[$inst getName]/A_CLK"]
+  set latest 0.0
+  foreach path [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set latest [expr {max($latest, [get_property [get_property $path endpoint_clock_pin] arrival_max_rise])}]
+  }
+  puts [format "Clock trees: macro %s clocked at %.3f ns, its read registers by %.3f ns" [$inst getName] \
+    [get_property $clock_pin arrival_max_rise] $latest]
 }
 unset_case_analysis [get_ports test_mode]
 
