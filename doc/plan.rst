@@ -370,6 +370,9 @@ fanout limit of 8 binds every level:
 - a gate joins its parent's tree at the level at which its registers come
   out level with the parent's own, and each gate below the roots stands at
   the centre of its registers;
+- each macro's clock pin joins its bank gate's tree two levels above the
+  registers, so the macro is clocked two cells ahead of the capture
+  registers that take its read data;
 - each gate drives one root cell beside it; the mux drives its few top loads
   itself, and the root gates stay beside it;
 - the net from a clock pad to its mux has one load and no tree.
@@ -628,6 +631,13 @@ Timing budgets
   capture flop at the macro pins (setup about 0.5 ns) leaves about 0.95 ns of
   the 8.51 ns period after 0.255 ns of uncertainty. Every other path has a
   full cycle with at most one 64-bit mux or one 12-bit add chain a stage.
+- At the 7.50 ns grade the same read would miss by about 0.06 ns with the
+  macro and its capture registers clocked together. The macro's clock is
+  therefore taken two tree levels early, about 0.3 ns ahead or more. That
+  lead comes out of the half cycle from the falling-edge input registers
+  into the macro, which has over 0.8 ns to spare at the slow corner, and out
+  of the read data's hold into the capture registers, about 2 ns at the fast
+  corner (flow run ``t2`` in ``019_release_1_4_layout_timing.rst``).
 - Hold: the falling-edge bank input registers give every functional and BIST
   input half a period, so no delay cells are planned there.
 - Event ports: 10 ns max and 2 ns min input delay to ``clk_io``, and 8 ns

@@ -292,3 +292,15 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.86%
      - 52.06%, 1.355 mm2 cells; wire 881.5 pF, 5.715 m
      - ``018_release_1_3_power_closure.rst``
+   * - flow runs ``t1`` and ``t2``: release 1.3's netlist at 7.50 ns,
+       repair margins 0.1 ns, SRAM clocked two tree levels early (``t2``)
+     - c2db58e, SDC at 7.50 ns
+     - GDS; sign-off slack, power, clocks and electrical only (``t2``: PASS,
+       power 135.23 mW with 9.4 mW macros, clock 11.215 mW)
+     - ``t1`` -0.027, ``t2`` +0.358 (sign-off)
+     - ``t1`` -0.196, ``t2`` 0
+     - ``t1`` +0.071, ``t2`` +0.059 (sign-off)
+     - 1 edge over by 1 track; first global route 9,653 tracks (``t2``)
+     - 0 (router)
+     - 52.11%, 1.357 mm2 cells (``t2``)
+     - ``019_release_1_4_layout_timing.rst``
