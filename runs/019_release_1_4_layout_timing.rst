@@ -9,8 +9,11 @@ sign-off at 7.50 ns at the slow corner with its own parasitics, had 79 of
 gives the two flow changes that close it, the tries that led to them and
 the figures of the best layout, flow run ``t2``.
 
-Every try is a flow run on release 1.3's netlist with the period at 7.50 ns
-and every ``set_max_delay`` crossing bound at 7.0 ns in the SDC. The sign-off
+Every try is a flow run on release 1.3's RTL with the period at 7.50 ns and
+every ``set_max_delay`` crossing bound at 7.0 ns in the SDC. Synthesis ran
+again on that SDC (64,590 cells and 3,317,039 um2 against release 1.3's
+64,597 and 3,318,423, its own proof of the netlist passed), so the layouts
+are not built from release 1.3's netlist. The sign-off
 figures are ``signoff run signoff/emerald.toml --only slack`` (and
 ``--only power,clocks,electrical`` for ``t2``) on the final layout of each
 run.
@@ -313,7 +316,8 @@ Not run, and open
 -----------------
 
 - The whole sign-off was not run on ``t2``: DRC, LVS, IR drop, antennas,
-  routing, the gate-level benches and the SDC checks are unchecked. The
+  routing, equivalence of the new netlist to the RTL, the gate-level benches
+  and the SDC checks are unchecked. The
   router's reports after routing and after the ECO list no violation, and
   the ECO's antenna check found none.
 - The placement differs from run 21's on the same netlist and settings: the

@@ -292,7 +292,7 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.86%
      - 52.06%, 1.355 mm2 cells; wire 881.5 pF, 5.715 m
      - ``018_release_1_3_power_closure.rst``
-   * - flow runs ``t1`` and ``t2``: release 1.3's netlist at 7.50 ns,
+   * - flow runs ``t1`` and ``t2``: release 1.3's RTL synthesized at 7.50 ns,
        repair margins 0.1 ns, SRAM clocked two tree levels early (``t2``)
      - c2db58e, SDC at 7.50 ns
      - GDS; sign-off slack, power, clocks and electrical only (``t2``: PASS,
