@@ -320,10 +320,10 @@ Not run, and open
   and the SDC checks are unchecked. The
   router's reports after routing and after the ECO list no violation, and
   the ECO's antenna check found none.
-- The placement differs from run 21's on the same netlist and settings: the
-  second global placement came to 4.420 m against 4.361 m, with 79 spare
-  groups against 76 and 174 delay cells in the tree against 101. These
-  runs used 6 threads and run 21 used 8; whether the thread count alone
-  moves the placement was not tested. A clean rebuild at 8 threads must be
-  timed again.
+- The placement differs from run 21's: the second global placement came to
+  4.420 m against 4.361 m, with 79 spare groups against 76 and 174 delay
+  cells in the tree against 101. The netlist differs (synthesis at 7.50
+  ns), and these runs used 6 threads where run 21 used 8. Which of the two
+  moves the placement was not tested, and a clean rebuild at 8 threads must
+  be timed again.
 - Hold at the fast corner is +0.059 ns, close to the aim.
