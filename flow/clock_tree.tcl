@@ -47,8 +47,9 @@ set tree_mux_loads 4
 # Tree levels by which a macro's clock pin stands above the registers, so
 # that it is clocked that many cells ahead of them. The read data leaves the
 # SRAM 6.4 to 6.7 ns after its clock at the slow corner and is captured one
-# cycle later, while its input registers launch on the falling edge half a
-# cycle ahead of it and had over 0.9 ns to spare.
+# cycle later. The input registers launch into the macro on the falling
+# edge, half a cycle ahead of its clock, and kept 0.8 ns to spare at the
+# slow corner with this lead.
 set tree_macro_lead 2
 
 # Trunks
