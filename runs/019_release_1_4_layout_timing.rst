@@ -13,10 +13,9 @@ Every try is a flow run on release 1.3's RTL with the period at 7.50 ns and
 every ``set_max_delay`` crossing bound at 7.0 ns in the SDC. Synthesis ran
 again on that SDC (64,590 cells and 3,317,039 um2 against release 1.3's
 64,597 and 3,318,423, its own proof of the netlist passed), so the layouts
-are not built from release 1.3's netlist. The sign-off
-figures are ``signoff run signoff/emerald.toml --only slack`` (and
-``--only power,clocks,electrical`` for ``t2``) on the final layout of each
-run.
+are not built from release 1.3's netlist. The sign-off figures are
+``signoff run signoff/emerald.toml --only slack`` (and ``--only
+power,clocks,electrical`` for ``t2``) on the final layout of each run.
 
 The misses by class
 -------------------
@@ -257,8 +256,11 @@ from the sign-off's ``power/instances.tsv`` (typical corner, estimates):
 Release 1.3's bars
 ------------------
 
-``t2``, sign-off ``--only slack`` and ``--only power,clocks,electrical`` at
-7.50 ns, and the project's layout checks:
+``t2``, sign-off ``--only slack``, ``--only power,clocks,electrical`` and
+``--only placement,routing,antenna,parasitics`` at 7.50 ns (all passed),
+and the project's layout checks (``check-gate-share``,
+``check-spare-distance``, ``check-decap-util``, ``check-clock-depth``, all
+passed):
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +309,10 @@ Release 1.3's bars
      - pass
      - pass, 37 of 37
      -
+   * - routed wire length, router violations, opens, shorts
+     - 5.715 m, 0, 0, 0
+     - 5.740 m, 0, 0, 0
+     -
 
 The power run took the workload at 7.50 ns (the bench's period set to 7.50
 ns for the run) with the sign-off's macro power of 9.4 mW a macro. With 80.0
@@ -315,9 +321,10 @@ pJ an access every 7.50 ns, 10.67 mW a macro, it is 145.36 mW.
 Not run, and open
 -----------------
 
-- The whole sign-off was not run on ``t2``: DRC, LVS, IR drop, antennas,
-  routing, equivalence of the new netlist to the RTL, the gate-level benches
-  and the SDC checks are unchecked. The
+- The whole sign-off was not run on ``t2``: DRC, LVS, IR drop, the grid,
+  equivalence of the new netlist to the RTL, the gate-level benches, idle
+  power and the SDC checks are unchecked. ``check-clock-slew`` reports N/A,
+  since the SDC sets no clock-path slew limit. The
   router's reports after routing and after the ECO list no violation, and
   the ECO's antenna check found none.
 - The placement differs from run 21's: the second global placement came to
