@@ -230,12 +230,12 @@ module emerald_core #(
   logic             bist_start;
   logic             bist_running;
   logic             bist_finished;
-  logic             bist_enable;
-  logic             bist_memory_enable;
+  logic [7:0]       bist_enable;
+  logic [7:0]       bist_memory_enable;
   logic             bist_write;
   logic             bist_read;
-  logic [8:0]       bist_address;
-  logic [63:0]      bist_data;
+  logic [7:0][8:0]  bist_address;
+  logic [7:0][63:0] bist_data;
   logic [7:0][63:0] bist_read_data;
 
   mbist u_mbist (
@@ -258,11 +258,11 @@ module emerald_core #(
   // SCHEDULER
   logic [7:0]               bank_access_next;
   logic [7:0]               read_valid;
-  logic [8:0]               read_address;
+  logic [7:0][8:0]          read_address;
   logic [7:0]               write_valid;
-  logic [8:0]               write_address;
+  logic [7:0][8:0]          write_address;
   logic [63:0]              write_data;
-  logic [7:0]               write_mask;
+  logic [7:0][7:0]          write_mask;
   logic [7:0][1:0]          patch_valid;
   logic [7:0][1:0][8:0]     patch_address;
   logic [7:0][1:0][2:0]     patch_lane;
@@ -391,23 +391,23 @@ module emerald_core #(
     .scan_en            (scan_en),
     .access_next        (bank_access_next[0]),
     .read_valid         (read_valid[0]),
-    .read_address       (read_address),
+    .read_address       (read_address[0]),
     .write_valid        (write_valid[0]),
-    .write_address      (write_address),
+    .write_address      (write_address[0]),
     .write_data         (write_data),
-    .write_mask         (write_mask),
+    .write_mask         (write_mask[0]),
     .patch_valid        (patch_valid[0]),
     .patch_address      (patch_address[0]),
     .patch_lane         (patch_lane[0]),
     .patch_data         (patch_data[0]),
     .queue_count        (queue_count[0]),
     .merged_data        (merged_data[0]),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
+    .bist_enable        (bist_enable[0]),
+    .bist_memory_enable (bist_memory_enable[0]),
     .bist_write         (bist_write),
     .bist_read          (bist_read),
-    .bist_address       (bist_address),
-    .bist_data          (bist_data),
+    .bist_address       (bist_address[0]),
+    .bist_data          (bist_data[0]),
     .bist_read_data     (bist_read_data[0])
   );
 
@@ -417,23 +417,23 @@ module emerald_core #(
     .scan_en            (scan_en),
     .access_next        (bank_access_next[1]),
     .read_valid         (read_valid[1]),
-    .read_address       (read_address),
+    .read_address       (read_address[1]),
     .write_valid        (write_valid[1]),
-    .write_address      (write_address),
+    .write_address      (write_address[1]),
     .write_data         (write_data),
-    .write_mask         (write_mask),
+    .write_mask         (write_mask[1]),
     .patch_valid        (patch_valid[1]),
     .patch_address      (patch_address[1]),
     .patch_lane         (patch_lane[1]),
     .patch_data         (patch_data[1]),
     .queue_count        (queue_count[1]),
     .merged_data        (merged_data[1]),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
+    .bist_enable        (bist_enable[1]),
+    .bist_memory_enable (bist_memory_enable[1]),
     .bist_write         (bist_write),
     .bist_read          (bist_read),
-    .bist_address       (bist_address),
-    .bist_data          (bist_data),
+    .bist_address       (bist_address[1]),
+    .bist_data          (bist_data[1]),
     .bist_read_data     (bist_read_data[1])
   );
 
@@ -443,23 +443,23 @@ module emerald_core #(
     .scan_en            (scan_en),
     .access_next        (bank_access_next[2]),
     .read_valid         (read_valid[2]),
-    .read_address       (read_address),
+    .read_address       (read_address[2]),
     .write_valid        (write_valid[2]),
-    .write_address      (write_address),
+    .write_address      (write_address[2]),
     .write_data         (write_data),
-    .write_mask         (write_mask),
+    .write_mask         (write_mask[2]),
     .patch_valid        (patch_valid[2]),
     .patch_address      (patch_address[2]),
     .patch_lane         (patch_lane[2]),
     .patch_data         (patch_data[2]),
     .queue_count        (queue_count[2]),
     .merged_data        (merged_data[2]),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
+    .bist_enable        (bist_enable[2]),
+    .bist_memory_enable (bist_memory_enable[2]),
     .bist_write         (bist_write),
     .bist_read          (bist_read),
-    .bist_address       (bist_address),
-    .bist_data          (bist_data),
+    .bist_address       (bist_address[2]),
+    .bist_data          (bist_data[2]),
     .bist_read_data     (bist_read_data[2])
   );
 
@@ -469,23 +469,23 @@ module emerald_core #(
     .scan_en            (scan_en),
     .access_next        (bank_access_next[3]),
     .read_valid         (read_valid[3]),
-    .read_address       (read_address),
+    .read_address       (read_address[3]),
     .write_valid        (write_valid[3]),
-    .write_address      (write_address),
+    .write_address      (write_address[3]),
     .write_data         (write_data),
-    .write_mask         (write_mask),
+    .write_mask         (write_mask[3]),
     .patch_valid        (patch_valid[3]),
     .patch_address      (patch_address[3]),
     .patch_lane         (patch_lane[3]),
     .patch_data         (patch_data[3]),
     .queue_count        (queue_count[3]),
     .merged_data        (merged_data[3]),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
+    .bist_enable        (bist_enable[3]),
+    .bist_memory_enable (bist_memory_enable[3]),
     .bist_write         (bist_write),
     .bist_read          (bist_read),
-    .bist_address       (bist_address),
-    .bist_data          (bist_data),
+    .bist_address       (bist_address[3]),
+    .bist_data          (bist_data[3]),
     .bist_read_data     (bist_read_data[3])
   );
 
@@ -495,23 +495,23 @@ module emerald_core #(
     .scan_en            (scan_en),
     .access_next        (bank_access_next[4]),
     .read_valid         (read_valid[4]),
-    .read_address       (read_address),
+    .read_address       (read_address[4]),
     .write_valid        (write_valid[4]),
-    .write_address      (write_address),
+    .write_address      (write_address[4]),
     .write_data         (write_data),
-    .write_mask         (write_mask),
+    .write_mask         (write_mask[4]),
     .patch_valid        (patch_valid[4]),
     .patch_address      (patch_address[4]),
     .patch_lane         (patch_lane[4]),
     .patch_data         (patch_data[4]),
     .queue_count        (queue_count[4]),
     .merged_data        (merged_data[4]),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
+    .bist_enable        (bist_enable[4]),
+    .bist_memory_enable (bist_memory_enable[4]),
     .bist_write         (bist_write),
     .bist_read          (bist_read),
-    .bist_address       (bist_address),
-    .bist_data          (bist_data),
+    .bist_address       (bist_address[4]),
+    .bist_data          (bist_data[4]),
     .bist_read_data     (bist_read_data[4])
   );
 
@@ -521,23 +521,23 @@ module emerald_core #(
     .scan_en            (scan_en),
     .access_next        (bank_access_next[5]),
     .read_valid         (read_valid[5]),
-    .read_address       (read_address),
+    .read_address       (read_address[5]),
     .write_valid        (write_valid[5]),
-    .write_address      (write_address),
+    .write_address      (write_address[5]),
     .write_data         (write_data),
-    .write_mask         (write_mask),
+    .write_mask         (write_mask[5]),
     .patch_valid        (patch_valid[5]),
     .patch_address      (patch_address[5]),
     .patch_lane         (patch_lane[5]),
     .patch_data         (patch_data[5]),
     .queue_count        (queue_count[5]),
     .merged_data        (merged_data[5]),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
+    .bist_enable        (bist_enable[5]),
+    .bist_memory_enable (bist_memory_enable[5]),
     .bist_write         (bist_write),
     .bist_read          (bist_read),
-    .bist_address       (bist_address),
-    .bist_data          (bist_data),
+    .bist_address       (bist_address[5]),
+    .bist_data          (bist_data[5]),
     .bist_read_data     (bist_read_data[5])
   );
 
@@ -547,23 +547,23 @@ module emerald_core #(
     .scan_en            (scan_en),
     .access_next        (bank_access_next[6]),
     .read_valid         (read_valid[6]),
-    .read_address       (read_address),
+    .read_address       (read_address[6]),
     .write_valid        (write_valid[6]),
-    .write_address      (write_address),
+    .write_address      (write_address[6]),
     .write_data         (write_data),
-    .write_mask         (write_mask),
+    .write_mask         (write_mask[6]),
     .patch_valid        (patch_valid[6]),
     .patch_address      (patch_address[6]),
     .patch_lane         (patch_lane[6]),
     .patch_data         (patch_data[6]),
     .queue_count        (queue_count[6]),
     .merged_data        (merged_data[6]),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
+    .bist_enable        (bist_enable[6]),
+    .bist_memory_enable (bist_memory_enable[6]),
     .bist_write         (bist_write),
     .bist_read          (bist_read),
-    .bist_address       (bist_address),
-    .bist_data          (bist_data),
+    .bist_address       (bist_address[6]),
+    .bist_data          (bist_data[6]),
     .bist_read_data     (bist_read_data[6])
   );
 
@@ -573,23 +573,23 @@ module emerald_core #(
     .scan_en            (scan_en),
     .access_next        (bank_access_next[7]),
     .read_valid         (read_valid[7]),
-    .read_address       (read_address),
+    .read_address       (read_address[7]),
     .write_valid        (write_valid[7]),
-    .write_address      (write_address),
+    .write_address      (write_address[7]),
     .write_data         (write_data),
-    .write_mask         (write_mask),
+    .write_mask         (write_mask[7]),
     .patch_valid        (patch_valid[7]),
     .patch_address      (patch_address[7]),
     .patch_lane         (patch_lane[7]),
     .patch_data         (patch_data[7]),
     .queue_count        (queue_count[7]),
     .merged_data        (merged_data[7]),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
+    .bist_enable        (bist_enable[7]),
+    .bist_memory_enable (bist_memory_enable[7]),
     .bist_write         (bist_write),
     .bist_read          (bist_read),
-    .bist_address       (bist_address),
-    .bist_data          (bist_data),
+    .bist_address       (bist_address[7]),
+    .bist_data          (bist_data[7]),
     .bist_read_data     (bist_read_data[7])
   );
 

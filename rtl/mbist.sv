@@ -9,12 +9,12 @@ module mbist (
   output logic             done,
   output logic [7:0]       fail,     // row banks 0 to 3, then column banks 0 to 3
 
-  output logic             bist_enable,
-  output logic             bist_memory_enable,
+  output logic [7:0]       bist_enable,        // one copy per bank
+  output logic [7:0]       bist_memory_enable, // one copy per bank
   output logic             bist_write,
   output logic             bist_read,
-  output logic [8:0]       bist_address,
-  output logic [63:0]      bist_data,
+  output logic [7:0][8:0]  bist_address,       // one copy per bank
+  output logic [7:0][63:0] bist_data,
   input  logic [7:0][63:0] bist_read_data
 );
 
@@ -46,7 +46,7 @@ module mbist (
   logic       next_element_down;
   logic       address_last;
 
-  logic       data_polarity;
+  logic [7:0] data_polarity;  // one copy per bank
   logic [2:0] compare_valid;
   logic [2:0] compare_polarity;
   logic [63:0] expected;
@@ -161,30 +161,35 @@ module mbist (
   // MACRO PORT REGISTERS
   // bist_enable covers two idle cycles on either side of the accesses,
   // because the macro takes no access next to a change of A_BIST_EN.
+  // Every bank gets its own copy of the registers that steer and feed its
+  // falling-edge input registers, so that each half-cycle path stays beside
+  // its bank. Synthesis keeps the equal copies.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable <= 1'b0;
-      bist_memory_enable <= 1'b0;
+      bist_enable <= '0;
+      bist_memory_enable <= '0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
       bist_address <= '0;
-      data_polarity <= 1'b0;
+      data_polarity <= '0;
     end else begin
-      bist_memory_enable <= state == MARCH;
+      bist_memory_enable <= {8{state == MARCH}};
       bist_write <= state == MARCH & operation_write;
       bist_read <= state == MARCH & ~operation_write;
       if (state == MARCH) begin
-        bist_address <= address;
-        data_polarity <= operation_polarity;
+        bist_address <= {8{address}};
+        data_polarity <= {8{operation_polarity}};
       end
       if (state == IDLE & start)
-        bist_enable <= 1'b1;
+        bist_enable <= '1;
       else if (state == LEAVE & guard_count == GUARD_CYCLES)
-        bist_enable <= 1'b0;
+        bist_enable <= '0;
     end
   end
 
-  assign bist_data = data_polarity ? ~BACKGROUND : BACKGROUND;
+  for (genvar bank = 0; bank < 8; bank++) begin : g_data
+    assign bist_data[bank] = data_polarity[bank] ? ~BACKGROUND : BACKGROUND;
+  end
 
   // READ COMPARE
   // A read issued at edge c is in the bank capture registers during cycle

@@ -55,11 +55,11 @@ module scheduler #(
 
   output logic [7:0]                bank_access_next,
   output logic [7:0]                read_valid,
-  output logic [8:0]                read_address,
+  output logic [7:0][8:0]           read_address,   // one copy per bank
   output logic [7:0]                write_valid,
-  output logic [8:0]                write_address,
+  output logic [7:0][8:0]           write_address,  // one copy per bank
   output logic [63:0]               write_data,
-  output logic [7:0]                write_mask,
+  output logic [7:0][7:0]           write_mask,     // one copy per bank
   output logic [7:0][1:0]           patch_valid,
   output logic [7:0][1:0][8:0]      patch_address,
   output logic [7:0][1:0][2:0]      patch_lane,
@@ -766,6 +766,9 @@ module scheduler #(
   end
 
   // READ ISSUE (I0)
+  // The read address, and the write-back address and mask below, have a
+  // copy per bank, which is placed beside that bank's falling-edge input
+  // registers.
 
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -775,7 +778,7 @@ module scheduler #(
       read_valid <= '0;
       if (stage_next0.valid && !squash)
         read_valid[{stage_next0.neuron, stage_next0.index[1:0]}] <= 1'b1;
-      read_address <= stage_next0.dump ? dump_address : {stage_next0.index[6:2], word_of(stage_next0.step)};
+      read_address <= {8{stage_next0.dump ? dump_address : {stage_next0.index[6:2], word_of(stage_next0.step)}}};
     end
   end
 
@@ -984,9 +987,9 @@ module scheduler #(
   end
 
   always_ff @(posedge walk_clk) begin
-    write_address <= {stage[6].index[6:2], word_of(stage[6].step)};
+    write_address <= {8{stage[6].index[6:2], word_of(stage[6].step)}};
     write_data <= 64'({(LANES < 8 ? 8 / LANES : 1){lane_new_weight}});
-    write_mask <= (LANES < 8) ? 8'(((1 << LANES) - 1) << (LANES * int'(stage[6].step) % 8)) : 8'hFF;
+    write_mask <= {8{(LANES < 8) ? 8'(((1 << LANES) - 1) << (LANES * int'(stage[6].step) % 8)) : 8'hFF}};
   end
 
   // The bank gates open for any candidate, before the issue checks settle.
