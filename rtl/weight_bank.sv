@@ -113,9 +113,14 @@ module weight_bank (
   // BANK CLOCK
   assign queue_nonempty = positions != 4'd0;
 
+  // The falling-edge memory enables are left out, which keeps half-cycle
+  // paths away from the gate. Each is loaded with 1 only in a cycle whose
+  // write_valid, read_valid, queued patch or BIST enable holds the gate open
+  // for the next edge, and the pulse of that edge also brings the falling
+  // edge that loads it again. So it is never 1 at an edge that the rest
+  // would close, and the gate passes the same edges as before.
   assign clock_enable = access_next | read_valid | write_valid | (|patch_valid) | (|incoming_valid) | queue_nonempty
-                      | macro_memory_enable | macro_bist_memory_enable | read_i1 | read_i2
-                      | merged_valid | last_valid | bist_enable | bist_enable_stage | bist_enable_late;
+                      | read_i1 | read_i2 | merged_valid | last_valid | bist_enable | bist_enable_stage | bist_enable_late;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -449,5 +454,9 @@ module weight_bank (
 
   head_present_matches_slot : assert property (@(posedge clk) disable iff (!rst_n)
     head_present == |(read_slot & slot_valid));
+
+  // The gate enable as it was with the falling-edge memory enables
+  gate_enable_unchanged : assert property (@(posedge clk) disable iff (!rst_n)
+    clock_enable == (clock_enable | macro_memory_enable | macro_bist_memory_enable));
 
 endmodule

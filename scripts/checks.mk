@@ -417,6 +417,28 @@ gds-compare-bad:
 	$(CHECKS_MAKE) gds-compare GDS_SECOND=$(GDS_COMPARE_BAD)/added.gds GDS_MAY_DIFFER=Metal3 \
 	  GDS_COMPARE_OUT=$(GDS_COMPARE_BAD)/allowed
 
+# BANK GATE AND RESET STAGE
+# The weight banks' check on their gate enable runs in every bench run of
+# check-sleep. The patch below breaks it, and a bench run of the patched copy
+# must stop on that check.
+BANK_FAULT_OUT = $(CHECKS_DIR)/bank_faults
+
+.PHONY: check-bank-faults
+
+# $(call bank_fault,PATCH,TEST,CHECK)
+define bank_fault
+	rm -rf $(BANK_FAULT_OUT)/$(basename $(notdir $(1))) && mkdir -p $(BANK_FAULT_OUT)/$(basename $(notdir $(1)))
+	cp -r rtl $(BANK_FAULT_OUT)/$(basename $(notdir $(1)))/
+	patch -p1 -s -d $(BANK_FAULT_OUT)/$(basename $(notdir $(1))) < $(1)
+	! timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_tb,$(addprefix $(BANK_FAULT_OUT)/$(basename $(notdir $(1)))/,$(CHECK_RTL)) $(BENCH_FILES)) \
+	  +test=$(2) +period_ns=$(SLEEP_PERIOD) > $(BANK_FAULT_OUT)/$(basename $(notdir $(1))).log 2>&1 \
+	  || { echo "bank: the bench run passed $(1)"; exit 1; }
+	$(call caught,bank,$(3),$(BANK_FAULT_OUT)/$(basename $(notdir $(1))).log)
+endef
+
+check-bank-faults:
+	$(call bank_fault,tests/faults/memory_enable_held.patch,inference,gate_enable_unchanged)
+
 # PATCH QUEUE REPLACEMENT
 # Every bench run and the aimed runs under a monitor generated from the
 # flattened RTL, which counts in each bank the patches that meet a valid
