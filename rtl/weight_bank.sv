@@ -3,6 +3,7 @@ module weight_bank (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic            test_mode,
 
   input  logic            access_next,          // read or write-back issued here next cycle
 
@@ -34,6 +35,8 @@ module weight_bank (
 
   logic                  bank_clk;
   logic                  clock_enable;
+  logic                  macro_reset_n;         // rst_n, released a cycle later
+  logic                  macro_clear_n;
 
   logic [SLOTS-1:0]      slot_valid;
   logic [SLOTS-1:0][8:0] slot_address;
@@ -156,8 +159,22 @@ module weight_bank (
     end
   end
 
-  always_ff @(negedge bank_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The falling-edge registers leave reset from a stage of their own, so the
+  // recovery path from it is short. In the cycle that it adds, their inputs
+  // still hold the reset values, which a check below confirms.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      macro_reset_n <= 1'b0;
+    else
+      macro_reset_n <= 1'b1;
+  end
+
+  // The stage is a scan flop, so in test mode the registers take the core
+  // reset instead, or shifting a 0 through the stage would clear them.
+  assign macro_clear_n = test_mode ? rst_n : macro_reset_n;
+
+  always_ff @(negedge bank_clk or negedge macro_clear_n) begin
+    if (!macro_clear_n) begin
       macro_memory_enable <= 1'b0;
       macro_write_enable <= 1'b0;
       macro_read_enable <= 1'b0;
@@ -458,5 +475,9 @@ module weight_bank (
   // The gate enable as it was with the falling-edge memory enables
   gate_enable_unchanged : assert property (@(posedge clk) disable iff (!rst_n)
     clock_enable == (clock_enable | macro_memory_enable | macro_bist_memory_enable));
+
+  // Nothing to load on the falling edge that the local reset stage holds back
+  reset_stage_drops_nothing : assert property (@(posedge clk) disable iff (!rst_n)
+    macro_clear_n || !(use_write | use_read | use_patch | bist_enable_stage | bist_memory_enable | bist_write | bist_read));
 
 endmodule

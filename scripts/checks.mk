@@ -418,9 +418,9 @@ gds-compare-bad:
 	  GDS_COMPARE_OUT=$(GDS_COMPARE_BAD)/allowed
 
 # BANK GATE AND RESET STAGE
-# The weight banks' check on their gate enable runs in every bench run of
-# check-sleep. The patch below breaks it, and a bench run of the patched copy
-# must stop on that check.
+# The weight banks' checks on their gate enable and reset stage run in every
+# bench run of check-sleep. Each patch below breaks one of them, and a bench
+# run of the patched copy must stop on that check.
 BANK_FAULT_OUT = $(CHECKS_DIR)/bank_faults
 
 .PHONY: check-bank-faults
@@ -438,6 +438,7 @@ endef
 
 check-bank-faults:
 	$(call bank_fault,tests/faults/memory_enable_held.patch,inference,gate_enable_unchanged)
+	$(call bank_fault,tests/faults/bist_stage_set_in_reset.patch,inference,reset_stage_drops_nothing)
 
 # PATCH QUEUE REPLACEMENT
 # Every bench run and the aimed runs under a monitor generated from the
