@@ -599,9 +599,10 @@ while the rising edge hardly moves. Inside the chip the high phase of
 ``clk_core`` is therefore longer than at the pin.
 
 This matters only at the half-cycle paths between the two edges of
-``clk_core``: the 704 falling-edge bank input registers, the release of the
-core reset into them, and the enables of the bank clock gates, which a
-falling-edge register drives and the gate checks at its rising clock edge.
+``clk_core``: the 704 falling-edge bank input registers and the release of
+each bank's reset stage into them. Up to release 1.3 the core reset reached
+them straight from its synchronizer, and the bank clock gate enables came
+from falling-edge registers, as in the run below.
 ``make duty-reports`` times them at the slow corner with the high time set at
 the pad. Run 17 (the flow's own extraction) gave, in ``func`` and ``bist``
 alike:

@@ -257,6 +257,22 @@ after the macro's edge meets that hold without delay cells, and the macro's
 setup of at most 0.97 ns fits in the other half. The transport into these
 registers is therefore a half-cycle path, registered at both ends.
 
+Each half-cycle path starts inside its bank or beside it. The registers
+outside the bank that steer or feed these inputs (the BIST enables, BIST
+address and data polarity, and the scheduler's read address, write-back
+address and write mask) have one copy per bank, loaded from the same logic on
+the same edge, so that each copy can be placed at its bank. The falling-edge
+registers with a reset leave it from a rising-edge stage in their bank, one
+cycle after the core reset, because a single release from the core reset
+synchronizer would have half a cycle to reach all eight banks. In that extra
+cycle their inputs still hold the reset values. In test mode they take the
+core reset itself, because the stage is in a scan chain. The falling-edge memory
+enables are left out of the bank gate's enable, where they would leave the
+gate's latch half a cycle. The gate still passes the same edges, because a
+memory enable is loaded with 1 only in a cycle whose write-back, read, queued
+patch or BIST enable already holds the gate open for the next edge, and the
+pulse of that edge brings the falling edge that loads the register again.
+
 Clock gating
 ------------
 
