@@ -26,6 +26,10 @@ ROW = re.compile(r"^(?P<label>[a-z ,]+?)\s+(?P<slack>-?\d+\.\d+)\s+(?P<where>\S.
 HEADER = re.compile(r"^Duty cycle of clk_core in (?P<mode>\w+) at corner (?P<corner>\w+), ")
 HIGH = re.compile(r"^high time (?P<high>\d+(\.\d+)?)% \(")
 
+# No bank gate enable comes from a falling-edge register, so this row may
+# report no path at all. Every other row must have a figure.
+MAY_BE_NONE = "gate enable, fall to rise"
+
 
 def read_report(path):
     """Return (mode, high, rows, faults) of one report; rows map (section, label) to (slack, where)."""
@@ -35,6 +39,7 @@ def read_report(path):
     lines = path.read_text().splitlines()
     mode = high = None
     rows = {}
+    no_path = set()
     section = None
     clock_kept = False
     for number, line in enumerate(lines, 1):
@@ -77,6 +82,9 @@ def read_report(path):
             faults.append(f"{where}: {section.lower()} {label} given twice")
             continue
         if not match:
+            if label == MAY_BE_NONE and line.split()[-1] == "none":
+                no_path.add((section, label))
+                continue
             faults.append(f"{where}: no figure for {section.lower()} {label}")
             continue
         rows[(section, label)] = (float(match["slack"]), match["where"])
@@ -84,7 +92,7 @@ def read_report(path):
         faults.append(f"{path.name}: no confirmation that the clock kept its constraints")
     for section, labels in SECTIONS.items():
         for label in labels:
-            if (section, label) not in rows and not any(f" {label}" in fault for fault in faults):
+            if (section, label) not in rows and (section, label) not in no_path and not any(f" {label}" in fault for fault in faults):
                 faults.append(f"{path.name}: {section.lower()} {label} missing")
     return mode, high, rows, faults
 
