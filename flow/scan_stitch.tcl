@@ -162,6 +162,23 @@ foreach inst $flops {
     lappend main_flops $inst
   }
 }
+
+# A lockup latch follows the last flop of each smaller domain. A
+# synchronizer's first stage must feed its second stage alone, so that flop
+# is one whose Q drives no D pin.
+proc drives_data_pin {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getName] eq "D"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach name [lrange $domain_rank 1 end] {
   set members {}
   foreach inst $flops {
@@ -169,7 +186,17 @@ foreach name [lrange $domain_rank 1 end] {
       lappend members $inst
     }
   }
-  lappend minor_flops {*}[snake_order $members]
+  set members [snake_order $members]
+  if {[llength $members] > 1 && [drives_data_pin [lindex $members end]]} {
+    for {set i [expr {[llength $members] - 2}]} {$i >= 0} {incr i -1} {
+      set inst [lindex $members $i]
+      if {![drives_data_pin $inst]} {
+        set members [concat [lreplace $members $i $i] [list $inst]]
+        break
+      }
+    }
+  }
+  lappend minor_flops {*}$members
 }
 set head_flops [snake_order $head_flops]
 set main_flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $main_flops]
