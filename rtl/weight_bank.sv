@@ -3,6 +3,7 @@ module weight_bank (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic            test_mode,
 
   input  logic            access_next,          // read or write-back issued here next cycle
 
@@ -34,6 +35,8 @@ module weight_bank (
 
   logic                  bank_clk;
   logic                  clock_enable;
+  logic                  macro_reset_n;         // rst_n, released a cycle later
+  logic                  macro_clear_n;
 
   logic [SLOTS-1:0]      slot_valid;
   logic [SLOTS-1:0][8:0] slot_address;
@@ -113,9 +116,14 @@ module weight_bank (
   // BANK CLOCK
   assign queue_nonempty = positions != 4'd0;
 
+  // The falling-edge memory enables are left out, which keeps half-cycle
+  // paths away from the gate. Each is loaded with 1 only in a cycle whose
+  // write_valid, read_valid, queued patch or BIST enable holds the gate open
+  // for the next edge, and the pulse of that edge also brings the falling
+  // edge that loads it again. So it is never 1 at an edge that the rest
+  // would close, and the gate passes the same edges as before.
   assign clock_enable = access_next | read_valid | write_valid | (|patch_valid) | (|incoming_valid) | queue_nonempty
-                      | macro_memory_enable | macro_bist_memory_enable | read_i1 | read_i2
-                      | merged_valid | last_valid | bist_enable | bist_enable_stage | bist_enable_late;
+                      | read_i1 | read_i2 | merged_valid | last_valid | bist_enable | bist_enable_stage | bist_enable_late;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -151,8 +159,22 @@ module weight_bank (
     end
   end
 
-  always_ff @(negedge bank_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The falling-edge registers leave reset from a stage of their own, so the
+  // recovery path from it is short. In the cycle that it adds, their inputs
+  // still hold the reset values, which a check below confirms.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      macro_reset_n <= 1'b0;
+    else
+      macro_reset_n <= 1'b1;
+  end
+
+  // The stage is a scan flop, so in test mode the registers take the core
+  // reset instead, or shifting a 0 through the stage would clear them.
+  assign macro_clear_n = test_mode ? rst_n : macro_reset_n;
+
+  always_ff @(negedge bank_clk or negedge macro_clear_n) begin
+    if (!macro_clear_n) begin
       macro_memory_enable <= 1'b0;
       macro_write_enable <= 1'b0;
       macro_read_enable <= 1'b0;
@@ -449,5 +471,13 @@ module weight_bank (
 
   head_present_matches_slot : assert property (@(posedge clk) disable iff (!rst_n)
     head_present == |(read_slot & slot_valid));
+
+  // The gate enable as it was with the falling-edge memory enables
+  gate_enable_unchanged : assert property (@(posedge clk) disable iff (!rst_n)
+    clock_enable == (clock_enable | macro_memory_enable | macro_bist_memory_enable));
+
+  // Nothing to load on the falling edge that the local reset stage holds back
+  reset_stage_drops_nothing : assert property (@(posedge clk) disable iff (!rst_n)
+    macro_clear_n || !(use_write | use_read | use_patch | bist_enable_stage | bist_memory_enable | bist_write | bist_read));
 
 endmodule
