@@ -169,9 +169,11 @@ module weight_bank (
       macro_reset_n <= 1'b1;
   end
 
-  // The stage is a scan flop, so in test mode the registers take the core
-  // reset instead, or shifting a 0 through the stage would clear them.
-  assign macro_clear_n = test_mode ? rst_n : macro_reset_n;
+  // The stage is a scan flop, so test mode holds these registers out of
+  // reset, or shifting a 0 through the stage would clear them. A mux back to
+  // the core reset is merged by synthesis into one gate with the pad's
+  // bypass, which the crossing check then reads as an unsynchronized reset.
+  assign macro_clear_n = macro_reset_n | test_mode;
 
   always_ff @(negedge bank_clk or negedge macro_clear_n) begin
     if (!macro_clear_n) begin
