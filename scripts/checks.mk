@@ -456,7 +456,7 @@ define bank_fault
 	cp -r rtl $(BANK_FAULT_OUT)/$(basename $(notdir $(1)))/
 	patch -p1 -s -d $(BANK_FAULT_OUT)/$(basename $(notdir $(1))) < $(1)
 	! timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_tb,$(addprefix $(BANK_FAULT_OUT)/$(basename $(notdir $(1)))/,$(CHECK_RTL)) $(BENCH_FILES)) \
-	  +test=$(2) +period_ns=$(SLEEP_PERIOD) > $(BANK_FAULT_OUT)/$(basename $(notdir $(1))).log 2>&1 \
+	  +test=$(2) +period_ns=$(CORE_PERIOD_NS) > $(BANK_FAULT_OUT)/$(basename $(notdir $(1))).log 2>&1 \
 	  || { echo "bank: the bench run passed $(1)"; exit 1; }
 	$(call caught,bank,$(3),$(BANK_FAULT_OUT)/$(basename $(notdir $(1))).log)
 endef
