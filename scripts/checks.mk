@@ -58,7 +58,8 @@ IDLE_POWER_MECHANICS_OUT = $(CHECKS_DIR)/idle_power_mechanics
 IDLE_POWER_OPTIONS =
 
 PROJECT_CHECKS = check-period check-gate-share check-spare-distance check-decap-util check-clock-slew check-clock-depth \
-  check-scan-shift check-x-after-reset check-bist-netlist check-idle-power check-sleep check-lap-gate check-queue-reach
+  check-scan-shift check-x-after-reset check-bist-netlist check-idle-power check-sleep check-lap-gate check-queue-reach \
+  check-spi-frame
 
 .PHONY: checks checks-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS)) check-idle-power-mechanics
 
@@ -464,6 +465,33 @@ endef
 check-bank-faults:
 	$(call bank_fault,tests/faults/memory_enable_held.patch,inference,gate_enable_unchanged)
 	$(call bank_fault,tests/faults/bist_stage_set_in_reset.patch,inference,reset_stage_drops_nothing)
+
+# ONE REQUEST PER SPI FRAME
+# A clearing write of IRQ_STATUS in a frame held open past its last bit, with
+# BIST ending inside the frame. A second request from the frame's end would
+# clear BIST_DONE again and drop irq. The locked bench's spi run shows that
+# fault only at 117.5 MHz, where the repeated write lands after a new status
+# bit; at 133.33 MHz it lands before one.
+SPI_FRAME_OUT = $(CHECKS_DIR)/spi_frame
+
+.PHONY: check-spi-frame check-spi-frame-bad
+
+check-spi-frame:
+	mkdir -p $(SPI_FRAME_OUT)
+	timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_spi_frame_tb,$(CHECK_RTL) tests/emerald_spi_frame_tb.sv) \
+	  +period_ns=$(CORE_PERIOD_NS) > $(SPI_FRAME_OUT)/rtl.log 2>&1; \
+	python3 scripts/sim_verdict.py --status $$? --log $(SPI_FRAME_OUT)/rtl.log --pass-line "BENCH PASS" \
+	  --keep 'ERROR|SUMMARY' --report $(SPI_FRAME_OUT)/spi_frame.rpt --title "RTL" \
+	  || { grep -m 1 'ERROR spi_frame' $(SPI_FRAME_OUT)/rtl.log; exit 1; }
+
+# The request toggle reset with the frame logic must fail on the irq watch
+check-spi-frame-bad:
+	rm -rf $(SPI_FRAME_OUT)_bad && mkdir -p $(SPI_FRAME_OUT)_bad
+	cp -r rtl $(SPI_FRAME_OUT)_bad/
+	patch -p1 -s -d $(SPI_FRAME_OUT)_bad < tests/faults/request_toggle_in_frame_reset.patch
+	! $(CHECKS_MAKE) check-spi-frame CHECK_RTL="$(addprefix $(SPI_FRAME_OUT)_bad/,$(CHECK_RTL))" \
+	  SPI_FRAME_OUT=$(SPI_FRAME_OUT)_bad/run || { echo "spi_frame: the check passed a bad input"; exit 1; }
+	$(call caught,spi_frame,second request,$(SPI_FRAME_OUT)_bad/run/rtl.log)
 
 # PATCH QUEUE REPLACEMENT
 # Every bench run and the aimed runs under a monitor generated from the

@@ -50,6 +50,14 @@ top = "emerald_capture_tb"
 files = ["tests/emerald_capture_tb.sv"]
 plusargs = ["+test=capture"]
 
+# ONE REQUEST PER SPI FRAME
+# A clearing write in a frame held open while BIST ends must not be repeated
+# when the frame ends.
+[[extra_bench]]
+top = "emerald_spi_frame_tb"
+files = ["tests/emerald_spi_frame_tb.sv"]
+plusargs = ["+test=spi_frame"]
+
 # CORE RESET INSIDE A STAMP SWEEP
 # A core reset in the middle of a sweep, followed by a sweep that starts while
 # the core sleeps, must leave the same weights and spike words as a reset
@@ -209,9 +217,13 @@ fails = "bench:run/test=spi"
 patch = "tests/faults/bist_gate_under_walk_gate.patch"
 fails = "bench:run/test=bist"
 
+# At 133.33 MHz the repeated clearing write of the locked spi run lands
+# before the next status bit is set, so that run passes this fault. The own
+# bench holds a frame open while BIST ends inside it.
 [[fault]]
 patch = "tests/faults/request_toggle_in_frame_reset.patch"
-fails = "bench:run/test=spi"
+command = "make check-spi-frame"
+says = "second request"
 
 [[fault]]
 patch = "tests/faults/switch_before_output_drains.patch"
