@@ -653,7 +653,7 @@ Timing budgets
   lead comes out of the half cycle from the falling-edge input registers
   into the macro, which has over 0.8 ns to spare at the slow corner, and out
   of the read data's hold into the capture registers, about 2 ns at the fast
-  corner (flow run ``t2`` in ``019_release_1_4_layout_timing.rst``).
+  corner (flow run ``t2`` in ``019_release_1_4_speed_grade.rst``).
 - Hold: the falling-edge bank input registers give every functional and BIST
   input half a period, so no delay cells are planned there.
 - Event ports: 10 ns max and 2 ns min input delay to ``clk_io``, and 8 ns

@@ -303,4 +303,4 @@ and fast corners in ``func`` unless a record says otherwise.
      - 1 edge over by 1 track; first global route 9,653 tracks (``t2``)
      - 0 (router)
      - 52.11%, 1.357 mm2 cells (``t2``)
-     - ``019_release_1_4_layout_timing.rst``
+     - ``019_release_1_4_speed_grade.rst``
