@@ -1,142 +1,204 @@
-Release 1.4 layout timing at 7.50 ns
-====================================
+Release 1.4: the 133.33 MHz grade
+=================================
 
-Release 1.4 is a 133.33 MHz grade of the same part: ``clk_core`` at 7.50 ns
-in ``func`` and ``bist``, with the die, pads, macros, placement regions and
-function of release 1.3. Release 1.3's layout (run 21), timed by the
-sign-off at 7.50 ns at the slow corner with its own parasitics, had 79 of
-24,214 endpoints short, -4.0 ns in all and -0.166 ns at worst. This record
-gives the two flow changes that close it, the tries that led to them and
-the figures of the best layout, flow run ``t2``.
+Release 1.4 runs ``clk_core`` at 7.50 ns (133.33 MHz) in ``func`` and
+``bist``, with release 1.3's die, pads, macros, pins and cycle counts.
+Release 1.3's layout (run 21), timed by the sign-off at 7.50 ns, missed
+setup at 79 endpoints by up to 0.166 ns, and at the ends of the board's
+45% to 55% high time its half-cycle paths into the banks missed as well.
+The grade took three changes:
 
-Every try is a flow run on release 1.3's RTL with the period at 7.50 ns and
-every ``set_max_delay`` crossing bound at 7.0 ns in the SDC. Synthesis ran
-again on that SDC (64,590 cells and 3,317,039 um2 against release 1.3's
-64,597 and 3,318,423, its own proof of the netlist passed), so the layouts
-are not built from release 1.3's netlist. The sign-off figures are
-``signoff run signoff/emerald.toml --only slack`` (and ``--only
-power,clocks,electrical`` for ``t2``) on the final layout of each run.
+- the core period is one setting, the ``clk_core`` entry of
+  ``design.json``, which the constraints, scripts and benches all read;
+- the flow repairs setup to a margin of 0.1 ns in place of 0.5 ns, and
+  each SRAM is clocked two tree levels above its capture registers;
+- in the RTL, every half-cycle path into a bank's falling-edge input
+  registers starts inside that bank or beside it.
 
-The misses by class
--------------------
+The candidate layout is flow run ``i2``, ``make FLOW_RUN=i2 FLOW_CORES=8
+final`` at commit 9db1cc8. At 7.50 ns its sign-off checks of slack, clocks,
+electrical, power and crossings passed. The clean run of the same commit
+(run 22, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone) had not
+finished when this record was written, so the figures after the change are
+``i2``'s and say so.
 
-We split the endpoints by their path. The SRAM read runs from ``A_DOUT`` to
-the bank's ``capture`` registers. Half-cycle paths end at falling-edge bank
-registers, at clock gate enables or at a reset pin. Full-cycle paths are
-the rest. Sign-off, slow corner, ``func``:
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - what was run
+   * - run 21 at 7.50 ns (``t750``)
+     - run 21's layout and parasitics (release 1.3, built for 8.51 ns),
+       constraints at 7.50 ns and crossing bounds at 7.0 ns
+     - sign-off ``--only slack``; ``make timing-classes``
+   * - ``t1``
+     - release 1.3's RTL synthesized again at 7.50 ns, repair margins 0.1 ns
+       (88efa07), 6 threads
+     - sign-off ``--only slack``
+   * - ``t2``
+     - ``t1`` restarted at the clock tree with each SRAM clocked two levels
+       early (c2db58e)
+     - sign-off slack, power, clocks, electrical, placement, routing,
+       antenna and parasitics; the layout checks
+   * - ``i1``
+     - the new RTL of 6eee671 on the flow of b075124, 8 threads
+     - sign-off slack, power, clocks and electrical; crossings (run
+       ``fixa``)
+   * - ``i2``
+     - commit 9db1cc8 (the reset fix of 2d6df90), 8 threads
+     - sign-off slack, clocks, electrical, power and crossings; ``make
+       timing-classes`` and ``make duty-reports``; sign-off slack at 8.51 ns
+       (run ``t851_i2``)
+   * - run 22
+     - commit 9db1cc8 from a fresh clone
+     - ``make signoff SIGNOFF_ARGS=--record``, not finished at the time of
+       writing
+
+The core period
+---------------
+
+The period is ``period_ns`` (and ``target_ns``, which must equal it) of
+the ``clk_core`` entry in ``design.json``. The sign-off reads it itself and
+passes it to its benches as ``+period_ns``. The other readers are these:
+
+- ``constraints/core_period.tcl``, which sets ``core_period_ns`` for the
+  ``create_clock`` of ``clocks_func.sdc`` and ``core_async_bound_ns``, 0.5
+  ns under the period, for the eight ``set_max_delay`` lines (four in
+  ``crossings.sdc``, ``scan_in`` and ``scan_out`` in ``emerald_func.sdc``,
+  ``irq`` and the resets in ``ports_func.sdc``);
+- synthesis, through ``emerald_func.sdc`` (its log reads "the clock of
+  7.50 ns"), with the setting in its input digest;
+- the flow, whose placement, tree, ECO, path, enable and duty reports read
+  the SDC at run time, and which starts a run afresh when the period
+  changes;
+- the timing views, whose SDC carries the resolved ``core_period.tcl``,
+  and the hand-off's port model check;
+- ``scripts/core_period.py``, which ``scripts/checks.mk`` uses for the idle
+  power, power sweep, sleep, queue reach, BIST netlist and reset checks,
+  and which writes the sign-off's SRAM power line (``--write``, 10.67 mW a
+  macro, 80.0 pJ an access every 7.50 ns);
+- ``tests/bist_netlist_tb.sv`` and ``tests/reset_x_tb.sv``, which stop
+  without ``+period_ns``, and the default of ``scripts/sweep_power.py``.
+
+``make check-period`` fails where any of them disagrees with the setting.
+It was seen to fail on the tree before the change and on a copy with a
+literal period in the constraints, and ``make check-period-bad`` (the
+sign-off's SRAM power at 9.4 mW) is caught. ``tb/emerald_tb.sv`` keeps its
+default of 8.51 ns, which the sign-off and make always override, and the
+sweep reset bench ``tests/emerald_sweep_reset_tb.sv`` keeps its own 8.5 ns
+clock.
+
+Run 21 at 7.50 ns by timing class
+---------------------------------
+
+``make timing-classes`` puts each endpoint's worst path into one class by
+its edges, cells and check (``doc/checks.rst``, Clock duty cycle). It was
+run on run 21's final database with its sign-off slow parasitics, at 45%,
+50% and 55% high time, with the router's timer. ``bist`` takes the
+functional constraints and its tables equal those of ``func`` line for
+line. Setup and recovery at the slow corner, each cell giving endpoints
+under 0 ns / under +0.05 ns, total negative slack and worst slack, in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - run 21 at 7.50 ns
-     - ``t1``
-     - ``t2``
-   * - SRAM read
-     - -0.099 ns, 53 misses, -2.120 ns
-     - -0.027 ns, 10 misses, -0.196 ns
-     - +0.397 ns
+     - endpoints
+     - 45% high
+     - 50% high
+     - 55% high
+   * - half-cycle data
+     - 704
+     - 40 / 66, -3.888, -0.286
+     - 0 / 0, 0, +0.089
+     - 0 / 0, 0, +0.464
+   * - gate enable
+     - 2, 3, 8
+     - 0 / 0, 0, +0.469
+     - 0 / 0, 0, +0.094
+     - 4 / 4, -0.511, -0.281
+   * - reset release
+     - 56
+     - 4 / 5, -0.505, -0.128
+     - 0 / 0, 0, +0.247
+     - 0 / 0, 0, +0.622
    * - full cycle
-     - -0.166 ns, 26 misses, -1.884 ns
-     - +0.200 ns
-     - +0.358 ns
-   * - half cycle: falling-edge registers
-     - +0.142 ns
-     - +0.225 ns
-     - +0.404 ns
-   * - half cycle: gate enables
-     - +0.112 ns
-     - +0.065 ns
-     - +0.446 ns
-   * - half cycle: reset release (recovery)
-     - +0.154 ns
-     - +0.405 ns
-     - +0.425 ns
-   * - hold, fast corner
-     - +0.056 ns
-     - +0.071 ns
-     - +0.059 ns
+     - 25,561 to 25,567
+     - 26 / 34, -1.918, -0.167
+     - 26 / 34, -1.918, -0.167
+     - 26 / 34, -1.918, -0.167
+   * - SRAM read
+     - 512
+     - 53 / 124, -2.115, -0.098
+     - 53 / 124, -2.115, -0.098
+     - 53 / 124, -2.115, -0.098
+   * - other
+     - 2,977
+     - 0 / 0, 0, +0.561
+     - 0 / 0, 0, +0.561
+     - 0 / 0, 0, +0.386
 
-Repair margins
---------------
+The eight bank gates count as gate enables only where their worst path
+starts at the falling edge. At 45% and 50% the enable from
+``u_scheduler.walk_clock_enable`` is worse at six and five of them, so they
+count as full cycle there.
 
-``flow/config.mk`` repaired setup to 0.5 ns after placement and to 0.55 ns
-in the ECO, release 1.1's margins at 8.51 ns. At 7.50 ns the SRAM read
-cannot reach 0.5 ns without a change of clocking, and the repair would have
-upsized and buffered every path toward it. Both margins are now 0.1 ns: the
-sign-off's aim of 0.05 ns and the gap between the flow's extraction and the
-sign-off's.
+At 50% the misses are the 79 full-cycle and SRAM read endpoints, which the
+high time does not move. The sign-off's own line agrees with the class
+sums::
 
-The gap was measured on run 21's layout at 7.50 ns: the flow's own slow
-extraction (``6_final_slow.spef``) against the sign-off's parasitics, endpoint
-by endpoint. Of the 718 setup endpoints within 0.3 ns of the period at the
-sign-off, 99% came out no more than 0.019 ns worse at the sign-off than in
-the flow, and the mean was 0.012 ns better. Two came out 0.14 ns worse
-(``u_sleep_control.awake`` and ``u_bank_row2.incoming_data[6]``), both at
-the end of long nets with slews over 0.75 ns. Hold at the sign-off was
-better than in the flow on every endpoint within 0.3 ns, by up to 0.034 ns,
-so the hold margins stay.
+    fail setup/func/slow_1p08V_125C: -0.166 ns (at least 0), u_core.u_mbist.bist_enable$_DFFE_PP0P_/Q to u_core.u_bank_col1.head_data[2]$_DFF_P_/D; 79 of 24214 endpoints miss, by 4.003 ns in all
 
-SRAM read
----------
+The ends of the range add the half-cycle misses:
 
-The read leaves the macro 6.4 to 6.7 ns after its clock at the slow corner
-and is captured one cycle later. In run 21's tree the macro's clock pin was
-a leaf of its bank gate's tree like any register, and it came in level with
-its capture registers or up to 0.18 ns after them. At 7.50 ns that left the
-read 0.1 ns short.
+- at 45%, 40 half-cycle data endpoints in the bank input registers, from
+  ``u_mbist.bist_memory_enable`` (28), ``u_mbist.bist_enable`` (5),
+  ``u_scheduler.write_address`` (5), ``u_mbist.bist_address`` and
+  ``u_scheduler.write_mask``, and the release of ``u_sync_rst_core`` into
+  four ``u_bank_col1`` registers;
+- at 55%, the gate enables of ``u_bank_col0``, ``u_bank_col3``,
+  ``u_bank_row0`` and ``u_bank_row2`` from their ``macro_memory_enable``.
 
-The tree script now gives each macro's clock pin the height of two tree
-levels (``tree_macro_lead`` in ``flow/clock_tree.tcl``), so it is grouped
-with the buffers two levels above the registers and clocked two cells ahead
-of them. The tree step logs each macro's clock against its read registers.
-With the sign-off's slow parasitics, in ns:
+Every endpoint under +0.05 ns lies in ``u_bank_*``, apart from one each in
+``u_neuron_state`` (-0.121 ns) and ``u_sleep_control`` (-0.141 ns).
 
-.. list-table::
-   :header-rows: 1
+Repair margins and the SRAM clock (``t1``, ``t2``)
+--------------------------------------------------
 
-   * - bank
-     - run 21: macro, capture registers
-     - ``t2``: macro, capture registers
-     - ``t2``: lead
-   * - col0
-     - 3.376, 3.192 to 3.377
-     - 2.727, 3.049 to 3.354
-     - 0.322 to 0.627
-   * - col1
-     - 3.222, 3.227 to 3.364
-     - 2.685, 3.133 to 3.319
-     - 0.448 to 0.634
-   * - col2
-     - 3.343, 3.251 to 3.402
-     - 2.816, 3.151 to 3.275
-     - 0.335 to 0.459
-   * - col3
-     - 3.130, 3.130 to 3.234
-     - 2.797, 3.120 to 3.274
-     - 0.323 to 0.478
-   * - row0
-     - 3.276, 3.232 to 3.340
-     - 2.826, 3.178 to 3.258
-     - 0.352 to 0.432
-   * - row1
-     - 3.271, 3.221 to 3.302
-     - 2.821, 3.153 to 3.273
-     - 0.332 to 0.453
-   * - row2
-     - 3.284, 3.149 to 3.284
-     - 2.809, 3.145 to 3.217
-     - 0.336 to 0.408
-   * - row3
-     - 3.177, 3.106 to 3.214
-     - 2.703, 3.027 to 3.142
-     - 0.324 to 0.439
+The full-cycle misses are paths that the flow repaired against 8.51 ns and
+left once they met its 0.5 ns margin. On the path into
+``u_sleep_control.awake``, for one, a ``nand3b_1`` drives 77 fF with a 1.07
+ns slew. The SRAM read leaves the macro 6.4 to 6.7 ns after its clock at
+the slow corner. In run 21's tree the macro's clock pin was a leaf like any
+register and came in level with its capture registers or up to 0.18 ns
+after them, which left the read 0.1 ns short at 7.50 ns.
 
-The earlier macro clock is taken from the half cycle of the falling-edge
-input registers into the macro and from the read data's hold into the
-capture registers. Worst slack at the sign-off, both modes alike:
+A repair margin of 0.5 ns cannot be reached by the SRAM read at 7.50 ns,
+and the repair would size and buffer every path toward it. Both margins
+(after placement and in the ECO) are now 0.1 ns, the aim of 0.05 ns plus
+the measured gap between the flow's extraction and the sign-off's. On run
+21's layout at 7.50 ns, 99% of the 718 setup endpoints within 0.3 ns came
+out at most 0.019 ns worse at the sign-off than in the flow, and the mean
+was 0.012 ns better. Two came out 0.14 ns worse (``u_sleep_control.awake``
+and ``u_bank_row2.incoming_data[6]``), both at the end of long nets with
+slews over 0.75 ns.
 
-.. list-table::
+``t1`` showed that repair at 7.50 ns with the new margin closes the
+full-cycle paths (``u_bank_col1.head_data[2]`` went from -0.166 to +1.450
+ns in ``t2``, ``u_bank_col2.slot_data[88]`` from -0.140 to +1.378 ns), but
+ten SRAM read endpoints stayed short. ``t2`` gives each macro's clock pin
+the height of two tree levels (``tree_macro_lead`` in
+``flow/clock_tree.tcl``), so it is grouped with the buffers two levels
+above the registers. With the sign-off's slow parasitics the macros are
+then clocked 0.32 to 0.63 ns ahead of their capture registers (run 21:
+0.18 ns behind to 0.14 ns ahead). The lead comes off the half cycle from
+the input registers into the macro and off the read data's hold:
+
+.. list-table:: Worst slack at the sign-off in ns, ``func`` and ``bist`` alike
    :header-rows: 1
 
    * - check
@@ -147,14 +209,6 @@ capture registers. Worst slack at the sign-off, both modes alike:
      - +1.145
      - +0.791
      - +0.838
-   * - macro inputs, setup, fast
-     - +2.574
-     - +2.455
-     - +2.431
-   * - macro inputs, hold, slow
-     - +3.258
-     - +3.388
-     - +3.796
    * - macro inputs, hold, fast
      - +3.552
      - +3.603
@@ -168,169 +222,493 @@ capture registers. Worst slack at the sign-off, both modes alike:
      - +2.165
      - +1.982
 
-The input registers' setup is set mostly by the repair, which now stops at
-0.1 ns of margin in place of 0.5 ns (``t1``, without the lead, has +0.791
-ns), so the lead shows most in the read data's hold at the fast corner. The
-capture registers stay where the placement regions put them, at the pin
-edge, and the ``A_DOUT`` wires were not changed.
+Both runs used release 1.3's RTL synthesized again at 7.50 ns (64,590
+cells against 64,597), so their half-cycle paths were timed at 50% high
+time alone (``t2``: falling-edge registers +0.404 ns, gate enables +0.446
+ns, reset release +0.425 ns). The RTL changes below were made for the
+ends of the range.
 
-Full-cycle logic
-----------------
+Half-cycle paths in the RTL
+---------------------------
 
-The full-cycle misses of run 21 at 7.50 ns are paths that were repaired
-against 8.51 ns and left once they met its 0.5 ns margin. On the path into
-``u_sleep_control.awake`` from ``u_bank_col0.positions[2]``, for one, a
-``nand3b_1`` drives 77 fF with a 1.07 ns slew and a ``nor2_1`` 47 fF with
-0.77 ns. ``t1`` tested whether the repair after placement and after the
-tree, run against 7.50 ns at the new margin, closes them by sizing and
-buffering. It does:
+Each class of half-cycle miss had its own cause, and each is fixed where it
+starts (commit 6eee671).
 
-.. list-table:: Sign-off setup slack, slow corner, ns
+Data into the falling-edge input registers. One register steered or fed
+the input registers of all eight banks across the die. The worst sources on
+run 21 at 45% were ``u_mbist.bist_memory_enable`` (-0.286 ns into
+``u_bank_col1.macro_write_data[62]``), ``u_scheduler.write_address``
+(-0.190 ns), ``u_mbist.bist_enable`` (-0.160 ns), ``u_mbist.data_polarity``,
+``u_scheduler.write_mask``, ``u_scheduler.read_address`` and
+``u_mbist.bist_address``. Each of these seven now has a copy per bank,
+loaded from the same logic on the same edge, and bank i reads copy i.
+Synthesis keeps all copies (266 flops, 11,198 to 11,464).
+
+Bank gate enables. The latch of each bank gate took
+``macro_memory_enable`` and ``macro_bist_memory_enable`` from the falling
+edge, with half a cycle to reach it (-0.281 ns at 55% on
+``u_bank_row2``). Both terms leave the enable. Each is 1 only at an edge
+whose other terms already open the gate, so no edge is lost. The assertion
+``gate_enable_unchanged`` compares the new enable with the old one at every
+rising edge.
+
+Reset release. The core reset's synchronizer released the falling-edge
+bank registers in half a cycle (-0.128 ns at 45% into
+``u_bank_col1.macro_bist_read``). Each bank now has a rising-edge stage,
+``macro_reset_n``, cleared with the core reset, which releases them one
+cycle later, while their inputs still hold reset values. The assertion
+``reset_stage_drops_nothing`` checks that. The stage is a scan flop, so
+test mode must keep it from clearing the registers during a shift (below).
+This adds 8 flops, 11,472 in all.
+
+``make check-bank-faults`` runs each assertion's bad input
+(``tests/faults/memory_enable_held.patch``,
+``tests/faults/bist_stage_set_in_reset.patch``) in the four-state simulator
+and requires the run to fail on it. Both failed on their assertion on the
+RTL of ``i2``::
+
+    ERROR: build/checks/bank_faults/memory_enable_held/rtl/weight_bank.sv:478: [ProcAssertFail] concurrent assertion failed
+    ERROR: build/checks/bank_faults/bist_stage_set_in_reset/rtl/weight_bank.sv:482: [ProcAssertFail] concurrent assertion failed
+
+The integrated layouts (``i1``, ``i2``)
+---------------------------------------
+
+``i1`` is the new RTL of 6eee671, in which test mode passed the core reset
+round the bank's stage (``macro_clear_n = test_mode ? rst_n :
+macro_reset_n``). Its timing, power, clocks and electrical checks passed
+(setup +0.377 ns, hold +0.084 ns), but the crossing check failed in
+``func`` and ``bist``::
+
+    fail unlisted/func: 56 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to u_core.u_bank_row3.macro_write_enable (clk_core)
+
+Synthesis merged the mux with the test-mode bypass of ``clock_reset`` into
+one ``a21o``, through which the pad's reset reaches the seven reset
+registers of every bank. The check cuts ``clock_reset``'s own mux under
+``test_mode`` = 0, but not this merged form. In commit 2d6df90 test mode
+holds the registers out of reset instead (``macro_clear_n = macro_reset_n
+| test_mode``). Scan does not need their reset, and shifting through the
+stage no longer clears them.
+
+A sign-off of the fixed RTL and its netlist against ``i1``'s layout (run
+``fixa``) passed lock, design, bench and equivalence and failed the crossing
+check again with the same 56 paths, since that check reads the layout's
+netlist. ``i2``, the layout of the fixed RTL, passed it with 15 of 15.
+
+.. list-table:: Sign-off at 7.50 ns, slow setup and fast hold in ns
    :header-rows: 1
 
-   * - endpoint
-     - run 21 at 7.50 ns
-     - ``t2``
-   * - ``u_bank_col1.head_data[2]``
-     - -0.166
-     - +1.450
-   * - ``u_bank_col2.slot_data[88]``
-     - -0.140
-     - +1.378
-   * - ``u_neuron_state.expired[3]``
-     - -0.120
-     - +1.084
-   * - ``u_bank_row2.incoming_data[6]``
-     - -0.005
-     - +2.506
+   * - run
+     - flow ECO line
+     - setup, hold
+     - crossings
+     - power, clock power (mW)
+     - result
+   * - run 21 at 7.50 ns
+     -
+     - -0.166 (79 endpoints), +0.056
+     - pass (run 21's sign-off)
+     - 128.79, 9.954 at 8.51 ns
+     - misses
+   * - ``t1``
+     -
+     - -0.027 (10 SRAM read endpoints), +0.071
+     - not run
+     - not run
+     - SRAM read short
+   * - ``t2``
+     - hold only, 3 cells
+     - +0.358, +0.059
+     - not run (release 1.3's RTL)
+     - 135.23 with 9.4 mW a macro, 11.215
+     - kept for the flow
+   * - ``i1``
+     - setup 0.259, hold 0.062, nothing to repair
+     - +0.377, +0.084
+     - fail, 56 unlisted
+     - 146.63, 11.480
+     - reset fix
+   * - ``i2``
+     - setup 0.399, hold 0.048, nothing to repair
+     - +0.408, +0.060
+     - pass, 15 of 15
+     - 146.60, 11.564
+     - candidate
 
-In ``t1`` this class closes with the margins alone (+0.200 ns at the
-sign-off), so no other flow change was made for it. Other causes (distance,
-fanout, a region) were not looked into further.
+The ECO lines are the flow's own extraction, for example ``i2``'s::
 
-Tries
------
+    ECO: setup 0.399 ns (margin 0.1), hold 0.048 ns (margin 0.03), 0 slew, load or fanout misses
+    ECO: nothing to repair, the routed database passes unchanged
 
-Placement is shared: ``t2`` is a copy of ``t1`` restarted at the clock tree.
-At placement (ideal clocks, ``func``, slow) both read +0.143 ns, at the SRAM
-read. Global route figures are the flow's estimate from ``route.guide``;
-final figures are the flow's extraction and the sign-off's.
+``i2``'s second global placement came to 4.325 m (run 21: 4.361 m, ``t2``
+at 6 threads: 4.420 m), and its global route ended with 1 track over on one
+edge.
+
+Timing by class after the change
+--------------------------------
+
+``make timing-classes`` on ``i2`` with its sign-off slow parasitics,
+router's timer, setup and recovery at the slow corner (``func`` and
+``bist`` alike):
 
 .. list-table::
    :header-rows: 1
 
-   * - try
-     - change and cause tested
-     - after the tree
-     - global route
-     - final
-     - repair
-     - result
-   * - ``t1``
-     - margins 0.1 ns; does repair at 7.50 ns close the full-cycle paths?
-     - setup -0.023 (SRAM read, 10 ends), hold +0.100
-     - setup -0.019 (SRAM read, 10 ends), full cycle +0.729, hold +0.100;
-       1 edge over by 1 track, first routes 9,297 tracks
-     - flow -0.026, sign-off -0.027 (10 SRAM ends), hold +0.071
-     - 16,004 repair cells, 119,819 um2; cells 1,358,537 um2
-     - full cycle closed; SRAM read short
-   * - ``t2``
-     - ``t1`` with each macro clocked two tree levels early; is the read
-       short only by the macro's clock?
-     - setup +0.253 (full cycle), SRAM read +0.373, hold +0.099
-     - setup +0.387 (SRAM read), full cycle +0.713, hold +0.100; 1 edge
-       over by 1 track, first routes 9,653 tracks
-     - flow +0.297, sign-off +0.358, hold +0.059; ECO repaired hold only
-       (3 cells)
-     - 16,151 repair cells, 119,435 um2, 5.51 mW; cells 1,357,062 um2
-     - kept
+   * - class
+     - endpoints
+     - 45% high
+     - 50% high
+     - 55% high
+   * - half-cycle data
+     - 704
+     - 0 / 0, 0, +0.164
+     - 0 / 0, 0, +0.539
+     - 0 / 0, 0, +0.914
+   * - gate enable
+     - 0
+     - none
+     - none
+     - none
+   * - reset release
+     - 56
+     - 0 / 0, 0, +2.253
+     - 0 / 0, 0, +2.628
+     - 0 / 0, 0, +3.003
+   * - full cycle
+     - 26,208
+     - 0 / 0, 0, +0.598
+     - 0 / 0, 0, +0.598
+     - 0 / 0, 0, +0.598
+   * - SRAM read
+     - 512
+     - 0 / 0, 0, +0.408
+     - 0 / 0, 0, +0.408
+     - 0 / 0, 0, +0.408
+   * - other
+     - 2,973
+     - 0 / 0, 0, +0.869
+     - 0 / 0, 0, +0.869
+     - 0 / 0, 0, +0.570
 
-Run 21 had 16,628 repair cells of 121,062 um2 and 1,354,892 um2 of cells.
-Repair cells are those that the repair names by kind. By kind in ``t2``,
-from the sign-off's ``power/instances.tsv`` (typical corner, estimates):
-``rebuffer`` 2.132 mW (6,022 cells), ``fanout`` 1.782 (6,528),
-``load_slew`` 1.372 (2,223), ``max_cap`` 0.189 (243), ``hold`` 0.018 (939),
-``remap`` 0.012 (196). Run 21 had 5.17 mW at 8.51 ns, 5.87 mW scaled to
-7.50 ns.
+No endpoint is under +0.05 ns at any high time. No gate enable starts at the
+falling edge any more, so the eight bank gates count as full cycle. The
+reset release gained over 2 ns, because the stage sits in its bank. The
+half-cycle data class is worst at 45%, +0.164 ns from
+``u_mbist.bist_memory_enable[1]`` into ``u_bank_row1.macro_address[6]``.
+On a layout of the same RTL built at 8.51 ns and timed with the flow's
+extraction, every half-cycle path was above +0.3 ns at both ends. ``i2`` was
+repaired to the smaller margin at 7.50 ns, and it keeps less. The duty
+reports (``make duty-reports``) give the same worst paths at 45% and 55%.
 
-Release 1.3's bars
-------------------
+Worst path of each class at the sign-off, 50% high time, in ns. ``func``
+and ``bist`` are alike in both runs. A dash or "none" stands for a class
+without such a path.
 
-``t2``, sign-off ``--only slack``, ``--only power,clocks,electrical`` and
-``--only placement,routing,antenna,parasitics`` at 7.50 ns (all passed),
-and the project's layout checks (``check-gate-share``,
-``check-spare-distance``, ``check-decap-util``, ``check-clock-depth``, all
-passed):
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup slow, run 21 / ``i2``
+     - setup fast, run 21 / ``i2``
+     - hold slow, run 21 / ``i2``
+     - hold fast, run 21 / ``i2``
+   * - half-cycle data
+     - +0.142 / +0.594
+     - +2.287 / +2.450
+     - +3.824 / +3.727
+     - +3.710 / +3.693
+   * - gate enable
+     - +0.153 / -
+     - +2.066 / -
+     - none
+     - none
+   * - reset release
+     - +0.289 / +2.678
+     - +2.332 / +3.193
+     - +4.998 / +3.648
+     - +4.140 / +3.646
+   * - full cycle
+     - -0.166 / +0.599
+     - +4.402 / +4.645
+     - +0.155 / +0.158
+     - +0.056 / +0.060
+   * - SRAM read
+     - -0.099 / +0.408
+     - +4.533 / +4.751
+     - +5.997 / +5.675
+     - +2.177 / +2.038
+   * - other
+     - +0.562 / +0.869
+     - +2.458 / +2.534
+     - +0.367 / +0.285
+     - +0.105 / +0.061
+
+.. list-table:: Worst late path of each class, slow corner
+   :header-rows: 1
+
+   * - class
+     - run 21 at 7.50 ns
+     - ``i2``
+   * - half-cycle data
+     - ``u_mbist.bist_memory_enable`` to
+       ``u_bank_col1.macro_write_data[62]``
+     - ``u_mbist.bist_memory_enable[1]`` to
+       ``u_bank_row1.macro_address[6]``
+   * - gate enable
+     - ``u_bank_row2.macro_memory_enable`` to ``u_bank_row2.u_gate``
+     - none
+   * - reset release
+     - ``u_clock_reset.u_sync_rst_core.stage[1]`` to
+       ``u_bank_col1.macro_bist_read``
+     - ``u_bank_row3.macro_reset_n`` to ``u_bank_row3.macro_bist_write``
+   * - full cycle
+     - ``u_mbist.bist_enable`` to ``u_bank_col1.head_data[2]``
+     - ``u_scheduler.stage[14]`` to ``u_bank_col3.u_gate``
+   * - SRAM read
+     - ``u_bank_col0`` ``A_DOUT[62]`` to ``capture[62]``
+     - ``u_bank_row3`` ``A_DOUT[46]`` to ``capture[46]``
+   * - other
+     - ``u_bank_col3.bist_enable_late`` to ``scan_out[3]``
+     - ``u_mbist.bist_address[28]`` to ``scan_out[3]``
+
+The lowest hold slack is a scan input at the fast corner in both runs. In
+``i2``::
+
+    0.060  hold     full cycle       u_core.u_scheduler.sweep_checked$_DFF_PP0_/Q -> u_core.u_scheduler.stamp_write_index[0]$_DFF_P_/SCD
+    0.061  hold     other            u_core.u_event_in.g_entry[14].word[15]$_SDFF_PP0_/Q -> u_core.u_event_in.g_entry[8].word[14]$_SDFF_PP0_/SCD
+
+Worst slack of each mode and corner from the sign-off reports, setup /
+hold in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow, run 21 at 7.50 ns
+     - slow, ``i2``
+     - typical, run 21 at 7.50 ns
+     - typical, ``i2``
+     - fast, run 21 at 7.50 ns
+     - fast, ``i2``
+   * - ``func``, ``bist``
+     - -0.166 / +0.155
+     - +0.408 / +0.158
+     - +1.370 / +0.107
+     - +1.800 / +0.104
+     - +2.066 / +0.056
+     - +2.450 / +0.060
+   * - ``shift``
+     - +12.916 / +0.155
+     - +14.949 / +0.158
+     - +13.387 / +0.107
+     - +14.566 / +0.104
+     - +13.578 / +0.056
+     - +14.312 / +0.060
+   * - ``capture``
+     - +12.916 / +0.155
+     - +14.949 / +0.158
+     - +13.387 / +0.107
+     - +14.566 / +0.104
+     - +13.578 / +0.056
+     - +14.312 / +0.060
+
+The same layout at 8.51 ns
+--------------------------
+
+``i2``'s layout was timed by the sign-off with ``design.json`` set to 8.51
+ns in a scratch clone (run ``t851_i2``, ``--only slack``), so the crossing
+bounds were 8.01 ns there. It passed 84 of 84::
+
+    figures: period_ns=8.51 setup_slack_ns=1.0985 hold_slack_ns=0.059987
+
+.. list-table:: ``i2``'s layout, sign-off, ``func`` and ``bist`` alike, ns
+   :header-rows: 1
+
+   * - figure
+     - 7.50 ns
+     - 8.51 ns
+   * - setup, slow
+     - +0.408 (SRAM read)
+     - +1.099 (half-cycle data, ``u_mbist.bist_memory_enable[1]`` to
+       ``u_bank_row1.macro_address[6]``)
+   * - SRAM read, slow
+     - +0.408
+     - +1.418
+   * - setup, typical
+     - +1.800
+     - +2.305
+   * - setup, fast
+     - +2.450
+     - +2.955
+   * - hold, slow, typical, fast
+     - +0.158, +0.104, +0.060
+     - +0.158, +0.104, +0.060
+   * - ``shift`` and ``capture``, setup slow
+     - +14.949
+     - +14.949
+
+A half-cycle path gains half of the 1.01 ns, so at 8.51 ns it is the worst
+path. Hold and the test modes do not change.
+
+Power, energy and repair
+------------------------
+
+The sign-off's power check runs the testbench's workload at the set period
+(typical corner, estimates) with every SRAM counted at 10.67 mW at 7.50 ns
+(9.4 mW at 8.51 ns). The bounds at 7.50 ns are release 1.2's power and
+release 1.1's clock power scaled by 8.51 / 7.50, and the aim is run 21's
+clock power scaled the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run 21 (8.51 ns)
-     - ``t2`` (7.50 ns)
+     - ``i2`` (7.50 ns)
      - bound at 7.50 ns
-   * - setup, hold (sign-off)
-     - +0.647, +0.056 ns
-     - +0.358, +0.059 ns
-     - aim +0.05 each
-   * - power (typical, estimates)
-     - 128.79 mW
-     - 135.23 mW with 9.4 mW a macro, 145.36 mW with 10.67 mW
-     - 147.2 mW
-   * - clock power
-     - 9.954 mW
-     - 11.215 mW
-     - 11.57 mW
-   * - port skew, clock skew
-     - 1.176, 1.743 ns
-     - 1.029, 1.595 ns
-     - 1.35 ns port skew
-   * - clock-pin slew (typical)
-     - 112 ps
-     - 111 ps
-     - 150 ps
-   * - clock depth, tree cells
-     - 14, 1,856
-     - 14, 1,925
-     - 14, 2,000
-   * - utilization
-     - 52.06%
-     - 52.11%
-     - 52% within 0.5 points
-   * - flops behind local gates
-     - 97.55%
-     - 97.55%
-     - 90%
-   * - farthest flop from a spare group
-     - 238.8 um
-     - 238.9 um (79 groups)
-     - 250 um
-   * - electrical (slew, load, fanout)
-     - pass
-     - pass, 37 of 37
+   * - ``power_mw``
+     - 128.79
+     - 146.60
+     - 147.2 (129.72 x 8.51 / 7.50)
+   * - ``macro_power_mw``
+     - 81.84
+     - 92.68
      -
-   * - routed wire length, router violations, opens, shorts
-     - 5.715 m, 0, 0, 0
-     - 5.740 m, 0, 0, 0
+   * - ``clock_power_mw``
+     - 9.954
+     - 11.564
+     - 11.57 (10.20 x 8.51 / 7.50), aim 11.30 (9.954 x 8.51 / 7.50)
+   * - sequential, combinational (mW)
+     - 26.55, 9.81
+     - 31.48, 10.16
      -
+   * - learning walks, window
+     - 1,740 in 548.58 us
+     - 1,735 in 478.62 us
+     -
+   * - ``workload_energy_nj``
+     - 70,654
+     - 70,165
+     -
+   * - energy a learning walk (nJ)
+     - 40.61
+     - 40.44
+     -
+   * - ``bench_learning_mspikes_per_s``
+     - 3.724
+     - 4.254
+     - at least 3.65
 
-The power run took the workload at 7.50 ns (the bench's period set to 7.50
-ns for the run) with the sign-off's macro power of 9.4 mW a macro. With 80.0
-pJ an access every 7.50 ns, 10.67 mW a macro, it is 145.36 mW.
+The energy a walk is ``workload_energy_nj`` over the learning walks that
+the workload counts between its start and end figures, which bound the
+power window. It is
+0.4% below release 1.3's. Taken as ``power_mw`` over
+``bench_learning_mspikes_per_s`` it is 34.58 and 34.46 nJ, since that
+leaves out the gaps between bursts.
+
+Clock power is 0.006 mW under its bound and 0.26 mW over the aim. Against
+run 21 scaled to 7.50 ns it is 2.4% higher, as is the flop count (11,472
+against 11,198). We take the per-bank copies and stages as the cause, but
+the clock power was not split by gate. ``i1`` had 11.480 mW and ``t2``, on
+release 1.3's RTL, 11.215 mW.
+
+Repair cells are those that the repair names by kind, counted in each
+sign-off's ``power/instances.tsv`` with areas from the typical Liberty.
+Power is at each run's own period (typical corner, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - run 21 (8.51 ns): cells, um2, mW
+     - ``t2`` (7.50 ns)
+     - ``i2`` (7.50 ns)
+   * - ``rebuffer``
+     - 5,912, 37,812, 2.089
+     - 6,022, 39,142, 2.132
+     - 5,505, 33,746, 1.946
+   * - ``fanout``
+     - 6,700, 48,953, 1.651
+     - 6,528, 47,699, 1.782
+     - 6,698, 48,840, 1.770
+   * - ``load_slew``
+     - 2,595, 19,779, 1.273
+     - 2,223, 17,173, 1.372
+     - 2,102, 16,090, 1.211
+   * - ``max_cap``
+     - 365, 2,689, 0.239
+     - 243, 1,823, 0.189
+     - 287, 2,145, 0.170
+   * - ``hold``
+     - 852, 10,055, 0.023
+     - 939, 11,872, 0.018
+     - 870, 10,754, 0.053
+   * - ``remap``
+     - 204, 1,774, 0.017
+     - 196, 1,725, 0.012
+     - 294, 2,625, 0.055
+   * - all
+     - 16,628, 121,062, 5.293
+     - 16,151, 119,434, 5.505
+     - 15,756, 114,199, 5.205
+
+Upsizing is counted on the cells that the synthesized netlist and the final
+layout share by name: 11,638 cells grew by 167,436 um2 in run 21, 11,775 by
+168,941 um2 in ``t2`` and 11,875 by 171,038 um2 in ``i2``. Cell area
+(design area less the macros) is 1,354,892 um2 in run 21, 1,357,062 um2 in
+``t2`` and 1,368,853 um2 in ``i2``, 13,961 um2 more than run 21, of which
+synthesis of the new RTL accounts for 10,026 um2 (65,042 cells). Repair
+at 7.50 ns thus took 6,863 um2 less in repair cells than run 21's at 8.51
+ns and 3,602 um2 more in upsizing.
+
+Mutants
+-------
+
+``make mutants-release`` on the RTL of ``i2`` (``--only design,mutants``,
+the sign-off's bench without the extra benches) passed with 27 of 30 (90%) and 14
+of 20 in control logic (70%), the counts of release 1.3. The survivors:
+
+- all: 9 (``rtl/mbist.sv:102``, ``element[2]`` stuck at 0 in ``element ==
+  3'd3``; ``element`` runs from 0 to 5 and the mutant differs only at 7, so
+  it is equivalent), 16 (``u_sleep_control.awake`` never reset) and 29
+  (``!stage[0].dump`` inverted in ``inflight_words``);
+- control: 91, 98, 99, 105, 106 and 110, release 1.3's set.
+
+No survivor lies in the new logic, so no test was added.
+
+Commands
+--------
+
+::
+
+    make timing-classes DUTY_DB=<layout>/6_final.odb \
+      DUTY_SPEF=<sign-off>/parasitics/slow_1p08V_125C.spef \
+      CLASSES_SIGNOFF=<sign-off>/timing
+    make duty-reports
+    make FLOW_RUN=i2 FLOW_CORES=8 final
+    signoff run signoff/emerald.toml --only slack,clocks,electrical,power,crossings --out build/signoff/i2
+    make mutants-release
+    make check-bank-faults check-period check-period-bad
 
 Not run, and open
 -----------------
 
-- The whole sign-off was not run on ``t2``: DRC, LVS, IR drop, the grid,
-  equivalence of the new netlist to the RTL, the gate-level benches, idle
-  power and the SDC checks are unchecked. ``check-clock-slew`` reports N/A,
-  since the SDC sets no clock-path slew limit. The
-  router's reports after routing and after the ECO list no violation, and
-  the ECO's antenna check found none.
-- The placement differs from run 21's: the second global placement came to
-  4.420 m against 4.361 m, with 79 spare groups against 76 and 174 delay
-  cells in the tree against 101. The netlist differs (synthesis at 7.50
-  ns), and these runs used 6 threads where run 21 used 8. Which of the two
-  moves the placement was not tested, and a clean rebuild at 8 threads must
-  be timed again.
-- Hold at the fast corner is +0.059 ns, close to the aim.
+- Run 22, the clean run of 9db1cc8, had not ended at the time of writing.
+  Its figures will replace ``i2``'s here. On ``i2`` DRC, LVS, IR drop, the
+  grid, the gate-level benches, scan shift, idle power and the SDC checks
+  were not run, nor the project's layout checks.
+- Clock power is 11.564 mW against a bound of 11.57 mW, over the aim of
+  11.30 mW.
+- Hold at the fast corner is +0.060 ns, close to the aim of +0.05 ns.
+- The 45% and 55% figures come from the router's timer alone, at the slow
+  corner. At 50% it read the half-cycle classes about 0.05 ns lower than
+  the sign-off on the same parasitics (``i2``: +0.539 against +0.594 ns),
+  and we have not found why. ``shift``, ``capture`` and the typical corner
+  were not classified.
+- The 8.51 ns figures are slack alone, with the crossing bounds at 8.01 ns.
+  Power at 8.51 ns was not run on ``i2``.
+- The uncertainty stays 0.255 ns, which is 3.4% of 7.50 ns.
+- The RTL assertions run only in the four-state simulator
+  (``check-sleep``, ``check-lap-gate``, ``check-bank-faults``), since the
+  sign-off bench runs Verilator without assertions.
+- The plan's budgets and the throughput line of ``doc/interface.rst`` are
+  derived at 8.51 ns and were not derived again for 7.50 ns.
