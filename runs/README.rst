@@ -292,15 +292,19 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 0.86%
      - 52.06%, 1.355 mm2 cells; wire 881.5 pF, 5.715 m
      - ``018_release_1_3_power_closure.rst``
-   * - flow runs ``t1`` and ``t2``: release 1.3's RTL synthesized at 7.50 ns,
-       repair margins 0.1 ns, SRAM clocked two tree levels early (``t2``)
-     - c2db58e, SDC at 7.50 ns
-     - GDS; sign-off slack, power, clocks and electrical only (``t2``: PASS,
-       power 135.23 mW with 9.4 mW macros, clock 11.215 mW)
-     - ``t1`` -0.027, ``t2`` +0.358 (sign-off)
-     - ``t1`` -0.196, ``t2`` 0
-     - ``t1`` +0.071, ``t2`` +0.059 (sign-off)
-     - 1 edge over by 1 track; first global route 9,653 tracks (``t2``)
+   * - release 1.4, the 133.33 MHz grade (``clk_core`` 7.50 ns): flow runs
+       ``t1`` and ``t2`` on release 1.3's RTL (repair margins 0.1 ns, SRAM
+       clocked two tree levels early), ``i1`` and ``i2`` on the RTL with
+       the half-cycle paths local to each bank
+     - c2db58e (``t2``), 9db1cc8 (``i2``)
+     - GDS; sign-off slack, clocks, electrical, power and crossings (``i2``:
+       PASS, power 146.60 mW, clock 11.564 mW; ``i1``: crossings FAIL, 56
+       unlisted reset paths)
+     - ``t1`` -0.027, ``t2`` +0.358, ``i2`` +0.408 (sign-off)
+     - ``t1`` -0.196, ``t2`` and ``i2`` 0
+     - ``t1`` +0.071, ``t2`` +0.059, ``i2`` +0.060 (sign-off)
+     - 1 edge over by 1 track; first global route 9,653 (``t2``) and
+       11,669 tracks (``i2``)
      - 0 (router)
-     - 52.11%, 1.357 mm2 cells (``t2``)
+     - 52%, 1.369 mm2 cells (``i2``)
      - ``019_release_1_4_speed_grade.rst``
