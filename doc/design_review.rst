@@ -639,3 +639,96 @@ showed it (``runs/018_release_1_3_power_closure.rst``).
        release run, and 0.044 ns from the sign-off's parasitics.
      - the model check of ``make handoff`` in the release run; ``make
        views-digest-bad`` (a sign-off of another layout is not used)
+
+Release 1.4 speed grade
+-----------------------
+
+The plan for a 133.33 MHz grade of the same part (``clk_core`` at 7.50 ns,
+with the die, pads, macros, function and cycle counts of release 1.3) had
+one review before the work, findings 43 to 45. The later rows are the RTL
+and tree changes that the grade took, each with the run that covers it
+(``runs/019_release_1_4_speed_grade.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - 43: the half-cycle paths were judged at 50% high time, but the board
+       may give 45% to 55%, which takes another 0.375 ns at 7.50 ns. On run
+       21 ``bist_memory_enable`` to ``u_bank_col1.macro_write_data[62]``
+       comes to -0.286 ns at 45%, the ``u_bank_row2`` gate enable to -0.281
+       ns at 55% and the reset release into ``u_bank_col1`` to -0.128 ns at
+       45%.
+     - serious
+     - The timing classes are timed at 45%, 50% and 55% with the sign-off's
+       slow parasitics, and each class is fixed at its cause in the RTL
+       (rows below). The reset release is a class of its own.
+     - ``make timing-classes`` and ``make duty-reports`` on ``i2``, where
+       every class is above +0.16 ns at every high time
+   * - 44: repair aimed at release 1.1's margins (+0.5 ns after placement,
+       +0.55 ns in the ECO), which the SRAM read cannot reach at 7.50 ns, so
+       the repair would size and buffer every path toward them.
+     - serious
+     - Both margins are 0.1 ns for the grade, the aim of +0.05 ns plus the
+       measured gap of about 0.05 ns between the flow's extraction and the
+       sign-off's. Repair cells, area and power are recorded for each try.
+     - the run record's repair table (``i2``: 15,756 repair cells against
+       run 21's 16,628)
+   * - 45: the sign-off's SRAM power (9.4 mW, 80.0 pJ an access at 117.5
+       MHz), the power checks' ``+period_ns=8.51`` and the BIST netlist
+       bench's fixed period would judge the grade at the old clock, about
+       10.2 mW short with all eight SRAMs active.
+     - serious
+     - The core period is one setting, the ``clk_core`` period in
+       ``design.json``, which the constraints, synthesis, the flow, the
+       views, every simulation and the sign-off's SRAM power line (10.67
+       mW, written by ``scripts/core_period.py --write``) read. At-speed
+       BIST rests on the timing of the ``bist`` mode.
+     - ``make check-period`` and ``make check-period-bad``; the sign-off's
+       ``macro_power_mw`` in the run record
+   * - Seven registers (``u_mbist.bist_memory_enable``, ``bist_enable``,
+       ``bist_address`` and ``data_polarity``, ``u_scheduler.read_address``,
+       ``write_address`` and ``write_mask``) each steered or fed the
+       falling-edge input registers of all eight banks across the die,
+       -0.286 ns at 45% high time on run 21.
+     - serious
+     - Each has a copy per bank, loaded from the same logic on the same
+       edge, and bank i reads copy i. Synthesis keeps all copies (266
+       flops).
+     - the bench, equivalence and ``make timing-classes`` (``i2``: +0.164
+       ns at 45%)
+   * - The bank gate's latch took ``macro_memory_enable`` and
+       ``macro_bist_memory_enable`` from the falling edge, with half a cycle
+       to reach it, -0.281 ns at 55% on run 21.
+     - serious
+     - Both terms leave the enable. Each is 1 only at an edge whose other
+       terms already open the gate, so no edge is lost, the falling edges
+       that clear them included.
+     - assertion ``gate_enable_unchanged``; ``make check-bank-faults``
+       (``memory_enable_held.patch`` fails on it)
+   * - The core reset's release reached the falling-edge bank registers from
+       one synchronizer in half a cycle, -0.128 ns at 45% on run 21.
+     - serious
+     - A rising-edge stage per bank, cleared with the core reset, releases
+       them a cycle later, while their inputs still hold reset values. Test
+       mode holds them out of reset. A mux back to the core reset in test
+       mode was merged by synthesis with the pad's bypass, and the crossing
+       check read it as 56 unsynchronized reset paths (``i1``).
+     - assertion ``reset_stage_drops_nothing``; ``make check-bank-faults``
+       (``bist_stage_set_in_reset.patch``); the sign-off's crossings on
+       ``i2``; the bench's ``resets_alone`` and ``resets_both``
+   * - The SRAM read (clock to ``A_DOUT`` 6.4 to 6.7 ns at the slow corner)
+       missed by up to 0.1 ns at 7.50 ns with the macro clocked level with
+       its capture registers.
+     - serious
+     - Each macro's clock pin joins its bank tree two levels above the
+       registers, 0.3 to 0.6 ns ahead of them. That time comes off the path
+       from the falling-edge input registers into the macro and off the
+       read data's hold, both recorded.
+     - the sign-off's slack (``i2``: SRAM read +0.408 ns, read data hold
+       +2.038 ns at the fast corner); the tree step's log of each macro
+       against its read registers
