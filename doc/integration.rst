@@ -89,6 +89,61 @@ pins: the latencies, the SPI timing and the register map are release 1.2's.
 - Timing at the ports: the hand-off's models are checked against the
   layout at every port and corner (Hand-off views, below).
 
+Release 1.4
+-----------
+
+Release 1.4 is the 133.33 MHz grade of release 1.3. The board may drive
+``clk_core`` at any frequency up to 133.33 MHz (7.50 ns), with a high time
+of 45% to 55% of the period at the pad, as in every grade. ``clk_io``,
+``spi_sclk`` and ``test_clk`` keep their frequencies. The pins, the
+register map and the cycle counts are release 1.3's, so a latency counted
+in core cycles is shorter in time at the higher clock.
+
+Inside, every half-cycle path into a bank's falling-edge input registers
+starts in that bank or beside it, each SRAM is clocked two tree levels
+ahead of its capture registers, and test mode holds the banks'
+falling-edge registers out of reset (``doc/plan.rst``,
+``runs/019_release_1_4_speed_grade.rst``).
+
+The grade's layout is flow run ``i2`` at commit 9db1cc8, and the figures
+below come from its sign-off (typical corner for power, estimates). The
+117.5 MHz column times the same layout with the core period set to 8.51
+ns (run ``t851_i2``). Run 22 rebuilds the same commit from a clean
+checkout, and its figures are to replace these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 133.33 MHz (7.50 ns), ``i2``
+     - 117.5 MHz (8.51 ns), ``t851_i2``
+   * - setup, ``func`` and ``bist``, slow corner
+     - +0.408 ns (SRAM read)
+     - +1.099 ns (half-cycle bank input)
+   * - setup, ``func`` and ``bist``, fast corner
+     - +2.450 ns
+     - +2.955 ns
+   * - hold, slow and fast corners, every mode
+     - +0.158 and +0.060 ns
+     - +0.158 and +0.060 ns
+   * - setup, ``shift`` and ``capture``, slow corner
+     - +14.949 ns
+     - +14.949 ns
+   * - worst half-cycle setup at 45% and 55% high time, slow corner
+     - +0.164 and +0.914 ns (``make timing-classes``)
+     - not timed
+   * - full-load power, all eight SRAMs active
+     - 146.60 mW, of which 92.68 mW SRAMs and 11.564 mW clock
+     - not analysed
+   * - learning throughput (testbench workload)
+     - 4.254 M walks/s
+     - 3.724 M walks/s (the bench at 8.51 ns)
+
+Energy a learning walk is 40.44 nJ at 133.33 MHz against release 1.3's
+40.61 nJ at 117.5 MHz (run 21). The same workload thus takes more power
+for a shorter time at the higher clock. Idle power, IR drop, DRC and LVS of
+``i2`` were not run, and they come with run 22.
+
 Die
 ---
 
