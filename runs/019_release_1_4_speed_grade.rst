@@ -234,7 +234,10 @@ Half-cycle paths in the RTL
 Each class of half-cycle miss had its own cause, and each is fixed where it
 starts (commit 6eee671).
 
-Data into the falling-edge input registers. One register steered or fed
+Data into the falling-edge input registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One register steered or fed
 the input registers of all eight banks across the die. The worst sources on
 run 21 at 45% were ``u_mbist.bist_memory_enable`` (-0.286 ns into
 ``u_bank_col1.macro_write_data[62]``), ``u_scheduler.write_address``
@@ -244,7 +247,10 @@ run 21 at 45% were ``u_mbist.bist_memory_enable`` (-0.286 ns into
 loaded from the same logic on the same edge, and bank i reads copy i.
 Synthesis keeps all copies (266 flops, 11,198 to 11,464).
 
-Bank gate enables. The latch of each bank gate took
+Bank gate enables
+~~~~~~~~~~~~~~~~~
+
+The latch of each bank gate took
 ``macro_memory_enable`` and ``macro_bist_memory_enable`` from the falling
 edge, with half a cycle to reach it (-0.281 ns at 55% on
 ``u_bank_row2``). Both terms leave the enable. Each is 1 only at an edge
@@ -252,7 +258,10 @@ whose other terms already open the gate, so no edge is lost. The assertion
 ``gate_enable_unchanged`` compares the new enable with the old one at every
 rising edge.
 
-Reset release. The core reset's synchronizer released the falling-edge
+Reset release
+~~~~~~~~~~~~~
+
+The core reset's synchronizer released the falling-edge
 bank registers in half a cycle (-0.128 ns at 45% into
 ``u_bank_col1.macro_bist_read``). Each bank now has a rising-edge stage,
 ``macro_reset_n``, cleared with the core reset, which releases them one
@@ -260,6 +269,9 @@ cycle later, while their inputs still hold reset values. The assertion
 ``reset_stage_drops_nothing`` checks that. The stage is a scan flop, so
 test mode must keep it from clearing the registers during a shift (below).
 This adds 8 flops, 11,472 in all.
+
+Bad inputs
+~~~~~~~~~~
 
 ``make check-bank-faults`` runs each assertion's bad input
 (``tests/faults/memory_enable_held.patch``,
@@ -276,8 +288,9 @@ The integrated layouts (``i1``, ``i2``)
 ``i1`` is the new RTL of 6eee671, in which test mode passed the core reset
 round the bank's stage (``macro_clear_n = test_mode ? rst_n :
 macro_reset_n``). Its timing, power, clocks and electrical checks passed
-(setup +0.377 ns, hold +0.084 ns), but the crossing check failed in
-``func`` and ``bist``::
+(setup +0.377 ns, hold +0.084 ns). The crossing check on its layout (run
+``fixa``) failed in ``func`` and ``bist``, as it had on a layout of the
+same RTL built at 8.51 ns::
 
     fail unlisted/func: 56 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to u_core.u_bank_row3.macro_write_enable (clk_core)
 
@@ -289,10 +302,11 @@ holds the registers out of reset instead (``macro_clear_n = macro_reset_n
 | test_mode``). Scan does not need their reset, and shifting through the
 stage no longer clears them.
 
-A sign-off of the fixed RTL and its netlist against ``i1``'s layout (run
-``fixa``) passed lock, design, bench and equivalence and failed the crossing
-check again with the same 56 paths, since that check reads the layout's
-netlist. ``i2``, the layout of the fixed RTL, passed it with 15 of 15.
+Run ``fixa`` already had the fixed RTL and its synthesized netlist beside
+``i1``'s layout. Its lock, design, bench and equivalence checks passed,
+and the crossing check failed all the same, which shows that this check
+reads the layout's netlist. ``i2``, the layout of the fixed RTL, passed it
+with 15 of 15.
 
 .. list-table:: Sign-off at 7.50 ns, slow setup and fast hold in ns
    :header-rows: 1
@@ -324,7 +338,7 @@ netlist. ``i2``, the layout of the fixed RTL, passed it with 15 of 15.
    * - ``i1``
      - setup 0.259, hold 0.062, nothing to repair
      - +0.377, +0.084
-     - fail, 56 unlisted
+     - fail, 56 unlisted (``fixa``)
      - 146.63, 11.480
      - reset fix
    * - ``i2``
@@ -396,7 +410,7 @@ half-cycle data class is worst at 45%, +0.164 ns from
 ``u_mbist.bist_memory_enable[1]`` into ``u_bank_row1.macro_address[6]``.
 On a layout of the same RTL built at 8.51 ns and timed with the flow's
 extraction, every half-cycle path was above +0.3 ns at both ends. ``i2`` was
-repaired to the smaller margin at 7.50 ns, and it keeps less. The duty
+repaired at 7.50 ns to the smaller margin and keeps less on these paths. The duty
 reports (``make duty-reports``) give the same worst paths at 45% and 55%.
 
 Worst path of each class at the sign-off, 50% high time, in ns. ``func``
