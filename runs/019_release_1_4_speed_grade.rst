@@ -614,10 +614,9 @@ clock power scaled the same way.
 
 The energy a walk is ``workload_energy_nj`` over the learning walks that
 the workload counts between its start and end figures, which bound the
-power window. It is
-0.4% below release 1.3's. Taken as ``power_mw`` over
-``bench_learning_mspikes_per_s`` it is 34.58 and 34.46 nJ, since that
-leaves out the gaps between bursts.
+power window. It is 0.4% below release 1.3's. Taken as ``power_mw`` over
+``bench_learning_mspikes_per_s`` it is 34.58 and 34.46 nJ, lower because
+that quotient leaves out the gaps between bursts.
 
 Clock power is 0.006 mW under its bound and 0.26 mW over the aim. Against
 run 21 scaled to 7.50 ns it is 2.4% higher, as is the flop count (11,472
