@@ -15,12 +15,14 @@ The grade took three changes:
 - in the RTL, every half-cycle path into a bank's falling-edge input
   registers starts inside that bank or beside it.
 
-The candidate layout is flow run ``i2``, ``make FLOW_RUN=i2 FLOW_CORES=8
-final`` at commit 9db1cc8. At 7.50 ns its sign-off checks of slack, clocks,
-electrical, power and crossings passed. The clean run of the same commit
-(run 22, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone) had not
-finished when this record was written, so the figures after the change are
-``i2``'s and say so.
+The layout of the grade is flow run ``i2``, ``make FLOW_RUN=i2
+FLOW_CORES=8 final`` at commit 9db1cc8. At 7.50 ns its sign-off checks of
+slack, clocks, electrical, power and crossings passed. Run 22, ``make
+signoff SIGNOFF_ARGS=--record`` in a fresh clone of the same commit, built
+a DEF and netlist byte for byte equal to ``i2``'s and gave the same timing
+and power figures. Its sign-off ended in SIGNOFF FAIL on one check: the
+faults check no longer sees the bench catch one of its 21 faults at 7.50
+ns (Run 22, below). Release 1.4 is therefore not signed off.
 
 Runs
 ----
@@ -54,9 +56,9 @@ Runs
        timing-classes`` and ``make duty-reports``; sign-off slack at 8.51 ns
        (run ``t851_i2``)
    * - run 22
-     - commit 9db1cc8 from a fresh clone
-     - ``make signoff SIGNOFF_ARGS=--record``, not finished at the time of
-       writing
+     - commit 9db1cc8 from a fresh clone, 8 threads
+     - ``make signoff SIGNOFF_ARGS=--record`` (whole sign-off and the
+       project's checks)
 
 The core period
 ---------------
@@ -673,12 +675,117 @@ synthesis of the new RTL accounts for 10,026 um2 (65,042 cells). Repair
 at 7.50 ns thus took 6,863 um2 less in repair cells than run 21's at 8.51
 ns and 3,602 um2 more in upsizing.
 
+Run 22
+------
+
+Run 22 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+9db1cc8 with an empty build folder. Its final DEF and netlist have the same
+digests as ``i2``'s, so every timing and power figure above holds for both.
+The sign-off passed 29 checks and failed one. Frozen, rebuilt, levels and
+record were not applicable, and record wrote its 20 figures without a
+comparison::
+
+    FAIL  faults       20 of 21 items passed, 242 s
+            fail request_toggle_in_frame_reset: no item of bench:run/test=spi went from pass to fail
+    SIGNOFF FAIL emerald (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+
+The fault (``tests/faults/request_toggle_in_frame_reset.patch``) resets the
+SPI request toggle with the frame logic, so the end of a frame after a
+request makes a second request. The bench's ``spi`` test caught it at 8.51
+ns (faults 21 of 21 in run 21's release run). At 7.50 ns the bench with the
+fault in place passed 18 of 18. No earlier run of the grade ran the faults
+check, and the cause has not been looked into. The miss stands until the
+``spi`` test catches the fault at 7.50 ns.
+
+.. list-table:: Run 22 against run 21
+   :header-rows: 1
+
+   * - figure
+     - run 21 (release 1.3, 8.51 ns)
+     - run 22 (7.50 ns)
+     - bound
+   * - sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL, 29 passed, faults 20 of 21
+     -
+   * - setup, hold
+     - +0.647, +0.056 ns
+     - +0.408, +0.060 ns
+     - aim +0.05 ns each
+   * - power, clock power (typical, estimates)
+     - 128.79, 9.954 mW
+     - 146.60, 11.564 mW
+     - 147.2, 11.57 mW
+   * - static IR drop at 1.25 times the workload's power
+     - 0.86% (10.37 mV)
+     - 1.00% (12.00 mV)
+     - 1.6%
+   * - DRC, LVS
+     - no marker, 24 of 24
+     - no marker, 24 of 24
+     -
+   * - routed wire, router violations
+     - 5.715 m, 0
+     - 5.640 m, 0
+     -
+   * - typical wire capacitance
+     - 881.5 pF
+     - 840.9 pF
+     -
+   * - cell area, utilization
+     - 1.355 mm2, 52.06%
+     - 1.369 mm2, 52.35%
+     - 52% within 0.5 points
+   * - port skew, clock skew
+     - 1.176, 1.743 ns
+     - 1.014, 1.567 ns
+     - 1.35 ns port skew
+   * - clock-pin slew (typical)
+     - 112 ps
+     - 109 ps
+     - 150 ps
+   * - idle standard-cell power (typical, estimates)
+     - 1.263 mW, 2.75% of full load
+     - 1.356 mW, 2.57% of 52.723 mW
+     - 1.40 mW, 15%
+   * - flops behind local gates
+     - 97.55%
+     - 97.61% (11,198 of 11,472)
+     - 90%
+   * - farthest flop from a spare group
+     - 238.8 um, 76 groups
+     - 240.7 um, 75 groups
+     - 250 um
+   * - scan chains
+     - 2,799 and 2,800 flops, shift passes
+     - 4 of 2,868 flops, shift passes
+     -
+   * - BIST on the netlist, control outputs after reset
+     - pass
+     - pass
+     -
+   * - mutants in the sign-off, all and control
+     - 90.0%, 70.0%
+     - 93.3%, 70.0%
+     -
+   * - line and branch coverage
+     -
+     - 99.21%, 99.13%
+     -
+
+The project's checks ran after the sign-off in the same log. The core
+period, gate share, spare distance, decap, clock depth, scan shift, reset,
+BIST netlist and idle power checks passed, and the clock slew check gave
+N/A (no clock-path slew limit in the SDC).
+
 Mutants
 -------
 
 ``make mutants-release`` on the RTL of ``i2`` (``--only design,mutants``,
-the sign-off's bench without the extra benches) passed with 27 of 30 (90%) and 14
-of 20 in control logic (70%), the counts of release 1.3. The survivors:
+the sign-off's bench without the extra benches) passed with 27 of 30 (90%)
+and 14 of 20 in control logic (70%), the counts of release 1.3. Run 22's
+sign-off, with the extra benches, caught 28 of 30 and 14 of 20. The
+survivors of ``make mutants-release``:
 
 - all: 9 (``rtl/mbist.sv:102``, ``element[2]`` stuck at 0 in ``element ==
   3'd3``; ``element`` runs from 0 to 5 and the mutant differs only at 7, so
@@ -705,10 +812,12 @@ Commands
 Not run, and open
 -----------------
 
-- Run 22, the clean run of 9db1cc8, had not ended at the time of writing.
-  Its figures will replace ``i2``'s here. On ``i2`` DRC, LVS, IR drop, the
-  grid, the gate-level benches, scan shift, idle power and the SDC checks
-  were not run, nor the project's layout checks.
+- Run 22's sign-off failed the faults check (20 of 21), so release 1.4 is
+  not signed off. The ``spi`` test no longer catches
+  ``request_toggle_in_frame_reset`` at 7.50 ns, and the cause is open.
+- The project's ``check-sleep``, ``check-lap-gate`` and
+  ``check-queue-reach`` on run 22 had not ended when this record was
+  written.
 - Clock power is 11.564 mW against a bound of 11.57 mW, over the aim of
   11.30 mW.
 - Hold at the fast corner is +0.060 ns, close to the aim of +0.05 ns.
