@@ -105,17 +105,20 @@ ahead of its capture registers, and test mode holds the banks'
 falling-edge registers out of reset (``doc/plan.rst``,
 ``runs/019_release_1_4_speed_grade.rst``).
 
-The grade's layout is flow run ``i2`` at commit 9db1cc8, and the figures
-below come from its sign-off (typical corner for power, estimates). The
-117.5 MHz column times the same layout with the core period set to 8.51
-ns (run ``t851_i2``). Run 22 rebuilds the same commit from a clean
-checkout, and its figures are to replace these.
+The grade's layout is run 22, ``make signoff SIGNOFF_ARGS=--record`` from
+a clean checkout of commit 9db1cc8, whose DEF and netlist equal those of
+flow run ``i2``. The 133.33 MHz figures below come from run 22's sign-off
+(typical corner for power, estimates). The 117.5 MHz column times the same
+layout with the core period set to 8.51 ns (run ``t851_i2``). Run 22's
+sign-off passed 29 checks and failed only the faults check, whose ``spi``
+test no longer catches one of the 21 faults at 7.50 ns, so release 1.4 is
+not signed off (``runs/019_release_1_4_speed_grade.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 133.33 MHz (7.50 ns), ``i2``
+     - 133.33 MHz (7.50 ns), run 22
      - 117.5 MHz (8.51 ns), ``t851_i2``
    * - setup, ``func`` and ``bist``, slow corner
      - +0.408 ns (SRAM read)
@@ -130,7 +133,7 @@ checkout, and its figures are to replace these.
      - +14.949 ns
      - +14.949 ns
    * - worst half-cycle setup at 45% and 55% high time, slow corner
-     - +0.164 and +0.914 ns (``make timing-classes``)
+     - +0.164 and +0.914 ns (``make timing-classes`` on ``i2``)
      - not timed
    * - full-load power, all eight SRAMs active
      - 146.60 mW, of which 92.68 mW SRAMs and 11.564 mW clock
@@ -141,8 +144,10 @@ checkout, and its figures are to replace these.
 
 Energy a learning walk is 40.44 nJ at 133.33 MHz against release 1.3's
 40.61 nJ at 117.5 MHz (run 21). The same workload thus takes more power
-for a shorter time at the higher clock. Idle power, IR drop, DRC and LVS of
-``i2`` were not run, and they come with run 22.
+for a shorter time at the higher clock. Idle standard-cell power at 133.33
+MHz is 1.356 mW (typical corner, estimate), 2.57% of the same cells' 52.723 mW under the workload, and
+static IR drop is 1.00% (12.0 mV) at 1.25 times the workload's power with
+all eight SRAMs active (run 22).
 
 Die
 ---
