@@ -308,3 +308,15 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0 (router)
      - 52%, 1.369 mm2 cells (``i2``)
      - ``019_release_1_4_speed_grade.rst``
+   * - run 22, release 1.4 by make signoff from a fresh clone (the DEF and
+       netlist of ``i2``)
+     - 9db1cc8
+     - sign-off with ``--record``, FAIL on faults alone (20 of 21); project
+       checks passed up to idle power
+     - +0.408 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 1 edge over by 1 track
+     - 0; LVS clean; IR drop 1.00%
+     - 52.35%, 1.369 mm2 cells; wire 840.9 pF, 5.640 m
+     - ``019_release_1_4_speed_grade.rst``
