@@ -720,7 +720,7 @@ and tree changes that the grade took, each with the run that covers it
        check read it as 56 unsynchronized reset paths (``i1``).
      - assertion ``reset_stage_drops_nothing``; ``make check-bank-faults``
        (``bist_stage_set_in_reset.patch``); the sign-off's crossings on
-       ``i2``; the bench's ``resets_alone`` and ``resets_both``
+       ``i2`` and run 22; the bench's ``resets_alone`` and ``resets_both``
    * - The SRAM read (clock to ``A_DOUT`` 6.4 to 6.7 ns at the slow corner)
        missed by up to 0.1 ns at 7.50 ns with the macro clocked level with
        its capture registers.
