@@ -773,10 +773,12 @@ check, and the cause has not been looked into. The miss stands until the
      - 99.21%, 99.13%
      -
 
-The project's checks ran after the sign-off in the same log. The core
-period, gate share, spare distance, decap, clock depth, scan shift, reset,
-BIST netlist and idle power checks passed, and the clock slew check gave
-N/A (no clock-path slew limit in the SDC).
+The project's checks and the routed floorplan check ran after the sign-off
+in the same log, and all passed: core period, gate share, spare distance,
+decap, clock depth, scan shift, reset, BIST netlist, idle power, sleep gate
+and lap gate (12 runs each) and queue reach. The clock slew check gave N/A,
+since the SDC sets no clock-path slew limit. ``make signoff`` exited 2 for
+the sign-off's verdict.
 
 Mutants
 -------
@@ -815,9 +817,6 @@ Not run, and open
 - Run 22's sign-off failed the faults check (20 of 21), so release 1.4 is
   not signed off. The ``spi`` test no longer catches
   ``request_toggle_in_frame_reset`` at 7.50 ns, and the cause is open.
-- The project's ``check-sleep``, ``check-lap-gate`` and
-  ``check-queue-reach`` on run 22 had not ended when this record was
-  written.
 - Clock power is 11.564 mW against a bound of 11.57 mW, over the aim of
   11.30 mW.
 - Hold at the fast corner is +0.060 ns, close to the aim of +0.05 ns.
