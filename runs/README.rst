@@ -312,7 +312,7 @@ and fast corners in ``func`` unless a record says otherwise.
        netlist of ``i2``)
      - 9db1cc8
      - sign-off with ``--record``, FAIL on faults alone (20 of 21); project
-       checks passed up to idle power
+       checks and routed floorplan check passed
      - +0.408 (sign-off)
      - 0
      - +0.060 (sign-off)
