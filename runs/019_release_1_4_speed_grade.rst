@@ -694,8 +694,26 @@ SPI request toggle with the frame logic, so the end of a frame after a
 request makes a second request. The bench's ``spi`` test caught it at 8.51
 ns (faults 21 of 21 in run 21's release run). At 7.50 ns the bench with the
 fault in place passed 18 of 18. No earlier run of the grade ran the faults
-check, and the cause has not been looked into. The miss stands until the
-``spi`` test catches the fault at 7.50 ns.
+check.
+
+At 8.51 ns the faulty copy fails the ``spi`` run on ``irq low with
+IRQ_STATUS 0001 known set under mask 0001``: the second request repeats a
+clearing write of ``IRQ_STATUS`` after a new status bit was set, and clears
+it. At 7.50 ns the repeated write reaches the core before that bit is set,
+so it clears nothing and the run passes. The locked bench cannot change, so
+an own bench, ``tests/emerald_spi_frame_tb.sv``, holds a frame with a
+clearing write of ``BIST_DONE`` open past its last bit while BIST runs and
+ends inside it, and watches ``irq`` after the frame ends. The request
+arrives before the status bit at any core period, so a second request from
+the frame's end always clears it. ``make check-spi-frame`` passes on the
+design and fails on the faulty copy (``make check-spi-frame-bad``)::
+
+    [67626.2] ERROR spi_frame: irq fell after the frame that cleared BIST_DONE ended, so the frame's end made a second request
+
+The fault's entry in ``signoff/emerald.toml`` now runs ``make
+check-spi-frame``, and the bench is an extra bench of the sign-off too. A
+sign-off of coverage, mutants and faults on run 22's layout with that
+commit (6906beb) passed faults 21 of 21.
 
 .. list-table:: Run 22 against run 21
    :header-rows: 1
