@@ -720,7 +720,7 @@ and tree changes that the grade took, each with the run that covers it
        check read it as 56 unsynchronized reset paths (``i1``).
      - assertion ``reset_stage_drops_nothing``; ``make check-bank-faults``
        (``bist_stage_set_in_reset.patch``); the sign-off's crossings on
-       ``i2`` and run 22; the bench's ``resets_alone`` and ``resets_both``
+       ``i2``, run 22 and run 23; the bench's ``resets_alone`` and ``resets_both``
    * - The SRAM read (clock to ``A_DOUT`` 6.4 to 6.7 ns at the slow corner)
        missed by up to 0.1 ns at 7.50 ns with the macro clocked level with
        its capture registers.
@@ -732,3 +732,14 @@ and tree changes that the grade took, each with the run that covers it
      - the sign-off's slack (``i2``: SRAM read +0.408 ns, read data hold
        +2.038 ns at the fast corner); the tree step's log of each macro
        against its read registers
+   * - The locked testbench's ``spi`` run caught the request toggle reset
+       with the frame logic at 117.5 MHz only: at 133.33 MHz the repeated
+       clearing write of ``IRQ_STATUS`` reaches the core before the next
+       status bit is set, so it clears nothing and run 22 failed the faults
+       check.
+     - moderate
+     - An own bench holds a clearing write's frame open while BIST ends
+       inside it, so that a repeated request always clears the new status
+       bit, and the fault's entry names ``make check-spi-frame``.
+     - ``make check-spi-frame`` and ``make check-spi-frame-bad``; the
+       sign-off's faults check (run 23, 21 of 21)
