@@ -105,20 +105,19 @@ ahead of its capture registers, and test mode holds the banks'
 falling-edge registers out of reset (``doc/plan.rst``,
 ``runs/019_release_1_4_speed_grade.rst``).
 
-The grade's layout is run 22, ``make signoff SIGNOFF_ARGS=--record`` from
-a clean checkout of commit 9db1cc8, whose DEF and netlist equal those of
-flow run ``i2``. The 133.33 MHz figures below come from run 22's sign-off
-(typical corner for power, estimates). The 117.5 MHz column times the same
-layout with the core period set to 8.51 ns (run ``t851_i2``). Run 22's
-sign-off passed 29 checks and failed only the faults check, whose ``spi``
-test no longer catches one of the 21 faults at 7.50 ns, so release 1.4 is
-not signed off (``runs/019_release_1_4_speed_grade.rst``).
+The grade's layout is run 23, ``make signoff SIGNOFF_ARGS=--record`` from
+a clean checkout of commit d3922b9, which ended in SIGNOFF PASS. Its DEF
+equals those of flow run ``i2`` and of run 22, an earlier clean run whose
+sign-off differed only in the faults check. The 133.33 MHz figures below
+come from that sign-off (typical corner for power, estimates). The
+117.5 MHz column times the same layout with the core period set to 8.51 ns
+(run ``t851_i2``). Run 23's sign-off passed every check. (``runs/019_release_1_4_speed_grade.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 133.33 MHz (7.50 ns), run 22
+     - 133.33 MHz (7.50 ns), run 23
      - 117.5 MHz (8.51 ns), ``t851_i2``
    * - setup, ``func`` and ``bist``, slow corner
      - +0.408 ns (SRAM read)
@@ -147,7 +146,7 @@ Energy a learning walk is 40.44 nJ at 133.33 MHz against release 1.3's
 for a shorter time at the higher clock. Idle standard-cell power at 133.33
 MHz is 1.356 mW (typical corner, estimate), 2.57% of the same cells' 52.723 mW under the workload, and
 static IR drop is 1.00% (12.0 mV) at 1.25 times the workload's power with
-all eight SRAMs active (run 22).
+all eight SRAMs active (run 23).
 
 Die
 ---

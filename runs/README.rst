@@ -320,3 +320,15 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 1.00%
      - 52.35%, 1.369 mm2 cells; wire 840.9 pF, 5.640 m
      - ``019_release_1_4_speed_grade.rst``
+   * - run 23, release 1.4 by make signoff from a fresh clone (the DEF of
+       ``i2`` and run 22), then make release
+     - d3922b9, release run at 456d33f
+     - sign-off with ``--record``, SIGNOFF PASS (30 checks); project checks
+       and routed floorplan check passed; release run started at 456d33f
+     - +0.408 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 1 edge over by 1 track
+     - 0; LVS clean; IR drop 1.00%; full deck pass
+     - 52.35%, 1.369 mm2 cells; wire 840.9 pF, 5.640 m
+     - ``019_release_1_4_speed_grade.rst``
