@@ -111,7 +111,8 @@ equals those of flow run ``i2`` and of run 22, an earlier clean run whose
 sign-off differed only in the faults check. The 133.33 MHz figures below
 come from that sign-off (typical corner for power, estimates). The
 117.5 MHz column times the same layout with the core period set to 8.51 ns
-(run ``t851_i2``). Run 23's sign-off passed every check. (``runs/019_release_1_4_speed_grade.rst``).
+(run ``t851_i2``). Run 23's sign-off passed every check, and release 1.4's release run at
+commit 456d33f passed on the same layout. (``runs/019_release_1_4_speed_grade.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -832,8 +832,22 @@ new ``check-spi-frame`` among them, and ``make signoff`` exited 0.
 ``runs/signoff.csv`` was committed as 5b6d290.
 
 The release run, ``make release`` in run 23's clone at 456d33f (the
-commit of the recorded figures), had not ended when this record was
-written.
+commit of the recorded figures), rebuilt nothing (the DEF's digest is
+unchanged) and ended in SIGNOFF PASS with 31 checks, the record 22 of 22
+and the mutants of the design's own testbench 27 of 30 and 14 of 20 in
+control logic. The project's checks passed, and the hand-off folder was
+collected with 35 files and all its checks passing; ``make release`` exited
+0::
+
+    PASS  faults       21 of 21 items passed, 269 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS emerald: 31 passed; not applicable: frozen, rebuilt, levels
+    model_ports: slow: 39 ports with a board delay, 11 bounded, largest difference 0.073 ns (margin 0.150 ns)
+    model_ports: typ: 39 ports with a board delay, 11 bounded, largest difference 0.042 ns (margin 0.150 ns)
+    model_ports: fast: 39 ports with a board delay, 11 bounded, largest difference 0.031 ns (margin 0.150 ns)
+
+The typical model, now written from the sign-off's typical parasitics,
+lies 0.042 ns from the layout, against release 1.3's 0.109 ns.
 
 The kit's full deck with its extra rules (``make drc-full``) ran on
 ``i2``'s GDS, which ``make gds-compare`` found equal to run 23's layer by

@@ -324,7 +324,8 @@ and fast corners in ``func`` unless a record says otherwise.
        ``i2`` and run 22), then make release
      - d3922b9, release run at 456d33f
      - sign-off with ``--record``, SIGNOFF PASS (30 checks); project checks
-       and routed floorplan check passed; release run started at 456d33f
+       and routed floorplan check passed; release run at 456d33f SIGNOFF
+       PASS (31 checks), project checks and hand-off passed
      - +0.408 (sign-off)
      - 0
      - +0.060 (sign-off)
