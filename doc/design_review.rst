@@ -110,8 +110,8 @@ First review
      - ``hazards`` (long idle gap)
    * - Naive bank pairing at 16 lanes sends a walk's patches to two banks.
      - moderate
-     - Byte half skewed by partner index at 16 lanes. The claim that 4 lanes
-       double the learning walk does not hold.
+     - Byte half skewed by partner index at 16 lanes. At 4 lanes a learning
+       walk takes 63 to 64 cycles, twice its 32 cycles at 8 and 16 lanes.
      - ``workload`` at the built ``LANES``
    * - 10 pF board load exceeds the output pad's Liberty limit.
      - moderate

@@ -81,8 +81,8 @@ pins: the latencies, the SPI timing and the register map are release 1.2's.
   mW is clock.
 - Layout. Placement regions follow the data flow (``doc/plan.rst``,
   Placement regions). Die, pads, pin shapes and macro places are release
-  1.2's. Static IR drop is 0.86% (10.37 mV) at 1.25 times the workload's
-  power with all eight SRAMs active.
+  1.2's. Static IR drop is 0.86% (10.37 mV) at the workload's power with
+  all eight SRAMs active.
 - Test. Each scan chain (2,799 or 2,800 flops) now ends at a BIST state
   flop, so no ``scan_out`` pad toggles in function. The chains' order and
   their lockup latches are run 21's, not release 1.1's.
@@ -93,8 +93,11 @@ Release 1.4
 -----------
 
 Release 1.4 is the 133.33 MHz grade of release 1.3. The board may drive
-``clk_core`` at any frequency up to 133.33 MHz (7.50 ns), with a high time
-of 45% to 55% of the period at the pad, as in every grade. ``clk_io``,
+``clk_core`` at any frequency from 54 MHz up to 133.33 MHz (7.50 ns), with a
+high time of 45% to 55% of the period at the pad, as in every grade. The
+lowest frequency holds at 10 MHz SPI: five ``clk_core`` periods and the 7.0
+ns crossing bound must fit in one ``spi_sclk`` period, or a read returns the
+value of the read before (``doc/interface.rst``, Clock grades). ``clk_io``,
 ``spi_sclk`` and ``test_clk`` keep their frequencies. The pins, the
 register map and the cycle counts are release 1.3's, so a latency counted
 in core cycles is shorter in time at the higher clock.
@@ -146,8 +149,8 @@ Energy a learning walk is 40.44 nJ at 133.33 MHz against release 1.3's
 40.61 nJ at 117.5 MHz (run 21). The same workload thus takes more power
 for a shorter time at the higher clock. Idle standard-cell power at 133.33
 MHz is 1.356 mW (typical corner, estimate), 2.57% of the same cells' 52.723 mW under the workload, and
-static IR drop is 1.00% (12.0 mV) at 1.25 times the workload's power with
-all eight SRAMs active (run 23).
+static IR drop is 1.00% (12.0 mV) at the workload's power with all eight
+SRAMs active (run 23).
 
 Die
 ---
@@ -580,7 +583,8 @@ falling at the ``clk_core`` pin at the slow corner).
    * - ``clk_core``
      - north 7
      - 117.5 MHz (8.51 ns), or 133.33 MHz (7.50 ns) in that grade
-       (``doc/interface.rst``, Clock grades)
+       (``doc/interface.rst``, Clock grades), and at least 54 MHz at 10 MHz
+       SPI
      - rising, and falling at the bank input registers
    * - ``clk_io``
      - north 8
@@ -744,12 +748,14 @@ event ports count from the ``clk_io`` pin and the SPI ports from the
 ``spi_sclk`` pin, with the uncertainty of the specification (3% of the period
 for setup, 50 ps for hold) taken off the slack.
 
-The table gives the sign-off's worst slack of each group in ``func`` (setup
-at the slow corner, hold at the fast corner) and what follows at the pad.
+The table gives release 1.1's figures (run 17): the sign-off's worst slack
+of each group in ``func`` (setup at the slow corner, hold at the fast
+corner) and what follows at the pad. The hand-off's timing models carry the
+figures of the layout that is handed off (Hand-off views, below).
 A setup or hold time is what the board must give at the pin. A negative hold
 time means that the input may change before the clock edge.
 
-.. list-table:: Port timing, run 17, sign-off ``slack``
+.. list-table:: Port timing, release 1.1 (run 17, 117.5 MHz), sign-off ``slack``
    :header-rows: 1
 
    * - pins
@@ -798,9 +804,12 @@ FIFO entry's clock gate. The hold time of 0.10 ns at the ``in_data`` pads is
 well inside the board's 2 ns.
 
 ``irq``, the resets and, in functional mode, the scan pins have no board
-clock. Their delay through the pad is bounded to 8 ns instead: ``irq`` has
-+2.445 ns from its register, and the resets reach their first flops with
-+5.135 ns (``rst_core_n``) and +5.386 ns (``rst_io_n``) of recovery slack.
+clock. Their delay through the pad is bounded instead, 0.5 ns under the core
+period (7.0 ns at 133.33 MHz, where release 1.1 bounded it to 8 ns). In
+release 1.1
+``irq`` had +2.445 ns from its register, and the resets reached their first
+flops with +5.135 ns (``rst_core_n``) and +5.386 ns (``rst_io_n``) of
+recovery slack.
 ``scan_out`` follows the last flop of each chain, a register of BIST state
 that changes only during a BIST run, so it holds still in functional use. It
 carries no meaning there and the board must ignore it. ``test_mode`` and

@@ -22,7 +22,8 @@ All signal pins are pads of the chip top ``emerald_chip``.
    * - ``clk_core``
      - in
      -
-     - core clock, up to the grade's frequency (Clock grades)
+     - core clock, from 54 MHz (at 10 MHz SPI) up to the grade's frequency
+       (Clock grades)
    * - ``clk_io``
      - in
      -
@@ -84,7 +85,8 @@ All signal pins are pads of the chip top ``emerald_chip``.
      - in, out
      - ``test_clk``
      - four scan chains; ``scan_out`` carries the last flop of each chain,
-       so it toggles in functional use and has no meaning outside scan
+       a register of BIST state, so it holds still in functional use
+       outside a BIST run and has no meaning outside scan
 
 Clock grades
 ------------
@@ -93,6 +95,13 @@ The part is built in speed grades that differ only in the highest
 ``clk_core`` frequency. The pins, registers and cycle counts are the same in
 every grade, and ``clk_io``, ``spi_sclk`` and ``test_clk`` keep the
 frequencies above.
+
+``clk_core`` also has a lowest frequency, set by SPI reads. A read's data is
+loaded at the fifth ``clk_core`` edge at the latest after the edge that
+samples bit 7 and sent from the next ``spi_sclk`` rising edge, so five
+``clk_core`` periods plus the grade's crossing bound (7.0 ns at 133.33 MHz)
+must fit in one ``spi_sclk`` period. At 10 MHz SPI that is 54 MHz. Below it
+a read returns the value of the read before.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +133,10 @@ included, and both resets act straight from their pads. The tester changes a
 reset only while ``test_clk`` is stopped. The SPI frame logic is then reset by
 ``rst_core_n`` and not by ``spi_cs_n``, so one frame can be made after each
 reset, starting at the first ``test_clk`` edge. A register read in test mode
-returns the value from before the frame, because the core and the SPI slave
-share the clock. Functional use needs ``test_mode`` and ``scan_en`` at 0.
+sends the SPI slave's read register as it stood before the frame, because the
+core and the SPI slave share the clock. ``rst_core_n`` clears that register
+and only one frame can follow each reset, so every read in test mode returns
+0. Functional use needs ``test_mode`` and ``scan_en`` at 0.
 
 Event ports
 -----------
@@ -134,7 +145,9 @@ Both ports use a valid/ready handshake on the rising edge of ``clk_io``. A
 word moves at an edge where valid and ready are both high. ``out_data`` and
 ``out_valid`` hold while ``out_valid`` is high and ``out_ready`` is low. The
 host may hold ``in_valid`` high for any time; the chip may keep ``in_ready``
-low for any time. The input FIFO and the output FIFO hold 16 words each.
+low for any time. The host may drop ``in_valid`` or change ``in_data`` at any
+edge, and only the word at an edge where both are high moves. The input FIFO
+and the output FIFO hold 16 words each.
 
 ``in_ready`` and ``out_valid`` fall as ``rst_io_n`` falls, and within three
 ``clk_io`` edges of a fall of ``rst_core_n``, whose copy reaches the
@@ -311,7 +324,7 @@ its ``now``, and each figure counts to the edge that ends the cycle named.
      - next take
      - 22
      - 16 reads 1 cycle apart (16), held at most 6 cycles at the start
-   * - take of a neuron walk without learning
+   * - take of a neuron walk without learning, or of a reserved word
      - next take
      - 3
      - take, output word and the refresh of the pending set or FIFO head
@@ -440,15 +453,27 @@ side), then walks every word that was taken before the port closed, and waits
 until the pending set, the walk pipeline, every patch queue and the output
 FIFO are empty. Only then does ``STATUS.MODE`` change and the port reopen in
 the new mode. Words of the old mode are therefore never read as words of the
-new mode. Waiting for the output FIFO needs ``out_ready``. A request for run
-mode while ``WEIGHTS_VALID`` is 0 is refused: the mode does not change and
-``STATUS.RUN_REFUSED`` is set until the next mode request. A request made
-while another is busy replaces it. A write of ``CONTROL.MODE`` is a request
-when it differs from the field as last written. A request during a dump ends
-the dump, after the words already queued have been delivered.
+new mode. ``in_ready`` falls at the latest at the fourth ``clk_io`` edge
+after the ``clk_core`` edge that applies the request, and words taken before
+then are handled in the old mode. Waiting for the output FIFO needs
+``out_ready``. A run request is refused when ``WEIGHTS_VALID`` is still 0
+once the words taken before the port closed have been handled. The mode then
+does not change and ``STATUS.RUN_REFUSED`` is set until the next mode
+request. A BIST start is not a mode request and leaves ``RUN_REFUSED`` as it
+is. A request made while another is busy replaces it. A write of
+``CONTROL.MODE`` is a request when it differs from the field as last
+written. A request for the mode already active is carried out like any
+other, ``MODE_DONE`` included, and in dump mode the dump starts again from
+word 0. A request during a dump ends the dump, after the words already
+queued have been delivered. A request made while ``rst_io_n`` is low is
+carried out during the reset, and the words of a dump wait for its release.
+
 ``IRQ_STATUS.MODE_DONE`` is set when a mode change completes, when a load
-completes and when the last dump word has been taken at the pins, and not
-for a refused request.
+completes and when the last dump word has been taken at the pins or lost at
+a reset of ``rst_io_n``, and not for a refused request. After the host takes
+the last dump word, the bit is set at the latest at the eighth ``clk_core``
+edge after the ``clk_io`` edge that takes it (the read pointer's
+synchronizer, the completion, the event register and ``IRQ_STATUS``).
 
 Memory BIST
 -----------
@@ -460,8 +485,10 @@ the end. At the end ``BIST_RESULT`` holds one fail bit per macro,
 ``STATUS.BIST_DONE`` is 1, ``STATUS.BIST_FAIL`` is the OR of the fail bits,
 ``IRQ_STATUS.BIST_DONE`` is set, ``WEIGHTS_VALID`` is 0 and the mode is stop.
 ``STATUS.BIST_DONE`` and the fail bits stay until the next BIST start.
-A BIST start while BIST is busy is ignored. The run takes about 5,200 core
-cycles (10 passes over 512 words).
+A BIST start while BIST is busy is ignored. A mode request made while BIST
+is busy is carried out after the run ends. The end of a BIST run sets
+``BIST_DONE``, not ``MODE_DONE``. The run takes about 5,200 core cycles (10
+passes over 512 words).
 
 SPI
 ---
@@ -639,7 +666,8 @@ hold:
 - the chip is in run mode and could take a walk, that is, the walk before
   has issued its last read, no firing of its tail is still on its way into
   the pending set, no neuron left the pending set in the cycle before, the
-  stamp sweep is not holding walks (see Latency) and no BIST is running;
+  stamp sweep is not holding walks (see Latency) and no BIST is running
+  (the drain before a run does not count);
 - the walk that it would take is a neuron walk, that is, the lowest pending
   neuron or, with the pending set empty, a teacher word at the head of the
   input FIFO;

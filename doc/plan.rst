@@ -82,10 +82,12 @@ Lanes
 
 ``LANES`` is a parameter of ``emerald_core``, 8 as built. It sets the
 inference walk (32 cycles at 4 lanes, 16 at 8, 8 at 16) and the area. A
-learning walk takes 32 cycles at every value, since the walked bank's port
+learning walk takes 32 cycles at 8 and 16 lanes, since the walked bank's port
 alternates reads and write-backs and every bank of the other view takes one
-patch a cycle. The first synthesis at 8 lanes sets the value (see
-``runs/``).
+patch a cycle. At 4 lanes each walk word is two half-word steps, and each
+step reads the word and writes it back, one step every two cycles, so a
+learning walk takes 63 to 64 cycles (1.86 M learning walks/s at 117.5 MHz in
+``runs/001``). That is why ``LANES`` is 8.
 
 Weight memory
 -------------

@@ -124,7 +124,7 @@ reason = "FIFO words, read only at an entry that the synchronized write pointer 
 scheme = "other"
 from = ["u_core.u_reg_file.read_data"]
 to = ["u_core.u_spi_slave.send_shift"]
-reason = "read data settles about 60 ns after the last address bit and is loaded at the turnaround bit, one spi_sclk period (100 ns at least) later; the spi run reads every register"
+reason = "read data is loaded at the fifth clk_core edge at the latest after the edge that samples bit 7 and sent from the next spi_sclk rising edge; five clk_core periods and the 7.0 ns bound fit one spi_sclk period at the interface's lowest clk_core frequency (54 MHz at 10 MHz SPI); the spi run reads every register"
 
 # MODES
 [[mode]]
