@@ -10,7 +10,8 @@ set_max_delay $core_async_bound_ns -ignore_clock_latency -from [get_clocks clk_i
 # Asynchronous capture, no hold relation
 set_false_path -hold -from [get_clocks clk_io] -to [get_clocks clk_core]
 
-# Output FIFO words and write pointer, input FIFO read pointer, reset copy
+# Output FIFO words and write pointer, input FIFO read pointer, reset copy,
+# and the core reset's clear of its copy in clk_io
 set_max_delay $core_async_bound_ns -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_io]
 # Asynchronous capture, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_io]

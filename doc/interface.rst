@@ -136,13 +136,10 @@ word moves at an edge where valid and ready are both high. ``out_data`` and
 host may hold ``in_valid`` high for any time; the chip may keep ``in_ready``
 low for any time. The input FIFO and the output FIFO hold 16 words each.
 
-``in_ready`` and ``out_valid`` fall as ``rst_io_n`` falls, and within three
-``clk_io`` edges of a fall of ``rst_core_n``, whose copy reaches the
-``clk_io`` side through a synchronizer. They stay low until both sides of the
-FIFO are out of reset. A word that moves in that window of three edges is
-lost with the rest of the FIFO. ``in_ready`` is also low while the chip is not
-taking words in its mode, and from a mode request until the new mode is
-active (see Modes).
+``in_ready`` and ``out_valid`` fall as either reset falls, and stay low until
+both sides of the FIFO are out of reset. ``in_ready`` is also low while the
+chip is not taking words in its mode, and from a mode request until the new
+mode is active (see Modes).
 
 Input words in run mode:
 
@@ -665,7 +662,8 @@ The following set no ``OUT_STALL``:
 
 ``rst_io_n`` alone sets ``OUT_STALL`` when a neuron walk waits during it,
 because the output FIFO reads as full while it is held in reset. A teacher
-word in the input FIFO is lost with the FIFO at that reset.
+word in the input FIFO is walked if the core takes it before its copy of that
+reset arrives, and is otherwise lost with the FIFO.
 
 Resets
 ------
@@ -689,11 +687,15 @@ synchronizer in their own clock.
 
 The SRAMs keep their contents through a reset. A FIFO is held in reset on
 both sides while either reset is asserted, and each side leaves reset two
-cycles of its own clock after the later of the two resets is released. The copy of a reset that reaches
-the other clock asserts and releases in that clock, and a FIFO side leaves
-reset only after the other side has seen the reset, so neither side ever sees
-a cleared pointer of the other before its own reset. Words in a FIFO at a
-reset are lost.
+cycles of its own clock after the later of the two resets is released. The
+copy of ``rst_io_n`` in ``clk_core`` asserts and releases in that clock. The
+copy of ``rst_core_n`` in ``clk_io`` asserts as ``rst_core_n`` falls and
+releases in ``clk_io``, so the ``clk_io`` sides stop at the fall of either
+reset. A FIFO side leaves reset only after the other side has seen the
+reset, so neither side ever sees a cleared pointer of the other before its
+own reset. Words in a FIFO at a reset are lost, except that under
+``rst_io_n`` alone the core may still take input words until its copy of the
+reset arrives, and handles each of them whole.
 
 ``rst_io_n`` alone: the FIFOs empty, the core finishes every walk it has
 taken and waits for the output FIFO before taking a neuron spike (which

@@ -359,9 +359,13 @@ on ``scan_en``, so it is open in scan shift and follows ``awake`` in capture.
 wrapper's reset term. The kit has no set flop, so synthesis keeps the
 complement and a single inverter drives the gate.
 
-The output FIFO's entry gates open in a core reset only, not in the FIFO's
-side reset, because the sleep gate above them can stay closed through an
-I/O reset alone and the words have no reset. The input FIFO's entries take
+The entry gates of both FIFOs open in a core reset only, not in the FIFO's
+side reset. Under an I/O reset alone the core still takes input words until
+its copy of the reset arrives, so those entries must keep their words, and
+the sleep gate above the output FIFO's entries can stay closed. A core reset
+holds both sides of each FIFO in reset from its fall, so no rewritten word
+is read, and the words, which have no reset, are known after power-up. The
+input FIFO's entries take
 ``in_data`` through an AND with the push, so a host that drives the bus
 while the port idles toggles 16 gates instead of 256 data pins.
 
@@ -404,9 +408,11 @@ Resets
 ------
 
 Each domain has a reset synchronizer: asynchronous assertion, release after
-two flops in its own clock. Each domain's reset also has a copy in the other
-FIFO domain that asserts and releases synchronously in that domain, so a
-running domain never sees its FIFO side change within a clock cycle. A FIFO
+two flops in its own clock. The I/O reset has a copy in ``clk_core`` that
+asserts and releases on core edges, so a running core never sees its FIFO
+sides change within a cycle. The core reset clears its copy in ``clk_io`` at
+once, and the copy releases on ``clk_io`` edges, so the ``clk_io`` sides stop
+taking and presenting words at the fall of either reset. A FIFO
 side is reset while its own reset or the copy of the other is asserted. The
 pointer synchronizers are longer than the reset copies, so a cleared pointer
 never reaches the other side before the reset copy does, even with one cycle

@@ -65,9 +65,10 @@ module clock_reset (
   assign rst_io_n = test_mode ? rst_io_pad_n : rst_io_sync_n;
 
   // RESET COPIES
-  // The other domain's reset is sampled as data, so the copy asserts and
-  // releases on this domain's clock. The chain is also cleared by this
-  // domain's own reset, which changes nothing for the FIFO side that uses it.
+  // The I/O reset is sampled as data in clk_core, so the core sides of the
+  // FIFOs enter and leave reset on a core edge and the logic that reads them
+  // never sees them change within a cycle. The chain is also cleared by the
+  // core reset, which changes nothing for the FIFO side that uses it.
   sync_cell #(.STAGES(2)) u_sync_rst_io_core (
     .clk   (clk_core),
     .rst_n (rst_core_n),
@@ -75,10 +76,14 @@ module clock_reset (
     .q     (rst_io_copy_n)
   );
 
+  // The core reset clears its clk_io copy at once, and the copy releases on
+  // clk_io edges. The clk_io sides of the FIFOs therefore close at the fall
+  // of rst_core_n together with the core sides, and never take or present a
+  // word once the core side has been cleared.
   sync_cell #(.STAGES(2)) u_sync_rst_core_io (
     .clk   (clk_io),
-    .rst_n (rst_io_n),
-    .d     (rst_core_sync_n),
+    .rst_n (rst_core_n),
+    .d     (1'b1),
     .q     (rst_core_copy_n)
   );
 

@@ -20,11 +20,12 @@ module event_in (
   output logic        not_empty
 );
 
-  // A side's pointer reaches the other side through POINTER_STAGES flops,
-  // and a side's reset reaches the other side's FIFO half through the
-  // two-flop copy in clock_reset. The pointer path is two flops longer, so
-  // even with one cycle of uncertainty on each path the other side is held
-  // in reset before a pointer cleared by a one-domain reset can reach it.
+  // A side's pointer reaches the other side through POINTER_STAGES flops.
+  // rst_core_n reaches the clk_io side at once and rst_io_n reaches the core
+  // side through the two-flop copy in clock_reset. The pointer path is two
+  // flops longer, so even with one cycle of uncertainty on each path the
+  // other side is held in reset before a pointer cleared by a one-domain
+  // reset can reach it.
   localparam int POINTER_STAGES = 4;
   localparam int DEPTH = 16;
 
@@ -111,12 +112,16 @@ module event_in (
   // in_data while idle toggles no entry's data pins.
   assign store_data = in_data & {16{push}};
 
+  // The entry gates open in a core reset only, which also clears the read
+  // side at once, so the words get a known value after power-up. Under
+  // rst_io_n alone the core still pops words until its copy of the reset
+  // arrives, and those entries must keep what the host sent.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     assign entry_write[entry] = push & (write_binary[3:0] == 4'(entry));
 
     clock_gate u_gate (
       .clk         (clk_io),
-      .rst_n       (io_rst_n),
+      .rst_n       (rst_core_io_n),
       .enable      (entry_write[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry])

@@ -19,10 +19,12 @@ module event_out (
   input  logic        out_ready
 );
 
-  // The pointers cross through two flops more than the reset copies in
-  // clock_reset. A reset of clk_core alone clears the write pointer at once,
-  // and the clk_io side must be in reset before that value reaches it, or it
-  // would present an old word, even with one cycle of uncertainty on each path.
+  // The pointers cross through two flops more than the copy of rst_io_n in
+  // clock_reset, and rst_core_n reaches the clk_io side at once. Each side is
+  // therefore in reset before a pointer cleared by the other side's reset
+  // reaches it, even with one cycle of uncertainty on each path. A running
+  // side that saw a cleared pointer would find words or room that are not
+  // there.
   localparam int POINTER_STAGES = 4;
   localparam int DEPTH = 16;
 
@@ -72,8 +74,10 @@ module event_out (
   end
 
   // WORD STORE
-  // The entry gates open in a core reset only. Under an I/O reset alone the
-  // sleep gate above them can stay closed, and the words have no reset.
+  // The entry gates open in a core reset only, which also clears the clk_io
+  // side at once, so no rewritten word can be presented. Under an I/O reset
+  // alone the sleep gate above them can stay closed, and the words have no
+  // reset.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     assign entry_write[entry] = write & (write_binary[3:0] == 4'(entry));
 

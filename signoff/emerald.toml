@@ -92,9 +92,17 @@ from = ["rst_core_n", "rst_io_n"]
 to = ["u_core.u_clock_reset.u_sync_rst_core.stage", "u_core.u_clock_reset.u_sync_rst_io.stage"]
 reason = "each pad reset is released through a two-flop synchronizer in its own clock"
 
+# The core reset clears its copy in clk_io at once, so that the clk_io sides
+# of both FIFOs stop at its fall, and the copy releases through its two flops.
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clock_reset.u_sync_rst_core.stage[1]", "u_core.u_clock_reset.u_sync_rst_io.stage[1]", "u_core.u_event_out.io_running"]
+from = ["u_core.u_clock_reset.u_sync_rst_core.stage[1]"]
+to = ["u_core.u_clock_reset.u_sync_rst_core_io.stage"]
+reason = "the core reset clears its clk_io copy at once and is released through the copy's two flops in clk_io"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.u_sync_rst_io.stage[1]", "u_core.u_event_out.io_running"]
 reason = "a reset copy that enters the other clock reaches only that clock's synchronizer"
 
 [[crossing]]
