@@ -456,8 +456,9 @@ at once at the core clock. ``STATUS.BIST_BUSY`` is 1 from the request until
 the end. At the end ``BIST_RESULT`` holds one fail bit per macro,
 ``STATUS.BIST_DONE`` is 1, ``STATUS.BIST_FAIL`` is the OR of the fail bits,
 ``IRQ_STATUS.BIST_DONE`` is set, ``WEIGHTS_VALID`` is 0 and the mode is stop.
-``STATUS.BIST_DONE`` and the fail bits stay until the next BIST start.
-A BIST start while BIST is busy is ignored. The run takes about 5,200 core
+``STATUS.BIST_DONE`` and the fail bits stay until the next BIST start, and
+read 0 from the write that makes it. A BIST start while BIST is busy is
+ignored. The run takes about 5,200 core
 cycles (10 passes over 512 words).
 
 SPI

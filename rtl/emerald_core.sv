@@ -228,6 +228,7 @@ module emerald_core #(
 
   // MEMORY BIST
   logic             bist_start;
+  logic             bist_pending;
   logic             bist_running;
   logic             bist_finished;
   logic [7:0]       bist_enable;
@@ -243,6 +244,7 @@ module emerald_core #(
     .rst_n              (rst_core_n),
     .scan_en            (scan_en),
     .start              (bist_start),
+    .clear              (bist_pending),
     .busy               (bist_running),
     .done               (bist_finished),
     .fail               (bist_fail),
@@ -342,6 +344,7 @@ module emerald_core #(
     .out_full            (out_full),
     .out_empty           (out_empty),
     .bist_start          (bist_start),
+    .bist_pending        (bist_pending),
     .bist_running        (bist_running),
     .bist_finished       (bist_finished),
     .bank_access_next    (bank_access_next),

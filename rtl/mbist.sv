@@ -5,6 +5,7 @@ module mbist (
   input  logic             scan_en,
 
   input  logic             start,
+  input  logic             clear,    // a start waits for its drain
   output logic             busy,
   output logic             done,
   output logic [7:0]       fail,     // row banks 0 to 3, then column banks 0 to 3
@@ -52,8 +53,9 @@ module mbist (
   logic [63:0] expected;
 
   // CLOCK GATE
-  // The enable stays up for the cycle after busy so that done can fall.
-  assign gate_enable = start | busy | done;
+  // The enable stays up for the cycle after busy so that done can fall, and
+  // for the edge that clears the last run's fail bits.
+  assign gate_enable = start | busy | done | (clear & |fail);
 
   clock_gate u_gate (
     .clk         (clk),
@@ -206,10 +208,12 @@ module mbist (
 
   assign expected = compare_polarity[2] ? ~BACKGROUND : BACKGROUND;
 
+  // The fail bits clear while an accepted start waits for its drain, so a
+  // poll of the result never reads the last run's bits as the new run's.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
-    end else if (state == IDLE & start) begin
+    end else if (clear) begin
       fail <= '0;
     end else if (compare_valid[2]) begin
       for (int bank = 0; bank < 8; bank++) begin

@@ -50,6 +50,7 @@ module scheduler #(
   input  logic                      out_empty,
 
   output logic                      bist_start,
+  output logic                      bist_pending,
   input  logic                      bist_running,
   input  logic                      bist_finished,
 
@@ -215,7 +216,6 @@ module scheduler #(
 
   logic       request_pending;
   logic [1:0] request_mode;
-  logic       bist_pending;
   logic       bist_active;
   logic       load_complete;
   logic       dump_complete;
@@ -284,8 +284,12 @@ module scheduler #(
         run_refused <= 1'b0;
       end
 
-      if (bist_request && !bist_pending && !bist_active)
+      // The last run's result clears where the start is accepted, not after
+      // the drain, because the host polls BIST_DONE from its write.
+      if (bist_request && !bist_pending && !bist_active) begin
         bist_pending <= 1'b1;
+        bist_done <= 1'b0;
+      end
 
       // Drained: BIST first, then the mode request.
       if (drained) begin
@@ -293,7 +297,6 @@ module scheduler #(
           bist_pending <= 1'b0;
           bist_active <= 1'b1;
           bist_start <= 1'b1;
-          bist_done <= 1'b0;
           weights_valid <= 1'b0;
           load_complete <= 1'b0;
           dump_complete <= 1'b0;
