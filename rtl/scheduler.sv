@@ -231,8 +231,11 @@ module scheduler #(
 
   assign port_open_next = (mode == MODE_RUN || mode == MODE_LOAD) && !request_pending && !bist_pending && !bist_active;
 
+  // A load completion waits for walk_quiet as the drain does. The drain
+  // holds for it, so a run request judges the weights of every load word
+  // taken before the port closed.
   assign drained = walk_clock_enable && (request_pending || bist_pending) && !bist_active && close_count == 6'(CLOSE_WAIT)
-                && port_closed && !in_not_empty && walk_quiet && out_empty;
+                && port_closed && !in_not_empty && walk_quiet && out_empty && !load_complete;
 
   assign switch_mode = drained && !bist_pending && !mode_request;
   assign enter_load = switch_mode && request_mode == MODE_LOAD;
