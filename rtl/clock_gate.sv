@@ -7,9 +7,10 @@ module clock_gate (
   output logic gated_clk
 );
 
-  // The gate is held open while its domain is in reset. A simulation that
-  // starts with the reset already low sees no falling edge of it, so a flop
-  // behind a closed gate would keep its start value until the gate opened.
+  // The gate is held open while rst_n is low, which for most gates is the
+  // reset of their domain. A simulation that starts with the reset already
+  // low sees no falling edge of it, so a flop behind a closed gate would
+  // keep its start value until the gate opened.
   sg13g2_slgcp_1 u_cell (
     .CLK  (clk),
     .GATE (enable | ~rst_n),
