@@ -149,13 +149,10 @@ low for any time. The host may drop ``in_valid`` or change ``in_data`` at any
 edge, and only the word at an edge where both are high moves. The input FIFO
 and the output FIFO hold 16 words each.
 
-``in_ready`` and ``out_valid`` fall as ``rst_io_n`` falls, and within three
-``clk_io`` edges of a fall of ``rst_core_n``, whose copy reaches the
-``clk_io`` side through a synchronizer. They stay low until both sides of the
-FIFO are out of reset. A word that moves in that window of three edges is
-lost with the rest of the FIFO. ``in_ready`` is also low while the chip is not
-taking words in its mode, and from a mode request until the new mode is
-active (see Modes).
+``in_ready`` and ``out_valid`` fall as either reset falls, and stay low until
+both sides of the FIFO are out of reset. ``in_ready`` is also low while the
+chip is not taking words in its mode, and from a mode request until the new
+mode is active (see Modes).
 
 Input words in run mode:
 
@@ -484,11 +481,11 @@ at once at the core clock. ``STATUS.BIST_BUSY`` is 1 from the request until
 the end. At the end ``BIST_RESULT`` holds one fail bit per macro,
 ``STATUS.BIST_DONE`` is 1, ``STATUS.BIST_FAIL`` is the OR of the fail bits,
 ``IRQ_STATUS.BIST_DONE`` is set, ``WEIGHTS_VALID`` is 0 and the mode is stop.
-``STATUS.BIST_DONE`` and the fail bits stay until the next BIST start.
-A BIST start while BIST is busy is ignored. A mode request made while BIST
-is busy is carried out after the run ends. The end of a BIST run sets
-``BIST_DONE``, not ``MODE_DONE``. The run takes about 5,200 core cycles (10
-passes over 512 words).
+``STATUS.BIST_DONE`` and the fail bits stay until the next BIST start, and
+read 0 from the write that makes it. A BIST start while BIST is busy is
+ignored. A mode request made while BIST is busy is carried out after the run
+ends. The end of a BIST run sets ``BIST_DONE``, not ``MODE_DONE``. The run
+takes about 5,200 core cycles (10 passes over 512 words).
 
 SPI
 ---
@@ -693,7 +690,8 @@ The following set no ``OUT_STALL``:
 
 ``rst_io_n`` alone sets ``OUT_STALL`` when a neuron walk waits during it,
 because the output FIFO reads as full while it is held in reset. A teacher
-word in the input FIFO is lost with the FIFO at that reset.
+word in the input FIFO is walked if the core takes it before its copy of that
+reset arrives, and is otherwise lost with the FIFO.
 
 Resets
 ------
@@ -717,11 +715,15 @@ synchronizer in their own clock.
 
 The SRAMs keep their contents through a reset. A FIFO is held in reset on
 both sides while either reset is asserted, and each side leaves reset two
-cycles of its own clock after the later of the two resets is released. The copy of a reset that reaches
-the other clock asserts and releases in that clock, and a FIFO side leaves
-reset only after the other side has seen the reset, so neither side ever sees
-a cleared pointer of the other before its own reset. Words in a FIFO at a
-reset are lost.
+cycles of its own clock after the later of the two resets is released. The
+copy of ``rst_io_n`` in ``clk_core`` asserts and releases in that clock. The
+copy of ``rst_core_n`` in ``clk_io`` asserts as ``rst_core_n`` falls and
+releases in ``clk_io``, so the ``clk_io`` sides stop at the fall of either
+reset. A FIFO side leaves reset only after the other side has seen the
+reset, so neither side ever sees a cleared pointer of the other before its
+own reset. Words in a FIFO at a reset are lost, except that under
+``rst_io_n`` alone the core may still take input words until its copy of the
+reset arrives, and handles each of them whole.
 
 ``rst_io_n`` alone: the FIFOs empty, the core finishes every walk it has
 taken and waits for the output FIFO before taking a neuron spike (which
