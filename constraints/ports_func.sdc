@@ -7,10 +7,15 @@ set_output_delay {*}$event_clock -min 0.0 [get_ports {out_data* out_valid in_rea
 
 # SPI
 # The host changes MOSI on the falling edge and we sample it on the rising
-# edge. MISO is launched on the rising edge, one bit ahead of its sample.
+# edge, so its delays count from the falling edge. spi_cs_n changes only
+# while spi_sclk is low, since the clock idles low between frames, so it
+# counts from the falling edge as well.
+set spi_host_edge {-clock spi_sclk -clock_fall}
+set_input_delay {*}$spi_host_edge -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay {*}$spi_host_edge -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+
+# MISO is launched on the rising edge, one bit ahead of its sample
 set spi_clock {-clock spi_sclk}
-set_input_delay {*}$spi_clock -max 40.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_clock -max 45.0 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
 
