@@ -59,7 +59,7 @@ IDLE_POWER_OPTIONS =
 
 PROJECT_CHECKS = check-period check-gate-share check-spare-distance check-decap-util check-clock-slew check-clock-depth \
   check-scan-shift check-x-after-reset check-bist-netlist check-idle-power check-sleep check-lap-gate check-queue-reach \
-  check-spi-frame
+  check-spi-frame check-spi-edges
 
 .PHONY: checks checks-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS)) check-idle-power-mechanics
 
@@ -548,3 +548,42 @@ check-queue-reach-bad:
 	  QUEUE_AIMED=$(QUEUE_HEAD_AIMED) > $(CHECKS_DIR)/queue_rtl_head.log 2>&1 \
 	  || { echo "queue_reach: the check passed the bad input with the head exclusion after the write"; exit 1; }
 	$(call caught,queue_reach,cycles with head,$(CHECKS_DIR)/queue_reach_head/queue_reach.rpt)
+
+# SPI REFERENCE EDGES
+# The SPI constraints of each functional mode, read back from the timer onto
+# the chip's ports: spi_mosi and spi_cs_n must count from the falling edge of
+# spi_sclk, and each check between its two edges must be timed at the worst
+# end of the 45% to 55% high time. Needs no layout.
+SPI_EDGES_OUT   = $(CHECKS_DIR)/spi_edges
+SPI_EDGES_ROOT ?= .
+SPI_EDGES_LIB   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: check-spi-edges check-spi-edges-bad
+
+check-spi-edges:
+	rm -rf $(SPI_EDGES_OUT) && mkdir -p $(SPI_EDGES_OUT)
+	@status=0; for mode in func bist; do \
+	  SPI_EDGES_ROOT=$(abspath $(SPI_EDGES_ROOT)) SPI_EDGES_MODE=$$mode SPI_EDGES_OUT=$(abspath $(SPI_EDGES_OUT)) \
+	    SPI_EDGES_RTL=$(abspath rtl/emerald_chip.sv) SPI_EDGES_LIB=$(SPI_EDGES_LIB) \
+	    sta -no_splash -exit scripts/spi_edges.tcl > $(SPI_EDGES_OUT)/$$mode.log 2>&1 || status=1; \
+	  if grep -q '^Error' $(SPI_EDGES_OUT)/$$mode.log; then grep '^Error' $(SPI_EDGES_OUT)/$$mode.log; status=1; fi; \
+	  cat $(SPI_EDGES_OUT)/spi_edges_$$mode.rpt 2>/dev/null || { echo "spi_edges: no report for $$mode"; status=1; }; \
+	  test "$$(tail -n 1 $(SPI_EDGES_OUT)/spi_edges_$$mode.rpt 2>/dev/null)" = PASS || status=1; \
+	done; exit $$status
+
+# MOSI and the select timed from the rising edge, as release 1.4 had them,
+# and spi_sclk back to a 50% waveform, must each fail.
+SPI_EDGES_BAD = $(CHECKS_DIR)/spi_edges_bad
+
+check-spi-edges-bad:
+	rm -rf $(SPI_EDGES_BAD) && mkdir -p $(SPI_EDGES_BAD)/rising $(SPI_EDGES_BAD)/waveform
+	cp -r constraints design.json $(SPI_EDGES_BAD)/rising/
+	cp -r constraints design.json $(SPI_EDGES_BAD)/waveform/
+	$(call broken_copy,tests/cases/spi_edges_rising.sed,constraints/ports_func.sdc,$(SPI_EDGES_BAD)/rising/constraints/ports_func.sdc)
+	$(call broken_copy,tests/cases/spi_edges_waveform.sed,constraints/clocks_func.sdc,$(SPI_EDGES_BAD)/waveform/constraints/clocks_func.sdc)
+	! $(CHECKS_MAKE) check-spi-edges SPI_EDGES_ROOT=$(SPI_EDGES_BAD)/rising SPI_EDGES_OUT=$(SPI_EDGES_BAD)/rising/report \
+	  || { echo "spi_edges: the check passed MOSI from the rising edge"; exit 1; }
+	$(call caught,spi_edges,FAIL  spi_mosi max input delay counts from the rising edge,$(SPI_EDGES_BAD)/rising/report/spi_edges_func.rpt)
+	! $(CHECKS_MAKE) check-spi-edges SPI_EDGES_ROOT=$(SPI_EDGES_BAD)/waveform SPI_EDGES_OUT=$(SPI_EDGES_BAD)/waveform/report \
+	  || { echo "spi_edges: the check passed a 50% waveform"; exit 1; }
+	$(call caught,spi_edges,FAIL  fall to rise setup timed at 50.0%,$(SPI_EDGES_BAD)/waveform/report/spi_edges_func.rpt)

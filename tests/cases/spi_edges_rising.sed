@@ -1,0 +1,1 @@
+s/^set spi_host_edge {-clock spi_sclk -clock_fall}$/set spi_host_edge {-clock spi_sclk}/
