@@ -778,12 +778,14 @@ time means that the input may change before the clock edge.
      - +2.269 ns
      - clock to output 2.32 to 6.99 ns
    * - ``spi_mosi``
-     - valid 0 to 40 ns after the rising edge
+     - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
+       45% to 55% of the period
      - +52.694 ns
      - +1.079 ns
      - setup 7.31 ns, hold -1.08 ns
    * - ``spi_cs_n``
-     - valid 0 to 40 ns after the rising edge
+     - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
+       45% to 55% of the period
      - +54.949 ns (recovery)
      - +0.317 ns (removal)
      - setup 5.05 ns, hold -0.32 ns

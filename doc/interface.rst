@@ -30,7 +30,8 @@ All signal pins are pads of the chip top ``emerald_chip``.
    * - ``spi_sclk``
      - in
      -
-     - SPI clock, up to 10 MHz, mode 0
+     - SPI clock, up to 10 MHz, mode 0, high for 45% to 55% of the
+       period
    * - ``rst_core_n``
      - in
      - async
