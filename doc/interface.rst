@@ -123,8 +123,10 @@ Clock duty cycle
 The board must give ``clk_core`` a high time of 45% to 55% of the period at
 its pad in every grade, because both of its edges clock registers. Timing of
 run 17 (117.5 MHz) passes at both ends, and its timed range is 44.5% to 55.5%
-(``doc/integration.rst``). The other clocks use their rising edge alone in
-functional use.
+(``doc/integration.rst``). ``spi_sclk`` must be high for 45% to 55% of its
+period too, because the host changes ``spi_mosi`` and ``spi_cs_n`` after its
+falling edge and the chip samples them on the rising edge. The other clocks
+use their rising edge alone in functional use.
 
 Test mode
 ---------
