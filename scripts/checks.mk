@@ -493,6 +493,72 @@ check-spi-frame-bad:
 	  SPI_FRAME_OUT=$(SPI_FRAME_OUT)_bad/run || { echo "spi_frame: the check passed a bad input"; exit 1; }
 	$(call caught,spi_frame,second request,$(SPI_FRAME_OUT)_bad/run/rtl.log)
 
+# RESETS, BIST AND MODE REQUESTS AT THE PINS
+# Own benches of a reset of one clock domain at the event FIFOs, of STATUS
+# from a BIST start that waits for its drain, and of a run request applied
+# while the last load words are taken. Each -bad target plants release 1.4's
+# behaviour back into a copy of the RTL with a sed script, and the bench must
+# fail on it with the finding named.
+FIFO_RESET_OUT   = $(CHECKS_DIR)/fifo_reset
+BIST_RESTART_OUT = $(CHECKS_DIR)/bist_restart
+LOAD_RUN_OUT     = $(CHECKS_DIR)/load_run
+
+.PHONY: check-fifo-reset check-fifo-reset-bad check-bist-restart check-bist-restart-bad check-load-run check-load-run-bad
+
+# $(call own_bench,NAME,OUT) runs tests/emerald_NAME_tb.sv on CHECK_RTL
+define own_bench
+	rm -rf $(2) && mkdir -p $(2)
+	timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_$(1)_tb,$(CHECK_RTL) tests/emerald_$(1)_tb.sv) \
+	  +period_ns=$(CORE_PERIOD_NS) > $(2)/rtl.log 2>&1; \
+	python3 scripts/sim_verdict.py --status $$? --log $(2)/rtl.log --pass-line "BENCH PASS" \
+	  --keep 'ERROR|SUMMARY' --report $(2)/$(1).rpt --title "RTL" \
+	  || { grep -m 1 'ERROR $(1)' $(2)/rtl.log; exit 1; }
+endef
+
+# $(call planted_rtl,EDITS,FILE,FOLDER) copies the RTL into FOLDER with rtl/FILE changed by EDITS
+define planted_rtl
+	rm -rf $(3) && mkdir -p $(3)
+	cp -r rtl $(3)/
+	$(call broken_copy,$(1),rtl/$(2),$(3)/rtl/$(2))
+endef
+
+check-fifo-reset:
+	$(call own_bench,fifo_reset,$(FIFO_RESET_OUT))
+
+check-bist-restart:
+	$(call own_bench,bist_restart,$(BIST_RESTART_OUT))
+
+check-load-run:
+	$(call own_bench,load_run,$(LOAD_RUN_OUT))
+
+# The input FIFO's entries rewritten in an I/O reset, and the clk_io copy of
+# the core reset asserted two clk_io edges late, which also lets the output
+# FIFO present the words that the core reset rewrote
+check-fifo-reset-bad:
+	$(call planted_rtl,tests/cases/fifo_reset_entry_gates_bad.sed,event_in.sv,$(FIFO_RESET_OUT)_bad/entry_gates)
+	! $(CHECKS_MAKE) check-fifo-reset CHECK_RTL="$(addprefix $(FIFO_RESET_OUT)_bad/entry_gates/,$(CHECK_RTL))" \
+	  FIFO_RESET_OUT=$(FIFO_RESET_OUT)_bad/entry_gates/run || { echo "fifo_reset: the check passed a bad input"; exit 1; }
+	$(call caught,fifo_reset,a spike of neuron 0 that no word taken asked for,$(FIFO_RESET_OUT)_bad/entry_gates/run/rtl.log)
+	$(call planted_rtl,tests/cases/fifo_reset_core_copy_bad.sed,clock_reset.sv,$(FIFO_RESET_OUT)_bad/core_copy)
+	! $(CHECKS_MAKE) check-fifo-reset CHECK_RTL="$(addprefix $(FIFO_RESET_OUT)_bad/core_copy/,$(CHECK_RTL))" \
+	  FIFO_RESET_OUT=$(FIFO_RESET_OUT)_bad/core_copy/run || { echo "fifo_reset: the check passed a bad input"; exit 1; }
+	$(call caught,fifo_reset,in_ready is 1 at a clk_io edge,$(FIFO_RESET_OUT)_bad/core_copy/run/rtl.log)
+	$(call caught,fifo_reset,dump word [0-9]* is 0x0000,$(FIFO_RESET_OUT)_bad/core_copy/run/rtl.log)
+
+# BIST_DONE cleared only when the drain has ended
+check-bist-restart-bad:
+	$(call planted_rtl,tests/cases/bist_restart_bad.sed,scheduler.sv,$(BIST_RESTART_OUT)_bad)
+	! $(CHECKS_MAKE) check-bist-restart CHECK_RTL="$(addprefix $(BIST_RESTART_OUT)_bad/,$(CHECK_RTL))" \
+	  BIST_RESTART_OUT=$(BIST_RESTART_OUT)_bad/run || { echo "bist_restart: the check passed a bad input"; exit 1; }
+	$(call caught,bist_restart,is 0x0069. expected 0x0029,$(BIST_RESTART_OUT)_bad/run/rtl.log)
+
+# A drain that does not wait for the load completion
+check-load-run-bad:
+	$(call planted_rtl,tests/cases/load_run_bad.sed,scheduler.sv,$(LOAD_RUN_OUT)_bad)
+	! $(CHECKS_MAKE) check-load-run CHECK_RTL="$(addprefix $(LOAD_RUN_OUT)_bad/,$(CHECK_RTL))" \
+	  LOAD_RUN_OUT=$(LOAD_RUN_OUT)_bad/run || { echo "load_run: the check passed a bad input"; exit 1; }
+	$(call caught,load_run,STATUS 0x001a. expected 0x0009,$(LOAD_RUN_OUT)_bad/run/rtl.log)
+
 # PATCH QUEUE REPLACEMENT
 # Every bench run and the aimed runs under a monitor generated from the
 # flattened RTL, which counts in each bank the patches that meet a valid
