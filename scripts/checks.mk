@@ -505,14 +505,15 @@ LOAD_RUN_OUT     = $(CHECKS_DIR)/load_run
 
 .PHONY: check-fifo-reset check-fifo-reset-bad check-bist-restart check-bist-restart-bad check-load-run check-load-run-bad
 
-# $(call own_bench,NAME,OUT) runs tests/emerald_NAME_tb.sv on CHECK_RTL
+# $(call own_bench,NAME,OUT) runs tests/emerald_NAME_tb.sv on CHECK_RTL, and
+# on a failure prints the first error of each stage
 define own_bench
 	rm -rf $(2) && mkdir -p $(2)
 	timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_$(1)_tb,$(CHECK_RTL) tests/emerald_$(1)_tb.sv) \
 	  +period_ns=$(CORE_PERIOD_NS) > $(2)/rtl.log 2>&1; \
 	python3 scripts/sim_verdict.py --status $$? --log $(2)/rtl.log --pass-line "BENCH PASS" \
 	  --keep 'ERROR|SUMMARY' --report $(2)/$(1).rpt --title "RTL" \
-	  || { grep -m 1 'ERROR $(1)' $(2)/rtl.log; exit 1; }
+	  || { awk -F': ' '/ERROR $(1):/ && !seen[$$2]++' $(2)/rtl.log; exit 1; }
 endef
 
 # $(call planted_rtl,EDITS,FILE,FOLDER) copies the RTL into FOLDER with rtl/FILE changed by EDITS

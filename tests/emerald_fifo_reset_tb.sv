@@ -8,7 +8,7 @@ module emerald_fifo_reset_tb;
   localparam real RESET_NS = 330.0;           // over 16 cycles of clk_io and of clk_core
   localparam real EDGE_MARGIN_NS = 0.1;       // keeps a reset edge off every clock edge
   localparam int WORDS = 8192;
-  localparam int ERRORS_SHOWN = 40;
+  localparam int ERRORS_SHOWN = 200;
 
   localparam logic [6:0] ADDR_CONTROL = 7'h01;
   localparam logic [6:0] ADDR_STATUS = 7'h03;
@@ -74,11 +74,12 @@ module emerald_fifo_reset_tb;
   int check_count = 0;
   bit finished = 1'b0;
   string stage = "power-up";
+  string case_name = "";
 
   function automatic void fail(string message);
     error_count++;
     if (error_count <= ERRORS_SHOWN)
-      $display("[%0.1f] ERROR fifo_reset: %s: %s", $realtime, stage, message);
+      $display("[%0.1f] ERROR fifo_reset: %s: %s%s", $realtime, stage, message, case_name);
   endfunction
 
   function automatic void finish_run();
@@ -397,6 +398,7 @@ module emerald_fifo_reset_tb;
     int neuron;
     logic [15:0] word;
     case_index = 0;
+    stage = "rst_io_n after one word";
     expecting = EXPECT_RUN;
     for (int phase = 0; phase < 3; phase++) begin
       io_shift_ns = 2.9 * real'(phase);
@@ -404,7 +406,7 @@ module emerald_fifo_reset_tb;
         case_index++;
         neuron = 1 + (case_index * 37) % 127;
         word = {1'b0, case_index % 2 == 0, 7'd0, 7'(neuron)};
-        stage = $sformatf("rst_io_n %0.2f core cycles after a take, phase %0d", 0.5 + 0.25 * real'(step), phase);
+        case_name = $sformatf(" (%0.2f core cycles after the take, phase %0d)", 0.5 + 0.25 * real'(step), phase);
         send_word(word, taken_ns);
         #(taken_ns + (0.5 + 0.25 * real'(step)) * core_period_ns + EDGE_MARGIN_NS - $realtime);
         io_reset();
@@ -420,9 +422,10 @@ module emerald_fifo_reset_tb;
   // so that the output FIFO is full and a word is held at the port.
   task automatic io_reset_in_queue();
     logic [15:0] words[$];
+    stage = "rst_io_n in a queue of 20 words";
     expecting = EXPECT_RUN;
     for (int burst = 0; burst < 8; burst++) begin
-      stage = $sformatf("rst_io_n in a queue of 20 words, burst %0d", burst);
+      case_name = $sformatf(" (burst %0d)", burst);
       words.delete();
       for (int w = 0; w < 20; w++)
         words.push_back({9'd0, 7'(1 + (burst * 20 + w * 3) % 127)});
@@ -447,6 +450,7 @@ module emerald_fifo_reset_tb;
   task automatic core_reset_in_run();
     logic [15:0] words[$];
     stage = "rst_core_n while spike words flow";
+    case_name = "";
     for (int w = 0; w < 16; w++)
       words.push_back({9'd0, 7'(127 - w * 5)});
     fork
@@ -467,8 +471,9 @@ module emerald_fifo_reset_tb;
   // offset from a clk_io edge, in one case of three with out_ready low for
   // the last edges before it. No dump word may follow the fall.
   task automatic core_reset_in_dump();
+    stage = "rst_core_n in a dump";
     for (int dump_case = 0; dump_case < 12; dump_case++) begin
-      stage = $sformatf("rst_core_n in a dump, case %0d", dump_case);
+      case_name = $sformatf(" (case %0d)", dump_case);
       dump_count = 0;
       expecting = EXPECT_DUMP;
       spi_write(ADDR_CONTROL, CONTROL_DUMP);
@@ -494,8 +499,9 @@ module emerald_fifo_reset_tb;
     logic [15:0] image[$];
     for (int n = 0; n < 400; n++)
       image.push_back(image_word(n));
+    stage = "rst_core_n in a load";
     for (int load_case = 0; load_case < 6; load_case++) begin
-      stage = $sformatf("rst_core_n in a load, case %0d", load_case);
+      case_name = $sformatf(" (case %0d)", load_case);
       spi_write(ADDR_CONTROL, CONTROL_LOAD);
       wait_status(16'h0007, 16'h0002, 20000.0, "load mode");
       fork
@@ -522,6 +528,7 @@ module emerald_fifo_reset_tb;
     bit in_region;
 
     stage = "rst_io_n in a load";
+    case_name = "";
     spi_write(ADDR_CONTROL, CONTROL_LOAD);
     wait_status(16'h0007, 16'h0002, 20000.0, "load mode");
     load_sent.delete();

@@ -104,7 +104,9 @@ module emerald_load_run_tb;
   real bit23_ns = -1.0;
 
   function automatic real apply_edge_ns();
-    return CORE_PERIOD_NS / 2.0 + CORE_PERIOD_NS * ($ceil((bit23_ns - CORE_PERIOD_NS / 2.0) / CORE_PERIOD_NS + 1.0e-6) + 3.0);
+    real edges_before;
+    edges_before = $ceil((bit23_ns - CORE_PERIOD_NS / 2.0) / CORE_PERIOD_NS + 1.0e-6);
+    return CORE_PERIOD_NS / 2.0 + CORE_PERIOD_NS * (edges_before + 3.0);
   endfunction
 
   task automatic sclk_pulse();
