@@ -67,6 +67,31 @@ top = "emerald_sweep_reset_tb"
 files = ["tests/emerald_sweep_reset_tb.sv"]
 plusargs = ["+test=sweep_reset"]
 
+# ONE-DOMAIN RESETS AT THE EVENT FIFOS
+# A reset of either clock alone, swept against the take of a word and the
+# phase of clk_io, must not let a FIFO side take, present or rewrite a word
+# that the other side can still read, and both ports close at its fall.
+[[extra_bench]]
+top = "emerald_fifo_reset_tb"
+files = ["tests/emerald_fifo_reset_tb.sv"]
+plusargs = ["+test=fifo_reset"]
+
+# BIST START BEHIND A DRAIN
+# STATUS shows BIST_BUSY without the last run's BIST_DONE from the accepted
+# BIST_START write, also while the start waits for a held output port.
+[[extra_bench]]
+top = "emerald_bist_restart_tb"
+files = ["tests/emerald_bist_restart_tb.sv"]
+plusargs = ["+test=bist_restart"]
+
+# RUN REQUEST AT THE END OF A LOAD
+# At clk_core 15.6 ns a run request whose load words were all taken before
+# the port closed is carried out, and one that cut the load is refused.
+[[extra_bench]]
+top = "emerald_load_run_tb"
+files = ["tests/emerald_load_run_tb.sv"]
+plusargs = ["+test=load_run"]
+
 # CROSSINGS
 # In scan capture test_mode bypasses the reset synchronizers, and the tester
 # holds both resets steady while test_clk runs.
@@ -274,3 +299,32 @@ fails = "bench:run/test=hazards,merge_slots"
 [[fault]]
 patch = "tests/faults/wake_register_under_sleep_gate.patch"
 fails = "bench:run/test=spi"
+
+# RELEASE 1.5
+# Release 1.4's behaviour planted back by the sed scripts of the -bad
+# checks. No run of the locked bench resets one domain in mid-transfer, waits
+# with a BIST start behind a held port or times a run request against the
+# last load word, so each is judged by its own bench.
+[[fault]]
+name = "input_entries_open_in_io_reset"
+build = "sed -i -f tests/cases/fifo_reset_entry_gates_bad.sed rtl/event_in.sv"
+command = "make check-fifo-reset"
+says = "that no word taken asked for"
+
+[[fault]]
+name = "core_reset_copy_late_in_clk_io"
+build = "sed -i -f tests/cases/fifo_reset_core_copy_bad.sed rtl/clock_reset.sv"
+command = "make check-fifo-reset"
+says = "after rst_core_n fell"
+
+[[fault]]
+name = "bist_done_cleared_after_drain"
+build = "sed -i -f tests/cases/bist_restart_bad.sed rtl/scheduler.sv"
+command = "make check-bist-restart"
+says = "expected 0x0029"
+
+[[fault]]
+name = "drain_before_load_completion"
+build = "sed -i -f tests/cases/load_run_bad.sed rtl/scheduler.sv"
+command = "make check-load-run"
+says = "expected 0x0009"
