@@ -38,7 +38,8 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # LANDING CHECKS
-ci test: check-period check-period-bad check-bank-faults function place equiv-placed early check-floorplan check-floorplan-bad check-scan-tail-bad
+ci test: check-period check-period-bad check-bank-faults check-fifo-reset check-fifo-reset-bad check-bist-restart \
+  check-bist-restart-bad check-load-run check-load-run-bad function place equiv-placed early check-floorplan check-floorplan-bad check-scan-tail-bad
 
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks. The
