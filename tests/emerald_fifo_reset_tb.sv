@@ -250,6 +250,17 @@ module emerald_fifo_reset_tb;
     end
   end
 
+  // Both ports close as either reset falls, before the next clk_io edge
+  always @(negedge rst_core_n or negedge rst_io_n) begin
+    #(0.5);
+    if (watching) begin
+      check_count++;
+      if (in_ready !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("in_ready %b, out_valid %b 0.5 ns after rst_%s_n fell", in_ready, out_valid,
+                       rst_core_n ? "io" : "core"));
+    end
+  end
+
   // SPI HOST
   task automatic sclk_pulse();
     #(SCLK_HALF_NS) spi_sclk = 1'b1;
