@@ -1132,6 +1132,51 @@ and netlist byte for byte. Its GDS differed from the signed-off one only in
 the 264 time stamps of the library and its cells, and ``make gds-compare``
 found every one of the 57 layers the same (480 s on 2 threads).
 
+Release 1.5 benches
+-------------------
+
+Three extra benches of the sign-off check the release 1.5 fixes at the
+pins, and each has a make target that runs it on ``rtl/`` in the
+simulator. They need no layout and are landing checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bench
+     - what must hold
+   * - ``check-fifo-reset``
+     - ``tests/emerald_fifo_reset_tb.sv``
+     - over a sweep of reset delays and ``clk_io`` phases, every word the
+       host takes answers a word taken in order, no word moves while a
+       reset is low, ``in_ready`` and ``out_valid`` are low 0.5 ns after
+       either reset falls, and ``out_data`` holds under ``out_valid``
+   * - ``check-bist-restart``
+     - ``tests/emerald_bist_restart_tb.sv``
+     - ``STATUS`` is 0x0029 right after a BIST start that waits for its
+       drain and 3,000 cycles later, and the polled result is the new run's
+   * - ``check-load-run``
+     - ``tests/emerald_load_run_tb.sv``
+     - at 15.6 ns, a whole load whose last word is taken after the run
+       request's apply edge ends in run mode, and a short load is refused
+
+Each ``-bad`` twin plants release 1.4's behaviour back into a copy of
+``rtl/`` with a sed script of ``tests/cases`` (two for the FIFO bench) and
+must see the bench fail with its named finding. The sign-off's faults list
+carries the same four plants.
+
+SPI edges
+---------
+
+``make check-spi-edges`` reads the ``func`` and ``bist`` constraints into
+the timer on an empty module with the chip's ports and reports the
+reference edge of every ``spi_mosi`` and ``spi_cs_n`` delay and the high
+time at which each pair of ``spi_sclk`` edges is timed. It fails on a delay
+from the rising edge or on a pair timed at a better end than 45% or 55%.
+``make check-spi-edges-bad`` gives it release 1.4's rising-edge delays and
+a 50% waveform, and both must fail. It needs no layout and is a landing
+check.
+
 Bad inputs
 ----------
 

@@ -171,7 +171,8 @@ Second set of cases
    * - A reset of one domain alone clears a FIFO pointer that reaches the
        other side before the reset copy, so an old word appears.
      - serious
-     - Pointer synchronizers longer than the reset copies.
+     - Pointer synchronizers longer than the reset copies. The entries are
+       covered in the release 1.5 rows below.
      - ``review_a`` (case c), ``resets_alone``, crossings check (pointer
        stages), fault ``two_flop_pointers`` (caught by the crossings check
        only, since a zero-delay simulation has no synchronizer uncertainty)
@@ -743,3 +744,70 @@ and tree changes that the grade took, each with the run that covers it
        bit, and the fault's entry names ``make check-spi-frame``.
      - ``make check-spi-frame`` and ``make check-spi-frame-bad``; the
        sign-off's faults check (run 23, 21 of 21)
+
+Release 1.5 fixes
+-----------------
+
+Release 1.5 mends four faults of release 1.4 at the pins. Each row gives
+the case that showed it and the own bench or check that fails on release
+1.4 and passes on release 1.5 (``runs/020_release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``rst_io_n`` alone opened the input FIFO's entry gates, so the first
+       ``clk_io`` edge of the reset wrote 0 into every entry while the core
+       side, not yet reset, still popped them: a teacher word for neuron 77
+       came out as a spike of neuron 0, and a load word as 0x0000.
+     - serious
+     - The input FIFO's entry gates open in a core reset only, as the
+       output FIFO's do. An entry is rewritten only while the side that
+       reads it is in reset.
+     - ``tests/emerald_fifo_reset_tb.sv`` (``make check-fifo-reset``, and
+       ``-bad`` with ``fifo_reset_entry_gates_bad.sed``); fault
+       ``input_entries_open_in_io_reset``
+   * - ``rst_core_n`` alone reached the ``clk_io`` sides through a
+       synchronizer cleared by ``rst_io_n`` only, so for up to three
+       ``clk_io`` edges ``in_ready`` stayed high and ``out_valid`` showed
+       output entries that the core reset had rewritten (0x0000, and
+       ``out_data`` changing under ``out_valid``).
+     - serious
+     - The ``clk_io`` copy of the core reset is cleared by ``rst_core_n``
+       itself and released through its two flops in ``clk_io``, so both
+       ports close at the fall. It is a listed reset crossing of the
+       sign-off, bounded as the other crossings are.
+     - ``make check-fifo-reset`` and ``-bad`` with
+       ``fifo_reset_core_copy_bad.sed``; fault
+       ``core_reset_copy_late_in_clk_io``; the sign-off's crossings check
+   * - A BIST start that waited for its drain (output held, neuron walks
+       pending) left the last run's ``BIST_DONE`` and fail bits in
+       ``STATUS`` (0x0069 for 0x0029), so a host that polls for
+       ``BIST_DONE`` took the old result.
+     - moderate
+     - ``BIST_DONE`` clears at the edge that accepts the start, and the
+       fail bits while the start waits, before any later register read.
+     - ``tests/emerald_bist_restart_tb.sv`` (``make check-bist-restart``
+       and ``-bad``); fault ``bist_done_cleared_after_drain``
+   * - At 64 MHz a run request applied while the last load words were
+       still being taken was refused with ``WEIGHTS_VALID`` 1 (``STATUS``
+       0x001A), because the drain and the load completion acted at one
+       edge and the refusal tested ``WEIGHTS_VALID`` first.
+     - moderate
+     - The drain waits while a load completion is outstanding.
+     - ``tests/emerald_load_run_tb.sv`` (``make check-load-run`` and
+       ``-bad``), at 15.6 ns with the last word 33 to 89 ns after the
+       request; fault ``drain_before_load_completion``
+   * - The constraints timed ``spi_mosi`` and ``spi_cs_n`` from the rising
+       edge of ``spi_sclk``, 60 ns before the capture at 10 MHz, while a
+       mode 0 host changes them after the falling edge, at most 45 ns
+       before it at 55% high time.
+     - serious
+     - Both inputs count from the falling edge, and ``spi_sclk``'s high
+       time is 45% to 55%, timed at each path's worst end.
+     - ``make check-spi-edges`` and ``-bad``; the sign-off's slack on the
+       release 1.5 layout
