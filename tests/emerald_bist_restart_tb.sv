@@ -26,6 +26,8 @@ module emerald_bist_restart_tb;
   localparam logic [15:0] STATUS_BIST_DONE = 16'h0040;
   localparam logic [15:0] STATUS_BIST_FAIL = 16'h0080;
 
+  localparam logic [15:0] FAILED_BANKS = 16'h0024;  // row bank 2 and column bank 1
+
   real core_period_ns;
 
   // PINS
@@ -225,16 +227,70 @@ module emerald_bist_restart_tb;
     expect_equal($sformatf("%s: BIST_RESULT at BIST_DONE", what), result, 16'h0000);
   endtask
 
+  // BIST BEHIND A DRAIN
+  // A full load of 255 weights, and in run mode one input spike that fires
+  // all 128 neurons while the host holds out_ready low. A BIST start then
+  // waits for the drain, and STATUS and BIST_RESULT are read right after it
+  // and after 3,000 core cycles, before out_ready rises and the drain and
+  // the run end.
+  task automatic start_behind_drain(input logic [15:0] last_result);
+    logic [15:0] status;
+    logic [15:0] result;
+    logic [15:0] image[$];
+
+    spi_write(ADDR_THRESHOLD, 16'd200);
+    spi_write(ADDR_CONTROL, CONTROL_LOAD);
+    wait_status(16'h0007, 16'h0002, 20000.0, "load mode");
+    for (int n = 0; n < WORDS; n++)
+      image.push_back(16'hFFFF);
+    stream_words(image);
+    wait_status(16'h000F, 16'h000A, 20000.0, "load complete");
+    spi_write(ADDR_CONTROL, CONTROL_RUN);
+    wait_status(16'h0007, 16'h0001, 20000.0, "run mode");
+    spi_read(ADDR_STATUS, status);
+    expect_equal("STATUS of the last run before the BIST start", status,
+                 STATUS_RUN | STATUS_WEIGHTS_VALID | STATUS_BIST_DONE | (last_result != 0 ? STATUS_BIST_FAIL : 16'h0000));
+    spi_read(ADDR_BIST_RESULT, result);
+    expect_equal("BIST_RESULT of the last run before the BIST start", result, last_result);
+
+    out_ready = 1'b0;
+    output_words = 0;
+    stream_words('{16'h0005});
+    #(3000.0);
+    check_count++;
+    if (out_valid !== 1'b1)
+      fail("no output word presented after the input spike");
+
+    spi_write(ADDR_COMMAND, BIST_START);
+    spi_read(ADDR_STATUS, status);
+    expect_equal("STATUS right after a BIST start that waits for the drain", status,
+                 STATUS_RUN | STATUS_WEIGHTS_VALID | STATUS_BIST_BUSY);
+    spi_read(ADDR_BIST_RESULT, result);
+    expect_equal("BIST_RESULT right after a BIST start that waits for the drain", result, 16'h0000);
+    repeat (HELD_CYCLES) @(posedge clk_core);
+    spi_read(ADDR_STATUS, status);
+    expect_equal($sformatf("STATUS %0d core cycles after a BIST start that waits for the drain", HELD_CYCLES), status,
+                 STATUS_RUN | STATUS_WEIGHTS_VALID | STATUS_BIST_BUSY);
+    spi_read(ADDR_BIST_RESULT, result);
+    expect_equal($sformatf("BIST_RESULT %0d core cycles after a BIST start that waits for the drain", HELD_CYCLES),
+                 result, 16'h0000);
+    check_count++;
+    if (output_words != 0)
+      fail($sformatf("%0d output words taken with out_ready low", output_words));
+
+    out_ready = 1'b1;
+    poll_bist("BIST after the drain");
+    expect_equal("output words of the fired neurons", 16'(output_words), 16'd128);
+  endtask
+
   // RUN
   // A first BIST run from reset, then a second one started in stop mode
-  // with nothing to drain. A full load of 255 weights follows, and in run
-  // mode one input spike fires all 128 neurons while the host holds
-  // out_ready low. A third BIST start then waits for the drain, and STATUS
-  // is read right after it and after 3,000 core cycles, before out_ready
-  // rises and the drain and the run end.
+  // with nothing to drain, and a third behind a drain. After a reset of
+  // both domains a run with two stuck read data bits ends with fail bits,
+  // and a start behind a drain must hide them at once.
   initial begin : run_sequence
     logic [15:0] status;
-    logic [15:0] image[$];
+    logic [15:0] result;
 
     #(RESET_NS);
     rst_core_n = 1'b1;
@@ -247,38 +303,29 @@ module emerald_bist_restart_tb;
     spi_write(ADDR_COMMAND, BIST_START);
     poll_bist("BIST in stop mode");
 
-    spi_write(ADDR_THRESHOLD, 16'd200);
-    spi_write(ADDR_CONTROL, CONTROL_LOAD);
-    wait_status(16'h0007, 16'h0002, 20000.0, "load mode");
-    for (int n = 0; n < WORDS; n++)
-      image.push_back(16'hFFFF);
-    stream_words(image);
-    wait_status(16'h000F, 16'h000A, 20000.0, "load complete");
-    spi_write(ADDR_CONTROL, CONTROL_RUN);
-    wait_status(16'h0007, 16'h0001, 20000.0, "run mode");
+    start_behind_drain(16'h0000);
 
-    out_ready = 1'b0;
-    stream_words('{16'h0005});
-    #(3000.0);
-    check_count++;
-    if (out_valid !== 1'b1)
-      fail("no output word presented after the input spike");
+    rst_core_n = 1'b0;
+    rst_io_n = 1'b0;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    rst_io_n = 1'b1;
+    repeat (8) @(posedge clk_io);
 
+    // Stuck bits in row bank 2 and column bank 1, for this run only. The
+    // background pattern reads 0 at bit 5 and 1 at bit 60.
+    force dut.u_core.u_bank_row2.u_sram.read_data[5] = 1'b1;
+    force dut.u_core.u_bank_col1.u_sram.read_data[60] = 1'b0;
     spi_write(ADDR_COMMAND, BIST_START);
+    wait_status(STATUS_BIST_DONE, STATUS_BIST_DONE, BIST_LIMIT_NS, "BIST with stuck bits");
+    release dut.u_core.u_bank_row2.u_sram.read_data[5];
+    release dut.u_core.u_bank_col1.u_sram.read_data[60];
     spi_read(ADDR_STATUS, status);
-    expect_equal("STATUS right after a BIST start that waits for the drain", status,
-                 STATUS_RUN | STATUS_WEIGHTS_VALID | STATUS_BIST_BUSY);
-    repeat (HELD_CYCLES) @(posedge clk_core);
-    spi_read(ADDR_STATUS, status);
-    expect_equal($sformatf("STATUS %0d core cycles after a BIST start that waits for the drain", HELD_CYCLES), status,
-                 STATUS_RUN | STATUS_WEIGHTS_VALID | STATUS_BIST_BUSY);
-    check_count++;
-    if (output_words != 0)
-      fail($sformatf("%0d output words taken with out_ready low", output_words));
+    expect_equal("STATUS at the end of BIST with stuck bits", status, STATUS_BIST_DONE | STATUS_BIST_FAIL);
+    spi_read(ADDR_BIST_RESULT, result);
+    expect_equal("BIST_RESULT at the end of BIST with stuck bits", result, FAILED_BANKS);
 
-    out_ready = 1'b1;
-    poll_bist("BIST after the drain");
-    expect_equal("output words of the fired neurons", 16'(output_words), 16'd128);
+    start_behind_drain(FAILED_BANKS);
 
     finish_run();
   end
