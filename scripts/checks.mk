@@ -546,12 +546,18 @@ check-fifo-reset-bad:
 	$(call caught,fifo_reset,in_ready is 1 at a clk_io edge,$(FIFO_RESET_OUT)_bad/core_copy/run/rtl.log)
 	$(call caught,fifo_reset,dump word [0-9]* is 0x0000,$(FIFO_RESET_OUT)_bad/core_copy/run/rtl.log)
 
-# BIST_DONE cleared only when the drain has ended
+# BIST_DONE, and apart from it the fail bits, cleared only when the drain has
+# ended
 check-bist-restart-bad:
-	$(call planted_rtl,tests/cases/bist_restart_bad.sed,scheduler.sv,$(BIST_RESTART_OUT)_bad)
-	! $(CHECKS_MAKE) check-bist-restart CHECK_RTL="$(addprefix $(BIST_RESTART_OUT)_bad/,$(CHECK_RTL))" \
-	  BIST_RESTART_OUT=$(BIST_RESTART_OUT)_bad/run || { echo "bist_restart: the check passed a bad input"; exit 1; }
-	$(call caught,bist_restart,is 0x0069. expected 0x0029,$(BIST_RESTART_OUT)_bad/run/rtl.log)
+	$(call planted_rtl,tests/cases/bist_restart_bad.sed,scheduler.sv,$(BIST_RESTART_OUT)_bad/done)
+	! $(CHECKS_MAKE) check-bist-restart CHECK_RTL="$(addprefix $(BIST_RESTART_OUT)_bad/done/,$(CHECK_RTL))" \
+	  BIST_RESTART_OUT=$(BIST_RESTART_OUT)_bad/done/run || { echo "bist_restart: the check passed a bad input"; exit 1; }
+	$(call caught,bist_restart,is 0x0069. expected 0x0029,$(BIST_RESTART_OUT)_bad/done/run/rtl.log)
+	$(call planted_rtl,tests/cases/bist_fail_clear_bad.sed,mbist.sv,$(BIST_RESTART_OUT)_bad/fail)
+	! $(CHECKS_MAKE) check-bist-restart CHECK_RTL="$(addprefix $(BIST_RESTART_OUT)_bad/fail/,$(CHECK_RTL))" \
+	  BIST_RESTART_OUT=$(BIST_RESTART_OUT)_bad/fail/run || { echo "bist_restart: the check passed a bad input"; exit 1; }
+	$(call caught,bist_restart,is 0x00a9. expected 0x0029,$(BIST_RESTART_OUT)_bad/fail/run/rtl.log)
+	$(call caught,bist_restart,BIST_RESULT right after .* is 0x0024. expected 0x0000,$(BIST_RESTART_OUT)_bad/fail/run/rtl.log)
 
 # A drain that does not wait for the load completion
 check-load-run-bad:
