@@ -77,8 +77,10 @@ files = ["tests/emerald_fifo_reset_tb.sv"]
 plusargs = ["+test=fifo_reset"]
 
 # BIST START BEHIND A DRAIN
-# STATUS shows BIST_BUSY without the last run's BIST_DONE from the accepted
-# BIST_START write, also while the start waits for a held output port.
+# STATUS shows BIST_BUSY without the last run's BIST_DONE and fail bits from
+# the accepted BIST_START write, also while the start waits for a held output
+# port. Forced read data bits make one run fail so that its bits are there
+# to clear.
 [[extra_bench]]
 top = "emerald_bist_restart_tb"
 files = ["tests/emerald_bist_restart_tb.sv"]
@@ -330,6 +332,12 @@ name = "bist_done_cleared_after_drain"
 build = "sed -i -f tests/cases/bist_restart_bad.sed rtl/scheduler.sv"
 command = "make check-bist-restart"
 says = "expected 0x0029"
+
+[[fault]]
+name = "bist_fail_cleared_after_drain"
+build = "sed -i -f tests/cases/bist_fail_clear_bad.sed rtl/mbist.sv"
+command = "make check-bist-restart"
+says = "BIST_RESULT right after a BIST start that waits for the drain is 0x0024"
 
 [[fault]]
 name = "drain_before_load_completion"
