@@ -1154,16 +1154,17 @@ simulator. They need no layout and are landing checks.
    * - ``check-bist-restart``
      - ``tests/emerald_bist_restart_tb.sv``
      - ``STATUS`` is 0x0029 right after a BIST start that waits for its
-       drain and 3,000 cycles later, and the polled result is the new run's
+       drain and 3,000 cycles later, also after a run made to fail, with
+       ``BIST_RESULT`` at 0, and the polled result is the new run's
    * - ``check-load-run``
      - ``tests/emerald_load_run_tb.sv``
      - at 15.6 ns, a whole load whose last word is taken after the run
        request's apply edge ends in run mode, and a short load is refused
 
 Each ``-bad`` twin plants release 1.4's behaviour back into a copy of
-``rtl/`` with a sed script of ``tests/cases`` (two for the FIFO bench) and
-must see the bench fail with its named finding. The sign-off's faults list
-carries the same four plants.
+``rtl/`` with a sed script of ``tests/cases`` (two for the FIFO bench and
+two for the BIST bench) and must see the bench fail with its named
+finding. The sign-off's faults list carries the same five plants.
 
 SPI edges
 ---------

@@ -792,7 +792,9 @@ the case that showed it and the own bench or check that fails on release
      - ``BIST_DONE`` clears at the edge that accepts the start, and the
        fail bits while the start waits, before any later register read.
      - ``tests/emerald_bist_restart_tb.sv`` (``make check-bist-restart``
-       and ``-bad``); fault ``bist_done_cleared_after_drain``
+       and ``-bad``), with a run made to fail by two forced SRAM read
+       bits; faults ``bist_done_cleared_after_drain`` and
+       ``bist_fail_cleared_after_drain``
    * - At 64 MHz a run request applied while the last load words were
        still being taken was refused with ``WEIGHTS_VALID`` 1 (``STATUS``
        0x001A), because the drain and the load completion acted at one
