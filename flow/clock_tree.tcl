@@ -490,7 +490,11 @@ proc tree_always_on {net} {
 # Delay cells by the least gap that each may fill, at the slow corner
 set tree_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.34 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.1}
 set tree_balance_step 0.1
-set tree_balance_passes 2
+
+# One balance pass. A second one levels the subtrees that the first left
+# 0.1 to 0.2 ns early, one buffer each: on release 1.5's placement that was
+# 142 delay cells and 0.2 mW of clock power for no setup or hold gain.
+set tree_balance_passes 1
 set tree_depth_limit 14
 
 # The always-on branch is aimed later than the gated leaves by the repair's
