@@ -1154,8 +1154,10 @@ simulator. They need no layout and are landing checks.
    * - ``check-bist-restart``
      - ``tests/emerald_bist_restart_tb.sv``
      - ``STATUS`` is 0x0029 right after a BIST start that waits for its
-       drain and 3,000 cycles later, also after a run made to fail, with
-       ``BIST_RESULT`` at 0, and the polled result is the new run's
+       drain and 3,000 cycles later, also after a run made to fail (forced
+       by hierarchical name, so in this check only, not in the sign-off's
+       runs of the bench), with ``BIST_RESULT`` at 0, and the polled result
+       is the new run's
    * - ``check-load-run``
      - ``tests/emerald_load_run_tb.sv``
      - at 15.6 ns, a whole load whose last word is taken after the run

@@ -505,11 +505,11 @@ LOAD_RUN_OUT     = $(CHECKS_DIR)/load_run
 
 .PHONY: check-fifo-reset check-fifo-reset-bad check-bist-restart check-bist-restart-bad check-load-run check-load-run-bad
 
-# $(call own_bench,NAME,OUT) runs tests/emerald_NAME_tb.sv on CHECK_RTL, and
-# on a failure prints the first error of each stage
+# $(call own_bench,NAME,OUT,DEFINES) runs tests/emerald_NAME_tb.sv on
+# CHECK_RTL, and on a failure prints the first error of each stage
 define own_bench
 	rm -rf $(2) && mkdir -p $(2)
-	timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_$(1)_tb,$(CHECK_RTL) tests/emerald_$(1)_tb.sv) \
+	timeout $(SIM_TIMEOUT) $(call gate_sim,emerald_$(1)_tb,$(CHECK_RTL) tests/emerald_$(1)_tb.sv,$(3)) \
 	  +period_ns=$(CORE_PERIOD_NS) > $(2)/rtl.log 2>&1; \
 	python3 scripts/sim_verdict.py --status $$? --log $(2)/rtl.log --pass-line "BENCH PASS" \
 	  --keep 'ERROR|SUMMARY' --report $(2)/$(1).rpt --title "RTL" \
@@ -526,8 +526,10 @@ endef
 check-fifo-reset:
 	$(call own_bench,fifo_reset,$(FIFO_RESET_OUT))
 
+# The stuck read bits are forced by hierarchical name, which the sign-off's
+# flattened mutant builds do not have, so only this check defines them in.
 check-bist-restart:
-	$(call own_bench,bist_restart,$(BIST_RESTART_OUT))
+	$(call own_bench,bist_restart,$(BIST_RESTART_OUT),STUCK_BITS)
 
 check-load-run:
 	$(call own_bench,load_run,$(LOAD_RUN_OUT))

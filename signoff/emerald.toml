@@ -79,8 +79,8 @@ plusargs = ["+test=fifo_reset"]
 # BIST START BEHIND A DRAIN
 # STATUS shows BIST_BUSY without the last run's BIST_DONE and fail bits from
 # the accepted BIST_START write, also while the start waits for a held output
-# port. Forced read data bits make one run fail so that its bits are there
-# to clear.
+# port. The run with forced read data bits, which leaves fail bits to clear,
+# needs the design's hierarchy and runs in make check-bist-restart alone.
 [[extra_bench]]
 top = "emerald_bist_restart_tb"
 files = ["tests/emerald_bist_restart_tb.sv"]

@@ -287,7 +287,10 @@ module emerald_bist_restart_tb;
   // A first BIST run from reset, then a second one started in stop mode
   // with nothing to drain, and a third behind a drain. After a reset of
   // both domains a run with two stuck read data bits ends with fail bits,
-  // and a start behind a drain must hide them at once.
+  // and a start behind a drain must hide them at once. The stuck bits are
+  // forced by hierarchical name, so that part runs only with STUCK_BITS
+  // defined (make check-bist-restart); the sign-off's mutant builds
+  // flatten the design.
   initial begin : run_sequence
     logic [15:0] status;
     logic [15:0] result;
@@ -305,6 +308,7 @@ module emerald_bist_restart_tb;
 
     start_behind_drain(16'h0000);
 
+`ifdef STUCK_BITS
     rst_core_n = 1'b0;
     rst_io_n = 1'b0;
     #(RESET_NS);
@@ -326,6 +330,7 @@ module emerald_bist_restart_tb;
     expect_equal("BIST_RESULT at the end of BIST with stuck bits", result, FAILED_BANKS);
 
     start_behind_drain(FAILED_BANKS);
+`endif
 
     finish_run();
   end
