@@ -28,7 +28,8 @@ simulations, the model check). Releases 1.2 and 1.1 are built from commit
 release`` build release 1.2, and ``make signoff-base`` builds release 1.1.
 The sign-off's lock holds the testbench and reference model of release
 1.3's power closure, so while it stands, an earlier commit's ``lock`` item
-fails on the newer bench.
+fails on the newer bench. Release 1.5, the layout of run 25, is the
+release now, and its hand-off is the one delivered (Release 1.5, below).
 
 Release 1.2
 -----------
@@ -151,6 +152,54 @@ for a shorter time at the higher clock. Idle standard-cell power at 133.33
 MHz is 1.356 mW (typical corner, estimate), 2.57% of the same cells' 52.723 mW under the workload, and
 static IR drop is 1.00% (12.0 mV) at the workload's power with all eight
 SRAMs active (run 23).
+
+Release 1.5
+-----------
+
+Release 1.5 is the 133.33 MHz grade with four faults of release 1.4
+mended, on a new layout of the same die, pads, macros and placement
+regions (run 25, ``runs/020_release_1_5.rst``). The pins, register map and
+cycle counts are release 1.4's. What changes for the board and the host:
+
+- A fall of ``rst_io_n`` or ``rst_core_n`` alone drops ``in_ready`` and
+  ``out_valid`` at once, and no word appears that the host did not send or
+  the core did not queue.
+- ``STATUS.BIST_DONE``, ``BIST_FAIL`` and ``BIST_RESULT`` read 0 from the
+  write of ``COMMAND.BIST_START`` that is accepted, so a host that polls
+  for ``BIST_DONE`` sees only the new run's result.
+- A run request made while the last load words are still being taken is
+  carried out once they are handled.
+- ``spi_mosi`` and ``spi_cs_n`` must be valid 0 to 40 ns after the falling
+  edge of ``spi_sclk``, with ``spi_sclk`` high for 45% to 55% of its
+  period, as SPI mode 0 has it (Port timing at the pads, below).
+- ``clk_core`` may run from 54 MHz (at 10 MHz SPI) up to 133.33 MHz.
+
+Figures of run 25 (sign-off, typical corner for power, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5, run 25
+     - release 1.4, run 23
+   * - setup, ``func`` and ``bist``, slow corner
+     - +0.398 ns (SRAM read)
+     - +0.408 ns
+   * - hold, every mode, fast corner
+     - +0.074 ns
+     - +0.060 ns
+   * - full-load power, all eight SRAMs active
+     - 146.81 mW, of which 11.586 mW clock
+     - 146.60 mW, of which 11.564 mW clock
+   * - idle standard-cell power
+     - 1.427 mW, 2.69% of the workload's 52.948 mW
+     - 1.356 mW
+   * - static IR drop at the workload's power
+     - 1.02% (12.3 mV)
+     - 1.00%
+   * - learning throughput (testbench workload)
+     - 4.254 M walks/s
+     - 4.254 M walks/s
 
 Die
 ---
@@ -748,10 +797,61 @@ event ports count from the ``clk_io`` pin and the SPI ports from the
 ``spi_sclk`` pin, with the uncertainty of the specification (3% of the period
 for setup, 50 ps for hold) taken off the slack.
 
-The table gives release 1.1's figures (run 17): the sign-off's worst slack
-of each group in ``func`` (setup at the slow corner, hold at the fast
-corner) and what follows at the pad. The hand-off's timing models carry the
-figures of the layout that is handed off (Hand-off views, below).
+The first table gives the layout that is handed off, release 1.5 (run
+25): the sign-off's worst slack of each group in ``func`` at 133.33 MHz,
+setup at the slow corner and hold at the fast corner. The hand-off's
+timing models give each pin's setup, hold and clock-to-output times at
+every corner (Hand-off views, below).
+
+.. list-table:: Port timing, release 1.5 (run 25), sign-off ``slack``
+   :header-rows: 1
+
+   * - pins
+     - board budget
+     - setup slack
+     - hold slack
+   * - ``in_data[15:0]``, ``in_valid``
+     - valid 2 to 10 ns after ``clk_io``
+     - +6.413 ns (``in_valid`` to an input FIFO entry's gate enable)
+     - not the worst start of any hold path
+   * - ``out_ready``
+     - valid 2 to 10 ns after ``clk_io``
+     - +6.068 ns
+     - not the worst start of any hold path
+   * - ``out_data[15:0]``, ``out_valid``
+     - 8 ns setup at the host, 0 ns hold
+     - +3.610 ns
+     - +2.248 ns
+   * - ``in_ready``
+     - 8 ns setup at the host, 0 ns hold
+     - +4.320 ns
+     - +2.273 ns
+   * - ``spi_mosi``
+     - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
+       45% to 55% of the period
+     - +0.437 ns
+     - +45.157 ns
+   * - ``spi_cs_n``
+     - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
+       45% to 55% of the period
+     - +0.556 ns (recovery)
+     - +45.379 ns (removal)
+   * - ``spi_miso``
+     - 45 ns setup at the host, 0 ns hold
+     - +45.027 ns
+     - +2.069 ns
+   * - ``irq``
+     - bounded to 7.0 ns from its register
+     - +1.554 ns
+     -
+   * - ``rst_core_n``, ``rst_io_n``
+     - bounded to 7.0 ns
+     - +2.309 ns and +4.712 ns
+     -
+
+The second table gives release 1.1's figures (run 17, 117.5 MHz, with
+the SPI inputs then timed from the rising edge) and what followed at the
+pad.
 A setup or hold time is what the board must give at the pin. A negative hold
 time means that the input may change before the clock edge.
 
@@ -784,14 +884,12 @@ time means that the input may change before the clock edge.
      - +2.269 ns
      - clock to output 2.32 to 6.99 ns
    * - ``spi_mosi``
-     - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
-       45% to 55% of the period
+     - valid 0 to 40 ns after the rising edge (as timed then)
      - +52.694 ns
      - +1.079 ns
      - setup 7.31 ns, hold -1.08 ns
    * - ``spi_cs_n``
-     - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
-       45% to 55% of the period
+     - valid 0 to 40 ns after the rising edge (as timed then)
      - +54.949 ns (recovery)
      - +0.317 ns (removal)
      - setup 5.05 ns, hold -0.32 ns

@@ -333,3 +333,51 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 1.00%; full deck pass
      - 52.35%, 1.369 mm2 cells; wire 840.9 pF, 5.640 m
      - ``019_release_1_4_speed_grade.rst``
+   * - ``r15b``, release 1.5's RTL and SPI constraints on release 1.4's
+       flow
+     - c0a9df3
+     - sign-off slack, clocks, electrical, power and crossings; clock
+       depth check FAIL (2,009 tree cells)
+     - +0.339 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - not read
+     - not run
+     - power 147.32 mW, clock 11.788 mW
+     - ``020_release_1_5.rst``
+   * - ``e1`` and ``e2``, ``r15b`` with one balance pass, and with the
+       second pass at a 0.2 ns step
+     - c0a9df3 with the tree change
+     - sign-off slack, clocks and power; on ``e1`` crossings, electrical
+       and the project's checks
+     - +0.398 and +0.304 (sign-off)
+     - 0
+     - +0.074 and +0.066 (sign-off)
+     - not read
+     - not run
+     - power 146.81 and 146.95 mW, clock 11.586 and 11.622 mW
+     - ``020_release_1_5.rst``
+   * - run 24, release 1.5 by make signoff from a fresh clone
+     - 2bf464c
+     - stopped after the mutants check could not build the BIST restart
+       bench
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - ``020_release_1_5.rst``
+   * - run 25, release 1.5 by make signoff from a fresh clone (the DEF of
+       ``e1``), then make release
+     - 97bb4a7, release run at 6fef66e
+     - sign-off with ``--record``, SIGNOFF PASS (30 checks); project checks
+       and routed floorplan check passed; release run at 6fef66e SIGNOFF PASS (31
+       checks), project checks and hand-off passed
+     - +0.398 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 1 edge over by 1 track
+     - 0; LVS clean; IR drop 1.02%
+     - 52.37%, 1.370 mm2 cells; wire 861.9 pF, 5.733 m
+     - ``020_release_1_5.rst``
