@@ -431,6 +431,11 @@ Checks on the GDS
 layer, so the slow deck checks ran on ``e1``'s. ``make antenna-strict``
 gave a worst ratio of 199.7 (Ant.b on Metal4 to TopMetal2 at
 ``_061428_``), none over 200.``make drc-full`` (the kit's deck with its
-extra rules, two threads) had been running on the same GDS for over three
-hours when this record landed, with no verdict yet. It is not counted as
-a pass.
+extra rules, two threads, run beside run 25's sign-off, the release run
+and CI) did not reach a verdict::
+
+    ERROR drc          2 of 3 items passed, 11862 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The extra rules are therefore not judged on release 1.5's GDS. Release
+1.4's GDS passed all three items in 8,510 s on an idle machine.
