@@ -453,10 +453,14 @@ side), then walks every word that was taken before the port closed, and waits
 until the pending set, the walk pipeline, every patch queue and the output
 FIFO are empty. Only then does ``STATUS.MODE`` change and the port reopen in
 the new mode. Words of the old mode are therefore never read as words of the
-new mode. ``in_ready`` falls at the latest at the fourth ``clk_io`` edge
-after the ``clk_core`` edge that applies the request, and words taken before
-then are handled in the old mode. Waiting for the output FIFO needs
-``out_ready``. A run request is refused when ``WEIGHTS_VALID`` is still 0
+new mode. ``in_ready`` falls at the latest at the third ``clk_io`` edge
+after the second ``clk_core`` edge that follows the edge applying the
+request, or one ``clk_io`` edge later when its synchronizer resolves late.
+If the port reopened (at the edge that carried out or refused the last
+request) less than eight ``clk_core`` cycles plus five ``clk_io`` cycles
+before, count from the end of that time. Every word taken up to that edge
+is handled in the old mode. Waiting for the output FIFO needs ``out_ready``.
+A run request is refused when ``WEIGHTS_VALID`` is still 0
 once the words taken before the port closed have been handled. The mode then
 does not change and ``STATUS.RUN_REFUSED`` is set until the next mode
 request. A BIST start is not a mode request and leaves ``RUN_REFUSED`` as it
