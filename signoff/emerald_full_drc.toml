@@ -2,6 +2,10 @@ include = "signoff/emerald.limits.toml"
 name = "emerald"
 design = "design.json"
 
+# The extra rules ran past 180 minutes (patience 3) on release 1.5's GDS
+# on an otherwise idle machine; five times the base time-outs is 300 minutes.
+patience = 5
+
 # The kit's full DRC deck, extra rules included, on the final GDS. Only the
 # drc check is run from this file (make drc-full), and every other check
 # stays with signoff/emerald.toml.
@@ -26,6 +30,6 @@ lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", f
 model = ["views/bondpad_70x70.v"]
 
 # DECKS
-# The extra rules run on one core for over an hour on this die.
+# The extra rules run on one core, for over three hours on this die.
 [decks]
 extra_rules = true
