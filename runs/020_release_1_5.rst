@@ -1,5 +1,5 @@
 Release 1.5: one-domain resets, a waiting BIST start, a late run request and the SPI edges
-=========================================================================================
+==========================================================================================
 
 Release 1.5 is release 1.4 (133.33 MHz) with four faults at the pins
 mended, three in the RTL and one in the constraints, on a new layout of
@@ -439,3 +439,18 @@ and CI) did not reach a verdict::
 
 The extra rules are therefore not judged on release 1.5's GDS. Release
 1.4's GDS passed all three items in 8,510 s on an idle machine.
+
+``make drc-full`` at c6c6c8f on run 25's GDS itself (the release run's
+folder, the GDS of the hand-off), with nothing else running on the
+machine, stopped the same way::
+
+    ERROR drc          2 of 3 items passed, 11236 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+So the extra rules take over three hours on one core on this GDS, and the
+time-out, not the load, stopped both runs. ``signoff/emerald_full_drc.toml``
+now sets ``patience = 5`` (300-minute time-outs, 85c348d). Its run on the
+same GDS (``--out build/signoff/emerald_full_drc_p5``) started at 03:00 UTC
+and had not ended when this record was written (05:41 UTC, the extra
+rules 2 h 41 min in), so the extra rules are still not judged on release
+1.5's GDS.

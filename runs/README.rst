@@ -381,3 +381,15 @@ and fast corners in ``func`` unless a record says otherwise.
      - 0; LVS clean; IR drop 1.02%
      - 52.37%, 1.370 mm2 cells; wire 861.9 pF, 5.733 m
      - ``020_release_1_5.rst``
+   * - full DRC deck on run 25's GDS, machine otherwise idle: ``make
+       drc-full``, then the same with ``patience = 5``
+     - c6c6c8f, then 85c348d
+     - first run: 2 of 3 items passed, extra rules stopped at the
+       180-minute time-out (11,236 s); second run not ended at the record
+     -
+     -
+     -
+     -
+     - extra rules not judged
+     -
+     - ``020_release_1_5.rst``
