@@ -234,8 +234,11 @@ module scheduler #(
   // A load completion waits for walk_quiet as the drain does. The drain
   // holds for it, so a run request judges the weights of every load word
   // taken before the port closed.
-  assign drained = walk_clock_enable && (request_pending || bist_pending) && !bist_active && close_count == 6'(CLOSE_WAIT)
-                && port_closed && !in_not_empty && walk_quiet && out_empty && !load_complete;
+  // The drain also waits while port_open is high. In the cycle after it
+  // rises, neither close_count nor port_closed shows the opening yet.
+  assign drained = walk_clock_enable && (request_pending || bist_pending) && !bist_active && !port_open
+                && close_count == 6'(CLOSE_WAIT) && port_closed && !in_not_empty && walk_quiet && out_empty
+                && !load_complete;
 
   assign switch_mode = drained && !bist_pending && !mode_request;
   assign enter_load = switch_mode && request_mode == MODE_LOAD;
