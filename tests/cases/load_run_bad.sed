@@ -1,2 +1,2 @@
 # The drain does not wait for an outstanding load completion
-s/ && out_empty && !load_complete;$/ \&\& out_empty;/
+/ && out_empty$/{N;s/ && out_empty\n *&& !load_complete;$/ \&\& out_empty;/}
