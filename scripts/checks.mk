@@ -495,15 +495,18 @@ check-spi-frame-bad:
 
 # RESETS, BIST AND MODE REQUESTS AT THE PINS
 # Own benches of a reset of one clock domain at the event FIFOs, of STATUS
-# from a BIST start that waits for its drain, and of a run request applied
-# while the last load words are taken. Each -bad target plants release 1.4's
-# behaviour back into a copy of the RTL with a sed script, and the bench must
-# fail on it with the finding named.
+# from a BIST start that waits for its drain, of a run request applied while
+# the last load words are taken, and of a request or BIST start applied in
+# the cycles around a reopening of the input port. Each -bad target plants an
+# earlier release's behaviour back into a copy of the RTL with a sed script,
+# and the bench must fail on it with the finding named.
 FIFO_RESET_OUT   = $(CHECKS_DIR)/fifo_reset
 BIST_RESTART_OUT = $(CHECKS_DIR)/bist_restart
 LOAD_RUN_OUT     = $(CHECKS_DIR)/load_run
+MODE_REOPEN_OUT  = $(CHECKS_DIR)/mode_reopen
 
-.PHONY: check-fifo-reset check-fifo-reset-bad check-bist-restart check-bist-restart-bad check-load-run check-load-run-bad
+.PHONY: check-fifo-reset check-fifo-reset-bad check-bist-restart check-bist-restart-bad check-load-run check-load-run-bad \
+  check-mode-reopen check-mode-reopen-bad
 
 # $(call own_bench,NAME,OUT,DEFINES) runs tests/emerald_NAME_tb.sv on
 # CHECK_RTL, and on a failure prints the first error of each stage
@@ -533,6 +536,9 @@ check-bist-restart:
 
 check-load-run:
 	$(call own_bench,load_run,$(LOAD_RUN_OUT))
+
+check-mode-reopen:
+	$(call own_bench,mode_reopen,$(MODE_REOPEN_OUT))
 
 # The input FIFO's entries rewritten in an I/O reset, and the clk_io copy of
 # the core reset asserted two clk_io edges late, which also lets the output
@@ -567,6 +573,13 @@ check-load-run-bad:
 	! $(CHECKS_MAKE) check-load-run CHECK_RTL="$(addprefix $(LOAD_RUN_OUT)_bad/,$(CHECK_RTL))" \
 	  LOAD_RUN_OUT=$(LOAD_RUN_OUT)_bad/run || { echo "load_run: the check passed a bad input"; exit 1; }
 	$(call caught,load_run,STATUS 0x001a. expected 0x0009,$(LOAD_RUN_OUT)_bad/run/rtl.log)
+
+# Release 1.5's drain, which does not wait while port_open is high
+check-mode-reopen-bad:
+	$(call planted_rtl,tests/cases/mode_reopen_bad.sed,scheduler.sv,$(MODE_REOPEN_OUT)_bad)
+	! $(CHECKS_MAKE) check-mode-reopen CHECK_RTL="$(addprefix $(MODE_REOPEN_OUT)_bad/,$(CHECK_RTL))" \
+	  MODE_REOPEN_OUT=$(MODE_REOPEN_OUT)_bad/run || { echo "mode_reopen: the check passed a bad input"; exit 1; }
+	$(call caught,mode_reopen,carry-out of the load request +1: dump request: STATUS is 0x0044,$(MODE_REOPEN_OUT)_bad/run/rtl.log)
 
 # PATCH QUEUE REPLACEMENT
 # Every bench run and the aimed runs under a monitor generated from the
