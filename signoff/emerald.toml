@@ -94,6 +94,16 @@ top = "emerald_load_run_tb"
 files = ["tests/emerald_load_run_tb.sv"]
 plusargs = ["+test=load_run"]
 
+# REQUEST AT A REOPENING OF THE INPUT PORT
+# A stop request or BIST start aimed at every edge from one before the
+# carry-out or refusal of the last request to past the end of the echo must
+# be carried out, with the words taken in the short opening handled as load
+# words and none taken after the in_ready bound.
+[[extra_bench]]
+top = "emerald_mode_reopen_tb"
+files = ["tests/emerald_mode_reopen_tb.sv"]
+plusargs = ["+test=mode_reopen"]
+
 # CROSSINGS
 # In scan capture test_mode bypasses the reset synchronizers, and the tester
 # holds both resets steady while test_clk runs.
@@ -344,3 +354,13 @@ name = "drain_before_load_completion"
 build = "sed -i -f tests/cases/load_run_bad.sed rtl/scheduler.sv"
 command = "make check-load-run"
 says = "expected 0x0009"
+
+# RELEASE 1.5 DRAIN AT A REOPENING
+# Release 1.5's drain, planted back by the sed script of
+# check-mode-reopen-bad: a request that becomes pending in the cycle after
+# port_open rises is carried out at once.
+[[fault]]
+name = "drain_while_port_reopens"
+build = "sed -i -f tests/cases/mode_reopen_bad.sed rtl/scheduler.sv"
+command = "make check-mode-reopen"
+says = "carry-out of the load request +1: dump request: STATUS is 0x0044"
