@@ -1135,9 +1135,10 @@ found every one of the 57 layers the same (480 s on 2 threads).
 Release 1.5 benches
 -------------------
 
-Three extra benches of the sign-off check the release 1.5 fixes at the
-pins, and each has a make target that runs it on ``rtl/`` in the
-simulator. They need no layout and are landing checks.
+Four extra benches of the sign-off check the release 1.5 fixes, and the
+drain mended after release 1.5, at the pins. Each has a make target that
+runs it on ``rtl/`` in the simulator. They need no layout and are landing
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -1162,11 +1163,77 @@ simulator. They need no layout and are landing checks.
      - ``tests/emerald_load_run_tb.sv``
      - at 15.6 ns, a whole load whose last word is taken after the run
        request's apply edge ends in run mode, and a short load is refused
+   * - ``check-mode-reopen``
+     - ``tests/emerald_mode_reopen_tb.sv``
+     - a stop request or BIST start applied at each edge from one before
+       the carry-out or refusal of the last request to past the end of the
+       echo is carried out within its bound, with the words taken in the
+       short opening handled as load words and none taken after the
+       ``in_ready`` bound
 
-Each ``-bad`` twin plants release 1.4's behaviour back into a copy of
-``rtl/`` with a sed script of ``tests/cases`` (two for the FIFO bench and
+Each ``-bad`` twin plants an earlier release's behaviour back into a copy
+of ``rtl/`` with a sed script of ``tests/cases`` (two for the FIFO bench and
 two for the BIST bench) and must see the bench fail with its named
-finding. The sign-off's faults list carries the same five plants.
+finding. The sign-off's faults list carries the same six plants.
+
+The reopen bench covers a request that becomes pending in the cycle after
+``port_open`` rises, which release 1.5 carried out at once. The words taken
+in that opening then stayed in the input FIFO, and every later request
+stayed busy. The bench runs four parts, each from stop mode:
+
+- at the sign-off period, a BIST start and a load request during the run,
+  with a stop request aimed from the carry-out -1 to +25 (7.5 ns);
+- the same with a second BIST start in place of the stop request, from -1
+  to +12, since each second run costs 5,200 cycles;
+- a run request refused in load mode, with a stop request from -1 to +12,
+  at a ``clk_core`` period of 100 ns;
+- after a whole load, a load request behind four output words that the
+  host holds with ``out_ready`` low, with a stop request from -1 to +18
+  after the host releases them at 16.0 ns, and from -1 to +14 at 35.6 ns
+  with a ``spi_sclk`` period of 560 ns.
+
+The edge of each carry-out is found from the pins. Every trial starts at a
+``clk_core`` edge with the same ``clk_io`` phase and prescaler position,
+so it repeats the trial before it up to the request, and a binary search of
+aimed ``STATUS`` reads finds the first edge that shows the new mode. The
+refusal comes about 37 cycles after the run request, sooner than a read
+can follow a write, so there the search aims the stop request itself and
+watches whether the port reopens before it. Two SPI writes are at least
+2.6 us apart at 10 MHz, so a request can reach a refusal only at a slow
+core clock. That part reads at a ``spi_sclk`` period of 560 ns, as the
+lowest ``clk_core`` frequency for reads requires. The load request behind
+BIST was carried out 5,129 cycles after the BIST start (7.5 ns), and the
+run request was refused 37 cycles after its edge (100 ns). The load request
+behind output words was carried out 197 cycles after its edge at 16.0 ns
+in the simulator and 198 in the sign-off's Verilator build, so each run of
+the bench finds its own edges.
+
+Each trial checks the ``STATUS`` value after each request, that the
+request or BIST start is carried out within 20 us (80 us for a BIST run),
+that no word is taken outside an opening or after the ``in_ready`` bound
+of the Modes section with its reopen rule, and that the next two requests
+(dump, then stop) are carried out. The words taken are compared with the
+first words of that dump (row view), which a load writes. The bench also
+checks that words are taken exactly in the trials aimed at the carry-out
++1 or later, so that a lost aim fails it. A request at +1 lets 5 words in
+at 7.5 ns, 7 at 16.0 ns and 16 at 100 ns. The latest word came one
+``clk_io`` edge before its ``in_ready`` bound, at 16.0 ns from +14 on,
+where the reopen rule sets the bound. With the bound two ``clk_io`` edges
+earlier, or with one dump word changed, the bench failed in a run by hand.
+
+The bench leaves out the ``clk_io`` phases and prescaler positions other
+than the one it aligns to, ``DUMP_VIEW = 1``, and the words taken in the
+opening before a second BIST run, which that run rewrites, so there only
+their walk is seen (the next request ends). It takes 45 s in the simulator
+and 16 s in the sign-off's coverage build. On release 1.5's scheduler
+(``git show 6b9ddaa:rtl/scheduler.sv``) it stops at the first request at
+the carry-out +1::
+
+    ERROR mode_reopen: stop request at carry-out of the load request +1: dump request: STATUS is 0x0044 after 20000 ns
+
+Run alone with ``+part=``, the other parts fail in the same way: the second
+BIST start at +1 (0x0044), the output words part at +1 (0x000c), and the
+refused run request in its search, at the next load request (0x0004).
 
 SPI edges
 ---------
