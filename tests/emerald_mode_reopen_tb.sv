@@ -437,7 +437,7 @@ module emerald_mode_reopen_tb;
     wait_status(STATUS_MODE | STATUS_MODE_BUSY, 16'h0003, REQUEST_LIMIT_NS, $sformatf("%s: dump request", what),
                 status);
     expect_equal($sformatf("%s: STATUS in dump mode", what), status, idle_status | 16'h0003);
-    give_up = $realtime + 2000.0 + IO_PERIOD_NS * wanted;
+    give_up = $realtime + 2000.0 + (IO_PERIOD_NS + 2.0 * core_period_ns) * wanted;
     while (out_words.size() < wanted && $realtime < give_up)
       @(posedge clk_io);
     set_out_ready(1'b0);
@@ -610,7 +610,7 @@ module emerald_mode_reopen_tb;
     offering = 1'b0;
     reopened = takes_after(ready_bound(anchor, -1000000)) != 0;
     if (probe) begin
-      trial_stop("probe");
+      dump_and_stop(what, 1'b1, done_bits);
       return;
     end
 
