@@ -1233,7 +1233,8 @@ the carry-out +1::
 
 Run alone with ``+part=``, the other parts fail in the same way: the second
 BIST start at +1 (0x0044), the output words part at +1 (0x000c), and the
-refused run request in its search, at the next load request (0x0004).
+refused run request in its search, at the probe of the refusal +1
+(0x0004).
 
 SPI edges
 ---------

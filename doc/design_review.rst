@@ -813,3 +813,28 @@ the case that showed it and the own bench or check that fails on release
        time is 45% to 55%, timed at each path's worst end.
      - ``make check-spi-edges`` and ``-bad``; the sign-off's slack on the
        release 1.5 layout
+
+After release 1.5
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A stop request applied at the edge after a load request's carry-out
+       (behind a BIST run, or behind output words held by the host) was
+       carried out at once, while the one-cycle pulse of ``port_open`` let
+       five words in. They stayed in the input FIFO in stop mode, and every
+       later request read ``MODE_BUSY`` for good (``STATUS`` 0x0044). A
+       BIST start there, or a request after a refused run request, did the
+       same.
+     - serious
+     - The drain also waits while ``port_open`` is high, so the request
+       waits for the close of that opening, and its words are walked as
+       load words.
+     - ``tests/emerald_mode_reopen_tb.sv`` (``make check-mode-reopen`` and
+       ``-bad``); fault ``drain_while_port_reopens``
