@@ -1132,11 +1132,11 @@ and netlist byte for byte. Its GDS differed from the signed-off one only in
 the 264 time stamps of the library and its cells, and ``make gds-compare``
 found every one of the 57 layers the same (480 s on 2 threads).
 
-Release 1.5 benches
--------------------
+Release 1.5 and 1.6 benches
+---------------------------
 
-Four extra benches of the sign-off check the release 1.5 fixes, and the
-drain mended after release 1.5, at the pins. Each has a make target that
+Four extra benches of the sign-off check the release 1.5 fixes and the
+release 1.6 drain at the pins. Each has a make target that
 runs it on ``rtl/`` in the simulator. They need no layout and are landing
 checks.
 

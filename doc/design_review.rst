@@ -814,8 +814,11 @@ the case that showed it and the own bench or check that fails on release
      - ``make check-spi-edges`` and ``-bad``; the sign-off's slack on the
        release 1.5 layout
 
-After release 1.5
------------------
+Release 1.6 fix
+---------------
+
+Release 1.6 mends one fault of release 1.5 at the pins, found after its
+release (``runs/021_release_1_6.rst``).
 
 .. list-table::
    :header-rows: 1
