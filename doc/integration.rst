@@ -28,8 +28,8 @@ simulations, the model check). Releases 1.2 and 1.1 are built from commit
 release`` build release 1.2, and ``make signoff-base`` builds release 1.1.
 The sign-off's lock holds the testbench and reference model of release
 1.3's power closure, so while it stands, an earlier commit's ``lock`` item
-fails on the newer bench. Release 1.5, the layout of run 25, is the
-release now, and its hand-off is the one delivered (Release 1.5, below).
+fails on the newer bench. Release 1.6, the layout of run 26, is the
+release now, and its hand-off is the one delivered (Release 1.6, below).
 
 Release 1.2
 -----------
@@ -152,6 +152,52 @@ for a shorter time at the higher clock. Idle standard-cell power at 133.33
 MHz is 1.356 mW (typical corner, estimate), 2.57% of the same cells' 52.723 mW under the workload, and
 static IR drop is 1.00% (12.0 mV) at the workload's power with all eight
 SRAMs active (run 23).
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with one fault mended, on a new layout of the
+same die, pads, macros and placement regions (run 26,
+``runs/021_release_1_6.rst``). The pins, register map and cycle counts are
+release 1.5's. What changes for the host: a mode request or a write of 1
+to ``COMMAND.BIST_START`` made at the ``clk_core`` edge after the one that
+carried out or refused the last request is now carried out once the input
+port has closed again, and the words taken in between are handled in the
+old mode. With release 1.5 such a request could leave ``STATUS.MODE_BUSY``
+at 1 until a core reset. A host that writes its next request only after
+it has seen the last one carried out or refused (``MODE_DONE`` or
+``STATUS``) cannot make that case, since an SPI access takes far longer
+than a core cycle.
+
+Figures of run 26 (sign-off, typical corner for power, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6, run 26
+     - release 1.5, run 25
+   * - setup, ``func`` and ``bist``, slow corner
+     - +0.399 ns (SRAM read)
+     - +0.398 ns
+   * - hold, every mode, fast corner
+     - +0.055 ns
+     - +0.074 ns
+   * - full-load power, all eight SRAMs active
+     - 146.85 mW, of which 11.572 mW clock
+     - 146.81 mW, of which 11.586 mW clock
+   * - idle standard-cell power
+     - 1.343 mW, 2.54% of the workload's 52.966 mW
+     - 1.427 mW
+   * - static IR drop at the workload's power
+     - 1.08% (13.0 mV)
+     - 1.02%
+   * - learning throughput (testbench workload)
+     - 4.254 M walks/s
+     - 4.254 M walks/s
+   * - core utilization
+     - 52.53% (outside the project check's 0.5-point band)
+     - 52.37%
 
 Release 1.5
 -----------
@@ -797,13 +843,13 @@ event ports count from the ``clk_io`` pin and the SPI ports from the
 ``spi_sclk`` pin, with the uncertainty of the specification (3% of the period
 for setup, 50 ps for hold) taken off the slack.
 
-The first table gives the layout that is handed off, release 1.5 (run
-25): the sign-off's worst slack of each group in ``func`` at 133.33 MHz,
+The first table gives the layout that is handed off, release 1.6 (run
+26): the sign-off's worst slack of each group in ``func`` at 133.33 MHz,
 setup at the slow corner and hold at the fast corner. The hand-off's
 timing models give each pin's setup, hold and clock-to-output times at
 every corner (Hand-off views, below).
 
-.. list-table:: Port timing, release 1.5 (run 25), sign-off ``slack``
+.. list-table:: Port timing, release 1.6 (run 26), sign-off ``slack``
    :header-rows: 1
 
    * - pins
@@ -812,41 +858,41 @@ every corner (Hand-off views, below).
      - hold slack
    * - ``in_data[15:0]``, ``in_valid``
      - valid 2 to 10 ns after ``clk_io``
-     - +6.413 ns (``in_valid`` to an input FIFO entry's gate enable)
+     - +6.047 ns (``in_valid`` to an input FIFO entry)
      - not the worst start of any hold path
    * - ``out_ready``
      - valid 2 to 10 ns after ``clk_io``
-     - +6.068 ns
+     - +5.178 ns
      - not the worst start of any hold path
    * - ``out_data[15:0]``, ``out_valid``
      - 8 ns setup at the host, 0 ns hold
-     - +3.610 ns
-     - +2.248 ns
+     - +3.384 ns
+     - +2.195 ns
    * - ``in_ready``
      - 8 ns setup at the host, 0 ns hold
-     - +4.320 ns
-     - +2.273 ns
+     - +4.407 ns
+     - +2.230 ns
    * - ``spi_mosi``
      - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
        45% to 55% of the period
-     - +0.437 ns
-     - +45.157 ns
+     - +0.655 ns
+     - +45.032 ns
    * - ``spi_cs_n``
      - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
        45% to 55% of the period
-     - +0.556 ns (recovery)
-     - +45.379 ns (removal)
+     - +0.461 ns (recovery)
+     - +45.386 ns (removal)
    * - ``spi_miso``
      - 45 ns setup at the host, 0 ns hold
-     - +45.027 ns
-     - +2.069 ns
+     - +45.256 ns
+     - +2.088 ns
    * - ``irq``
      - bounded to 7.0 ns from its register
-     - +1.554 ns
+     - +1.343 ns
      -
    * - ``rst_core_n``, ``rst_io_n``
      - bounded to 7.0 ns
-     - +2.309 ns and +4.712 ns
+     - +2.471 ns and +4.237 ns
      -
 
 The second table gives release 1.1's figures (run 17, 117.5 MHz, with

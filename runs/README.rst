@@ -393,3 +393,42 @@ and fast corners in ``func`` unless a record says otherwise.
      - extra rules not judged
      -
      - ``020_release_1_5.rst``
+   * - ``r16``, release 1.6's RTL on release 1.5's flow, and ``t16`` (its
+       layout at 8.51 ns)
+     - b6ffd40, faults at 0123d1a
+     - sign-off slack, clocks, electrical, power, crossings and faults
+       passed (faults 27 of 27); ``t16`` slack alone
+     - +0.399 (sign-off); +0.461 at 8.51 ns
+     - 0
+     - +0.055 (sign-off)
+     -
+     -
+     - power 146.85 mW, clock 11.572 mW
+     - ``021_release_1_6.rst``
+   * - run 26, release 1.6 by make signoff from a fresh clone (the DEF of
+       ``r16``), then make release
+     - d45ce5b, release run at e8e5e02
+     - sign-off with ``--record``, SIGNOFF PASS (30 checks); project checks
+       passed but ``check-decap-util`` (utilization 52.53%); routed floorplan
+       check passed but utilization; release run at e8e5e02 SIGNOFF PASS
+       (31 checks), project checks passed but ``check-decap-util``, hand-off
+       passed
+     - +0.399 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 1 track on 1 edge (global route)
+     - 0; LVS clean; IR drop 1.08%
+     - 52.53%, 1.378 mm2 cells; wire 869.7 pF, 5.745 m
+     - ``021_release_1_6.rst``
+   * - full DRC deck and strict antennas on ``r16``'s GDS (run 26's, layer
+       for layer)
+     - d45ce5b
+     - ``make drc-full`` with ``patience = 5``: 3 of 3 items passed
+       (14,132 s); ``make antenna-strict``: worst ratio 199.4
+     -
+     -
+     -
+     -
+     - full deck clean
+     -
+     - ``021_release_1_6.rst``
