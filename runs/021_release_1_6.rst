@@ -280,7 +280,7 @@ CI
 --
 
 ``.ci/run`` with an empty ``HOME`` passed at d45ce5b in 1,223 s, beside
-run 26's sign-off.
+run 26's sign-off, and at f7b01f3 ("Release 1.6") in 1,141 s.
 
 Not run
 -------
