@@ -66,6 +66,7 @@ export REMOVE_ABC_BUFFERS = 1
 # POWER GRID
 export PDN_TCL                = $(FLOW_SCRIPTS)pdn.tcl
 export PDN_RING_WIDTH         = 10.0
+export PDN_RING_SPACING       = 5.0
 export PDN_STRIPE_WIDTH       = 4.0
 export PDN_STRIPE_PITCH       = 75.6
 export PDN_MACRO_STRIPE_WIDTH = 2.0

@@ -27,9 +27,12 @@ foreach inst [$block getInsts] {
 # CORE GRID
 # The ring on TopMetal1 and TopMetal2 takes its supply from the twelve core
 # pads. TopMetal1 runs north to south over everything, macros included, and
-# TopMetal2 east to west over the channels and the spine.
+# TopMetal2 east to west over the channels and the spine. The kit's rule
+# TM2.bR asks 5.0 um between TopMetal2 lines beside a line wider than 5.0 um
+# over a run of more than 50 um, which the ring's two 10 um lines are, so
+# the rings stand PDN_RING_SPACING apart.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::env(PDN_RING_WIDTH) -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $::env(PDN_RING_WIDTH) -spacings $::env(PDN_RING_SPACING) \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_STRIPE_WIDTH) -pitch $::env(PDN_STRIPE_PITCH) \
