@@ -130,8 +130,11 @@ export ECO_SETUP_MARGIN = 0.1
 # hook alone, so that the placer does not swell cells for it. Antennas are
 # repaired there too, with margin, in place of the flow's own pass.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)routing_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route_repair.tcl
 export SKIP_ANTENNA_REPAIR   = 1
+# The hook repairs setup and hold on the global routes, without the flow's
+# design repair (global_route_repair.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # DETAILED ROUTE AND FILL
 # Decap goes in before detailed routing, so the filler list holds fill only.
