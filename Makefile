@@ -40,7 +40,7 @@ early: place
 # LANDING CHECKS
 ci test: check-period check-period-bad check-spi-edges check-spi-edges-bad check-bank-faults check-fifo-reset \
   check-fifo-reset-bad check-bist-restart check-bist-restart-bad check-load-run check-load-run-bad check-mode-reopen \
-  check-mode-reopen-bad function place equiv-placed early check-floorplan check-floorplan-bad check-scan-tail-bad
+  check-mode-reopen-bad check-tm2-wide-space-bad function place equiv-placed early check-floorplan check-floorplan-bad check-scan-tail-bad
 
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks. The

@@ -59,7 +59,7 @@ IDLE_POWER_OPTIONS =
 
 PROJECT_CHECKS = check-period check-gate-share check-spare-distance check-decap-util check-clock-slew check-clock-depth \
   check-scan-shift check-x-after-reset check-bist-netlist check-idle-power check-sleep check-lap-gate check-queue-reach \
-  check-spi-frame check-spi-edges
+  check-spi-frame check-spi-edges check-tm2-wide-space
 
 .PHONY: checks checks-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS)) check-idle-power-mechanics
 
@@ -153,6 +153,28 @@ check-decap-util-bad:
 	  CHECK_DEF=$(CHECKS_DIR)/decap_util_bad/layout.def || { echo "decap_util: the check passed a bad input"; exit 1; }
 	$(call caught,decap_util,hold neither decap nor fill,$(CHECKS_DIR)/decap_util_bad/decap_util.rpt)
 	$(call caught,decap_util,is off 52%,$(CHECKS_DIR)/decap_util_bad/decap_util.rpt)
+
+# TOPMETAL2 SPACE BESIDE WIDE LINES
+# The kit's rule TM2.bR on the final GDS, which neither the sign-off's DRC
+# nor the kit's deck measures (scripts/tm2_wide_space.py).
+TM2_WIDE_SPACE_OUT = $(CHECKS_DIR)/tm2_wide_space
+TM2_WIDE_SPACE_GDS = $(FINAL_DIR)/emerald_chip.gds
+
+check-tm2-wide-space:
+	mkdir -p $(TM2_WIDE_SPACE_OUT)
+	python3 scripts/tm2_wide_space.py $(TM2_WIDE_SPACE_GDS) --top emerald_chip --report $(TM2_WIDE_SPACE_OUT)/tm2_wide_space.rpt
+
+# Four pairs of lines, of which only the wide pair 3 um apart over 200 um
+# breaks the rule: the narrow pair, the short run and the pair 5 um apart
+# keep it.
+check-tm2-wide-space-bad:
+	mkdir -p $(CHECKS_DIR)/tm2_wide_space_bad
+	python3 tests/cases/tm2_wide_space_bad.py $(CHECKS_DIR)/tm2_wide_space_bad/lines.gds
+	! $(CHECKS_MAKE) check-tm2-wide-space TM2_WIDE_SPACE_OUT=$(CHECKS_DIR)/tm2_wide_space_bad \
+	  TM2_WIDE_SPACE_GDS=$(CHECKS_DIR)/tm2_wide_space_bad/lines.gds \
+	  || { echo "tm2_wide_space: the check passed a bad input"; exit 1; }
+	$(call caught,tm2_wide_space,at (100.00.*11.50): space 3.00 um,$(CHECKS_DIR)/tm2_wide_space_bad/tm2_wide_space.rpt)
+	$(call caught,tm2_wide_space,FAIL 1 of,$(CHECKS_DIR)/tm2_wide_space_bad/tm2_wide_space.rpt)
 
 # CLOCK SLEW
 CLOCK_SLEW_EXTRA =
