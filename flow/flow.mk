@@ -294,14 +294,19 @@ endef
 FINAL_DIR   := $(FLOW_ROOT)/build/flow/final
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+# The kit's cell library asks git for its own version when the technology
+# loads, and git prints "fatal: not a git repository" where the kit is no
+# git checkout, as here. The library goes on without it, so that one line
+# is kept out of the log; every other message stands.
+KIT_GIT_QUIET = 2> >(grep -v '^fatal: not a git repository' >&2)
 
 define gds_merge
 	die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1 \2/p' $(FLOW_RESULTS)/6_final.def); \
 	set -- $$die; \
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(FLOW_RESULTS)/6_final.gds \
-	  -rd output=$(FLOW_RESULTS)/6_sealed.gds -rd width=$$(($$1 / 1000)) -rd height=$$(($$2 / 1000))
+	  -rd output=$(FLOW_RESULTS)/6_sealed.gds -rd width=$$(($$1 / 1000)) -rd height=$$(($$2 / 1000)) $(KIT_GIT_QUIET)
 	$(KLAYOUT_KIT) -r $(FLOW_ROOT)/scripts/gds_fill.py -rd input=$(FLOW_RESULTS)/6_sealed.gds \
-	  -rd def=$(FLOW_RESULTS)/6_final.def -rd output=$(FLOW_RESULTS)/6_filled.gds
+	  -rd def=$(FLOW_RESULTS)/6_final.def -rd output=$(FLOW_RESULTS)/6_filled.gds $(KIT_GIT_QUIET)
 endef
 
 # PLACED DESIGN

@@ -14,7 +14,9 @@ HANDOFF_LAYOUT_STEP ?= make final
 HANDOFF_RUN     ?= flow run $(strip $(file < $(HANDOFF_FINAL)/RUN))
 # The layout, the sign-off and the checks come from LAYOUT_COMMIT, the views
 # from VIEWS_COMMIT, and this target's own reports from the checkout it runs in.
-HANDOFF_COMMIT  := $(shell git describe --always --dirty)
+# Outside a git checkout the commit must be given (HANDOFF_COMMIT=...): the
+# target stops without it, and no other target reads it.
+HANDOFF_COMMIT  ?= $(shell git describe --always --dirty 2>/dev/null)
 LAYOUT_COMMIT   ?= $(HANDOFF_COMMIT)
 VIEWS_COMMIT    ?= $(LAYOUT_COMMIT)
 
@@ -78,6 +80,7 @@ define handoff_copy
 endef
 
 handoff:
+	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: not a git checkout: give the commit as HANDOFF_COMMIT=..."; exit 1; }
 	@missing=""; for file in $(HANDOFF_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing inputs:$$missing"; exit 1; fi
 
