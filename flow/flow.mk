@@ -1,3 +1,5 @@
+# The GDS step runs this file alone, and its recipes take bash.
+SHELL := /bin/bash
 FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_ROOT)/tools/layout.mk
