@@ -155,8 +155,8 @@ check-decap-util-bad:
 	$(call caught,decap_util,is off 52%,$(CHECKS_DIR)/decap_util_bad/decap_util.rpt)
 
 # TOPMETAL2 SPACE BESIDE WIDE LINES
-# The kit's rule TM2.bR on the final GDS, which neither the sign-off's DRC
-# nor the kit's deck measures (scripts/tm2_wide_space.py).
+# The kit's rule TM2.bR on the final GDS, which the kit's deck, and so the
+# sign-off's DRC that runs it, does not find (scripts/tm2_wide_space.py).
 TM2_WIDE_SPACE_OUT = $(CHECKS_DIR)/tm2_wide_space
 TM2_WIDE_SPACE_GDS = $(FINAL_DIR)/emerald_chip.gds
 

@@ -7,7 +7,8 @@ kit's own deck states the rule, but its check measures the separation
 between TopMetal2 and the wide part of TopMetal2, which overlap, and so
 reports nothing: its TopMetal2 table passed two 10 um lines 3 um apart over
 200 um, and release 1.6's core ring, whose TopMetal2 lines stood 3 um
-apart (runs/022). The sign-off's DRC leaves the recommended rules out.
+apart (runs/022). The sign-off's DRC runs the kit's deck, recommended rules
+included, and so does not find it either.
 
 This check takes each merged TopMetal2 shape that has a part wider than
 5.0 um (what is left after shrinking by 2.5 um and growing back), and
