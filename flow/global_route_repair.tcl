@@ -1,13 +1,11 @@
 # TIMING REPAIR ON THE GLOBAL ROUTES
-# The flow's own repair at this step (off with SKIP_INCREMENTAL_REPAIR) runs
-# a design repair ahead of the timing repair. On the global routes of
-# release 1.6 the timer finds no slew, load or fanout miss there but at the
-# pads, which carry the board's load and are not repaired, and yet that
-# design repair split 3,135 nets with a buffer each, 22,070 um2 or 0.45
-# points of core utilization (runs/022). Slew, load and fanout are repaired
-# at placement and, on extracted wires, in the routed design's ECO. Here
-# only setup and hold are repaired, as the flow does after its design
-# repair, and the cells it adds are legalized and their nets routed again.
+# The flow's own repair at this step (off with SKIP_INCREMENTAL_REPAIR)
+# runs a design repair ahead of the timing repair, and that design repair
+# buffers thousands of nets on which the timer finds no slew, load or
+# fanout miss, at some 0.45 points of core utilization (runs/022). Slew,
+# load and fanout are repaired at placement and, on extracted wires, in the
+# routed design's ECO. Here only setup and hold are repaired, and the cells
+# that this adds are legalized and their nets routed again.
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental

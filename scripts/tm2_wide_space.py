@@ -5,10 +5,9 @@ The rule: two TopMetal2 lines stand at least 5.0 um apart where one of them
 is wider than 5.0 um and they run side by side for more than 50.0 um. The
 kit's own deck states the rule, but its check measures the separation
 between TopMetal2 and the wide part of TopMetal2, which overlap, and so
-reports nothing: its TopMetal2 table passed two 10 um lines 3 um apart over
-200 um, and release 1.6's core ring, whose TopMetal2 lines stood 3 um
-apart (runs/022). The sign-off's DRC runs the kit's deck, recommended rules
-included, and so does not find it either.
+reports nothing: its TopMetal2 table passes two 10 um lines 3 um apart over
+200 um (runs/022). The sign-off's DRC runs the kit's deck, recommended
+rules included, and so does not find such a space either.
 
 This check takes each merged TopMetal2 shape that has a part wider than
 5.0 um (what is left after shrinking by 2.5 um and growing back), and
