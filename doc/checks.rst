@@ -9,9 +9,10 @@ a make target in ``scripts/checks.mk``, writes its report to
 (a missing layout, netlist, parasitics file or testbench, a crash, a
 time-out, a report line that cannot be read) fails as well.
 
-``make checks`` runs all thirteen and fails if any of them failed, and
+``make checks`` runs all sixteen and fails if any of them failed, and
 ``make checks-bad`` shows that each one catches a broken copy of its input.
-Nine read the final layout. The sleep gate, lap gate and patch queue checks
+Nine read the final layout's netlist, DEF or parasitics, and the TopMetal2
+space check (``make check-tm2-wide-space``) reads its GDS. The sleep gate, lap gate and patch queue checks
 (``make check-sleep``, ``make check-lap-gate`` and ``make
 check-queue-reach``) read only the RTL and the testbench, and the core
 period check (``make check-period``) only the sources.
@@ -305,6 +306,27 @@ sign-off's placement survey of run14. On run13 this count gave 53.47%, the
 sign-off's ``utilisation_pct`` to the last digit, where our earlier count
 had taken the placed design, before the tree and repair buffers, and read
 52.0% on the same outline.
+
+TopMetal2 space beside wide lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's rule TM2.bR: two TopMetal2 lines stand at least 5.0 um apart where
+one of them is wider than 5.0 um and they face each other over more than
+50.0 um. The kit's own check of this recommended rule measures the
+separation between TopMetal2 and the wide part of TopMetal2, which overlap,
+so it reports nothing: its TopMetal2 table passed two 10 um lines 3 um
+apart over 200 um, and release 1.6's core ring (runs/022). The sign-off's
+DRC runs that deck with its recommended rules, so it does not find it
+either.
+
+``scripts/tm2_wide_space.py`` merges TopMetal2 (134/0) of the final GDS,
+takes each shape's part wider than 5.0 um (shrunk by 2.5 um and grown
+back), and measures the space from that part to every other TopMetal2
+shape, counting once each pair of edges under 5.0 um apart whose facing run
+is over 50.0 um. It fails on any such pair, and when it finds no wide line
+at all. On release 1.6's layout it reports the two spaces of 3.00 um
+between the core ring's lines, at (1,470.96, 346.88) and (1,470.96,
+2,593.96) um.
 
 Clock slew
 ~~~~~~~~~~
@@ -1297,6 +1319,12 @@ read the RTL.
      - decap and fill taken out of rows 10 to 19, the 3,592 scan flops of
        the neuron state taken out of the layout
      - 131,476 empty sites, utilization 47.50%
+   * - ``check-tm2-wide-space-bad``
+     - ``tests/cases/tm2_wide_space_bad.py``
+     - four pairs of TopMetal2 lines: 10 um wide 3 um apart over 200 um, 4 um
+       wide 3 um apart, 10 um wide 3 um apart over 40 um, and 10 um wide 5 um
+       apart
+     - the first pair alone, at (100.00, 11.50): 1 space of 3.00 um (in CI)
    * - ``check-clock-slew-bad``
      - ``clock_slew_limit.sdc``
      - a clock-path limit of 0.05 ns added to every mode

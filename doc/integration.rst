@@ -28,8 +28,8 @@ simulations, the model check). Releases 1.2 and 1.1 are built from commit
 release`` build release 1.2, and ``make signoff-base`` builds release 1.1.
 The sign-off's lock holds the testbench and reference model of release
 1.3's power closure, so while it stands, an earlier commit's ``lock`` item
-fails on the newer bench. Release 1.6, the layout of run 26, is the
-release now, and its hand-off is the one delivered (Release 1.6, below).
+fails on the newer bench. Release 1.7, the layout of run 27, is the
+release now, and its hand-off is the one delivered (Release 1.7, below).
 
 Release 1.2
 -----------
@@ -152,6 +152,48 @@ for a shorter time at the higher clock. Idle standard-cell power at 133.33
 MHz is 1.356 mW (typical corner, estimate), 2.57% of the same cells' 52.723 mW under the workload, and
 static IR drop is 1.00% (12.0 mV) at the workload's power with all eight
 SRAMs active (run 23).
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's RTL on a new layout of the same die, pads,
+macros and placement regions (run 27, ``runs/022_release_1_7.rst``). The
+pins, register map and cycle counts are release 1.6's. The core ring's VDD
+and VSS lines stand 5.0 um apart, as the kit's rule TM2.bR asks beside
+TopMetal2 lines wider than 5 um, where release 1.6's stood 3.0 um apart;
+the ring reaches 2 um further towards the pads. The flow no longer adds
+buffers on the global routes where no slew, load or fanout limit is
+missed, which brings the core utilization back to 52%.
+
+Figures of run 27 (sign-off, typical corner for power, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7, run 27
+     - release 1.6, run 26
+   * - setup, ``func`` and ``bist``, slow corner
+     - +0.397 ns (SRAM read)
+     - +0.399 ns
+   * - hold, every mode, fast corner
+     - +0.043 ns
+     - +0.055 ns
+   * - full-load power, all eight SRAMs active
+     - 146.53 mW, of which 11.539 mW clock
+     - 146.85 mW, of which 11.572 mW clock
+   * - idle standard-cell power
+     - 1.350 mW, 2.56% of the workload's 52.657 mW
+     - 1.343 mW
+   * - static IR drop at the workload's power
+     - 1.05% (12.6 mV)
+     - 1.08%
+   * - learning throughput (testbench workload)
+     - 4.254 M walks/s
+     - 4.254 M walks/s
+   * - core utilization
+     - 51.99%
+     - 52.53% (outside the project check's 0.5-point band)
 
 Release 1.6
 -----------
@@ -843,13 +885,13 @@ event ports count from the ``clk_io`` pin and the SPI ports from the
 ``spi_sclk`` pin, with the uncertainty of the specification (3% of the period
 for setup, 50 ps for hold) taken off the slack.
 
-The first table gives the layout that is handed off, release 1.6 (run
-26): the sign-off's worst slack of each group in ``func`` at 133.33 MHz,
+The first table gives the layout that is handed off, release 1.7 (run
+27): the sign-off's worst slack of each group in ``func`` at 133.33 MHz,
 setup at the slow corner and hold at the fast corner. The hand-off's
 timing models give each pin's setup, hold and clock-to-output times at
 every corner (Hand-off views, below).
 
-.. list-table:: Port timing, release 1.6 (run 26), sign-off ``slack``
+.. list-table:: Port timing, release 1.7 (run 27), sign-off ``slack``
    :header-rows: 1
 
    * - pins
@@ -858,41 +900,41 @@ every corner (Hand-off views, below).
      - hold slack
    * - ``in_data[15:0]``, ``in_valid``
      - valid 2 to 10 ns after ``clk_io``
-     - +6.047 ns (``in_valid`` to an input FIFO entry)
+     - +5.555 ns (``in_valid`` to an input FIFO entry)
      - not the worst start of any hold path
    * - ``out_ready``
      - valid 2 to 10 ns after ``clk_io``
-     - +5.178 ns
+     - +5.222 ns
      - not the worst start of any hold path
    * - ``out_data[15:0]``, ``out_valid``
      - 8 ns setup at the host, 0 ns hold
-     - +3.384 ns
-     - +2.195 ns
+     - +3.835 ns
+     - +2.199 ns
    * - ``in_ready``
      - 8 ns setup at the host, 0 ns hold
-     - +4.407 ns
-     - +2.230 ns
+     - +4.411 ns
+     - +2.227 ns
    * - ``spi_mosi``
      - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
        45% to 55% of the period
-     - +0.655 ns
-     - +45.032 ns
+     - +0.609 ns
+     - +45.042 ns
    * - ``spi_cs_n``
      - valid 0 to 40 ns after the falling edge, with ``spi_sclk`` high for
        45% to 55% of the period
-     - +0.461 ns (recovery)
-     - +45.386 ns (removal)
+     - +0.452 ns (recovery)
+     - +45.373 ns (removal)
    * - ``spi_miso``
      - 45 ns setup at the host, 0 ns hold
-     - +45.256 ns
-     - +2.088 ns
+     - +45.229 ns
+     - +2.095 ns
    * - ``irq``
      - bounded to 7.0 ns from its register
-     - +1.343 ns
+     - +1.655 ns
      -
    * - ``rst_core_n``, ``rst_io_n``
      - bounded to 7.0 ns
-     - +2.471 ns and +4.237 ns
+     - +2.619 ns and +3.824 ns
      -
 
 The second table gives release 1.1's figures (run 17, 117.5 MHz, with

@@ -636,6 +636,9 @@ Power grid
 ----------
 
 A TopMetal1 and TopMetal2 core ring is fed from the 12 core supply pads.
+Its VDD and VSS lines are 10 um wide and stand 5.0 um apart, which the kit's
+rule TM2.bR asks beside TopMetal2 lines wider than 5 um over runs of more
+than 50 um (``make check-tm2-wide-space`` measures it on the GDS).
 TopMetal1 and TopMetal2 stripes run over the channels and the spine, with
 Metal1 rails in the rows. Over the macros only Metal5 and TopMetal1 are used:
 Metal5 stripes cross the macros' upright Metal4 supply pins (``VDD!``,

@@ -432,3 +432,54 @@ and fast corners in ``func`` unless a record says otherwise.
      - full deck clean
      -
      - ``021_release_1_6.rst``
+   * - ``main``, release 1.6 (8cb7c92) built again, with probes ``p1`` to
+       ``p3`` of its global route step
+     - 8cb7c92
+     - GDS; project utilization 52.53%; ``check-tm2-wide-space`` failed (2
+       spaces of 3.00 um in the core ring); design repair on global routes
+       3,135 buffers where the timer lists only the output pads
+     -
+     -
+     -
+     - 1 track on 1 edge (global route)
+     - TM2.bR broken twice (own check); the kit's table passes
+     - 52.53%, 1.378 mm2 cells
+     - ``022_release_1_7.rst``
+   * - ``u1``, ring lines 5.0 um apart and only timing repair on global
+       routes; ``t17`` (its layout at 8.51 ns)
+     - 641a81e
+     - GDS; sign-off slack, clocks, electrical, power and crossings passed;
+       ``t17`` slack alone
+     - +0.397 (sign-off); +0.452 at 8.51 ns
+     - 0
+     - +0.043 (sign-off)
+     - 1 track on 1 edge (global route)
+     - ``check-tm2-wide-space`` passed
+     - 51.99%, 1.351 mm2 cells; power 146.53 mW, clock 11.539 mW
+     - ``022_release_1_7.rst``
+   * - run 27, release 1.7 by make signoff from a fresh clone (the DEF of
+       ``u1``), then make release
+     - 7d6de00, release run at 7883de1
+     - sign-off with ``--record``, SIGNOFF PASS (30 checks); project checks
+       and routed floorplan check passed; release run at 7883de1 SIGNOFF
+       PASS (31 checks), project checks and hand-off passed
+     - +0.397 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - 1 track on 1 edge (global route)
+     - 0; LVS clean; IR drop 1.05%
+     - 51.99%, 1.351 mm2 cells; wire 864.9 pF, 5.710 m
+     - ``022_release_1_7.rst``
+   * - full DRC deck and strict antennas on ``u1``'s GDS (run 27's, layer
+       for layer)
+     - 641a81e
+     - ``make drc-full``: its extra rules still running at the
+       release commit, no verdict; ``make antenna-strict``: worst ratio
+       199.9
+     -
+     -
+     -
+     -
+     - full deck not judged
+     -
+     - ``022_release_1_7.rst``
